@@ -1,0 +1,101 @@
+Rothesay-RXE specification
+==========================
+
+Rothesay-RXE scans packet payload against four groups of history-flag DFAs and
+returns one verdict per packet segment. It is built in IHP SG13G2 at 120 MHz as a
+scan cluster (``rxe_cluster``), hardened once and placed four times, under a top of
+shared logic (``rxe_top``). The ports, registers and scanning rules are in the
+interface note (Rothesay-RXE interface). This note gives the microarchitecture, the
+budgets and the floorplan.
+
+Microarchitecture
+-----------------
+
+Data flow
+~~~~~~~~~
+
+* Two ingress units take AXI4-Stream beats into a skid register each.
+* Dispatch chooses a context for each port ahead of its next first beat, keeps one
+  credit count and one segment count for each context, and allocates a verdict entry
+  in the reorder buffer when a first beat is accepted.
+* Beats pass through the top's boundary register of the target cluster, on that
+  cluster's gated clock, into the cluster's input register and its flow buffer.
+* In the cluster, the classifier takes one byte each cycle from either flow's buffer,
+  reads the class map and queues the four classes for that flow.
+* Four lanes, one for each rule group, each read their table for flow 0 and flow 1 in
+  alternate cycles and commit one transition for each flow every two cycles.
+* The verdict builder collects each lane's reports and the final context and sends
+  the verdict with its tag back to the top, which writes it into the reorder buffer.
+* Egress releases the oldest entry once it is complete.
+
+Lane recurrence
+~~~~~~~~~~~~~~~
+
+A flow's byte takes two cycles in its lane, and the two flows use alternate cycles.
+
+========  =================================================================================
+cycle     work
+========  =================================================================================
+A         table read: address latched at the macro at the start of the cycle, read data
+          captured in flops at the DOUT pins at its end
+B         guard test, flag update, next-state select, next address ``{next_state, class}``
+          and the wire back to A_ADDR, latched at the end of the cycle
+========  =================================================================================
+
+The address mux picks one of three sources in cycle B: the next state just computed
+(the flow's previous byte was read in cycle A), the flow's state register (the flow
+resumes after a gap, a held turn or a new segment, whose context is loaded into the
+state and flag registers), or the ring's address for a table access. State and flags
+are written back to the flow's registers in every cycle B. Chip select is asserted
+only in a cycle that carries a byte, a ring access or a BIST access.
+
+The 26 bits that form the next address (default, alternative, mask, value) lie on
+DOUT[44:19], the bits closest to the macro's address pins.
+
+Contexts and segments
+~~~~~~~~~~~~~~~~~~~~~
+
+A context holds the segment being scanned and at most one more. Each word of the
+flow buffer keeps its byte count and a last-word mark, and the cluster keeps the
+context and tag of each segment it holds. When a segment's last byte has been
+committed in all four lanes, the final state and flags and the lane reports form
+the verdict, and the next segment's context is loaded in the flow's next turn.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each cluster's clock comes through one clock gate in the top. Its enable is the
+top's own count of work outstanding in that cluster (raised when a first beat for the
+cluster is accepted, lowered when the last verdict and every credit are back), held
+for 8 cycles after the count reaches zero so that the boundary registers settle; the
+synchronized ring ``wake``; reset and the 8 cycles after it; BIST; and GATE_FORCE.
+``test_mode`` opens the gate through the cell's test enable. The cluster's ``busy``
+output is status only.
+
+In idle only the top's control runs free: reset synchronizers, gate control,
+dispatch and reorder pointers, and the ring head and tail. The budget for
+free-running flops in the top is 300.
+
+Ring crossing
+~~~~~~~~~~~~~
+
+Each node collects a packet in the ring domain, then hands a complete access to its
+core domain over a four-phase handshake: request level from the ring side through a
+two-flop synchronizer, acknowledge level back through another. The command and data
+sit in a holding register that is loaded only while the handshake is idle and is not
+reset, so a reset of either side never changes it under the other side.
+
+* The core side performs an access on the first cycle in which it sees the request
+  with its acknowledge low, and only if it has seen the request low at least once
+  since its own reset ended. A request already high when the core leaves reset is
+  acknowledged with a dropped flag and not performed, since it may have been
+  performed before the reset.
+* The ring side sets STATUS.DROPPED when an acknowledge carries the dropped flag.
+  Read data is held by the core side while its acknowledge is high.
+* After a ring reset the request is low. An access whose request was already seen by
+  the core is performed once with the held data. The ring side loads the holding
+  register again only when its synchronized acknowledge is low, and a new packet
+  takes at least two ring cycles to assemble, which is longer than the core side's
+  synchronizer takes to see the request fall (with the gate held open for 8 cycles
+  after ``wake`` falls).
+* Memory enables (A_MEN, A_WEN) are driven by flops that clear synchronously.
