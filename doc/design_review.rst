@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements
+and the plan, and again later from the plan alone. Each row is a failing case that
+was shown on the plan, with the fix that went into the specification and the bench
+run or flow run that covers it. Runs are named as the bench's ``+test=`` values.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Dispatch to any context with a free slot sends every segment to cluster 0,
+       each port waits on one context's drain and the block runs at 0.96 Gb/s.
+     - blocking
+     - A context is eligible only with room for a whole segment by the top's
+       credit count; the lowest eligible context is taken.
+     - ``workload`` (``scan_gbps``), ``onebusy`` (only cluster 0 active)
+   * - R2
+     - A 1,460-byte segment fills its buffer and stalls its port for thousands of
+       cycles.
+     - blocking
+     - Segments of at most SEGMENT_BYTES never stall; longer ones are scanned
+       correctly but stall their port. Stated in the interface and integration notes.
+     - ``long``
+   * - R3
+     - Eight flows leave every queue place empty, so the scan rate is never reached.
+     - serious
+     - Full rate needs 16 segments in flight; the full-load run uses at least 32
+       flows in a closed loop.
+     - ``workload`` (flow count and mix printed)
+   * - R4
+     - A one-beat segment to a gated cluster waits for a clock that never comes,
+       because ``busy`` reaches the gate too late.
+     - serious
+     - The gate enable is the top's own outstanding-work count, raised when the
+       first beat is accepted, with ring wake, reset, BIST and ``test_mode``.
+     - ``gated``
+   * - R5
+     - A reset of one side of the ring-to-core handshake repeats or corrupts a table
+       write.
+     - serious
+     - Four-phase handshake; the holding register is loaded only while idle and is
+       not reset; the core acts once and only after seeing the request low since
+       its reset; accesses during a core reset are dropped and flagged.
+     - ``core_reset``, ``ring_reset``
+   * - R6
+     - With 15 of 16 verdict slots busy, both ports starting together overflow the
+       order queue or deadlock.
+     - serious
+     - A first beat is accepted only with two free verdict entries; port 0 takes the
+       older entry.
+     - ``both_ports``
+   * - R7
+     - Idle standard-cell power is 19% of full load with the top's boundary and
+       ingress registers free-running.
+     - serious
+     - Boundary registers on each cluster's gated clock; ingress and verdict entries
+       load behind gates; a budget of 300 free-running flops.
+     - power runs of each load state and the ratio script (not yet run)
+   * - R8
+     - Configuration read by the core straight from ring-domain flops changes at an
+       unrelated time under a ring reset alone.
+     - minor
+     - Core-used configuration lives in core-domain registers written through the
+       handshake and reset by ``rst_n`` only.
+     - ``ring_reset``, sign-off crossings check
+   * - R9
+     - The north end of the cluster is 94% full if the flow buffers stay there.
+     - minor
+     - Flow buffers take the top of the spine, above the area kept free at lane 0
+       and 1's address pins.
+     - cluster placement: density map and placed timing of the recurrence paths
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A context still receiving one port's segment (TVALID held low inside it)
+       looks empty and is given to the other port's segment, mixing two flows.
+     - blocking
+     - A context chosen for a port stays owned by that port until its TLAST beat
+       is accepted.
+     - ``gaps``
+   * - S2
+     - Two verdict slots per context leave short segments' contexts idle behind a
+       long oldest segment, far below 3.84 Gb/s with mixed lengths.
+     - blocking
+     - One reorder buffer of 32 entries shared by all contexts, in place of two
+       slots per context and a separate order queue.
+     - ``workload``
+   * - S3
+     - A buffer one segment deep becomes eligible only when almost empty, so the
+       queued segment that full rate needs rarely arrives in time.
+     - serious
+     - The segment limit is half the buffer (SEGMENT_BYTES = PAYLOAD_BYTES / 2), and
+       the eligibility threshold is derived from it.
+     - ``workload``
+   * - S4
+     - Ring table writes under sustained load find no free table cycle and have no
+       back-pressure, so writes are lost.
+     - serious
+     - A pending access takes the next table cycle of one flow and holds that flow's
+       byte for one turn; packets to one node must be RING_SPACING apart.
+     - ``core_reset`` and ``ring_reset`` (writes in mid-traffic)
+   * - S5
+     - Capture paths between ring and core flops in scan are timed in no mode.
+     - serious
+     - The scan-shift mode holds only ``test_mode`` by case analysis, so it times
+       shift and capture at 40 ns with the ring flops on ``clk``.
+     - sign-off timing of mode ``scan_shift``
