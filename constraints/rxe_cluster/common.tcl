@@ -1,0 +1,121 @@
+# CLOCKS
+
+# clk is the gated copy that the top's clock gate delivers. Inside the cluster it is simply the port.
+if {$timing_mode eq "scan_shift"} {
+    set core_period 40.0
+} else {
+    set core_period 8.333
+}
+create_clock -name clk -period $core_period [get_ports clk]
+
+# In shift the ring registers hang on clk through the ring clock mux, so ring_clk reaches nothing.
+if {$timing_mode ne "scan_shift"} {
+    create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# MODE SELECTION
+
+# test_mode moves the ring registers onto clk through the ring clock mux, so exactly one clock reaches the
+# mux in each mode.
+if {$timing_mode eq "scan_shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# scan_en is held off outside shift so that capture muxes time only their functional inputs. In shift it
+# stays free, so the mode times both shift and capture paths at 40 ns.
+if {$timing_mode ne "scan_shift"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# mbist_en hands the macro ports to the BIST controller. It is free in shift, where it only feeds registers.
+if {$timing_mode eq "func"} {
+    set_case_analysis 0 [get_ports mbist_en]
+}
+if {$timing_mode eq "mbist"} {
+    set_case_analysis 1 [get_ports mbist_en]
+}
+
+# RING CLOCK MUX
+
+# The kit's mux has no condition on its data arcs, so the timer passes both clocks through the ring clock
+# mux whatever test_mode holds. The arc of the clock that test_mode leaves out is disabled instead (A1
+# carries clk, which test_mode selects). This must stay ahead of the first query that times the design,
+# because the timer keeps the clock network that it found then.
+set clock_muxes [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" *clock_mux*]
+if {$timing_mode eq "scan_shift"} {
+    set_disable_timing -from A0 -to X $clock_muxes
+} else {
+    set_disable_timing -from A1 -to X $clock_muxes
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+
+# Timing views are written without port drivers, because a driver's delay would be counted into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+# PORT BUDGETS
+
+# Every port is registered on both sides of the boundary, so a boundary path runs from a flop in the top,
+# along at most 400 um of strip and pin wiring, to a flop behind the pin here. Its fixed parts come to
+# about 1.2 ns at the slow corner (clock to output 0.45 ns, setup 0.15 ns, two repeated wires of 0.3 ns),
+# so splitting the period in half leaves each side about 3.9 ns after uncertainty. Each port is given 50%
+# of the period of the registers that it serves.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set core_budget [expr {0.5 * $core_period}]
+
+if {$timing_mode eq "scan_shift"} {
+    set shift_inputs [all_inputs -no_clocks]
+    set_input_delay {*}$outside -max $core_budget $shift_inputs
+    set_input_delay {*}$outside -min 0.0 $shift_inputs
+    set_output_delay {*}$outside -max $core_budget [all_outputs]
+    set_output_delay {*}$outside -min 0.0 [all_outputs]
+} else {
+    # core side
+    set core_inputs [get_ports {rst_n disp_* test_mode scan_en scan_in[*] mbist_en}]
+    set core_outputs [get_ports {cred_* vrd_* busy scan_out[*] mbist_done mbist_fail}]
+    set_input_delay {*}$outside -max $core_budget $core_inputs
+    set_input_delay {*}$outside -min 0.0 $core_inputs
+    set_output_delay {*}$outside -max $core_budget $core_outputs
+    set_output_delay {*}$outside -min 0.0 $core_outputs
+
+    # ring side
+    set ring_outside [at_mean_arrival ring_clk]
+    set ring_budget 20.0
+    set ring_inputs [get_ports {ring_rst_n ring_in_* node_id[*]}]
+    set ring_outputs [get_ports {ring_out_* wake}]
+    set_input_delay {*}$ring_outside -max $ring_budget $ring_inputs
+    set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
+    set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
+    set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
+
+    # CLOCK CROSSINGS
+
+    # clk and ring_clk are asynchronous. Every path between them in the ring node enters a two-flop
+    # synchronizer, or carries command and read data that are held stable until a synchronized request or
+    # acknowledge qualifies them. Each is bounded to one core period so that the bits of a word arrive
+    # together, and its hold check is dropped.
+    set crossing_bound 8.333
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+}
