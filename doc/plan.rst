@@ -99,3 +99,55 @@ reset, so a reset of either side never changes it under the other side.
   synchronizer takes to see the request fall (with the gate held open for 8 cycles
   after ``wake`` falls).
 * Memory enables (A_MEN, A_WEN) are driven by flops that clear synchronously.
+
+Ring bridge ports
+~~~~~~~~~~~~~~~~~
+
+``rxe_ring_bridge`` collects the packets of one node and hands core accesses over
+the handshake above. The cluster's ring node and the top's node 4 both use it. It
+watches the node's incoming frames, gives the fill for fetch packets, keeps STATUS
+bits 2:0 and the read data register, and serves register 0 (STATUS) and every
+register access that is not passed to the core in the ring domain. Reads of such
+registers other than 0 return 0.
+
+================  =========================================================
+parameter         use
+================  =========================================================
+BROADCAST         1: node 7 addresses this node (clusters), 0: it does not (top)
+CORE_REGISTERS    1: register addresses other than 0 go to the core (top)
+CORE_MEMORIES     1: spaces 1 to 5 go to the core (clusters), 0: ignored (top)
+================  =========================================================
+
+=====================  ====  ======  ==============================================
+port                   dir   domain  use
+=====================  ====  ======  ==============================================
+ring_clk, ring_rst_n   in    ring    ring clock (the test mux output) and reset
+node_id[2:0]           in    ring    node number, tied
+frame_valid            in    ring    the node's ``ring_in_valid``
+frame_data[15:0]       in    ring    the node's ``ring_in_data``
+fill_enable            out   ring    replace this frame in the ring stage register
+fill_data[15:0]        out   ring    the replacing frame (read data, bits 15:0 first)
+status_upper[12:0]     in    ring    STATUS bits 15:3, already in the ring domain
+pending                out   ring    flop, an access waits or is in the handshake
+                                     (``wake`` and STATUS.PENDING)
+clk, rst_n             in    core    core clock and synchronized reset
+command_valid          out   core    one cycle, perform the access below
+command_write          out   core    1: write
+command_space[2:0]     out   core    space of the access
+command_address[8:0]   out   core    register, class map entry or table entry
+command_data[63:0]     out   core    write data, stable until ``command_done``
+command_done           in    core    the access was performed (one cycle or held)
+command_read_data      in    core    read data, valid with ``command_done``
+=====================  ====  ======  ==============================================
+
+The node's ring stage register takes ``fill_data`` when ``fill_enable`` is 1 and
+the incoming frame otherwise. The core side must answer every ``command_valid``
+with ``command_done`` unless its reset comes first. The command fields come from
+the holding register, so the core copies what it needs before ``command_done``
+and must not use them afterwards.
+
+One complete access may wait in the collector while the previous one is still in
+the handshake, because a read and its acknowledge take about as long as
+RING_SPACING. OVERRUN is set by a packet for the node that completes while an
+access is already waiting, and that packet is ignored. Register accesses served
+in the ring domain take effect at once unless an access is waiting.
