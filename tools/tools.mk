@@ -1,0 +1,25 @@
+# Synthesis, place and route, equivalence and simulation tools
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+PICTURE_TOOL := openroad
+
+# SYNTHESIS
+# The script reads DESIGN_TOP, RTL_FILES, SYNTH_SDC, SYNTH_RESULTS and SYNTH_NETLIST.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+# Stage scripts are plain OpenROAD Tcl, run with the thread count pinned.
+PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# PICTURES
+PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# EQUIVALENCE
+# tools/equiv.sh REFERENCE_DIR NETLIST STAGES_DIR: reference from the RTL, job file and proof.
+EQUIV = tools/equiv.sh
+
+# SIMULATION
+SIM = $(SIM_TOOL) sim
