@@ -1,0 +1,24 @@
+THREADS ?= 8
+BUILD ?= build
+PYTHON ?= python3
+
+export THREADS
+
+.DEFAULT_GOAL := all
+.PHONY: all FORCE
+
+# Stage inputs are hashed by content: a stage's .sha file is rewritten only when the
+# hash of its settings and files changes, so a rebuild that gives the same bytes
+# stops there instead of redoing every later stage.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; md5sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+include flow/config.mk
+include tools/tools.mk
+include flow/cluster/rules.mk
+include flow/top/rules.mk
+
+FORCE:
