@@ -1,0 +1,67 @@
+// Memory BIST start and result collection over the four clusters.
+module rxe_bist_sequencer
+  import rxe_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_mode,
+  input  logic                mbist_en,
+
+  output logic                cluster_mbist_en,
+  input  logic [CLUSTERS-1:0] cluster_done,
+  input  logic [CLUSTERS-1:0] cluster_fail,
+
+  output logic                bist_active,       // gates open, ingress held off
+  output logic                mbist_done,
+  output logic                mbist_fail,
+  output logic [CLUSTERS-1:0] fail_flags         // per cluster, kept until the next pass
+);
+
+  logic                request_q;
+  logic                level_q;
+  logic                done_q;
+  logic                fail_q;
+  logic [CLUSTERS-1:0] flags_q;
+  logic                start;
+
+  // START
+  // The clusters see the level one cycle after the gates are asked to open, so
+  // their clocks run before the rising edge reaches them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_q <= 1'b0;
+      level_q <= 1'b0;
+    end else begin
+      request_q <= mbist_en && !test_mode;
+      level_q <= request_q;
+    end
+  end
+
+  assign start = request_q && !level_q;
+  assign cluster_mbist_en = level_q;
+  assign bist_active = request_q || level_q;
+
+  // RESULT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+      fail_q <= 1'b0;
+      flags_q <= '0;
+    end else begin
+      done_q <= request_q && level_q && (&cluster_done);
+      fail_q <= request_q && level_q && (&cluster_done) && (|cluster_fail);
+      for (int k = 0; k < CLUSTERS; k++) begin
+        if (start) begin
+          flags_q[k] <= 1'b0;
+        end else if (level_q && cluster_done[k]) begin
+          flags_q[k] <= cluster_fail[k];
+        end
+      end
+    end
+  end
+
+  assign mbist_done = done_q;
+  assign mbist_fail = fail_q;
+  assign fail_flags = flags_q;
+
+endmodule
