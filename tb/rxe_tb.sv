@@ -1,0 +1,1469 @@
+// Self-checking testbench of the Rothesay-RXE top at its ports.
+`timescale 1ns / 1ps
+
+module rxe_tb;
+  import rxe_model::*;
+  import rxe_stimulus::*;
+
+  // CLOCKS AND RESETS
+  real clock_period = 8.333;
+  localparam real RING_PERIOD = 40.0;
+
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 1;
+  logic ring_rst_n = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clock_period));
+  end
+
+  always #(clock_period / 2.0) clk = ~clk;
+
+  // The ring clock starts off phase so that its edges never meet the core clock's.
+  initial begin
+    #3.1;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // PORTS
+  logic s_tvalid [2];
+  logic s_tready [2];
+  logic [31:0] s_tdata [2];
+  logic [3:0] s_tkeep [2];
+  logic s_tlast [2];
+  logic [51:0] s_tuser [2];
+  logic m_tvalid;
+  logic m_tready;
+  logic [31:0] m_tdata;
+  logic [51:0] m_tuser;
+  logic m_tlast;
+  logic ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+  logic mbist_en;
+  logic mbist_done;
+  logic mbist_fail;
+
+  initial begin
+    for (int port = 0; port < 2; port++) begin
+      s_tvalid[port] = 0;
+      s_tdata[port] = '0;
+      s_tkeep[port] = '0;
+      s_tlast[port] = 0;
+      s_tuser[port] = '0;
+    end
+    m_tready = 1;
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    mbist_en = 0;
+  end
+
+  // DESIGN
+  rxe_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s0_axis_tvalid(s_tvalid[0]),
+    .s0_axis_tready(s_tready[0]),
+    .s0_axis_tdata(s_tdata[0]),
+    .s0_axis_tkeep(s_tkeep[0]),
+    .s0_axis_tlast(s_tlast[0]),
+    .s0_axis_tuser(s_tuser[0]),
+    .s1_axis_tvalid(s_tvalid[1]),
+    .s1_axis_tready(s_tready[1]),
+    .s1_axis_tdata(s_tdata[1]),
+    .s1_axis_tkeep(s_tkeep[1]),
+    .s1_axis_tlast(s_tlast[1]),
+    .s1_axis_tuser(s_tuser[1]),
+    .m_axis_tvalid(m_tvalid),
+    .m_axis_tready(m_tready),
+    .m_axis_tdata(m_tdata),
+    .m_axis_tuser(m_tuser),
+    .m_axis_tlast(m_tlast),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_en(mbist_en),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  // BENCH STATE
+  string test_name = "workload";
+  int seed = 1;
+  rxe_random random;
+  rxe_engine engine;
+  rxe_rules rules;
+  rxe_flow flows[$];
+
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  int errors = 0;
+  bit core_checks = 0;
+  bit ring_checks = 0;
+
+  task automatic fail(string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d (%0.1f ns): %s", cycle, $realtime, text);
+    end
+    if (errors == 50) begin
+      finish();
+    end
+  endtask
+
+  task automatic finish();
+    if (errors == 0 && engine.uncertain_accesses > 0) begin
+      fail($sformatf("%0d ring accesses left open by a reset were never read back", engine.uncertain_accesses));
+    end
+    $display("errors %0d, cycles %0d", errors, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // INGRESS DRIVERS
+  rxe_segment port_queue [2][$];
+  rxe_segment port_current [2];
+  int port_offset [2];
+  int port_gap [2];
+  int ingress_flow [2];
+  bit ingress_pause [2];
+  bit keep_through_reset = 0;
+  int gap_percent = 0;
+  int gap_length = 0;
+  int between_gap = 0;
+
+  task automatic ingress_step(int port);
+    bit [31:0] data;
+    bit [3:0] keep;
+    rxe_segment segment;
+    int count;
+
+    if (!rst_n && !keep_through_reset) begin
+      s_tvalid[port] <= 0;
+      port_current[port] = null;
+      port_gap[port] = 0;
+      return;
+    end
+
+    if (s_tvalid[port] && s_tready[port] && rst_n) begin
+      port_offset[port] += 4;
+      if (port_offset[port] >= port_current[port].payload.size()) begin
+        port_current[port] = null;
+        port_gap[port] = between_gap > 0 ? random.range(0, between_gap) : 0;
+      end else if (gap_percent > 0 && random.chance(gap_percent)) begin
+        port_gap[port] = random.range(1, gap_length);
+      end
+    end else if (s_tvalid[port]) begin
+      return;
+    end
+
+    if (port_gap[port] > 0) begin
+      port_gap[port]--;
+      s_tvalid[port] <= 0;
+      return;
+    end
+    if (port_current[port] == null) begin
+      if (port_queue[port].size() == 0 || ingress_pause[port]) begin
+        s_tvalid[port] <= 0;
+        return;
+      end
+      port_current[port] = port_queue[port].pop_front();
+      port_offset[port] = 0;
+    end
+
+    segment = port_current[port];
+    count = segment.payload.size() - port_offset[port];
+    if (count > 4) begin
+      count = 4;
+    end
+    data = 32'(random.next());
+    keep = '0;
+    for (int lane = 0; lane < count; lane++) begin
+      data[8 * lane +: 8] = segment.payload[port_offset[port] + lane];
+      keep[lane] = 1;
+    end
+    s_tvalid[port] <= 1;
+    s_tdata[port] <= data;
+    s_tkeep[port] <= keep;
+    s_tlast[port] <= port_offset[port] + 4 >= segment.payload.size();
+    s_tuser[port] <= port_offset[port] == 0 ? segment.flow_context : 52'(random.next());
+    ingress_flow[port] <= segment.flow;
+  endtask
+
+  always @(posedge clk) begin
+    ingress_step(0);
+  end
+
+  always @(posedge clk) begin
+    ingress_step(1);
+  end
+
+  // TRAFFIC
+  bit traffic_on = 0;
+  int traffic_flows = 32;
+  int length_min = 16;
+  int length_max = SEGMENT_BYTES;
+  int outstanding_limit = 0;
+  int segments_target = 0;
+  bit port_enable [2] = '{1, 1};
+  int issued = 0;
+  int released = 0;
+  int outstanding [2] = '{0, 0};
+  int next_flow = 0;
+  int length_count [int];
+
+  function automatic rxe_flow take_flow();
+    for (int step = 0; step < traffic_flows; step++) begin
+      int number;
+      number = (next_flow + step) % traffic_flows;
+      if (!flows[number].in_flight) begin
+        next_flow = number + 1;
+        return flows[number];
+      end
+    end
+    return null;
+  endfunction
+
+  task automatic send_segment(int port, rxe_flow flow, int length);
+    rxe_segment segment;
+    segment = new();
+    segment.flow = flow.number;
+    segment.flow_context = flow.flow_context;
+    rules.draw_payload(length, segment.payload);
+    flow.in_flight = 1;
+    flow.segments++;
+    outstanding[port]++;
+    issued++;
+    if (length_count.exists(length)) begin
+      length_count[length]++;
+    end else begin
+      length_count[length] = 1;
+    end
+    port_queue[port].push_back(segment);
+  endtask
+
+  always @(posedge clk) begin
+    if (traffic_on && rst_n && !mbist_en) begin
+      for (int port = 0; port < 2; port++) begin
+        if (port_enable[port] && port_queue[port].size() == 0
+            && (outstanding_limit == 0 || outstanding[port] < outstanding_limit)
+            && (segments_target == 0 || issued < segments_target)) begin
+          rxe_flow flow;
+          flow = take_flow();
+          if (flow != null) begin
+            send_segment(port, flow, random.range(length_min, length_max));
+          end
+        end
+      end
+    end
+  end
+
+  // CORE MONITOR
+  rxe_entry order[$];
+  rxe_entry open_entry [2];
+  int core_edges = 0;
+  longint first_accept_edge [2];
+  longint first_accept_cycle [2];
+  longint last_handshake_cycle [2];
+  bit egress_stalled = 0;
+  logic [31:0] stalled_data;
+  logic [51:0] stalled_user;
+  longint transitions = 0;
+  longint guards_fired = 0;
+  longint release_cycle[$];
+  int release_bytes[$];
+  longint latency_worst = 0;
+  longint last_latency = 0;
+
+  task automatic flush_core();
+    order.delete();
+    open_entry[0] = null;
+    open_entry[1] = null;
+    port_queue[0].delete();
+    port_queue[1].delete();
+    foreach (flows[number]) begin
+      if (flows[number].in_flight) begin
+        flows[number].in_flight = 0;
+        issued--;
+      end
+    end
+    outstanding[0] = 0;
+    outstanding[1] = 0;
+    egress_stalled = 0;
+  endtask
+
+  task automatic take_beat(int port);
+    rxe_entry entry;
+    int count;
+
+    if (open_entry[port] == null) begin
+      entry = new();
+      entry.port = port;
+      entry.flow = ingress_flow[port];
+      entry.flow_context = s_tuser[port];
+      entry.first_cycle = cycle;
+      entry.complete = 0;
+      order.push_back(entry);
+      open_entry[port] = entry;
+      first_accept_edge[port] = core_edges;
+      first_accept_cycle[port] = cycle;
+    end
+    entry = open_entry[port];
+
+    count = 0;
+    while (count < 4 && s_tkeep[port][count]) begin
+      entry.payload.push_back(s_tdata[port][8 * count +: 8]);
+      count++;
+    end
+    last_handshake_cycle[port] = cycle;
+
+    if (s_tlast[port]) begin
+      entry.verdict = new();
+      if (!engine.scan(entry.flow_context, entry.payload, entry.verdict)) begin
+        fail(engine.error_text);
+      end
+      entry.complete = 1;
+      entry.last_cycle = cycle;
+      transitions += entry.verdict.transitions;
+      guards_fired += entry.verdict.guards_fired;
+      open_entry[port] = null;
+    end
+  endtask
+
+  task automatic take_verdict();
+    rxe_entry entry;
+
+    if (order.size() == 0) begin
+      fail($sformatf("verdict with no segment: m_axis_tdata %h", m_tdata));
+      return;
+    end
+    entry = order.pop_front();
+    if (!entry.complete) begin
+      fail($sformatf("verdict of flow %0d released before its segment's last beat", entry.flow));
+      return;
+    end
+    if (m_tdata !== entry.verdict.data || m_tuser !== entry.verdict.flow_context || m_tlast !== 1'b1) begin
+      fail($sformatf("flow %0d port %0d, %0d bytes from context %h: m_axis_tdata %h tuser %h tlast %b, expected %h %h 1",
+                     entry.flow, entry.port, entry.payload.size(), entry.flow_context, m_tdata, m_tuser, m_tlast,
+                     entry.verdict.data, entry.verdict.flow_context));
+    end
+    if (entry.valid_cycle == 0) begin
+      entry.valid_cycle = cycle;
+    end
+    last_latency = entry.valid_cycle - entry.last_cycle - 1;
+    flows[entry.flow].flow_context = entry.verdict.flow_context;
+    flows[entry.flow].in_flight = 0;
+    outstanding[entry.port]--;
+    released++;
+    release_cycle.push_back(cycle);
+    release_bytes.push_back(entry.payload.size());
+  endtask
+
+  bit core_flushed = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_edges = 0;
+      if (core_checks) begin
+        if (s_tready[0] || s_tready[1] || m_tvalid) begin
+          fail($sformatf("core reset asserted: s0_axis_tready %b s1_axis_tready %b m_axis_tvalid %b", s_tready[0], s_tready[1], m_tvalid));
+        end
+      end
+      if (!core_flushed) begin
+        flush_core();
+      end
+      core_flushed = 1;
+    end else begin
+      core_flushed = 0;
+      core_edges++;
+      if (core_checks) begin
+        if (core_edges <= 3 && (s_tready[0] || s_tready[1] || m_tvalid)) begin
+          fail($sformatf("edge %0d after core reset release: s0_axis_tready %b s1_axis_tready %b m_axis_tvalid %b",
+                         core_edges, s_tready[0], s_tready[1], m_tvalid));
+        end
+        if (mbist_en && (s_tready[0] || s_tready[1])) begin
+          fail($sformatf("mbist_en high: s0_axis_tready %b s1_axis_tready %b", s_tready[0], s_tready[1]));
+        end
+        if (egress_stalled && (!m_tvalid || m_tdata !== stalled_data || m_tuser !== stalled_user)) begin
+          fail($sformatf("m_axis changed before TREADY: tvalid %b tdata %h tuser %h, held %h %h", m_tvalid, m_tdata, m_tuser,
+                         stalled_data, stalled_user));
+        end
+        for (int port = 0; port < 2; port++) begin
+          if (s_tvalid[port] && s_tready[port]) begin
+            take_beat(port);
+          end
+        end
+        if (m_tvalid && order.size() > 0 && order[0].valid_cycle == 0) begin
+          order[0].valid_cycle = cycle;
+        end
+        if (m_tvalid && m_tready) begin
+          take_verdict();
+        end
+        egress_stalled = m_tvalid && !m_tready;
+        stalled_data = m_tdata;
+        stalled_user = m_tuser;
+      end
+    end
+  end
+
+  // RING DRIVER
+  rxe_packet ring_queue[$];
+  rxe_packet ring_current;
+  int ring_position = 0;
+  int ring_identifier = 0;
+  int ring_release_edges = 0;
+  longint last_header [8];
+  bit ring_pause = 0;
+  int ring_started = 0;
+  int ring_in_packet;
+  bit ring_in_overrun;
+
+  function automatic bit ring_spacing_met(rxe_packet packet);
+    int node;
+    node = packet.frames[0][15:13];
+    if (node == NODE_BROADCAST) begin
+      for (int target = 0; target < CLUSTERS; target++) begin
+        if (ring_cycle - last_header[target] < packet.spacing) begin
+          return 0;
+        end
+      end
+      return 1;
+    end
+    return ring_cycle - last_header[node] >= packet.spacing;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    if (!ring_rst_n) begin
+      ring_release_edges = 0;
+      ring_in_valid <= 0;
+      ring_current = null;
+    end else begin
+      ring_release_edges++;
+      if (ring_current != null && ring_position < ring_current.frames.size()) begin
+        ring_in_valid <= 1;
+        ring_in_data <= ring_current.frames[ring_position];
+        ring_position++;
+      end else if (ring_current != null) begin
+        ring_in_valid <= 0;
+        ring_current = null;
+      end else if (ring_queue.size() > 0 && !ring_pause && ring_release_edges >= 3 && ring_spacing_met(ring_queue[0])) begin
+        int node;
+        ring_current = ring_queue.pop_front();
+        node = ring_current.frames[0][15:13];
+        if (node == NODE_BROADCAST) begin
+          for (int target = 0; target < CLUSTERS; target++) begin
+            last_header[target] = ring_cycle;
+          end
+        end else begin
+          last_header[node] = ring_cycle;
+        end
+        ring_in_valid <= 1;
+        ring_in_data <= ring_current.frames[0];
+        ring_in_packet <= ring_current.identifier;
+        ring_in_overrun <= ring_current.expect_overrun;
+        ring_position = 1;
+        ring_started++;
+      end else begin
+        ring_in_valid <= 0;
+      end
+    end
+  end
+
+  // RING MONITOR
+  // Every frame is compared RING_LATENCY ring cycles after it entered. Fetch frames carry the
+  // read data that the model expects, on the bits it knows.
+  localparam int HISTORY = 64;
+  logic history_valid [HISTORY];
+  logic [15:0] history_data [HISTORY];
+  logic [15:0] history_care [HISTORY];
+  int history_packet [HISTORY];
+  int history_frame [HISTORY];
+  longint monitor_cycle = 0;
+  bit [15:0] packet_frames[$];
+  int packet_slots[$];
+  int packet_identifier;
+  bit packet_overrun;
+  bit packet_done;
+  bit [63:0] fetch_value [int];
+  bit fetch_done [int];
+  bit fetch_filled [int];
+
+  initial begin
+    for (int slot = 0; slot < HISTORY; slot++) begin
+      history_valid[slot] = 0;
+    end
+  end
+
+  task automatic complete_packet();
+    bit [63:0] fill;
+    bit [63:0] fill_care;
+    int node;
+    node = packet_frames[0][15:13];
+    if (packet_overrun) begin
+      engine.status[node][STATUS_OVERRUN] = 1;
+      engine.packets_ignored++;
+    end else if (engine.apply_packet(packet_frames, fill, fill_care)) begin
+      for (int frame = 1; frame <= 4; frame++) begin
+        int slot;
+        slot = packet_slots[frame];
+        history_data[slot] = fill[16 * (frame - 1) +: 16];
+        history_care[slot] = fill_care[16 * (frame - 1) +: 16];
+      end
+      fetch_filled[packet_identifier] = 1;
+    end
+    packet_done = 1;
+  endtask
+
+  always @(posedge ring_clk) begin
+    int slot;
+    int past;
+    monitor_cycle++;
+    slot = int'(monitor_cycle % HISTORY);
+
+    if (!ring_rst_n) begin
+      for (int entry = 0; entry < HISTORY; entry++) begin
+        history_valid[entry] = 0;
+      end
+      packet_frames.delete();
+      packet_slots.delete();
+    end
+
+    // output side
+    past = int'((monitor_cycle - RING_LATENCY) % HISTORY);
+    if (ring_checks && monitor_cycle > RING_LATENCY) begin
+      if (ring_out_valid !== history_valid[past]) begin
+        fail($sformatf("ring_out_valid %b, expected %b (frame %h entered %0d ring cycles before)", ring_out_valid,
+                       history_valid[past], history_data[past], RING_LATENCY));
+      end else if (ring_out_valid && ((ring_out_data ^ history_data[past]) & history_care[past]) != 0) begin
+        fail($sformatf("ring_out_data %h, expected %h on bits %h (packet %0d frame %0d)", ring_out_data, history_data[past],
+                       history_care[past], history_packet[past], history_frame[past]));
+      end
+      if (ring_out_valid && history_valid[past] && history_frame[past] >= 1 && fetch_filled.exists(history_packet[past])) begin
+        fetch_value[history_packet[past]][16 * (history_frame[past] - 1) +: 16] = ring_out_data;
+        if (history_frame[past] == 4) begin
+          fetch_done[history_packet[past]] = 1;
+        end
+      end
+    end
+
+    // input side
+    history_valid[slot] = ring_rst_n && ring_in_valid;
+    history_data[slot] = ring_in_data;
+    history_care[slot] = 16'hFFFF;
+    history_frame[slot] = -1;
+    if (ring_rst_n && ring_in_valid) begin
+      if (packet_frames.size() == 0) begin
+        packet_identifier = ring_in_packet;
+        packet_overrun = ring_in_overrun;
+        packet_done = 0;
+      end
+      history_packet[slot] = packet_identifier;
+      history_frame[slot] = packet_frames.size();
+      packet_frames.push_back(ring_in_data);
+      packet_slots.push_back(slot);
+      if (!packet_done && packet_body(packet_frames[0]) + 1 == packet_frames.size()) begin
+        complete_packet();
+      end
+    end else if (ring_rst_n && packet_frames.size() > 0) begin
+      if (!packet_done) begin
+        engine.packets_ignored++;
+      end
+      packet_frames.delete();
+      packet_slots.delete();
+    end
+  end
+
+  // RING TASKS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic ring_send(bit [15:0] frames[$], output int identifier, input int spacing = RING_SPACING,
+                           input bit expect_overrun = 0);
+    rxe_packet packet;
+    packet = new();
+    packet.frames = frames;
+    packet.spacing = spacing;
+    packet.expect_overrun = expect_overrun;
+    ring_identifier++;
+    packet.identifier = ring_identifier;
+    identifier = ring_identifier;
+    ring_queue.push_back(packet);
+  endtask
+
+  task automatic ring_write(int node, int space, int address, bit [63:0] data);
+    bit [15:0] frames[$];
+    int identifier;
+    int body;
+    frames.push_back(make_header(node, 1, space, address));
+    body = space >= SPACE_TABLE ? 4 : 1;
+    for (int frame = 0; frame < body; frame++) begin
+      frames.push_back(data[16 * frame +: 16]);
+    end
+    ring_send(frames, identifier);
+  endtask
+
+  task automatic ring_settle();
+    while (ring_queue.size() > 0 || ring_current != null) begin
+      @(posedge ring_clk);
+    end
+    wait_ring(RING_LATENCY + RING_SPACING);
+  endtask
+
+  task automatic ring_fetch(int node, output bit [63:0] value, output bit [63:0] care);
+    bit [15:0] frames[$];
+    int identifier;
+    int limit;
+    frames.push_back(make_header(node, 0, SPACE_FETCH, 0));
+    for (int frame = 0; frame < 4; frame++) begin
+      frames.push_back(16'(random.next()));
+    end
+    ring_send(frames, identifier);
+    limit = 0;
+    while (!fetch_done.exists(identifier) && limit < 2000) begin
+      @(posedge ring_clk);
+      limit++;
+    end
+    if (!fetch_done.exists(identifier)) begin
+      fail($sformatf("fetch from node %0d never returned", node));
+      value = '0;
+      care = '0;
+      return;
+    end
+    value = fetch_value[identifier];
+    care = engine.read_care[node];
+  endtask
+
+  task automatic ring_read(int node, int space, int address, output bit [63:0] value, output bit [63:0] care);
+    bit [15:0] frames[$];
+    int identifier;
+    frames.push_back(make_header(node, 0, space, address));
+    ring_send(frames, identifier);
+    ring_fetch(node, value, care);
+  endtask
+
+  task automatic read_register(int node, int address, output bit [63:0] value);
+    bit [63:0] care;
+    ring_read(node, SPACE_REGISTERS, address, value, care);
+  endtask
+
+  task automatic expect_register(int node, int address, bit [15:0] expected, bit [15:0] mask, string what);
+    bit [63:0] value;
+    read_register(node, address, value);
+    if (((value[15:0] ^ expected) & mask) != 0 || value[63:16] != 0) begin
+      fail($sformatf("%s: node %0d register %0d reads %h, expected %h on bits %h", what, node, address, value, expected, mask));
+    end
+  endtask
+
+  // Reads back a location that a reset left open and settles the model on the value read.
+  task automatic settle_location(int node, int space, int address, output bit performed);
+    bit [63:0] value;
+    bit [63:0] care;
+    bit [63:0] written;
+    ring_read(node, space, address, value, care);
+    written = engine.contents.candidates[rxe_contents::key(node, space, address)][$];
+    performed = value == written;
+    if (!engine.contents.settle(node, space, address, value)) begin
+      fail($sformatf("node %0d space %0d entry %0d reads %h, neither its old value nor the value written", node, space, address, value));
+    end
+    engine.uncertain_accesses--;
+  endtask
+
+  // RULES
+  task automatic load_rules();
+    foreach (rules.alphabet[position]) begin
+      ring_write(NODE_BROADCAST, SPACE_CLASS, rules.alphabet[position], {48'h0, rules.class_entry[rules.alphabet[position]]});
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int state = 0; state < rules.states; state++) begin
+        for (int class_index = 0; class_index < rules.classes; class_index++) begin
+          ring_write(NODE_BROADCAST, SPACE_TABLE + group, state * 16 + class_index, rules.table_entry[group][state * 16 + class_index]);
+        end
+      end
+    end
+    ring_settle();
+  endtask
+
+  // Reads entries the traffic reaches, in every cluster, with one broadcast read each.
+  task automatic read_back_rules(int count);
+    bit [63:0] value;
+    bit [63:0] care;
+    for (int sample = 0; sample < count; sample++) begin
+      int space;
+      int address;
+      bit [15:0] frames[$];
+      int identifier;
+      space = SPACE_TABLE + random.range(0, GROUPS - 1);
+      address = random.range(0, rules.states - 1) * 16 + random.range(0, rules.classes - 1);
+      if (sample % 4 == 3) begin
+        space = SPACE_CLASS;
+        address = rules.alphabet[random.range(0, rules.alphabet.size() - 1)];
+      end
+      frames.push_back(make_header(NODE_BROADCAST, 0, space, address));
+      ring_send(frames, identifier);
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+        ring_fetch(cluster, value, care);
+        if (care != '1) begin
+          fail($sformatf("read-back of space %0d entry %0d in cluster %0d: model does not know it", space, address, cluster));
+        end
+      end
+    end
+  endtask
+
+  // TRAFFIC CONTROL
+  task automatic wait_traffic_done(int limit);
+    int waited;
+    waited = 0;
+    while ((issued < segments_target || released < issued) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (released < issued || issued < segments_target) begin
+      fail($sformatf("traffic stalled: %0d segments issued, %0d verdicts, %0d expected in order", issued, released, order.size()));
+    end
+  endtask
+
+  task automatic wait_gates_closed(int attempts, output bit [63:0] active);
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      read_register(NODE_TOP, REGISTER_ACTIVE, active);
+      if (active[9:0] == 0) begin
+        return;
+      end
+    end
+    fail($sformatf("ACTIVE reads %h with no traffic", active));
+  endtask
+
+  task automatic start(int state_count, int class_count, int letters);
+    random = new(seed);
+    engine = new();
+    rules = new(random, state_count, class_count, letters);
+    for (int number = 0; number < 64; number++) begin
+      rxe_flow flow;
+      flow = new();
+      flow.number = number;
+      flow.flow_context = rules.draw_context();
+      flow.in_flight = 0;
+      flow.segments = 0;
+      flows.push_back(flow);
+    end
+    for (int node = 0; node < 8; node++) begin
+      last_header[node] = -100;
+    end
+    ingress_pause[0] = 0;
+    ingress_pause[1] = 0;
+
+    #1;
+    rst_n = 0;
+    ring_rst_n = 0;
+    wait_ring(3);
+    engine.ring_reset();
+    core_checks = 1;
+    ring_checks = 1;
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    @(negedge clk);
+    rst_n = 1;
+    wait_ring(4);
+  endtask
+
+  task automatic report_throughput(int warm);
+    longint bytes;
+    int first;
+    int last;
+    real window_ns;
+    real rate;
+    if (release_cycle.size() < 2 * warm + 2) begin
+      fail($sformatf("too few verdicts (%0d) for a steady-state window", release_cycle.size()));
+      return;
+    end
+    first = warm;
+    last = release_cycle.size() - 1 - warm;
+    bytes = 0;
+    for (int index = first + 1; index <= last; index++) begin
+      bytes += release_bytes[index];
+    end
+    window_ns = real'(release_cycle[last] - release_cycle[first]) * clock_period;
+    rate = real'(bytes) * 8.0 / window_ns;
+    $display("window: verdicts %0d to %0d of %0d (the first and last %0d left out as fill and drain), cycles %0d to %0d, %0d bytes in %0.1f ns",
+             first, last, release_cycle.size(), warm, release_cycle[first], release_cycle[last], bytes, window_ns);
+    $display("FIGURE %s_from_ns %0.1f", test_name, real'(release_cycle[first]) * clock_period);
+    $display("FIGURE %s_to_ns %0.1f", test_name, real'(release_cycle[last]) * clock_period);
+    $display("FIGURE scan_gbps %0.3f", rate);
+  endtask
+
+  task automatic report_mix();
+    int bucket [int];
+    $display("flows %0d, segments %0d, guards fired on %0d of %0d transitions (%0.1f%%)", traffic_flows, released, guards_fired,
+             transitions, transitions == 0 ? 0.0 : 100.0 * real'(guards_fired) / real'(transitions));
+    foreach (length_count[length]) begin
+      int low;
+      low = (length / 4) * 4;
+      if (bucket.exists(low)) begin
+        bucket[low] += length_count[length];
+      end else begin
+        bucket[low] = length_count[length];
+      end
+    end
+    foreach (bucket[low]) begin
+      $display("segment mix: %0d to %0d bytes: %0d", low, low + 3, bucket[low]);
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int target;
+    start(4, 4, 16);
+    load_rules();
+    traffic_flows = 40;
+    length_min = 16;
+    length_max = SEGMENT_BYTES;
+    target = 1200;
+    void'($value$plusargs("segments=%d", target));
+    segments_target = target;
+    traffic_on = 1;
+    wait_traffic_done(40 * target);
+    report_mix();
+    report_throughput(96);
+    $display("FIGURE cycles %0d", release_cycle[release_cycle.size() - 1] - release_cycle[0]);
+    if (guards_fired * 4 < transitions) begin
+      fail("guards fired on less than a quarter of the transitions");
+    end
+  endtask
+
+  task automatic test_one_busy();
+    bit [63:0] active;
+    int busy_reads;
+    start(4, 4, 16);
+    load_rules();
+    wait_gates_closed(20, active);
+    traffic_flows = 8;
+    length_min = 16;
+    length_max = SEGMENT_BYTES;
+    outstanding_limit = 1;
+    segments_target = 160;
+    traffic_on = 1;
+    $display("FIGURE one_busy_from_ns %0.1f", $realtime);
+    busy_reads = 0;
+    while (issued < segments_target) begin
+      read_register(NODE_TOP, REGISTER_ACTIVE, active);
+      if (active[3:1] != 0) begin
+        fail($sformatf("light traffic: ACTIVE reads %h, clusters other than 0 have their gates open", active));
+      end
+      if (active[0]) begin
+        busy_reads++;
+      end
+    end
+    $display("FIGURE one_busy_to_ns %0.1f", $realtime);
+    wait_traffic_done(20000);
+    if (busy_reads == 0) begin
+      fail("light traffic: ACTIVE never showed cluster 0 working");
+    end
+    $display("light traffic: %0d segments, cluster 0 seen working in %0d reads of ACTIVE", released, busy_reads);
+  endtask
+
+  task automatic test_idle();
+    bit [63:0] active;
+    start(4, 4, 16);
+    wait_cycles(40);
+    $display("FIGURE idle_from_ns %0.1f", $realtime);
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      read_register(NODE_TOP, REGISTER_ACTIVE, active);
+      if (active[9:0] != 0) begin
+        fail($sformatf("idle: ACTIVE reads %h", active));
+      end
+      wait_ring(16);
+    end
+    $display("FIGURE idle_to_ns %0.1f", $realtime);
+    if (released != 0) begin
+      fail("idle: a verdict left with no traffic");
+    end
+  endtask
+
+  task automatic test_core_reset();
+    bit [63:0] value;
+    bit [63:0] care;
+    bit [63:0] written [$];
+    int nodes[$];
+    int spaces[$];
+    int addresses[$];
+    int started;
+    bit performed;
+    bit [15:0] frames[$];
+    int identifier;
+
+    start(4, 4, 16);
+    load_rules();
+    traffic_flows = 24;
+    segments_target = 700;
+    traffic_on = 1;
+    wait_cycles(1200);
+
+    // writes that a reset in mid-traffic cuts
+    for (int access = 0; access < 4; access++) begin
+      int space;
+      int address;
+      rules.unused_location(space, address);
+      nodes.push_back(access == 3 ? NODE_BROADCAST : access);
+      spaces.push_back(space);
+      addresses.push_back(address);
+      written.push_back(random.next());
+      ring_write(nodes[access], space, address, random.next());
+    end
+    ring_settle();
+    engine.core_mode = DOMAIN_UNCERTAIN;
+    started = ring_started;
+    foreach (nodes[access]) begin
+      ring_write(nodes[access], spaces[access], addresses[access], written[access]);
+    end
+    while (ring_started < started + 2) begin
+      @(posedge ring_clk);
+    end
+    wait_ring(2);
+    @(negedge clk);
+    rst_n = 0;
+    $display("core reset asserted at cycle %0d with %0d segments in the block", cycle, order.size());
+    traffic_on = 0;
+    ring_settle();
+    engine.core_mode = DOMAIN_IN_RESET;
+
+    // accesses that arrive in reset are dropped
+    ring_write(2, SPACE_TABLE + 1, 31 * 16 + 15, random.next());
+    ring_write(NODE_TOP, SPACE_REGISTERS, REGISTER_DISPATCH_ENABLE, 64'h3);
+    ring_settle();
+    engine.core_mode = DOMAIN_UNCERTAIN;
+    wait_ring(4);
+
+    // first beats held through the reset on both ports
+    keep_through_reset = 1;
+    for (int port = 0; port < 2; port++) begin
+      rxe_flow flow;
+      flow = take_flow();
+      send_segment(port, flow, 16);
+    end
+    first_accept_edge[0] = -1;
+    first_accept_edge[1] = -1;
+    wait_cycles(4);
+
+    // a ring read waits for the release and goes in its first ring cycle
+    ring_pause = 1;
+    frames.push_back(make_header(0, 0, SPACE_TABLE, 0));
+    ring_send(frames, identifier);
+    @(negedge clk);
+    rst_n = 1;
+    engine.core_mode = DOMAIN_RUNNING;
+    ring_pause = 0;
+    ring_fetch(0, value, care);
+    if (care != '1 || value != rules.table_entry[0][0]) begin
+      fail($sformatf("read in the first ring cycle after core reset: %h, expected %h", value, rules.table_entry[0][0]));
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (first_accept_edge[port] != 4) begin
+        fail($sformatf("port %0d: first beat held through core reset accepted at edge %0d after release, expected edge 4", port,
+                       first_accept_edge[port]));
+      end
+    end
+    keep_through_reset = 0;
+    traffic_on = 1;
+
+    // registers back at reset values, dropped accesses flagged
+    expect_register(NODE_TOP, REGISTER_DISPATCH_ENABLE, 16'hF, 16'hFFFF, "DISPATCH_ENABLE after core reset");
+    expect_register(NODE_TOP, REGISTER_GATE_FORCE, 16'h0, 16'hFFFF, "GATE_FORCE after core reset");
+    expect_register(2, REGISTER_STATUS, 16'h1, 16'h1, "cluster 2 STATUS after an access in core reset");
+    expect_register(NODE_TOP, REGISTER_STATUS, 16'h1, 16'h1, "top STATUS after an access in core reset");
+
+    // cut accesses: performed once or not at all, flagged when not
+    foreach (nodes[access]) begin
+      int first_node;
+      int last_node;
+      first_node = nodes[access] == NODE_BROADCAST ? 0 : nodes[access];
+      last_node = nodes[access] == NODE_BROADCAST ? CLUSTERS - 1 : nodes[access];
+      for (int node = first_node; node <= last_node; node++) begin
+        if (engine.contents.has_choice(node, spaces[access], addresses[access])) begin
+          settle_location(node, spaces[access], addresses[access], performed);
+          if (!performed) begin
+            expect_register(node, REGISTER_STATUS, 16'h1, 16'h1, "STATUS after an access lost to core reset");
+          end
+        end
+      end
+    end
+    for (int node = 0; node < NODES; node++) begin
+      ring_write(node, SPACE_REGISTERS, REGISTER_STATUS, 64'h3);
+      engine.status_care[node][STATUS_DROPPED] = 1;
+    end
+    ring_settle();
+    for (int node = 0; node < NODES; node++) begin
+      expect_register(node, REGISTER_STATUS, 16'h0, 16'h3, "STATUS after clearing");
+    end
+
+    read_back_rules(6);
+    wait_traffic_done(30000);
+    $display("core reset: %0d verdicts checked", released);
+  endtask
+
+  task automatic test_ring_reset();
+    bit [63:0] value;
+    bit [63:0] care;
+    bit [63:0] written [$];
+    int spaces[$];
+    int addresses[$];
+    int started;
+    bit performed;
+    bit [15:0] frames[$];
+    int identifier;
+
+    start(4, 4, 16);
+    load_rules();
+    ring_write(NODE_TOP, SPACE_REGISTERS, REGISTER_DISPATCH_ENABLE, 64'h7);
+    ring_settle();
+    traffic_flows = 24;
+    segments_target = 600;
+    traffic_on = 1;
+    wait_cycles(800);
+
+    // table writes cut by a ring reset in mid-traffic
+    for (int access = 0; access < 3; access++) begin
+      int space;
+      int address;
+      rules.unused_location(space, address);
+      spaces.push_back(space);
+      addresses.push_back(address);
+      written.push_back(random.next());
+      ring_write(access, space, address, random.next());
+    end
+    ring_settle();
+    engine.ring_mode = DOMAIN_UNCERTAIN;
+    started = ring_started;
+    foreach (spaces[access]) begin
+      ring_write(access, spaces[access], addresses[access], written[access]);
+    end
+    while (ring_started < started + 2) begin
+      @(posedge ring_clk);
+    end
+    wait_ring(2);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    $display("ring reset asserted at cycle %0d with %0d segments in the block", cycle, order.size());
+    ring_queue.delete();
+    engine.ring_reset();
+    wait_ring(6);
+
+    // a read in the first ring cycle after the release, and a fetch of a cleared read register
+    frames.push_back(make_header(1, 0, SPACE_TABLE + 2, 16 + 1));
+    ring_send(frames, identifier);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    engine.ring_mode = DOMAIN_RUNNING;
+    ring_fetch(1, value, care);
+    if (care != '1 || value != rules.table_entry[2][17]) begin
+      fail($sformatf("read in the first ring cycle after ring reset: %h, expected %h", value, rules.table_entry[2][17]));
+    end
+    ring_fetch(3, value, care);
+    if (value != 0) begin
+      fail($sformatf("read data register of cluster 3 after ring reset: %h", value));
+    end
+
+    for (int node = 0; node < NODES; node++) begin
+      expect_register(node, REGISTER_STATUS, 16'h0, 16'h3F3, "STATUS after ring reset");
+    end
+    expect_register(NODE_TOP, REGISTER_DISPATCH_ENABLE, 16'h7, 16'hFFFF, "DISPATCH_ENABLE across ring reset");
+
+    foreach (spaces[access]) begin
+      if (engine.contents.has_choice(access, spaces[access], addresses[access])) begin
+        settle_location(access, spaces[access], addresses[access], performed);
+        $display("write to cluster %0d cut by ring reset: %s", access, performed ? "performed" : "not performed");
+      end
+    end
+    read_back_rules(4);
+    wait_traffic_done(30000);
+    $display("ring reset: %0d verdicts checked", released);
+  endtask
+
+  task automatic test_ring_access();
+    bit [63:0] value;
+    bit [63:0] care;
+    bit [63:0] data;
+    bit [15:0] frames[$];
+    int identifier;
+    int space;
+    int address;
+    int neighbour;
+
+    start(4, 4, 16);
+    load_rules();
+    traffic_flows = 8;
+    outstanding_limit = 2;
+    segments_target = 200;
+    traffic_on = 1;
+
+    // loaded entries in every cluster
+    read_back_rules(12);
+
+    // one cluster alone
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      rules.unused_location(space, address);
+      ring_write(cluster, space, address, random.next());
+      ring_read(cluster, space, address, value, care);
+      ring_read((cluster + 1) % CLUSTERS, space, address, value, care);
+    end
+    address = rules.unused_byte();
+    ring_write(2, SPACE_CLASS, address, 64'h1234);
+    ring_read(2, SPACE_CLASS, address, value, care);
+
+    // top registers
+    ring_write(NODE_TOP, SPACE_REGISTERS, REGISTER_DISPATCH_ENABLE, 64'hFFF5);
+    ring_write(NODE_TOP, SPACE_REGISTERS, REGISTER_ACTIVE, 64'hFFFF);
+    ring_write(NODE_TOP, SPACE_REGISTERS, 5, 64'hFFFF);
+    ring_settle();
+    expect_register(NODE_TOP, REGISTER_DISPATCH_ENABLE, 16'h5, 16'hFFFF, "DISPATCH_ENABLE written 0xFFF5");
+    expect_register(NODE_TOP, 5, 16'h0, 16'hFFFF, "unlisted top register");
+    expect_register(NODE_TOP, 9'h1FF, 16'h0, 16'hFFFF, "unlisted top register");
+    expect_register(1, 1, 16'h0, 16'hFFFF, "unlisted cluster register");
+    expect_register(3, 9'h100, 16'h0, 16'hFFFF, "unlisted cluster register");
+
+    // the top ignores broadcast
+    ring_write(NODE_BROADCAST, SPACE_REGISTERS, REGISTER_DISPATCH_ENABLE, 64'h2);
+    ring_settle();
+    expect_register(NODE_TOP, REGISTER_DISPATCH_ENABLE, 16'h5, 16'hFFFF, "DISPATCH_ENABLE after a broadcast write");
+    wait_traffic_done(30000);
+
+    // clock gates held open by GATE_FORCE
+    ring_write(NODE_TOP, SPACE_REGISTERS, REGISTER_GATE_FORCE, 64'hA);
+    ring_settle();
+    wait_ring(2);
+    expect_register(NODE_TOP, REGISTER_ACTIVE, 16'hA, 16'h3FF, "ACTIVE with GATE_FORCE 0xA");
+    ring_write(NODE_TOP, SPACE_REGISTERS, REGISTER_GATE_FORCE, 64'h0);
+    ring_settle();
+    wait_ring(2);
+    expect_register(NODE_TOP, REGISTER_ACTIVE, 16'h0, 16'h3FF, "ACTIVE with GATE_FORCE 0");
+
+    // OVERRUN: a packet one idle cycle after the previous access of its node
+    rules.unused_location(space, address);
+    neighbour = address + 1 - 2 * (address % 2);
+    ring_write(1, space, neighbour, random.next());
+    ring_settle();
+    ring_write(1, space, address, random.next());
+    frames.delete();
+    frames.push_back(make_header(1, 1, space, neighbour));
+    for (int frame = 0; frame < 4; frame++) begin
+      frames.push_back(16'(random.next()));
+    end
+    ring_send(frames, identifier, 0, 1);
+    ring_settle();
+    wait_ring(RING_SPACING);
+    ring_read(1, space, address, value, care);
+    ring_read(1, space, neighbour, value, care);
+    expect_register(1, REGISTER_STATUS, 16'h2, 16'h3, "cluster 1 STATUS after a packet too close to the previous one");
+    ring_write(1, SPACE_REGISTERS, REGISTER_STATUS, 64'h2);
+    ring_settle();
+    expect_register(1, REGISTER_STATUS, 16'h0, 16'h3, "cluster 1 STATUS after clearing OVERRUN");
+
+    // malformed packets pass unchanged and change nothing
+    rules.unused_location(space, address);
+    frames.delete();
+    frames.push_back(make_header(0, 1, space, address));
+    frames.push_back(16'hDEAD);
+    frames.push_back(16'hBEEF);
+    ring_send(frames, identifier);
+    frames.delete();
+    frames.push_back(make_header(0, 1, SPACE_RESERVED, address));
+    for (int frame = 0; frame < 4; frame++) begin
+      frames.push_back(16'(random.next()));
+    end
+    ring_send(frames, identifier);
+    frames.delete();
+    frames.push_back(make_header(2, 1, SPACE_FETCH, 0));
+    for (int frame = 0; frame < 4; frame++) begin
+      frames.push_back(16'(random.next()));
+    end
+    ring_send(frames, identifier);
+    frames.delete();
+    frames.push_back(make_header(NODE_BROADCAST, 0, SPACE_FETCH, 0));
+    for (int frame = 0; frame < 4; frame++) begin
+      frames.push_back(16'(random.next()));
+    end
+    ring_send(frames, identifier);
+    ring_settle();
+    ring_read(0, space, address, value, care);
+    ring_read(0, SPACE_RESERVED, address, value, care);
+    if (engine.packets_ignored < 5) begin
+      fail($sformatf("only %0d packets were ignored by the model", engine.packets_ignored));
+    end
+    $display("ring access: %0d packets applied, %0d ignored, %0d verdicts checked", engine.packets_applied, engine.packets_ignored,
+             released);
+  endtask
+
+  task automatic test_long_segment();
+    longint first;
+    real rate;
+    longint bytes;
+    start(4, 4, 16);
+    load_rules();
+    traffic_flows = 8;
+    length_min = PAYLOAD_BYTES + 1;
+    length_max = 4 * PAYLOAD_BYTES;
+    segments_target = 48;
+    traffic_on = 1;
+    first = cycle;
+    wait_traffic_done(60000);
+    bytes = 0;
+    foreach (release_bytes[index]) begin
+      bytes += release_bytes[index];
+    end
+    rate = real'(bytes) * 8.0 / (real'(cycle - first) * clock_period);
+    $display("long segments: %0d segments of %0d to %0d bytes, %0d bytes in %0d cycles", released, length_min, length_max, bytes,
+             cycle - first);
+    $display("FIGURE long_segment_gbps %0.3f", rate);
+  endtask
+
+  task automatic test_backpressure();
+    start(4, 4, 16);
+    load_rules();
+    traffic_flows = 32;
+    segments_target = 500;
+    traffic_on = 1;
+    fork
+      begin
+        while (released < segments_target) begin
+          @(negedge clk);
+          m_tready = random.chance(random.range(0, 3) == 0 ? 90 : 30);
+        end
+        m_tready = 1;
+      end
+      wait_traffic_done(60000);
+    join
+  endtask
+
+  task automatic test_verdict_full();
+    bit [63:0] active;
+    int waited;
+    start(4, 4, 16);
+    load_rules();
+    @(negedge clk);
+    m_tready = 0;
+    traffic_flows = 40;
+    length_min = 16;
+    length_max = 16;
+    segments_target = ROB_ENTRIES - 2;
+    traffic_on = 1;
+    wait (issued == segments_target);
+    wait_cycles(600);
+    read_register(NODE_TOP, REGISTER_ACTIVE, active);
+    if (active[9:4] != ROB_ENTRIES - 2) begin
+      fail($sformatf("ACTIVE reads %0d verdict entries in use, expected %0d", active[9:4], ROB_ENTRIES - 2));
+    end
+
+    // both ports start together with two entries free
+    traffic_on = 0;
+    ingress_pause[0] = 1;
+    ingress_pause[1] = 1;
+    send_segment(0, take_flow(), 16);
+    send_segment(1, take_flow(), 16);
+    first_accept_cycle[0] = -1;
+    first_accept_cycle[1] = -1;
+    @(negedge clk);
+    ingress_pause[0] = 0;
+    ingress_pause[1] = 0;
+    wait_cycles(40);
+    if (first_accept_cycle[0] < 0 || first_accept_cycle[0] != first_accept_cycle[1]) begin
+      fail($sformatf("with %0d entries free both first beats were due in one cycle: accepted at %0d and %0d", 2,
+                     first_accept_cycle[0], first_accept_cycle[1]));
+    end
+
+    // no room for a third
+    send_segment(0, take_flow(), 16);
+    waited = 0;
+    while (waited < 300 && port_current[0] != null) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(300);
+    if (order.size() != ROB_ENTRIES) begin
+      fail($sformatf("a first beat was accepted with every verdict entry in use: %0d segments held", order.size()));
+    end
+    read_register(NODE_TOP, REGISTER_ACTIVE, active);
+    if (active[9:4] != ROB_ENTRIES) begin
+      fail($sformatf("ACTIVE reads %0d verdict entries in use, expected %0d", active[9:4], ROB_ENTRIES));
+    end
+    segments_target = issued;
+    @(negedge clk);
+    m_tready = 1;
+    wait_traffic_done(20000);
+    $display("full verdict store: %0d verdicts released in order", released);
+  endtask
+
+  task automatic test_gated_latency();
+    bit [63:0] active;
+    int lengths [6] = '{1, 4, 1, 1, 4, 1};
+    int enables [6] = '{4'hF, 4'hF, 4'h4, 4'h2, 4'h8, 4'hF};
+    int budget;
+    start(4, 4, 16);
+    load_rules();
+    foreach (lengths[trial]) begin
+      ring_write(NODE_TOP, SPACE_REGISTERS, REGISTER_DISPATCH_ENABLE, 64'(enables[trial]));
+      ring_settle();
+      wait_gates_closed(20, active);
+      segments_target = issued + 1;
+      send_segment(trial % 2, take_flow(), lengths[trial]);
+      wait_traffic_done(2000);
+      // A four-byte segment adds three bytes of one flow at one byte every two cycles.
+      budget = PORT_LATENCY + 2 * (lengths[trial] - 1);
+      $display("gated cluster, DISPATCH_ENABLE %h, %0d-byte segment on port %0d: TLAST to TVALID %0d cycles (budget %0d)",
+               enables[trial], lengths[trial], trial % 2, last_latency, budget);
+      if (last_latency > budget) begin
+        fail($sformatf("%0d-byte segment to a gated cluster took %0d cycles from TLAST to TVALID, budget %0d", lengths[trial],
+                       last_latency, budget));
+      end
+    end
+  endtask
+
+  task automatic test_ingress_gaps();
+    rxe_flow held;
+    start(4, 4, 16);
+    load_rules();
+    gap_percent = 25;
+    gap_length = 40;
+    between_gap = 6;
+    traffic_flows = 16;
+    length_min = 8;
+    length_max = SEGMENT_BYTES;
+    segments_target = 260;
+    traffic_on = 1;
+    wait_cycles(600);
+
+    // port 0 holds a segment half-sent while port 1 cycles through every context
+    port_enable[0] = 0;
+    wait (port_queue[0].size() == 0 && port_current[0] == null);
+    gap_percent = 0;
+    ingress_pause[0] = 0;
+    send_segment(0, take_flow(), SEGMENT_BYTES);
+    wait (port_current[0] != null && port_offset[0] >= 12);
+    gap_length = 0;
+    port_gap[0] = 800;
+    wait_cycles(900);
+    gap_percent = 25;
+    gap_length = 40;
+    port_enable[0] = 1;
+    wait_traffic_done(60000);
+    $display("ingress gaps: %0d verdicts checked", released);
+  endtask
+
+  task automatic test_mbist();
+    bit [63:0] value;
+    longint started;
+    longint duration;
+    start(4, 4, 16);
+    @(negedge clk);
+    mbist_en = 1;
+    started = cycle;
+    while (!mbist_done && cycle - started < 12000) begin
+      @(posedge clk);
+      if (mbist_fail && !mbist_done) begin
+        fail("mbist_fail without mbist_done");
+      end
+    end
+    duration = cycle - started;
+    $display("memory BIST: done after %0d cycles, mbist_fail %b", duration, mbist_fail);
+    if (!mbist_done) begin
+      fail("mbist_done never rose");
+    end
+    if (duration < 10 * 512 || duration > 10 * 512 + 256) begin
+      fail($sformatf("memory BIST took %0d cycles, a March C- pass of 512 words takes 10 x 512 and a few", duration));
+    end
+    if (mbist_fail) begin
+      fail("mbist_fail on fault-free macros");
+    end
+    for (int node = 0; node < NODES; node++) begin
+      expect_register(node, REGISTER_STATUS, 16'h8, node == NODE_TOP ? 16'h1F8 : 16'h3F8, "STATUS after a passing BIST");
+    end
+    if (!mbist_done) begin
+      fail("mbist_done fell with mbist_en high");
+    end
+    @(negedge clk);
+    mbist_en = 0;
+    wait_cycles(4);
+    if (mbist_done || mbist_fail) begin
+      fail($sformatf("mbist_done %b mbist_fail %b after mbist_en fell", mbist_done, mbist_fail));
+    end
+    for (int node = 0; node < NODES; node++) begin
+      engine.status_care[node][STATUS_MBIST_DONE] = 0;
+      expect_register(node, REGISTER_STATUS, 16'h0, node == NODE_TOP ? 16'h1F0 : 16'h3F0, "STATUS fail bits after BIST");
+    end
+
+    // tables are overwritten by the pass and loaded again
+    engine.forget_tables();
+    load_rules();
+    traffic_flows = 16;
+    segments_target = 120;
+    traffic_on = 1;
+    wait_traffic_done(20000);
+    $display("after BIST: %0d verdicts checked", released);
+  endtask
+
+  // RUN
+  initial begin
+    longint limit;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, clock_period);
+    case (test_name)
+      "workload": test_workload();
+      "one_busy": test_one_busy();
+      "idle": test_idle();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "ring_access": test_ring_access();
+      "long_segment": test_long_segment();
+      "backpressure": test_backpressure();
+      "verdict_full": test_verdict_full();
+      "gated_latency": test_gated_latency();
+      "ingress_gaps": test_ingress_gaps();
+      "mbist": test_mbist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    if (order.size() != 0) begin
+      fail($sformatf("%0d segments still wait for their verdicts", order.size()));
+    end
+    finish();
+  end
+
+  // WATCHDOG
+  initial begin
+    longint limit_ns;
+    limit_ns = 2_000_000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns * 1ns);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, limit_ns));
+    finish();
+  end
+
+endmodule
