@@ -241,6 +241,18 @@ module rxe_ring_bridge #(
     .q(request_sync)
   );
 
+  // The synchronizer shows its reset value for two cycles after the core reset,
+  // so the request is not looked at until it shows a sampled value.
+  logic [1:0] settle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_q <= '0;
+    end else if (settle_q != 2'd2) begin
+      settle_q <= settle_q + 2'd1;
+    end
+  end
+
   // A request already high when the core leaves reset may have been served before
   // the reset, so it is acknowledged as dropped and not performed again.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -252,7 +264,9 @@ module rxe_ring_bridge #(
       command_valid <= 1'b0;
     end else begin
       command_valid <= 1'b0;
-      if (!request_sync) begin
+      if (settle_q != 2'd2) begin
+        seen_low_q <= 1'b0;
+      end else if (!request_sync) begin
         seen_low_q <= 1'b1;
         ack_q <= 1'b0;
       end else if (!ack_q && !busy_q) begin
