@@ -73,39 +73,58 @@ set_load 0.010 [all_outputs]
 
 # PORT BUDGETS
 
-# Every port is registered on both sides of the boundary, so a boundary path runs from a flop in the top,
-# along at most 400 um of strip and pin wiring, to a flop behind the pin here. Its fixed parts come to
-# about 1.2 ns at the slow corner (clock to output 0.45 ns, setup 0.15 ns, two repeated wires of 0.3 ns),
-# so splitting the period in half leaves each side about 3.9 ns after uncertainty. Each port is given 50%
-# of the period of the registers that it serves.
+# Every port is registered on both sides of the boundary. A core port's path runs from a flop in the
+# top, along at most 400 um of strip and pin wiring, to a flop behind the pin here. Its fixed parts come
+# to about 1.2 ns at the slow corner (clock to output 0.45 ns, setup 0.15 ns, two repeated wires of
+# 0.3 ns), so half the period is given to either side, which leaves each about 3.9 ns after uncertainty.
+# The ring instead runs from one cluster's output flop straight to the next cluster's input flop, across
+# a channel, so the cluster keeps 30% of the ring period on each side and 40% is left to the wire.
+# scan_out goes from the last flop of a chain straight to a port of the top, so the cluster keeps only
+# a quarter of the period there.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set core_budget [expr {0.5 * $core_period}]
+set ring_budget 28.0
+set scan_out_budget [expr {0.75 * $core_period}]
 
 if {$timing_mode eq "scan_shift"} {
-    set shift_inputs [all_inputs -no_clocks]
+    set shift_inputs [get_ports * -filter "direction == input && name !~ ring_in_* && name != clk"]
+    set shift_outputs [get_ports * -filter "direction == output && name !~ ring_out_* && name !~ scan_out*"]
     set_input_delay {*}$outside -max $core_budget $shift_inputs
     set_input_delay {*}$outside -min 0.0 $shift_inputs
-    set_output_delay {*}$outside -max $core_budget [all_outputs]
-    set_output_delay {*}$outside -min 0.0 [all_outputs]
+    set_output_delay {*}$outside -max $core_budget $shift_outputs
+    set_output_delay {*}$outside -min 0.0 $shift_outputs
+    set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+    set_input_delay {*}$outside -max $ring_budget [get_ports ring_in_*]
+    set_input_delay {*}$outside -min 0.0 [get_ports ring_in_*]
+    set_output_delay {*}$outside -max $ring_budget [get_ports ring_out_*]
+    set_output_delay {*}$outside -min 0.0 [get_ports ring_out_*]
 } else {
     # core side
     set core_inputs [get_ports {rst_n disp_* test_mode scan_en scan_in[*] mbist_en}]
-    set core_outputs [get_ports {cred_* vrd_* busy scan_out[*] mbist_done mbist_fail}]
+    set core_outputs [get_ports {cred_* vrd_* busy mbist_done mbist_fail}]
     set_input_delay {*}$outside -max $core_budget $core_inputs
     set_input_delay {*}$outside -min 0.0 $core_inputs
     set_output_delay {*}$outside -max $core_budget $core_outputs
     set_output_delay {*}$outside -min 0.0 $core_outputs
+    set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
     # ring side
     set ring_outside [at_mean_arrival ring_clk]
-    set ring_budget 20.0
     set ring_inputs [get_ports {ring_rst_n ring_in_* node_id[*]}]
-    set ring_outputs [get_ports {ring_out_* wake}]
+    set ring_outputs [get_ports ring_out_*]
     set_input_delay {*}$ring_outside -max $ring_budget $ring_inputs
     set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
     set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
     set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
+
+    # wake is synchronized into clk in the top, which bounds the whole crossing to one core period. The
+    # cluster keeps half of that, so its output delay leaves only half a core period of the ring period.
+    set wake_budget [expr {40.0 - 0.5 * $core_period}]
+    set_output_delay {*}$ring_outside -max $wake_budget [get_ports wake]
+    set_output_delay {*}$ring_outside -min 0.0 [get_ports wake]
 
     # CLOCK CROSSINGS
 

@@ -1,1 +1,72 @@
-# Rules of the top level.
+TOP_LEVEL := $(BUILD)/rxe_top
+TOP_DESIGN := rxe_top
+TOP_SDC ?= constraints/rxe_top/func.sdc
+TOP_SDC_FILES := $(TOP_SDC) $(wildcard constraints/rxe_top/*.tcl)
+TOP_FLOW := flow/top/config.tcl $(wildcard flow/common/*.tcl)
+
+# The cluster's own units stay out of the top's synthesis, which sees the cluster only
+# through its views.
+CLUSTER_UNITS := rtl/rxe_cluster.sv rtl/rxe_lane.sv rtl/rxe_classifier.sv rtl/rxe_flow_buffer.sv \
+  rtl/rxe_verdict_builder.sv rtl/rxe_ring_node.sv rtl/rxe_bist_ctrl.sv rtl/rxe_table_ram.sv \
+  rtl/rxe_class_ram.sv
+TOP_RTL := rtl/rxe_pkg.sv $(filter-out rtl/rxe_pkg.sv $(CLUSTER_UNITS),$(sort $(wildcard rtl/*.sv)))
+
+# Views of the cluster: its abstract, or the placeholder written from the planned size and
+# port budgets (CLUSTER_VIEWS=$(PLACEHOLDER_VIEWS)) while the cluster is not yet placed.
+PLACEHOLDER_VIEWS ?= $(BUILD)/flow_b/cluster
+CLUSTER_VIEWS ?= $(CLUSTER)
+CLUSTER_VIEW_LEF := $(CLUSTER_VIEWS)/rxe_cluster.lef
+CLUSTER_VIEW_LIB := $(CLUSTER_VIEWS)/rxe_cluster_slow.lib
+
+top_env = FLOW_DIR=flow DESIGN_TOP=$(TOP_DESIGN) RESULTS=$(TOP_LEVEL) SDC=$(TOP_SDC) \
+  CLUSTER_LEF=$(CLUSTER_VIEW_LEF) CLUSTER_LIB=$(CLUSTER_VIEW_LIB)
+
+.PHONY: synth-top floorplan-top place-top cluster-placeholder clean-top
+all: place-top
+
+synth-top: $(TOP_LEVEL)/1_synth.v
+floorplan-top: $(TOP_LEVEL)/3_pdn.odb
+place-top: $(TOP_LEVEL)/4_place.odb
+cluster-placeholder: $(PLACEHOLDER_VIEWS)/rxe_cluster.lef
+
+$(PLACEHOLDER_VIEWS)/rxe_cluster.lef $(PLACEHOLDER_VIEWS)/rxe_cluster_slow.lib &: flow/top/cluster_placeholder.tcl
+	tclsh $< $(PLACEHOLDER_VIEWS)
+
+# SYNTHESIS
+$(TOP_LEVEL)/1_synth.sha: FORCE
+	$(call hash_inputs,$(SYNTH) $(SYNTH_PARAMETERS),$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB))
+
+$(TOP_LEVEL)/1_synth.v: $(TOP_LEVEL)/1_synth.sha $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB)
+	DESIGN_TOP=$(TOP_DESIGN) RTL_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_RESULTS=$(TOP_LEVEL) SYNTH_NETLIST=$@ SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	  SYNTH_EXTRA_LIBS=$(CLUSTER_VIEW_LIB) SYNTH_EXTRA_LEFS=$(CLUSTER_VIEW_LEF) \
+	  $(SYNTH) > $(TOP_LEVEL)/1_synth.log 2>&1 || { tail -20 $(TOP_LEVEL)/1_synth.log; exit 1; }
+	@cat $(TOP_LEVEL)/synth_count.txt
+
+# FLOORPLAN, SCAN FLOPS AND POWER GRID
+$(TOP_LEVEL)/2_floorplan.sha: $(TOP_LEVEL)/1_synth.v FORCE
+	$(call hash_inputs,$(PNR),$< $(TOP_SDC_FILES) $(TOP_FLOW) flow/top/floorplan.tcl $(CLUSTER_VIEW_LEF))
+
+$(TOP_LEVEL)/2_floorplan.odb: $(TOP_LEVEL)/2_floorplan.sha
+	$(top_env) NETLIST=$(TOP_LEVEL)/1_synth.v $(PNR) flow/top/floorplan.tcl > $(TOP_LEVEL)/2_floorplan.log 2>&1 \
+	  || { tail -20 $(TOP_LEVEL)/2_floorplan.log; exit 1; }
+	@grep '^floorplan:' $(TOP_LEVEL)/2_floorplan.log
+
+$(TOP_LEVEL)/3_pdn.sha: $(TOP_LEVEL)/2_floorplan.odb FORCE
+	$(call hash_inputs,$(PNR),$< $(TOP_SDC_FILES) $(TOP_FLOW) flow/top/pdn.tcl)
+
+$(TOP_LEVEL)/3_pdn.odb: $(TOP_LEVEL)/3_pdn.sha
+	$(top_env) INPUT_ODB=$(TOP_LEVEL)/2_floorplan.odb $(PNR) flow/top/pdn.tcl > $(TOP_LEVEL)/3_pdn.log 2>&1 \
+	  || { tail -20 $(TOP_LEVEL)/3_pdn.log; exit 1; }
+
+# PLACEMENT, SCAN CHAINS AND REPAIR
+$(TOP_LEVEL)/4_place.sha: $(TOP_LEVEL)/3_pdn.odb FORCE
+	$(call hash_inputs,$(PNR),$< $(TOP_SDC_FILES) $(TOP_FLOW) flow/top/place.tcl $(CLUSTER_VIEW_LIB))
+
+$(TOP_LEVEL)/4_place.odb: $(TOP_LEVEL)/4_place.sha
+	$(top_env) INPUT_ODB=$(TOP_LEVEL)/3_pdn.odb $(PNR) flow/top/place.tcl > $(TOP_LEVEL)/4_place.log 2>&1 \
+	  || { tail -20 $(TOP_LEVEL)/4_place.log; exit 1; }
+	@grep -E '^(place|scan):' $(TOP_LEVEL)/4_place.log
+
+clean-top:
+	rm -rf $(TOP_LEVEL)

@@ -1,0 +1,216 @@
+source $::env(FLOW_DIR)/common/libraries.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/top/config.tcl
+
+read_libraries slow
+read_lef $::env(CLUSTER_LEF)
+read_liberty $::env(CLUSTER_LIB)
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} {
+    set row_height [expr {[$found getHeight] / double($dbu)}]
+    set site_width [expr {[$found getWidth] / double($dbu)}]
+  }
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc box_dbu {box} {
+  return [lmap value $box { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }]
+}
+
+# CLUSTERS BY NUMBER
+set clusters {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![regexp $cluster_number_pattern [$inst getName] -> number]} {
+    error "no cluster number in [$inst getName]"
+  }
+  dict set clusters $number $inst
+}
+if {[dict size $clusters] != 4} {
+  error "expected four cluster instances, found [dict size $clusters]"
+}
+set clusters [lsort -stride 2 -integer -index 0 $clusters]
+set cluster_master [[dict get $clusters 0] getMaster]
+set cluster_width [microns [$cluster_master getWidth]]
+set cluster_height [microns [$cluster_master getHeight]]
+
+# OUTLINE
+# A row of four clusters with channels between them, the strip above the row and the
+# column east of it. Cluster origins sit on the site grid and the row grid.
+set cluster_pitch [snap_up [expr {$cluster_width + $channel_width}] $site_width]
+set cluster_y [snap_up $edge_margin $row_height]
+set row_right [expr {3 * $cluster_pitch + $cluster_width}]
+set strip_bottom [expr {$cluster_y + $cluster_height}]
+set die_width [snap_up [expr {$row_right + $column_width}] $site_width]
+set die_height [snap_up [expr {$strip_bottom + $strip_height + $edge_margin}] $row_height]
+puts [format "floorplan: die %.2f x %.2f um (%.2f:1), clusters %.2f x %.2f um at a pitch of %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $cluster_width $cluster_height $cluster_pitch]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site $site
+source $::env(FLOW_DIR)/common/tracks.tcl
+
+# CLUSTER PLACEMENT
+# Pins face north, toward the strip, in every copy.
+dict for {number inst} $clusters {
+  set x [expr {$number * $cluster_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $cluster_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $cluster_halo -halo_width_y $cluster_halo
+
+# KEEP-OUT
+# The process monitor's area fills the column's width from the south edge, so it stays in
+# the south half and off the die's centre. It takes no cells and no wires below TopMetal2.
+set keepout_height [snap_up [expr {$keepout_share * $die_width * $die_height / ($die_width - $row_right)}] $row_height]
+set keepout [list $row_right 0.0 $die_width $keepout_height]
+if {$keepout_height > $die_height / 2} {
+  error "keep-out of $keepout_height um reaches past the south half"
+}
+create_blockage -region $keepout
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}[box_dbu $keepout]
+}
+
+# Rows inside the keep-out would still carry supply rails, so they go.
+lassign [box_dbu $keepout] keep_x1 keep_y1 keep_x2 keep_y2
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $keep_x1 && [$box yMin] < $keep_y2} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts [format "floorplan: keep-out %.2f x %.2f um (%.1f%% of the die), %d rows removed" \
+  [expr {$die_width - $row_right}] $keepout_height \
+  [expr {100.0 * ($die_width - $row_right) * $keepout_height / ($die_width * $die_height)}] $removed]
+
+# CHANNELS
+# Only repeaters, the ring's upright run and supply straps belong between the clusters.
+# A soft blockage keeps the global placer's logic out and still lets repair put buffers in.
+for {set number 0} {$number < 3} {incr number} {
+  set left [expr {$number * $cluster_pitch + $cluster_width}]
+  create_blockage -soft -region [list $left $cluster_y [expr {$left + $cluster_pitch - $cluster_width}] $strip_bottom]
+}
+
+# REGIONS
+# Boundary registers sit above their cluster's pins, ingress at the west end of the strip,
+# and the verdict store and egress in the column above the keep-out.
+proc make_region {name box members} {
+  set block [ord::get_db_block]
+  if {[llength $members] == 0} {
+    puts "floorplan: no cells for region $name"
+    return
+  }
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[box_dbu $box]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  lassign $box x1 y1 x2 y2
+  puts [format "floorplan: region %s holds %d cells, %.0f um2 in %.0f um2 (%.0f%%)" $name \
+    [llength $members] $area [expr {($x2 - $x1) * ($y2 - $y1)}] [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
+}
+
+set members {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp $boundary_pattern $name -> number]} {
+    dict lappend members boundary_$number $inst
+  } elseif {[regexp $ingress_pattern $name]} {
+    dict lappend members ingress $inst
+  } elseif {[regexp $verdict_pattern $name]} {
+    dict lappend members verdict $inst
+  }
+}
+# The global placer keeps every other cell out of a region, so each region is only as
+# large as its members need.
+set band_top [expr {$strip_bottom + $boundary_band}]
+dict for {number inst} $clusters {
+  set x [expr {$number * $cluster_pitch}]
+  set box [list $x $strip_bottom [expr {$x + $cluster_width}] $band_top]
+  make_region boundary_$number $box [expr {[dict exists $members boundary_$number] ? [dict get $members boundary_$number] : {}}]
+}
+make_region ingress [list 0.0 $band_top $ingress_width [expr {$die_height - $edge_margin}]] \
+  [expr {[dict exists $members ingress] ? [dict get $members ingress] : {}}]
+make_region verdict [list $row_right $keepout_height $die_width [expr {$die_height - $edge_margin}]] \
+  [expr {[dict exists $members verdict] ? [dict get $members verdict] : {}}]
+
+# CLOCK GATES
+# Each cluster's gate stands in the strip right above the cluster's clk pin, so that the
+# gated branch is short and alike for all four.
+dict for {number inst} $clusters {
+  set net [[$inst findITerm clk] getNet]
+  set gate {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set gate [$term getInst]
+    }
+  }
+  if {$gate eq {} || ![string match sg13g2_*gcp* [[$gate getMaster] getName]]} {
+    error "no clock gate drives the clk pin of [$inst getName]"
+  }
+  set pin_x [microns [[[$inst findITerm clk] getBBox] xCenter]]
+  set gate_width [microns [[$gate getMaster] getWidth]]
+  set x [snap [expr {$pin_x - $gate_width / 2}] $site_width]
+  set y [expr {[snap_up [expr {$strip_bottom + $cluster_halo}] $row_height] + $row_height}]
+  set orient R0
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == round($y * $dbu)} {
+      set orient [$row getOrient]
+    }
+  }
+  $gate setOrient $orient
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus FIRM
+  puts [format "floorplan: clock gate %s at %.2f %.2f above the clk pin of %s" [$gate getName] $x $y [$inst getName]]
+}
+
+# PINS
+# Ingress on the west edge of the strip, verdicts on the east edge above the keep-out, the
+# ring at the south mouth of one channel, and clock, reset and test pins on the north edge.
+set strip_span [format "%.1f-%.1f" $strip_bottom [expr {$die_height - $edge_margin}]]
+set_io_pin_constraint -region left:$strip_span -pin_names [get_ports {s0_axis_* s1_axis_*}]
+set_io_pin_constraint -region [format "right:%.1f-%.1f" [expr {$keepout_height + 10.0}] [expr {$die_height - $edge_margin}]] \
+  -pin_names [get_ports m_axis_*]
+set mouth [expr {$ring_channel * $cluster_pitch + $cluster_width}]
+set_io_pin_constraint -region [format "bottom:%.1f-%.1f" [expr {$mouth + 1.0}] [expr {$mouth + $cluster_pitch - $cluster_width - 1.0}]] \
+  -pin_names [get_ports {ring_clk ring_rst_n ring_in_* ring_out_*}]
+set north_middle [expr {$die_width / 2}]
+set_io_pin_constraint -region [format "top:%.1f-%.1f" [expr {$north_middle - $north_pin_width / 2}] [expr {$north_middle + $north_pin_width / 2}]] \
+  -pin_names [get_ports {clk rst_n test_mode scan_en scan_in* scan_out* mbist_*}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers [list Metal2 $pin_layer_vertical] -min_distance_in_tracks -min_distance 1
+
+# SCAN FLOPS
+# The swap comes before the power grid: the scan replacement crashes on IHP once the grid exists.
+scan_swap_flops $block [get_ports scan_en]
+
+save_stage 2_floorplan

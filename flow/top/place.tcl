@@ -1,0 +1,98 @@
+source $::env(FLOW_DIR)/common/libraries.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/top/config.tcl
+
+read_corner_liberty slow
+read_liberty $::env(CLUSTER_LIB)
+read_db $::env(INPUT_ODB)
+read_sdc $::env(SDC)
+source $::env(LAYER_RC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlygate*}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# Block chain 2k+j runs through chain j of cluster k. The top's own flops are shared out
+# over the eight chains from west to east, so that each group lies above the cluster whose
+# chain it feeds, and each group is threaded in ahead of that cluster's scan input.
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp $cluster_number_pattern [$inst getName] -> number]} {
+    dict set clusters $number $inst
+  }
+}
+set flops {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set per_chain [expr {int(ceil([llength $flops] / double($block_chains)))}]
+set lengths {}
+for {set chain 0} {$chain < $block_chains} {incr chain} {
+  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set members [lsort -integer -index 2 -decreasing $members]
+  set cluster [dict get $clusters [expr {$chain / 2}]]
+  set cluster_in [$cluster findITerm "scan_in\[[expr {$chain % 2}]\]"]
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach flop $members {
+    set inst [lindex $flop 0]
+    set term [$inst findITerm SCD]
+    $term disconnect
+    $term connect $previous
+    set previous [output_net $block $inst Q]
+  }
+  set old [$cluster_in getNet]
+  $cluster_in disconnect
+  $cluster_in connect $previous
+  if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+    odb::dbNet_destroy $old
+  }
+  lappend lengths [llength $members]
+}
+puts "scan: top flops per block chain [join $lengths {, }]"
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+# TIMING
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {fanout slew cap} -digits 3 \
+  > $reports/4_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/4_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+
+# UTILIZATION
+set cell_area 0.0
+set row_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isFiller]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+puts [format "place: WNS %.3f ns, TNS %.3f ns at the slow corner" $wns $tns]
+puts [format "place: %d instances, cell area %.0f um2, %.1f%% of the rows" \
+  [llength [$block getInsts]] $cell_area [expr {100.0 * $cell_area / $row_area}]]
+
+save_stage 4_place
+write_verilog $::env(RESULTS)/4_place.v
