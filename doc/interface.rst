@@ -19,6 +19,7 @@ ROB_ENTRIES       32       verdict entries held in arrival order
 RING_LATENCY      6        ring cycles from ``ring_in`` to ``ring_out``
 RING_SPACING      8        least ring cycles from one packet's header to the next packet's
                            header for the same node (broadcast counts for every cluster)
+FETCH_DELAY       16       least ring cycles from a read's header to its fetch's header
 LATENCY_CYCLES    13       most core cycles from a segment's last byte leaving its flow
                            buffer to TVALID of its verdict, with no older verdict waiting
 PORT_LATENCY      24       most core cycles from the TLAST handshake of a one-byte
@@ -218,9 +219,10 @@ fetch (write 0, space 7)          four, any value: the node replaces them with i
 A packet with too few frames, a space of 6, or a write to space 7 is ignored. The top
 (node 4) has only registers. Broadcast applies to writes and reads of the clusters;
 a broadcast fetch is ignored, and the top ignores broadcast. Packets for one node
-must start at least RING_SPACING ring cycles apart. A packet that arrives while the
-node's previous access is still pending is ignored and sets STATUS.OVERRUN. A fetch
-must start at least RING_SPACING ring cycles after its read.
+must start at least RING_SPACING ring cycles apart. A node holds one access while
+the previous one is still being performed, so packets at that spacing are never
+lost. A packet that arrives while an access is already waiting is ignored and sets
+STATUS.OVERRUN. A fetch must start at least FETCH_DELAY ring cycles after its read.
 
 Table and class map accesses reach the memories through the core domain of their
 cluster. A pending access opens the cluster's clock gate through ``wake``, so a
