@@ -101,11 +101,11 @@ module rxe_reorder
   for (genvar k = 0; k < CLUSTERS; k++) begin : g_write_check
     write_in_use : assert property (
       @(posedge clk) disable iff (!rst_n)
-      write_valid[k] |-> {1'b0, TAG_BITS'(write_tag[k] - head_q[TAG_BITS-1:0])} < entries_used
+      !write_valid[k] || {1'b0, TAG_BITS'(write_tag[k] - head_q[TAG_BITS-1:0])} < entries_used
     );
     write_once : assert property (
       @(posedge clk) disable iff (!rst_n)
-      write_valid[k] |-> !complete_q[write_tag[k]]
+      !write_valid[k] || !complete_q[write_tag[k]]
     );
   end
 
