@@ -154,9 +154,15 @@ Ingress rules
   chosen for it and two verdict entries are free. Both ports may accept a first beat
   in one cycle. Verdicts leave in the order in which first beats were accepted, port
   0 before port 1 within a cycle.
-* Segments of up to SEGMENT_BYTES bytes never stall their port once the first beat
-  is accepted. A longer segment is scanned correctly, but its port stalls whenever
-  its context's buffer is full, until the buffer drains. The flow parser should cut
+* Segments of up to SEGMENT_BYTES bytes never wait for buffer room once the first
+  beat is accepted. A longer segment is scanned correctly, but its port stalls
+  whenever its context's buffer is full, until the buffer drains.
+* The two flows of a cluster share one beat path from the top. When both ports send
+  to one cluster at once, they take turns beat by beat, so each sees TREADY low in
+  every other cycle. The cluster still receives one beat in every cycle, eight times
+  its scan rate.
+* After a one-beat segment, TREADY is low for one cycle while the port's next
+  context is chosen. TREADY falls at most two cycles after ``mbist_en`` rises. The flow parser should cut
   payload into segments of at most SEGMENT_BYTES, each sent with the context of the
   flow's previous verdict.
 * The parser may hold TVALID low inside a segment for any number of cycles. The
