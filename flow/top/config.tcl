@@ -11,7 +11,6 @@ set cluster_number_pattern {([0-9])[^0-9]*$}   ;# last digit of a cluster instan
 # Cells that are held to a part of the strip or the column, by instance name
 set boundary_pattern {g_boundary\\?\[([0-3])\\?\]}
 set ingress_pattern {^u_ingress[01]\.}
-set verdict_pattern {^u_(reorder|egress)\.}
 set ingress_width 250.0                        ;# west end of the strip
 set boundary_band 40.0                         ;# strip height kept for boundary registers
 

@@ -115,8 +115,9 @@ for {set number 0} {$number < 3} {incr number} {
 }
 
 # REGIONS
-# Boundary registers sit above their cluster's pins, ingress at the west end of the strip,
-# and the verdict store and egress in the column above the keep-out.
+# Boundary registers sit above their cluster's pins and ingress at the west end of the strip.
+# The verdict store and egress are left to find the column by their pins: as a region they
+# would close the column to every other cell, and the strip alone is too small for them.
 proc make_region {name box members} {
   set block [ord::get_db_block]
   if {[llength $members] == 0} {
@@ -147,8 +148,6 @@ foreach inst [$block getInsts] {
     dict lappend members boundary_$number $inst
   } elseif {[regexp $ingress_pattern $name]} {
     dict lappend members ingress $inst
-  } elseif {[regexp $verdict_pattern $name]} {
-    dict lappend members verdict $inst
   }
 }
 # The global placer keeps every other cell out of a region, so each region is only as
@@ -161,8 +160,6 @@ dict for {number inst} $clusters {
 }
 make_region ingress [list 0.0 $band_top $ingress_width [expr {$die_height - $edge_margin}]] \
   [expr {[dict exists $members ingress] ? [dict get $members ingress] : {}}]
-make_region verdict [list $row_right $keepout_height $die_width [expr {$die_height - $edge_margin}]] \
-  [expr {[dict exists $members verdict] ? [dict get $members verdict] : {}}]
 
 # CLOCK GATES
 # Each cluster's gate stands in the strip right above the cluster's clk pin, so that the
