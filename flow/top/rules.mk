@@ -22,7 +22,6 @@ top_env = FLOW_DIR=flow DESIGN_TOP=$(TOP_DESIGN) RESULTS=$(TOP_LEVEL) SDC=$(TOP_
   CLUSTER_LEF=$(CLUSTER_VIEW_LEF) CLUSTER_LIB=$(CLUSTER_VIEW_LIB)
 
 .PHONY: synth-top floorplan-top place-top cluster-placeholder clean-top
-all: place-top
 
 synth-top: $(TOP_LEVEL)/1_synth.v
 floorplan-top: $(TOP_LEVEL)/3_pdn.odb
