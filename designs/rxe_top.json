@@ -10,6 +10,7 @@
     "rtl/rxe_clock_control.sv",
     "rtl/rxe_clock_gate.sv",
     "rtl/rxe_clock_mux.sv",
+    "rtl/rxe_cluster.sv",
     "rtl/rxe_dispatch.sv",
     "rtl/rxe_egress.sv",
     "rtl/rxe_flow_buffer.sv",
@@ -17,6 +18,8 @@
     "rtl/rxe_lane.sv",
     "rtl/rxe_reorder.sv",
     "rtl/rxe_ring_bridge.sv",
+    "rtl/rxe_ring_head.sv",
+    "rtl/rxe_ring_node.sv",
     "rtl/rxe_ring_tail.sv",
     "rtl/rxe_sync.sv",
     "rtl/rxe_table_ram.sv",
