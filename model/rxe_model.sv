@@ -132,6 +132,59 @@ package rxe_model;
     int bytes;
   endclass
 
+  // SEGMENT IN THE BLOCK
+  class rxe_entry;
+    int port;
+    int flow;
+    bit [51:0] flow_context;
+    byte unsigned payload[$];
+    bit complete;
+    rxe_verdict verdict;
+    longint first_cycle;
+    longint last_cycle;
+    longint valid_cycle;
+  endclass
+
+  // RELEASE ORDER
+  // Verdicts leave in the order in which first beats were accepted, port 0 before port 1 in a cycle,
+  // so the caller allocates port 0 first.
+  class rxe_order;
+    rxe_entry entries[$];
+
+    function rxe_entry allocate(int port, int flow, bit [51:0] flow_context, longint cycle);
+      rxe_entry entry;
+      entry = new();
+      entry.port = port;
+      entry.flow = flow;
+      entry.flow_context = flow_context;
+      entry.first_cycle = cycle;
+      entry.complete = 0;
+      entry.valid_cycle = 0;
+      entries.push_back(entry);
+      return entry;
+    endfunction
+
+    function int size();
+      return entries.size();
+    endfunction
+
+    function rxe_entry head();
+      return entries.size() > 0 ? entries[0] : null;
+    endfunction
+
+    // Returns the oldest entry, or null when none is held.
+    function rxe_entry release_head();
+      if (entries.size() == 0) begin
+        return null;
+      end
+      return entries.pop_front();
+    endfunction
+
+    function void clear();
+      entries.delete();
+    endfunction
+  endclass
+
   // MEMORY AND REGISTER CONTENTS
   // Every location keeps a value, a mask of the bits that are known, and the values it may hold
   // after an access whose outcome a reset left open.

@@ -148,19 +148,6 @@ package rxe_stimulus;
     bit expect_overrun;
   endclass
 
-  // EXPECTED VERDICT
-  class rxe_entry;
-    int port;
-    int flow;
-    bit [51:0] flow_context;
-    byte unsigned payload[$];
-    bit complete;
-    rxe_verdict verdict;
-    longint first_cycle;
-    longint last_cycle;
-    longint valid_cycle;
-  endclass
-
   // FLOW
   class rxe_flow;
     int number;

@@ -107,7 +107,7 @@ module rxe_tb;
   string test_name = "workload";
   int seed = 1;
   rxe_random random;
-  rxe_engine engine;
+  rxe_engine engine = new();
   rxe_rules rules;
   rxe_flow flows[$];
 
@@ -286,7 +286,7 @@ module rxe_tb;
   end
 
   // CORE MONITOR
-  rxe_entry order[$];
+  rxe_order order = new();
   rxe_entry open_entry [2];
   int core_edges = 0;
   longint first_accept_edge [2];
@@ -303,7 +303,7 @@ module rxe_tb;
   longint last_latency = 0;
 
   task automatic flush_core();
-    order.delete();
+    order.clear();
     open_entry[0] = null;
     open_entry[1] = null;
     port_queue[0].delete();
@@ -324,13 +324,7 @@ module rxe_tb;
     int count;
 
     if (open_entry[port] == null) begin
-      entry = new();
-      entry.port = port;
-      entry.flow = ingress_flow[port];
-      entry.flow_context = s_tuser[port];
-      entry.first_cycle = cycle;
-      entry.complete = 0;
-      order.push_back(entry);
+      entry = order.allocate(port, ingress_flow[port], s_tuser[port], cycle);
       open_entry[port] = entry;
       first_accept_edge[port] = core_edges;
       first_accept_cycle[port] = cycle;
@@ -360,11 +354,11 @@ module rxe_tb;
   task automatic take_verdict();
     rxe_entry entry;
 
-    if (order.size() == 0) begin
+    entry = order.release_head();
+    if (entry == null) begin
       fail($sformatf("verdict with no segment: m_axis_tdata %h", m_tdata));
       return;
     end
-    entry = order.pop_front();
     if (!entry.complete) begin
       fail($sformatf("verdict of flow %0d released before its segment's last beat", entry.flow));
       return;
@@ -420,8 +414,8 @@ module rxe_tb;
             take_beat(port);
           end
         end
-        if (m_tvalid && order.size() > 0 && order[0].valid_cycle == 0) begin
-          order[0].valid_cycle = cycle;
+        if (m_tvalid && order.size() > 0 && order.head().valid_cycle == 0) begin
+          order.head().valid_cycle = cycle;
         end
         if (m_tvalid && m_tready) begin
           take_verdict();
@@ -773,6 +767,7 @@ module rxe_tb;
   task automatic start(int state_count, int class_count, int letters);
     random = new(seed);
     engine = new();
+    order = new();
     rules = new(random, state_count, class_count, letters);
     for (int number = 0; number < 64; number++) begin
       rxe_flow flow;
@@ -935,7 +930,7 @@ module rxe_tb;
     traffic_on = 1;
     wait_cycles(1200);
 
-    // writes that a reset in mid-traffic cuts
+    // writes cut by the reset
     for (int access = 0; access < 2; access++) begin
       int space;
       int address;
@@ -963,14 +958,14 @@ module rxe_tb;
     ring_settle();
     engine.core_mode = DOMAIN_IN_RESET;
 
-    // accesses that arrive in reset are dropped
+    // accesses during reset
     ring_write(2, SPACE_TABLE + 1, 31 * 16 + 15, random.next());
     ring_write(NODE_TOP, SPACE_REGISTERS, REGISTER_DISPATCH_ENABLE, 64'h3);
     ring_settle();
     engine.core_mode = DOMAIN_UNCERTAIN;
     wait_ring(4);
 
-    // first beats held through the reset on both ports
+    // first beats held through reset
     keep_through_reset = 1;
     for (int port = 0; port < 2; port++) begin
       rxe_flow flow;
@@ -981,7 +976,7 @@ module rxe_tb;
     first_accept_edge[1] = -1;
     wait_cycles(4);
 
-    // a ring read of a node with no access pending waits for the release and goes in its first ring cycle
+    // The read goes to cluster 3, which holds no pending access, so that it cannot meet one dropped at release.
     ring_pause = 1;
     frames.push_back(make_header(3, 0, SPACE_TABLE, 0));
     ring_send(frames, identifier);
@@ -1002,13 +997,13 @@ module rxe_tb;
     keep_through_reset = 0;
     traffic_on = 1;
 
-    // registers back at reset values, dropped accesses flagged
+    // registers and dropped flags
     expect_register(NODE_TOP, REGISTER_DISPATCH_ENABLE, 16'hF, 16'hFFFF, "DISPATCH_ENABLE after core reset");
     expect_register(NODE_TOP, REGISTER_GATE_FORCE, 16'h0, 16'hFFFF, "GATE_FORCE after core reset");
     expect_register(2, REGISTER_STATUS, 16'h1, 16'h1, "cluster 2 STATUS after an access in core reset");
     expect_register(NODE_TOP, REGISTER_STATUS, 16'h1, 16'h1, "top STATUS after an access in core reset");
 
-    // cut accesses: performed once or not at all, flagged when not
+    // cut accesses settled
     foreach (nodes[access]) begin
       int first_node;
       int last_node;
@@ -1057,7 +1052,7 @@ module rxe_tb;
     traffic_on = 1;
     wait_cycles(800);
 
-    // table writes cut by a ring reset in mid-traffic
+    // writes cut by the ring reset
     for (int access = 0; access < 3; access++) begin
       int space;
       int address;
@@ -1084,7 +1079,7 @@ module rxe_tb;
     engine.ring_reset();
     wait_ring(6);
 
-    // a read in the first ring cycle after the release, and a fetch of a cleared read register
+    // first read after release
     frames.push_back(make_header(1, 0, SPACE_TABLE + 2, 16 + 1));
     ring_send(frames, identifier);
     @(negedge ring_clk);
@@ -1173,7 +1168,7 @@ module rxe_tb;
     wait_ring(2);
     expect_register(NODE_TOP, REGISTER_ACTIVE, 16'h0, 16'h3FF, "ACTIVE with GATE_FORCE 0");
 
-    // OVERRUN: a packet one idle cycle after the previous access of its node
+    // overrun of a pending access
     rules.unused_location(space, address);
     neighbour = address + 1 - 2 * (address % 2);
     ring_write(1, space, neighbour, random.next());
@@ -1194,7 +1189,7 @@ module rxe_tb;
     ring_settle();
     expect_register(1, REGISTER_STATUS, 16'h0, 16'h3, "cluster 1 STATUS after clearing OVERRUN");
 
-    // malformed packets pass unchanged and change nothing
+    // malformed packets
     rules.unused_location(space, address);
     frames.delete();
     frames.push_back(make_header(0, 1, space, address));
@@ -1289,7 +1284,7 @@ module rxe_tb;
       fail($sformatf("ACTIVE reads %0d verdict entries in use, expected %0d", active[9:4], ROB_ENTRIES - 2));
     end
 
-    // both ports start together with two entries free
+    // both ports with two entries free
     traffic_on = 0;
     ingress_pause[0] = 1;
     ingress_pause[1] = 1;
@@ -1367,7 +1362,7 @@ module rxe_tb;
     traffic_on = 1;
     wait_cycles(600);
 
-    // port 0 holds a segment half-sent while port 1 cycles through every context
+    // segment held half-sent on port 0
     port_enable[0] = 0;
     wait (port_queue[0].size() == 0 && port_current[0] == null);
     gap_percent = 0;
@@ -1427,7 +1422,7 @@ module rxe_tb;
       expect_register(node, REGISTER_STATUS, 16'h0, node == NODE_TOP ? 16'h1F0 : 16'h3F0, "STATUS fail bits after BIST");
     end
 
-    // tables are overwritten by the pass and loaded again
+    // reload after the pass
     engine.forget_tables();
     load_rules();
     traffic_flows = 16;
