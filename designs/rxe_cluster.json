@@ -43,6 +43,9 @@
   "bench": {
     "top": "rxe_tb",
     "files": [
+      "rtl/rxe_sync.sv",
+      "rtl/rxe_clock_mux.sv",
+      "rtl/rxe_ring_bridge.sv",
       "rtl/rxe_bist_sequencer.sv",
       "rtl/rxe_boundary.sv",
       "rtl/rxe_clock_control.sv",

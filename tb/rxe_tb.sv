@@ -1113,7 +1113,6 @@ module rxe_tb;
   task automatic test_ring_access();
     bit [63:0] value;
     bit [63:0] care;
-    bit [63:0] data;
     bit [15:0] frames[$];
     int identifier;
     int space;
@@ -1349,7 +1348,6 @@ module rxe_tb;
   endtask
 
   task automatic test_ingress_gaps();
-    rxe_flow held;
     start(4, 4, 16);
     load_rules();
     gap_percent = 25;
@@ -1434,7 +1432,6 @@ module rxe_tb;
 
   // RUN
   initial begin
-    longint limit;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     ring_trace = $test$plusargs("trace");
