@@ -145,13 +145,31 @@ foreach net {VDD VSS} {
 }
 
 # SCAN CHAINS
+# Output net of a buffer or inverter, which repair puts on chains and on the enable tree.
+proc buffer_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
+    set net [[$inst findITerm X] getNet]
+  } elseif {[string match sg13g2_inv_* $master]} {
+    set net [[$inst findITerm Y] getNet]
+  } else {
+    return {}
+  }
+  return [expr {$net eq "NULL" ? {} : $net}]
+}
+
 # Scan inputs and ports found from a net, through the buffers that repair put on it.
 proc scan_successors {net} {
   set flops {}
   set ports {}
   set pending [list $net]
+  set visited [dict create]
   while {[llength $pending] > 0} {
     set pending [lassign $pending current]
+    if {[dict exists $visited $current]} {
+      continue
+    }
+    dict set visited $current 1
     foreach bterm [$current getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
         lappend ports [$bterm getName]
@@ -162,11 +180,8 @@ proc scan_successors {net} {
       set pin [[$term getMTerm] getName]
       if {$pin eq "SCD" && [is_scan_flop $inst]} {
         lappend flops $inst
-      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $pin eq "A"} {
-        set out [[$inst findITerm X] getNet]
-        if {$out ne "NULL"} {
-          lappend pending $out
-        }
+      } elseif {[buffer_output $inst] ne {}} {
+        lappend pending [buffer_output $inst]
       }
     }
   }
@@ -224,9 +239,38 @@ dict for {name seen} $flops {
 verdict [expr {$missing == 0}] "every scan flop is on a chain ($missing are not)"
 
 # SCAN ENABLE TREE
-set enable [[$block findBTerm scan_en] getNet]
-set direct [llength [$enable getITerms]]
-verdict [expr {$direct <= 8}] "scan_en is buffered as a tree ($direct loads on the port net)"
+# Every scan enable pin is reached from the port through buffers, none of which drives
+# more loads than the library's fanout limit.
+set pending [list [[$block findBTerm scan_en] getNet]]
+set reached 0
+set buffers 0
+set widest 0
+set visited [dict create]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  if {[dict exists $visited $net]} {
+    continue
+  }
+  dict set visited $net 1
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    incr loads
+    set inst [$term getInst]
+    set output [buffer_output $inst]
+    if {$output ne {}} {
+      incr buffers
+      lappend pending $output
+    } elseif {[[$term getMTerm] getName] eq "SCE"} {
+      incr reached
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+verdict [expr {$reached == [dict size $flops] && $widest <= $scan_enable_fanout}] \
+  "scan_en reaches $reached of [dict size $flops] scan flops through $buffers buffers, at most $widest loads a net"
 
 if {$failures == 0} {
   puts "PASS: floorplan and scan targets hold"

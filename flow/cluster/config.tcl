@@ -14,7 +14,7 @@ set growth_allowance 0.10
 
 # Flow buffer cells go into a region at the top of the spine, which starts this far above
 # the top of lane 0 and 1's next-address bits (DOUT[44:19]).
-set buffer_pattern {*flow_buffer*}
+set buffer_pattern {g_flow*.u_buffer.*}
 set buffer_region_gap 20.0
 
 # PINS
@@ -40,7 +40,8 @@ set timing_derate 0.05
 # SCAN
 set scan_chains 2
 set scan_band 40.0                             ;# height of a band that a chain crosses west to east
-set synchronizer_pattern {*sync*}              ;# flops that must not end a chain
+set scan_enable_fanout 8                        ;# the library's fanout limit
+set synchronizer_pattern {*meta_q*}            ;# first stages, which must not end a chain
 
 # CHECKS AT PLACEMENT
 # Utilization is held below the final 53%, which leaves room for the tree and repairs.

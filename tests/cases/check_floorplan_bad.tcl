@@ -20,9 +20,10 @@ set height [$box getDY]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer 200000 0 [expr {200000 + $width}] $height
 
-set first [[$block findBTerm {scan_in[0]}] getNet]
-foreach term [$first getITerms] {
-  if {[[$term getMTerm] getName] eq "SCD"} {
+set seen 0
+foreach inst [$block getInsts] {
+  set term [$inst findITerm SCD]
+  if {$term ne "NULL" && [incr seen] == 100} {
     $term disconnect
     break
   }
