@@ -8,7 +8,7 @@ and register details are in the interface note (Rothesay-RXE interface).
 Flow parser
 -----------
 
-* Cut each flow's payload into segments of at most SEGMENT_BYTES (32) bytes and
+* Cut each flow's payload into segments of at most SEGMENT_BYTES (48) bytes and
   send each with the context from the flow's previous verdict. A new flow starts
   with every state and flag at 0 unless the rule set says otherwise.
 * A flow must have at most one segment in the block. Full rate (3.84 Gb/s) needs at

@@ -11,8 +11,8 @@ Parameters
 ================  =======  ==============================================================
 name              value    meaning
 ================  =======  ==============================================================
-PAYLOAD_BYTES     64       flow buffer of one context, in bytes (16 words of 32 bits)
-SEGMENT_BYTES     32       longest segment that never stalls its port (PAYLOAD_BYTES / 2)
+PAYLOAD_BYTES     96       flow buffer of one context, in bytes (24 words of 32 bits)
+SEGMENT_BYTES     48       longest segment that never stalls its port (PAYLOAD_BYTES / 2)
 CONTEXTS          8        four clusters, two flows each; context ``c`` is cluster
                            ``c / 2``, flow ``c % 2``
 ROB_ENTRIES       32       verdict entries held in arrival order

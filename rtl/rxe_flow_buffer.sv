@@ -57,6 +57,14 @@ module rxe_flow_buffer
   logic head_done;
   logic head_load;
 
+  // The depth need not be a power of two, so pointers wrap at the last word.
+  function automatic logic [POINTER_BITS-1:0] next_pointer(logic [POINTER_BITS-1:0] pointer);
+    if (pointer == POINTER_BITS'(BUFFER_WORDS - 1)) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
+
   assign head_done = take && (byte_index_q == head_bytes_q);
   assign head_load = (!head_valid_q || head_done) && (count_q != '0);
 
@@ -76,10 +84,10 @@ module rxe_flow_buffer
       count_q <= '0;
     end else begin
       if (write_valid) begin
-        write_pointer_q <= write_pointer_q + 1'b1;
+        write_pointer_q <= next_pointer(write_pointer_q);
       end
       if (head_load) begin
-        read_pointer_q <= read_pointer_q + 1'b1;
+        read_pointer_q <= next_pointer(read_pointer_q);
       end
       count_q <= count_q + (POINTER_BITS + 1)'(write_valid) - (POINTER_BITS + 1)'(head_load);
     end

@@ -2,7 +2,7 @@
 package rxe_pkg;
 
   // SIZING
-  localparam int PAYLOAD_BYTES = 64;                 // flow buffer of one context
+  localparam int PAYLOAD_BYTES = 96;                 // flow buffer of one context
   localparam int SEGMENT_BYTES = PAYLOAD_BYTES / 2;  // longest segment that never stalls
   localparam int BUFFER_WORDS = PAYLOAD_BYTES / 4;
   localparam int SEGMENT_WORDS = SEGMENT_BYTES / 4;
