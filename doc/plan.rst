@@ -61,6 +61,40 @@ context and tag of each segment it holds. When a segment's last byte has been
 committed in all four lanes, the final state and flags and the lane reports form
 the verdict, and the next segment's context is loaded in the flow's next turn.
 
+Latency budget
+~~~~~~~~~~~~~~
+
+LATENCY_CYCLES (13) runs from the edge at which a segment's last byte becomes the
+head byte of its flow buffer (edge 0) to the edge that raises TVALID. Edge 0 loads
+the head word from storage when the byte is the first of its word, and is the take
+of the byte before it otherwise. The table follows a segment with no older verdict
+waiting and TREADY high, in the worst slot phase.
+
+=====  ===========================================================  =======
+edge   register loaded                                              unit
+=====  ===========================================================  =======
+0      head word and byte index (the last byte is the head byte)    cluster
+1      none: the other flow owns the slot                           cluster
+2      classifier stage 0, class map address (the byte is taken)    cluster
+3      classifier stage 1, class map read                           cluster
+4      classes captured, slot to the lanes                          cluster
+5      lane issue stage, table address formed                       cluster
+6      lane read stage, table address latched at the macro          cluster
+7      lane update stage, table entry captured at the macro pins    cluster
+8      lane result: final state, flags and report                   cluster
+9      verdict builder, cluster output registers                    cluster
+10     boundary registers on the cluster's gated clock              top
+11     return registers in front of the verdict store               top
+12     verdict store entry written and marked complete              top
+13     egress register, TVALID                                      top
+=====  ===========================================================  =======
+
+The cluster takes 9 cycles and the top 4, which leaves no spare cycle. When the
+flow owns the slot after edge 0, the take moves to edge 1 and TVALID rises at edge
+12. The return registers were added so that a verdict crosses the block from its
+cluster's boundary in a cycle of its own, apart from the verdict store's write
+decode. Any further stage on this path must be paid for by removing one elsewhere.
+
 Clock gating
 ~~~~~~~~~~~~
 

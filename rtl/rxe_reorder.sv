@@ -25,18 +25,47 @@ module rxe_reorder
   output logic [TAG_BITS:0]                     entries_used
 );
 
-  logic [TAG_BITS:0]                     head_q;
-  logic [TAG_BITS:0]                     tail_q;
-  logic [TAG_BITS:0]                     used_next;
-  logic [ROB_ENTRIES-1:0]                complete_q;
-  logic [ROB_ENTRIES-1:0]                written;
-  logic [ROB_ENTRIES-1:0][31:0]          data_q;
+  logic [TAG_BITS:0]                        head_q;
+  logic [TAG_BITS:0]                        tail_q;
+  logic [ROB_ENTRIES-1:0]                   head_select_q;     // one-hot copy of head_q
+  logic [TAG_BITS:0]                        stored;
+  logic [TAG_BITS:0]                        used_next;
+  logic [ROB_ENTRIES-1:0]                   complete_q;
+  logic [ROB_ENTRIES-1:0]                   written;
+  logic [ROB_ENTRIES-1:0][31:0]             data_q;
   logic [ROB_ENTRIES-1:0][CONTEXT_BITS-1:0] context_q;
+
+  // RETURN REGISTERS
+  // Verdicts cross the block from the cluster boundary here before the write is
+  // decoded, so the long wire and the 32-way decode sit in different cycles.
+  logic [CLUSTERS-1:0]                      return_valid_q;
+  logic [CLUSTERS-1:0][TAG_BITS-1:0]        return_tag_q;
+  logic [CLUSTERS-1:0][31:0]                return_data_q;
+  logic [CLUSTERS-1:0][CONTEXT_BITS-1:0]    return_context_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_valid_q <= '0;
+    end else begin
+      return_valid_q <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CLUSTERS; k++) begin
+      if (write_valid[k]) begin
+        return_tag_q[k] <= write_tag[k];
+        return_data_q[k] <= write_data[k];
+        return_context_q[k] <= write_context[k];
+      end
+    end
+  end
 
   // ALLOCATION
   assign allocate_tag[0] = tail_q[TAG_BITS-1:0];
   assign allocate_tag[1] = tail_q[TAG_BITS-1:0] + TAG_BITS'(allocate[0]);
-  assign entries_used = tail_q - head_q;
+  assign stored = tail_q - head_q;
+  assign entries_used = stored;
 
   // Releases in this cycle are not counted, which can hold a first beat back one
   // cycle but keeps the egress TREADY out of the ingress TREADY path.
@@ -48,10 +77,12 @@ module rxe_reorder
     if (!rst_n) begin
       head_q <= '0;
       tail_q <= '0;
+      head_select_q <= ROB_ENTRIES'(1);
     end else begin
       tail_q <= tail_q + (TAG_BITS + 1)'(allocate[0]) + (TAG_BITS + 1)'(allocate[1]);
       if (head_release) begin
         head_q <= head_q + 1'b1;
+        head_select_q <= {head_select_q[ROB_ENTRIES-2:0], head_select_q[ROB_ENTRIES-1]};
       end
     end
   end
@@ -60,8 +91,8 @@ module rxe_reorder
   always_comb begin
     written = '0;
     for (int k = 0; k < CLUSTERS; k++) begin
-      if (write_valid[k]) begin
-        written[write_tag[k]] = 1'b1;
+      if (return_valid_q[k]) begin
+        written[return_tag_q[k]] = 1'b1;
       end
     end
   end
@@ -73,7 +104,7 @@ module rxe_reorder
       for (int i = 0; i < ROB_ENTRIES; i++) begin
         if (written[i]) begin
           complete_q[i] <= 1'b1;
-        end else if (head_release && head_q[TAG_BITS-1:0] == TAG_BITS'(i)) begin
+        end else if (head_release && head_select_q[i]) begin
           complete_q[i] <= 1'b0;
         end
       end
@@ -83,31 +114,44 @@ module rxe_reorder
   always_ff @(posedge clk) begin
     for (int i = 0; i < ROB_ENTRIES; i++) begin
       for (int k = 0; k < CLUSTERS; k++) begin
-        if (write_valid[k] && write_tag[k] == TAG_BITS'(i)) begin
-          data_q[i] <= write_data[k];
-          context_q[i] <= write_context[k];
+        if (return_valid_q[k] && return_tag_q[k] == TAG_BITS'(i)) begin
+          data_q[i] <= return_data_q[k];
+          context_q[i] <= return_context_q[k];
         end
       end
     end
   end
 
   // OLDEST ENTRY
-  assign head_complete = complete_q[head_q[TAG_BITS-1:0]];
-  assign head_data = data_q[head_q[TAG_BITS-1:0]];
-  assign head_context = context_q[head_q[TAG_BITS-1:0]];
+  // The one-hot head selects with an AND-OR tree, a few gates deep, where a
+  // binary index would build a 32-way multiplexer.
+  always_comb begin
+    head_complete = |(complete_q & head_select_q);
+    head_data = '0;
+    head_context = '0;
+    for (int i = 0; i < ROB_ENTRIES; i++) begin
+      head_data = head_data | (data_q[i] & {32{head_select_q[i]}});
+      head_context = head_context | (context_q[i] & {CONTEXT_BITS{head_select_q[i]}});
+    end
+  end
 
   // CHECKS
   // verilator lint_off SYNCASYNCNET
   for (genvar k = 0; k < CLUSTERS; k++) begin : g_write_check
     write_in_use : assert property (
       @(posedge clk) disable iff (!rst_n)
-      !write_valid[k] || {1'b0, TAG_BITS'(write_tag[k] - head_q[TAG_BITS-1:0])} < entries_used
+      !return_valid_q[k] || {1'b0, TAG_BITS'(return_tag_q[k] - head_q[TAG_BITS-1:0])} < stored
     );
     write_once : assert property (
       @(posedge clk) disable iff (!rst_n)
-      !write_valid[k] || !complete_q[write_tag[k]]
+      !return_valid_q[k] || !complete_q[return_tag_q[k]]
     );
   end
+
+  head_matches : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    head_select_q == (ROB_ENTRIES'(1) << head_q[TAG_BITS-1:0])
+  );
 
   no_overflow : assert property (
     @(posedge clk) disable iff (!rst_n)
