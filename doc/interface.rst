@@ -258,7 +258,8 @@ address  name             dom   reset    bits
 1        DISPATCH_ENABLE  core  0xF      3:0 clusters that take new segments
 2        GATE_FORCE       core  0x0      3:0 clusters whose clock gate is held open
 3        ACTIVE           core  (ro)     3:0 clock gate enables; 9:4 verdict
-                                         entries in use
+                                         entries in use, each from its first
+                                         beat to its m_axis handshake
 =======  ===============  ====  =======  ==========================================
 
 Writes to read-only bits and to unlisted addresses are ignored; reads of unlisted

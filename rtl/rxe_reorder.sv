@@ -21,6 +21,7 @@ module rxe_reorder
   output logic [31:0]                           head_data,
   output logic [CONTEXT_BITS-1:0]               head_context,
   input  logic                                  head_release,
+  input  logic                                  egress_holding,   // a released verdict waits on m_axis
 
   output logic [TAG_BITS:0]                     entries_used
 );
@@ -62,10 +63,12 @@ module rxe_reorder
   end
 
   // ALLOCATION
+  // A verdict waiting in the egress register still holds its entry, so the count
+  // runs from allocation to the m_axis handshake.
   assign allocate_tag[0] = tail_q[TAG_BITS-1:0];
   assign allocate_tag[1] = tail_q[TAG_BITS-1:0] + TAG_BITS'(allocate[0]);
   assign stored = tail_q - head_q;
-  assign entries_used = stored;
+  assign entries_used = stored + (TAG_BITS + 1)'(egress_holding);
 
   // Releases in this cycle are not counted, which can hold a first beat back one
   // cycle but keeps the egress TREADY out of the ingress TREADY path.

@@ -259,6 +259,7 @@ module rxe_top
     .head_data(oldest_data),
     .head_context(oldest_context),
     .head_release(head_release),
+    .egress_holding(m_axis_tvalid),
     .entries_used(entries_used)
   );
 
