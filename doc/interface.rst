@@ -180,7 +180,10 @@ A context is eligible when its cluster is enabled in DISPATCH_ENABLE, no port is
 sending a segment to it or holds it chosen, it holds fewer than two segments, and
 the top's credit count shows at least SEGMENT_BYTES / 4 free words. Each port
 without a chosen context takes the lowest-numbered eligible context, port 0 first.
-Light traffic therefore stays in cluster 0 and the other clusters stay gated.
+A port that holds a chosen context moves to a lower-numbered eligible context
+before its next first beat when that context holds no segment, or when the chosen
+context's cluster has no work outstanding. Light traffic therefore stays in
+cluster 0 and the other clusters stay gated.
 
 Verdict release
 ---------------

@@ -82,6 +82,10 @@ module rxe_dispatch
   end
 
   // CHOICE, PORT 0 FIRST
+  function automatic logic moves(logic [2:0] lower, logic [2:0] chosen);
+    return lower < chosen && (segments_q[lower] == '0 || !work_pending[chosen[2:1]]);
+  endfunction
+
   always_comb begin
     first_pick_valid = 1'b0;
     first_pick = '0;
@@ -93,9 +97,11 @@ module rxe_dispatch
     end
   end
 
+  // Port 1 leaves out port 0's pick whenever port 0 may take it, without waiting
+  // to see whether port 0 accepts a first beat in this cycle.
   always_comb begin
     eligible_second = eligible;
-    if (!chosen_valid_q[0] && first_pick_valid) begin
+    if (first_pick_valid && (!chosen_valid_q[0] || moves(first_pick, chosen_q[0]))) begin
       eligible_second[first_pick] = 1'b0;
     end
     second_pick_valid = 1'b0;
@@ -113,6 +119,10 @@ module rxe_dispatch
 
   // A choice is dropped when its cluster is disabled before the first beat
   // arrives. A port takes a new choice only in a cycle that starts without one.
+  // A port that chose ahead moves to a lower-numbered eligible context, so light
+  // traffic goes back to cluster 0 instead of waking the next cluster. Under load
+  // it moves only to an empty context, because leaving a chosen context in a
+  // working cluster for one that is still scanning can starve the first.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       chosen_d[p] = chosen_q[p];
@@ -120,6 +130,8 @@ module rxe_dispatch
       if (chosen_valid_q[p]) begin
         if (accept_first[p] || !dispatch_enable[chosen_q[p][2:1]]) begin
           chosen_valid_d[p] = 1'b0;
+        end else if (pick_valid[p] && moves(pick[p], chosen_q[p])) begin
+          chosen_d[p] = pick[p];
         end
       end else if (pick_valid[p]) begin
         chosen_valid_d[p] = 1'b1;
