@@ -182,6 +182,8 @@ and must not use them afterwards.
 
 One complete access may wait in the collector while the previous one is still in
 the handshake, because a read and its acknowledge take about as long as
-RING_SPACING. OVERRUN is set by a packet for the node that completes while an
-access is already waiting, and that packet is ignored. Register accesses served
-in the ring domain take effect at once unless an access is waiting.
+RING_SPACING. A packet for the node whose header arrives while an access is
+already waiting is ignored whole and sets OVERRUN when it completes. It stays
+ignored when the waiting access leaves for the holding register before the packet
+ends, because its first frames were never collected. Register accesses served in
+the ring domain take effect at once unless an access is waiting.

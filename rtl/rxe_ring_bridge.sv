@@ -37,6 +37,8 @@ module rxe_ring_bridge #(
   logic [2:0] frame_index_q;
   logic [15:0] header_q;
   logic fetch_q;
+  logic blocked_q;
+  logic complete_blocked_q;
   logic [12:0] packet_header_q;
   logic [63:0] packet_data_q;
   logic complete_local_q;
@@ -71,6 +73,7 @@ module rxe_ring_bridge #(
   logic core_access;
   logic [2:0] frames_needed;
   logic complete;
+  logic blocked;
 
   assign header = (frame_index_q == 3'd0) ? frame_data : header_q;
   assign node = header[15:13];
@@ -96,16 +99,23 @@ module rxe_ring_bridge #(
 
   assign complete = frame_valid && (frame_index_q == frames_needed) && (local_access || core_access);
 
+  // A packet whose header arrives while an access waits is ignored whole, even
+  // when the waiting access leaves before the packet ends, because its first
+  // frames were never captured.
+  assign blocked = (frame_index_q == 3'd0) ? queued_q : blocked_q;
+
   // COLLECTOR
-  // A waiting access keeps its header and data, so nothing is captured while queued_q is set.
+  // A waiting access keeps its header and data, so a blocked packet captures nothing.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       frame_index_q <= '0;
       header_q <= '0;
       fetch_q <= 1'b0;
+      blocked_q <= 1'b0;
       packet_header_q <= '0;
       complete_local_q <= 1'b0;
       complete_core_q <= 1'b0;
+      complete_blocked_q <= 1'b0;
     end else begin
       if (!frame_valid) begin
         frame_index_q <= '0;
@@ -116,14 +126,16 @@ module rxe_ring_bridge #(
       if (frame_valid && (frame_index_q == 3'd0)) begin
         header_q <= frame_data;
         fetch_q <= fetch;
+        blocked_q <= queued_q;
       end
 
-      if (complete && !queued_q) begin
+      if (complete && !blocked) begin
         packet_header_q <= header[12:0];
       end
 
-      complete_local_q <= complete && local_access;
-      complete_core_q <= complete && core_access;
+      complete_local_q <= complete && !blocked && local_access;
+      complete_core_q <= complete && !blocked && core_access;
+      complete_blocked_q <= complete && blocked;
     end
   end
 
@@ -134,7 +146,7 @@ module rxe_ring_bridge #(
   assign data_slot = frame_index_q[1:0] - 2'd1;
 
   always_ff @(posedge ring_clk) begin
-    if (frame_valid && addressed && !queued_q && data_frame) begin
+    if (frame_valid && addressed && !blocked && data_frame) begin
       packet_data_q[{data_slot, 4'd0} +: 16] <= frame_data;
     end
   end
@@ -168,7 +180,7 @@ module rxe_ring_bridge #(
   assign idle = !request_q && !ack_sync;
   assign ack_event = request_q && ack_sync;
   assign load = idle && (queued_q || complete_core_q);
-  assign local_go = complete_local_q && !queued_q;
+  assign local_go = complete_local_q;
   assign local_write_status = local_go && packet_header_q[12] && (packet_header_q[8:0] == '0);
   assign status = {status_upper, pending_q, overrun_q, dropped_q};
 
@@ -181,7 +193,7 @@ module rxe_ring_bridge #(
     if (load) begin
       request_next = 1'b1;
       queued_next = 1'b0;
-    end else if (complete_core_q && !queued_q) begin
+    end else if (complete_core_q) begin
       queued_next = 1'b1;
     end
   end
@@ -205,7 +217,7 @@ module rxe_ring_bridge #(
       end else if (local_write_status && packet_data_q[0]) begin
         dropped_q <= 1'b0;
       end
-      if ((complete_core_q || complete_local_q) && queued_q) begin
+      if (complete_blocked_q) begin
         overrun_q <= 1'b1;
       end else if (local_write_status && packet_data_q[1]) begin
         overrun_q <= 1'b0;
