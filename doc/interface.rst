@@ -161,17 +161,19 @@ Ingress rules
   to one cluster at once, they take turns beat by beat, so each sees TREADY low in
   every other cycle. The cluster still receives one beat in every cycle, eight times
   its scan rate.
+* The flow parser should cut payload into segments of at most SEGMENT_BYTES, each
+  sent with the context of the flow's previous verdict.
 * After a one-beat segment, TREADY is low for one cycle while the port's next
-  context is chosen. TREADY falls at most two cycles after ``mbist_en`` rises. The flow parser should cut
-  payload into segments of at most SEGMENT_BYTES, each sent with the context of the
-  flow's previous verdict.
+  context is chosen.
 * The parser may hold TVALID low inside a segment for any number of cycles. The
   context chosen for that segment is given to no other segment until its TLAST beat
   has been accepted.
 * A flow must not have two segments in the block at once, because the second needs
   the first's verdict context. The block does not check this.
-* TREADY is 0 while the core reset is asserted, in the cycle it is released by the
-  synchronizer, and while ``mbist_en`` is 1.
+* TREADY is 0 while the core reset is asserted and in the cycle it is released by
+  the synchronizer. It is also 0 from the second rising edge of ``clk`` after
+  ``mbist_en`` rises until ``mbist_en`` falls, because the input is registered before
+  it reaches TREADY.
 
 Dispatch
 --------
