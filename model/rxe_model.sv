@@ -8,11 +8,12 @@ package rxe_model;
   localparam int CONTEXTS = CLUSTERS * FLOWS;
   localparam int CONTEXT_BITS = 52;
   localparam int GROUP_BITS = 13;
-  localparam int PAYLOAD_BYTES = 64;
+  localparam int PAYLOAD_BYTES = 96;
   localparam int SEGMENT_BYTES = PAYLOAD_BYTES / 2;
   localparam int ROB_ENTRIES = 32;
   localparam int RING_LATENCY = 6;
   localparam int RING_SPACING = 8;
+  localparam int FETCH_DELAY = 16;
   localparam int LATENCY_CYCLES = 13;
   localparam int PORT_LATENCY = 24;
 

@@ -145,7 +145,7 @@ package rxe_stimulus;
     bit [15:0] frames[$];
     int spacing;
     int identifier;
-    bit expect_overrun;
+    bit may_ignore;
   endclass
 
   // FLOW

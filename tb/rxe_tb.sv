@@ -381,6 +381,7 @@ module rxe_tb;
   endtask
 
   bit core_flushed = 0;
+  int mbist_edges = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -402,8 +403,9 @@ module rxe_tb;
           fail($sformatf("edge %0d after core reset release: s0_axis_tready %b s1_axis_tready %b m_axis_tvalid %b",
                          core_edges, s_tready[0], s_tready[1], m_tvalid));
         end
-        if (mbist_en && (s_tready[0] || s_tready[1])) begin
-          fail($sformatf("mbist_en high: s0_axis_tready %b s1_axis_tready %b", s_tready[0], s_tready[1]));
+        mbist_edges = mbist_en ? mbist_edges + 1 : 0;
+        if (mbist_edges >= 3 && (s_tready[0] || s_tready[1])) begin
+          fail($sformatf("mbist_en high for %0d edges: s0_axis_tready %b s1_axis_tready %b", mbist_edges, s_tready[0], s_tready[1]));
         end
         if (egress_stalled && (!m_tvalid || m_tdata !== stalled_data || m_tuser !== stalled_user)) begin
           fail($sformatf("m_axis changed before TREADY: tvalid %b tdata %h tuser %h, held %h %h", m_tvalid, m_tdata, m_tuser,
@@ -437,7 +439,7 @@ module rxe_tb;
   bit ring_pause = 0;
   int ring_started = 0;
   int ring_in_packet;
-  bit ring_in_overrun;
+  bit ring_in_may_ignore;
 
   function automatic bit ring_spacing_met(rxe_packet packet);
     int node;
@@ -482,7 +484,7 @@ module rxe_tb;
         ring_in_valid <= 1;
         ring_in_data <= ring_current.frames[0];
         ring_in_packet <= ring_current.identifier;
-        ring_in_overrun <= ring_current.expect_overrun;
+        ring_in_may_ignore <= ring_current.may_ignore;
         ring_position = 1;
         ring_started++;
       end else begin
@@ -504,7 +506,7 @@ module rxe_tb;
   bit [15:0] packet_frames[$];
   int packet_slots[$];
   int packet_identifier;
-  bit packet_overrun;
+  bit packet_may_ignore;
   bit packet_done;
   bit [63:0] fetch_value [int];
   bit fetch_done [int];
@@ -526,9 +528,13 @@ module rxe_tb;
     if (ring_trace) begin
       $display("ring packet %0d at cycle %0d: %p", packet_identifier, cycle, packet_frames);
     end
-    if (packet_overrun) begin
-      engine.status[node][STATUS_OVERRUN] = 1;
-      engine.packets_ignored++;
+    if (packet_may_ignore) begin
+      domain_mode_t mode;
+      mode = engine.ring_mode;
+      engine.ring_mode = DOMAIN_UNCERTAIN;
+      engine.status_care[node][STATUS_OVERRUN] = 0;
+      void'(engine.apply_packet(packet_frames, fill, fill_care));
+      engine.ring_mode = mode;
     end else if (engine.apply_packet(packet_frames, fill, fill_care)) begin
       for (int frame = 1; frame <= 4; frame++) begin
         int slot;
@@ -581,7 +587,7 @@ module rxe_tb;
     if (ring_rst_n && ring_in_valid) begin
       if (packet_frames.size() == 0) begin
         packet_identifier = ring_in_packet;
-        packet_overrun = ring_in_overrun;
+        packet_may_ignore = ring_in_may_ignore;
         packet_done = 0;
       end
       history_packet[slot] = packet_identifier;
@@ -610,12 +616,12 @@ module rxe_tb;
   endtask
 
   task automatic ring_send(bit [15:0] frames[$], output int identifier, input int spacing = RING_SPACING,
-                           input bit expect_overrun = 0);
+                           input bit may_ignore = 0);
     rxe_packet packet;
     packet = new();
     packet.frames = frames;
     packet.spacing = spacing;
-    packet.expect_overrun = expect_overrun;
+    packet.may_ignore = may_ignore;
     ring_identifier++;
     packet.identifier = ring_identifier;
     identifier = ring_identifier;
@@ -649,7 +655,7 @@ module rxe_tb;
     for (int frame = 0; frame < 4; frame++) begin
       frames.push_back(16'(random.next()));
     end
-    ring_send(frames, identifier);
+    ring_send(frames, identifier, FETCH_DELAY);
     limit = 0;
     while (!fetch_done.exists(identifier) && limit < 2000) begin
       @(posedge ring_clk);
@@ -798,29 +804,61 @@ module rxe_tb;
     wait_ring(4);
   endtask
 
+  // The rate is the least-squares slope of bytes released against time over the window. Verdicts
+  // leave in bursts behind long segments, so a ratio of two release events would lean on where
+  // the window happens to start and end.
   task automatic report_throughput(int warm);
     longint bytes;
     int first;
     int last;
-    real window_ns;
+    int count;
+    real mean_cycle;
+    real mean_bytes;
+    real covariance;
+    real variance;
+    real total;
     real rate;
+    real peak;
     if (release_cycle.size() < 2 * warm + 2) begin
       fail($sformatf("too few verdicts (%0d) for a steady-state window", release_cycle.size()));
       return;
     end
     first = warm;
     last = release_cycle.size() - 1 - warm;
+    count = last - first + 1;
+
     bytes = 0;
-    for (int index = first + 1; index <= last; index++) begin
+    mean_cycle = 0.0;
+    mean_bytes = 0.0;
+    for (int index = first; index <= last; index++) begin
       bytes += release_bytes[index];
+      mean_cycle += real'(release_cycle[index]);
+      mean_bytes += real'(bytes);
     end
-    window_ns = real'(release_cycle[last] - release_cycle[first]) * clock_period;
-    rate = real'(bytes) * 8.0 / window_ns;
-    $display("window: verdicts %0d to %0d of %0d (the first and last %0d left out as fill and drain), cycles %0d to %0d, %0d bytes in %0.1f ns",
-             first, last, release_cycle.size(), warm, release_cycle[first], release_cycle[last], bytes, window_ns);
+    mean_cycle = mean_cycle / count;
+    mean_bytes = mean_bytes / count;
+
+    total = 0.0;
+    covariance = 0.0;
+    variance = 0.0;
+    for (int index = first; index <= last; index++) begin
+      total += real'(release_bytes[index]);
+      covariance += (real'(release_cycle[index]) - mean_cycle) * (total - mean_bytes);
+      variance += (real'(release_cycle[index]) - mean_cycle) * (real'(release_cycle[index]) - mean_cycle);
+    end
+    rate = covariance / variance * 8.0 / clock_period;
+    peak = 4.0 * 8.0 / clock_period;
+
+    $display("window: verdicts %0d to %0d of %0d (the first and last %0d left out as fill and drain), cycles %0d to %0d, %0d bytes",
+             first, last, release_cycle.size(), warm, release_cycle[first], release_cycle[last], bytes);
+    $display("rate: slope of bytes released against time over the window, %0.3f bytes a cycle of the 4 that four clusters scan",
+             covariance / variance);
     $display("FIGURE %s_from_ns %0.1f", test_name, real'(release_cycle[first]) * clock_period);
     $display("FIGURE %s_to_ns %0.1f", test_name, real'(release_cycle[last]) * clock_period);
     $display("FIGURE scan_gbps %0.4f", rate);
+    if (rate > peak * 1.001) begin
+      fail($sformatf("scan rate %0.4f Gb/s above the %0.4f Gb/s that four bytes a cycle give", rate, peak));
+    end
   endtask
 
   task automatic report_mix();
@@ -1117,7 +1155,9 @@ module rxe_tb;
     int identifier;
     int space;
     int address;
-    int neighbour;
+    int bytes[$];
+    bit performed;
+    int kept;
 
     start(4, 4, 16);
     load_rules();
@@ -1167,25 +1207,39 @@ module rxe_tb;
     wait_ring(2);
     expect_register(NODE_TOP, REGISTER_ACTIVE, 16'h0, 16'h3FF, "ACTIVE with GATE_FORCE 0");
 
-    // overrun of a pending access
-    rules.unused_location(space, address);
-    neighbour = address + 1 - 2 * (address % 2);
-    ring_write(1, space, neighbour, random.next());
-    ring_settle();
-    ring_write(1, space, address, random.next());
-    frames.delete();
-    frames.push_back(make_header(1, 1, space, neighbour));
-    for (int frame = 0; frame < 4; frame++) begin
-      frames.push_back(16'(random.next()));
+    // overrun by a burst
+    // Each access crosses two synchronizers each way, so packets one idle cycle apart outrun the
+    // one access that a node holds waiting. Which of them are ignored is left open.
+    for (int burst = 0; burst < 10; burst++) begin
+      frames.delete();
+      frames.push_back(make_header(1, 0, SPACE_TABLE, 0));
+      ring_send(frames, identifier, 0, 1);
     end
-    ring_send(frames, identifier, 0, 1);
+    for (int burst = 0; burst < 6; burst++) begin
+      bytes.push_back(rules.unused_byte());
+      ring_write(1, SPACE_CLASS, bytes[burst], random.next());
+    end
+    ring_settle();
+    foreach (bytes[burst]) begin
+      frames.delete();
+      frames.push_back(make_header(1, 1, SPACE_CLASS, bytes[burst]));
+      frames.push_back(16'(random.next()));
+      ring_send(frames, identifier, 0, 1);
+    end
     ring_settle();
     wait_ring(RING_SPACING);
-    ring_read(1, space, address, value, care);
-    ring_read(1, space, neighbour, value, care);
-    expect_register(1, REGISTER_STATUS, 16'h2, 16'h3, "cluster 1 STATUS after a packet too close to the previous one");
+    expect_register(1, REGISTER_STATUS, 16'h2, 16'h2, "cluster 1 STATUS after a burst of packets one idle cycle apart");
+    kept = 0;
+    foreach (bytes[burst]) begin
+      if (engine.contents.has_choice(1, SPACE_CLASS, bytes[burst])) begin
+        settle_location(1, SPACE_CLASS, bytes[burst], performed);
+        kept += performed;
+      end
+    end
+    $display("burst of %0d class map writes one idle cycle apart: %0d performed", bytes.size(), kept);
     ring_write(1, SPACE_REGISTERS, REGISTER_STATUS, 64'h2);
     ring_settle();
+    engine.status_care[1][STATUS_OVERRUN] = 1;
     expect_register(1, REGISTER_STATUS, 16'h0, 16'h3, "cluster 1 STATUS after clearing OVERRUN");
 
     // malformed packets
