@@ -1140,7 +1140,11 @@ module rxe_tb;
     foreach (spaces[access]) begin
       if (engine.contents.has_choice(access, spaces[access], addresses[access])) begin
         settle_location(access, spaces[access], addresses[access], performed);
-        $display("write to cluster %0d cut by ring reset: %s", access, performed ? "performed" : "not performed");
+        if (performed) begin
+          $display("write to cluster %0d cut by ring reset: performed", access);
+        end else begin
+          $display("write to cluster %0d cut by ring reset: not performed", access);
+        end
       end
     end
     read_back_rules(4);
