@@ -28,6 +28,15 @@ done
 gatesyn ref --top "$DESIGN_TOP" "${lib_args[@]}" "${port_args[@]}" --threads "$THREADS" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1
 
+# An x of the RTL (a read past the end of an array, say) may take any value in the
+# netlist, which only golden_x: dont_care accepts. The findings tell whether there is one.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+  golden_x=dont_care
+  echo "equiv: the reference holds x, so its x values are taken as free choices"
+  grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$work/in/findings.txt"
+fi
+
 quoted() {
   local first=1
   printf '['
@@ -52,7 +61,7 @@ done
   echo "verilog_design2_top: '$DESIGN_TOP'"
   echo "liberty_files: $(quoted "${libs[@]}")"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: $(quoted $clocks)"
   echo "constants: {$constants}"
