@@ -34,13 +34,11 @@ set topmetal1_pitch 60.0
 
 # PLACEMENT
 set place_density 0.62
-set setup_uncertainty 0.25
-set timing_derate 0.05
 
 # SCAN
 set scan_chains 2
 set scan_band 40.0                             ;# height of a band that a chain crosses west to east
-set scan_enable_fanout 8                        ;# the library's fanout limit
+set scan_enable_fanout 8                       ;# the library's fanout limit
 set synchronizer_pattern {*meta_q*}            ;# first stages, which must not end a chain
 
 # CHECKS AT PLACEMENT
