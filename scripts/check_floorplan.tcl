@@ -80,6 +80,28 @@ foreach inst $macros {
 }
 verdict [expr {$tables == 4}] "four table macros placed ($tables)"
 
+# FLOW BUFFER REGION
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  set members [$group getInsts]
+  set outside 0
+  foreach inst $members {
+    set box [$inst getBBox]
+    set inside 0
+    foreach boundary [$region getBoundaries] {
+      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
+          && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      incr outside
+    }
+  }
+  verdict [expr {[llength $members] > 0 && $outside == 0}] \
+    "region [$region getName] holds its [llength $members] cells ($outside outside it)"
+}
+
 # UTILIZATION
 # Standard-cell area over the core less macros and their halos.
 set core_area [expr {double([$core dx]) * [$core dy]}]

@@ -6,7 +6,9 @@ foreach lef $::env(SRAM_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Power straps hide the cells at this scale, so they are drawn only where asked.
-gui::set_display_controls "Nets/Power" visible [expr {$::env(PICTURE_POWER) ? true : false}]
-gui::set_display_controls "Nets/Ground" visible [expr {$::env(PICTURE_POWER) ? true : false}]
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 900 $::env(PICTURE_PNG)
+set options {}
+if {!$::env(PICTURE_POWER)} {
+  set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Regions false}]
+}
+save_image -width 900 {*}$options $::env(PICTURE_PNG)

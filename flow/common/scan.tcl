@@ -61,10 +61,12 @@ proc scan_swap_flops {block scan_en_port} {
         dict set nets [[$term getMTerm] getName] [$term getNet]
       }
     }
-    set status [$inst getPlacementStatus]
-    set location [$inst getLocation]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block [$db findMaster $twin] $name]
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     dict for {pin net} $nets {
       [$scan findITerm $pin] connect $net
     }
