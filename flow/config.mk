@@ -1,19 +1,24 @@
 # PROCESS KIT
 PDK_ROOT ?= /opt/pdk
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+FLOW_HOME ?= /opt/orfs/flow
 CELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_TYP := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_LIB_FAST := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
+# The layout uses the LEF views that sign-off reads, from the open flow's copy of the kit.
+# Their via rules differ in name from the kit's own technology LEF, so a DEF written with
+# the latter does not read back there.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+
 # Layer resistance and capacitance for estimates before extraction
-FLOW_HOME ?= /opt/orfs/flow
-LAYER_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+LAYER_RC := $(PLATFORM)/setRC.tcl
 
 # MEMORIES
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
-SRAM_LEFS := $(foreach name,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(name).lef)
+SRAM_LEFS := $(foreach name,$(SRAMS),$(firstword $(wildcard $(PLATFORM)/lef/$(name).lef) $(KIT_REF)/sg13g2_sram/lef/$(name).lef))
 SRAM_LIBS_SLOW := $(foreach name,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
 SRAM_LIBS_TYP := $(foreach name,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(name)_typ_1p20V_25C.lib)
 SRAM_LIBS_FAST := $(foreach name,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(name)_fast_1p32V_m55C.lib)

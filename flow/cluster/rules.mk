@@ -12,6 +12,7 @@ CLUSTER_RTL := rtl/rxe_pkg.sv $(filter-out rtl/rxe_pkg.sv,$(sort $(wildcard rtl/
 endif
 
 CLUSTER_FLOW := flow/cluster/config.tcl $(wildcard flow/common/*.tcl)
+KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 CLUSTER_CORNERS := slow typ fast
 
 cluster_env = FLOW_DIR=flow DESIGN_TOP=$(CLUSTER_TOP) RESULTS=$(CLUSTER) SDC=$(CLUSTER_SDC)
@@ -28,7 +29,7 @@ equiv-cluster: $(CLUSTER)/equiv/passed
 
 # SYNTHESIS
 $(CLUSTER)/1_synth.sha: FORCE
-	$(call hash_inputs,$(SYNTH) $(SYNTH_PARAMETERS),$(CLUSTER_RTL) $(CLUSTER_SDC_FILES) $(SYNTH_SCRIPT))
+	$(call hash_inputs,$(SYNTH) $(SYNTH_PARAMETERS),$(CLUSTER_RTL) $(CLUSTER_SDC_FILES) $(SYNTH_SCRIPT) $(KIT_VIEWS))
 
 $(CLUSTER)/1_synth.v: $(CLUSTER)/1_synth.sha
 	DESIGN_TOP=$(CLUSTER_TOP) RTL_FILES="$(CLUSTER_RTL)" SYNTH_SDC=$(CLUSTER_SDC) \
@@ -38,7 +39,7 @@ $(CLUSTER)/1_synth.v: $(CLUSTER)/1_synth.sha
 
 # FLOORPLAN, SCAN FLOPS AND POWER GRID
 $(CLUSTER)/2_floorplan.sha: $(CLUSTER)/1_synth.v FORCE
-	$(call hash_inputs,$(PNR),$< $(CLUSTER_SDC_FILES) $(CLUSTER_FLOW) flow/cluster/floorplan.tcl)
+	$(call hash_inputs,$(PNR),$< $(CLUSTER_SDC_FILES) $(CLUSTER_FLOW) $(KIT_VIEWS) flow/cluster/floorplan.tcl)
 
 $(CLUSTER)/2_floorplan.odb: $(CLUSTER)/2_floorplan.sha
 	$(cluster_env) NETLIST=$(CLUSTER)/1_synth.v $(PNR) flow/cluster/floorplan.tcl > $(CLUSTER)/2_floorplan.log 2>&1 \
