@@ -3,6 +3,11 @@ set site CoreSite
 set die_width 700.0
 set target_utilization 0.53
 set macro_halo 10.0                            ;# each side, rows cut to it
+
+# The rails on the core's top and bottom rows are centred on the row edge, so the core
+# stands one row inside the die to keep them and their straps within it. The core snaps
+# to whole rows.
+set core_margin_rows 1
 set north_end_least 200.0                      ;# class SRAM and the north-end logic
 set lane_pattern {lane[^0-9]*([0-3])}          ;# lane number in a table macro's name
 set table_sram RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -70,8 +70,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-set lower_y 0.0
-set upper_y [snap_up [expr {$table_height + 2 * $macro_halo}] $row_height]
+set core_margin [expr {$core_margin_rows * $row_height}]
+set lower_y $core_margin
+set upper_y [expr {$core_margin + [snap_up [expr {$table_height + 2 * $macro_halo}] $row_height]}]
 set macros_top [expr {$upper_y + $table_height}]
 set table_blocked [expr {2 * ($table_width + $macro_halo) * ($macros_top + $macro_halo)}]
 set class_blocked [expr {($class_width + $macro_halo) * ($class_height + $macro_halo)}]
@@ -82,12 +83,13 @@ if {$die_height < $least_height} {
   puts "floorplan: cells need a die $die_height um high, the macros $least_height"
   set die_height $least_height
 }
-set die_height [snap_up $die_height $row_height]
+set die_height [expr {[snap_up [expr {$die_height - 2 * $core_margin}] $row_height] + 2 * $core_margin}]
 puts [format "floorplan: cell area %.0f um2 with scan flops, die %.2f x %.2f um" \
   $cell_area $die_width $die_height]
 
+set core_top [expr {$die_height - $core_margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site $site
+  -core_area [list 0 $core_margin $die_width $core_top] -site $site
 source $::env(FLOW_DIR)/common/tracks.tcl
 
 # MACRO PLACEMENT
@@ -107,7 +109,7 @@ dict for {lane inst} $lanes {
 
 # The class macro takes the north-west corner with its pins facing south, toward the
 # classifier logic at the top of the spine.
-set class_y [snap_grid [expr {floor(($die_height - $class_height) / $row_height) * $row_height}]]
+set class_y [snap_grid [expr {$core_margin + floor(($core_top - $core_margin - $class_height) / $row_height) * $row_height}]]
 place_macro -macro_name [$class_macro getName] -location [list 0.0 $class_y] -orientation R0 -exact
 $class_macro setPlacementStatus FIRM
 
@@ -151,7 +153,7 @@ set members [get_cells -quiet -hierarchical $buffer_pattern]
 if {[llength $members] > 0} {
   set region [odb::dbRegion_create $block flow_buffers]
   odb::dbBox_create $region [expr {round($spine_left * $dbu)}] [expr {round($buffer_bottom * $dbu)}] \
-    [expr {round($spine_right * $dbu)}] [expr {round($die_height * $dbu)}]
+    [expr {round($spine_right * $dbu)}] [expr {round($core_top * $dbu)}]
   set group [odb::dbGroup_create $region flow_buffers]
   foreach inst $members {
     $group addInst [sta::sta_to_db_inst $inst]
