@@ -4,8 +4,17 @@ read_liberty $::env(CELL_LIB_SLOW)
 foreach lib $::env(SRAM_LIBS_SLOW) {
   read_liberty $lib
 }
+# A hardened partition's views, for the level above it.
+if {[info exists ::env(SYNTH_EXTRA_LIBS)]} {
+  foreach lib $::env(SYNTH_EXTRA_LIBS) {
+    read_liberty $lib
+  }
+}
 read_lef -tech $::env(TECH_LEF)
 read_lef -library [concat $::env(CELL_LEF) $::env(SRAM_LEFS)]
+if {[info exists ::env(SYNTH_EXTRA_LEFS)]} {
+  read_lef -library $::env(SYNTH_EXTRA_LEFS)
+}
 
 # Scan flops are put in after the floorplan, so synthesis must not use them as a mux and flop.
 set_dont_use {sg13g2_sighold sg13g2_sdf* sg13g2_antennanp sg13g2_dlygate*}
