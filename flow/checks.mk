@@ -1,0 +1,124 @@
+# NETLIST CHECKS
+# Each check takes its netlist from a variable, so that the routed netlists can replace
+# the placed ones.
+NETSIM ?= tools/netsim.sh
+TCLSH ?= tclsh
+NETSIM_BUILD := $(BUILD)/netsim
+CLUSTER_NETLIST ?= $(BUILD)/cluster/4_place.v
+TOP_NETLIST ?= $(BUILD)/rxe_top/4_place.v
+TOP_CLUSTER_NETLIST ?= $(CLUSTER_NETLIST)
+
+# Chain lengths as the placement log states them, compared with the traced ones
+CLUSTER_SCAN_LOG ?= $(BUILD)/cluster/4_place.log
+CLUSTER_SCAN_LENGTHS ?= $(shell sed -n 's/^scan: chains of \(.*\) flops$$/\1/p' $(CLUSTER_SCAN_LOG) 2>/dev/null | sed 's/ and / /g')
+
+# Bad inputs: the stuck bit sits in the table of lane 2, whose STATUS fail bit is macro 3
+# (class map 0, tables 1 to 4).
+STUCK_MACRO ?= g_lane[2].u_lane.u_table.u_macro
+STUCK_MACRO_INDEX ?= 3
+STUCK_CLUSTER ?= 1
+CLUSTER_RESET_CUT ?= g_flow\[0\].u_buffer.count_q\[0\]*
+TOP_RESET_CUT ?= u_reorder.tail_q\[0\]*
+
+comma := ,
+scan_shift = $(TCLSH) scripts/scan_shift/scan_shift.tcl --sim $(NETSIM)
+four_state = $(TCLSH) scripts/four_state/four_state.tcl --sim $(NETSIM)
+mbist_netlist = $(TCLSH) scripts/mbist_netlist/mbist_netlist.tcl --sim $(NETSIM)
+top_netlists = --netlists $(TOP_NETLIST) --netlists $(TOP_CLUSTER_NETLIST)
+
+# The check must exit non-zero and report the failure named by the pattern. A check that
+# cannot run fails too, but without that report, so it does not count as a refusal.
+define refused
+	@mkdir -p $(dir $(3))
+	@status=0; $(1) > $(3) 2>&1 || status=$$?; cat $(3); \
+	if [ $$status -ne 0 ] && grep -q -e '$(2)' $(3); then echo "bad input refused, as it must be"; \
+	else echo "bad input not refused"; exit 1; fi
+endef
+
+.PHONY: check-netsim-cluster check-scan-cluster check-xprop-cluster check-mbist-cluster \
+  check-netsim-cluster-bad check-scan-cluster-bad check-xprop-cluster-bad check-mbist-cluster-bad \
+  check-netsim-top check-scan-top check-xprop-top check-mbist-top \
+  check-netsim-top-bad check-scan-top-bad check-xprop-top-bad check-mbist-top-bad
+
+# CLUSTER
+check-netsim-cluster: check-scan-cluster check-xprop-cluster check-mbist-cluster
+
+check-scan-cluster:
+	$(scan_shift) --work $(NETSIM_BUILD)/cluster/scan --top rxe_cluster --netlists $(CLUSTER_NETLIST) \
+	  --expect "$(CLUSTER_SCAN_LENGTHS)"
+
+check-xprop-cluster:
+	$(four_state) --work $(NETSIM_BUILD)/cluster/four_state --top rxe_cluster --netlists $(CLUSTER_NETLIST)
+
+check-mbist-cluster:
+	$(mbist_netlist) --work $(NETSIM_BUILD)/cluster/mbist --top rxe_cluster --netlists $(CLUSTER_NETLIST)
+
+# CLUSTER BAD INPUTS
+check-netsim-cluster-bad: check-scan-cluster-bad check-xprop-cluster-bad check-mbist-cluster-bad
+
+check-scan-cluster-bad:
+	$(TCLSH) tests/cases/scan_break.tcl $(CLUSTER_NETLIST) $(NETSIM_BUILD)/cases/scan_link/rxe_cluster.v rxe_cluster link 1
+	$(call refused,$(scan_shift) --work $(NETSIM_BUILD)/cases/scan_link/run --top rxe_cluster \
+	  --netlists $(NETSIM_BUILD)/cases/scan_link/rxe_cluster.v,pattern lost,$(NETSIM_BUILD)/cases/scan_link.log)
+	$(TCLSH) tests/cases/scan_break.tcl $(CLUSTER_NETLIST) $(NETSIM_BUILD)/cases/scan_enable/rxe_cluster.v rxe_cluster enable 0
+	$(call refused,$(scan_shift) --work $(NETSIM_BUILD)/cases/scan_enable/run --top rxe_cluster \
+	  --netlists $(NETSIM_BUILD)/cases/scan_enable/rxe_cluster.v,pattern lost,$(NETSIM_BUILD)/cases/scan_enable.log)
+
+check-xprop-cluster-bad:
+	$(TCLSH) tests/cases/reset_cut.tcl $(CLUSTER_NETLIST) $(NETSIM_BUILD)/cases/reset_cut/rxe_cluster.v '$(CLUSTER_RESET_CUT)'
+	$(call refused,$(four_state) --work $(NETSIM_BUILD)/cases/reset_cut/run --top rxe_cluster \
+	  --netlists $(NETSIM_BUILD)/cases/reset_cut/rxe_cluster.v,unknown at,$(NETSIM_BUILD)/cases/reset_cut.log)
+
+# The pass must fail on the stuck bit, and name the macro when it is expected.
+check-mbist-cluster-bad:
+	$(TCLSH) tests/cases/mbist_stuck_bit.tcl $(CLUSTER_NETLIST) $(NETSIM_BUILD)/cases/mbist_stuck/rxe_cluster.v \
+	  $(NETSIM_BUILD)/cases/mbist_stuck/stuck_model.v '$(STUCK_MACRO)' 37 1
+	$(call refused,$(mbist_netlist) --work $(NETSIM_BUILD)/cases/mbist_stuck/run --top rxe_cluster \
+	  --netlists $(NETSIM_BUILD)/cases/mbist_stuck/rxe_cluster.v --models $(NETSIM_BUILD)/cases/mbist_stuck/stuck_model.v,mbist_fail 1$(comma) 0 expected,$(NETSIM_BUILD)/cases/mbist_stuck.log)
+	$(mbist_netlist) --work $(NETSIM_BUILD)/cases/mbist_stuck/named --top rxe_cluster \
+	  --netlists $(NETSIM_BUILD)/cases/mbist_stuck/rxe_cluster.v --models $(NETSIM_BUILD)/cases/mbist_stuck/stuck_model.v \
+	  --fail_macro $(STUCK_MACRO_INDEX)
+
+# TOP
+check-netsim-top: check-scan-top check-xprop-top check-mbist-top
+
+check-scan-top:
+	$(scan_shift) --work $(NETSIM_BUILD)/top/scan --top rxe_top $(top_netlists)
+
+check-xprop-top:
+	$(four_state) --work $(NETSIM_BUILD)/top/four_state --top rxe_top $(top_netlists)
+
+check-mbist-top:
+	$(mbist_netlist) --work $(NETSIM_BUILD)/top/mbist --top rxe_top $(top_netlists)
+
+# TOP BAD INPUTS
+check-netsim-top-bad: check-scan-top-bad check-xprop-top-bad check-mbist-top-bad
+
+check-scan-top-bad:
+	$(TCLSH) tests/cases/scan_break.tcl $(TOP_NETLIST) $(NETSIM_BUILD)/cases/top_scan_link/rxe_top.v rxe_top link 5 \
+	  $(TOP_CLUSTER_NETLIST)
+	$(call refused,$(scan_shift) --work $(NETSIM_BUILD)/cases/top_scan_link/run --top rxe_top \
+	  --netlists $(NETSIM_BUILD)/cases/top_scan_link/rxe_top.v --netlists $(TOP_CLUSTER_NETLIST),pattern lost,$(NETSIM_BUILD)/cases/top_scan_link.log)
+
+check-xprop-top-bad:
+	$(TCLSH) tests/cases/reset_cut.tcl $(TOP_NETLIST) $(NETSIM_BUILD)/cases/top_reset_cut/rxe_top.v '$(TOP_RESET_CUT)'
+	$(call refused,$(four_state) --work $(NETSIM_BUILD)/cases/top_reset_cut/run --top rxe_top \
+	  --netlists $(NETSIM_BUILD)/cases/top_reset_cut/rxe_top.v --netlists $(TOP_CLUSTER_NETLIST),unknown at,$(NETSIM_BUILD)/cases/top_reset_cut.log)
+
+# One cluster gets a copy of the cluster netlist with the stuck macro, so that the top's
+# STATUS must name that cluster alone.
+check-mbist-top-bad:
+	$(TCLSH) tests/cases/block_copy.tcl $(TOP_NETLIST) $(NETSIM_BUILD)/cases/top_mbist_stuck/rxe_top.v \
+	  $(TOP_CLUSTER_NETLIST) $(NETSIM_BUILD)/cases/top_mbist_stuck/rxe_cluster_copy.v u_cluster$(STUCK_CLUSTER)
+	$(TCLSH) tests/cases/mbist_stuck_bit.tcl $(NETSIM_BUILD)/cases/top_mbist_stuck/rxe_cluster_copy.v \
+	  $(NETSIM_BUILD)/cases/top_mbist_stuck/rxe_cluster_copy.v $(NETSIM_BUILD)/cases/top_mbist_stuck/stuck_model.v \
+	  '$(STUCK_MACRO)' 37 1
+	$(call refused,$(mbist_netlist) --work $(NETSIM_BUILD)/cases/top_mbist_stuck/run --top rxe_top \
+	  --netlists $(NETSIM_BUILD)/cases/top_mbist_stuck/rxe_top.v --netlists $(TOP_CLUSTER_NETLIST) \
+	  --netlists $(NETSIM_BUILD)/cases/top_mbist_stuck/rxe_cluster_copy.v \
+	  --models $(NETSIM_BUILD)/cases/top_mbist_stuck/stuck_model.v,mbist_fail 1$(comma) 0 expected,$(NETSIM_BUILD)/cases/top_mbist_stuck.log)
+	$(mbist_netlist) --work $(NETSIM_BUILD)/cases/top_mbist_stuck/named --top rxe_top \
+	  --netlists $(NETSIM_BUILD)/cases/top_mbist_stuck/rxe_top.v --netlists $(TOP_CLUSTER_NETLIST) \
+	  --netlists $(NETSIM_BUILD)/cases/top_mbist_stuck/rxe_cluster_copy.v \
+	  --models $(NETSIM_BUILD)/cases/top_mbist_stuck/stuck_model.v \
+	  --fail_cluster $(STUCK_CLUSTER) --fail_macro $(STUCK_MACRO_INDEX)

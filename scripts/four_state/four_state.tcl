@@ -1,0 +1,47 @@
+set here [file dirname [info script]]
+source [file join $here .. netsim netsim.tcl]
+
+set options [options $argv [dict create sim tools/netsim.sh work build/netsim/four_state top rxe_cluster \
+  netlists {} run_cycles 200 seed 1]]
+set top [dict get $options top]
+set netlists [dict get $options netlists]
+set failures {}
+set controls [expr {$top eq "rxe_top"
+  ? {s0_axis_tready s1_axis_tready m_axis_tvalid ring_out_valid mbist_done mbist_fail}
+  : {cred_valid vrd_valid busy wake ring_out_valid mbist_done mbist_fail}}]
+
+# RUN
+set defines [expr {$top eq "rxe_top" ? {FUNCTIONAL RXE_TOP} : {FUNCTIONAL}}]
+set bench [file join $here four_state_tb.sv]
+if {[catch {
+  set files [concat [list +incdir+[file join $here .. netsim] $bench] $netlists [kit_models $netlists {}]]
+  lassign [run_bench [dict get $options sim] [dict get $options work] four_state_tb $files $defines \
+    [list +run_cycles=[dict get $options run_cycles] +seed=[dict get $options seed]]] status log
+} message]} {
+  closing four_state $top $message 0
+}
+if {$status != 0} {
+  lappend failures "simulation ended with status $status"
+  puts [join [lrange [split $log \n] end-15 end] \n]
+}
+
+# RESULT
+set known 0
+foreach name $controls {
+  if {[regexp "(?n)^output $name: (.*)$" $log -> state]} {
+    puts "$name: $state"
+    if {$state eq "known"} {
+      incr known
+    } else {
+      lappend failures "$name $state"
+    }
+  } else {
+    lappend failures "$name: no result from the bench"
+  }
+}
+regexp {(?n)^checked (\d+) edges} $log -> edges
+foreach failure $failures {
+  puts "FAIL: $failure"
+}
+closing four_state $top "$known of [llength $controls] control outputs known after reset, [dict get $options run_cycles] cycles" \
+  [expr {$failures eq {}}]

@@ -1,0 +1,66 @@
+`timescale 1ns / 1ps
+
+// One memory BIST pass, with its result read at the ports and over the ring.
+module mbist_tb;
+
+`include "harness.svh"
+
+  int limit = 12000;
+  int cycles = 0;
+  logic [63:0] status;
+  bit seen;
+
+  initial begin
+    void'($value$plusargs("limit=%d", limit));
+    idle_inputs();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_en = 1'b0;
+    clocks_run = 1'b1;
+
+    // RESET
+    repeat (16) @(negedge clk);
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+
+    // PASS
+    @(negedge clk);
+    mbist_en = 1'b1;
+    while (mbist_done !== 1'b1 && cycles < limit) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (mbist_done === 1'b1) begin
+      $display("mbist: done after %0d cycles, fail %b", cycles, mbist_fail);
+    end else begin
+      $display("mbist: not done after %0d cycles, done %b, fail %b", cycles, mbist_done, mbist_fail);
+    end
+
+    // STATUS REGISTERS
+`ifdef RXE_TOP
+    for (int node = 0; node <= 4; node++) begin
+      ring_read(3'(node), 9'd0, status, seen);
+      if (seen) $display("status node %0d: %04h", node, status[15:0]);
+      else $display("status node %0d: no fetch returned", node);
+    end
+`else
+    ring_read(NODE, 9'd0, status, seen);
+    if (seen) $display("status node %0d: %04h", NODE, status[15:0]);
+    else $display("status node %0d: no fetch returned", NODE);
+`endif
+
+    // END OF PASS
+    @(negedge clk);
+    mbist_en = 1'b0;
+    repeat (8) @(negedge clk);
+    $display("mbist: after mbist_en fell, done %b, fail %b", mbist_done, mbist_fail);
+    $finish;
+  end
+
+endmodule
