@@ -12,8 +12,8 @@ TOP_CLUSTER_NETLIST ?= $(CLUSTER_NETLIST)
 CLUSTER_SCAN_LOG ?= $(BUILD)/cluster/4_place.log
 CLUSTER_SCAN_LENGTHS ?= $(shell sed -n 's/^scan: chains of \(.*\) flops$$/\1/p' $(CLUSTER_SCAN_LOG) 2>/dev/null | sed 's/ and / /g')
 
-# Bad inputs: the stuck bit sits in the table of lane 2, whose STATUS fail bit is macro 3
-# (class map 0, tables 1 to 4).
+# The stuck bit sits in the table of lane 2, which is macro 3 in the order of the STATUS
+# fail bits (class map, then tables 0 to 3).
 STUCK_MACRO ?= g_lane[2].u_lane.u_table.u_macro
 STUCK_MACRO_INDEX ?= 3
 STUCK_CLUSTER ?= 1

@@ -133,7 +133,7 @@
 `endif
 
   // RING ACCESS
-  // One packet, driven after the falling edge of the ring clock that the ring samples on.
+  // One packet, each frame driven at a falling edge of the ring clock.
   task automatic ring_send(logic [15:0] frames[$]);
     foreach (frames[index]) begin
       @(negedge ring_clk);
