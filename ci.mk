@@ -1,0 +1,25 @@
+# CI CHECKS OF THE PLACED CLUSTER
+# The placed database is held to its constraints, macro legality and supplies in every
+# mode; the damaged copy and the bad constraints must fail the same check.
+CI := $(BUILD)/ci
+MODES := func scan_shift mbist
+
+.PHONY: ci-placed ci-placed-bad
+ci-placed: $(CLUSTER)/4_place.odb
+	@mkdir -p $(CI)
+	@for mode in $(MODES); do \
+	  INPUT_ODB=$(CLUSTER)/4_place.odb CHECK_SDCS=constraints/rxe_cluster/$$mode.sdc \
+	    $(PNR) scripts/check_placed.tcl > $(CI)/check_placed_$$mode.log 2>&1 \
+	    || { grep 'check_placed' $(CI)/check_placed_$$mode.log; exit 1; }; \
+	  grep 'check_placed: PASS' $(CI)/check_placed_$$mode.log; \
+	done
+
+ci-placed-bad: $(CLUSTER)/4_place.odb
+	@mkdir -p $(CI)
+	@INPUT_ODB=$(CLUSTER)/4_place.odb BAD_ODB=$(CI)/bad_place.odb \
+	  $(PNR) tests/cases/check_placed_bad.tcl > $(CI)/bad_place.log 2>&1
+	@if INPUT_ODB=$(CI)/bad_place.odb CHECK_SDCS=tests/cases/check_placed_bad.sdc \
+	    $(PNR) scripts/check_placed.tcl > $(CI)/check_placed_bad.log 2>&1; then \
+	  echo "check_placed passed a damaged database"; exit 1; \
+	fi
+	@grep 'check_placed: FAIL' $(CI)/check_placed_bad.log | cut -c1-160
