@@ -20,5 +20,7 @@ include flow/config.mk
 include tools/tools.mk
 include flow/cluster/rules.mk
 include flow/top/rules.mk
+include flow/checks.mk
+include ci.mk
 
 FORCE:
