@@ -23,3 +23,8 @@ ci-placed-bad: $(CLUSTER)/4_place.odb
 	  echo "check_placed passed a damaged database"; exit 1; \
 	fi
 	@grep 'check_placed: FAIL' $(CI)/check_placed_bad.log | cut -c1-160
+
+# CI
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Each step runs in turn; a step passes on exit 0, and the count closes the run.
+set -u
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/    /'
+  fi
+}
+
+# FUNCTION
+step bench_top signoff run signoff/rxe_top.toml --only lock,design,bench,goals,mutants -j "$threads" --out "$out/so_top"
+step bench_cluster signoff run signoff/rxe_cluster.toml --only lock,design,bench,mutants -j "$threads" --out "$out/so_cluster"
+
+# CLUSTER THROUGH PLACEMENT
+step place_cluster make place-cluster THREADS="$threads"
+step placed_checks make ci-placed THREADS="$threads"
+step placed_checks_bad make ci-placed-bad THREADS="$threads"
+step floorplan_check make check-cluster THREADS="$threads"
+step floorplan_check_bad make check-cluster-bad THREADS="$threads"
+step equivalence make equiv-cluster THREADS="$threads"
+
+# EARLY SIGN-OFF
+step early_cluster signoff run signoff/rxe_cluster.toml --early build/cluster/4_place.def -j "$threads" --out "$out/early_cluster"
+step synth_top make synth-top THREADS="$threads"
+step early_top signoff run signoff/rxe_top.toml --early build/rxe_top/1_synth.v -j "$threads" --out "$out/early_top"
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
