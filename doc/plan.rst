@@ -61,6 +61,42 @@ context and tag of each segment it holds. When a segment's last byte has been
 committed in all four lanes, the final state and flags and the lane reports form
 the verdict, and the next segment's context is loaded in the flow's next turn.
 
+Dispatch and full rate
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block scans four bytes in every cycle only while each of the eight contexts has
+a byte ready in every turn. The rules below come from that.
+
+* The top keeps a credit count for each context. It starts at BUFFER_WORDS (24),
+  falls by one for each beat sent and rises by one for each credit returned. A
+  credit leaves the cluster when the last byte of a word has been taken, and reaches
+  the count about three cycles later, so the count is never above the free space.
+* A context is eligible at SEGMENT_WORDS (12) credits. A chosen context receives
+  beats only from its own port until TLAST, so a segment of up to SEGMENT_BYTES
+  always finds room and never waits for it.
+* At the threshold the context still holds up to SEGMENT_BYTES (48) bytes of work,
+  96 cycles at one byte every two cycles. The next segment needs about 13 cycles to
+  reach the classifier (choice, first beat, ingress and boundary registers, cluster
+  input register, buffer write, classifier, credit lag). The rest covers the ports
+  being busy: if all eight contexts reach the threshold together, each port sends
+  four segments of at most 12 beats, 48 cycles.
+* A buffer of one segment (the first plan) reaches the threshold only when nearly
+  empty, so the queued segment rarely arrives in time. The segment limit is
+  therefore half the buffer.
+* A context holds at most two segments, and the verdict entries are shared by all
+  contexts in one reorder buffer of 32 entries. Two slots per context (the first
+  plan) left a context idle behind a long oldest segment whenever its two short
+  segments were done and waiting to leave.
+* Full rate needs 16 segments in flight plus those waiting in the reorder buffer, and
+  a flow has one segment in flight, so the parser must keep more than 16 flows busy.
+  With 24 flows a simulation lost 12 slots in the window; with 32 and 40 flows it
+  lost none.
+
+A probe of the cluster slots in the full-load run counted one byte in every slot
+of the window, which is the block's peak of 3.8402 Gb/s at 8.333 ns. The bench's
+own figure is measured from the verdicts that leave (Rothesay-RXE interface,
+Verdict release), so it lies within about 0.01% of the peak, above or below.
+
 Latency budget
 ~~~~~~~~~~~~~~
 
