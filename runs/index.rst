@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner with 5%
+derates and 0.25 ns setup uncertainty; placement figures use estimated parasitics
+and ideal clocks. Each record below the table gives cause, fix and figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - notes
+   * - r01 cluster sizing
+     - 2026-12-21
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13,270 cells
+     - PAYLOAD_BYTES 32, 64, 96 tried; 96 chosen (`r01_sizing`)
+   * - r02 cluster placement
+     - 2026-12-21
+     - placement
+     - +0.632
+     - 0
+     - -0.46 (ideal clocks, SRAM pins)
+     - 
+     - 
+     - 51.7% utilization
+     - worst path is the table macro's read (`r02_cluster_place`)
+   * - r03 top placement, placeholder views
+     - 2026-12-21
+     - placement
+     - -3.679
+     - -100.5
+     - 
+     - 
+     - 
+     - 36,999 instances
+     - verdict store read and verdict return (`r03_top_place_placeholder`)
+   * - r04 bench
+     - 2026-12-21
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 16 items, then 16 of 16 after fixes (`r04_bench`)
+
+.. toctree::
+   :glob:
+
+   r*
