@@ -4,6 +4,7 @@ module rxe_boundary
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   // beats from dispatch
   input  logic                    send_valid,
@@ -41,6 +42,8 @@ module rxe_boundary
   output logic [31:0]             verdict_data,
   output logic [CONTEXT_BITS-1:0] verdict_context
 );
+
+  logic verdict_clk;
 
   // VALID FLAGS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -80,13 +83,19 @@ module rxe_boundary
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (vrd_valid) begin
-      verdict_flow <= vrd_flow;
-      verdict_tag <= vrd_tag;
-      verdict_data <= vrd_data;
-      verdict_context <= vrd_context;
-    end
+  // The verdict loads once a segment, so it takes a second gate behind the cluster's.
+  rxe_clock_gate u_verdict_gate (
+    .clk(clk),
+    .enable(vrd_valid),
+    .test_enable(test_mode),
+    .gated_clk(verdict_clk)
+  );
+
+  always_ff @(posedge verdict_clk) begin
+    verdict_flow <= vrd_flow;
+    verdict_tag <= vrd_tag;
+    verdict_data <= vrd_data;
+    verdict_context <= vrd_context;
   end
 
 endmodule

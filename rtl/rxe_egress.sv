@@ -4,6 +4,7 @@ module rxe_egress
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   input  logic                    head_complete,
   input  logic [31:0]             head_data,
@@ -20,6 +21,7 @@ module rxe_egress
   logic                    valid_q;
   logic [31:0]             data_q;
   logic [CONTEXT_BITS-1:0] context_q;
+  logic                    release_clk;
 
   // RELEASE
   assign head_release = head_complete && (!valid_q || m_axis_tready);
@@ -34,11 +36,17 @@ module rxe_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_release) begin
-      data_q <= head_data;
-      context_q <= head_context;
-    end
+  // VERDICT REGISTER
+  rxe_clock_gate u_gate (
+    .clk(clk),
+    .enable(head_release),
+    .test_enable(test_mode),
+    .gated_clk(release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    data_q <= head_data;
+    context_q <= head_context;
   end
 
   // PORT

@@ -4,6 +4,7 @@ module rxe_ingress
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   input  logic                    s_axis_tvalid,
   output logic                    s_axis_tready,
@@ -62,6 +63,10 @@ module rxe_ingress
   logic  head_from_input;
   logic  head_from_skid;
   logic  skid_load;
+  logic  head_clk;
+  logic  skid_clk;
+  logic  head_start_clk;
+  logic  skid_start_clk;
 
   // HANDSHAKE
   assign s_axis_tready = ready_q;
@@ -135,14 +140,40 @@ module rxe_ingress
     end
   end
 
-  // BEAT REGISTERS
-  always_ff @(posedge clk) begin
-    if (accept_first) begin
-      segment_target_q <= chosen_target;
-    end
-  end
+  // BEAT CLOCKS
+  // Each enable covers every load of its registers from TVALID and the queue flops
+  // alone, because the take from dispatch settles too late for a gate. The
+  // registers keep their load conditions, so an edge without a load changes nothing.
+  rxe_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(accept_beat || skid_valid_q),
+    .test_enable(test_mode),
+    .gated_clk(head_clk)
+  );
 
-  always_ff @(posedge clk) begin
+  rxe_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(accept_beat && head_valid_q),
+    .test_enable(test_mode),
+    .gated_clk(skid_clk)
+  );
+
+  rxe_clock_gate u_head_start_gate (
+    .clk(clk),
+    .enable(accept_first || (skid_valid_q && skid_q.first)),
+    .test_enable(test_mode),
+    .gated_clk(head_start_clk)
+  );
+
+  rxe_clock_gate u_skid_start_gate (
+    .clk(clk),
+    .enable(accept_first && head_valid_q),
+    .test_enable(test_mode),
+    .gated_clk(skid_start_clk)
+  );
+
+  // BEAT REGISTERS
+  always_ff @(posedge head_clk) begin
     if (head_from_skid) begin
       head_q <= skid_q;
     end else if (head_from_input) begin
@@ -150,7 +181,7 @@ module rxe_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge skid_clk) begin
     if (skid_load) begin
       skid_q <= incoming;
     end
@@ -158,7 +189,13 @@ module rxe_ingress
 
   // Context and tag load only with a first beat, because they are wide and idle
   // for the rest of the segment.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge head_start_clk) begin
+    if (accept_first) begin
+      segment_target_q <= chosen_target;
+    end
+  end
+
+  always_ff @(posedge head_start_clk) begin
     if (head_from_skid && skid_q.first) begin
       head_start_q <= skid_start_q;
     end else if (head_from_input && first_expected_q) begin
@@ -166,7 +203,7 @@ module rxe_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge skid_start_clk) begin
     if (skid_load && first_expected_q) begin
       skid_start_q <= incoming_start;
     end

@@ -4,6 +4,7 @@ module rxe_reorder
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_mode,
 
   // allocation at first-beat acceptance, port 0 first
   input  logic [1:0]                            allocate,
@@ -35,6 +36,9 @@ module rxe_reorder
   logic [ROB_ENTRIES-1:0]                   written;
   logic [ROB_ENTRIES-1:0][31:0]             data_q;
   logic [ROB_ENTRIES-1:0][CONTEXT_BITS-1:0] context_q;
+  logic [ROB_ENTRIES-1:0][31:0]             entry_data;
+  logic [ROB_ENTRIES-1:0][CONTEXT_BITS-1:0] entry_context;
+  logic [ROB_ENTRIES-1:0]                   entry_clk;
 
   // RETURN REGISTERS
   // Verdicts cross the block from the cluster boundary here before the write is
@@ -43,6 +47,7 @@ module rxe_reorder
   logic [CLUSTERS-1:0][TAG_BITS-1:0]        return_tag_q;
   logic [CLUSTERS-1:0][31:0]                return_data_q;
   logic [CLUSTERS-1:0][CONTEXT_BITS-1:0]    return_context_q;
+  logic [CLUSTERS-1:0]                      return_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,13 +57,18 @@ module rxe_reorder
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < CLUSTERS; k++) begin
-      if (write_valid[k]) begin
-        return_tag_q[k] <= write_tag[k];
-        return_data_q[k] <= write_data[k];
-        return_context_q[k] <= write_context[k];
-      end
+  for (genvar k = 0; k < CLUSTERS; k++) begin : g_return
+    rxe_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_valid[k]),
+      .test_enable(test_mode),
+      .gated_clk(return_clk[k])
+    );
+
+    always_ff @(posedge return_clk[k]) begin
+      return_tag_q[k] <= write_tag[k];
+      return_data_q[k] <= write_data[k];
+      return_context_q[k] <= write_context[k];
     end
   end
 
@@ -114,14 +124,31 @@ module rxe_reorder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each entry loads on its own clock, which runs only in the cycle of its write.
+  always_comb begin
     for (int i = 0; i < ROB_ENTRIES; i++) begin
+      entry_data[i] = '0;
+      entry_context[i] = '0;
       for (int k = 0; k < CLUSTERS; k++) begin
         if (return_valid_q[k] && return_tag_q[k] == TAG_BITS'(i)) begin
-          data_q[i] <= return_data_q[k];
-          context_q[i] <= return_context_q[k];
+          entry_data[i] = return_data_q[k];
+          entry_context[i] = return_context_q[k];
         end
       end
+    end
+  end
+
+  for (genvar i = 0; i < ROB_ENTRIES; i++) begin : g_entry
+    rxe_clock_gate u_gate (
+      .clk(clk),
+      .enable(written[i]),
+      .test_enable(test_mode),
+      .gated_clk(entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      data_q[i] <= entry_data[i];
+      context_q[i] <= entry_context[i];
     end
   end
 

@@ -158,6 +158,7 @@ module rxe_top
   rxe_ingress u_ingress0 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .s_axis_tvalid(s0_axis_tvalid),
     .s_axis_tready(s0_axis_tready),
     .s_axis_tdata(s0_axis_tdata),
@@ -183,6 +184,7 @@ module rxe_top
   rxe_ingress u_ingress1 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .s_axis_tvalid(s1_axis_tvalid),
     .s_axis_tready(s1_axis_tready),
     .s_axis_tdata(s1_axis_tdata),
@@ -248,6 +250,7 @@ module rxe_top
   rxe_reorder u_reorder (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .allocate(accept_first),
     .allocate_tag(allocate_tag),
     .room_next(room_next),
@@ -267,6 +270,7 @@ module rxe_top
   rxe_egress u_egress (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .head_complete(head_complete),
     .head_data(oldest_data),
     .head_context(oldest_context),
@@ -313,6 +317,7 @@ module rxe_top
     rxe_boundary u_boundary (
       .clk(cluster_clk[k]),
       .rst_n(core_rst_n),
+      .test_mode(test_mode),
       .send_valid(send_valid[k]),
       .send_flow(send_flow[k]),
       .send_first(send_first[k]),
