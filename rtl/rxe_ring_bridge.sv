@@ -145,9 +145,17 @@ module rxe_ring_bridge #(
   assign data_frame = (frame_index_q != 3'd0) && (frame_index_q <= 3'd4);
   assign data_slot = frame_index_q[1:0] - 2'd1;
 
+  // Each word of the packet has its own case item. An indexed part-select here
+  // became a shift with a select wider than the frame in Yosys's Verilog output,
+  // which Verilator read as zero for every word above the first.
   always_ff @(posedge ring_clk) begin
     if (frame_valid && addressed && !blocked && data_frame) begin
-      packet_data_q[{data_slot, 4'd0} +: 16] <= frame_data;
+      case (data_slot)
+        2'd0: packet_data_q[15:0] <= frame_data;
+        2'd1: packet_data_q[31:16] <= frame_data;
+        2'd2: packet_data_q[47:32] <= frame_data;
+        default: packet_data_q[63:48] <= frame_data;
+      endcase
     end
   end
 
