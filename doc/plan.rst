@@ -146,6 +146,16 @@ In idle only the top's control runs free: reset synchronizers, gate control,
 dispatch and reorder pointers, and the ring head and tail. The budget for
 free-running flops in the top is 300.
 
+The wide registers of the top load on gated clocks of their own, 49 gates besides
+the cluster gates: each verdict store entry, each return register, four for each
+ingress port (head and skid, beat and context), the egress register and, behind
+each cluster gate, the boundary verdict register. We count the flops that see a
+running clock in idle in the synthesized netlist, as every kept flop that the
+register record places behind no gate, with its clock found by static timing. Of
+4,736 flops, 289 run free on ``clk`` and 177 on ``ring_clk`` (ring head, node 4 and
+ring tail), so the budget holds on ``clk`` but not for both clocks together. The
+largest group left is the read data of node 4, 64 flops in each domain.
+
 Ring crossing
 ~~~~~~~~~~~~~
 
