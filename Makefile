@@ -1,4 +1,4 @@
-THREADS ?= 8
+THREADS ?= 6
 BUILD ?= build
 PYTHON ?= python3
 

@@ -80,28 +80,6 @@ foreach inst $macros {
 }
 verdict [expr {$tables == 4}] "four table macros placed ($tables)"
 
-# FLOW BUFFER REGION
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  set members [$group getInsts]
-  set outside 0
-  foreach inst $members {
-    set box [$inst getBBox]
-    set inside 0
-    foreach boundary [$region getBoundaries] {
-      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
-          && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
-        set inside 1
-      }
-    }
-    if {!$inside} {
-      incr outside
-    }
-  }
-  verdict [expr {[llength $members] > 0 && $outside == 0}] \
-    "region [$region getName] holds its [llength $members] cells ($outside outside it)"
-}
-
 # UTILIZATION
 # Standard-cell area over the core less macros and their halos.
 set core_area [expr {double([$core dx]) * [$core dy]}]
@@ -124,8 +102,14 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $blocked_area)}]
 verdict [expr {$unplaced == 0}] "every cell is placed ($unplaced unplaced)"
+set stage placement
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+  set stage "the final database"
+  set utilization_least $final_utilization_least
+  set utilization_most $final_utilization_most
+}
 verdict [expr {$utilization >= $utilization_least && $utilization <= $utilization_most}] \
-  [format "utilization %.1f%% lies within %.0f%% to %.0f%% at placement" $utilization $utilization_least $utilization_most]
+  [format "utilization %.1f%% lies within %.0f%% to %.0f%% at %s" $utilization $utilization_least $utilization_most $stage]
 puts [format "check: die %.2f x %.2f um, core less macros and halos %.0f um2, cell area %.0f um2" \
   [um [$die dx]] [um [$die dy]] [expr {($core_area - $blocked_area) / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}]]
 
@@ -167,10 +151,11 @@ foreach net {VDD VSS} {
 }
 
 # SCAN CHAINS
-# Output net of a buffer or inverter, which repair puts on chains and on the enable tree.
+# Output net of a buffer, delay cell or inverter, which repair puts on chains and on the
+# enable tree.
 proc buffer_output {inst} {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_buf_* $master]} {
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
     set net [[$inst findITerm X] getNet]
   } elseif {[string match sg13g2_inv_* $master]} {
     set net [[$inst findITerm Y] getNet]

@@ -1,6 +1,84 @@
 include = "signoff/rxe_cluster.limits.toml"
 design = "designs/rxe_cluster.json"
 
+[files]
+synth = "build/cluster/1_synth.v"
+def = "build/cluster/7_route.def"
+gds = "build/cluster/rxe_cluster.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_cluster/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/rxe_cluster/scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rxe_cluster/mbist.sdc"]
+
+# PORT BUDGETS
+# The ring runs from one cluster's output flop straight into the next one's input flop, so
+# the cluster keeps 70% of the ring period and leaves 30% to the wire between them.
+[[timing.port]]
+name = ["ring_in_*", "ring_rst_n", "node_id*"]
+modes = ["func", "mbist"]
+input_ns = [0, 28.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["func", "mbist"]
+output_ns = [0, 28.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# wake is synchronized into clk in the top, which bounds the crossing to one core period.
+[[timing.port]]
+name = ["wake"]
+modes = ["func", "mbist"]
+output_ns = [0, 35.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 75]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["scan_shift"]
+input_pct = [0, 70]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["scan_shift"]
+output_pct = [0, 70]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Core ports keep half of their clock's period on either side of the boundary.
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

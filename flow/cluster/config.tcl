@@ -13,14 +13,10 @@ set lane_pattern {lane[^0-9]*([0-3])}          ;# lane number in a table macro's
 set table_sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set class_sram RM_IHPSG13_1P_256x16_c2_bm_bist
 
-# Cells added by the tree, scan stitching and repair, on top of the scan netlist, as a
-# share of its area. The core is sized for the final database, not the synthesized one.
-set growth_allowance 0.10
-
-# Flow buffer cells go into a region at the top of the spine, which starts this far above
-# the top of lane 0 and 1's next-address bits (DOUT[44:19]).
-set buffer_pattern {g_flow*.u_buffer.*}
-set buffer_region_gap 20.0
+# Cells added by the tree, scan stitching, repair and port diodes, on top of the scan
+# netlist, as a share of its area. The core is sized for the final database, not the
+# synthesized one: the first routed database grew 12.9% over the scan netlist.
+set growth_allowance 0.13
 
 # PINS
 set pin_layer_vertical Metal4
@@ -46,7 +42,38 @@ set scan_band 40.0                             ;# height of a band that a chain 
 set scan_enable_fanout 8                       ;# the library's fanout limit
 set synchronizer_pattern {*meta_q*}            ;# first stages, which must not end a chain
 
-# CHECKS AT PLACEMENT
-# Utilization is held below the final 53%, which leaves room for the tree and repairs.
+# CLOCK TREE
+# Leaf clusters stay within the library's fanout limit of 8, which binds clock nets too.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60.0
+set clock_buffer_distance 160.0
+set clock_max_skew 0.15
+
+# REPAIR AFTER THE TREE
+# Every mode at the slow and fast corners. Hold into the SRAM pins needs a margin, since the
+# macros' own hold times grow more than the cells' delays from corner to corner.
+set timing_modes {func mbist scan_shift}
+set timing_corners {slow fast}
+set setup_margin 0.2
+set hold_margin 0.1
+set dont_use_cells {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+# GLOBAL ROUTE
+# Capacity cuts weighted toward Metal2, where pin access crowds the detailed router.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_least_slack -0.1                     ;# below it the stage stops before detailed routing
+
+# DETAILED ROUTE
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# CHECKS
+# Utilization at placement is held below the final 53%, which leaves room for the tree
+# and repairs. The routed database must land near 53%.
 set utilization_least 40.0
 set utilization_most 53.0
+set final_utilization_least 52.0
+set final_utilization_most 54.0

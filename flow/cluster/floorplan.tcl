@@ -137,30 +137,6 @@ set_io_pin_constraint -region [pin_region [expr {$die_width - 40.0}] [expr {$die
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -exclude left:* -exclude right:* -exclude bottom:* -exclude [format "top:0-%.1f" $pins_left]
 
-# FLOW BUFFER REGION
-# The spine next to lane 0 and 1's address and next-address pins is kept for their
-# recurrence logic, so the flow buffers start above the highest of those pins.
-set pins_top 0
-foreach lane {0 1} {
-  foreach term [[dict get $lanes $lane] getITerms] {
-    if {[regexp {^A_(DOUT\[(19|2[0-9]|3[0-9]|4[0-4])\]|ADDR\[)} [[$term getMTerm] getName]]} {
-      set pins_top [expr {max($pins_top, [[$term getBBox] yMax])}]
-    }
-  }
-}
-set buffer_bottom [snap_up [expr {[microns $pins_top] + $buffer_region_gap}] $row_height]
-set members [get_cells -quiet -hierarchical $buffer_pattern]
-if {[llength $members] > 0} {
-  set region [odb::dbRegion_create $block flow_buffers]
-  odb::dbBox_create $region [expr {round($spine_left * $dbu)}] [expr {round($buffer_bottom * $dbu)}] \
-    [expr {round($spine_right * $dbu)}] [expr {round($core_top * $dbu)}]
-  set group [odb::dbGroup_create $region flow_buffers]
-  foreach inst $members {
-    $group addInst [sta::sta_to_db_inst $inst]
-  }
-}
-puts [format "floorplan: %d flow buffer cells in the spine from y = %.1f um" [llength $members] $buffer_bottom]
-
 # SCAN FLOPS
 # The swap comes before the power grid: the scan replacement crashes on IHP once the grid exists.
 scan_swap_flops $block [get_ports scan_en]

@@ -1,3 +1,9 @@
+# KIT LAYOUTS FOR THE GDS
+CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach name,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(name).gds)
+LAYER_MAP := $(PLATFORM)/sg13g2.map
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
 CLUSTER := $(BUILD)/cluster
 CLUSTER_TOP := rxe_cluster
 CLUSTER_SDC ?= constraints/rxe_cluster/func.sdc
@@ -12,18 +18,28 @@ CLUSTER_RTL := rtl/rxe_pkg.sv $(filter-out rtl/rxe_pkg.sv,$(sort $(wildcard rtl/
 endif
 
 CLUSTER_FLOW := flow/cluster/config.tcl $(wildcard flow/common/*.tcl)
+# Stages from the clock tree on time every mode at once.
+CLUSTER_MODE_SDC := $(sort $(wildcard constraints/rxe_cluster/*.sdc)) $(wildcard constraints/rxe_cluster/*.tcl)
+# The abstract and the hand-off views come from the routed database.
+CLUSTER_FINAL := $(CLUSTER)/7_route
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 CLUSTER_CORNERS := slow typ fast
 
-cluster_env = FLOW_DIR=flow DESIGN_TOP=$(CLUSTER_TOP) RESULTS=$(CLUSTER) SDC=$(CLUSTER_SDC)
+cluster_env = FLOW_DIR=flow DESIGN_TOP=$(CLUSTER_TOP) RESULTS=$(CLUSTER) SDC=$(CLUSTER_SDC) \
+  RCX_RULES=$(PLATFORM)/rcx_patterns.rules
 
-.PHONY: synth-cluster floorplan-cluster place-cluster abstract-cluster equiv-cluster \
-  check-cluster check-cluster-bad picture-cluster clean-cluster
-all: abstract-cluster check-cluster
+.PHONY: synth-cluster floorplan-cluster place-cluster cts-cluster groute-cluster route-cluster \
+  gds-cluster abstract-cluster equiv-cluster check-cluster check-cluster-final check-cluster-bad \
+  clean-cluster
+all: abstract-cluster gds-cluster check-cluster check-cluster-final
 
 synth-cluster: $(CLUSTER)/1_synth.v
 floorplan-cluster: $(CLUSTER)/3_pdn.odb
 place-cluster: $(CLUSTER)/4_place.odb $(CLUSTER)/rxe_cluster_place.png
+cts-cluster: $(CLUSTER)/5_cts.odb
+groute-cluster: $(CLUSTER)/6_groute.odb
+route-cluster: $(CLUSTER)/7_route.odb $(CLUSTER)/rxe_cluster.png
+gds-cluster: $(CLUSTER)/rxe_cluster.gds
 abstract-cluster: $(CLUSTER)/rxe_cluster.lef $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER)/rxe_cluster_$(corner).lib)
 equiv-cluster: $(CLUSTER)/equiv/passed
 
@@ -67,17 +83,58 @@ $(CLUSTER)/rxe_cluster_place.png: $(CLUSTER)/4_place.odb flow/common/picture.tcl
 	PICTURE_DEF=$(CLUSTER)/3_pdn.def PICTURE_PNG=$(CLUSTER)/rxe_cluster_pdn.png PICTURE_POWER=1 \
 	  $(PICTURE) flow/common/picture.tcl >> $(CLUSTER)/picture.log 2>&1
 
+# CLOCK TREE AND REPAIR
+$(CLUSTER)/5_cts.sha: $(CLUSTER)/4_place.odb FORCE
+	$(call hash_inputs,$(PNR),$< $(CLUSTER_MODE_SDC) $(CLUSTER_FLOW) flow/cluster/cts.tcl)
+
+$(CLUSTER)/5_cts.odb: $(CLUSTER)/5_cts.sha
+	$(cluster_env) INPUT_ODB=$(CLUSTER)/4_place.odb $(PNR) flow/cluster/cts.tcl > $(CLUSTER)/5_cts.log 2>&1 \
+	  || { tail -20 $(CLUSTER)/5_cts.log; exit 1; }
+	@grep '^cts:' $(CLUSTER)/5_cts.log
+
+# GLOBAL ROUTE, ANTENNAS AND REPAIR
+$(CLUSTER)/6_groute.sha: $(CLUSTER)/5_cts.odb FORCE
+	$(call hash_inputs,$(PNR),$< $(CLUSTER_MODE_SDC) $(CLUSTER_FLOW) flow/cluster/groute.tcl)
+
+$(CLUSTER)/6_groute.odb: $(CLUSTER)/6_groute.sha
+	$(cluster_env) INPUT_ODB=$(CLUSTER)/5_cts.odb $(PNR) flow/cluster/groute.tcl > $(CLUSTER)/6_groute.log 2>&1 \
+	  || { tail -20 $(CLUSTER)/6_groute.log; exit 1; }
+	@grep '^groute:' $(CLUSTER)/6_groute.log
+
+# DETAILED ROUTE, FILL AND FINAL NETLIST
+$(CLUSTER)/7_route.sha: $(CLUSTER)/6_groute.odb FORCE
+	$(call hash_inputs,$(PNR),$< $(CLUSTER_MODE_SDC) $(CLUSTER_FLOW) flow/cluster/route.tcl)
+
+$(CLUSTER)/7_route.odb: $(CLUSTER)/7_route.sha
+	$(cluster_env) INPUT_ODB=$(CLUSTER)/6_groute.odb $(PNR) flow/cluster/route.tcl > $(CLUSTER)/7_route.log 2>&1 \
+	  || { tail -20 $(CLUSTER)/7_route.log; exit 1; }
+	@grep '^route:' $(CLUSTER)/7_route.log
+
+$(CLUSTER)/7_route.def $(CLUSTER)/7_route.v: $(CLUSTER)/7_route.odb
+
+$(CLUSTER)/rxe_cluster.png: $(CLUSTER)/7_route.odb flow/common/picture.tcl
+	PICTURE_DEF=$(CLUSTER)/7_route.def PICTURE_PNG=$@ PICTURE_POWER=0 \
+	  $(PICTURE) flow/common/picture.tcl > $(CLUSTER)/picture_route.log 2>&1
+
+# GDS
+# The routed DEF is streamed with the kit's cell and SRAM layouts.
+$(CLUSTER)/rxe_cluster.gds: $(CLUSTER)/7_route.odb flow/common/stream.py
+	$(PYTHON_KLAYOUT) flow/common/stream.py --def $(CLUSTER)/7_route.def --top $(CLUSTER_TOP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) \
+	  --map $(LAYER_MAP) -o $@ > $(CLUSTER)/stream.log 2>&1 || { tail -20 $(CLUSTER)/stream.log; exit 1; }
+	@tail -1 $(CLUSTER)/stream.log
+
 # ABSTRACT
 # One session for each corner, since with several loaded every view takes the slow
 # corner's clock-to-output.
-$(CLUSTER)/rxe_cluster.lef: $(CLUSTER)/4_place.odb flow/cluster/abstract.tcl
-	$(cluster_env) INPUT_ODB=$< CORNER=slow ABSTRACT_LEF=$@ ABSTRACT_LIB=$(CLUSTER)/rxe_cluster_slow.lib \
+$(CLUSTER)/rxe_cluster.lef: $(CLUSTER_FINAL).odb flow/cluster/abstract.tcl
+	$(cluster_env) INPUT_ODB=$< INPUT_SPEF=$(CLUSTER_FINAL).spef CORNER=slow ABSTRACT_LEF=$@ ABSTRACT_LIB=$(CLUSTER)/rxe_cluster_slow.lib \
 	  $(PNR) flow/cluster/abstract.tcl > $(CLUSTER)/abstract_slow.log 2>&1 || { tail -20 $(CLUSTER)/abstract_slow.log; exit 1; }
 
 $(CLUSTER)/rxe_cluster_slow.lib: $(CLUSTER)/rxe_cluster.lef
 
-$(CLUSTER)/rxe_cluster_typ.lib $(CLUSTER)/rxe_cluster_fast.lib: $(CLUSTER)/rxe_cluster_%.lib: $(CLUSTER)/4_place.odb flow/cluster/abstract.tcl
-	$(cluster_env) INPUT_ODB=$< CORNER=$* ABSTRACT_LIB=$@ \
+$(CLUSTER)/rxe_cluster_typ.lib $(CLUSTER)/rxe_cluster_fast.lib: $(CLUSTER)/rxe_cluster_%.lib: $(CLUSTER_FINAL).odb flow/cluster/abstract.tcl
+	$(cluster_env) INPUT_ODB=$< INPUT_SPEF=$(CLUSTER_FINAL).spef CORNER=$* ABSTRACT_LIB=$@ \
 	  $(PNR) flow/cluster/abstract.tcl > $(CLUSTER)/abstract_$*.log 2>&1 || { tail -20 $(CLUSTER)/abstract_$*.log; exit 1; }
 
 # EQUIVALENCE
@@ -98,6 +155,12 @@ $(CLUSTER)/equiv/passed: $(CLUSTER)/equiv/net/rxe_cluster.v $(CLUSTER)/1_synth.v
 check-cluster: $(CLUSTER)/4_place.odb
 	$(cluster_env) CHECK_ODB=$< $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(CLUSTER)/check_floorplan.log | grep -E '^(check|FAIL|PASS)'
 	@grep -q '^PASS' $(CLUSTER)/check_floorplan.log
+
+# The same targets on the routed database, with the final utilization.
+check-cluster-final: $(CLUSTER)/7_route.odb
+	$(cluster_env) CHECK_ODB=$< CHECK_STAGE=final $(PNR) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(CLUSTER)/check_floorplan_final.log | grep -E '^(check|FAIL|PASS)'
+	@grep -q '^PASS' $(CLUSTER)/check_floorplan_final.log
 
 # The check must refuse a layout with a macro turned the wrong way and an unstitched chain.
 check-cluster-bad: $(CLUSTER)/4_place.odb

@@ -7,11 +7,15 @@ proc read_libraries {corner} {
   read_corner_liberty $corner
 }
 
+set ::liberty_read {}
+
 proc read_corner_liberty {corner} {
   set name [string toupper $corner]
-  read_liberty $::env(CELL_LIB_$name)
-  foreach lib $::env(SRAM_LIBS_$name) {
-    read_liberty $lib
+  foreach lib [concat $::env(CELL_LIB_$name) $::env(SRAM_LIBS_$name)] {
+    if {[lsearch -exact $::liberty_read $lib] < 0} {
+      read_liberty $lib
+      lappend ::liberty_read $lib
+    }
   }
 }
 
@@ -25,4 +29,38 @@ proc load_stage {corner odb} {
 proc save_stage {name} {
   write_db $::env(RESULTS)/$name.odb
   write_def $::env(RESULTS)/$name.def
+}
+
+# SCENES
+# One scene for each mode and corner, so that repair and reports see every mode's case
+# analysis at once. The stage's own SDC (the main mode) must already be read, since the
+# first mode named replaces the default one.
+proc read_scenes {modes corners} {
+  foreach corner $corners {
+    read_corner_liberty $corner
+    set name [string toupper $corner]
+    set ::scene_libraries($corner) [concat $::env(CELL_LIB_$name) $::env(SRAM_LIBS_$name)]
+  }
+  set folder [file dirname $::env(SDC)]
+  foreach mode $modes {
+    read_sdc -mode $mode [file join $folder $mode.sdc]
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $::scene_libraries($corner)
+    }
+  }
+  source $::env(LAYER_RC)
+}
+
+# Worst and total slack of every scene, one line each.
+proc report_scenes {stage modes corners} {
+  foreach mode $modes {
+    foreach corner $corners {
+      set scene ${mode}_$corner
+      puts [format "%s: %-16s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f" $stage $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+  }
 }

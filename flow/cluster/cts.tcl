@@ -1,0 +1,41 @@
+source $::env(FLOW_DIR)/common/libraries.tcl
+source $::env(FLOW_DIR)/cluster/config.tcl
+
+load_stage slow $::env(INPUT_ODB)
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# CLOCK TREE
+# Built in the main mode alone, where test_mode selects ring_clk at the ring clock mux.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew
+
+# PORT BUDGETS AFTER THE TREE
+# With the tree built the SDC counts port delays from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_scenes $timing_modes $timing_corners
+estimate_parasitics -placement
+report_scenes cts_before_repair $timing_modes $timing_corners
+
+# REPAIR
+repair_design
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_scenes cts $timing_modes $timing_corners
+report_clock_skew > $reports/5_cts_skew.rpt
+report_clock_latency > $reports/5_cts_latency.rpt
+report_checks -path_delay max -group_path_count 20 -fields {fanout slew cap} -digits 3 > $reports/5_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/5_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.rpt
+
+save_stage 5_cts
