@@ -112,8 +112,9 @@ $(CLUSTER)/7_route.odb: $(CLUSTER)/7_route.sha
 
 $(CLUSTER)/7_route.def $(CLUSTER)/7_route.v: $(CLUSTER)/7_route.odb
 
+# Small enough to be kept with the run records.
 $(CLUSTER)/rxe_cluster.png: $(CLUSTER)/7_route.odb flow/common/picture.tcl
-	PICTURE_DEF=$(CLUSTER)/7_route.def PICTURE_PNG=$@ PICTURE_POWER=0 \
+	PICTURE_DEF=$(CLUSTER)/7_route.def PICTURE_PNG=$@ PICTURE_POWER=0 PICTURE_WIDTH=300 \
 	  $(PICTURE) flow/common/picture.tcl > $(CLUSTER)/picture_route.log 2>&1
 
 # GDS

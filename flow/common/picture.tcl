@@ -11,4 +11,8 @@ if {!$::env(PICTURE_POWER)} {
   set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Regions false}]
 }
-save_image -width 900 {*}$options $::env(PICTURE_PNG)
+set width 900
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE_PNG)

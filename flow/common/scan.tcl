@@ -168,17 +168,35 @@ proc serpentine {flops direction} {
   return $order
 }
 
-# The RTL drives the scan outputs with 0. Once a port is taken off its tie net, the tie
-# cell is removed if it drives nothing else.
+# The RTL drives the scan outputs with 0, through a tie cell and sometimes a buffer. Once a
+# port is taken off that net, the cells that drive only it are removed, so that no dead net
+# keeps the port's name.
 proc remove_tie {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return
-  }
-  set terms [$net getITerms]
-  if {[llength $terms] == 1 && [string match sg13g2_tie* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
-    odb::dbInst_destroy [[lindex $terms 0] getInst]
-  }
-  if {[llength [$net getITerms]] == 0} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      return
+    }
+    set next "NULL"
+    if {$driver ne {}} {
+      set master [[$driver getMaster] getName]
+      if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} {
+        return
+      }
+      if {[string match sg13g2_buf_* $master]} {
+        set next [[$driver findITerm A] getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
     odb::dbNet_destroy $net
+    set net $next
   }
 }
