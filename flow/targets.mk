@@ -43,3 +43,42 @@ power-states: activity-states
 	done
 	$(PYTHON) scripts/power/load_states.py --work $(POWER) --full workload --idle idle --one-busy one_busy \
 	  --clusters $(POWER_CLUSTERS) > $(POWER)/summary.txt; status=$$?; cat $(POWER)/summary.txt; exit $$status
+
+# LAYOUT TARGETS
+# Each script prints its figure, its limit and PASS or FAIL, and exits 1 on a miss. Every
+# script runs, and the target fails after the last one when any missed.
+CLUSTER_TARGETS := utilization pin_edges
+TOP_TARGETS := aspect channels keepout pin_edges
+define run_targets
+	@mkdir -p $(TARGETS)/$(3); failed=0; for script in $(2); do \
+	  FLOW_DIR=flow CHECK_ODB=$(1) CHECK_LEVEL=$(4) $(TARGET_PNR) scripts/targets/$$script.tcl \
+	    > $(TARGETS)/$(3)/$$script.log 2>&1 || failed=1; \
+	  grep -E '^(target|Error)' $(TARGETS)/$(3)/$$script.log || { echo "$$script: no target line"; failed=1; }; \
+	done; exit $$failed
+endef
+
+targets-cluster:
+	$(call run_targets,$(CLUSTER_ODB),$(CLUSTER_TARGETS),cluster,rxe_cluster)
+
+targets-top:
+	$(call run_targets,$(TOP_ODB),$(TOP_TARGETS),top,rxe_top)
+
+# BAD INPUTS
+# Damaged copies of both databases, which every layout target must refuse.
+define refuse_targets
+	@mkdir -p $(TARGETS)/bad/$(3); for script in $(2); do \
+	  if FLOW_DIR=flow CHECK_ODB=$(1) CHECK_LEVEL=$(4) $(TARGET_PNR) scripts/targets/$$script.tcl \
+	    > $(TARGETS)/bad/$(3)/$$script.log 2>&1; then echo "$$script passed a bad layout"; exit 1; fi; \
+	  grep -q ': FAIL$$' $(TARGETS)/bad/$(3)/$$script.log || { echo "$$script did not report the miss"; exit 1; }; \
+	  grep ': FAIL$$' $(TARGETS)/bad/$(3)/$$script.log; \
+	done; echo "every target refused the bad $(4), as it must"
+endef
+
+targets-bad:
+	@mkdir -p $(TARGETS)/bad
+	INPUT_ODB=$(CLUSTER_ODB) BAD_ODB=$(TARGETS)/bad/rxe_cluster.odb CASE_LEVEL=rxe_cluster \
+	  $(TARGET_PNR) tests/cases/targets_bad.tcl > $(TARGETS)/bad/rxe_cluster.log 2>&1
+	INPUT_ODB=$(TOP_ODB) BAD_ODB=$(TARGETS)/bad/rxe_top.odb CASE_LEVEL=rxe_top \
+	  $(TARGET_PNR) tests/cases/targets_bad.tcl > $(TARGETS)/bad/rxe_top.log 2>&1
+	$(call refuse_targets,$(TARGETS)/bad/rxe_cluster.odb,$(CLUSTER_TARGETS),cluster,rxe_cluster)
+	$(call refuse_targets,$(TARGETS)/bad/rxe_top.odb,$(TOP_TARGETS),top,rxe_top)
