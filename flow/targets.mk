@@ -13,7 +13,7 @@ TOP_ODB ?= $(call latest,$(TOP_LEVEL),odb)
 TOP_SPEF ?= $(wildcard $(TOP_LEVEL)/7_route.spef)
 CLUSTER_TYP_LIB ?= $(CLUSTER)/rxe_cluster_typ.lib
 
-.PHONY: targets targets-cluster targets-top power-states activity-states targets-bad
+.PHONY: targets targets-cluster targets-top power-states activity-states targets-bad power-states-bad
 
 targets: targets-cluster targets-top power-states
 
@@ -82,3 +82,21 @@ targets-bad:
 	  $(TARGET_PNR) tests/cases/targets_bad.tcl > $(TARGETS)/bad/rxe_top.log 2>&1
 	$(call refuse_targets,$(TARGETS)/bad/rxe_cluster.odb,$(CLUSTER_TARGETS),cluster,rxe_cluster)
 	$(call refuse_targets,$(TARGETS)/bad/rxe_top.odb,$(TOP_TARGETS),top,rxe_top)
+
+# The idle state with every cluster's clock gate held open must miss the idle ratio.
+POWER_BAD := $(TARGETS)/bad/power
+power-states-bad:
+	@mkdir -p $(POWER_BAD)
+	for state in $(filter-out idle,$(POWER_STATES)); do \
+	  mkdir -p $(POWER_BAD)/$$state; cp $(POWER)/$$state/cluster.log $(POWER)/$$state/top.log $(POWER_BAD)/$$state/; done
+	$(PYTHON) tests/cases/power_open_gates.py $(POWER)/idle $(POWER_BAD)/idle
+	$(call power_env,idle,cluster) POWER_ODB=$(CLUSTER_ODB) POWER_SPEF="$(CLUSTER_SPEF)" POWER_EXTRA_LIBS="" \
+	  POWER_REPORTS=$(POWER_BAD)/idle/cluster \
+	  POWER_ACTIVITY="$(foreach name,$(POWER_CLUSTERS),$(name) $(POWER_BAD)/idle/$(name).tsv)" \
+	  $(TARGET_PNR) scripts/power/instance_power.tcl > $(POWER_BAD)/idle/cluster.log 2>&1
+	@if $(PYTHON) scripts/power/load_states.py --work $(POWER_BAD) --full workload --idle idle --one-busy one_busy \
+	    --clusters $(POWER_CLUSTERS) > $(POWER_BAD)/summary.txt; then \
+	  cat $(POWER_BAD)/summary.txt; echo "power-states passed idle with open gates"; exit 1; fi
+	@grep -E '^idle|^idle cells' $(POWER_BAD)/summary.txt
+	@grep -q '^idle cells over full-load cells: .*FAIL$$' $(POWER_BAD)/summary.txt
+	@echo "power-states refused idle with open gates, as it must"
