@@ -100,3 +100,33 @@ power-states-bad:
 	@grep -E '^idle|^idle cells' $(POWER_BAD)/summary.txt
 	@grep -q '^idle cells over full-load cells: .*FAIL$$' $(POWER_BAD)/summary.txt
 	@echo "power-states refused idle with open gates, as it must"
+
+# TIMING ACROSS THE HIERARCHY
+# Both levels' final netlists and SPEF. Until a level is routed, its placed netlist is
+# timed with parasitics estimated from its placement.
+TIMING := $(TARGETS)/timing
+CLUSTER_NETLIST_FINAL ?= $(call latest,$(CLUSTER),v)
+TOP_NETLIST_FINAL ?= $(call latest,$(TOP_LEVEL),v)
+TOP_TIMING_SPEF = $(or $(TOP_SPEF),$(TIMING)/rxe_top_estimated.spef)
+CLUSTER_TIMING_SPEF = $(or $(CLUSTER_SPEF),$(TIMING)/rxe_cluster_estimated.spef)
+timing_env = FLOW_DIR=flow TOP_NETLIST=$(TOP_NETLIST_FINAL) CLUSTER_NETLIST=$(CLUSTER_NETLIST_FINAL) \
+  TOP_SPEF=$(TOP_TIMING_SPEF) CLUSTER_SPEF=$(CLUSTER_TIMING_SPEF) SDC_DIR=constraints/rxe_top
+
+.PHONY: timing-parasitics flat-timing clock-skew
+
+timing-parasitics:
+	@mkdir -p $(TIMING)
+	$(if $(TOP_SPEF),,FLOW_DIR=flow CHECK_ODB=$(TOP_ODB) SPEF_OUT=$(TIMING)/rxe_top_estimated.spef \
+	  $(TARGET_PNR) scripts/targets/estimate_spef.tcl > $(TIMING)/rxe_top_estimated.log 2>&1)
+	$(if $(CLUSTER_SPEF),,FLOW_DIR=flow CHECK_ODB=$(CLUSTER_ODB) SPEF_OUT=$(TIMING)/rxe_cluster_estimated.spef \
+	  $(TARGET_PNR) scripts/targets/estimate_spef.tcl > $(TIMING)/rxe_cluster_estimated.log 2>&1)
+
+flat-timing: timing-parasitics
+	$(timing_env) REPORTS=$(TIMING)/flat $(TARGET_PNR) scripts/targets/flat_timing.tcl > $(TIMING)/flat.log 2>&1; \
+	  status=$$?; grep -E '^(target|Error)' $(TIMING)/flat.log; exit $$status
+
+clock-skew: timing-parasitics
+	@failed=0; for corner in slow fast; do \
+	  $(timing_env) CORNER=$$corner $(TARGET_PNR) scripts/targets/port_clock.tcl > $(TIMING)/port_clock_$$corner.log 2>&1 \
+	    || failed=1; grep -E '^(clock|target|Error)' $(TIMING)/port_clock_$$corner.log; \
+	done; exit $$failed
