@@ -21,6 +21,7 @@ include tools/tools.mk
 include flow/cluster/rules.mk
 include flow/top/rules.mk
 include flow/checks.mk
+include flow/targets.mk
 include ci.mk
 
 FORCE:
