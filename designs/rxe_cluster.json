@@ -44,6 +44,7 @@
     "top": "rxe_tb",
     "files": [
       "rtl/rxe_sync.sv",
+      "rtl/rxe_reset_sync.sv",
       "rtl/rxe_clock_mux.sv",
       "rtl/rxe_ring_bridge.sv",
       "rtl/rxe_bist_sequencer.sv",

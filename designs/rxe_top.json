@@ -22,6 +22,7 @@
     "rtl/rxe_ring_node.sv",
     "rtl/rxe_ring_tail.sv",
     "rtl/rxe_sync.sv",
+    "rtl/rxe_reset_sync.sv",
     "rtl/rxe_table_ram.sv",
     "rtl/rxe_top.sv",
     "rtl/rxe_verdict_builder.sv"
@@ -81,7 +82,8 @@
   "model": "model/rxe_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "rxe_cluster"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -55,22 +55,18 @@ module rxe_ring_head
   );
 
   // RESET SYNCHRONIZERS
-  rxe_sync #(
-    .WIDTH(1)
-  ) u_core_reset_sync (
+  rxe_reset_sync u_core_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(1'b1),
-    .q(core_rst_n)
+    .test_mode(test_mode),
+    .synced_rst_n(core_rst_n)
   );
 
-  rxe_sync #(
-    .WIDTH(1)
-  ) u_ring_reset_sync (
+  rxe_reset_sync u_ring_reset_sync (
     .clk(ring_clock),
     .rst_n(ring_rst_n),
-    .d(1'b1),
-    .q(ring_sync_rst_n)
+    .test_mode(test_mode),
+    .synced_rst_n(ring_sync_rst_n)
   );
 
   // HEAD STAGE
