@@ -59,6 +59,7 @@ set timing_corners {slow fast}
 set setup_margin 0.2
 set hold_margin 0.1
 set dont_use_cells {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1}
+set port_buffer sg13g2_buf_2
 
 # GLOBAL ROUTE
 # Capacity cuts weighted toward Metal2, where pin access crowds the detailed router.

@@ -24,6 +24,33 @@ report_scenes cts_before_repair $timing_modes $timing_corners
 # REPAIR
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+
+# PORT BUFFERS
+# Repair moves loads onto input port nets and takes out port buffers, and inputs held by
+# case analysis never got one. Each input gets a single buffer again, held by dont_touch
+# on the port net so that later repairs keep it.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set restored 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+      || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [$first getName]]} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer
+    incr restored
+  }
+  set_dont_touch [get_nets [$net getName]]
+}
+puts "cts: $restored input port buffers restored"
 detailed_placement
 check_placement -verbose
 

@@ -21,6 +21,9 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
+  # Port nets are under dont_touch, which refuses new connections.
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} {
       continue
@@ -31,6 +34,7 @@ foreach bterm [$block getBTerms] {
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
   }
+  $net setDoNotTouch $held
 }
 global_connect
 detailed_placement
