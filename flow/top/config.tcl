@@ -1,17 +1,31 @@
 # FLOORPLAN
+# Sizes from the synthesized top (19,510 logic cells, 4,736 registers). The verdict store
+# and egress, taken as the cones of their registers, hold about 350,000 um2 with scan
+# flops, and the rest of the top about 150,000 um2. At 1.5:1 the column width is 1.5 times
+# the die height less the cluster row, so every 10 um of strip widens the column by 15 um.
+# A strip of 320 um gives a column of 455 um and a store region above the keep-out of
+# 674,000 um2, near 52% before repair, which leaves room for the read and write wiring.
+# The strip holds the other cells at under 20% and leaves most of its Metal3 and Metal5
+# tracks to the west-to-east buses, which cannot cross a cluster.
 set site CoreSite
+set aspect 1.5                                 ;# die width over height
 set edge_margin 15.0                           ;# south and north, for pins and supply taps
 set channel_width 30.0                         ;# between clusters
-set strip_height 180.0                         ;# top logic along the north
-set column_width 260.0                         ;# east of the last cluster
+set strip_height 320.0                         ;# top logic along the north
 set keepout_share 0.04                         ;# of the die, for the process monitor
 set cluster_halo 1.0                           ;# rows cut this far from a cluster
 set cluster_number_pattern {([0-9])[^0-9]*$}   ;# last digit of a cluster instance's name
 
-# Cells that are held to a part of the strip or the column, by instance name
+# Verdict store and egress: their registers and the logic whose inputs all come from them,
+# or whose outputs all go to them, sit in one region of the column. The store's tail pointer
+# stays out of it, since it counts first beats in the cycle of the ingress TVALID on the west
+# edge, and the head pointer stays in, since it counts releases in the cycle of the m_axis
+# TREADY on the east edge.
+set store_patterns {{^u_reorder\.(data_q|context_q|complete_q|head_select_q|head_q|return_|g_)} {^u_egress\.}}
+set store_gap 10.0                             ;# from the keep-out and the east edge
+
+# Boundary registers, by instance name, above their cluster's pins
 set boundary_pattern {g_boundary\\?\[([0-3])\\?\]}
-set ingress_pattern {^u_ingress[01]\.}
-set ingress_width 250.0                        ;# west end of the strip
 set boundary_band 40.0                         ;# strip height kept for boundary registers
 
 # PINS
@@ -19,6 +33,7 @@ set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 set ring_channel 1                             ;# ring pins at the mouth of the channel east of this cluster
 set north_pin_width 300.0                      ;# clock, reset and test pins, centred on the strip
+set verdict_pin_span 400.0                     ;# m_axis pins, centred on the store region
 
 # ROUTING
 set signal_layers Metal2-TopMetal1
@@ -28,17 +43,43 @@ set clock_layers Metal2-TopMetal1
 set rail_width 0.44
 set topmetal1_width 10.0
 set topmetal1_spacing 4.0
-set column_straps 2                            ;# TopMetal1 pairs over the column, besides the channel ones
-set topmetal2_width 10.0
-set topmetal2_pitch 120.0
-set tap_width 30.0                             ;# TopMetal2 supply taps on the north and south edges
+set column_pitch 60.0                          ;# TopMetal1 pairs over the column
+set topmetal2_width 20.0
+set topmetal2_spacing 18.0
+set topmetal2_pitch 80.0                       ;# about; fitted between the clusters' feet and the north edge
+set topmetal2_foot 6.0                         ;# first strap above the clusters' south edge
+set topmetal2_edge 3.0                         ;# last strap below the north edge
+set tap_width 40.0                             ;# TopMetal2 supply taps on the north and south edges
+set tap_gap 6.0                                ;# cut in the edge strap where the other rail's tap passes
 set north_taps 3                               ;# per rail
 set south_taps 2
 
 # PLACEMENT
-set place_density 0.55
+set place_density 0.65
 set setup_uncertainty 0.25
 set timing_derate 0.05
 
 # SCAN
 set block_chains 8
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8                       ;# the kit's fanout limit binds the tree too
+set clock_cluster_diameter 100.0
+set clock_max_skew 0.3
+set clock_pin_buffer sg13g2_buf_2              ;# in front of each cluster's clk pin
+set clock_pin_tolerance 0.05
+
+# REPAIR AFTER THE TREE
+set timing_modes {func mbist scan_shift}
+set timing_corners {slow fast}
+set setup_margin 0.1
+set hold_margin 0.08
+
+# ROUTING
+set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_least_slack -0.3                     ;# no detailed routing from a global route worse than this
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

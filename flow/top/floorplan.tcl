@@ -56,18 +56,21 @@ set cluster_height [microns [$cluster_master getHeight]]
 
 # OUTLINE
 # A row of four clusters with channels between them, the strip above the row and the
-# column east of it. Cluster origins sit on the site grid and the row grid.
-set cluster_pitch [snap_up [expr {$cluster_width + $channel_width}] $site_width]
+# column east of it, as wide as the aspect ratio leaves. Cluster origins sit on the site
+# grid and the row grid.
+set cluster_pitch [expr {floor(($cluster_width + $channel_width) / $site_width) * $site_width}]
 set cluster_y [snap_up $edge_margin $row_height]
 set row_right [expr {3 * $cluster_pitch + $cluster_width}]
 set strip_bottom [expr {$cluster_y + $cluster_height}]
-set die_width [snap_up [expr {$row_right + $column_width}] $site_width]
 set die_height [snap_up [expr {$strip_bottom + $strip_height + $edge_margin}] $row_height]
-puts [format "floorplan: die %.2f x %.2f um (%.2f:1), clusters %.2f x %.2f um at a pitch of %.2f um" \
-  $die_width $die_height [expr {$die_width / $die_height}] $cluster_width $cluster_height $cluster_pitch]
+set die_width [snap_up [expr {$aspect * $die_height}] $site_width]
+set column_width [expr {$die_width - $row_right}]
+puts [format "floorplan: die %.2f x %.2f um (%.2f:1), clusters %.2f x %.2f um at a pitch of %.2f um, column %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $cluster_width $cluster_height $cluster_pitch $column_width]
 
+# Rows start at the clusters' south edge, so that no row or strap lies under the clusters.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site $site
+  -core_area [list 0 $cluster_y $die_width $die_height] -site $site
 source $::env(FLOW_DIR)/common/tracks.tcl
 
 # CLUSTER PLACEMENT
@@ -82,7 +85,7 @@ cut_rows -halo_width_x $cluster_halo -halo_width_y $cluster_halo
 # KEEP-OUT
 # The process monitor's area fills the column's width from the south edge, so it stays in
 # the south half and off the die's centre. It takes no cells and no wires below TopMetal2.
-set keepout_height [snap_up [expr {$keepout_share * $die_width * $die_height / ($die_width - $row_right)}] $row_height]
+set keepout_height [snap_up [expr {$keepout_share * $die_width * $die_height / $column_width}] $row_height]
 set keepout [list $row_right 0.0 $die_width $keepout_height]
 if {$keepout_height > $die_height / 2} {
   error "keep-out of $keepout_height um reaches past the south half"
@@ -103,8 +106,7 @@ foreach row [$block getRows] {
   }
 }
 puts [format "floorplan: keep-out %.2f x %.2f um (%.1f%% of the die), %d rows removed" \
-  [expr {$die_width - $row_right}] $keepout_height \
-  [expr {100.0 * ($die_width - $row_right) * $keepout_height / ($die_width * $die_height)}] $removed]
+  $column_width $keepout_height [expr {100.0 * $column_width * $keepout_height / ($die_width * $die_height)}] $removed]
 
 # CHANNELS
 # Only repeaters, the ring's upright run and supply straps belong between the clusters.
@@ -115,9 +117,9 @@ for {set number 0} {$number < 3} {incr number} {
 }
 
 # REGIONS
-# Boundary registers sit above their cluster's pins and ingress at the west end of the strip.
-# The verdict store and egress are left to find the column by their pins: as a region they
-# would close the column to every other cell, and the strip alone is too small for them.
+# Boundary registers sit above their cluster's pins, and the verdict store with egress in
+# the column above the keep-out, near the m_axis pins. Ingress and dispatch are left to the
+# placer: as a region at the west end they crowded every wire that leaves it eastward.
 proc make_region {name box members} {
   set block [ord::get_db_block]
   if {[llength $members] == 0} {
@@ -138,6 +140,73 @@ proc make_region {name box members} {
     [llength $members] $area [expr {($x2 - $x1) * ($y2 - $y1)}] [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
 }
 
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isSequential]}]
+}
+
+proc signal_terms {inst} {
+  return [lsearch -all -inline -not -exact [lmap term [$inst getITerms] {
+    expr {[$term getNet] eq "NULL" || [lsearch {POWER GROUND} [[$term getMTerm] getSigType]] >= 0 ? "" : $term}
+  }] {}]
+}
+
+# Registers matched by name, grown by the logic cells whose inputs all come from members
+# (read muxes) or whose outputs all go to members and that read one at least (write
+# muxes). Tie cells count as members on the input side.
+proc register_cone {block patterns} {
+  set member [dict create]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        dict set member $inst 1
+      }
+    }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $member $inst] || ![is_logic $inst]} {
+        continue
+      }
+      set inputs 0
+      set inputs_inside 0
+      set loads 0
+      set loads_inside 0
+      foreach term [signal_terms $inst] {
+        set net [$term getNet]
+        if {[$term isInputSignal]} {
+          incr inputs
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [$other getInst]
+              if {[dict exists $member $driver] || [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+                incr inputs_inside
+              }
+            }
+          }
+        } elseif {[$term isOutputSignal]} {
+          incr loads [llength [$net getBTerms]]
+          foreach other [$net getITerms] {
+            if {$other ne $term} {
+              incr loads
+              if {[dict exists $member [$other getInst]]} {
+                incr loads_inside
+              }
+            }
+          }
+        }
+      }
+      if {($inputs > 0 && $inputs_inside == $inputs) || ($loads > 0 && $loads_inside == $loads && $inputs_inside > 0)} {
+        dict set member $inst 1
+        set changed 1
+      }
+    }
+  }
+  return [dict keys $member]
+}
+
 set members {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -146,8 +215,6 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp $boundary_pattern $name -> number]} {
     dict lappend members boundary_$number $inst
-  } elseif {[regexp $ingress_pattern $name]} {
-    dict lappend members ingress $inst
   }
 }
 # The global placer keeps every other cell out of a region, so each region is only as
@@ -158,8 +225,12 @@ dict for {number inst} $clusters {
   set box [list $x $strip_bottom [expr {$x + $cluster_width}] $band_top]
   make_region boundary_$number $box [expr {[dict exists $members boundary_$number] ? [dict get $members boundary_$number] : {}}]
 }
-make_region ingress [list 0.0 $band_top $ingress_width [expr {$die_height - $edge_margin}]] \
-  [expr {[dict exists $members ingress] ? [dict get $members ingress] : {}}]
+
+# A channel's width is left along cluster 3, where wires from the strip turn down into the
+# store.
+set store_box [list [expr {$row_right + $channel_width}] [expr {$keepout_height + $store_gap}] \
+  [expr {$die_width - $store_gap}] [expr {$die_height - $edge_margin}]]
+make_region store $store_box [register_cone $block $store_patterns]
 
 # CLOCK GATES
 # Each cluster's gate stands in the strip right above the cluster's clk pin, so that the
@@ -192,12 +263,13 @@ dict for {number inst} $clusters {
 }
 
 # PINS
-# Ingress on the west edge of the strip, verdicts on the east edge above the keep-out, the
+# Ingress on the west edge of the strip, verdicts on the east edge beside the store, the
 # ring at the south mouth of one channel, and clock, reset and test pins on the north edge.
 set strip_span [format "%.1f-%.1f" $strip_bottom [expr {$die_height - $edge_margin}]]
 set_io_pin_constraint -region left:$strip_span -pin_names [get_ports {s0_axis_* s1_axis_*}]
-set_io_pin_constraint -region [format "right:%.1f-%.1f" [expr {$keepout_height + 10.0}] [expr {$die_height - $edge_margin}]] \
-  -pin_names [get_ports m_axis_*]
+set store_middle [expr {([lindex $store_box 1] + [lindex $store_box 3]) / 2}]
+set_io_pin_constraint -region [format "right:%.1f-%.1f" [expr {$store_middle - $verdict_pin_span / 2}] \
+  [expr {$store_middle + $verdict_pin_span / 2}]] -pin_names [get_ports m_axis_*]
 set mouth [expr {$ring_channel * $cluster_pitch + $cluster_width}]
 set_io_pin_constraint -region [format "bottom:%.1f-%.1f" [expr {$mouth + 1.0}] [expr {$mouth + $cluster_pitch - $cluster_width - 1.0}]] \
   -pin_names [get_ports {ring_clk ring_rst_n ring_in_* ring_out_*}]

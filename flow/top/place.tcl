@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/libraries.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/top/config.tcl
+source $::env(FLOW_DIR)/top/regions.tcl
 
 read_corner_liberty slow
 read_liberty $::env(CLUSTER_LIB)
@@ -63,6 +64,12 @@ puts "scan: top flops per block chain [join $lengths {, }]"
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -case_ports
+adopt_region_cells $block
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+adopt_region_cells $block
 detailed_placement
 check_placement -verbose
 

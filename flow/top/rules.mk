@@ -2,7 +2,7 @@ TOP_LEVEL := $(BUILD)/rxe_top
 TOP_DESIGN := rxe_top
 TOP_SDC ?= constraints/rxe_top/func.sdc
 TOP_SDC_FILES := $(TOP_SDC) $(wildcard constraints/rxe_top/*.tcl)
-TOP_FLOW := flow/top/config.tcl $(wildcard flow/common/*.tcl)
+TOP_FLOW := flow/top/config.tcl flow/top/regions.tcl $(wildcard flow/common/*.tcl)
 
 # The cluster's own units stay out of the top's synthesis, which sees the cluster only
 # through its views.
@@ -18,14 +18,24 @@ CLUSTER_VIEWS ?= $(CLUSTER)
 CLUSTER_VIEW_LEF := $(CLUSTER_VIEWS)/rxe_cluster.lef
 CLUSTER_VIEW_LIB := $(CLUSTER_VIEWS)/rxe_cluster_slow.lib
 
-top_env = FLOW_DIR=flow DESIGN_TOP=$(TOP_DESIGN) RESULTS=$(TOP_LEVEL) SDC=$(TOP_SDC) \
-  CLUSTER_LEF=$(CLUSTER_VIEW_LEF) CLUSTER_LIB=$(CLUSTER_VIEW_LIB)
+CLUSTER_VIEW_LIBS := $(foreach corner,slow typ fast,$(CLUSTER_VIEWS)/rxe_cluster_$(corner).lib)
+TOP_MODE_SDC := $(sort $(wildcard constraints/rxe_top/*.sdc)) $(wildcard constraints/rxe_top/*.tcl)
 
-.PHONY: synth-top floorplan-top place-top cluster-placeholder clean-top
+top_env = FLOW_DIR=flow DESIGN_TOP=$(TOP_DESIGN) RESULTS=$(TOP_LEVEL) SDC=$(TOP_SDC) RCX_RULES=$(PLATFORM)/rcx_patterns.rules \
+  CLUSTER_LEF=$(CLUSTER_VIEW_LEF) CLUSTER_LIB=$(CLUSTER_VIEW_LIB) \
+  CLUSTER_LIB_SLOW=$(CLUSTER_VIEWS)/rxe_cluster_slow.lib CLUSTER_LIB_TYP=$(CLUSTER_VIEWS)/rxe_cluster_typ.lib \
+  CLUSTER_LIB_FAST=$(CLUSTER_VIEWS)/rxe_cluster_fast.lib
+
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top gds-top picture-top cluster-placeholder clean-top
 
 synth-top: $(TOP_LEVEL)/1_synth.v
 floorplan-top: $(TOP_LEVEL)/3_pdn.odb
 place-top: $(TOP_LEVEL)/4_place.odb
+cts-top: $(TOP_LEVEL)/5_cts.odb
+groute-top: $(TOP_LEVEL)/6_groute.odb
+route-top: $(TOP_LEVEL)/7_route.odb
+gds-top: $(TOP_LEVEL)/rxe_top.gds
+picture-top: $(TOP_LEVEL)/rxe_top.png
 cluster-placeholder: $(PLACEHOLDER_VIEWS)/rxe_cluster.lef
 
 $(PLACEHOLDER_VIEWS)/rxe_cluster.lef $(PLACEHOLDER_VIEWS)/rxe_cluster_slow.lib &: flow/top/cluster_placeholder.tcl
@@ -66,6 +76,51 @@ $(TOP_LEVEL)/4_place.odb: $(TOP_LEVEL)/4_place.sha
 	$(top_env) INPUT_ODB=$(TOP_LEVEL)/3_pdn.odb $(PNR) flow/top/place.tcl > $(TOP_LEVEL)/4_place.log 2>&1 \
 	  || { tail -20 $(TOP_LEVEL)/4_place.log; exit 1; }
 	@grep -E '^(place|scan):' $(TOP_LEVEL)/4_place.log
+
+# CLOCK TREE AND REPAIR
+$(TOP_LEVEL)/5_cts.sha: $(TOP_LEVEL)/4_place.odb FORCE
+	$(call hash_inputs,$(PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/cts.tcl $(CLUSTER_VIEW_LIBS))
+
+$(TOP_LEVEL)/5_cts.odb: $(TOP_LEVEL)/5_cts.sha
+	$(top_env) INPUT_ODB=$(TOP_LEVEL)/4_place.odb $(PNR) flow/top/cts.tcl > $(TOP_LEVEL)/5_cts.log 2>&1 \
+	  || { tail -20 $(TOP_LEVEL)/5_cts.log; exit 1; }
+	@grep '^cts:' $(TOP_LEVEL)/5_cts.log
+
+# GLOBAL ROUTE, CLUSTER DIODES AND REPAIR
+$(TOP_LEVEL)/6_groute.sha: $(TOP_LEVEL)/5_cts.odb FORCE
+	$(call hash_inputs,$(PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/groute.tcl $(CLUSTER_VIEW_LIBS))
+
+$(TOP_LEVEL)/6_groute.odb: $(TOP_LEVEL)/6_groute.sha
+	$(top_env) INPUT_ODB=$(TOP_LEVEL)/5_cts.odb $(PNR) flow/top/groute.tcl > $(TOP_LEVEL)/6_groute.log 2>&1 \
+	  || { tail -20 $(TOP_LEVEL)/6_groute.log; exit 1; }
+	@grep '^groute:' $(TOP_LEVEL)/6_groute.log
+
+# FILL, DETAILED ROUTE AND EXTRACTION
+$(TOP_LEVEL)/7_route.sha: $(TOP_LEVEL)/6_groute.odb FORCE
+	$(call hash_inputs,$(PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/route.tcl $(CLUSTER_VIEW_LIBS))
+
+$(TOP_LEVEL)/7_route.odb: $(TOP_LEVEL)/7_route.sha
+	$(top_env) INPUT_ODB=$(TOP_LEVEL)/6_groute.odb $(PNR) flow/top/route.tcl > $(TOP_LEVEL)/7_route.log 2>&1 \
+	  || { tail -20 $(TOP_LEVEL)/7_route.log; exit 1; }
+	@grep '^route:' $(TOP_LEVEL)/7_route.log
+
+$(TOP_LEVEL)/7_route.def $(TOP_LEVEL)/7_route.v: $(TOP_LEVEL)/7_route.odb
+
+# GDS
+# The routed DEF is streamed with the kit's cell and SRAM layouts and the cluster's own GDS.
+CLUSTER_GDS := $(CLUSTER)/rxe_cluster.gds
+
+$(TOP_LEVEL)/rxe_top.gds: $(TOP_LEVEL)/7_route.odb $(CLUSTER_GDS) flow/common/stream.py
+	$(PYTHON_KLAYOUT) flow/common/stream.py --def $(TOP_LEVEL)/7_route.def --top $(TOP_DESIGN) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CLUSTER_VIEW_LEF) --gds $(CELL_GDS) $(SRAM_GDS) $(CLUSTER_GDS) \
+	  --map $(LAYER_MAP) -o $@ > $(TOP_LEVEL)/stream.log 2>&1 || { tail -20 $(TOP_LEVEL)/stream.log; exit 1; }
+	@tail -1 $(TOP_LEVEL)/stream.log
+
+# PICTURE
+# The routed layout without supply straps, so that the cluster abstracts and the strip show.
+$(TOP_LEVEL)/rxe_top.png: $(TOP_LEVEL)/7_route.odb flow/top/picture.tcl
+	CLUSTER_LEF=$(CLUSTER_VIEW_LEF) PICTURE_DEF=$(TOP_LEVEL)/7_route.def PICTURE_PNG=$@ PICTURE_POWER=0 \
+	  $(PICTURE) flow/top/picture.tcl > $(TOP_LEVEL)/picture.log 2>&1
 
 clean-top:
 	rm -rf $(TOP_LEVEL)

@@ -1,0 +1,48 @@
+source $::env(FLOW_DIR)/common/libraries.tcl
+source $::env(FLOW_DIR)/top/config.tcl
+source $::env(FLOW_DIR)/top/scenes.tcl
+
+set ::clock_tree_built 1
+load_top_stage slow $::env(INPUT_ODB)
+read_top_scenes $timing_modes $timing_corners
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+
+# FILL
+# Plain fill cells only: decap cells break the kit's Metal1 spacing rule. They go in before
+# detailed routing, so the router sees them.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 1
+set violations 0
+if {[file exists $reports/7_route_drc.rpt]} {
+  set violations [regexp -all {violation type} [read [open $reports/7_route_drc.rpt]]]
+}
+puts "route: $violations router violations"
+check_antennas -report_file $reports/7_route_antenna.rpt
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# The database and DEF are written before extraction, which drops the router's patches.
+save_stage 7_route
+write_verilog $::env(RESULTS)/7_route.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS)/7_route.spef
+read_spef $::env(RESULTS)/7_route.spef
+report_top_scenes route $timing_modes $timing_corners
+report_clock_skew > $reports/7_route_skew.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout slew cap} -digits 3 \
+  > $reports/7_route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $reports/7_route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_route_electrical.rpt
