@@ -1,13 +1,82 @@
 include = "signoff/rxe_top.limits.toml"
 design = "designs/rxe_top.json"
 
+[files]
+synth = "build/rxe_top/1_synth.v"
+def = "build/rxe_top/7_route.def"
+gds = "build/rxe_top/rxe_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_top/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/rxe_top/scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rxe_top/mbist.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# MACROS
+[[macro]]
+name = "rxe_cluster"
+lef = "build/cluster/rxe_cluster.lef"
+gds = "build/cluster/rxe_cluster.gds"
+lib = { slow = "build/cluster/rxe_cluster_slow.lib", typical = "build/cluster/rxe_cluster_typ.lib", fast = "build/cluster/rxe_cluster_fast.lib" }
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# The sources are the five TopMetal2 taps of each rail, three on the north edge and two on
+# the south edge, each taken at three points across its 40 um width. The grid script prints
+# the taps' centres.
 [power]
 workload = "test=workload,seed=1"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+sources.VDD = [
+  ["TopMetal2", 267.1, 2245.2],
+  ["TopMetal2", 282.1, 2245.2],
+  ["TopMetal2", 297.1, 2245.2],
+  ["TopMetal2", 1395.6, 2245.2],
+  ["TopMetal2", 1410.6, 2245.2],
+  ["TopMetal2", 1425.6, 2245.2],
+  ["TopMetal2", 2524.1, 2245.2],
+  ["TopMetal2", 2539.1, 2245.2],
+  ["TopMetal2", 2554.1, 2245.2],
+  ["TopMetal2", 1068.3, 39.6],
+  ["TopMetal2", 1083.3, 39.6],
+  ["TopMetal2", 1098.3, 39.6],
+  ["TopMetal2", 2512.7, 39.6],
+  ["TopMetal2", 2527.7, 39.6],
+  ["TopMetal2", 2542.7, 39.6],
+]
+sources.VSS = [
+  ["TopMetal2", 831.4, 2226.2],
+  ["TopMetal2", 846.4, 2226.2],
+  ["TopMetal2", 861.4, 2226.2],
+  ["TopMetal2", 1959.8, 2226.2],
+  ["TopMetal2", 1974.8, 2226.2],
+  ["TopMetal2", 1989.8, 2226.2],
+  ["TopMetal2", 3088.3, 2226.2],
+  ["TopMetal2", 3103.3, 2226.2],
+  ["TopMetal2", 3118.3, 2226.2],
+  ["TopMetal2", 346.1, 20.6],
+  ["TopMetal2", 361.1, 20.6],
+  ["TopMetal2", 376.1, 20.6],
+  ["TopMetal2", 1790.5, 20.6],
+  ["TopMetal2", 1805.5, 20.6],
+  ["TopMetal2", 1820.5, 20.6],
+]
