@@ -13,7 +13,7 @@ set edge_margin 15.0                           ;# south and north, for pins and 
 set channel_width 30.0                         ;# between clusters
 set strip_height 320.0                         ;# top logic along the north
 set keepout_share 0.04                         ;# of the die, for the process monitor
-set cluster_halo 1.0                           ;# rows cut this far from a cluster
+set cluster_halo 5.0                           ;# rows cut this far from a cluster, for pin escape
 set cluster_number_pattern {([0-9])[^0-9]*$}   ;# last digit of a cluster instance's name
 
 # Verdict store and egress: their registers and the logic whose inputs all come from them,
@@ -26,7 +26,7 @@ set store_gap 10.0                             ;# from the keep-out and the east
 
 # Boundary registers, by instance name, above their cluster's pins
 set boundary_pattern {g_boundary\\?\[([0-3])\\?\]}
-set boundary_band 40.0                         ;# strip height kept for boundary registers
+set boundary_band 60.0                         ;# strip height kept for boundary registers
 
 # PINS
 set pin_layer_vertical Metal4

@@ -95,12 +95,14 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}[box_dbu $keepout]
 }
 
-# Rows inside the keep-out would still carry supply rails, so they go.
+# Rows inside the keep-out would still carry supply rails, so they go, and so does the row
+# on its north edge, whose lower rail would lie in the keep-out's Metal1 blockage and get no
+# vias.
 lassign [box_dbu $keepout] keep_x1 keep_y1 keep_x2 keep_y2
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] >= $keep_x1 && [$box yMin] < $keep_y2} {
+  if {[$box xMin] >= $keep_x1 && [$box yMin] <= $keep_y2} {
     odb::dbRow_destroy $row
     incr removed
   }

@@ -75,6 +75,10 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   adopt_region_cells $block
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_repair.rpt
+
+  # The incremental route leaves more overflow than a whole one, so the routes are made
+  # again from the repaired placement.
+  global_route -congestion_report_file $reports/6_groute_congestion_final.rpt -verbose
   estimate_parasitics -global_routing
 }
 report_top_scenes groute $timing_modes $timing_corners
