@@ -233,3 +233,97 @@ already waiting is ignored whole and sets OVERRUN when it completes. It stays
 ignored when the waiting access leaves for the holding register before the packet
 ends, because its first frames were never collected. Register accesses served in
 the ring domain take effect at once unless an access is waiting.
+
+Floorplan
+---------
+
+Both levels are laid out from the data flow: payload enters at the west edge, runs
+east along the top's strip to the four clusters, and verdicts leave at the east edge.
+The figures below are those of the routed databases (runs r05 and r06).
+
+Cluster
+~~~~~~~
+
+* The four 512x64 tables (784.48 x 191.34 um each) stand rotated in two columns of
+  two, R90 in the west column and R270 in the east, so that their pin edges face a
+  vertical logic spine. Lanes 0 and 1 face each other in the upper half, lanes 2 and
+  3 in the lower half. Each macro has a halo of 10 um.
+* The die is 700 um wide: two macro columns of 191.34 um, their halos and a spine of
+  about 297 um. The height follows from the cell area. The scan netlist's cell area
+  plus a growth allowance of 13% for the tree, hold buffers and repair, at 53% of the
+  core left to cells, gives 700 x 1,905 um; the routed cluster measures 52.8%.
+* The class map (236.8 x 118.78 um) sits in the north-west corner with its pins
+  facing south, under the cluster's pins. The north end holds the classifier, verdict
+  builder, ring node and BIST controller.
+* A placement region for the flow buffers at the top of the spine was tried first
+  (review finding R9). Its flops alone filled 89.5% of it, and the read and write
+  logic outside it needed about 3,000 tracks across its lower edge, so global routing
+  overflowed by 110,000 tracks. Without the region the placer puts the buffers along
+  the upper spine, and the recurrence paths still meet timing (run r05).
+* All pins are on the north edge (Metal3 and Metal4), in the order of the top's
+  strip above them: ring in and test, ``disp_*``, ``clk`` and ``rst_n``, verdicts and
+  credits, ring out.
+* Signals route on Metal2 to Metal5. The grid has Metal1 rails and TopMetal1 straps,
+  which are the cluster's supply pins. Metal5 straps are laid over the rotated macros'
+  horizontal Metal4 supply pins by a script that reads the pin shapes.
+
+Top
+~~~
+
+* The outline is 3,385 x 2,257 um (1.50:1). The four clusters stand in a row under a
+  strip 320 um tall, with channels of 30 um between them, and an east column holds
+  the verdict store and egress above the keep-out.
+* The column width follows from the store: the verdict store and egress (32 entries
+  of 84 bits with their read and write logic, about 350,000 um2 with scan flops) need
+  about 674,000 um2 of region at about 52% before repair. At 1.5:1 every 10 um of
+  strip widens the column by 15 um, and a strip of 320 um gives a column of 455 um
+  plus margins. The first plan's column of 260 um held only about 40% of the store.
+* The keep-out for the process monitor is 4.0% of the outline, at the south end of
+  the east column: a hard placement blockage, no rows, and routing blockages on
+  Metal1 to TopMetal1. TopMetal2 crosses it.
+* Boundary registers sit in a 60 um band of the strip above each cluster's pins, and
+  each cluster's clock gate stands above its ``clk`` pin.
+* Pins: ingress on the west edge, verdicts on the east edge, the ring at the mouth of
+  the channel east of cluster 1 on the south edge, clock, reset and test on the north.
+* Signals route up to TopMetal1, and TopMetal2 carries the supply. Five TopMetal2
+  taps per rail, three on the north edge and two on the south, are the sources of the
+  IR analysis. TopMetal1 straps run in the channels, the strip and the column and lie
+  over each cluster's TopMetal1 supply pins.
+
+Clocks and resets
+-----------------
+
+* ``clk`` enters on the north edge. Each cluster's clock gate drives the cluster's
+  ``clk`` pin, and the top's tree brings each pin to the latency that the cluster's
+  timing view gives (2.03 ns at the slow corner), so that the boundary registers on
+  both sides see nearly the same edge.
+* ``ring_clk`` reaches the ring registers through the ring clock mux, which selects
+  ``clk`` in ``test_mode``. The ring is timed in function at 40 ns and in scan shift
+  on ``clk`` at 40 ns.
+* Crossings between ``clk`` and ``ring_clk`` use two-flop synchronizers for the
+  request and acknowledge levels and hold their data, and each is bounded by a maximum
+  delay of one core period.
+* Both resets are asserted asynchronously and released through a synchronizer in the
+  top. In ``test_mode`` the synchronizers' outputs follow the pins, since their flops
+  are on the scan chains.
+
+Test
+----
+
+* Every flop is a scan flop that keeps its reset. The cluster has two chains (1,699
+  and 1,698 flops), stitched by location after global placement. At the top, block
+  chain ``2k+j`` runs through the top's share of flops and then chain ``j`` of
+  cluster ``k``; the top's own flops are spread over the eight chains.
+* ``scan_en`` reaches the flops through a buffer tree of fanout 8.
+* Memory BIST runs March C- on all 20 macros at once through their BIST ports, 5,131
+  cycles at 120 MHz.
+
+Power
+-----
+
+The three load states are each measured with their own workload in their own run:
+full load (all clusters at line rate, guards firing on 40% of transitions), one
+cluster busy, and idle. The figures are built per instance, from the top's own cells
+and each cluster instance's activity in that run, at the typical corner. The IR
+drop limit of 2% at 1.25 times full-load power is shared between the levels: each is
+held to 0.8% at full load, since 1.25 x (0.8 + 0.8) = 2.0%.
