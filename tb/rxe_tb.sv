@@ -455,15 +455,24 @@ module rxe_tb;
     return ring_cycle - last_header[node] >= packet.spacing;
   endfunction
 
+  // Frames offered before the synchronized release are lost, so the ring input carries noise
+  // through reset and the first two edges after it. The headers name node 5, which no node takes.
+  task automatic drive_noise();
+    ring_in_valid <= 1;
+    ring_in_data <= {3'd5, 13'(ring_cycle * 40503)};
+  endtask
+
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
     if (!ring_rst_n) begin
       ring_release_edges = 0;
-      ring_in_valid <= 0;
       ring_current = null;
+      drive_noise();
     end else begin
       ring_release_edges++;
-      if (ring_current != null && ring_position < ring_current.frames.size()) begin
+      if (ring_release_edges < 2) begin
+        drive_noise();
+      end else if (ring_current != null && ring_position < ring_current.frames.size()) begin
         ring_in_valid <= 1;
         ring_in_data <= ring_current.frames[ring_position];
         ring_position++;
@@ -547,11 +556,18 @@ module rxe_tb;
     packet_done = 1;
   endtask
 
+  // The synchronizer releases the ring on the second edge after ring_rst_n rises, and the first
+  // frame is taken on the third.
+  int monitor_release = 0;
+
   always @(posedge ring_clk) begin
     int slot;
     int past;
+    bit accepted;
     monitor_cycle++;
     slot = int'(monitor_cycle % HISTORY);
+    monitor_release = ring_rst_n ? monitor_release + 1 : 0;
+    accepted = monitor_release >= 3 && ring_in_valid;
 
     if (!ring_rst_n) begin
       for (int entry = 0; entry < HISTORY; entry++) begin
@@ -580,11 +596,11 @@ module rxe_tb;
     end
 
     // input side
-    history_valid[slot] = ring_rst_n && ring_in_valid;
+    history_valid[slot] = accepted;
     history_data[slot] = ring_in_data;
     history_care[slot] = 16'hFFFF;
     history_frame[slot] = -1;
-    if (ring_rst_n && ring_in_valid) begin
+    if (accepted) begin
       if (packet_frames.size() == 0) begin
         packet_identifier = ring_in_packet;
         packet_may_ignore = ring_in_may_ignore;
