@@ -1357,6 +1357,12 @@ module rxe_tb;
       fail($sformatf("ACTIVE reads %0d verdict entries in use, expected %0d", active[9:4], ROB_ENTRIES - 2));
     end
 
+    // A stream master must not wait for TREADY before it raises TVALID.
+    if (!m_tvalid || !order.head().complete) begin
+      fail($sformatf("m_axis_tvalid %b with TREADY low and the oldest of %0d segments complete for %0d cycles", m_tvalid,
+                     order.size(), cycle - order.head().last_cycle));
+    end
+
     // both ports with two entries free
     traffic_on = 0;
     ingress_pause[0] = 1;
@@ -1506,6 +1512,7 @@ module rxe_tb;
 
   // RUN
   initial begin
+    bit [63:0] active;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     ring_trace = $test$plusargs("trace");
@@ -1529,6 +1536,9 @@ module rxe_tb;
     if (order.size() != 0) begin
       fail($sformatf("%0d segments still wait for their verdicts", order.size()));
     end
+
+    // back to idle
+    wait_gates_closed(20, active);
     finish();
   end
 
