@@ -156,6 +156,7 @@ module rxe_tb;
   bit ingress_pause [2] = '{0, 0};
   bit keep_through_reset = 0;
   int gap_percent = 0;
+  bit gap_port [2] = '{1, 1};
   int gap_length = 0;
   int between_gap = 0;
 
@@ -177,7 +178,7 @@ module rxe_tb;
       if (port_offset[port] >= port_current[port].payload.size()) begin
         port_current[port] = null;
         port_gap[port] = between_gap > 0 ? random.range(0, between_gap) : 0;
-      end else if (gap_percent > 0 && random.chance(gap_percent)) begin
+      end else if (gap_percent > 0 && gap_port[port] && random.chance(gap_percent)) begin
         port_gap[port] = random.range(1, gap_length);
       end
     end else if (s_tvalid[port]) begin
@@ -230,6 +231,7 @@ module rxe_tb;
   int traffic_flows = 32;
   int length_min = 16;
   int length_max = SEGMENT_BYTES;
+  int short_percent = 0;
   int outstanding_limit = 0;
   int segments_target = 0;
   bit port_enable [2] = '{1, 1};
@@ -278,7 +280,11 @@ module rxe_tb;
           rxe_flow flow;
           flow = take_flow();
           if (flow != null) begin
-            send_segment(port, flow, random.range(length_min, length_max));
+            if (short_percent > 0 && random.chance(short_percent)) begin
+              send_segment(port, flow, random.range(1, 4));
+            end else begin
+              send_segment(port, flow, random.range(length_min, length_max));
+            end
           end
         end
       end
@@ -1181,10 +1187,45 @@ module rxe_tb;
 
     start(4, 4, 16);
     load_rules();
+
+    // broadcast accesses under full load
+    // Each access takes the turn of whichever flow owns the cycle in every cluster, and that flow
+    // then resumes from its state register instead of the state just computed.
+    traffic_flows = 32;
+    segments_target = 300;
+    traffic_on = 1;
+    wait_cycles(300);
+    for (int access = 0; access < 24; access++) begin
+      frames.delete();
+      case (access % 3)
+        0: begin
+          space = SPACE_TABLE + random.range(0, GROUPS - 1);
+          address = random.range(0, rules.states - 1) * 16 + random.range(0, rules.classes - 1);
+          frames.push_back(make_header(NODE_BROADCAST, 0, space, address));
+        end
+        1: begin
+          rules.unused_location(space, address);
+          frames.push_back(make_header(NODE_BROADCAST, 1, space, address));
+          for (int frame = 0; frame < 4; frame++) begin
+            frames.push_back(16'(random.next()));
+          end
+        end
+        default: begin
+          frames.push_back(make_header(NODE_BROADCAST, 1, SPACE_CLASS, rules.unused_byte()));
+          frames.push_back(16'(random.next()));
+        end
+      endcase
+      ring_send(frames, identifier);
+    end
+    ring_settle();
+    if (released + 100 > segments_target) begin
+      fail($sformatf("traffic ended before the accesses did: %0d of %0d verdicts", released, segments_target));
+    end
+    wait_traffic_done(30000);
+
     traffic_flows = 8;
     outstanding_limit = 2;
-    segments_target = 200;
-    traffic_on = 1;
+    segments_target = issued + 200;
 
     // loaded entries in every cluster
     read_back_rules(12);
@@ -1325,6 +1366,10 @@ module rxe_tb;
     load_rules();
     traffic_flows = 32;
     segments_target = 500;
+
+    // Segments of one to four bytes end right behind longer ones in the same context, so
+    // verdicts return in the cycles in which new first beats are accepted.
+    short_percent = 25;
     traffic_on = 1;
     fork
       begin
@@ -1454,6 +1499,19 @@ module rxe_tb;
     gap_length = 40;
     port_enable[0] = 1;
     wait_traffic_done(60000);
+
+    // one cluster at a time
+    // Both ports share the cluster's two flows. Only port 0 pauses inside its segments, so one
+    // flow's buffer runs dry for several turns while the other flow scans, and the lanes then
+    // resume the first flow from its state register.
+    gap_port[1] = 0;
+    gap_percent = 60;
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      ring_write(NODE_TOP, SPACE_REGISTERS, REGISTER_DISPATCH_ENABLE, 64'(1 << cluster));
+      ring_settle();
+      segments_target = issued + 40;
+      wait_traffic_done(30000);
+    end
     $display("ingress gaps: %0d verdicts checked", released);
   endtask
 
