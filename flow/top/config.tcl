@@ -56,6 +56,7 @@ set south_taps 2
 
 # PLACEMENT
 set place_density 0.65
+set port_buffer sg13g2_buf_4
 set setup_uncertainty 0.25
 set timing_derate 0.05
 
@@ -76,6 +77,8 @@ set timing_modes {func mbist scan_shift}
 set timing_corners {slow fast}
 set setup_margin 0.1
 set hold_margin 0.08
+set groute_setup_margin 0.6
+set capacitance_margin 20                      ;# percent; routed long wires came out 11% over the estimate
 
 # ROUTING
 set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}

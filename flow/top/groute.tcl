@@ -69,18 +69,22 @@ check_antennas -report_file $reports/6_groute_antenna.rpt
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_top_scenes groute_before_repair $timing_modes $timing_corners
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-  global_route -start_incremental
-  repair_timing -setup_margin 0 -hold_margin $hold_margin
-  adopt_region_cells $block
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_repair.rpt
 
-  # The incremental route leaves more overflow than a whole one, so the routes are made
-  # again from the repaired placement.
-  global_route -congestion_report_file $reports/6_groute_congestion_final.rpt -verbose
-  estimate_parasitics -global_routing
-}
+# REPAIR ON GLOBAL ROUTES
+# Capacitance is repaired with a margin, since the long boundary-to-store wires came out
+# of extraction over the limit that the estimate had met. Setup is repaired with a margin
+# too: long nets driven by small gates lost about 0.55 ns from global route to extraction.
+global_route -start_incremental
+repair_design -cap_margin $capacitance_margin -slew_margin $capacitance_margin
+repair_timing -setup_margin $groute_setup_margin -hold_margin $hold_margin
+adopt_region_cells $block
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_repair.rpt
+
+# The incremental route leaves more overflow than a whole one, so the routes are made
+# again from the repaired placement.
+global_route -congestion_report_file $reports/6_groute_congestion_final.rpt -verbose
+estimate_parasitics -global_routing
 report_top_scenes groute $timing_modes $timing_corners
 
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout slew cap} -digits 3 \

@@ -63,6 +63,27 @@ puts "scan: top flops per block chain [join $lengths {, }]"
 # REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Inputs under case analysis in some mode (mbist_en, test_mode, scan_en) get no buffer
+# from buffer_ports, so each input that still meets logic directly gets one here.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [llength [get_clocks -quiet [$bterm getName]]] > 0} {
+    continue
+  }
+  set buffered 1
+  foreach term [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$term getInst] getMaster] getName]] || [llength [$net getITerms]] > 1} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+      -buffer_name [$bterm getName]_input -net_name [$bterm getName]_input
+    puts "place: buffer on input [$bterm getName]"
+  }
+}
 repair_design -case_ports
 adopt_region_cells $block
 detailed_placement
