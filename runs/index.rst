@@ -59,6 +59,26 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 
      - 12 of 16 items, then 16 of 16 after fixes (`r04_bench`)
 
+   * - r05 cluster route
+     - 2026-12-21
+     - detailed route, GDS
+     - +0.866
+     - 0
+     - +0.048 (fast)
+     - 1,698 tracks over the adjusted capacity, none short of tracks
+     - 0 router violations
+     - 52.8% utilization, 343,952 um2
+     - flow buffer region removed after 103,352 tracks of overflow; growth allowance 0.13 (`r05_cluster_route`)
+   * - r09 cluster sign-off
+     - 2026-12-21
+     - full sign-off
+     - +0.879
+     - 0
+     - +0.035 (fast)
+     - 
+     - 0 (kit deck)
+     - 344,235 um2
+     - 27 checks pass; mutants fails on a pending row with nothing under it (`r09_cluster_signoff`)
 .. toctree::
    :glob:
 

@@ -79,6 +79,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# CROSSINGS
+# Request and acknowledge of the ring bridge's four-phase handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_bridge.request_q", "u_ring_node.u_bridge.ack_q"]
+reason = "request and acknowledge are levels that change only once per handshake phase, each read in the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.mbist_done", "u_bist.mbist_fail", "u_bist.fail_flags"]
+reason = "BIST done and fail flags are status levels that hold until the next pass or a core reset; each bit is read on its own in the ring domain's STATUS through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_bridge.holding_header_q", "u_ring_node.u_bridge.holding_data_q"]
+reason = "the holding register is loaded only while the handshake is idle and does not change while the request is high; the core side reads the command only once its request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_bridge.core_read_data_q", "u_ring_node.u_bridge.core_dropped_q"]
+reason = "read data and the dropped flag are set in the cycle the acknowledge rises and held while it is high; the ring side takes them only when its acknowledge synchronizer shows the acknowledge"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

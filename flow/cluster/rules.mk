@@ -31,7 +31,7 @@ cluster_env = FLOW_DIR=flow DESIGN_TOP=$(CLUSTER_TOP) RESULTS=$(CLUSTER) SDC=$(C
 .PHONY: synth-cluster floorplan-cluster place-cluster cts-cluster groute-cluster route-cluster \
   gds-cluster abstract-cluster equiv-cluster check-cluster check-cluster-final check-cluster-bad \
   clean-cluster
-all: abstract-cluster gds-cluster check-cluster check-cluster-final
+all: route-cluster abstract-cluster gds-cluster check-cluster check-cluster-final
 
 synth-cluster: $(CLUSTER)/1_synth.v
 floorplan-cluster: $(CLUSTER)/3_pdn.odb
