@@ -28,3 +28,31 @@ ci-placed-bad: $(CLUSTER)/4_place.odb
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF OF EVERY LEVEL
+# Both levels from the RTL to GDS, the sign-off command at each level (cluster first,
+# since the top's levels check reads the cluster's run), then the project's own checks on
+# the final netlists and databases. Every step runs; the target fails if any failed.
+SIGNOFF_JOBS ?= $(THREADS)
+FINAL_NETLISTS = CLUSTER_NETLIST=$(CLUSTER)/7_route.v TOP_NETLIST=$(TOP_LEVEL)/7_route.v
+
+.PHONY: signoff signoff-cluster signoff-top signoff-scripts
+signoff: gds-cluster gds-top
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-cluster || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
+signoff-cluster: gds-cluster
+	signoff run signoff/rxe_cluster.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: gds-top
+	signoff run signoff/rxe_top.toml -j $(SIGNOFF_JOBS)
+
+signoff-scripts: gds-cluster gds-top
+	@status=0; \
+	for target in check-netsim-cluster check-netsim-top targets power-states flat-timing clock-skew; do \
+	  $(MAKE) --no-print-directory $$target $(FINAL_NETLISTS) || { echo "failed: $$target"; status=1; }; \
+	done; \
+	exit $$status
