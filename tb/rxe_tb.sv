@@ -1473,7 +1473,8 @@ module rxe_tb;
   endtask
 
   task automatic test_ingress_gaps();
-    start(4, 4, 16);
+    // Twenty-four states put a 1 on every state bit, and leave states 24 to 31 unreached.
+    start(24, 4, 16);
     load_rules();
     gap_percent = 25;
     gap_length = 40;
