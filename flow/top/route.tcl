@@ -10,13 +10,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 
-# FILL
-# Plain fill cells only: decap cells break the kit's Metal1 spacing rule. They go in before
-# detailed routing, so the router sees them.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
 # DETAILED ROUTE
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer $bottom_layer \
@@ -26,8 +19,21 @@ if {[file exists $reports/7_route_drc.rpt]} {
   set violations [regexp -all {violation type} [read [open $reports/7_route_drc.rpt]]]
 }
 puts "route: $violations router violations"
-check_antennas -report_file $reports/7_route_antenna.rpt
+
+# REPAIR ON EXTRACTED WIRES
+# Sign-off extracts with 12% more capacitance at the slow corner and 12% less at the fast
+# one. It read 0.6 ns less setup than this stage on long nets from small gates and 0.05 ns
+# less hold, so the routed design is repaired with margins for both, before the fill takes
+# the rows.
+repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# FILL
+# Plain fill cells only: decap cells break the kit's Metal1 spacing rule.
+filler_placement $fill_cells
 global_connect
+check_placement -verbose
+check_antennas -report_file $reports/7_route_antenna.rpt
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
