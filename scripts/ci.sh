@@ -40,7 +40,9 @@ step equivalence make equiv-cluster THREADS="$threads"
 
 # EARLY SIGN-OFF
 step early_cluster signoff run signoff/rxe_cluster.toml --early build/cluster/4_place.def -j "$threads" --out "$out/early_cluster"
-step synth_top make synth-top THREADS="$threads"
+# The top synthesizes around the cluster's placeholder views here, since the cluster's
+# own views come from its routed database, which CI does not build.
+step synth_top make cluster-placeholder synth-top CLUSTER_VIEWS=build/flow_b/cluster THREADS="$threads"
 step early_top signoff run signoff/rxe_top.toml --early build/rxe_top/1_synth.v -j "$threads" --out "$out/early_top"
 
 if [ "$failed" -gt 0 ]; then
