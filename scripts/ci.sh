@@ -27,8 +27,8 @@ step() {
 }
 
 # FUNCTION
-step bench_top signoff run signoff/rxe_top.toml --only lock,design,bench,goals,mutants -j "$threads" --out "$out/so_top"
-step bench_cluster signoff run signoff/rxe_cluster.toml --only lock,design,bench,mutants -j "$threads" --out "$out/so_cluster"
+step bench_top signoff run signoff/rxe_top.toml --only lock,design,bench,goals,coverage,mutants -j "$threads" --out "$out/so_top"
+step bench_cluster signoff run signoff/rxe_cluster.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_cluster"
 
 # CLUSTER THROUGH PLACEMENT
 step place_cluster make place-cluster THREADS="$threads"
