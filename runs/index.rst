@@ -58,7 +58,6 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 
      - 
      - 12 of 16 items, then 16 of 16 after fixes (`r04_bench`)
-
    * - r05 cluster route
      - 2026-12-21
      - detailed route, GDS
@@ -79,6 +78,17 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 0 (kit deck)
      - 344,235 um2
      - 27 checks pass; mutants fails on a pending row with nothing under it (`r09_cluster_signoff`)
+   * - r10 cluster sign-off
+     - 2026-12-21
+     - full sign-off
+     - +0.879
+     - 0
+     - +0.035 (fast)
+     - 
+     - 0 (kit deck)
+     - 344,235 um2
+     - SIGNOFF PASS, 29 checks (`r10_cluster_signoff_pass`)
+
 .. toctree::
    :glob:
 

@@ -80,5 +80,4 @@ fast-corner hold at +0.056 ns, 21 ps above sign-off. The DRC did not check densi
 did not look inside the kit's SRAMs.
 
 The picture ``runs/pictures/rxe_cluster.png`` is drawn by ``make route-cluster``
-(``flow/common/picture.tcl``) from the database of the third run, and
-``runs/excerpts/rxe_cluster_signoff.txt`` holds the check lines of that run's report.
+(``flow/common/picture.tcl``) from the database of the third run.
