@@ -66,7 +66,7 @@ First review
      - serious
      - Boundary registers on each cluster's gated clock; ingress and verdict entries
        load behind gates; a budget of 300 free-running flops.
-     - power runs of each load state and the ratio script (not yet run)
+     - the load-state power script (idle 5.0% of full-load cell power, estimate)
    * - R8
      - Configuration read by the core straight from ring-domain flops changes at an
        unrelated time under a ring reset alone.
@@ -77,9 +77,12 @@ First review
    * - R9
      - The north end of the cluster is 94% full if the flow buffers stay there.
      - minor
-     - Flow buffers take the top of the spine, above the area kept free at lane 0
-       and 1's address pins.
-     - cluster placement: density map and placed timing of the recurrence paths
+     - Flow buffers were first held in a region at the top of the spine. At 96 bytes
+       their flops filled 89.5% of it and global routing overflowed across its lower
+       edge, so the region was dropped and the placer spreads the buffers along the
+       upper spine, with the north end left to its own logic.
+     - runs r02 and r05: placed and routed timing of the recurrence paths (+0.879 ns
+       at the slow corner in the cluster's sign-off run r09)
 
 Second review
 -------------
