@@ -68,6 +68,56 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 0 router violations
      - 52.8% utilization, 343,952 um2
      - flow buffer region removed after 103,352 tracks of overflow; growth allowance 0.13 (`r05_cluster_route`)
+   * - r06 top placement, cluster abstract
+     - 2026-12-21
+     - placement
+     - +0.648
+     - 0
+     - +0.955 (ideal clocks)
+     - 
+     - 
+     - 532,759 um2, 29,803 instances
+     - outline 3,385 x 2,257 um; store pointers split between ingress and store (`r06_top_place`)
+   * - r07 top clock tree
+     - 2026-12-21
+     - clock tree
+     - +1.175
+     - 0
+     - +0.080 (fast)
+     - 
+     - 
+     - 1,485 clock buffers
+     - cluster clk pins brought to the view's latency (`r07_top_cts`)
+   * - r08 top route
+     - 2026-12-21
+     - detailed route
+     - +0.991
+     - 0
+     - +0.023 (fast)
+     - 7 edges by one track
+     - 0 router violations
+     - 570,716 um2, 34,155 cells
+     - extracted by the router's rules (`r08_top_route`)
+   * - r08 top sign-off so_1
+     - 2026-12-21
+     - sign-off, timing and layout
+     - +0.418
+     - 0
+     - +0.019 (fast)
+     - 
+     - 0 router violations
+     - 570,716 um2
+     - electrical failed: two boundary register outputs over 300 fF, mbist_en unbuffered (`r08_top_route`)
+   * - r08 top sign-off so_3
+     - 2026-12-21
+     - sign-off, timing and layout
+     - +0.818
+     - 0
+     - +0.039 (fast)
+     - 9 edges by one track
+     - 0 router violations
+     - 580,719 um2, 34,972 cells
+     - 15 of 15 checks pass after repair on extracted wires; levels not run (`r08_top_route`)
    * - r09 cluster sign-off
      - 2026-12-21
      - full sign-off
