@@ -32,7 +32,8 @@ store 30 um from cluster 3                               9
 5 um free above the clusters, 60 um boundary band        7
 =======================================================  ==========
 
-The remaining 7 edges are each over by one track, at cluster pins in the boundary bands.
+The remaining edges are each over by one track, at cluster pins in the boundary bands and
+where the strip meets the store region (7 here, 9 after the later repairs on global routes).
 Detailed routing ends with no violation in about half a minute. The top has 958 diodes at
 the cluster pins (one beside each cluster input and each gate that a cluster output
 drives), 53 clock gates and 34,155 cells besides fill, 570,716 um2 in all. check_antennas
