@@ -118,6 +118,16 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 0 router violations
      - 580,719 um2, 34,972 cells
      - 15 of 15 checks pass after repair on extracted wires; levels not run (`r08_top_route`)
+   * - r08 top sign-off so_4
+     - 2026-12-21
+     - sign-off, power, drop and levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 242 mW with the clusters' own runs
+     - drop 1.54% VDD and 1.46% VSS against 0.8%; levels passes on the cluster's passing run (`r08_top_route`)
    * - r09 cluster sign-off
      - 2026-12-21
      - full sign-off

@@ -89,8 +89,21 @@ In the third run the routed top has 34,972 cells besides fill (580,719 um2), clo
 3.21 ns, skew at the port registers 0.44 ns and clock slew 108 ps, and every mode passes at
 the three corners.
 
-The drop was 1.5 mV (0.13%) at 9.6 mW, with the taps as sources. Sign-off counts a cluster
-by its own run's power, and the cluster has no full run yet, so the clusters draw nothing
-in that figure and it is no estimate of the block's drop. Crossings, equivalence, DRC and
-LVS were not run here, and the levels check fails until the cluster's own run has judged
-its GDS.
+Without the cluster's own run the clusters draw nothing in sign-off's power, and the drop
+read 1.5 mV (0.13%) at 9.6 mW. Given the cluster's passing run (``-D cluster_run``), each
+cluster counts with 58.13 mW and the levels check passes, but the drop misses:
+
+.. code-block:: text
+
+   PASS  power   each rxe_cluster counts with the 58.13 mW of its own run
+   FAIL  ir      drop/VDD: 1.5379 % (at most 0.8), 18.5 mV at u_cluster0 (345, 967.68)
+                 drop/VSS: 1.4553 % (at most 0.8), 17.5 mV at u_cluster0 (345, 967.731)
+
+Of 242 mW, the south VDD taps carry 71 and 55 mA. The drop in channel 0 grows from 1 to 2 mV
+in the strip to 17 mV at mid-height, and steps by 11 mV where the channel leaves the strip.
+Only TopMetal1 runs north-south. Over the clusters it is the 4 um straps on their supply
+pins, and between the clusters the grid generator drew the channel straps 2.5 um wide
+instead of 10. The top's analysis also draws each cluster's whole current at its centre.
+The miss stands in the pending list. A grid with north-south TopMetal2 over the clusters,
+or wider channel straps, was not tried. Crossings, equivalence, DRC and LVS were not run
+here.

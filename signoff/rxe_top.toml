@@ -1,6 +1,11 @@
 include = "signoff/rxe_top.limits.toml"
 design = "designs/rxe_top.json"
 
+# The cluster's own full run, by default where a plain run of its configuration writes it;
+# -D cluster_run=FOLDER names another.
+[vars]
+cluster_run = "build/signoff/rxe_cluster"
+
 [files]
 synth = "build/rxe_top/1_synth.v"
 def = "build/rxe_top/7_route.def"
@@ -32,6 +37,7 @@ name = "rxe_cluster"
 lef = "build/cluster/rxe_cluster.lef"
 gds = "build/cluster/rxe_cluster.gds"
 lib = { slow = "build/cluster/rxe_cluster_slow.lib", typical = "build/cluster/rxe_cluster_typ.lib", fast = "build/cluster/rxe_cluster_fast.lib" }
+report = "$cluster_run/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
