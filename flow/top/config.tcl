@@ -3,8 +3,9 @@
 # and egress, taken as the cones of their registers, hold about 350,000 um2 with scan
 # flops, and the rest of the top about 150,000 um2. At 1.5:1 the column width is 1.5 times
 # the die height less the cluster row, so every 10 um of strip widens the column by 15 um.
-# A strip of 320 um gives a column of 455 um and a store region above the keep-out of
-# 674,000 um2, near 52% before repair, which leaves room for the read and write wiring.
+# A strip of 320 um gives a column of 497 um and a store region above the keep-out of
+# 738,000 um2, near 48% with scan flops before repair, which leaves room for the read and
+# write wiring.
 # The strip holds the other cells at under 20% and leaves most of its Metal3 and Metal5
 # tracks to the west-to-east buses, which cannot cross a cluster.
 set site CoreSite
