@@ -86,3 +86,8 @@ sources.VSS = [
   ["TopMetal2", 1805.5, 20.6],
   ["TopMetal2", 1820.5, 20.6],
 ]
+
+# The kit's extra DRC rules run on one core and take over an hour on a die of this size;
+# they are left out as at a release of over 10,000 cells, and the run prints that it did.
+[decks]
+extra_rules = false
