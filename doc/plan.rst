@@ -327,3 +327,30 @@ cluster busy, and idle. The figures are built per instance, from the top's own c
 and each cluster instance's activity in that run, at the typical corner. The IR
 drop limit of 2% at 1.25 times full-load power is shared between the levels: each is
 held to 0.8% at full load, since 1.25 x (0.8 + 0.8) = 2.0%.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 67a3873 on. After freeze an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
+==========================================  ===============================
+figure at freeze                            value
+==========================================  ===============================
+cluster, synthesized                        13,307 cells, 11,842 logic cells
+                                            without buffers and ties, 3,397
+                                            registers, 5 macros
+cluster, routed                             cell area 344,235 um2, 52.8% of
+                                            the core less macros and halos
+cluster outline                             700 x 1,905.12 um
+top, synthesized (cluster as a macro)       23,593 cells, 19,711 logic cells,
+                                            4,736 registers
+block outline                               3,385.44 x 2,256.66 um (1.50:1)
+PAYLOAD_BYTES                               96
+==========================================  ===============================
+
+The plan's sizes were estimates. The cluster came out at 13,307 cells against
+16,000 with the largest accepted buffer, and the top at 19,711 logic cells against
+13,000, since the shared reorder buffer holds 32 verdicts of 84 bits. The outline
+grew from the plan's 3,150 x 2,080 um with the east column, which is sized for the
+verdict store.
