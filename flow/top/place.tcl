@@ -20,7 +20,9 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 # Block chain 2k+j runs through chain j of cluster k. The top's own flops are shared out
 # over the eight chains from west to east, so that each group lies above the cluster whose
-# chain it feeds, and each group is threaded in ahead of that cluster's scan input.
+# chain it continues. Each group is threaded in behind that cluster's scan output, so the
+# cluster's scan inputs stay on the scan input ports as in the RTL, and the equivalence
+# check finds the cluster's inputs unchanged.
 set clusters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp $cluster_number_pattern [$inst getName] -> number]} {
@@ -41,8 +43,7 @@ for {set chain 0} {$chain < $block_chains} {incr chain} {
   set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
   set members [lsort -integer -index 2 -decreasing $members]
   set cluster [dict get $clusters [expr {$chain / 2}]]
-  set cluster_in [$cluster findITerm "scan_in\[[expr {$chain % 2}]\]"]
-  set previous [port_net $block "scan_in\[$chain\]"]
+  set previous [output_net $block $cluster "scan_out\[[expr {$chain % 2}]\]"]
   foreach flop $members {
     set inst [lindex $flop 0]
     set term [$inst findITerm SCD]
@@ -50,11 +51,12 @@ for {set chain 0} {$chain < $block_chains} {incr chain} {
     $term connect $previous
     set previous [output_net $block $inst Q]
   }
-  set old [$cluster_in getNet]
-  $cluster_in disconnect
-  $cluster_in connect $previous
-  if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-    odb::dbNet_destroy $old
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$old ne "NULL"} {
+    remove_tie $old
   }
   lappend lengths [llength $members]
 }
