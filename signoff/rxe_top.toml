@@ -27,9 +27,9 @@ sdc = ["constraints/rxe_top/mbist.sdc"]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_cluster*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; each cluster's scan inputs then come from the top's share of its block chain instead of the scan input ports"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # MACROS
 [[macro]]
