@@ -11,4 +11,8 @@ set options {}
 if {!$::env(PICTURE_POWER)} {
   set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
 }
-save_image -width 1400 {*}$options $::env(PICTURE_PNG)
+set width 1400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE_PNG)
