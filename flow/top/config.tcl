@@ -42,18 +42,15 @@ set clock_layers Metal2-TopMetal1
 
 # POWER GRID
 set rail_width 0.44
-set topmetal1_width 10.0
+set topmetal1_width 10.0                       ;# column pairs
 set topmetal1_spacing 4.0
+set channel_strap_width 7.0                    ;# a pair of 18 um in the 19.36 um that rows leave in a channel
 set column_pitch 60.0                          ;# TopMetal1 pairs over the column
-set topmetal2_width 20.0
-set topmetal2_spacing 18.0
-set topmetal2_pitch 80.0                       ;# about; fitted between the clusters' feet and the north edge
-set topmetal2_foot 6.0                         ;# first strap above the clusters' south edge
-set topmetal2_edge 3.0                         ;# last strap below the north edge
+set topmetal2_width 18.0                       ;# north-south over each cluster pin strap
+set column_topmetal2_width 8.0                 ;# over each column TopMetal1 strap
+set header_depth 28.0                          ;# TopMetal2 header along the edge at each tap
+set header_gap 6.0                             ;# other rail's straps stop this far from a header
 set tap_width 40.0                             ;# TopMetal2 supply taps on the north and south edges
-set tap_gap 6.0                                ;# cut in the edge strap where the other rail's tap passes
-set north_taps 3                               ;# per rail
-set south_taps 2
 
 # PLACEMENT
 set place_density 0.65
