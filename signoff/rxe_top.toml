@@ -46,45 +46,46 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 # The sources are the five TopMetal2 taps of each rail, three on the north edge and two on
-# the south edge, each taken at three points across its 40 um width. The grid script prints
-# the taps' centres.
+# the south edge, each taken at three points across its 40 um width. Each tap stands in the
+# middle of its rail's header over a cluster or half of the column, and the grid script
+# prints the taps' centres.
 [power]
 workload = "test=workload,seed=1"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 sources.VDD = [
-  ["TopMetal2", 267.1, 2245.2],
-  ["TopMetal2", 282.1, 2245.2],
-  ["TopMetal2", 297.1, 2245.2],
-  ["TopMetal2", 1395.6, 2245.2],
-  ["TopMetal2", 1410.6, 2245.2],
-  ["TopMetal2", 1425.6, 2245.2],
-  ["TopMetal2", 2524.1, 2245.2],
-  ["TopMetal2", 2539.1, 2245.2],
-  ["TopMetal2", 2554.1, 2245.2],
-  ["TopMetal2", 1068.3, 39.6],
-  ["TopMetal2", 1083.3, 39.6],
-  ["TopMetal2", 1098.3, 39.6],
-  ["TopMetal2", 2512.7, 39.6],
-  ["TopMetal2", 2527.7, 39.6],
-  ["TopMetal2", 2542.7, 39.6],
+  ["TopMetal2", 335.0, 2242.7],
+  ["TopMetal2", 350.0, 2242.7],
+  ["TopMetal2", 365.0, 2242.7],
+  ["TopMetal2", 1064.6, 14.0],
+  ["TopMetal2", 1079.6, 14.0],
+  ["TopMetal2", 1094.6, 14.0],
+  ["TopMetal2", 1794.2, 2242.7],
+  ["TopMetal2", 1809.2, 2242.7],
+  ["TopMetal2", 1824.2, 2242.7],
+  ["TopMetal2", 2523.8, 14.0],
+  ["TopMetal2", 2538.8, 14.0],
+  ["TopMetal2", 2553.8, 14.0],
+  ["TopMetal2", 2999.5, 2242.7],
+  ["TopMetal2", 3014.5, 2242.7],
+  ["TopMetal2", 3029.5, 2242.7],
 ]
 sources.VSS = [
-  ["TopMetal2", 831.4, 2226.2],
-  ["TopMetal2", 846.4, 2226.2],
-  ["TopMetal2", 861.4, 2226.2],
-  ["TopMetal2", 1959.8, 2226.2],
-  ["TopMetal2", 1974.8, 2226.2],
-  ["TopMetal2", 1989.8, 2226.2],
-  ["TopMetal2", 3088.3, 2226.2],
-  ["TopMetal2", 3103.3, 2226.2],
-  ["TopMetal2", 3118.3, 2226.2],
-  ["TopMetal2", 346.1, 20.6],
-  ["TopMetal2", 361.1, 20.6],
-  ["TopMetal2", 376.1, 20.6],
-  ["TopMetal2", 1790.5, 20.6],
-  ["TopMetal2", 1805.5, 20.6],
-  ["TopMetal2", 1820.5, 20.6],
+  ["TopMetal2", 335.0, 14.0],
+  ["TopMetal2", 350.0, 14.0],
+  ["TopMetal2", 365.0, 14.0],
+  ["TopMetal2", 1064.6, 2242.7],
+  ["TopMetal2", 1079.6, 2242.7],
+  ["TopMetal2", 1094.6, 2242.7],
+  ["TopMetal2", 1794.2, 14.0],
+  ["TopMetal2", 1809.2, 14.0],
+  ["TopMetal2", 1824.2, 14.0],
+  ["TopMetal2", 2523.8, 2242.7],
+  ["TopMetal2", 2538.8, 2242.7],
+  ["TopMetal2", 2553.8, 2242.7],
+  ["TopMetal2", 3247.8, 2242.7],
+  ["TopMetal2", 3262.8, 2242.7],
+  ["TopMetal2", 3277.8, 2242.7],
 ]
 
 # The kit's extra DRC rules run on one core and take over an hour on a die of this size;
