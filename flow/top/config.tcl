@@ -84,5 +84,6 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_setup_margin 1.2                      ;# sign-off read 0.6 ns less than this flow's extraction
 set route_hold_margin 0.1
+set route_capacitance_margin 15                  ;# percent; sign-off extracts 12% more at the slow corner
 set route_least_slack -0.3                     ;# no detailed routing from a global route worse than this
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

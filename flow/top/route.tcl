@@ -24,9 +24,11 @@ puts "route: $violations router violations"
 # Sign-off extracts with 12% more capacitance at the slow corner and 12% less at the fast
 # one. It read 0.6 ns less setup than this stage on long nets from small gates and 0.05 ns
 # less hold, so the routed design is repaired with margins for both, before the fill takes
-# the rows.
+# the rows. Capacitance gets a margin for the same 12%, since sign-off found a boundary
+# register driving 315 fF against its 300 fF limit where this stage read about 281 fF.
 repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -design_args [list -cap_margin $route_capacitance_margin -slew_margin $route_capacitance_margin]
 
 # FILL
 # Plain fill cells only: decap cells break the kit's Metal1 spacing rule.
