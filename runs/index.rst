@@ -148,6 +148,16 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 0 (kit deck)
      - 344,235 um2
      - SIGNOFF PASS, 29 checks (`r10_cluster_signoff_pass`)
+   * - r11 top grid
+     - 2026-12-21
+     - sign-off, timing and layout
+     - +0.803
+     - 0
+     - +0.016 (fast)
+     - 
+     - 0 router violations
+     - 581,840 um2
+     - north-south TopMetal2 with edge headers; drop 0.44% VDD and 0.41% VSS against 0.8%; electrical 1 pin over (`r11_top_grid`)
 
 .. toctree::
    :glob:
