@@ -285,10 +285,20 @@ Top
   each cluster's clock gate stands above its ``clk`` pin.
 * Pins: ingress on the west edge, verdicts on the east edge, the ring at the mouth of
   the channel east of cluster 1 on the south edge, clock, reset and test on the north.
-* Signals route up to TopMetal1, and TopMetal2 carries the supply. Five TopMetal2
-  taps per rail, three on the north edge and two on the south, are the sources of the
-  IR analysis. TopMetal1 straps run in the channels, the strip and the column and lie
-  over each cluster's TopMetal1 supply pins.
+* Signals route up to TopMetal1, and TopMetal2 carries the supply. An 18 um TopMetal2
+  strap runs north to south over each 4 um TopMetal1 supply strap of a cluster, joined
+  to it by vias along the whole pin, so that each pair conducts about 1,430 um/ohm and
+  a cluster's eleven straps of one rail drop about 4 mV over the 1,289 um from the
+  north edge. The straps cover 60% of the row. TopMetal1 pairs run in the channels
+  (7 um, which fits between the clusters' rows) and the column, under 8 um TopMetal2
+  straps that cross the keep-out.
+* At each end of a cluster one rail gathers its straps in a TopMetal2 header 28 um
+  deep with a 40 um tap in the middle, and the other rail's straps stop 6 um short.
+  VDD has its taps on the north ends of clusters 0 and 2 and the column's west half
+  and on the south ends of clusters 1 and 3; VSS has the other ends and the column's
+  east half. That gives five taps per rail, three north and two south, which are the
+  sources of the IR analysis. The first grid, with TopMetal2 running east to west,
+  dropped 1.54% (run r11).
 
 Clocks and resets
 -----------------
