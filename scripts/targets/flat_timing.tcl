@@ -5,6 +5,10 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set modes {func scan_shift mbist}
 set corners {slow fast}
 set folder $::env(SDC_DIR)
+
+# The port budgets count from the registers' mean clock arrival once the tree is built,
+# which the constraints give only when they are read as after the tree.
+set ::clock_tree_built 1
 read_sdc [file join $folder func.sdc]
 foreach mode $modes {
   read_sdc -mode $mode [file join $folder $mode.sdc]
