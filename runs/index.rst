@@ -158,6 +158,16 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 0 router violations
      - 581,840 um2
      - north-south TopMetal2 with edge headers; drop 0.44% VDD and 0.41% VSS against 0.8%; electrical 1 pin over (`r11_top_grid`)
+   * - r12 top sign-off
+     - 2026-12-21
+     - full sign-off
+     - +0.803
+     - 0
+     - +0.016 (fast)
+     - 
+     - 0 router violations, DRC pass
+     - 581,840 um2
+     - 29 checks pass; electrical: one pin 315.2 fF against 300 fF (`r12_top_signoff`)
 
 .. toctree::
    :glob:
