@@ -76,7 +76,8 @@ set timing_corners {slow fast}
 set setup_margin 0.1
 set hold_margin 0.08
 set groute_setup_margin 0.6
-set capacitance_margin 20                      ;# percent; routed long wires came out 11% over the estimate
+set capacitance_margin 35                      ;# percent; routed wires came out 11% over the estimate and sign-off extracts 12% more
+set slew_margin 20                             ;# percent
 
 # ROUTING
 set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}

@@ -75,7 +75,7 @@ report_top_scenes groute_before_repair $timing_modes $timing_corners
 # of extraction over the limit that the estimate had met. Setup is repaired with a margin
 # too: long nets driven by small gates lost about 0.55 ns from global route to extraction.
 global_route -start_incremental
-repair_design -cap_margin $capacitance_margin -slew_margin $capacitance_margin
+repair_design -cap_margin $capacitance_margin -slew_margin $slew_margin
 repair_timing -setup_margin $groute_setup_margin -hold_margin $hold_margin
 adopt_region_cells $block
 detailed_placement
