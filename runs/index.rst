@@ -168,6 +168,16 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 0 router violations, DRC pass
      - 581,840 um2
      - 29 checks pass; electrical: one pin 315.2 fF against 300 fF (`r12_top_signoff`)
+   * - r13 top sign-off
+     - 2026-12-21
+     - full sign-off
+     - +0.870
+     - 0
+     - -0.010 (fast, one scan path)
+     - 
+     - 0 router violations
+     - 582,840 um2
+     - capacitance margin 35% at global route; electrical passes, one hold path 10 ps short (`r13_top_signoff`)
 
 .. toctree::
    :glob:

@@ -30,16 +30,16 @@ rxe_top,bench_one_busy_to_ns,85703.1
 rxe_top,bench_scan_gbps,3.8402
 rxe_top,bench_workload_from_ns,35590.2
 rxe_top,bench_workload_to_ns,286455
-rxe_top,cell_area_um2,581842
+rxe_top,cell_area_um2,582838
 rxe_top,core_area_um2,7.5886e+06
 rxe_top,die_area_um2,7.63979e+06
 rxe_top,excepted_endpoints,988
 rxe_top,exceptions,13
-rxe_top,hold_slack_ns,0.015661
+rxe_top,hold_slack_ns,-0.01007
 rxe_top,max_delays_ns,8.333
 rxe_top,period_ns,8.333
-rxe_top,power_mw,242.024
-rxe_top,setup_slack_ns,0.803211
+rxe_top,power_mw,242.065
+rxe_top,setup_slack_ns,0.870257
 rxe_top,synth_cells,23593
 rxe_top,timed_endpoints,36119
-rxe_top,wire_length_um,3.83788e+06
+rxe_top,wire_length_um,3.8357e+06
