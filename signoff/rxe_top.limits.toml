@@ -65,3 +65,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_scan_gbps"
 min = 3.84
+
+[[goal]]
+figure = "die_area_um2"
+max = 7640000
