@@ -11,8 +11,13 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # PLACE AND ROUTE
-# Stage scripts are plain OpenROAD Tcl, run with the thread count pinned.
-PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+# Stage scripts are plain OpenROAD Tcl, run with the thread count pinned: each level's
+# layout stages take that level's count (CLUSTER_THREADS, TOP_THREADS), since a stage's
+# result depends on it; checks that only read a database take THREADS.
+PNR_AT = $(PNR_TOOL) -no_init -no_splash -threads $(1) -exit
+PNR = $(call PNR_AT,$(THREADS))
+CLUSTER_PNR = $(call PNR_AT,$(CLUSTER_THREADS))
+TOP_PNR = $(call PNR_AT,$(TOP_THREADS))
 
 # PICTURES
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -threads $(THREADS) -exit
