@@ -1,8 +1,12 @@
 THREADS ?= 6
+# Layout thread counts, pinned: a layout stage's result depends on its thread count, so
+# these are part of the design's inputs and the signed-off databases were made at them.
+override CLUSTER_THREADS := 6
+override TOP_THREADS := 8
 BUILD ?= build
 PYTHON ?= python3
 
-export THREADS
+export THREADS CLUSTER_THREADS TOP_THREADS
 
 .DEFAULT_GOAL := all
 .PHONY: all FORCE

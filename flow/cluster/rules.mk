@@ -45,35 +45,35 @@ equiv-cluster: $(CLUSTER)/equiv/passed
 
 # SYNTHESIS
 $(CLUSTER)/1_synth.sha: FORCE
-	$(call hash_inputs,$(SYNTH) $(SYNTH_PARAMETERS),$(CLUSTER_RTL) $(CLUSTER_SDC_FILES) $(SYNTH_SCRIPT) $(KIT_VIEWS))
+	$(call hash_inputs,$(SYNTH) $(SYNTH_PARAMETERS) threads $(CLUSTER_THREADS),$(CLUSTER_RTL) $(CLUSTER_SDC_FILES) $(SYNTH_SCRIPT) $(KIT_VIEWS))
 
 $(CLUSTER)/1_synth.v: $(CLUSTER)/1_synth.sha
-	DESIGN_TOP=$(CLUSTER_TOP) RTL_FILES="$(CLUSTER_RTL)" SYNTH_SDC=$(CLUSTER_SDC) \
+	THREADS=$(CLUSTER_THREADS) DESIGN_TOP=$(CLUSTER_TOP) RTL_FILES="$(CLUSTER_RTL)" SYNTH_SDC=$(CLUSTER_SDC) \
 	  SYNTH_RESULTS=$(CLUSTER) SYNTH_NETLIST=$@ SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  $(SYNTH) > $(CLUSTER)/1_synth.log 2>&1 || { tail -20 $(CLUSTER)/1_synth.log; exit 1; }
 	@cat $(CLUSTER)/synth_count.txt
 
 # FLOORPLAN, SCAN FLOPS AND POWER GRID
 $(CLUSTER)/2_floorplan.sha: $(CLUSTER)/1_synth.v FORCE
-	$(call hash_inputs,$(PNR),$< $(CLUSTER_SDC_FILES) $(CLUSTER_FLOW) $(KIT_VIEWS) flow/cluster/floorplan.tcl)
+	$(call hash_inputs,$(CLUSTER_PNR),$< $(CLUSTER_SDC_FILES) $(CLUSTER_FLOW) $(KIT_VIEWS) flow/cluster/floorplan.tcl)
 
 $(CLUSTER)/2_floorplan.odb: $(CLUSTER)/2_floorplan.sha
-	$(cluster_env) NETLIST=$(CLUSTER)/1_synth.v $(PNR) flow/cluster/floorplan.tcl > $(CLUSTER)/2_floorplan.log 2>&1 \
+	$(cluster_env) NETLIST=$(CLUSTER)/1_synth.v $(CLUSTER_PNR) flow/cluster/floorplan.tcl > $(CLUSTER)/2_floorplan.log 2>&1 \
 	  || { tail -20 $(CLUSTER)/2_floorplan.log; exit 1; }
 
 $(CLUSTER)/3_pdn.sha: $(CLUSTER)/2_floorplan.odb FORCE
-	$(call hash_inputs,$(PNR),$< $(CLUSTER_SDC_FILES) $(CLUSTER_FLOW) flow/cluster/pdn.tcl)
+	$(call hash_inputs,$(CLUSTER_PNR),$< $(CLUSTER_SDC_FILES) $(CLUSTER_FLOW) flow/cluster/pdn.tcl)
 
 $(CLUSTER)/3_pdn.odb: $(CLUSTER)/3_pdn.sha
-	$(cluster_env) INPUT_ODB=$(CLUSTER)/2_floorplan.odb $(PNR) flow/cluster/pdn.tcl > $(CLUSTER)/3_pdn.log 2>&1 \
+	$(cluster_env) INPUT_ODB=$(CLUSTER)/2_floorplan.odb $(CLUSTER_PNR) flow/cluster/pdn.tcl > $(CLUSTER)/3_pdn.log 2>&1 \
 	  || { tail -20 $(CLUSTER)/3_pdn.log; exit 1; }
 
 # PLACEMENT, SCAN CHAINS AND REPAIR
 $(CLUSTER)/4_place.sha: $(CLUSTER)/3_pdn.odb FORCE
-	$(call hash_inputs,$(PNR),$< $(CLUSTER_SDC_FILES) $(CLUSTER_FLOW) flow/cluster/place.tcl)
+	$(call hash_inputs,$(CLUSTER_PNR),$< $(CLUSTER_SDC_FILES) $(CLUSTER_FLOW) flow/cluster/place.tcl)
 
 $(CLUSTER)/4_place.odb: $(CLUSTER)/4_place.sha
-	$(cluster_env) INPUT_ODB=$(CLUSTER)/3_pdn.odb $(PNR) flow/cluster/place.tcl > $(CLUSTER)/4_place.log 2>&1 \
+	$(cluster_env) INPUT_ODB=$(CLUSTER)/3_pdn.odb $(CLUSTER_PNR) flow/cluster/place.tcl > $(CLUSTER)/4_place.log 2>&1 \
 	  || { tail -20 $(CLUSTER)/4_place.log; exit 1; }
 	@grep '^place:' $(CLUSTER)/4_place.log
 
@@ -85,28 +85,28 @@ $(CLUSTER)/rxe_cluster_place.png: $(CLUSTER)/4_place.odb flow/common/picture.tcl
 
 # CLOCK TREE AND REPAIR
 $(CLUSTER)/5_cts.sha: $(CLUSTER)/4_place.odb FORCE
-	$(call hash_inputs,$(PNR),$< $(CLUSTER_MODE_SDC) $(CLUSTER_FLOW) flow/cluster/cts.tcl)
+	$(call hash_inputs,$(CLUSTER_PNR),$< $(CLUSTER_MODE_SDC) $(CLUSTER_FLOW) flow/cluster/cts.tcl)
 
 $(CLUSTER)/5_cts.odb: $(CLUSTER)/5_cts.sha
-	$(cluster_env) INPUT_ODB=$(CLUSTER)/4_place.odb $(PNR) flow/cluster/cts.tcl > $(CLUSTER)/5_cts.log 2>&1 \
+	$(cluster_env) INPUT_ODB=$(CLUSTER)/4_place.odb $(CLUSTER_PNR) flow/cluster/cts.tcl > $(CLUSTER)/5_cts.log 2>&1 \
 	  || { tail -20 $(CLUSTER)/5_cts.log; exit 1; }
 	@grep '^cts:' $(CLUSTER)/5_cts.log
 
 # GLOBAL ROUTE, ANTENNAS AND REPAIR
 $(CLUSTER)/6_groute.sha: $(CLUSTER)/5_cts.odb FORCE
-	$(call hash_inputs,$(PNR),$< $(CLUSTER_MODE_SDC) $(CLUSTER_FLOW) flow/cluster/groute.tcl)
+	$(call hash_inputs,$(CLUSTER_PNR),$< $(CLUSTER_MODE_SDC) $(CLUSTER_FLOW) flow/cluster/groute.tcl)
 
 $(CLUSTER)/6_groute.odb: $(CLUSTER)/6_groute.sha
-	$(cluster_env) INPUT_ODB=$(CLUSTER)/5_cts.odb $(PNR) flow/cluster/groute.tcl > $(CLUSTER)/6_groute.log 2>&1 \
+	$(cluster_env) INPUT_ODB=$(CLUSTER)/5_cts.odb $(CLUSTER_PNR) flow/cluster/groute.tcl > $(CLUSTER)/6_groute.log 2>&1 \
 	  || { tail -20 $(CLUSTER)/6_groute.log; exit 1; }
 	@grep '^groute:' $(CLUSTER)/6_groute.log
 
 # DETAILED ROUTE, FILL AND FINAL NETLIST
 $(CLUSTER)/7_route.sha: $(CLUSTER)/6_groute.odb FORCE
-	$(call hash_inputs,$(PNR),$< $(CLUSTER_MODE_SDC) $(CLUSTER_FLOW) flow/cluster/route.tcl)
+	$(call hash_inputs,$(CLUSTER_PNR),$< $(CLUSTER_MODE_SDC) $(CLUSTER_FLOW) flow/cluster/route.tcl)
 
 $(CLUSTER)/7_route.odb: $(CLUSTER)/7_route.sha
-	$(cluster_env) INPUT_ODB=$(CLUSTER)/6_groute.odb $(PNR) flow/cluster/route.tcl > $(CLUSTER)/7_route.log 2>&1 \
+	$(cluster_env) INPUT_ODB=$(CLUSTER)/6_groute.odb $(CLUSTER_PNR) flow/cluster/route.tcl > $(CLUSTER)/7_route.log 2>&1 \
 	  || { tail -20 $(CLUSTER)/7_route.log; exit 1; }
 	@grep '^route:' $(CLUSTER)/7_route.log
 
@@ -130,13 +130,13 @@ $(CLUSTER)/rxe_cluster.gds: $(CLUSTER)/7_route.odb flow/common/stream.py
 # corner's clock-to-output.
 $(CLUSTER)/rxe_cluster.lef: $(CLUSTER_FINAL).odb flow/cluster/abstract.tcl
 	$(cluster_env) INPUT_ODB=$< INPUT_SPEF=$(CLUSTER_FINAL).spef CORNER=slow ABSTRACT_LEF=$@ ABSTRACT_LIB=$(CLUSTER)/rxe_cluster_slow.lib \
-	  $(PNR) flow/cluster/abstract.tcl > $(CLUSTER)/abstract_slow.log 2>&1 || { tail -20 $(CLUSTER)/abstract_slow.log; exit 1; }
+	  $(CLUSTER_PNR) flow/cluster/abstract.tcl > $(CLUSTER)/abstract_slow.log 2>&1 || { tail -20 $(CLUSTER)/abstract_slow.log; exit 1; }
 
 $(CLUSTER)/rxe_cluster_slow.lib: $(CLUSTER)/rxe_cluster.lef
 
 $(CLUSTER)/rxe_cluster_typ.lib $(CLUSTER)/rxe_cluster_fast.lib: $(CLUSTER)/rxe_cluster_%.lib: $(CLUSTER_FINAL).odb flow/cluster/abstract.tcl
 	$(cluster_env) INPUT_ODB=$< INPUT_SPEF=$(CLUSTER_FINAL).spef CORNER=$* ABSTRACT_LIB=$@ \
-	  $(PNR) flow/cluster/abstract.tcl > $(CLUSTER)/abstract_$*.log 2>&1 || { tail -20 $(CLUSTER)/abstract_$*.log; exit 1; }
+	  $(CLUSTER_PNR) flow/cluster/abstract.tcl > $(CLUSTER)/abstract_$*.log 2>&1 || { tail -20 $(CLUSTER)/abstract_$*.log; exit 1; }
 
 # EQUIVALENCE
 # The placed netlist, scan stitched, against the RTL with scan_en held at 0 and the scan
@@ -144,7 +144,7 @@ $(CLUSTER)/rxe_cluster_typ.lib $(CLUSTER)/rxe_cluster_fast.lib: $(CLUSTER)/rxe_c
 $(CLUSTER)/equiv/net/rxe_cluster.v: $(CLUSTER)/4_place.odb flow/common/netlist.tcl
 	@mkdir -p $(@D)
 	$(cluster_env) INPUT_ODB=$< NETLIST_OUT=$@ REMOVE_PORTS="scan_out*" \
-	  $(PNR) flow/common/netlist.tcl > $(CLUSTER)/equiv/netlist.log 2>&1 || { tail -20 $(CLUSTER)/equiv/netlist.log; exit 1; }
+	  $(CLUSTER_PNR) flow/common/netlist.tcl > $(CLUSTER)/equiv/netlist.log 2>&1 || { tail -20 $(CLUSTER)/equiv/netlist.log; exit 1; }
 
 $(CLUSTER)/equiv/passed: $(CLUSTER)/equiv/net/rxe_cluster.v $(CLUSTER)/1_synth.v tools/equiv.sh
 	rm -f $@
@@ -154,12 +154,12 @@ $(CLUSTER)/equiv/passed: $(CLUSTER)/equiv/net/rxe_cluster.v $(CLUSTER)/1_synth.v
 
 # FLOORPLAN CHECK
 check-cluster: $(CLUSTER)/4_place.odb
-	$(cluster_env) CHECK_ODB=$< $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(CLUSTER)/check_floorplan.log | grep -E '^(check|FAIL|PASS)'
+	$(cluster_env) CHECK_ODB=$< $(CLUSTER_PNR) scripts/check_floorplan.tcl 2>&1 | tee $(CLUSTER)/check_floorplan.log | grep -E '^(check|FAIL|PASS)'
 	@grep -q '^PASS' $(CLUSTER)/check_floorplan.log
 
 # The same targets on the routed database, with the final utilization.
 check-cluster-final: $(CLUSTER)/7_route.odb
-	$(cluster_env) CHECK_ODB=$< CHECK_STAGE=final $(PNR) scripts/check_floorplan.tcl 2>&1 \
+	$(cluster_env) CHECK_ODB=$< CHECK_STAGE=final $(CLUSTER_PNR) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(CLUSTER)/check_floorplan_final.log | grep -E '^(check|FAIL|PASS)'
 	@grep -q '^PASS' $(CLUSTER)/check_floorplan_final.log
 
@@ -167,8 +167,8 @@ check-cluster-final: $(CLUSTER)/7_route.odb
 check-cluster-bad: $(CLUSTER)/4_place.odb
 	@mkdir -p $(CLUSTER)/bad
 	$(cluster_env) INPUT_ODB=$< BAD_ODB=$(CLUSTER)/bad/bad.odb \
-	  $(PNR) tests/cases/check_floorplan_bad.tcl > $(CLUSTER)/bad/make_bad.log 2>&1
-	@if $(cluster_env) CHECK_ODB=$(CLUSTER)/bad/bad.odb $(PNR) scripts/check_floorplan.tcl > $(CLUSTER)/bad/check.log 2>&1 \
+	  $(CLUSTER_PNR) tests/cases/check_floorplan_bad.tcl > $(CLUSTER)/bad/make_bad.log 2>&1
+	@if $(cluster_env) CHECK_ODB=$(CLUSTER)/bad/bad.odb $(CLUSTER_PNR) scripts/check_floorplan.tcl > $(CLUSTER)/bad/check.log 2>&1 \
 	  && grep -q '^PASS' $(CLUSTER)/bad/check.log; then \
 	  echo "check_floorplan passed a bad layout"; exit 1; \
 	else grep -E '^FAIL' $(CLUSTER)/bad/check.log; echo "check_floorplan refused the bad layout, as it must"; fi

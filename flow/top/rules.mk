@@ -43,10 +43,10 @@ $(PLACEHOLDER_VIEWS)/rxe_cluster.lef $(PLACEHOLDER_VIEWS)/rxe_cluster_slow.lib &
 
 # SYNTHESIS
 $(TOP_LEVEL)/1_synth.sha: FORCE
-	$(call hash_inputs,$(SYNTH) $(SYNTH_PARAMETERS),$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB))
+	$(call hash_inputs,$(SYNTH) $(SYNTH_PARAMETERS) threads $(TOP_THREADS),$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB))
 
 $(TOP_LEVEL)/1_synth.v: $(TOP_LEVEL)/1_synth.sha $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB)
-	DESIGN_TOP=$(TOP_DESIGN) RTL_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	THREADS=$(TOP_THREADS) DESIGN_TOP=$(TOP_DESIGN) RTL_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	  SYNTH_RESULTS=$(TOP_LEVEL) SYNTH_NETLIST=$@ SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  SYNTH_EXTRA_LIBS=$(CLUSTER_VIEW_LIB) SYNTH_EXTRA_LEFS=$(CLUSTER_VIEW_LEF) \
 	  $(SYNTH) > $(TOP_LEVEL)/1_synth.log 2>&1 || { tail -20 $(TOP_LEVEL)/1_synth.log; exit 1; }
@@ -54,53 +54,53 @@ $(TOP_LEVEL)/1_synth.v: $(TOP_LEVEL)/1_synth.sha $(CLUSTER_VIEW_LEF) $(CLUSTER_V
 
 # FLOORPLAN, SCAN FLOPS AND POWER GRID
 $(TOP_LEVEL)/2_floorplan.sha: $(TOP_LEVEL)/1_synth.v FORCE
-	$(call hash_inputs,$(PNR),$< $(TOP_SDC_FILES) $(TOP_FLOW) flow/top/floorplan.tcl $(CLUSTER_VIEW_LEF))
+	$(call hash_inputs,$(TOP_PNR),$< $(TOP_SDC_FILES) $(TOP_FLOW) flow/top/floorplan.tcl $(CLUSTER_VIEW_LEF))
 
 $(TOP_LEVEL)/2_floorplan.odb: $(TOP_LEVEL)/2_floorplan.sha
-	$(top_env) NETLIST=$(TOP_LEVEL)/1_synth.v $(PNR) flow/top/floorplan.tcl > $(TOP_LEVEL)/2_floorplan.log 2>&1 \
+	$(top_env) NETLIST=$(TOP_LEVEL)/1_synth.v $(TOP_PNR) flow/top/floorplan.tcl > $(TOP_LEVEL)/2_floorplan.log 2>&1 \
 	  || { tail -20 $(TOP_LEVEL)/2_floorplan.log; exit 1; }
 	@grep '^floorplan:' $(TOP_LEVEL)/2_floorplan.log
 
 $(TOP_LEVEL)/3_pdn.sha: $(TOP_LEVEL)/2_floorplan.odb FORCE
-	$(call hash_inputs,$(PNR),$< $(TOP_SDC_FILES) $(TOP_FLOW) flow/top/pdn.tcl)
+	$(call hash_inputs,$(TOP_PNR),$< $(TOP_SDC_FILES) $(TOP_FLOW) flow/top/pdn.tcl)
 
 $(TOP_LEVEL)/3_pdn.odb: $(TOP_LEVEL)/3_pdn.sha
-	$(top_env) INPUT_ODB=$(TOP_LEVEL)/2_floorplan.odb $(PNR) flow/top/pdn.tcl > $(TOP_LEVEL)/3_pdn.log 2>&1 \
+	$(top_env) INPUT_ODB=$(TOP_LEVEL)/2_floorplan.odb $(TOP_PNR) flow/top/pdn.tcl > $(TOP_LEVEL)/3_pdn.log 2>&1 \
 	  || { tail -20 $(TOP_LEVEL)/3_pdn.log; exit 1; }
 
 # PLACEMENT, SCAN CHAINS AND REPAIR
 $(TOP_LEVEL)/4_place.sha: $(TOP_LEVEL)/3_pdn.odb FORCE
-	$(call hash_inputs,$(PNR),$< $(TOP_SDC_FILES) $(TOP_FLOW) flow/top/place.tcl $(CLUSTER_VIEW_LIB))
+	$(call hash_inputs,$(TOP_PNR),$< $(TOP_SDC_FILES) $(TOP_FLOW) flow/top/place.tcl $(CLUSTER_VIEW_LIB))
 
 $(TOP_LEVEL)/4_place.odb: $(TOP_LEVEL)/4_place.sha
-	$(top_env) INPUT_ODB=$(TOP_LEVEL)/3_pdn.odb $(PNR) flow/top/place.tcl > $(TOP_LEVEL)/4_place.log 2>&1 \
+	$(top_env) INPUT_ODB=$(TOP_LEVEL)/3_pdn.odb $(TOP_PNR) flow/top/place.tcl > $(TOP_LEVEL)/4_place.log 2>&1 \
 	  || { tail -20 $(TOP_LEVEL)/4_place.log; exit 1; }
 	@grep -E '^(place|scan):' $(TOP_LEVEL)/4_place.log
 
 # CLOCK TREE AND REPAIR
 $(TOP_LEVEL)/5_cts.sha: $(TOP_LEVEL)/4_place.odb FORCE
-	$(call hash_inputs,$(PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/cts.tcl $(CLUSTER_VIEW_LIBS))
+	$(call hash_inputs,$(TOP_PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/cts.tcl $(CLUSTER_VIEW_LIBS))
 
 $(TOP_LEVEL)/5_cts.odb: $(TOP_LEVEL)/5_cts.sha
-	$(top_env) INPUT_ODB=$(TOP_LEVEL)/4_place.odb $(PNR) flow/top/cts.tcl > $(TOP_LEVEL)/5_cts.log 2>&1 \
+	$(top_env) INPUT_ODB=$(TOP_LEVEL)/4_place.odb $(TOP_PNR) flow/top/cts.tcl > $(TOP_LEVEL)/5_cts.log 2>&1 \
 	  || { tail -20 $(TOP_LEVEL)/5_cts.log; exit 1; }
 	@grep '^cts:' $(TOP_LEVEL)/5_cts.log
 
 # GLOBAL ROUTE, CLUSTER DIODES AND REPAIR
 $(TOP_LEVEL)/6_groute.sha: $(TOP_LEVEL)/5_cts.odb FORCE
-	$(call hash_inputs,$(PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/groute.tcl $(CLUSTER_VIEW_LIBS))
+	$(call hash_inputs,$(TOP_PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/groute.tcl $(CLUSTER_VIEW_LIBS))
 
 $(TOP_LEVEL)/6_groute.odb: $(TOP_LEVEL)/6_groute.sha
-	$(top_env) INPUT_ODB=$(TOP_LEVEL)/5_cts.odb $(PNR) flow/top/groute.tcl > $(TOP_LEVEL)/6_groute.log 2>&1 \
+	$(top_env) INPUT_ODB=$(TOP_LEVEL)/5_cts.odb $(TOP_PNR) flow/top/groute.tcl > $(TOP_LEVEL)/6_groute.log 2>&1 \
 	  || { tail -20 $(TOP_LEVEL)/6_groute.log; exit 1; }
 	@grep '^groute:' $(TOP_LEVEL)/6_groute.log
 
 # FILL, DETAILED ROUTE AND EXTRACTION
 $(TOP_LEVEL)/7_route.sha: $(TOP_LEVEL)/6_groute.odb FORCE
-	$(call hash_inputs,$(PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/route.tcl $(CLUSTER_VIEW_LIBS))
+	$(call hash_inputs,$(TOP_PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/route.tcl $(CLUSTER_VIEW_LIBS))
 
 $(TOP_LEVEL)/7_route.odb: $(TOP_LEVEL)/7_route.sha
-	$(top_env) INPUT_ODB=$(TOP_LEVEL)/6_groute.odb $(PNR) flow/top/route.tcl > $(TOP_LEVEL)/7_route.log 2>&1 \
+	$(top_env) INPUT_ODB=$(TOP_LEVEL)/6_groute.odb $(TOP_PNR) flow/top/route.tcl > $(TOP_LEVEL)/7_route.log 2>&1 \
 	  || { tail -20 $(TOP_LEVEL)/7_route.log; exit 1; }
 	@grep '^route:' $(TOP_LEVEL)/7_route.log
 
