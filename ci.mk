@@ -34,7 +34,7 @@ ci:
 # since the top's levels check reads the cluster's run), then the project's own checks on
 # the final netlists and databases. Every step runs; the target fails if any failed.
 SIGNOFF_JOBS ?= $(THREADS)
-FINAL_NETLISTS = CLUSTER_NETLIST=$(CLUSTER)/7_route.v TOP_NETLIST=$(TOP_LEVEL)/7_route.v
+FINAL_NETLISTS = CLUSTER_NETLIST=$(CLUSTER)/7_route.v TOP_NETLIST=$(TOP_FINAL).v
 
 .PHONY: signoff signoff-cluster signoff-top signoff-scripts
 signoff: gds-cluster gds-top

@@ -6,11 +6,11 @@ TARGET_THREADS ?= 4
 ACTIVITY ?= tools/activity.sh
 TARGET_PNR = $(PNR_TOOL) -no_init -no_splash -threads $(TARGET_THREADS) -exit
 
-latest = $(lastword $(wildcard $(1)/4_place.$(2) $(1)/7_route.$(2)))
+latest = $(lastword $(wildcard $(1)/4_place.$(2) $(1)/7_route.$(2) $(1)/9_fill.$(2)))
 CLUSTER_ODB ?= $(call latest,$(CLUSTER),odb)
 CLUSTER_SPEF ?= $(wildcard $(CLUSTER)/7_route.spef)
 TOP_ODB ?= $(call latest,$(TOP_LEVEL),odb)
-TOP_SPEF ?= $(wildcard $(TOP_LEVEL)/7_route.spef)
+TOP_SPEF ?= $(wildcard $(TOP_FINAL).spef)
 CLUSTER_TYP_LIB ?= $(CLUSTER)/rxe_cluster_typ.lib
 
 .PHONY: targets targets-cluster targets-top power-states activity-states targets-bad power-states-bad

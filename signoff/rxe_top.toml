@@ -8,7 +8,7 @@ cluster_run = "build/signoff/rxe_cluster"
 
 [files]
 synth = "build/rxe_top/1_synth.v"
-def = "build/rxe_top/7_route.def"
+def = "build/rxe_top/9_fill.def"
 gds = "build/rxe_top/rxe_top.gds"
 
 # MODES

@@ -28,6 +28,7 @@ save_stage 7_route
 write_verilog $::env(RESULTS)/7_route.v
 
 # TIMING ON EXTRACTED WIRES
+set_kit_cut_resistance
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS)/7_route.spef
 read_spef $::env(RESULTS)/7_route.spef

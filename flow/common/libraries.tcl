@@ -64,3 +64,27 @@ proc report_scenes {stage modes corners} {
     }
   }
 }
+
+# CUT RESISTANCE FOR EXTRACTION
+# The platform's estimate settings give every via 2 ohms, a tenth of the kit's technology
+# LEF, and they stay in the database. Extraction then reads clock trees with many vias too
+# fast, which showed as up to 0.18 ns more hold slack than sign-off on skewed scan paths.
+# Each cut layer gets the LEF's resistance back before any extraction.
+proc set_kit_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  set layer ""
+  set cut 0
+  set lef [open $::env(TECH_LEF)]
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [$tech findLayer $layer] setResistance $ohms
+      set cut 0
+    }
+  }
+  close $lef
+}

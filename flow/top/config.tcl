@@ -84,7 +84,10 @@ set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_setup_margin 1.2                      ;# sign-off read 0.6 ns less than this flow's extraction
-set route_hold_margin 0.1
+set route_hold_margin 0.05                      ;# twice the largest excess of this flow's extraction over sign-off's
 set route_capacitance_margin 15                  ;# percent; sign-off extracts 12% more at the slow corner
+set eco_hold_margin 0.04                       ;# over 2,141 hold ends below 0.2 ns, this flow read at most 0.023 ns more than sign-off
+set eco_delay_cell sg13g2_dlygate4sd1_1
+set eco_delay_setup 0.6                        ;# setup slack an end needs before it takes a delay cell
 set route_least_slack -0.3                     ;# no detailed routing from a global route worse than this
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -22,35 +22,17 @@ puts "route: $violations router violations"
 
 # REPAIR ON EXTRACTED WIRES
 # Sign-off extracts with 12% more capacitance at the slow corner and 12% less at the fast
-# one. It read 0.6 ns less setup than this stage on long nets from small gates and 0.05 ns
-# less hold, so the routed design is repaired with margins for both, before the fill takes
-# the rows. Capacitance gets a margin for the same 12%, since sign-off found a boundary
-# register driving 315 fF against its 300 fF limit where this stage read about 281 fF.
+# one, so the routed design is repaired with margins for both. Capacitance gets a margin for
+# the same 12%, since sign-off found a boundary register driving 315 fF against its 300 fF
+# limit where this stage read about 281 fF.
+set_kit_cut_resistance
 repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -cap_margin $route_capacitance_margin -slew_margin $route_capacitance_margin]
-
-# FILL
-# Plain fill cells only: decap cells break the kit's Metal1 spacing rule.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_antennas -report_file $reports/7_route_antenna.rpt
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
-# The database and DEF are written before extraction, which drops the router's patches.
 save_stage 7_route
-write_verilog $::env(RESULTS)/7_route.v
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS)/7_route.spef
 read_spef $::env(RESULTS)/7_route.spef
 report_top_scenes route $timing_modes $timing_corners
-report_clock_skew > $reports/7_route_skew.rpt
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout slew cap} -digits 3 \
-  > $reports/7_route_setup.rpt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $reports/7_route_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_route_electrical.rpt

@@ -1,5 +1,7 @@
 TOP_LEVEL := $(BUILD)/rxe_top
 TOP_DESIGN := rxe_top
+# The routed, mended and filled database that the GDS, the views and sign-off take
+TOP_FINAL := $(TOP_LEVEL)/9_fill
 TOP_SDC ?= constraints/rxe_top/func.sdc
 TOP_SDC_FILES := $(TOP_SDC) $(wildcard constraints/rxe_top/*.tcl)
 TOP_FLOW := flow/top/config.tcl flow/top/regions.tcl $(wildcard flow/common/*.tcl)
@@ -26,14 +28,15 @@ top_env = FLOW_DIR=flow DESIGN_TOP=$(TOP_DESIGN) RESULTS=$(TOP_LEVEL) SDC=$(TOP_
   CLUSTER_LIB_SLOW=$(CLUSTER_VIEWS)/rxe_cluster_slow.lib CLUSTER_LIB_TYP=$(CLUSTER_VIEWS)/rxe_cluster_typ.lib \
   CLUSTER_LIB_FAST=$(CLUSTER_VIEWS)/rxe_cluster_fast.lib
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top gds-top picture-top cluster-placeholder clean-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top gds-top picture-top cluster-placeholder clean-top
 
 synth-top: $(TOP_LEVEL)/1_synth.v
 floorplan-top: $(TOP_LEVEL)/3_pdn.odb
 place-top: $(TOP_LEVEL)/4_place.odb
 cts-top: $(TOP_LEVEL)/5_cts.odb
 groute-top: $(TOP_LEVEL)/6_groute.odb
-route-top: $(TOP_LEVEL)/7_route.odb
+route-top: $(TOP_FINAL).odb
+eco-top: $(TOP_LEVEL)/8_eco.odb
 gds-top: $(TOP_LEVEL)/rxe_top.gds
 picture-top: $(TOP_LEVEL)/rxe_top.png
 cluster-placeholder: $(PLACEHOLDER_VIEWS)/rxe_cluster.lef
@@ -95,7 +98,7 @@ $(TOP_LEVEL)/6_groute.odb: $(TOP_LEVEL)/6_groute.sha
 	  || { tail -20 $(TOP_LEVEL)/6_groute.log; exit 1; }
 	@grep '^groute:' $(TOP_LEVEL)/6_groute.log
 
-# FILL, DETAILED ROUTE AND EXTRACTION
+# DETAILED ROUTE AND REPAIR ON EXTRACTED WIRES
 $(TOP_LEVEL)/7_route.sha: $(TOP_LEVEL)/6_groute.odb FORCE
 	$(call hash_inputs,$(TOP_PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/route.tcl $(CLUSTER_VIEW_LIBS))
 
@@ -104,22 +107,55 @@ $(TOP_LEVEL)/7_route.odb: $(TOP_LEVEL)/7_route.sha
 	  || { tail -20 $(TOP_LEVEL)/7_route.log; exit 1; }
 	@grep '^route:' $(TOP_LEVEL)/7_route.log
 
-$(TOP_LEVEL)/7_route.def $(TOP_LEVEL)/7_route.v: $(TOP_LEVEL)/7_route.odb
+# ECO
+# Hold ends below the ECO margin and pins over a limit, found on the routed wires in a
+# session of its own, then mended on the routed database.
+$(TOP_LEVEL)/8_eco.sha: $(TOP_LEVEL)/7_route.odb FORCE
+	$(call hash_inputs,$(TOP_PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/eco_find.tcl flow/top/eco.tcl $(CLUSTER_VIEW_LIBS))
+
+# Each round finds the misses on the last round's database and mends them. A round whose
+# plan is empty ends the stage with the database it was given.
+ECO_ROUNDS := 2
+
+$(TOP_LEVEL)/8_eco.odb: $(TOP_LEVEL)/8_eco.sha
+	@input=$(TOP_LEVEL)/7_route; for round in $$(seq $(ECO_ROUNDS)); do \
+	  plan=$(TOP_LEVEL)/8_eco_plan_$$round.tsv; stage=8_eco_$$round; \
+	  $(top_env) INPUT_ODB=$$input.odb ECO_PLAN=$$plan $(TOP_PNR) flow/top/eco_find.tcl \
+	    > $(TOP_LEVEL)/$${stage}_find.log 2>&1 || { tail -20 $(TOP_LEVEL)/$${stage}_find.log; exit 1; }; \
+	  grep '^eco:' $(TOP_LEVEL)/$${stage}_find.log; \
+	  if [ ! -s $$plan ]; then break; fi; \
+	  $(top_env) INPUT_ODB=$$input.odb ECO_PLAN=$$plan ECO_STAGE=$$stage $(TOP_PNR) flow/top/eco.tcl \
+	    > $(TOP_LEVEL)/$$stage.log 2>&1 || { tail -20 $(TOP_LEVEL)/$$stage.log; exit 1; }; \
+	  grep '^eco:' $(TOP_LEVEL)/$$stage.log; \
+	  input=$(TOP_LEVEL)/$$stage; \
+	done; \
+	cp $$input.odb $(TOP_LEVEL)/8_eco.odb; cp $$input.def $(TOP_LEVEL)/8_eco.def
+
+# FILL, FINAL NETLIST AND EXTRACTION
+$(TOP_LEVEL)/9_fill.sha: $(TOP_LEVEL)/8_eco.odb FORCE
+	$(call hash_inputs,$(TOP_PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/fill.tcl $(CLUSTER_VIEW_LIBS))
+
+$(TOP_LEVEL)/9_fill.odb: $(TOP_LEVEL)/9_fill.sha
+	$(top_env) INPUT_ODB=$(TOP_LEVEL)/8_eco.odb $(TOP_PNR) flow/top/fill.tcl > $(TOP_LEVEL)/9_fill.log 2>&1 \
+	  || { tail -20 $(TOP_LEVEL)/9_fill.log; exit 1; }
+	@grep '^final:' $(TOP_LEVEL)/9_fill.log
+
+$(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef: $(TOP_FINAL).odb
 
 # GDS
 # The routed DEF is streamed with the kit's cell and SRAM layouts and the cluster's own GDS.
 CLUSTER_GDS := $(CLUSTER)/rxe_cluster.gds
 
-$(TOP_LEVEL)/rxe_top.gds: $(TOP_LEVEL)/7_route.odb $(CLUSTER_GDS) flow/common/stream.py
-	$(PYTHON_KLAYOUT) flow/common/stream.py --def $(TOP_LEVEL)/7_route.def --top $(TOP_DESIGN) \
+$(TOP_LEVEL)/rxe_top.gds: $(TOP_FINAL).odb $(CLUSTER_GDS) flow/common/stream.py
+	$(PYTHON_KLAYOUT) flow/common/stream.py --def $(TOP_FINAL).def --top $(TOP_DESIGN) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CLUSTER_VIEW_LEF) --gds $(CELL_GDS) $(SRAM_GDS) $(CLUSTER_GDS) \
 	  --map $(LAYER_MAP) -o $@ > $(TOP_LEVEL)/stream.log 2>&1 || { tail -20 $(TOP_LEVEL)/stream.log; exit 1; }
 	@tail -1 $(TOP_LEVEL)/stream.log
 
 # PICTURE
 # The routed layout without supply straps, so that the cluster abstracts and the strip show.
-$(TOP_LEVEL)/rxe_top.png: $(TOP_LEVEL)/7_route.odb flow/top/picture.tcl
-	CLUSTER_LEF=$(CLUSTER_VIEW_LEF) PICTURE_DEF=$(TOP_LEVEL)/7_route.def PICTURE_PNG=$@ PICTURE_POWER=0 \
+$(TOP_LEVEL)/rxe_top.png: $(TOP_FINAL).odb flow/top/picture.tcl
+	CLUSTER_LEF=$(CLUSTER_VIEW_LEF) PICTURE_DEF=$(TOP_FINAL).def PICTURE_PNG=$@ PICTURE_POWER=0 \
 	  $(PICTURE) flow/top/picture.tcl > $(TOP_LEVEL)/picture.log 2>&1
 
 clean-top:
