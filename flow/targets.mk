@@ -103,16 +103,30 @@ power-states-bad:
 
 # TIMING ACROSS THE HIERARCHY
 # Both levels' final netlists and SPEF. Until a level is routed, its placed netlist is
-# timed with parasitics estimated from its placement.
+# timed with parasitics estimated from its placement. Each session times one corner.
 TIMING := $(TARGETS)/timing
 CLUSTER_NETLIST_FINAL ?= $(call latest,$(CLUSTER),v)
 TOP_NETLIST_FINAL ?= $(call latest,$(TOP_LEVEL),v)
 TOP_TIMING_SPEF = $(or $(TOP_SPEF),$(TIMING)/rxe_top_estimated.spef)
 CLUSTER_TIMING_SPEF = $(or $(CLUSTER_SPEF),$(TIMING)/rxe_cluster_estimated.spef)
+FLAT_MODES := func scan_shift mbist
+FLAT_CORNERS := slow fast
 timing_env = FLOW_DIR=flow TOP_NETLIST=$(TOP_NETLIST_FINAL) CLUSTER_NETLIST=$(CLUSTER_NETLIST_FINAL) \
-  TOP_SPEF=$(TOP_TIMING_SPEF) CLUSTER_SPEF=$(CLUSTER_TIMING_SPEF) SDC_DIR=constraints/rxe_top
+  TOP_SPEF=$(TIMING)/rxe_top_$(1).spef CLUSTER_SPEF=$(TIMING)/rxe_cluster_$(1).spef SDC_DIR=constraints/rxe_top \
+  CORNER=$(1)
 
-.PHONY: timing-parasitics flat-timing clock-skew
+# Sign-off extracts once and times the slow corner with 12% more capacitance and the fast
+# corner with 12% less. Each corner here reads copies of both SPEF files whose capacitance
+# unit is scaled the same way.
+CAP_SCALE_slow := 1.12
+CAP_SCALE_fast := 0.88
+define corner_spef
+	$(TCLSH) scripts/targets/corner_spef.tcl $(TOP_TIMING_SPEF) $(TIMING)/rxe_top_$(1).spef $(CAP_SCALE_$(1))
+	$(TCLSH) scripts/targets/corner_spef.tcl $(CLUSTER_TIMING_SPEF) $(TIMING)/rxe_cluster_$(1).spef $(CAP_SCALE_$(1))
+
+endef
+
+.PHONY: timing-parasitics flat-timing flat-timing-bad clock-skew
 
 timing-parasitics:
 	@mkdir -p $(TIMING)
@@ -120,13 +134,37 @@ timing-parasitics:
 	  $(TARGET_PNR) scripts/targets/estimate_spef.tcl > $(TIMING)/rxe_top_estimated.log 2>&1)
 	$(if $(CLUSTER_SPEF),,FLOW_DIR=flow CHECK_ODB=$(CLUSTER_ODB) SPEF_OUT=$(TIMING)/rxe_cluster_estimated.spef \
 	  $(TARGET_PNR) scripts/targets/estimate_spef.tcl > $(TIMING)/rxe_cluster_estimated.log 2>&1)
+	$(foreach corner,$(FLAT_CORNERS),$(call corner_spef,$(corner)))
 
+# One session for each mode and corner. Every session runs, and the target fails after the
+# last one when any missed.
 flat-timing: timing-parasitics
-	$(timing_env) REPORTS=$(TIMING)/flat $(TARGET_PNR) scripts/targets/flat_timing.tcl > $(TIMING)/flat.log 2>&1; \
-	  status=$$?; grep -E '^(target|Error)' $(TIMING)/flat.log; exit $$status
+	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call timing_env,$$corner) MODE=$$mode REPORTS=$(TIMING)/flat $(TARGET_PNR) scripts/targets/flat_timing.tcl \
+	    > $(TIMING)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(target|ring|Error)' $(TIMING)/flat_$${mode}_$$corner.log \
+	    || { echo "flat_timing $$mode $$corner: no target line"; failed=1; }; \
+	done; done; exit $$failed
+
+# A cluster SPEF without its clock tree nets must fail on the wires. Shift constraints whose
+# ring clock muxes are cut on the clk input must fail on untimed ring paths, and those that
+# leave the muxes free must fail on ring paths that are not clk to clk.
+FLAT_BAD := $(TIMING)/bad
+flat_bad_session = $(call timing_env,$(1)) MODE=$(2) REPORTS=$(FLAT_BAD)/$(3) $(4) \
+  $(TARGET_PNR) scripts/targets/flat_timing.tcl
+
+flat-timing-bad: timing-parasitics
+	@mkdir -p $(FLAT_BAD)
+	$(TCLSH) tests/cases/spef_drop_nets.tcl $(TIMING)/rxe_cluster_fast.spef $(FLAT_BAD)/rxe_cluster_fast.spef 'clknet_*'
+	$(call refused,$(call flat_bad_session,fast,func,spef,CLUSTER_SPEF=$(FLAT_BAD)/rxe_cluster_fast.spef),^target: flat parasitics u_cluster.*: FAIL$$,$(FLAT_BAD)/spef.log)
+	$(TCLSH) tests/cases/sdc_ring_mux.tcl constraints/rxe_top $(FLAT_BAD)/sdc_cut cut
+	$(call refused,$(call flat_bad_session,slow,scan_shift,sdc_cut,SDC_DIR=$(FLAT_BAD)/sdc_cut),^target: flat ring paths .* [1-9][0-9]* checks untimed.*: FAIL$$,$(FLAT_BAD)/sdc_cut.log)
+	$(TCLSH) tests/cases/sdc_ring_mux.tcl constraints/rxe_top $(FLAT_BAD)/sdc_free free
+	$(call refused,$(call flat_bad_session,slow,scan_shift,sdc_free,SDC_DIR=$(FLAT_BAD)/sdc_free),^target: flat ring paths .* [1-9][0-9]* paths not clk to clk.*: FAIL$$,$(FLAT_BAD)/sdc_free.log)
 
 clock-skew: timing-parasitics
-	@failed=0; for corner in slow fast; do \
-	  $(timing_env) CORNER=$$corner $(TARGET_PNR) scripts/targets/port_clock.tcl > $(TIMING)/port_clock_$$corner.log 2>&1 \
+	@failed=0; for corner in $(FLAT_CORNERS); do \
+	  $(call timing_env,$$corner) $(TARGET_PNR) scripts/targets/port_clock.tcl > $(TIMING)/port_clock_$$corner.log 2>&1 \
 	    || failed=1; grep -E '^(clock|target|Error)' $(TIMING)/port_clock_$$corner.log; \
 	done; exit $$failed
+

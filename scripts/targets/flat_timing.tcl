@@ -1,45 +1,125 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# SCENES
-# Every mode at the slow and the fast corner
-set modes {func scan_shift mbist}
-set corners {slow fast}
-set folder $::env(SDC_DIR)
-
-# The port budgets count from the registers' mean clock arrival once the tree is built,
-# which the constraints give only when they are read as after the tree.
+# CONSTRAINTS
+# One mode and one corner a session. Parasitics read before define_scene stay with the first
+# scene alone, so a session of every mode and corner timed all scenes but func_slow
+# without wires.
+set mode $::env(MODE)
+set scene ${mode}_$corner
 set ::clock_tree_built 1
-read_sdc [file join $folder func.sdc]
-foreach mode $modes {
-  read_sdc -mode $mode [file join $folder $mode.sdc]
-}
-foreach mode $modes {
-  foreach corner $corners {
-    set name [string toupper $corner]
-    define_scene ${mode}_$corner -mode $mode -liberty [concat $::env(CELL_LIB_$name) $::env(SRAM_LIBS_$name)]
-  }
-}
+read_sdc [file join $::env(SDC_DIR) $mode.sdc]
 set_propagated_clock [all_clocks]
+check_parasitics
+
+# REGISTER CLOCKS
+# Each register of either level must be reached by exactly one clock, so that the ring clock
+# muxes of all five copies are cut as the mode's case analysis selects.
+foreach level [concat top $clusters] {
+  set pattern [expr {$level eq "top" ? "*/*" : "$level/*/*"}]
+  set unclocked 0
+  set mixed 0
+  foreach pin [get_pins -quiet $pattern -filter "is_register_clock == true"] {
+    set count [llength [get_property $pin clocks]]
+    if {$count == 0} {
+      incr unclocked
+    } elseif {$count > 1 && [incr mixed] <= 5} {
+      puts "clock: [get_full_name $pin] has [lmap clock [get_property $pin clocks] {get_name $clock}]"
+    }
+  }
+  set ok [expr {$unclocked == 0 && $mixed == 0}]
+  if {!$ok} {
+    incr failures
+  }
+  puts [format "target: flat register clocks %s %s, without a clock %d and with several %d, limit 0: %s" \
+    $level $scene $unclocked $mixed [expr {$ok ? "PASS" : "FAIL"}]]
+}
 
 # SLACK
 file mkdir $::env(REPORTS)
-set failures 0
-foreach mode $modes {
-  foreach corner $corners {
-    set scene ${mode}_$corner
-    set setup [worst_slack -max -scene $scene]
-    set hold [worst_slack -min -scene $scene]
-    foreach {kind slack} [list setup $setup hold $hold] {
-      set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
-      if {$verdict eq "FAIL"} {
-        incr failures
+foreach {kind side} {setup max hold min} {
+  set slack [worst_slack -$side]
+  set ok [expr {[string is double -strict $slack] && abs($slack) < 1e6 && $slack >= 0}]
+  if {!$ok} {
+    incr failures
+  }
+  puts [format "target: flat %s slack %s %.3f ns, limit 0 ns: %s" $kind $scene $slack [expr {$ok ? "PASS" : "FAIL"}]]
+  report_checks -path_delay $side -group_path_count 10 -sort_by_slack -digits 3 -fields {slew cap} \
+    > [file join $::env(REPORTS) ${scene}_$kind.rpt]
+}
+
+# RING REGISTERS IN SHIFT
+# test_mode moves the ring registers of the top and of every cluster onto clk through their
+# ring clock muxes. The cluster's timing view names its ring pins by ring_clk, so these paths
+# are timed here, clk to clk, through every ring pin of every copy. The ring runs from the
+# top's head stage through the clusters in order to the top's tail stage, the ring reset
+# comes from the top, and each cluster's wake is synchronized in the top.
+if {$mode eq "scan_shift"} {
+  set first [lindex $clusters 0]
+  set last [lindex $clusters end]
+  set groups [dict create]
+  dict set groups "top to cluster ring inputs" \
+    [get_pins [concat $first/ring_in_* [lmap cluster $clusters {string cat $cluster/ring_rst_n}]]]
+  dict set groups "cluster ring outputs to top" \
+    [get_pins [concat $last/ring_out_* [lmap cluster $clusters {string cat $cluster/wake}]]]
+  dict set groups "cluster to cluster" \
+    [get_pins [lmap cluster [lrange $clusters 0 end-1] {string cat $cluster/ring_out_*}]]
+
+  dict for {group pins} $groups {
+    set untimed 0
+    set wrong_clock 0
+    set worst [dict create max {} min {}]
+    foreach pin $pins {
+      foreach side {max min} {
+        set ends [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends] == 0} {
+          incr untimed
+          puts "ring: [get_full_name $pin] has no $side path"
+          continue
+        }
+        foreach end $ends {
+          set launch [get_property $end startpoint_clock]
+          set capture [get_property $end endpoint_clock]
+          set launch [expr {$launch eq "NULL" || $launch eq "" ? "none" : [get_name $launch]}]
+          set capture [expr {$capture eq "NULL" || $capture eq "" ? "none" : [get_name $capture]}]
+          if {$launch ne "clk" || $capture ne "clk"} {
+            incr wrong_clock
+            puts "ring: [get_full_name $pin] $side path from $launch to $capture"
+          }
+          set slack [get_property $end slack]
+          set held [dict get $worst $side]
+          if {$held eq "" || $slack < [lindex $held 0]} {
+            dict set worst $side [list $slack $launch $capture [get_full_name [get_property $end startpoint]] \
+              [get_full_name [get_property $end endpoint]]]
+          }
+        }
       }
-      puts [format "target: flat %s slack %s %.3f ns, limit 0 ns: %s" $kind $scene $slack $verdict]
     }
-    report_checks -path_delay max -scene $scene -group_path_count 10 -digits 3 > [file join $::env(REPORTS) ${scene}_setup.rpt]
-    report_checks -path_delay min -scene $scene -group_path_count 10 -digits 3 > [file join $::env(REPORTS) ${scene}_hold.rpt]
+    set figures {}
+    foreach {kind side} {setup max hold min} {
+      set held [dict get $worst $side]
+      if {$held eq ""} {
+        lappend figures "$kind none"
+        continue
+      }
+      lassign $held slack launch capture start end
+      puts [format "ring: %s, worst %s %.3f ns from %s (%s) to %s (%s)" $group $kind $slack $start $launch $end $capture]
+      lappend figures [format "%s %.3f ns %s to %s" $kind $slack $launch $capture]
+    }
+    set ok [expr {[llength $pins] > 0 && $untimed == 0 && $wrong_clock == 0}]
+    foreach side {max min} {
+      set held [dict get $worst $side]
+      if {$held eq "" || [lindex $held 0] < 0} {
+        set ok 0
+      }
+    }
+    if {!$ok} {
+      incr failures
+    }
+    puts [format "target: flat ring paths %s %s, %d pins, %d checks untimed, %d paths not clk to clk, %s, limit clk to clk and 0 ns: %s" \
+      $group $corner [llength $pins] $untimed $wrong_clock [join $figures {, }] [expr {$ok ? "PASS" : "FAIL"}]]
   }
 }
+
 if {$failures > 0} {
   exit 1
 }
