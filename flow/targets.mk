@@ -126,7 +126,7 @@ define corner_spef
 
 endef
 
-.PHONY: timing-parasitics flat-timing flat-timing-bad clock-skew
+.PHONY: timing-parasitics flat-timing flat-timing-bad clock-skew clock-skew-bad
 
 timing-parasitics:
 	@mkdir -p $(TIMING)
@@ -168,3 +168,9 @@ clock-skew: timing-parasitics
 	    || failed=1; grep -E '^(clock|target|Error)' $(TIMING)/port_clock_$$corner.log; \
 	done; exit $$failed
 
+# A top netlist whose clock buffer ahead of one cluster is a delay cell must miss the skew.
+clock-skew-bad: timing-parasitics
+	@mkdir -p $(FLAT_BAD)
+	$(TCLSH) tests/cases/cluster_clock_delay.tcl $(TOP_NETLIST_FINAL) $(FLAT_BAD)/rxe_top_delayed.v u_cluster0 \
+	  sg13g2_dlygate4sd3_1
+	$(call refused,$(call timing_env,slow) TOP_NETLIST=$(FLAT_BAD)/rxe_top_delayed.v $(TARGET_PNR) scripts/targets/port_clock.tcl,^target: port register skew across the hierarchy .*: FAIL$$,$(FLAT_BAD)/port_clock.log)

@@ -1,25 +1,34 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # One corner a session, in the main mode, where every port register is clocked by clk
-set corner $::env(CORNER)
-set name [string toupper $corner]
+set ::clock_tree_built 1
 read_sdc [file join $::env(SDC_DIR) func.sdc]
-read_sdc -mode func [file join $::env(SDC_DIR) func.sdc]
-define_scene func_$corner -mode func -liberty [concat $::env(CELL_LIB_$name) $::env(SRAM_LIBS_$name)]
 set_propagated_clock [all_clocks]
+check_parasitics
 
 # PORT REGISTERS
-# The top's boundary registers and the cluster registers that they feed or are fed by
+# The top's boundary registers, and the cluster registers at the far end of their paths.
+# The fan-out and fan-in walks stop at the cluster instances' pins, so the cluster side is
+# found from timed paths instead.
 set boundary [get_cells -quiet -filter "is_sequential == true" {g_boundary*}]
 set registers [dict create]
 foreach cell $boundary {
   dict set registers [get_full_name $cell] top
 }
-foreach cell [concat [get_fanout -from [get_pins -of_objects $boundary -filter "direction == output"] -endpoints_only -only_cells] \
-                     [get_fanin -to [get_pins -of_objects $boundary -filter "direction == input"] -startpoints_only -only_cells]] {
-  set full [get_full_name $cell]
-  if {[regexp {^(u_cluster[0-9]+)/} $full -> cluster] && [get_property $cell is_sequential]} {
-    dict set registers $full $cluster
+set ends [concat \
+  [find_timing_paths -from $boundary -path_delay max -group_path_count 100000 -endpoint_path_count 1] \
+  [find_timing_paths -to $boundary -path_delay max -group_path_count 100000 -endpoint_path_count 1]]
+foreach end $ends {
+  foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+    set cell [get_property $pin instance]
+    if {$cell eq "" || $cell eq "NULL"} {
+      continue
+    }
+    set full [get_full_name $cell]
+    if {[regexp {^(u_cluster[0-9]+)/} $full -> cluster] && [get_property $cell is_sequential]
+        && ![get_property $cell is_macro]} {
+      dict set registers $full $cluster
+    }
   }
 }
 
@@ -30,28 +39,40 @@ set by_side [dict create]
 dict for {register side} $registers {
   foreach pin [get_pins -quiet -of_objects [get_cells $register] -filter "is_register_clock == true"] {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       continue
     }
     lappend arrivals $arrival
     dict lappend by_side $side $arrival
   }
 }
-# Both sides of the boundary must be found, or the skew would cover one level alone.
-set sides [llength [dict keys $by_side]]
-if {$sides < 5} {
-  puts "target: levels and copies with port registers found $sides, limit 5 (top and four clusters): FAIL"
+
+foreach side [concat top $clusters] {
+  if {![dict exists $by_side $side]} {
+    continue
+  }
+  set values [dict get $by_side $side]
+  puts [format "clock: %-11s %4d port registers, insertion delay %.3f to %.3f ns, mean %.3f ns" $side [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+# Both sides of every boundary must be found, or the skew would cover one level alone.
+set sides [dict size $by_side]
+set expected [expr {1 + [llength $clusters]}]
+if {$sides < $expected} {
+  puts "target: levels and copies with port registers found $sides, limit $expected (top and every cluster): FAIL"
+  exit 1
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set spread [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals])}]
-dict for {side values} $by_side {
-  puts [format "clock: %-11s %4d port registers, insertion delay %.3f to %.3f ns" $side [llength $values] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
 puts [format "clock: mean insertion delay at %d port registers %.3f ns (%s)" [llength $arrivals] $mean $corner]
 set limit 0.3
+set ok [expr {$spread <= $limit}]
+if {!$ok} {
+  incr failures
+}
 puts [format "target: port register skew across the hierarchy %s %.3f ns from the mean, limit %.3f ns: %s" \
-  $corner $spread $limit [expr {$spread <= $limit ? "PASS" : "FAIL"}]]
-if {$spread > $limit || $sides < 5} {
+  $corner $spread $limit [expr {$ok ? "PASS" : "FAIL"}]]
+if {$failures > 0} {
   exit 1
 }
