@@ -7,11 +7,12 @@ module rxe_bist_sequencer
   input  logic                test_mode,
   input  logic                mbist_en,
 
+  input  logic [CLUSTERS-1:0] work_pending,      // segments or beats still in a cluster's contexts
   output logic                cluster_mbist_en,
   input  logic [CLUSTERS-1:0] cluster_done,
   input  logic [CLUSTERS-1:0] cluster_fail,
 
-  output logic                bist_active,       // gates open, ingress held off
+  output logic                bist_active,       // gates open, ingress closed to new segments
   output logic                mbist_done,
   output logic                mbist_fail,
   output logic [CLUSTERS-1:0] fail_flags         // per cluster, kept until the next pass
@@ -22,22 +23,35 @@ module rxe_bist_sequencer
   logic                done_q;
   logic                fail_q;
   logic [CLUSTERS-1:0] flags_q;
+  logic                drained;
   logic                start;
 
-  // START
-  // The clusters see the level one cycle after the gates are asked to open, so
-  // their clocks run before the rising edge reaches them.
+  // REQUEST
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_q <= 1'b0;
-      level_q <= 1'b0;
     end else begin
       request_q <= mbist_en && !test_mode;
-      level_q <= request_q;
     end
   end
 
-  assign start = request_q && !level_q;
+  // PASS
+  // The pass is handed to the clusters only once every accepted segment has its
+  // verdict back and every buffer word is free, so no byte meets BIST data in a
+  // table. The gates open with the request, at least one cycle before the level.
+  assign drained = !(|work_pending);
+  assign start = request_q && drained && !level_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_q <= 1'b0;
+    end else if (start) begin
+      level_q <= 1'b1;
+    end else if (!request_q) begin
+      level_q <= 1'b0;
+    end
+  end
+
   assign cluster_mbist_en = level_q;
   assign bist_active = request_q || level_q;
 

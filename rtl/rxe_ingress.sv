@@ -15,7 +15,7 @@ module rxe_ingress
   input  logic                    s_axis_tlast,
   input  logic [CONTEXT_BITS-1:0] s_axis_tuser,
 
-  input  logic                    hold,               // memory BIST running
+  input  logic                    hold,               // memory BIST asked for or running
   input  logic [2:0]              chosen_target,
   input  logic                    first_allowed_next, // a first beat may be taken next cycle
   input  logic [TAG_BITS-1:0]     tag,
@@ -69,8 +69,11 @@ module rxe_ingress
   logic  skid_start_clk;
 
   // HANDSHAKE
-  assign s_axis_tready = ready_q;
-  assign accept_beat = s_axis_tvalid && ready_q;
+  // A BIST request closes the port to new segments from the edge that sees it, but a
+  // segment already started keeps its port open to its TLAST beat, since the block
+  // drains before the pass and cannot drain a segment that never ends.
+  assign s_axis_tready = ready_q && !(hold && first_expected_q);
+  assign accept_beat = s_axis_tvalid && s_axis_tready;
   assign accept_first = accept_beat && first_expected_q;
 
   // INCOMING BEAT
@@ -133,7 +136,7 @@ module rxe_ingress
       head_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      ready_q <= !hold && !(head_valid_d && skid_valid_d) && (!first_expected_d || first_allowed_next);
+      ready_q <= !(head_valid_d && skid_valid_d) && (!first_expected_d || first_allowed_next);
       first_expected_q <= first_expected_d;
       head_valid_q <= head_valid_d;
       skid_valid_q <= skid_valid_d;

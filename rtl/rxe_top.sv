@@ -303,6 +303,7 @@ module rxe_top
     .rst_n(core_rst_n),
     .test_mode(test_mode),
     .mbist_en(mbist_en),
+    .work_pending(work_pending),
     .cluster_mbist_en(cluster_mbist_en),
     .cluster_done(cluster_done),
     .cluster_fail(cluster_fail),
