@@ -7,6 +7,7 @@ module rxe_bist_ctrl
   input  logic mbist_en,                        // registered at the cluster edge
 
   // MACRO PORTS
+  output logic holding,                         // a pass holds or is about to hold the macros
   output logic bist_enable,
   output logic table_select,
   output logic class_select,
@@ -86,6 +87,10 @@ module rxe_bist_ctrl
         element_q <= '0;
         second_q <= 1'b0;
         address_q <= '0;
+      end else if (!mbist_en) begin
+        // stopped before the end, so no result is given
+        running_q <= 1'b0;
+        draining_q <= 1'b0;
       end else if (running_q && !draining_q) begin
         if (two_operations && !second_q) begin
           second_q <= 1'b1;
@@ -121,6 +126,7 @@ module rxe_bist_ctrl
   logic class_issue;
 
   assign issue = running_q && !draining_q;
+  assign holding = running_q || bist_enable;
   assign class_issue = issue && (address_q < TABLE_ADDR_BITS'(CLASS_ENTRIES));
 
   always_ff @(posedge clk) begin

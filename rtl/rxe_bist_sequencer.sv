@@ -9,6 +9,7 @@ module rxe_bist_sequencer
 
   input  logic [CLUSTERS-1:0] work_pending,      // segments or beats still in a cluster's contexts
   output logic                cluster_mbist_en,
+  input  logic [CLUSTERS-1:0] cluster_busy,
   input  logic [CLUSTERS-1:0] cluster_done,
   input  logic [CLUSTERS-1:0] cluster_fail,
 
@@ -20,6 +21,7 @@ module rxe_bist_sequencer
 
   logic                request_q;
   logic                level_q;
+  logic                pass_q;
   logic                done_q;
   logic                fail_q;
   logic [CLUSTERS-1:0] flags_q;
@@ -39,21 +41,32 @@ module rxe_bist_sequencer
   // The pass is handed to the clusters only once every accepted segment has its
   // verdict back and every buffer word is free, so no byte meets BIST data in a
   // table. The gates open with the request, at least one cycle before the level.
+  // The level then stays high until every cluster shows it busy, and after it
+  // falls the pass lasts until none does. A cluster is empty while it holds the
+  // pass, so its busy output then shows only its BIST.
   assign drained = !(|work_pending);
-  assign start = request_q && drained && !level_q;
+  assign start = request_q && drained && !pass_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level_q <= 1'b0;
+      pass_q <= 1'b0;
+    end else if (level_q) begin
+      if (!request_q && (&cluster_busy)) begin
+        level_q <= 1'b0;
+      end
+    end else if (pass_q) begin
+      if (!(|cluster_busy)) begin
+        pass_q <= 1'b0;
+      end
     end else if (start) begin
       level_q <= 1'b1;
-    end else if (!request_q) begin
-      level_q <= 1'b0;
+      pass_q <= 1'b1;
     end
   end
 
   assign cluster_mbist_en = level_q;
-  assign bist_active = request_q || level_q;
+  assign bist_active = request_q || pass_q;
 
   // RESULT
   always_ff @(posedge clk or negedge rst_n) begin

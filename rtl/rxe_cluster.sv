@@ -127,6 +127,7 @@ module rxe_cluster
   logic bist_done;
   logic bist_fail;
   logic [GROUPS:0] bist_fail_flags;
+  logic bist_engaged;
 
   rxe_ring_node u_ring_node (
     .ring_clk(ring_clk),
@@ -143,6 +144,7 @@ module rxe_cluster
     .mbist_done(bist_done),
     .mbist_fail(bist_fail),
     .fail_flags(bist_fail_flags),
+    .command_hold(bist_engaged),
     .command_valid(command_valid),
     .command_write(command_write),
     .command_space(command_space),
@@ -300,10 +302,31 @@ module rxe_cluster
   );
 
   // BIST
+  // A ring access waits in the node while BIST is asked for or holds the macros, and
+  // a pass starts only once the access in the pipeline is done, so the two never
+  // meet at a macro.
+  logic access_open_q;
+  logic bist_request;
+  logic bist_holding;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_open_q <= 1'b0;
+    end else if (command_valid) begin
+      access_open_q <= 1'b1;
+    end else if (command_done) begin
+      access_open_q <= 1'b0;
+    end
+  end
+
+  assign bist_request = mbist_en_q && !command_valid && !access_open_q;
+  assign bist_engaged = mbist_en_q || bist_holding;
+
   rxe_bist_ctrl u_bist (
     .clk(clk),
     .rst_n(rst_n),
-    .mbist_en(mbist_en_q),
+    .mbist_en(bist_request),
+    .holding(bist_holding),
     .bist_enable(bist_enable),
     .table_select(bist_table_select),
     .class_select(bist_class_select),
@@ -332,7 +355,7 @@ module rxe_cluster
     end else begin
       cred_valid <= |credit;
       cred_flow <= credit[1];
-      busy <= |flow_busy;
+      busy <= (|flow_busy) || bist_engaged;
       mbist_done <= bist_done;
       mbist_fail <= bist_fail;
     end

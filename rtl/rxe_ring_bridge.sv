@@ -18,6 +18,7 @@ module rxe_ring_bridge #(
   // CORE DOMAIN
   input  logic clk,
   input  logic rst_n,
+  input  logic command_hold,            // a request waits, unserved, while this is high
   output logic command_valid,
   output logic command_write,
   output logic [2:0] command_space,
@@ -290,12 +291,12 @@ module rxe_ring_bridge #(
         seen_low_q <= 1'b1;
         ack_q <= 1'b0;
       end else if (!ack_q && !busy_q) begin
-        if (seen_low_q) begin
-          command_valid <= 1'b1;
-          busy_q <= 1'b1;
-        end else begin
+        if (!seen_low_q) begin
           ack_q <= 1'b1;
           core_dropped_q <= 1'b1;
+        end else if (!command_hold) begin
+          command_valid <= 1'b1;
+          busy_q <= 1'b1;
         end
       end
       if (busy_q && command_done) begin

@@ -117,6 +117,7 @@ module rxe_ring_head
     // verilator lint_on PINCONNECTEMPTY
     .clk(clk),
     .rst_n(core_rst_n),
+    .command_hold(1'b0),
     .command_valid(command_valid),
     .command_write(command_write),
     .command_space(command_space),

@@ -123,9 +123,7 @@ module rxe_top
   logic [CLUSTERS-1:0][TAG_BITS-1:0]     vrd_tag;
   logic [CLUSTERS-1:0][31:0]             vrd_data;
   logic [CLUSTERS-1:0][CONTEXT_BITS-1:0] vrd_context;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [CLUSTERS-1:0]                   cluster_busy;     // status only, not read by the top
-  // verilator lint_on UNUSEDSIGNAL
+  logic [CLUSTERS-1:0]                   cluster_busy;     // read only by the BIST sequencer
 
   // RING
   logic [CLUSTERS:0]                     ring_valid;
@@ -305,6 +303,7 @@ module rxe_top
     .mbist_en(mbist_en),
     .work_pending(work_pending),
     .cluster_mbist_en(cluster_mbist_en),
+    .cluster_busy(cluster_busy),
     .cluster_done(cluster_done),
     .cluster_fail(cluster_fail),
     .bist_active(bist_active),
