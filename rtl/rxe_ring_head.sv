@@ -86,7 +86,10 @@ module rxe_ring_head
 
   // STATUS FROM THE CORE
   // The BIST results change only at the start and end of a pass, so each bit is
-  // synchronized on its own.
+  // synchronized on its own. DONE and FAIL rise on one core edge but may resolve a
+  // ring cycle apart, so DONE shows only after a cycle in which FAIL has settled.
+  logic                done_seen_q;
+
   rxe_sync #(
     .WIDTH(CLUSTERS + 2)
   ) u_status_sync (
@@ -96,7 +99,15 @@ module rxe_ring_head
     .q(bist_status)
   );
 
-  assign status_upper = {{(13 - CLUSTERS - 2){1'b0}}, bist_status};
+  always_ff @(posedge ring_clock or negedge ring_sync_rst_n) begin
+    if (!ring_sync_rst_n) begin
+      done_seen_q <= 1'b0;
+    end else begin
+      done_seen_q <= bist_status[0];
+    end
+  end
+
+  assign status_upper = {{(13 - CLUSTERS - 2){1'b0}}, bist_status[CLUSTERS+1:1], bist_status[0] && done_seen_q};
 
   // NODE 4
   rxe_ring_bridge #(

@@ -40,6 +40,7 @@ module rxe_ring_node (
 
   // BIST STATUS
   logic [6:0] bist_status;
+  logic done_seen_q;
 
   rxe_sync #(
     .WIDTH(7)
@@ -49,6 +50,17 @@ module rxe_ring_node (
     .d({fail_flags, mbist_fail, mbist_done}),
     .q(bist_status)
   );
+
+  // DONE and the fail bits change on one core edge but cross in separate flops, which
+  // can resolve a ring cycle apart, so DONE shows only after a cycle in which the
+  // others have settled.
+  always_ff @(posedge ring_clock or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      done_seen_q <= 1'b0;
+    end else begin
+      done_seen_q <= bist_status[0];
+    end
+  end
 
   // BRIDGE
   logic fill_enable;
@@ -66,7 +78,7 @@ module rxe_ring_node (
     .frame_data(ring_in_data),
     .fill_enable(fill_enable),
     .fill_data(fill_data),
-    .status_upper({6'd0, bist_status}),
+    .status_upper({6'd0, bist_status[6:1], bist_status[0] && done_seen_q}),
     .pending(wake),
     .clk(clk),
     .rst_n(rst_n),
