@@ -159,8 +159,8 @@ Ingress rules
   whenever its context's buffer is full, until the buffer drains.
 * The two flows of a cluster share one beat path from the top. When both ports send
   to one cluster at once, they take turns beat by beat, so each sees TREADY low in
-  every other cycle. The cluster still receives one beat in every cycle, eight times
-  its scan rate.
+  every other cycle. The cluster still receives one beat of four bytes in every
+  cycle, four times its scan rate of one byte a cycle.
 * The flow parser should cut payload into segments of at most SEGMENT_BYTES, each
   sent with the context of the flow's previous verdict.
 * After a one-beat segment, TREADY is low for one cycle while the port's next
