@@ -142,7 +142,8 @@ scan_en         in   scan shift enable
 scan_in[7:0]    in   scan chain inputs
 scan_out[7:0]   out  scan chain outputs; 0 in the RTL, driven by the chains after
                      scan insertion
-mbist_en        in   memory BIST: a rising edge starts one BIST pass of all 20 macros
+mbist_en        in   memory BIST: a rising edge asks for one pass of all 20 macros, and
+                     a fall ends the pass or stops it
 mbist_done      out  1 once the pass has ended, until ``mbist_en`` falls
 mbist_fail      out  1 with ``mbist_done`` when any macro failed
 ==============  ===  ==================================================================
@@ -171,9 +172,7 @@ Ingress rules
 * A flow must not have two segments in the block at once, because the second needs
   the first's verdict context. The block does not check this.
 * TREADY is 0 while the core reset is asserted and in the cycle it is released by
-  the synchronizer. It is also 0 from the second rising edge of ``clk`` after
-  ``mbist_en`` rises until ``mbist_en`` falls, because the input is registered before
-  it reaches TREADY.
+  the synchronizer. Around a memory BIST pass it follows the rules under Memory BIST.
 
 Dispatch
 --------
@@ -242,6 +241,17 @@ that flow's byte in all four lanes for one turn. A byte scanned at the same time
 a write to the entry it reads uses either the old or the new entry whole; which
 bytes see the new entry is free. Class map accesses behave alike.
 
+While a memory BIST pass holds a cluster's macros (from the time the pass is handed
+to the clusters until the cluster has released them, see Memory BIST), a table or
+class map access to that cluster is not lost. It waits in the node, with
+STATUS.PENDING and ``wake`` at 1, and is performed once the macros are released,
+whether the pass ended or was stopped. Only one access waits in the handshake and one
+more in the collector, so a third packet for the cluster during a pass is ignored
+and sets STATUS.OVERRUN, as any packet that arrives while an access waits. Packets
+at RING_SPACING are therefore not safe during a pass. A read that waits loads the
+node's read data only after the release, and a fetch sent before then returns the
+previous read data. Register accesses and accesses to the top do not wait.
+
 Registers of a cluster (node 0 to 3):
 
 =======  ===========  ====  =======  ==============================================
@@ -274,7 +284,9 @@ Resets
 ------
 
 The two resets are independent. Each is asserted asynchronously and released
-through a two-flop synchronizer in the top. Memory contents survive both.
+through a two-flop synchronizer in the top. The synchronized release is the second
+rising edge of the domain's clock after the reset pin rises. Memory contents survive
+both.
 
 Core reset (``rst_n``) alone:
 
@@ -287,6 +299,16 @@ Core reset (``rst_n``) alone:
   performed and sets STATUS.DROPPED. An access already handed to the core when the
   reset arrives is performed once or not at all, and STATUS.DROPPED is set when it
   was not. No access is repeated or made of reset values.
+* The node's core side takes its first sample of the ring request at the first
+  rising edge of ``clk`` after the synchronized release. A request that is high at
+  that sample cannot be told from one that was served before the reset, so its
+  access is not performed and sets STATUS.DROPPED, also when the request rose only
+  after the release. The node raises its request at the ring edge after the one
+  that takes a packet's last frame, when no other access is in the handshake. Every
+  access whose last frame the node takes at or after the synchronized release is
+  therefore performed, one whose last frame it took more than one ring cycle before
+  the release is dropped, and one in between may go either way, with STATUS.DROPPED
+  set when it was not performed.
 * The ring keeps passing frames.
 
 Ring reset (``ring_rst_n``) alone:
@@ -300,14 +322,79 @@ Ring reset (``ring_rst_n``) alone:
 Memory BIST
 -----------
 
-A rising edge of ``mbist_en`` (with ``test_mode`` 0) starts a March C- pass of every
-macro in every cluster at once, through the macros' BIST ports. Ingress is held off
-while ``mbist_en`` is 1. ``mbist_done`` rises when all clusters have finished, with
-``mbist_fail`` set if any cluster failed, and both fall when ``mbist_en`` falls.
-Per-macro fail flags stay readable in each cluster's STATUS, and per-cluster flags in
-the top's STATUS, until the next pass or core reset. BIST overwrites every table and
-class map, which must be loaded again before scanning. A pass of the 512x64 tables
-takes 10 x 512 cycles plus a few cycles of start and end.
+A pass runs March C- on every macro of every cluster at once, through the macros'
+BIST ports. It is asked for by a rising edge of ``mbist_en`` with ``test_mode`` 0.
+The block first finishes the segments it has accepted, so that no byte is scanned
+against BIST data, and hands the pass to the clusters once it has drained. Below,
+edge E is the first rising edge of ``clk`` that samples ``mbist_en`` high, and edge F
+the first that samples it low again.
+
+Fence and drain:
+
+* A port that expects a first beat can still accept one at edge E, and its TREADY
+  is 0 from edge E on. A port inside a segment (first beat accepted, TLAST beat not
+  yet) keeps its usual TREADY until its TLAST beat has been accepted, and is 0 from
+  then on. The block cannot drain a segment that never ends, so a parser that holds
+  TVALID low inside a segment delays the pass by as long.
+* The block has drained when every segment whose first beat was accepted has had its
+  verdict returned from its cluster to the reorder buffer and every flow buffer word
+  has been freed. The pass is handed to the clusters at the next edge. The drain
+  ends at most 224 cycles (2 x (PAYLOAD_BYTES + 8) + 16) after the last of those
+  TLAST handshakes, plus two cycles for each ring table or class map access
+  performed meanwhile. With nothing to drain the pass is handed over at edge E+1.
+* Verdicts keep leaving on ``m_axis`` as usual during the drain and the pass, in
+  arrival order.
+* Ring accesses are performed as usual during the drain.
+* The parser must not offer a new segment from the time ``mbist_en`` rises until the
+  tables have been loaded again. A first beat that is still offered is accepted as
+  soon as the ports reopen, and would be scanned against BIST data.
+* If edge F comes before the hand-over, no pass is handed over, the tables keep
+  their contents, and a first beat can be accepted from edge F+1.
+
+Pass and result:
+
+* The clock gates of all clusters are open from edge E+1 (ACTIVE bits 3:0 read 1)
+  at least until the ports reopen.
+* ``mbist_done`` rises 5,129 edges after the pass is handed over, that is at edge
+  E+5130 (the 5,131st rising edge after ``mbist_en`` rises) when there is nothing to
+  drain. ``mbist_fail`` rises with it when any macro failed. Both stay 1 until
+  ``mbist_en`` falls and are 0 from edge F+1.
+* The per-macro fail flags of each cluster (STATUS bits 9:5) and the per-cluster
+  flags of the top (STATUS bits 8:5) are cleared when a pass is handed over and kept
+  until the next pass or a core reset.
+* In every STATUS, MBIST_DONE is shown one ring cycle after its synchronizer has
+  taken it. MBIST_FAIL and the fail flags are set on the same core edge as
+  MBIST_DONE or earlier and cross in synchronizer flops of their own, which can
+  resolve one ring cycle later, so a read that shows MBIST_DONE 1 also shows the
+  pass's MBIST_FAIL and fail flags. After ``mbist_en`` falls, MBIST_DONE and
+  MBIST_FAIL clear within four ring cycles in either order, and a read in that time
+  may show either alone.
+* After ``mbist_en`` falls the ports stay closed, and the gates open, until every
+  cluster has shown on its ``busy`` output that it has released its macros. A first
+  beat can then be accepted from edge F+5.
+
+Stop:
+
+* A pass stops when ``mbist_en`` falls after the hand-over but before the pass has
+  ended, that is when ``mbist_done`` is still 0 after edge F. Every cluster's BIST
+  controller stops and releases its macros by edge F+4. The ports stay closed, and
+  the gates open, until every cluster has shown that on its ``busy`` output, and a
+  first beat can be accepted from edge F+7. When edge F is the hand-over edge or the
+  next one, both come up to two edges later (release by F+6, first beat from F+9).
+* ``mbist_done`` and ``mbist_fail`` stay 0, and so do MBIST_DONE and MBIST_FAIL in
+  every STATUS. A fall of ``mbist_en`` within four cycles of the pass's own end can
+  leave a cluster's MBIST_DONE set while ``mbist_done`` stays 0.
+* The fail flags of a stopped pass are not a result. In a cluster's STATUS they
+  hold the mismatches found by the reads performed before the stop, so a 1 marks a
+  real fault but a 0 proves nothing. In the top's STATUS they read 0, because they
+  are set only by a cluster that ends its pass.
+* A core reset stops a pass at once, and a ring access that waited for it is then
+  dropped with STATUS.DROPPED (see Resets). If ``mbist_en`` is still high after the
+  reset, the block takes it as a new request.
+
+After a pass, ended or stopped, the tables and class maps hold BIST data and must be
+loaded again before scanning. Only entries written by accesses that waited for the
+pass hold the values written.
 
 Ports of rxe_cluster
 --------------------
@@ -339,7 +426,8 @@ vrd_flow             out  flow that scanned it
 vrd_tag[4:0]         out  verdict entry given with the segment
 vrd_data[31:0]       out  verdict
 vrd_context[51:0]    out  updated context
-busy                 out  status: a flow holds bytes or a verdict is being built
+busy                 out  a flow holds bytes, a verdict is being built, or the cluster's
+                          BIST is asked for or holds the macros
 wake                 out  ring domain: a core access is pending
 ring_in_valid        in   ring frame in
 ring_in_data[15:0]   in
@@ -349,7 +437,11 @@ test_mode            in
 scan_en              in
 scan_in[1:0]         in
 scan_out[1:0]        out  0 in the RTL
-mbist_en             in   level; a rising edge starts the cluster's BIST pass
-mbist_done           out
-mbist_fail           out
+mbist_en             in   a rising edge starts the cluster's pass once no ring access
+                          is in progress, and a fall stops a pass that has not ended.
+                          The top raises it only when the cluster holds no segment,
+                          and keeps it high until ``busy`` is 1
+mbist_done           out  1 from the end of a pass until ``mbist_en`` falls, and 0
+                          for a stopped pass
+mbist_fail           out  1 with ``mbist_done`` when a macro failed
 ===================  ===  =========================================================

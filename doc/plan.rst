@@ -138,9 +138,10 @@ Each cluster's clock comes through one clock gate in the top. Its enable is the
 top's own count of work outstanding in that cluster (raised when a first beat for the
 cluster is accepted, lowered when the last verdict and every credit are back), held
 for 8 cycles after the count reaches zero so that the boundary registers settle; the
-synchronized ring ``wake``; reset and the 8 cycles after it; BIST; and GATE_FORCE.
-``test_mode`` opens the gate through the cell's test enable. The cluster's ``busy``
-output is status only.
+synchronized ring ``wake``; reset and the 8 cycles after it; BIST (from the request
+until every cluster has released its macros); and GATE_FORCE. ``test_mode`` opens the
+gate through the cell's test enable. The cluster's ``busy`` output is not part of the
+enable. Only the BIST sequencer reads it, while a pass holds the clusters.
 
 In idle only the top's control runs free: reset synchronizers, gate control,
 dispatch and reorder pointers, and the ring head and tail. The budget for
@@ -166,10 +167,16 @@ sit in a holding register that is loaded only while the handshake is idle and is
 reset, so a reset of either side never changes it under the other side.
 
 * The core side performs an access on the first cycle in which it sees the request
-  with its acknowledge low, and only if it has seen the request low at least once
-  since its own reset ended. A request already high when the core leaves reset is
-  acknowledged with a dropped flag and not performed, since it may have been
-  performed before the reset.
+  with its acknowledge low and ``command_hold`` low, and only if it has seen the
+  request low at least once since its own reset ended. A request already high when
+  the core leaves reset is acknowledged with a dropped flag and not performed, since
+  it may have been performed before the reset.
+* The request synchronizer shows its reset value for two cycles after the core's
+  synchronized release, so its first real sample is the one taken at the first edge
+  after the release. A request that rose between the release and that edge looks
+  the same as one left over from before the reset, so it is dropped as well. Telling
+  them apart would need a sample taken during the reset, which the synchronizer,
+  being reset itself, does not have.
 * The ring side sets STATUS.DROPPED when an acknowledge carries the dropped flag.
   Read data is held by the core side while its acknowledge is high.
 * After a ring reset the request is low. An access whose request was already seen by
@@ -211,6 +218,8 @@ status_upper[12:0]     in    ring    STATUS bits 15:3, already in the ring domai
 pending                out   ring    flop, an access waits or is in the handshake
                                      (``wake`` and STATUS.PENDING)
 clk, rst_n             in    core    core clock and synchronized reset
+command_hold           in    core    a request waits unserved while this is 1
+                                     (the cluster's BIST, tied 0 at node 4)
 command_valid          out   core    one cycle, perform the access below
 command_write          out   core    1: write
 command_space[2:0]     out   core    space of the access
@@ -233,6 +242,64 @@ already waiting is ignored whole and sets OVERRUN when it completes. It stays
 ignored when the waiting access leaves for the holding register before the packet
 ends, because its first frames were never collected. Register accesses served in
 the ring domain take effect at once unless an access is waiting.
+
+Memory BIST sequencing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The BIST sequencer in the top registers ``mbist_en`` (``request_q``) and hands a
+pass to the clusters only when the block has drained, so that no byte of a segment
+meets BIST data in a table.
+
+* From the edge that registers the request, ingress refuses first beats. A port
+  inside a segment takes the rest of it, because the drain needs every accepted
+  segment to end.
+* The block has drained when every context's segment count in dispatch is 0 and its
+  credit count is BUFFER_WORDS (``work_pending`` all 0, the same signal that keeps
+  the cluster gates open). The sequencer then raises the clusters' ``mbist_en``
+  (``level_q``) and marks the pass (``pass_q``).
+* The sequencer keeps the clusters' ``mbist_en`` high until every cluster's
+  ``busy`` is 1, and after lowering it waits until every ``busy`` is 0 before it
+  clears ``pass_q``. Ingress stays closed and the gates open while ``request_q`` or
+  ``pass_q`` is 1.
+
+The drain condition is complete:
+
+* A context's segment count rises when a first beat is accepted and falls only when
+  the segment's verdict comes back through the boundary register. A verdict is
+  built only after the segment's last byte has been read from the tables in all
+  four lanes. A count of 0 therefore means that no byte of an accepted segment is
+  left anywhere: in an ingress queue, dispatch, the boundary or input registers, a
+  flow buffer, the classifier, the lanes or the verdict builder.
+* A port inside a segment keeps its context's count at 1 or more, so the drain
+  waits for its TLAST beat.
+* A credit count falls with each beat sent and rises when the cluster has taken the
+  last byte of a word, so a full count means no beat is between dispatch and the
+  classifier and no word waits in a flow buffer.
+* First beats are refused from the edge that registers the request, and the counts
+  are read only from the cycle after it, so a first beat taken at that edge has
+  already raised its count.
+* The cluster's own flow buffers count a segment until its verdict leaves the
+  verdict builder, two cycles before the top's count falls, so a cluster is empty
+  when the top's count shows it.
+
+In the cluster, the BIST controller and the ring bridge share the macros.
+
+* ``busy`` also covers the cluster's registered ``mbist_en`` and the controller's
+  running and port-enable flops (``holding``), so it is 1 without a gap from the
+  cycle after the cluster sees the request until the macros are released. The
+  cluster is empty while it holds a pass, so ``busy`` then shows only the BIST.
+* The bridge issues no command while ``mbist_en`` or ``holding`` is 1
+  (``command_hold``), so an access that arrives during a pass waits in the handshake.
+  The controller does not start while a command is between ``command_valid`` and
+  ``command_done`` (``access_open_q``), so a ring access and a BIST access never
+  meet at a macro.
+* A fall of ``mbist_en`` stops a running pass at once. The port registers drop at
+  the next edge and no result is given.
+
+In each STATUS, MBIST_DONE passes one ring flop (``done_seen_q``) after its
+synchronizer and is shown only when both are 1. It rises one ring cycle after the
+synchronizer sees it, by when MBIST_FAIL and the fail flags have resolved in their
+own synchronizer flops, and falls without delay.
 
 Floorplan
 ---------
@@ -312,7 +379,9 @@ Clocks and resets
   on ``clk`` at 40 ns.
 * Crossings between ``clk`` and ``ring_clk`` use two-flop synchronizers for the
   request and acknowledge levels and hold their data, and each is bounded by a maximum
-  delay of one core period.
+  delay of one core period. The BIST results cross bit by bit, and MBIST_DONE is
+  shown one ring cycle late so that it never leads MBIST_FAIL (Memory BIST
+  sequencing).
 * Both resets are asserted asynchronously and released through a synchronizer in the
   top. In ``test_mode`` the synchronizers' outputs follow the pins, since their flops
   are on the scan chains.
@@ -326,7 +395,8 @@ Test
   cluster ``k``; the top's own flops are spread over the eight chains.
 * ``scan_en`` reaches the flops through a buffer tree of fanout 8.
 * Memory BIST runs March C- on all 20 macros at once through their BIST ports, 5,131
-  cycles at 120 MHz.
+  cycles at 120 MHz in an idle block. Under load the block drains first, and a fall
+  of ``mbist_en`` stops a pass (Memory BIST sequencing).
 
 Power
 -----
