@@ -58,6 +58,7 @@ set timing_modes {func mbist scan_shift}
 set timing_corners {slow fast}
 set setup_margin 0.2
 set hold_margin 0.1
+set route_hold_margin 0.05                     ;# twice the largest excess of this flow's extraction over sign-off's
 set dont_use_cells {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1}
 set port_buffer sg13g2_buf_2
 

@@ -9,19 +9,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 
-# FILL
-# Plain fill cells only: decap cells break the kit's Metal1 spacing rule. They go in before
-# detailed routing, so the router sees them.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
 # DETAILED ROUTE
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
-check_antennas -report_file $reports/7_route_antenna.rpt
+
+# REPAIR ON EXTRACTED WIRES
+# Hold into the SRAM pins came out of extraction a few picoseconds short at the fast corner
+# where the estimate had met it, so the routed design is repaired with the same hold margin
+# as the top's route stage.
+set_kit_cut_resistance
+repair_routed_timing -setup_margin 0 -hold_margin $route_hold_margin \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# FILL
+# Plain fill cells only: decap cells break the kit's Metal1 spacing rule.
+filler_placement $fill_cells
 global_connect
+check_placement -verbose
+check_antennas -report_file $reports/7_route_antenna.rpt
 
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage 7_route
