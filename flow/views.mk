@@ -29,7 +29,7 @@ VIEW_FILES := $(call view_files,rxe_cluster) $(call view_files,rxe_top)
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
-.PHONY: views
+.PHONY: views check-views check-views-bad
 views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
 
@@ -106,3 +106,90 @@ $(VIEW_CLUSTER)/rxe_cluster_%.sdc: $(VIEW_CLUSTER_FINAL).odb $(VIEW_CLUSTER)/rxe
 $(VIEW_TOP)/rxe_top_%.sdc: $(VIEW_CLUSTER)/rxe_cluster_%_slow.lib $(VIEW_TOP_FINAL).odb $(VIEW_TOP)/rxe_top_slow.spef \
   $(TOP_MODE_SDC) flow/views/constraints.tcl
 	$(call view_constraints,rxe_top,$*,$(VIEW_TOP_FINAL).odb,VIEW_BLOCK_LIB=$<)
+
+# CHECKS
+# The views are read back as an integrator reads them, and the top timed with the cluster's
+# views must agree with flat timing of both netlists. A view may read more slack than flat
+# timing by VIEW_OPTIMISM at most, and less by VIEW_PESSIMISM at most. The view of a pin
+# pairs the latest path behind it with the earliest clock among its registers, so it can
+# lose up to their clock skew, which came to 0.2 ns at the slow corner on the ring inputs.
+VIEW_CHECK := $(VIEWS)/check
+VIEW_REFERENCE := $(VIEW_CHECK)/reference
+VIEW_OPTIMISM := 0.05
+VIEW_PESSIMISM := 0.25
+
+# wake crosses from the ring clock into the top's core clock under a bound that ignores
+# clock latency. The view's arc holds the cluster's ring clock latency, which the bound
+# would leave out, so there only optimism is judged.
+VIEW_CROSSINGS := wake:func,mbist
+
+view_scenes := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_REFERENCE_FILES := $(foreach scene,$(view_scenes),$(VIEW_REFERENCE)/flat_$(scene).tsv $(VIEW_REFERENCE)/cluster_$(scene).tsv)
+VIEW_REFERENCE_INPUTS := $(VIEW_TOP)/rxe_top_physical.v $(VIEW_CLUSTER)/rxe_cluster_physical.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_TOP)/rxe_top_$(corner).spef $(VIEW_CLUSTER)/rxe_cluster_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_CLUSTER)/rxe_cluster_$(mode).sdc) scripts/views/timing.tcl
+view_check = PNR="$(VIEW_PNR)" PYTHON=$(PYTHON) FLOW_DIR=flow VIEW_MODES="$(VIEW_MODES)" VIEW_CORNERS="$(VIEW_CORNERS)" \
+  VIEW_OPTIMISM=$(VIEW_OPTIMISM) VIEW_PESSIMISM=$(VIEW_PESSIMISM) VIEW_CROSSINGS="$(VIEW_CROSSINGS)" \
+  CLUSTER_DEF=$(VIEW_CLUSTER_FINAL).def TOP_DEF=$(VIEW_TOP_FINAL).def bash scripts/views/check.sh
+
+# Reference: both netlists flat, and the cluster alone between its registers, each in a
+# session of one mode and one corner. Flat timing reads the top's own constraints, which
+# find the clock muxes of every cluster copy by query; the written constraints of the top
+# hold only its own.
+define view_reference
+	@mkdir -p $(VIEW_REFERENCE)
+	FLOW_DIR=flow CHECK_METHOD=$(1) CHECK_CORNER=$(call view_corner,$(2)) CHECK_OUT=$@ \
+	  TOP_NETLIST=$(VIEW_TOP)/rxe_top_physical.v TOP_SPEF=$(VIEW_TOP)/rxe_top_$(call view_corner,$(2)).spef \
+	  TOP_SDC=constraints/rxe_top/$(call view_mode,$(2)).sdc CLUSTER_NETLIST=$(VIEW_CLUSTER)/rxe_cluster_physical.v \
+	  CLUSTER_SPEF=$(VIEW_CLUSTER)/rxe_cluster_$(call view_corner,$(2)).spef \
+	  CLUSTER_SDC=$(VIEW_CLUSTER)/rxe_cluster_$(call view_mode,$(2)).sdc \
+	  $(VIEW_PNR) scripts/views/timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+endef
+
+$(VIEW_REFERENCE)/flat_%.tsv: $(VIEW_REFERENCE_INPUTS) $(TOP_MODE_SDC)
+	$(call view_reference,flat,$*)
+
+$(VIEW_REFERENCE)/cluster_%.tsv: $(VIEW_REFERENCE_INPUTS)
+	$(call view_reference,cluster,$*)
+
+check-views: $(VIEW_FILES) $(VIEW_REFERENCE_FILES) scripts/views/check.sh scripts/views/check_views.py
+	@mkdir -p $(VIEW_CHECK)
+	@$(view_check) $(VIEWS) $(VIEW_CHECK) $(VIEW_REFERENCE) > $(VIEW_CHECK)/check.log 2>&1; status=$$?; \
+	  grep '^views:' $(VIEW_CHECK)/check.log; exit $$status
+
+# BAD VIEWS
+# Damaged copies of the views, which the check must refuse: the cluster's fast Liberty in
+# place of its slow one, the top's abstract without one pin, and the top's abstract with
+# the keep-out blocked.
+VIEW_BAD := $(VIEWS)/bad
+VIEW_BAD_PIN := m_axis_tvalid
+
+define view_copy
+	rm -rf $(VIEW_BAD)/$(1); mkdir -p $(VIEW_BAD)/$(1)/rxe_cluster $(VIEW_BAD)/$(1)/rxe_top
+	for file in $(VIEW_FILES); do ln -s $(CURDIR)/$$file $(VIEW_BAD)/$(1)/$${file#$(VIEWS)/}; done
+endef
+
+define view_refused
+	@if $(view_check) $(VIEW_BAD)/$(1) $(VIEW_BAD)/$(1)_check $(VIEW_REFERENCE) > $(VIEW_BAD)/$(1).log 2>&1; then \
+	  grep '^views:' $(VIEW_BAD)/$(1).log; echo "check-views passed the $(1) case"; exit 1; fi
+	@grep ': FAIL$$' $(VIEW_BAD)/$(1).log | head -8
+	@grep -q -e '$(2)' $(VIEW_BAD)/$(1).log || { echo "check-views did not report the $(1) case"; exit 1; }
+	@echo "check-views refused the $(1) case, as it must"
+endef
+
+check-views-bad: $(VIEW_FILES) $(VIEW_REFERENCE_FILES) scripts/views/check.sh scripts/views/check_views.py \
+  tests/cases/views_remove_pin.py tests/cases/views_block_keepout.py
+	$(call view_copy,corner)
+	for mode in $(VIEW_MODES); do \
+	  rm $(VIEW_BAD)/corner/rxe_cluster/rxe_cluster_$${mode}_slow.lib; \
+	  cp $(VIEW_CLUSTER)/rxe_cluster_$${mode}_fast.lib $(VIEW_BAD)/corner/rxe_cluster/rxe_cluster_$${mode}_slow.lib; \
+	done
+	$(call view_copy,pin)
+	rm $(VIEW_BAD)/pin/rxe_top/rxe_top.lef
+	$(PYTHON) tests/cases/views_remove_pin.py $(VIEW_TOP)/rxe_top.lef $(VIEW_BAD_PIN) $(VIEW_BAD)/pin/rxe_top/rxe_top.lef
+	$(call view_copy,keepout)
+	rm $(VIEW_BAD)/keepout/rxe_top/rxe_top.lef
+	$(PYTHON) tests/cases/views_block_keepout.py $(VIEW_TOP)/rxe_top.lef $(VIEW_BAD)/keepout/rxe_top/rxe_top.lef
+	$(call view_refused,corner,func slow setup at .*: FAIL)
+	$(call view_refused,pin,LEF signal pins .* missing $(VIEW_BAD_PIN).*: FAIL)
+	$(call view_refused,keepout,abstract on Metal1 over the keep-out .*: FAIL)
