@@ -2,7 +2,9 @@ Integration notes
 =================
 
 Rothesay-RXE sits between the flow parser (west) and the forwarding block (east) of
-the gateway chip. These notes say what the chip must provide and what it gets. Port
+the gateway chip. It is one hard block, ``rxe_top``, of 3,385.44 x 2,256.66 um, which
+holds four copies of the cluster ``rxe_cluster`` (700 x 1,905.12 um) in a row along
+its south edge. These notes say what the chip must provide and what it gets. Port
 and register details are in the interface note (Rothesay-RXE interface).
 
 Flow parser
@@ -18,43 +20,422 @@ Flow parser
 * Longer segments are scanned correctly but stall their port while their context
   drains, at one byte every two cycles.
 * TVALID may drop inside a segment. The chosen context waits for the rest.
-* Ingress timing: the block's inputs are budgeted at 3.75 ns of the 8.333 ns period
-  from the parser, and TREADY leaves 3.75 ns for the parser. The parser abuts the
-  west edge.
+* The parser abuts the west edge.
 
 Forwarding block
 ----------------
 
 Verdicts leave in the order in which first beats were accepted (port 0 first in a
-cycle). The verdict port is budgeted at 4.2 ns each way, for a channel crossing of
-the block's east edge.
+cycle). The forwarding block sits across a channel from the east edge.
+
+Port budgets
+------------
+
+Every port is registered inside the block. Each budget below is the share of the
+clock period left to the neighbour, counted from the mean clock arrival at the
+block's registers. The Liberty views fold the block's own clock insertion delay into
+their arcs, so at the chip the arcs count from the edge at the ``clk`` or
+``ring_clk`` pin. The minimum delay is 0 ns on every port, so the neighbour covers
+its own hold within its share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 12 42
+
+   * - ports
+     - edge
+     - clock
+     - left to the neighbour
+   * - ``s0_axis_*``, ``s1_axis_*`` inputs
+     - west
+     - clk
+     - 3.75 ns for the parser's clock to output and wire
+   * - ``s0_axis_tready``, ``s1_axis_tready``
+     - west
+     - clk
+     - 3.75 ns for wire and the parser's setup
+   * - ``m_axis_*`` outputs
+     - east
+     - clk
+     - 4.2 ns for the channel and the forwarding block's setup
+   * - ``m_axis_tready``
+     - east
+     - clk
+     - 4.2 ns for the forwarding block's clock to output and the channel
+   * - ``ring_in_*``, ``ring_out_*``
+     - south
+     - ring_clk
+     - 16 ns each way
+   * - ``scan_in[7:0]``, ``scan_en``, ``scan_out[7:0]``, ``mbist_done``, ``mbist_fail``
+     - north
+     - clk
+     - 40% of the mode's period, 3.33 ns at 120 MHz and 16 ns in scan shift
+   * - ``rst_n``, ``ring_rst_n``
+     - north, south
+     - none
+     - asserted at any time (see Resets)
+
+The views time every input as driven by an ``sg13g2_buf_4`` and every output into
+10 fF (20 fF on the ``m_axis`` outputs). A weaker driver or a larger load is covered
+by the Liberty tables but not by the budgets above. ``test_mode`` and ``mbist_en``
+are timed in no mode, so no view carries an arc for them (see Modes).
+
+Clocks
+------
+
+============  =====  =============================  ================  ================
+clock         edge   frequency                      insertion, slow   insertion, fast
+============  =====  =============================  ================  ================
+``clk``       north  120 MHz, 25 MHz in scan shift  2.82 to 3.44 ns   1.13 to 1.40 ns
+``ring_clk``  south  25 MHz, asynchronous to clk    3.04 to 3.49 ns   1.25 to 1.41 ns
+============  =====  =============================  ================  ================
+
+The insertion delays from the pin to the registers are the top's Liberty clock tree
+paths at a sharp input edge, and they include the clusters' own trees. The
+constraints allow 0.25 ns of setup and 50 ps of hold uncertainty on both clocks, so
+jitter and skew at the pins must fit in these. Each cluster's ``clk`` comes through a clock gate in the top, which
+``test_mode`` opens. The ring registers run on ``ring_clk`` through a clock mux that
+selects ``clk`` in ``test_mode``, so ``ring_clk`` reaches no register in scan shift.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low. Each may be asserted at any
+time and alone, and is released through a two-flop synchronizer in the top, so its
+clock must run for the release to take effect. Table and class map contents survive
+both. The reset inputs reach only the synchronizers' reset pins, under a bound of
+one core period and with no hold or removal check.
+
+* Core reset alone discards every segment and verdict in the block, and no verdict
+  is sent for them. TREADY and TVALID stay low until the synchronized release, and the first
+  beat may be accepted in the cycle after it. DISPATCH_ENABLE and GATE_FORCE return
+  to their reset values, and the cluster clock gates are held open during the reset
+  and for 8 cycles after it. The ring keeps passing frames, and an access that
+  reaches a core in reset is dropped and flagged in STATUS.
+* Ring reset alone loses the frames in the ring, and ``ring_out_valid`` stays low
+  until the synchronized release. Scanning, dispatch and verdicts carry on.
+
+The exact rules, among them what becomes of a ring access that either reset
+catches, are in the interface note (Rothesay-RXE interface, Resets).
+
+Modes
+-----
+
+==============  =============  ===========  ============  ============================
+mode            ``test_mode``  ``scan_en``  ``mbist_en``  clocks
+==============  =============  ===========  ============  ============================
+``func``        0              0            0             clk 120 MHz, ring_clk 25 MHz
+``scan_shift``  1              1            0             clk 25 MHz
+``mbist``       0              0            1             clk 120 MHz, ring_clk 25 MHz
+==============  =============  ===========  ============  ============================
+
+* Function follows both resets. Tables and class maps are then loaded over the ring,
+  best by broadcast (node 7), before the first segment is sent.
+* Scan shift is entered with ``test_mode`` and then ``scan_en`` at 1 and ``clk`` at
+  25 MHz. ``test_mode`` opens every clock gate, moves the ring registers onto
+  ``clk`` and lets the reset synchronizers' outputs follow the pins. It is left with
+  ``scan_en`` and then ``test_mode`` at 0, and we apply both resets before function
+  resumes, since every register holds scan data.
+* Memory BIST is entered by raising ``mbist_en`` with ``test_mode`` at 0, and left by
+  lowering it. Ingress is held off while ``mbist_en`` is 1. BIST overwrites every
+  table and class map, which must be loaded again afterwards.
+
+``mbist_en`` is a constant in each mode's constraints (0 in func, 1 in mbist) and
+``test_mode`` blocks it in scan shift, so no mode times it. The block samples it with
+one register on ``clk``, so the chip must drive it from a register on ``clk``.
+
+Scan chains
+-----------
+
+Every flop is a scan flop that keeps its reset. There are eight block chains, shifted
+at 25 MHz with ``scan_en`` reaching the flops through a buffer tree. Chain ``2k+j``
+runs from ``scan_in[2k+j]`` through 592 of the top's flops and then chain ``j`` of
+cluster ``k`` to ``scan_out[2k+j]``.
+
+===============  ================================  =====
+chains           cluster chain                     flops
+===============  ================================  =====
+0, 2, 4, 6       chain 0 of the cluster (1,699)    2,291
+1, 3, 5, 7       chain 1 of the cluster (1,698)    2,290
+===============  ================================  =====
+
+A full load takes 2,291 shift cycles, 91.6 us at 25 MHz.
+
+Memory BIST
+-----------
+
+A pass of March C- runs on all 20 macros at once through their BIST ports, started
+from ``mbist_en`` and taking about 5,131 cycles at 120 MHz. ``mbist_done`` reports
+the end of the pass and ``mbist_fail`` a failing macro, and the per-cluster and
+per-macro fail flags can be read over the ring. When a pass may start, when it stops
+and how ``mbist_done`` and ``mbist_fail`` follow ``mbist_en`` are given in the
+interface note (Rothesay-RXE interface, Memory BIST).
 
 Ring
 ----
 
-The ring runs at 25 MHz from ``ring_clk``, asynchronous to ``clk``. Tables and class
-maps are loaded after reset and after every BIST pass, best by broadcast (node 7).
-Packets to one node must start at least eight ring cycles apart. Ring inputs and
-outputs are budgeted at 16 ns each way, at the south edge.
+The ring carries 16-bit frames at 25 MHz from ``ring_clk``, asynchronous to ``clk``,
+through the top (node 4) and the four clusters. Its pins lie at the mouth of the
+channel east of cluster 1 on the south edge. A frame leaves on ``ring_out``
+RING_LATENCY (6) ring cycles after it entered. Packets to one node must start at
+least RING_SPACING (8) ring cycles apart, 320 ns, and a fetch at least FETCH_DELAY
+(16) ring cycles after its read. Tables and class maps are loaded after reset and
+after every BIST pass, best by broadcast. Framing, addresses and the registers are in
+the interface note (Rothesay-RXE interface, Ring).
 
-Clocks, resets and test
------------------------
+Supply
+------
 
-* ``clk`` is 120 MHz in function and 25 MHz in scan shift. ``test_mode`` opens every
-  clock gate and moves the ring registers onto ``clk``.
-* ``rst_n`` and ``ring_rst_n`` may be asserted at any time and independently. Each is
-  released through a synchronizer in the block. Table contents survive both.
-* Eight scan chains: chain ``2k+j`` runs through chain ``j`` of cluster ``k``, and the
-  top's own flops are spread over all eight.
-* ``mbist_en`` starts one memory BIST pass of all 20 macros. Tables must be loaded
-  again after it.
+Supply enters on TopMetal2 at five 40 x 28 um taps per rail, three on the north edge
+and two on the south edge, at the positions in the supply table below. They are the
+only supply pins of ``rxe_top``, and the chip's grid must reach each of them. Inside,
+TopMetal2 straps run north to south over each cluster's TopMetal1 supply straps, and
+the rails are 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the fast corner).
 
-Power and floorplan
--------------------
+The requirement allows a static drop of 2% per rail at 1.25 times full-load power,
+from the chip's supply to the cells, and the drops of the chip's grid, the top and
+the cluster add. The block's share is taken from sign-off's drop analysis at
+full-load power (242.1 mW, typical corner), run r13 for the top with the taps as
+sources and run r10 for the cluster with its pins as sources. Drop scales with
+current, so the block's figures are multiplied by 1.25.
 
-* Supply enters on TopMetal2 at five taps per rail, three on the north edge and two
-  on the south edge.
-* The keep-out for the chip's process monitor lies in the south half of the east
-  column. It has no cells and no metal from Metal1 to TopMetal1; TopMetal2 may cross.
-* The block's static IR drop is held to 0.8% at full-load power, leaving 0.8% for
-  the chip's grid down to the taps (2% in all at 1.25 times full load).
+==========  ===================  ===================  ===================  =====================
+rail        top, r13             cluster, r10         block at 1.25 x      left to the chip's
+                                                                           grid at 1.25 x
+==========  ===================  ===================  ===================  =====================
+VDD         5.24 mV (0.437%)     0.58 mV (0.048%)     7.28 mV (0.606%)     16.72 mV (1.394%)
+VSS         4.92 mV (0.410%)     0.48 mV (0.040%)     6.75 mV (0.563%)     17.25 mV (1.437%)
+==========  ===================  ===================  ===================  =====================
+
+The chip's grid may therefore drop 16.72 mV on VDD and 17.25 mV on VSS at 1.25 times
+full-load power, from its supply to the taps, which is 13.4 mV and 13.8 mV at
+full-load power.
+
+Keep-out
+--------
+
+The keep-out for the chip's process monitor is the south end of the east column,
+from x = 2,888.80 to 3,385.44 um and y = 0 to 616.14 um, 4.01% of the outline. It
+holds no cells and no metal from Metal1 to TopMetal1. The block's TopMetal2 supply
+straps cross it. The abstract of ``rxe_top`` shows it open: its outline on the OVERLAP
+layer leaves the keep-out out, and its obstructions on Metal1 to TopMetal1 stop at
+its edges, while TopMetal2 is obstructed over it.
+
+Pins
+----
+
+Signal pins are 0.2 x 0.72 um, on Metal2 and Metal4 along the north and south edges
+and on Metal3 along the west and east edges. The clusters stand at x = 0, 729.6,
+1,459.2 and 2,188.8 um and y = 15.12 um, unrotated, with all their pins on their
+north edges on Metal4, under the top's strip.
+
+.. pin tables begin
+
+The tables between here and the section's end are generated from the abstracts by
+``scripts/views/pin_table.py`` (``make pin-table``), and are not edited by hand.
+Positions are the pin centres in um from the block's lower left corner, along the edge.
+
+``rxe_top``, 3,385.44 x 2,256.66 um, signal pins
+
+=====  =======================================  ======  ======  ====================  ===========
+edge   pins                                     dir     layer   position (um)         size (um)
+=====  =======================================  ======  ======  ====================  ===========
+north  scan_in[6:3, 1]                          input   Metal2  1,542.72 to 1,841.76  0.20 x 0.72
+north  scan_in[7, 2, 0]                         input   Metal4  1,542.72 to 1,841.76  0.20 x 0.72
+north  scan_out[6:5, 2:1]                       output  Metal2  1,543.20 to 1,842.24  0.20 x 0.72
+north  scan_out[7, 4:3, 0]                      output  Metal4  1,543.20 to 1,842.24  0.20 x 0.72
+north  mbist_done                               output  Metal4  1,544.64              0.20 x 0.72
+north  mbist_fail                               output  Metal2  1,544.64              0.20 x 0.72
+north  mbist_en                                 input   Metal4  1,545.12              0.20 x 0.72
+north  scan_en                                  input   Metal2  1,545.12              0.20 x 0.72
+north  rst_n                                    input   Metal2  1,769.76              0.20 x 0.72
+north  clk                                      input   Metal2  1,832.64              0.20 x 0.72
+north  test_mode                                input   Metal2  1,840.80              0.20 x 0.72
+east   m_axis_tdata[31:0]                       output  Metal3  1,233.96 to 1,633.80  0.72 x 0.20
+east   m_axis_tuser[51:0]                       output  Metal3  1,235.22 to 1,627.08  0.72 x 0.20
+east   m_axis_tlast                             output  Metal3  1,254.12              0.72 x 0.20
+east   m_axis_tvalid                            output  Metal3  1,509.90              0.72 x 0.20
+east   m_axis_tready                            input   Metal3  1,521.24              0.72 x 0.20
+south  ring_in_data[14, 12, 10:9, 7, 5, 3, 1]   input   Metal4  1,430.88 to 1,434.24  0.20 x 0.72
+south  ring_in_data[15, 13, 11, 8, 6, 4, 2, 0]  input   Metal2  1,430.88 to 1,434.24  0.20 x 0.72
+south  ring_in_valid                            input   Metal2  1,434.72              0.20 x 0.72
+south  ring_rst_n                               input   Metal4  1,434.72              0.20 x 0.72
+south  ring_clk                                 input   Metal2  1,435.20              0.20 x 0.72
+south  ring_out_data[15:9, 7, 5, 0]             output  Metal2  1,444.32 to 1,457.76  0.20 x 0.72
+south  ring_out_data[8, 6, 4:1]                 output  Metal4  1,445.28 to 1,457.76  0.20 x 0.72
+south  ring_out_valid                           output  Metal2  1,456.80              0.20 x 0.72
+west   s1_axis_tkeep[3:0]                       input   Metal3  1,920.66 to 2,107.56  0.72 x 0.20
+west   s0_axis_tkeep[3:0]                       input   Metal3  1,921.08 to 2,058.42  0.72 x 0.20
+west   s1_axis_tuser[51:0]                      input   Metal3  1,987.02 to 2,072.70  0.72 x 0.20
+west   s0_axis_tuser[51:0]                      input   Metal3  1,987.86 to 2,044.14  0.72 x 0.20
+west   s0_axis_tdata[31:0]                      input   Metal3  2,008.44 to 2,049.60  0.72 x 0.20
+west   s0_axis_tlast                            input   Metal3  2,031.96              0.72 x 0.20
+west   s0_axis_tready                           output  Metal3  2,054.22              0.72 x 0.20
+west   s0_axis_tvalid                           input   Metal3  2,054.64              0.72 x 0.20
+west   s1_axis_tlast                            input   Metal3  2,077.32              0.72 x 0.20
+west   s1_axis_tdata[31:0]                      input   Metal3  2,077.74 to 2,097.48  0.72 x 0.20
+west   s1_axis_tready                           output  Metal3  2,100.00              0.72 x 0.20
+west   s1_axis_tvalid                           input   Metal3  2,102.52              0.72 x 0.20
+=====  =======================================  ======  ======  ====================  ===========
+
+``rxe_top`` supply pins, with the edge that each tap lies on
+
+===  =========  ======  =============  =======================================================================
+net  layer      shapes  size (um)      x of the centres (um)
+===  =========  ======  =============  =======================================================================
+VDD  TopMetal2  5       40.00 x 28.00  350.0 north, 1,079.6 south, 1,809.2 north, 2,538.8 south, 3,014.5 north
+VSS  TopMetal2  5       40.00 x 28.00  350.0 south, 1,079.6 north, 1,809.2 south, 2,538.8 north, 3,262.8 north
+===  =========  ======  =============  =======================================================================
+
+``rxe_cluster``, 700.00 x 1,905.12 um, signal pins
+
+=====  ===================  ======  ======  ================  ===========
+edge   pins                 dir     layer   position (um)     size (um)
+=====  ===================  ======  ======  ================  ===========
+north  scan_in[1:0]         input   Metal4  251.04 to 252.00  0.20 x 0.72
+north  scan_en              input   Metal4  252.96            0.20 x 0.72
+north  ring_rst_n           input   Metal4  259.68            0.20 x 0.72
+north  ring_in_data[15:0]   input   Metal4  260.64 to 279.84  0.20 x 0.72
+north  test_mode            input   Metal4  261.60            0.20 x 0.72
+north  ring_clk             input   Metal4  263.52            0.20 x 0.72
+north  node_id[1:0]         input   Metal4  273.12 to 275.04  0.20 x 0.72
+north  mbist_en             input   Metal4  276.96            0.20 x 0.72
+north  ring_in_valid        input   Metal4  280.80            0.20 x 0.72
+north  disp_bytes[1:0]      input   Metal4  281.76 to 305.76  0.20 x 0.72
+north  disp_context[51:0]   input   Metal4  282.72 to 376.80  0.20 x 0.72
+north  disp_data[31:0]      input   Metal4  304.80 to 380.64  0.20 x 0.72
+north  disp_first           input   Metal4  316.32            0.20 x 0.72
+north  disp_last            input   Metal4  319.20            0.20 x 0.72
+north  disp_flow            input   Metal4  321.12            0.20 x 0.72
+north  disp_tag[4:0]        input   Metal4  324.00 to 333.60  0.20 x 0.72
+north  disp_valid           input   Metal4  335.52            0.20 x 0.72
+north  rst_n                input   Metal4  381.60            0.20 x 0.72
+north  clk                  input   Metal4  382.56            0.20 x 0.72
+north  busy                 output  Metal4  387.36            0.20 x 0.72
+north  cred_flow            output  Metal4  388.32            0.20 x 0.72
+north  cred_valid           output  Metal4  389.28            0.20 x 0.72
+north  vrd_context[51:0]    output  Metal4  390.24 to 468.96  0.20 x 0.72
+north  vrd_data[31:0]       output  Metal4  409.44 to 482.40  0.20 x 0.72
+north  vrd_flow             output  Metal4  422.88            0.20 x 0.72
+north  vrd_tag[4:0]         output  Metal4  424.80 to 441.12  0.20 x 0.72
+north  vrd_valid            output  Metal4  442.08            0.20 x 0.72
+north  wake                 output  Metal4  444.96            0.20 x 0.72
+north  mbist_done           output  Metal4  660.96            0.20 x 0.72
+north  mbist_fail           output  Metal4  661.92            0.20 x 0.72
+north  ring_out_data[15:0]  output  Metal4  662.88 to 677.28  0.20 x 0.72
+north  ring_out_valid       output  Metal4  678.24            0.20 x 0.72
+north  scan_out[1:0]        output  Metal4  681.12 to 682.08  0.20 x 0.72
+=====  ===================  ======  ======  ================  ===========
+
+``rxe_cluster`` supply pins, with the edge that each tap lies on
+
+===  =========  ======  ===========================  ================================================================================
+net  layer      shapes  size (um)                    x of the centres (um)
+===  =========  ======  ===========================  ================================================================================
+VDD  TopMetal1  11      4.00 x 1,898.00              45.0, 105.0, 165.0, 225.0, 285.0, 345.0, 405.0, 465.0, 525.0, 585.0, 645.0
+VSS  TopMetal1  12      4.00 x 1,898.00 to 1,898.82  15.0, 75.0, 135.0, 195.0, 255.0, 315.0, 375.0, 435.0, 495.0, 555.0, 615.0, 675.0
+===  =========  ======  ===========================  ================================================================================
+
+.. pin tables end
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels from their final routed
+databases into ``build/views/rxe_top`` and ``build/views/rxe_cluster``. Nothing there
+is committed. On a fresh checkout the target builds both levels first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file (LEVEL is the level)
+     - contents
+   * - ``LEVEL.gds``
+     - layout, with the kit's cells and SRAMs (the top's with the cluster's GDS)
+   * - ``LEVEL.lef``
+     - abstract: outline, pins, supply pins and obstructions
+   * - ``LEVEL.v``
+     - routed netlist without fill, decap, antenna diodes, taps or end caps
+   * - ``LEVEL_physical.v``
+     - routed netlist with every instance
+   * - ``LEVEL_CORNER.spef``
+     - parasitics at the slow, typ and fast corner
+   * - ``LEVEL_MODE_CORNER.lib``
+     - timing model for each mode and corner
+   * - ``LEVEL_MODE.sdc``
+     - constraints of each mode, written whole
+
+* Each Liberty view is written in a session of its own, with one mode's constraints
+  and one corner's libraries and parasitics, and without port drivers. The top's
+  view holds the cluster's view of the same mode and corner.
+* The func and mbist views come out the same but for the library name. ``mbist_en``
+  is the only pin whose case analysis differs between the two modes, and it selects
+  only paths between registers and macros, behind registered ports. Either view
+  serves both modes, and both are written.
+* Extraction has one rule set. Like sign-off, the slow corner's SPEF counts the
+  extracted capacitance 12% higher and the fast corner's 12% lower, through the
+  capacitance unit in its header, and resistance is the same at every corner.
+* The constraints are read as sign-off reads them, after the parasitics with the
+  clock tree built, and written out with every value resolved. Port delays count from
+  a named register's clock pin, chosen at the slow corner. The top's file times the
+  clusters through their views, and flat timing of both levels also needs each
+  cluster's own clock mux settings, which are in the cluster's file.
+* The abstracts obstruct every layer that the level uses over its outline, except
+  the keep-out. The top's obstructions reach y = 2,257.29 um, 0.63 um past its north
+  edge, where supply vias of the north headers stand up to 0.15 um past the outline.
+
+``make check-views`` reads each Liberty view back with its abstract in a fresh
+session, and times the top's netlist with the clusters as their Liberty views against
+flat timing of both netlists, in every mode and corner. It prints each comparison
+with its limit and PASS or FAIL, and fails on any miss.
+
+* The LEF pins, the Liberty pins and the netlist ports must match by name and
+  direction, every signal pin must lie on the outline, every Liberty pin must have
+  the arcs that its clock and mode call for, and the library's conditions must be its
+  corner's.
+* The worst setup slack between registers, from the top with the views and from the
+  cluster alone, must lie within 0.05 ns above and 0.25 ns below flat timing. Worst hold is
+  printed but not judged, since flat timing of hold is an open item.
+* At every cluster pin the views may read at most 0.05 ns more and 0.25 ns less
+  setup or hold slack than flat timing. A pin's arc pairs the latest path behind it
+  with the earliest clock among its registers, so it can lose up to their clock skew.
+* ``wake`` crosses into the top's core clock under a bound that ignores clock latency,
+  while its arc holds the cluster's ring clock latency. Its views read up to 2.16 ns
+  less slack than flat timing at the slow corner, and only optimism is judged there.
+* The cluster's ``mbist_en`` has no arc in the func and mbist views, since the cluster
+  holds it constant there. The top drives it from a register, and flat timing gives
+  its paths at least 2.94 ns of setup and 0.77 ns of hold slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - comparison
+     - result over every mode and corner
+     - limit
+   * - worst setup between registers
+     - equal within 1 ps
+     - +0.05/-0.25 ns
+   * - setup at cluster pins
+     - +0.001 ns most optimistic, -0.205 ns most pessimistic (a ring input, slow
+       corner)
+     - +0.05/-0.25 ns
+   * - hold at cluster pins
+     - +0.031 ns most optimistic (the ring from one cluster to the next, slow corner),
+       -0.003 ns most pessimistic
+     - +0.05/-0.25 ns
+   * - worst hold between registers
+     - equal within 1 ps
+     - not judged
+
+``make check-views-bad`` passes only when the check refuses three damaged copies: the
+cluster's fast Liberty in place of its slow one, the top's abstract without the
+``m_axis_tvalid`` pin, and the top's abstract with the keep-out obstructed.
+``make pin-table`` writes the pin tables above from the abstracts, and
+``make check-views`` fails when they are out of date.
+
+Open items
+----------
+
+The open items of both levels are listed in the README.

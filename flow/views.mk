@@ -29,7 +29,7 @@ VIEW_FILES := $(call view_files,rxe_cluster) $(call view_files,rxe_top)
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
-.PHONY: views check-views check-views-bad
+.PHONY: views check-views check-views-bad pin-table
 views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
 
@@ -106,6 +106,11 @@ $(VIEW_CLUSTER)/rxe_cluster_%.sdc: $(VIEW_CLUSTER_FINAL).odb $(VIEW_CLUSTER)/rxe
 $(VIEW_TOP)/rxe_top_%.sdc: $(VIEW_CLUSTER)/rxe_cluster_%_slow.lib $(VIEW_TOP_FINAL).odb $(VIEW_TOP)/rxe_top_slow.spef \
   $(TOP_MODE_SDC) flow/views/constraints.tcl
 	$(call view_constraints,rxe_top,$*,$(VIEW_TOP_FINAL).odb,VIEW_BLOCK_LIB=$<)
+
+# PIN TABLES
+# The integration notes' pin tables are written from the abstracts.
+pin-table: $(VIEW_TOP)/rxe_top.lef $(VIEW_CLUSTER)/rxe_cluster.lef scripts/views/pin_table.py
+	$(PYTHON) scripts/views/pin_table.py --lef $(VIEW_TOP)/rxe_top.lef $(VIEW_CLUSTER)/rxe_cluster.lef --doc doc/integration.rst
 
 # CHECKS
 # The views are read back as an integrator reads them, and the top timed with the cluster's

@@ -22,6 +22,9 @@ for level in rxe_cluster rxe_top; do
     --netlist "$views/$level/$level.v" --def "$def_file" --modes $VIEW_MODES --corners $VIEW_CORNERS || status=1
 done
 
+$PYTHON scripts/views/pin_table.py --lef "$views/rxe_top/rxe_top.lef" "$views/rxe_cluster/rxe_cluster.lef" \
+  --doc doc/integration.rst --check || status=1
+
 # TIMING WITH THE CLUSTER'S VIEWS
 for mode in $VIEW_MODES; do
   for corner in $VIEW_CORNERS; do
