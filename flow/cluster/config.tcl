@@ -17,6 +17,7 @@ set class_sram RM_IHPSG13_1P_256x16_c2_bm_bist
 # netlist, as a share of its area. The core is sized for the final database, not the
 # synthesized one: the first routed database grew 12.9% over the scan netlist.
 set growth_allowance 0.13
+set outline_height 1905.12                     ;# die height at RTL freeze
 
 # PINS
 set pin_layer_vertical Metal4

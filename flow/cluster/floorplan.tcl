@@ -84,8 +84,16 @@ if {$die_height < $least_height} {
   set die_height $least_height
 }
 set die_height [expr {[snap_up [expr {$die_height - 2 * $core_margin}] $row_height] + 2 * $core_margin}]
-puts [format "floorplan: cell area %.0f um2 with scan flops, die %.2f x %.2f um" \
+puts [format "floorplan: cell area %.0f um2 with scan flops needs a die %.2f x %.2f um" \
   $cell_area $die_width $die_height]
+
+# The outline stays the one of the RTL freeze, which the locked die area holds, and the
+# utilization targets judge the routed database in it.
+if {abs($die_height - $outline_height) > $row_height} {
+  error [format "floorplan: cells need %.2f um of height, the outline has %.2f um" $die_height $outline_height]
+}
+set die_height $outline_height
+puts [format "floorplan: die %.2f x %.2f um" $die_width $die_height]
 
 set core_top [expr {$die_height - $core_margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
