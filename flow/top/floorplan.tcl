@@ -69,8 +69,10 @@ puts [format "floorplan: die %.2f x %.2f um (%.2f:1), clusters %.2f x %.2f um at
   $die_width $die_height [expr {$die_width / $die_height}] $cluster_width $cluster_height $cluster_pitch $column_width]
 
 # Rows start at the clusters' south edge, so that no row or strap lies under the clusters.
+# They end one row below the north edge: the rail of a row on the edge, and its vias, would
+# stand half a rail past the outline.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $cluster_y $die_width $die_height] -site $site
+  -core_area [list 0 $cluster_y $die_width [expr {$die_height - $row_height}]] -site $site
 source $::env(FLOW_DIR)/common/tracks.tcl
 
 # CLUSTER PLACEMENT

@@ -81,8 +81,10 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {!$buffered} {
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
-      -buffer_name [$bterm getName]_input -net_name [$bterm getName]_input
+    # Kept from later repair, whose setup moves took the buffer on mbist_en out again.
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+      -buffer_name [$bterm getName]_input -net_name [$bterm getName]_input]
+    set_dont_touch $buffer
     puts "place: buffer on input [$bterm getName]"
   }
 }
