@@ -137,8 +137,11 @@ mode            ``test_mode``  ``scan_en``  ``mbist_en``  clocks
   ``scan_en`` and then ``test_mode`` at 0, and we apply both resets before function
   resumes, since every register holds scan data.
 * Memory BIST is entered by raising ``mbist_en`` with ``test_mode`` at 0, and left by
-  lowering it. Ingress is held off while ``mbist_en`` is 1. BIST overwrites every
-  table and class map, which must be loaded again afterwards.
+  lowering it. Ingress closes when ``mbist_en`` rises (a segment already under way is
+  taken to its TLAST beat), and the pass starts once every accepted segment has been
+  scanned. Lowering ``mbist_en`` before ``mbist_done`` stops the pass. BIST overwrites
+  every table and class map, so the parser must not offer a new segment from the time
+  ``mbist_en`` rises until the tables have been loaded again.
 
 ``mbist_en`` is a constant in each mode's constraints (0 in func, 1 in mbist) and
 ``test_mode`` blocks it in scan shift, so no mode times it. The block samples it with
@@ -149,8 +152,8 @@ Scan chains
 
 Every flop is a scan flop that keeps its reset. There are eight block chains, shifted
 at 25 MHz with ``scan_en`` reaching the flops through a buffer tree. Chain ``2k+j``
-runs from ``scan_in[2k+j]`` through 592 of the top's flops and then chain ``j`` of
-cluster ``k`` to ``scan_out[2k+j]``.
+runs from ``scan_in[2k+j]`` through chain ``j`` of cluster ``k`` and then through 592
+of the top's flops to ``scan_out[2k+j]``.
 
 ===============  ================================  =====
 chains           cluster chain                     flops
