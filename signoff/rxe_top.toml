@@ -149,5 +149,5 @@ reason = "read data and the dropped flag are set in the cycle the acknowledge ri
 scheme = "other"
 modes = ["scan_shift"]
 from = ["ring_rst_n", "u_ring_head.ring_out_valid", "u_ring_head.ring_out_data", "u_cluster3.ring_out_valid", "u_cluster3.ring_out_data", "u_cluster*.wake"]
-reason = "in scan shift test_mode moves every ring register of the top and of each cluster onto clk, so both ends are clocked by clk; only the cluster's func-mode view names its ring pins by ring_clk"
+reason = "in scan shift test_mode moves every ring register of the top and of each cluster onto clk, so both ends are clocked by clk; only the cluster's func-mode view names its ring pins by ring_clk. The timing across both levels (make flat-timing) times each of these paths in scan_shift at the slow and fast corners, clk to clk at both ends, and fails on any untimed one"
 
