@@ -26,6 +26,7 @@ include flow/cluster/rules.mk
 include flow/top/rules.mk
 include flow/checks.mk
 include flow/targets.mk
+include flow/power.mk
 include flow/latency.mk
 include ci.mk
 

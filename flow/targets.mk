@@ -3,7 +3,6 @@
 # routed stage is taken once it exists, else the placed one.
 TARGETS := $(BUILD)/targets
 TARGET_THREADS ?= 4
-ACTIVITY ?= tools/activity.sh
 TARGET_PNR = $(PNR_TOOL) -no_init -no_splash -threads $(TARGET_THREADS) -exit
 
 latest = $(lastword $(wildcard $(1)/4_place.$(2) $(1)/7_route.$(2)))
@@ -11,38 +10,10 @@ CLUSTER_ODB ?= $(call latest,$(CLUSTER),odb)
 CLUSTER_SPEF ?= $(wildcard $(CLUSTER)/7_route.spef)
 TOP_ODB ?= $(call latest,$(TOP_LEVEL),odb)
 TOP_SPEF ?= $(wildcard $(TOP_LEVEL)/7_route.spef)
-CLUSTER_TYP_LIB ?= $(CLUSTER)/rxe_cluster_typ.lib
 
-.PHONY: targets targets-cluster targets-top power-states activity-states targets-bad power-states-bad
+.PHONY: targets targets-cluster targets-top targets-bad
 
 targets: targets-cluster targets-top power-states
-
-# LOAD-STATE POWER
-# Each state's activity comes from its own testbench run, and each instance's power from
-# that run: the top's own cells from the top's netlist and each cluster copy from the
-# cluster's netlist with that copy's activity.
-POWER := $(TARGETS)/power
-POWER_STATES := workload one_busy idle
-POWER_CLUSTERS := u_cluster0 u_cluster1 u_cluster2 u_cluster3
-power_env = FLOW_DIR=flow LAYER_RC=$(LAYER_RC) POWER_REPORTS=$(POWER)/$(1)/$(2)
-
-activity-states:
-	$(PYTHON) scripts/power/activity.py --sim $(ACTIVITY) --work $(POWER) \
-	  $(foreach state,$(POWER_STATES),--state $(state))
-
-power-states: activity-states
-	@for state in $(POWER_STATES); do \
-	  $(call power_env,$$state,cluster) POWER_ODB=$(CLUSTER_ODB) POWER_SPEF="$(CLUSTER_SPEF)" POWER_EXTRA_LIBS="" \
-	    POWER_ACTIVITY="$(foreach name,$(POWER_CLUSTERS),$(name) $(POWER)/$$state/$(name).tsv)" \
-	    $(TARGET_PNR) scripts/power/instance_power.tcl > $(POWER)/$$state/cluster.log 2>&1 \
-	    || { tail -20 $(POWER)/$$state/cluster.log; exit 1; }; \
-	  $(call power_env,$$state,top) POWER_ODB=$(TOP_ODB) POWER_SPEF="$(TOP_SPEF)" POWER_EXTRA_LIBS="$(CLUSTER_TYP_LIB)" \
-	    POWER_ACTIVITY="rxe_top $(POWER)/$$state/rxe_top.tsv" \
-	    $(TARGET_PNR) scripts/power/instance_power.tcl > $(POWER)/$$state/top.log 2>&1 \
-	    || { tail -20 $(POWER)/$$state/top.log; exit 1; }; \
-	done
-	$(PYTHON) scripts/power/load_states.py --work $(POWER) --full workload --idle idle --one-busy one_busy \
-	  --clusters $(POWER_CLUSTERS) > $(POWER)/summary.txt; status=$$?; cat $(POWER)/summary.txt; exit $$status
 
 # LAYOUT TARGETS
 # Each script prints its figure, its limit and PASS or FAIL, and exits 1 on a miss. Every
@@ -82,24 +53,6 @@ targets-bad:
 	  $(TARGET_PNR) tests/cases/targets_bad.tcl > $(TARGETS)/bad/rxe_top.log 2>&1
 	$(call refuse_targets,$(TARGETS)/bad/rxe_cluster.odb,$(CLUSTER_TARGETS),cluster,rxe_cluster)
 	$(call refuse_targets,$(TARGETS)/bad/rxe_top.odb,$(TOP_TARGETS),top,rxe_top)
-
-# The idle state with every cluster's clock gate held open must miss the idle ratio.
-POWER_BAD := $(TARGETS)/bad/power
-power-states-bad:
-	@mkdir -p $(POWER_BAD)
-	for state in $(filter-out idle,$(POWER_STATES)); do \
-	  mkdir -p $(POWER_BAD)/$$state; cp $(POWER)/$$state/cluster.log $(POWER)/$$state/top.log $(POWER_BAD)/$$state/; done
-	$(PYTHON) tests/cases/power_open_gates.py $(POWER)/idle $(POWER_BAD)/idle
-	$(call power_env,idle,cluster) POWER_ODB=$(CLUSTER_ODB) POWER_SPEF="$(CLUSTER_SPEF)" POWER_EXTRA_LIBS="" \
-	  POWER_REPORTS=$(POWER_BAD)/idle/cluster \
-	  POWER_ACTIVITY="$(foreach name,$(POWER_CLUSTERS),$(name) $(POWER_BAD)/idle/$(name).tsv)" \
-	  $(TARGET_PNR) scripts/power/instance_power.tcl > $(POWER_BAD)/idle/cluster.log 2>&1
-	@if $(PYTHON) scripts/power/load_states.py --work $(POWER_BAD) --full workload --idle idle --one-busy one_busy \
-	    --clusters $(POWER_CLUSTERS) > $(POWER_BAD)/summary.txt; then \
-	  cat $(POWER_BAD)/summary.txt; echo "power-states passed idle with open gates"; exit 1; fi
-	@grep -E '^idle|^idle cells' $(POWER_BAD)/summary.txt
-	@grep -q '^idle cells over full-load cells: .*FAIL$$' $(POWER_BAD)/summary.txt
-	@echo "power-states refused idle with open gates, as it must"
 
 # TIMING ACROSS THE HIERARCHY
 # Both levels' final netlists and SPEF. Until a level is routed, its placed netlist is

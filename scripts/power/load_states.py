@@ -7,42 +7,52 @@ import sys
 
 IDLE_LIMIT = 0.15        # idle over full-load standard-cell power
 ONE_BUSY_LIMIT = 0.35    # one cluster busy over full-load power, cells and SRAMs
+ANNOTATED_LIMIT = 0.95   # pins of each level with activity from the simulation
 
-LINE = re.compile(r'^power: (\S+) cells (\S+) sram (\S+) total (\S+) nets (\d+) of (\d+) '
-                  r'outputs by instance (\d+) parasitics (.*)$', re.M)
+NUMBER = r'(-?[0-9.]+(?:e[-+]?\d+)?)'
+LINE = re.compile(rf'^power: (\S+) corner (\S+) cells {NUMBER} {NUMBER} {NUMBER} {NUMBER} '
+                  rf'sram {NUMBER} {NUMBER} {NUMBER} {NUMBER} pins (\d+) annotated (\d+)$', re.M)
+ESTIMATE = '*'
 
 
-def read_log(path):
+def read_log(path, corner):
     if not os.path.exists(path):
         sys.exit(f'missing power run {path}')
     with open(path) as channel:
-        found = {}
-        for match in LINE.finditer(channel.read()):
-            found[match.group(1)] = {
-                'cells': float(match.group(2)),
-                'sram': float(match.group(3)),
-                'nets': int(match.group(5)),
-                'listed': int(match.group(6)),
-                'parasitics': match.group(8),
-            }
-    return found
+        text = channel.read()
+    parts = {}
+    for match in LINE.finditer(text):
+        if match.group(2) != corner:
+            sys.exit(f'{path}: corner {match.group(2)}, {corner} expected')
+        parts[match.group(1)] = {
+            'cells': float(match.group(6)),
+            'sram': float(match.group(10)),
+            'pins': int(match.group(11)),
+            'annotated': int(match.group(12)),
+        }
+    if 'rxe_top' not in parts or len(parts) != 5:
+        sys.exit(f'{path}: power lines for {sorted(parts)}, the top and four clusters expected')
+    return parts
 
 
-def state_power(work, state, clusters):
-    cluster_runs = read_log(os.path.join(work, state, 'cluster.log'))
-    top_runs = read_log(os.path.join(work, state, 'top.log'))
-    if 'rxe_top' not in top_runs:
-        sys.exit(f'{state}: no power line for the top')
-    # The top's macro group holds the clusters' abstracts, which are counted from their
-    # own runs instead, so only the top's cells are taken from it.
-    parts = {'rxe_top': {**top_runs['rxe_top'], 'sram': 0.0}}
-    for name in clusters:
-        if name not in cluster_runs:
-            sys.exit(f'{state}: no power line for {name}')
-        parts[name] = cluster_runs[name]
-    cells = sum(part['cells'] for part in parts.values())
-    sram = sum(part['sram'] for part in parts.values())
-    return {'cells': cells, 'sram': sram, 'total': cells + sram, 'parts': parts}
+def read_window(folder):
+    path = os.path.join(folder, 'window.txt')
+    if not os.path.exists(path):
+        sys.exit(f'missing window {path}')
+    with open(path) as channel:
+        from_ns, to_ns, cycles, bits, unknown = channel.read().split()
+    return float(from_ns), float(to_ns), int(cycles), int(bits), int(unknown)
+
+
+def total(parts, kind):
+    return sum(part[kind] for part in parts.values())
+
+
+def level_share(parts, level):
+    chosen = [part for name, part in parts.items() if (name == 'rxe_top') == (level == 'rxe_top')]
+    pins = sum(part['pins'] for part in chosen)
+    annotated = sum(part['annotated'] for part in chosen)
+    return annotated, pins
 
 
 def main():
@@ -51,39 +61,75 @@ def main():
     parser.add_argument('--full', required=True)
     parser.add_argument('--idle', required=True)
     parser.add_argument('--one-busy', required=True)
-    parser.add_argument('--clusters', nargs='+', required=True)
+    parser.add_argument('--corners', nargs='+', required=True, help='the corner of the limits first')
     arguments = parser.parse_args()
 
     states = [arguments.full, arguments.one_busy, arguments.idle]
-    power = {state: state_power(arguments.work, state, arguments.clusters) for state in states}
+    power = {(state, corner): read_log(os.path.join(arguments.work, state, f'{corner}.log'), corner)
+             for state in states for corner in arguments.corners}
+    failed = 0
 
-    print('Power by load state at the typical corner, in mW')
+    print('Power by load state, from simulation of the routed netlists with their parasitics, in mW')
     print()
-    print(f'{"state":<10} {"instance":<12} {"cells":>9} {"SRAMs":>9} {"total":>9}  nets annotated   parasitics')
     for state in states:
-        for name, part in power[state]['parts'].items():
-            print(f'{state:<10} {name:<12} {part["cells"] * 1e3:9.3f} {part["sram"] * 1e3:9.3f} '
-                  f'{(part["cells"] + part["sram"]) * 1e3:9.3f}  {part["nets"]:>6} of {part["listed"]:<6} {part["parasitics"]}')
-        figures = power[state]
-        print(f'{state:<10} {"all":<12} {figures["cells"] * 1e3:9.3f} {figures["sram"] * 1e3:9.3f} {figures["total"] * 1e3:9.3f}')
+        from_ns, to_ns, cycles, bits, unknown = read_window(os.path.join(arguments.work, state))
+        print(f'{state}: window {from_ns:.1f} to {to_ns:.1f} ns ({cycles} cycles), '
+              f'{unknown} of {bits} net bits unknown at its start')
+    print()
+
+    # POWER BY INSTANCE
+    for corner in arguments.corners:
+        print(f'{"corner":<7} {"state":<10} {"instance":<11} {"cells":>9} {"SRAMs" + ESTIMATE:>10} '
+              f'{"total" + ESTIMATE:>10} {"annotated pins":>22}')
+        for state in states:
+            parts = power[(state, corner)]
+            for name, part in parts.items():
+                share = part['annotated'] / part['pins'] if part['pins'] else 0.0
+                print(f'{corner:<7} {state:<10} {name:<11} {part["cells"] * 1e3:9.3f} {part["sram"] * 1e3:10.3f} '
+                      f'{(part["cells"] + part["sram"]) * 1e3:10.3f} {part["annotated"]:>8} of {part["pins"]:<7} '
+                      f'{100 * share:5.1f}%')
+            cells = total(parts, 'cells')
+            sram = total(parts, 'sram')
+            print(f'{corner:<7} {state:<10} {"all":<11} {cells * 1e3:9.3f} {sram * 1e3:10.3f} {(cells + sram) * 1e3:10.3f}')
         print()
 
-    notes = []
-    if any('estimated' in part['parasitics'] for state in states for part in power[state]['parts'].values()):
-        notes.append('parasitics estimated from placement for some instances')
-    notes.append('SRAM power from the kit Liberty alone')
-    print('estimate: ' + ', '.join(notes))
+    # ANNOTATION
+    for state in states:
+        for corner in arguments.corners:
+            for level in ('rxe_top', 'rxe_cluster'):
+                annotated, pins = level_share(power[(state, corner)], level)
+                share = annotated / pins if pins else 0.0
+                verdict = 'PASS' if share >= ANNOTATED_LIMIT else 'FAIL'
+                failed += verdict == 'FAIL'
+                print(f'annotated pins, {state}, {corner}, {level}: {100 * share:.2f}% ({annotated} of {pins}), '
+                      f'limit {100 * ANNOTATED_LIMIT:.0f}%: {verdict}')
     print()
 
-    full = power[arguments.full]
-    idle_ratio = power[arguments.idle]['cells'] / full['cells']
-    busy_ratio = power[arguments.one_busy]['total'] / full['total']
-    failed = 0
-    for label, ratio, limit in (('idle cells over full-load cells', idle_ratio, IDLE_LIMIT),
-                                ('one busy over full load, cells and SRAMs', busy_ratio, ONE_BUSY_LIMIT)):
-        verdict = 'PASS' if ratio <= limit else 'FAIL'
-        failed += verdict == 'FAIL'
-        print(f'{label}: {100 * ratio:.1f}%, limit {100 * limit:.0f}%: {verdict}')
+    # LOAD-STATE LIMITS
+    print(f'{ESTIMATE} rests on the SRAMs\' Liberty alone (their internal power), so it is an estimate')
+    print()
+    for index, corner in enumerate(arguments.corners):
+        full = power[(arguments.full, corner)]
+        idle = power[(arguments.idle, corner)]
+        busy = power[(arguments.one_busy, corner)]
+        idle_cells = total(idle, 'cells')
+        full_cells = total(full, 'cells')
+        busy_all = total(busy, 'cells') + total(busy, 'sram')
+        full_all = total(full, 'cells') + total(full, 'sram')
+        figures = (
+            ('idle cells over full-load cells', idle_cells, full_cells, IDLE_LIMIT, ''),
+            ('one busy over full load, cells and SRAMs', busy_all, full_all, ONE_BUSY_LIMIT, ESTIMATE),
+        )
+        for label, part, whole, limit, mark in figures:
+            ratio = part / whole
+            text = (f'{label}, {corner}: {100 * ratio:.1f}%{mark} ({part * 1e3:.2f} of {whole * 1e3:.2f} mW), '
+                    f'limit {100 * limit:.0f}%')
+            if index == 0:
+                verdict = 'PASS' if ratio <= limit else 'FAIL'
+                failed += verdict == 'FAIL'
+                print(f'{text}: {verdict}')
+            else:
+                print(f'{text}, for the record')
     print('power-states: ' + ('FAIL' if failed else 'PASS'))
     sys.exit(1 if failed else 0)
 
