@@ -66,7 +66,7 @@ First review
      - serious
      - Boundary registers on each cluster's gated clock; ingress and verdict entries
        load behind gates; a budget of 300 free-running flops.
-     - the load-state power script (idle 5.0% of full-load cell power, estimate)
+     - ``make power-states`` on the routed netlists (idle 5.3% of full-load cell power, run r14)
    * - R8
      - Configuration read by the core straight from ring-domain flops changes at an
        unrelated time under a ring reset alone.

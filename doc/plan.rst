@@ -333,10 +333,36 @@ Power
 
 The three load states are each measured with their own workload in their own run:
 full load (all clusters at line rate, guards firing on 40% of transitions), one
-cluster busy, and idle. The figures are built per instance, from the top's own cells
-and each cluster instance's activity in that run, at the typical corner. The IR
-drop limit of 2% at 1.25 times full-load power is shared between the levels: each is
-held to 0.8% at full load, since 1.25 x (0.8 + 0.8) = 2.0%.
+cluster busy, and idle. The IR drop limit of 2% at 1.25 times full-load power is
+shared between the levels: each is held to 0.8% at full load, since
+1.25 x (0.8 + 0.8) = 2.0%.
+
+Load-state power is measured on the final netlists (``make power-states``):
+
+* Each state is its own testbench run (``workload``, ``one_busy``, ``idle``) on the
+  top's routed netlist, with the cluster's routed netlist under each of the four
+  cluster instances, the kit's cell models and the kit's SRAM models. Each run starts
+  from reset, and the full-load and one-busy runs load the tables over the ring as on
+  the RTL before their traffic (the idle run carries none and loads nothing). At gate
+  level the whole full-load run of 8,600 cycles takes seconds, so no backdoor load
+  is needed.
+* The full-load run is cut to 640 segments. Its steady window, which leaves out the
+  first and last 128 verdicts as fill and drain, is then about 3,100 cycles. Doubling
+  the segments moved no cluster's cell power by more than 0.1%.
+* The run is repeated with the same seeds and dumped over the window that the first
+  run printed. The dump holds the nets of the top and of each cluster instance.
+* The router's timer reads the dump with each level's routed SPEF and the function
+  mode's constraints, and gives every pin the activity of its net. The clock tree
+  ahead of the gates then runs at the clock's own rate, and every gated clock keeps
+  the simulated one.
+* The figures are given for the top's own cells and for each cluster instance, with
+  cells and SRAMs apart, at the typical corner, where the limits apply, and at the
+  slow corner for the record.
+
+The measurement fails when fewer than 95% of the pins of either level take their
+activity from the simulation, or when the dump does not run ``clk`` at its period
+within 1%. SRAM power is the internal power of the kit's Liberty alone, so every
+figure that includes it is an estimate.
 
 RTL freeze
 ----------

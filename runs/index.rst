@@ -178,6 +178,16 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 0 router violations
      - 582,840 um2
      - capacitance margin 35% at global route; electrical passes, one hold path 10 ps short (`r13_top_signoff`)
+   * - r14 load-state power
+     - 2026-12-21
+     - power on the routed netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - full load 218.2 mW (typ), idle 5.3% and one busy 22.0% of it; 99.5% of top pins and 99.99% of cluster pins annotated (`r14_power_states`)
 
 .. toctree::
    :glob:
