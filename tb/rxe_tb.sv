@@ -792,7 +792,41 @@ module rxe_tb;
     fail($sformatf("ACTIVE reads %h with no traffic", active));
   endtask
 
+  // A run may take several tests in turn, so each test starts from the settings and counts that
+  // the bench declares.
+  task automatic clear_bench();
+    traffic_on = 0;
+    traffic_flows = 32;
+    length_min = 16;
+    length_max = SEGMENT_BYTES;
+    short_percent = 0;
+    outstanding_limit = 0;
+    segments_target = 0;
+    port_enable = '{1, 1};
+    issued = 0;
+    released = 0;
+    outstanding = '{0, 0};
+    next_flow = 0;
+    length_count.delete();
+    keep_through_reset = 0;
+    gap_percent = 0;
+    gap_port = '{1, 1};
+    gap_length = 0;
+    between_gap = 0;
+    port_queue[0].delete();
+    port_queue[1].delete();
+    release_cycle.delete();
+    release_bytes.delete();
+    transitions = 0;
+    guards_fired = 0;
+    flows.delete();
+    ring_pause = 0;
+    m_tready = 1;
+    mbist_en = 0;
+  endtask
+
   task automatic start(int state_count, int class_count, int letters);
+    clear_bench();
     random = new(seed);
     engine = new();
     order = new();
@@ -829,7 +863,7 @@ module rxe_tb;
   // The rate is the least-squares slope of bytes released against time over the window. Verdicts
   // leave in bursts behind long segments, so a ratio of two release events would lean on where
   // the window happens to start and end.
-  task automatic report_throughput(int warm);
+  task automatic measure_rate(int warm, output real rate, output longint from_cycle, output longint to_cycle);
     longint bytes;
     int first;
     int last;
@@ -839,8 +873,10 @@ module rxe_tb;
     real covariance;
     real variance;
     real total;
-    real rate;
     real peak;
+    rate = 0.0;
+    from_cycle = 0;
+    to_cycle = 0;
     if (release_cycle.size() < 2 * warm + 2) begin
       fail($sformatf("too few verdicts (%0d) for a steady-state window", release_cycle.size()));
       return;
@@ -870,17 +906,29 @@ module rxe_tb;
     end
     rate = covariance / variance * 8.0 / clock_period;
     peak = 4.0 * 8.0 / clock_period;
+    from_cycle = release_cycle[first];
+    to_cycle = release_cycle[last];
 
     $display("window: verdicts %0d to %0d of %0d (the first and last %0d left out as fill and drain), cycles %0d to %0d, %0d bytes",
-             first, last, release_cycle.size(), warm, release_cycle[first], release_cycle[last], bytes);
+             first, last, release_cycle.size(), warm, from_cycle, to_cycle, bytes);
     $display("rate: slope of bytes released against time over the window, %0.3f bytes a cycle of the 4 that four clusters scan",
              covariance / variance);
-    $display("FIGURE %s_from_ns %0.1f", test_name, real'(release_cycle[first]) * clock_period);
-    $display("FIGURE %s_to_ns %0.1f", test_name, real'(release_cycle[last]) * clock_period);
-    $display("FIGURE scan_gbps %0.4f", rate);
     if (rate > peak * 1.001) begin
       fail($sformatf("scan rate %0.4f Gb/s above the %0.4f Gb/s that four bytes a cycle give", rate, peak));
     end
+  endtask
+
+  task automatic report_throughput(int warm);
+    real rate;
+    longint from_cycle;
+    longint to_cycle;
+    measure_rate(warm, rate, from_cycle, to_cycle);
+    if (to_cycle == 0) begin
+      return;
+    end
+    $display("FIGURE %s_from_ns %0.1f", test_name, real'(from_cycle) * clock_period);
+    $display("FIGURE %s_to_ns %0.1f", test_name, real'(to_cycle) * clock_period);
+    $display("FIGURE scan_gbps %0.4f", rate);
   endtask
 
   task automatic report_mix();
@@ -1570,13 +1618,13 @@ module rxe_tb;
   endtask
 
   // RUN
-  initial begin
-    bit [63:0] active;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    ring_trace = $test$plusargs("trace");
-    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, clock_period);
-    case (test_name)
+  // The sign-off bench takes twelve runs at most, so a run may name several tests, separated by
+  // commas, which then run in turn, each from its own reset.
+  string tests[$];
+  realtime test_started = 0;
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "one_busy": test_one_busy();
       "idle": test_idle();
@@ -1589,15 +1637,39 @@ module rxe_tb;
       "gated_latency": test_gated_latency();
       "ingress_gaps": test_ingress_gaps();
       "mbist": test_mbist();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    wait_cycles(20);
-    if (order.size() != 0) begin
-      fail($sformatf("%0d segments still wait for their verdicts", order.size()));
+  endtask
+
+  initial begin
+    bit [63:0] active;
+    string list;
+    int from;
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    void'($value$plusargs("seed=%d", seed));
+    ring_trace = $test$plusargs("trace");
+    from = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        tests.push_back(list.substr(from, position - 1));
+        from = position + 1;
+      end
     end
 
-    // back to idle
-    wait_gates_closed(20, active);
+    foreach (tests[index]) begin
+      test_name = tests[index];
+      test_started = $realtime;
+      $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, clock_period);
+      run_test(test_name);
+      wait_cycles(20);
+      if (order.size() != 0) begin
+        fail($sformatf("%0d segments still wait for their verdicts", order.size()));
+      end
+
+      // back to idle
+      wait_gates_closed(20, active);
+    end
     finish();
   end
 
@@ -1606,9 +1678,13 @@ module rxe_tb;
     longint limit_ns;
     limit_ns = 2_000_000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
-    #(limit_ns * 1ns);
-    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, limit_ns));
-    finish();
+    forever begin
+      #(10_000ns);
+      if ($realtime - test_started > real'(limit_ns)) begin
+        fail($sformatf("watchdog: test %s still running after %0d ns", test_name, limit_ns));
+        finish();
+      end
+    end
   end
 
 endmodule
