@@ -970,35 +970,52 @@ module rxe_tb;
     end
   endtask
 
+  // Cluster 0 alone takes segments, with enough flows that both of its contexts always hold a
+  // queued segment, so it scans at its line rate while the other clusters stay gated.
   task automatic test_one_busy();
     bit [63:0] active;
     int busy_reads;
+    real rate;
+    real line_rate;
+    longint from_cycle;
+    longint to_cycle;
     start(4, 4, 16);
     load_rules();
+    ring_write(NODE_TOP, SPACE_REGISTERS, REGISTER_DISPATCH_ENABLE, 64'h1);
+    ring_settle();
     wait_gates_closed(20, active);
-    traffic_flows = 8;
+    traffic_flows = 16;
     length_min = 16;
     length_max = SEGMENT_BYTES;
-    outstanding_limit = 1;
-    segments_target = 160;
+    segments_target = 480;
     traffic_on = 1;
-    $display("FIGURE one_busy_from_ns %0.1f", $realtime);
     busy_reads = 0;
     while (issued < segments_target) begin
       read_register(NODE_TOP, REGISTER_ACTIVE, active);
       if (active[3:1] != 0) begin
-        fail($sformatf("light traffic: ACTIVE reads %h, clusters other than 0 have their gates open", active));
+        fail($sformatf("one cluster busy: ACTIVE reads %h, clusters other than 0 have their gates open", active));
       end
       if (active[0]) begin
         busy_reads++;
       end
     end
-    $display("FIGURE one_busy_to_ns %0.1f", $realtime);
-    wait_traffic_done(20000);
+    wait_traffic_done(40000);
     if (busy_reads == 0) begin
-      fail("light traffic: ACTIVE never showed cluster 0 working");
+      fail("one cluster busy: ACTIVE never showed cluster 0 working");
     end
-    $display("light traffic: %0d segments, cluster 0 seen working in %0d reads of ACTIVE", released, busy_reads);
+    $display("one cluster busy: %0d segments, cluster 0 seen working in %0d reads of ACTIVE", released, busy_reads);
+
+    measure_rate(32, rate, from_cycle, to_cycle);
+    if (to_cycle == 0) begin
+      return;
+    end
+    line_rate = 8.0 / clock_period;
+    $display("FIGURE one_busy_from_ns %0.1f", real'(from_cycle) * clock_period);
+    $display("FIGURE one_busy_to_ns %0.1f", real'(to_cycle) * clock_period);
+    $display("FIGURE one_busy_gbps %0.4f", rate);
+    if (rate < 0.9 * line_rate) begin
+      fail($sformatf("one cluster busy: cluster 0 scans %0.4f Gb/s, below 0.9 of its %0.4f Gb/s line rate", rate, line_rate));
+    end
   endtask
 
   task automatic test_idle();
