@@ -74,7 +74,7 @@
       "+test=core_reset +seed=4",
       "+test=ring_reset +seed=5",
       "+test=ring_access +seed=6",
-      "+test=long_segment +seed=7",
+      "+test=long_segment,short_segments,mix_48_8 +seed=7",
       "+test=backpressure +seed=8",
       "+test=verdict_full +seed=9",
       "+test=gated_latency +seed=10",

@@ -232,6 +232,8 @@ module rxe_tb;
   int length_min = 16;
   int length_max = SEGMENT_BYTES;
   int short_percent = 0;
+  int long_percent = 0;
+  int long_length = 0;
   int outstanding_limit = 0;
   int segments_target = 0;
   bit port_enable [2] = '{1, 1};
@@ -282,6 +284,8 @@ module rxe_tb;
           if (flow != null) begin
             if (short_percent > 0 && random.chance(short_percent)) begin
               send_segment(port, flow, random.range(1, 4));
+            end else if (long_percent > 0 && random.chance(long_percent)) begin
+              send_segment(port, flow, long_length);
             end else begin
               send_segment(port, flow, random.range(length_min, length_max));
             end
@@ -800,6 +804,8 @@ module rxe_tb;
     length_min = 16;
     length_max = SEGMENT_BYTES;
     short_percent = 0;
+    long_percent = 0;
+    long_length = 0;
     outstanding_limit = 0;
     segments_target = 0;
     port_enable = '{1, 1};
@@ -929,6 +935,21 @@ module rxe_tb;
     $display("FIGURE %s_from_ns %0.1f", test_name, real'(from_cycle) * clock_period);
     $display("FIGURE %s_to_ns %0.1f", test_name, real'(to_cycle) * clock_period);
     $display("FIGURE scan_gbps %0.4f", rate);
+  endtask
+
+  // Prints the rate as FIGURE NAME and fails below the floor.
+  task automatic report_rate(string figure, int warm, real floor_gbps);
+    real rate;
+    longint from_cycle;
+    longint to_cycle;
+    measure_rate(warm, rate, from_cycle, to_cycle);
+    if (to_cycle == 0) begin
+      return;
+    end
+    $display("FIGURE %s %0.4f", figure, rate);
+    if (rate < floor_gbps) begin
+      fail($sformatf("%s: %0.4f Gb/s over the steady window, below %0.3f Gb/s", figure, rate, floor_gbps));
+    end
   endtask
 
   task automatic report_mix();
@@ -1426,6 +1447,44 @@ module rxe_tb;
     $display("FIGURE long_segment_gbps %0.3f", rate);
   endtask
 
+  // Every segment is one beat, so the ports and the dispatch pipeline limit the rate rather
+  // than the clusters.
+  task automatic test_short_segments();
+    start(4, 4, 16);
+    load_rules();
+    traffic_flows = 40;
+    length_min = 4;
+    length_max = 4;
+    segments_target = 3000;
+    traffic_on = 1;
+    wait_traffic_done(40 * segments_target);
+    report_mix();
+    foreach (length_count[length]) begin
+      if (length != 4) begin
+        fail($sformatf("short segments: %0d segments of %0d bytes", length_count[length], length));
+      end
+    end
+    report_rate("short_gbps", 128, 2.0);
+  endtask
+
+  task automatic test_mix_48_8();
+    start(4, 4, 16);
+    load_rules();
+    traffic_flows = 40;
+    length_min = 8;
+    length_max = 8;
+    long_percent = 25;
+    long_length = SEGMENT_BYTES;
+    segments_target = 2400;
+    traffic_on = 1;
+    wait_traffic_done(40 * segments_target);
+    report_mix();
+    if (!length_count.exists(8) || !length_count.exists(SEGMENT_BYTES) || length_count.num() != 2) begin
+      fail("mix: segments other than 8 and 48 bytes, or one of them missing");
+    end
+    report_rate("mix_gbps", 128, 2.0);
+  endtask
+
   task automatic test_backpressure();
     start(4, 4, 16);
     load_rules();
@@ -1649,6 +1708,8 @@ module rxe_tb;
       "ring_reset": test_ring_reset();
       "ring_access": test_ring_access();
       "long_segment": test_long_segment();
+      "short_segments": test_short_segments();
+      "mix_48_8": test_mix_48_8();
       "backpressure": test_backpressure();
       "verdict_full": test_verdict_full();
       "gated_latency": test_gated_latency();
