@@ -67,7 +67,7 @@
       "+test=workload +seed=1",
       "+test=one_busy +seed=2",
       "+test=idle +seed=3",
-      "+test=core_reset +seed=4",
+      "+test=core_reset,reset_first_access +seed=4",
       "+test=ring_reset +seed=5",
       "+test=ring_access +seed=6",
       "+test=long_segment,short_segments,mix_48_8 +seed=7",

@@ -448,6 +448,7 @@ module rxe_tb;
   longint last_header [8];
   bit ring_pause = 0;
   int ring_started = 0;
+  realtime ring_header_time = 0;
   int ring_in_packet;
   bit ring_in_may_ignore;
 
@@ -506,6 +507,7 @@ module rxe_tb;
         ring_in_may_ignore <= ring_current.may_ignore;
         ring_position = 1;
         ring_started++;
+        ring_header_time = $realtime;
       end else begin
         ring_in_valid <= 0;
       end
@@ -1693,6 +1695,135 @@ module rxe_tb;
     $display("after BIST: %0d verdicts checked", released);
   endtask
 
+  // One write, and a core reset released DELAY core cycles or a little more after the write's
+  // header enters the ring. The header leaves at a ring edge numbered PHASE modulo five; five ring
+  // cycles are 24 core cycles, so each phase puts the two clocks a fifth of a core cycle apart from
+  // the next. Returns whether the write was performed and the time from header to release, after
+  // checking that STATUS.DROPPED is set exactly when the write was not performed.
+  task automatic first_access_trial(int node, int delay, int phase, output bit performed, output real gap);
+    int space;
+    int address;
+    bit [63:0] data;
+    int started;
+    realtime header;
+    if (node == NODE_TOP) begin
+      space = SPACE_REGISTERS;
+      address = REGISTER_DISPATCH_ENABLE;
+      data = 64'(random.range(1, 14));
+    end else begin
+      rules.unused_location(space, address);
+      ring_write(node, space, address, random.next());
+      ring_settle();
+      data = random.next();
+    end
+
+    @(negedge clk);
+    rst_n = 0;
+    engine.core_reset();
+    engine.core_mode = DOMAIN_UNCERTAIN;
+    wait_cycles(4);
+
+    ring_pause = 1;
+    ring_write(node, space, address, data);
+    @(negedge ring_clk);
+    while ((ring_cycle + 1) % 5 != phase) begin
+      @(negedge ring_clk);
+    end
+    started = ring_started;
+    ring_pause = 0;
+    while (ring_started == started) begin
+      @(posedge ring_clk);
+    end
+    header = ring_header_time;
+    @(negedge clk);
+    while ($realtime < header + real'(delay) * clock_period) begin
+      @(negedge clk);
+    end
+    rst_n = 1;
+    gap = ($realtime - header) / clock_period;
+    ring_settle();
+    engine.core_mode = DOMAIN_RUNNING;
+
+    settle_location(node, space, address, performed);
+    expect_register(node, REGISTER_STATUS, performed ? 16'h0 : 16'h1, 16'h1,
+                    $sformatf("STATUS.DROPPED after a write released %0.2f core cycles behind its header, %s", gap,
+                              performed ? "performed" : "not performed"));
+    ring_write(node, SPACE_REGISTERS, REGISTER_STATUS, 64'h1);
+    ring_settle();
+    engine.status[node][STATUS_DROPPED] = 0;
+    engine.status_care[node][STATUS_DROPPED] = 1;
+  endtask
+
+  // A write sent long after the core reset's release is performed, and one that reaches the core
+  // while it is in reset is dropped, so across a sweep of the release time the outcome must change
+  // once. The ports do not show how many cycles the ring side takes to raise its request, so the
+  // sweep finds the change rather than aiming at it. Coarse steps of four cycles find it, then
+  // steps of a fifth of a cycle (one cycle and five clock phases) cover the last four.
+  // The request of the first dropped trial, or of the last performed one, therefore reaches the
+  // core within one cycle after the synchronized release, whichever outcome the design gives
+  // that cycle, and both trials are checked for a lost, repeated or unflagged write.
+  task automatic test_reset_first_access();
+    int nodes [2] = '{1, NODE_TOP};
+    start(4, 4, 16);
+    load_rules();
+    foreach (nodes[index]) begin
+      real gaps[$];
+      bit outcomes[$];
+      bit performed;
+      real gap;
+      int change;
+      real dropped_first;
+      real performed_last;
+
+      change = -1;
+      for (int delay = 0; delay <= 120 && change < 0; delay += 4) begin
+        first_access_trial(nodes[index], delay, 0, performed, gap);
+        gaps.push_back(gap);
+        outcomes.push_back(performed);
+        if (!performed) begin
+          change = delay;
+        end
+      end
+      if (change <= 0) begin
+        fail($sformatf("node %0d: release sweep found no change from performed to dropped (first drop at %0d)",
+                       nodes[index], change));
+        continue;
+      end
+      for (int delay = change - 4; delay <= change; delay++) begin
+        for (int phase = 0; phase < 5; phase++) begin
+          first_access_trial(nodes[index], delay, phase, performed, gap);
+          gaps.push_back(gap);
+          outcomes.push_back(performed);
+        end
+      end
+
+      dropped_first = 1.0e9;
+      performed_last = -1.0;
+      foreach (gaps[trial]) begin
+        if (outcomes[trial] && gaps[trial] > performed_last) begin
+          performed_last = gaps[trial];
+        end
+        if (!outcomes[trial] && gaps[trial] < dropped_first) begin
+          dropped_first = gaps[trial];
+        end
+      end
+      $display("node %0d: %0d trials, writes performed with the release up to %0.2f core cycles behind the header, dropped from %0.2f",
+               nodes[index], gaps.size(), performed_last, dropped_first);
+      if (performed_last >= dropped_first) begin
+        fail($sformatf("node %0d: a write was performed with a later release than one that was dropped", nodes[index]));
+      end else if (dropped_first - performed_last > 0.5) begin
+        fail($sformatf("node %0d: the sweep left %0.2f core cycles between its last performed and first dropped write",
+                       nodes[index], dropped_first - performed_last));
+      end
+    end
+
+    // scanning after the last release
+    traffic_flows = 16;
+    segments_target = 60;
+    traffic_on = 1;
+    wait_traffic_done(20000);
+  endtask
+
   // RUN
   // The sign-off bench takes twelve runs at most, so a run may name several tests, separated by
   // commas, which then run in turn, each from its own reset.
@@ -1705,6 +1836,7 @@ module rxe_tb;
       "one_busy": test_one_busy();
       "idle": test_idle();
       "core_reset": test_core_reset();
+      "reset_first_access": test_reset_first_access();
       "ring_reset": test_ring_reset();
       "ring_access": test_ring_access();
       "long_segment": test_long_segment();
