@@ -71,11 +71,11 @@
       "+test=ring_reset +seed=5",
       "+test=ring_access +seed=6",
       "+test=long_segment,short_segments,mix_48_8 +seed=7",
-      "+test=backpressure +seed=8",
-      "+test=verdict_full +seed=9",
+      "+test=backpressure,verdict_full +seed=8",
       "+test=gated_latency +seed=10",
       "+test=ingress_gaps +seed=11",
-      "+test=mbist +seed=12"
+      "+test=mbist +seed=12",
+      "+test=mbist_under_load,mbist_pulse +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

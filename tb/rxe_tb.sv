@@ -392,6 +392,7 @@ module rxe_tb;
 
   bit core_flushed = 0;
   int mbist_edges = 0;
+  bit bist_quiet = 0;                           // mbist_done and mbist_fail must stay 0
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -416,6 +417,9 @@ module rxe_tb;
         mbist_edges = mbist_en ? mbist_edges + 1 : 0;
         if (mbist_edges >= 3 && (s_tready[0] || s_tready[1])) begin
           fail($sformatf("mbist_en high for %0d edges: s0_axis_tready %b s1_axis_tready %b", mbist_edges, s_tready[0], s_tready[1]));
+        end
+        if (bist_quiet && (mbist_done || mbist_fail)) begin
+          fail($sformatf("mbist_done %b mbist_fail %b, no pass may end", mbist_done, mbist_fail));
         end
         if (egress_stalled && (!m_tvalid || m_tdata !== stalled_data || m_tuser !== stalled_user)) begin
           fail($sformatf("m_axis changed before TREADY: tvalid %b tdata %h tuser %h, held %h %h", m_tvalid, m_tdata, m_tuser,
@@ -831,6 +835,22 @@ module rxe_tb;
     ring_pause = 0;
     m_tready = 1;
     mbist_en = 0;
+    bist_quiet = 0;
+  endtask
+
+  // Segments queued at a port but not yet begun go back to their flows.
+  task automatic withdraw_queued();
+    rxe_segment segment;
+    for (int port = 0; port < 2; port++) begin
+      while (port_queue[port].size() > 0) begin
+        segment = port_queue[port].pop_back();
+        flows[segment.flow].in_flight = 0;
+        flows[segment.flow].segments--;
+        outstanding[port]--;
+        issued--;
+        length_count[segment.payload.size()]--;
+      end
+    end
   endtask
 
   task automatic start(int state_count, int class_count, int letters);
@@ -1695,6 +1715,163 @@ module rxe_tb;
     $display("after BIST: %0d verdicts checked", released);
   endtask
 
+  task automatic expect_bist_status(bit done, bit fail_bit, string what);
+    for (int node = 0; node < NODES; node++) begin
+      engine.status[node][STATUS_MBIST_DONE] = done;
+      engine.status[node][STATUS_MBIST_FAIL] = fail_bit;
+      expect_register(node, REGISTER_STATUS, done ? 16'h8 : 16'h0, node == NODE_TOP ? 16'h1FB : 16'h3FB, what);
+    end
+  endtask
+
+  // mbist_en rises with the block full of segments. Ingress must close and the pass wait until
+  // the block has drained, so every segment already taken is scanned against the tables as
+  // loaded.
+  task automatic test_mbist_under_load();
+    longint rise;
+    longint done_cycle;
+    longint last_release;
+    int held;
+    int released_at_rise;
+    start(4, 4, 16);
+    load_rules();
+    traffic_flows = 40;
+    traffic_on = 1;
+    wait_cycles(1500);
+
+    // The ports end the segments they have begun and offer no more, so mbist_en rises between
+    // segments. TREADY stays low until mbist_en falls, so a segment cut in two would wait for
+    // its last beats until after the pass.
+    traffic_on = 0;
+    ingress_pause[0] = 1;
+    ingress_pause[1] = 1;
+    withdraw_queued();
+    while (port_current[0] != null || port_current[1] != null) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    mbist_en = 1;
+    rise = cycle;
+    held = order.size();
+    released_at_rise = released;
+    engine.forget_tables();
+    $display("mbist_en raised at cycle %0d with %0d segments in the block", rise, held);
+    if (held < CONTEXTS) begin
+      fail($sformatf("only %0d segments in the block when mbist_en rose, fewer than its %0d contexts", held, CONTEXTS));
+    end
+
+    while (!mbist_done && cycle - rise < 10 * 512 + 8000) begin
+      @(posedge clk);
+    end
+    done_cycle = cycle;
+    if (!mbist_done) begin
+      fail("mbist_done never rose");
+      return;
+    end
+    if (mbist_fail) begin
+      fail("mbist_fail on fault-free macros");
+    end
+    if (released - released_at_rise != held || order.size() != 0) begin
+      fail($sformatf("%0d of the %0d segments in the block when mbist_en rose left no verdict before the end of the pass",
+                     held - (released - released_at_rise), held));
+    end else begin
+      // A pass takes at least 10 x 512 cycles, and the last verdict leaves within LATENCY_CYCLES of
+      // its last byte plus one release a cycle for every older verdict.
+      last_release = release_cycle[release_cycle.size() - 1];
+      $display("last held verdict at cycle %0d (%0d after mbist_en rose), mbist_done %0d cycles later", last_release,
+               last_release - rise, done_cycle - last_release);
+      if (done_cycle - last_release < 10 * 512 - LATENCY_CYCLES - ROB_ENTRIES) begin
+        fail($sformatf("mbist_done %0d cycles after the last held verdict left: the pass ran while segments were scanned",
+                       done_cycle - last_release));
+      end
+      if (done_cycle - last_release > 10 * 512 + 256) begin
+        fail($sformatf("mbist_done %0d cycles after the last held verdict left, more than a pass of 10 x 512 and a few",
+                       done_cycle - last_release));
+      end
+    end
+    expect_bist_status(1, 0, "STATUS after a pass begun under load");
+
+    @(negedge clk);
+    mbist_en = 0;
+    wait_cycles(4);
+    if (mbist_done || mbist_fail) begin
+      fail($sformatf("mbist_done %b mbist_fail %b after mbist_en fell", mbist_done, mbist_fail));
+    end
+    for (int node = 0; node < NODES; node++) begin
+      engine.status[node][STATUS_MBIST_DONE] = 0;
+    end
+
+    // reload and scan again
+    load_rules();
+    read_back_rules(4);
+    ingress_pause[0] = 0;
+    ingress_pause[1] = 0;
+    segments_target = issued + 300;
+    traffic_on = 1;
+    wait_traffic_done(40000);
+    $display("BIST under load: %0d held segments checked, %0d verdicts after the reload", held, released - released_at_rise - held);
+  endtask
+
+  // mbist_en is high for 1,000 cycles, a fifth of a pass. The pass must stop without done or
+  // fail, and a table access that arrives while the BIST holds the macros must not be lost.
+  task automatic test_mbist_pulse();
+    int spaces [CLUSTERS];
+    int addresses [CLUSTERS];
+    bit [63:0] values [CLUSTERS];
+    bit [63:0] value;
+    bit [63:0] care;
+    longint rise;
+    start(4, 4, 16);
+    load_rules();
+    @(negedge clk);
+    mbist_en = 1;
+    rise = cycle;
+    bist_quiet = 1;
+    engine.forget_tables();
+
+    // accesses during the pass
+    // Tables take their write in clusters 0 and 2, class maps in 1 and 3, each at a location that
+    // the traffic never reaches, so the reload leaves it as written.
+    wait_cycles(300);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      if (cluster % 2 == 0) begin
+        rules.unused_location(spaces[cluster], addresses[cluster]);
+        values[cluster] = random.next();
+      end else begin
+        spaces[cluster] = SPACE_CLASS;
+        addresses[cluster] = rules.unused_byte();
+        values[cluster] = {48'h0, 16'(random.next())};
+      end
+      ring_write(cluster, spaces[cluster], addresses[cluster], values[cluster]);
+    end
+    while (cycle - rise < 1000) begin
+      @(posedge clk);
+    end
+    if (ring_queue.size() != 0 || ring_current != null) begin
+      fail("the writes meant for the pass were still queued when mbist_en fell");
+    end
+    @(negedge clk);
+    mbist_en = 0;
+    $display("mbist_en high from cycle %0d to %0d", rise, cycle);
+
+    // reload at once
+    load_rules();
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      ring_read(cluster, spaces[cluster], addresses[cluster], value, care);
+      if (value != values[cluster]) begin
+        fail($sformatf("cluster %0d space %0d entry %0d, written while its BIST held the macros, reads %h, expected %h",
+                       cluster, spaces[cluster], addresses[cluster], value, values[cluster]));
+      end
+    end
+    read_back_rules(8);
+    expect_bist_status(0, 0, "STATUS after a pass cut short");
+
+    traffic_flows = 32;
+    segments_target = 300;
+    traffic_on = 1;
+    wait_traffic_done(40000);
+    $display("BIST pulse: %0d verdicts after the reload", released);
+  endtask
+
   // One write, and a core reset released DELAY core cycles or a little more after the write's
   // header enters the ring. The header leaves at a ring edge numbered PHASE modulo five; five ring
   // cycles are 24 core cycles, so each phase puts the two clocks a fifth of a core cycle apart from
@@ -1847,6 +2024,8 @@ module rxe_tb;
       "gated_latency": test_gated_latency();
       "ingress_gaps": test_ingress_gaps();
       "mbist": test_mbist();
+      "mbist_under_load": test_mbist_under_load();
+      "mbist_pulse": test_mbist_pulse();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
