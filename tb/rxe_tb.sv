@@ -393,6 +393,7 @@ module rxe_tb;
   bit core_flushed = 0;
   int mbist_edges = 0;
   bit bist_quiet = 0;                           // mbist_done and mbist_fail must stay 0
+  bit bist_failing = 0;                         // a macro fault is applied, so done needs fail
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -420,6 +421,9 @@ module rxe_tb;
         end
         if (bist_quiet && (mbist_done || mbist_fail)) begin
           fail($sformatf("mbist_done %b mbist_fail %b, no pass may end", mbist_done, mbist_fail));
+        end
+        if (bist_failing && mbist_done && !mbist_fail) begin
+          fail("mbist_done without mbist_fail in a pass over a faulty macro");
         end
         if (egress_stalled && (!m_tvalid || m_tdata !== stalled_data || m_tuser !== stalled_user)) begin
           fail($sformatf("m_axis changed before TREADY: tvalid %b tdata %h tuser %h, held %h %h", m_tvalid, m_tdata, m_tuser,
@@ -836,6 +840,7 @@ module rxe_tb;
     m_tready = 1;
     mbist_en = 0;
     bist_quiet = 0;
+    bist_failing = 0;
   endtask
 
   // Segments queued at a port but not yet begun go back to their flows.
@@ -2001,6 +2006,115 @@ module rxe_tb;
     wait_traffic_done(20000);
   endtask
 
+  // A pass over a faulty macro. No port can give a macro a fault, so the run needs a wrapper of the
+  // bench that applies one, and fails when the pass passes. STATUS of the top and of the failing
+  // cluster is read once a pass, at a time that steps by one ring cycle from pass to pass across
+  // the end of the pass. Each read samples STATUS in one ring cycle, at a fixed distance from the
+  // header, so the sweep samples every ring cycle around the rise of MBIST_DONE once, and a ring
+  // cycle that showed DONE without FAIL would be read.
+  task automatic test_status_fail();
+    realtime rise_time;
+    realtime length_ns;
+    realtime target;
+    longint rise;
+    bit [63:0] value;
+    bit [63:0] care;
+    int failing;
+    int nodes [2];
+    int done_reads [2] = '{0, 0};
+    int open_reads [2] = '{0, 0};
+    bit [15:0] frames[$];
+    int identifier;
+
+    start(4, 4, 16);
+    bist_failing = 1;
+    for (int node = 0; node < NODES; node++) begin
+      engine.status_care[node][9:3] = '0;
+    end
+
+    // first pass
+    @(negedge clk);
+    mbist_en = 1;
+    rise = cycle;
+    rise_time = $realtime;
+    while (!mbist_done && cycle - rise < 12000) begin
+      @(posedge clk);
+    end
+    if (!mbist_done) begin
+      mbist_en = 0;
+      fail("mbist_done never rose");
+      return;
+    end
+    if (!mbist_fail) begin
+      bist_failing = 0;
+      mbist_en = 0;
+      fail("the pass passed: this test needs a macro fault applied by a wrapper of the bench");
+      return;
+    end
+    length_ns = $realtime - rise_time;
+    $display("failing pass: mbist_done after %0d cycles", cycle - rise);
+    wait_ring(8);
+    read_register(NODE_TOP, REGISTER_STATUS, value);
+    failing = -1;
+    for (int cluster = CLUSTERS - 1; cluster >= 0; cluster--) begin
+      if (value[STATUS_FAIL_LSB + cluster]) begin
+        failing = cluster;
+      end
+    end
+    @(negedge clk);
+    mbist_en = 0;
+    wait_cycles(8);
+    if (value[4:3] != 2'b11 || failing < 0) begin
+      fail($sformatf("top STATUS %h after a failing pass, expected MBIST_DONE, MBIST_FAIL and a cluster's fail bit", value[15:0]));
+      return;
+    end
+    nodes = '{NODE_TOP, failing};
+
+    // sweep across the end of the pass
+    for (int offset = -10; offset <= 6; offset++) begin
+      @(negedge clk);
+      mbist_en = 1;
+      rise = cycle;
+      target = $realtime + length_ns + real'(offset) * RING_PERIOD;
+      while ($realtime < target) begin
+        @(posedge ring_clk);
+      end
+      foreach (nodes[index]) begin
+        frames.delete();
+        frames.push_back(make_header(nodes[index], 0, SPACE_REGISTERS, REGISTER_STATUS));
+        ring_send(frames, identifier);
+      end
+      foreach (nodes[index]) begin
+        ring_fetch(nodes[index], value, care);
+        if (value[STATUS_MBIST_DONE]) begin
+          done_reads[index]++;
+        end else begin
+          open_reads[index]++;
+        end
+        if (value[STATUS_MBIST_DONE] && !value[STATUS_MBIST_FAIL]) begin
+          fail($sformatf("node %0d STATUS %h, read %0d ring cycles from the end of the pass: MBIST_DONE without MBIST_FAIL",
+                         nodes[index], value[15:0], offset));
+        end
+        if (nodes[index] == NODE_TOP && value[STATUS_MBIST_FAIL] && value[STATUS_FAIL_LSB + failing] == 0) begin
+          fail($sformatf("top STATUS %h: MBIST_FAIL without the fail bit of cluster %0d", value[15:0], failing));
+        end
+      end
+      while (!mbist_done && cycle - rise < 12000) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      mbist_en = 0;
+      wait_cycles(8);
+    end
+    foreach (nodes[index]) begin
+      $display("node %0d: STATUS read %0d times before MBIST_DONE and %0d times after", nodes[index], open_reads[index],
+               done_reads[index]);
+      if (done_reads[index] == 0 || open_reads[index] == 0) begin
+        fail($sformatf("node %0d: the reads did not straddle the end of the pass", nodes[index]));
+      end
+    end
+  endtask
+
   // RUN
   // The sign-off bench takes twelve runs at most, so a run may name several tests, separated by
   // commas, which then run in turn, each from its own reset.
@@ -2026,6 +2140,7 @@ module rxe_tb;
       "mbist": test_mbist();
       "mbist_under_load": test_mbist_under_load();
       "mbist_pulse": test_mbist_pulse();
+      "status_fail": test_status_fail();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
