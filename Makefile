@@ -27,6 +27,7 @@ include flow/top/rules.mk
 include flow/checks.mk
 include flow/targets.mk
 include flow/latency.mk
+include flow/bist.mk
 include ci.mk
 
 FORCE:
