@@ -355,6 +355,7 @@ module rxe_tb;
       end
       entry.complete = 1;
       entry.last_cycle = cycle;
+      last_tlast_cycle = cycle;
       transitions += entry.verdict.transitions;
       guards_fired += entry.verdict.guards_fired;
       open_entry[port] = null;
@@ -393,6 +394,10 @@ module rxe_tb;
   bit core_flushed = 0;
   int mbist_edges = 0;
   bit bist_quiet = 0;                           // mbist_done and mbist_fail must stay 0
+  bit bist_ended = 0;                           // mbist_done was 1 before mbist_en fell
+  int reopen_edges = 0;                         // edges left in which TREADY must stay 0
+  int reopen_closed = 0;
+  longint last_tlast_cycle = 0;
   bit bist_failing = 0;                         // a macro fault is applied, so done needs fail
 
   always @(posedge clk) begin
@@ -415,9 +420,29 @@ module rxe_tb;
           fail($sformatf("edge %0d after core reset release: s0_axis_tready %b s1_axis_tready %b m_axis_tvalid %b",
                          core_edges, s_tready[0], s_tready[1], m_tvalid));
         end
+        // After mbist_en falls the ports reopen only once every cluster has released its
+        // macros: a first beat may be taken from edge F+5 after a pass that ended and from F+7
+        // after one that was stopped, F being the first edge that samples mbist_en low.
+        if (!mbist_en && mbist_edges > 0) begin
+          reopen_closed = bist_ended ? 5 : 7;
+          reopen_edges = reopen_closed;
+        end
+        if (reopen_edges > 0) begin
+          if (s_tready[0] || s_tready[1]) begin
+            fail($sformatf("edge F+%0d after mbist_en fell with the pass %0s: s0_axis_tready %b s1_axis_tready %b",
+                           reopen_closed - reopen_edges, reopen_closed == 5 ? "ended" : "stopped", s_tready[0], s_tready[1]));
+          end
+          reopen_edges--;
+        end
+        bist_ended = mbist_en && mbist_done;
+
+        // TREADY is 0 from edge E on, E being the first edge that samples mbist_en high, except
+        // at a port inside a segment, which keeps its TREADY until its TLAST beat is taken.
         mbist_edges = mbist_en ? mbist_edges + 1 : 0;
-        if (mbist_edges >= 3 && (s_tready[0] || s_tready[1])) begin
-          fail($sformatf("mbist_en high for %0d edges: s0_axis_tready %b s1_axis_tready %b", mbist_edges, s_tready[0], s_tready[1]));
+        for (int port = 0; port < 2; port++) begin
+          if (mbist_edges >= 2 && open_entry[port] == null && s_tready[port]) begin
+            fail($sformatf("edge E+%0d after mbist_en rose: s%0d_axis_tready 1 outside a segment", mbist_edges - 1, port));
+          end
         end
         if (bist_quiet && (mbist_done || mbist_fail)) begin
           fail($sformatf("mbist_done %b mbist_fail %b, no pass may end", mbist_done, mbist_fail));
@@ -1735,7 +1760,9 @@ module rxe_tb;
     longint rise;
     longint done_cycle;
     longint last_release;
+    bit [63:0] active;
     int held;
+    int arriving;
     int released_at_rise;
     start(4, 4, 16);
     load_rules();
@@ -1743,25 +1770,38 @@ module rxe_tb;
     traffic_on = 1;
     wait_cycles(1500);
 
-    // The ports end the segments they have begun and offer no more, so mbist_en rises between
-    // segments. TREADY stays low until mbist_en falls, so a segment cut in two would wait for
-    // its last beats until after the pass.
+    // mbist_en rises while a port is inside a segment, which it must be let finish, and while
+    // no port offers a first beat not yet taken, since the parser offers no new segment from
+    // then until the tables are loaded again.
+    while (!(open_entry[0] != null || open_entry[1] != null) || (s_tvalid[0] && open_entry[0] == null)
+           || (s_tvalid[1] && open_entry[1] == null)) begin
+      @(negedge clk);
+    end
+    mbist_en = 1;
+    rise = cycle;
     traffic_on = 0;
     ingress_pause[0] = 1;
     ingress_pause[1] = 1;
     withdraw_queued();
-    while (port_current[0] != null || port_current[1] != null) begin
-      @(posedge clk);
-    end
-    @(negedge clk);
-    mbist_en = 1;
-    rise = cycle;
+    arriving = (open_entry[0] != null) + (open_entry[1] != null);
     held = order.size();
     released_at_rise = released;
+
+    // The model scans a segment at its TLAST beat, so the tables are forgotten only after
+    // the last one.
+    while (port_current[0] != null || port_current[1] != null) begin
+      @(negedge clk);
+    end
     engine.forget_tables();
-    $display("mbist_en raised at cycle %0d with %0d segments in the block", rise, held);
+    $display("mbist_en raised at cycle %0d with %0d segments in the block, %0d of them still arriving, the last TLAST at cycle %0d",
+             rise, held, arriving, last_tlast_cycle);
     if (held < CONTEXTS) begin
       fail($sformatf("only %0d segments in the block when mbist_en rose, fewer than its %0d contexts", held, CONTEXTS));
+    end
+    wait_cycles(1000);
+    read_register(NODE_TOP, REGISTER_ACTIVE, active);
+    if (active[3:0] != 4'hF) begin
+      fail($sformatf("ACTIVE reads %h during a pass, expected every clock gate open", active[15:0]));
     end
 
     while (!mbist_done && cycle - rise < 10 * 512 + 8000) begin
@@ -1788,10 +1828,13 @@ module rxe_tb;
         fail($sformatf("mbist_done %0d cycles after the last held verdict left: the pass ran while segments were scanned",
                        done_cycle - last_release));
       end
-      if (done_cycle - last_release > 10 * 512 + 256) begin
-        fail($sformatf("mbist_done %0d cycles after the last held verdict left, more than a pass of 10 x 512 and a few",
-                       done_cycle - last_release));
-      end
+    end
+    // The drain ends within 2 x (PAYLOAD_BYTES + 8) + 16 cycles of the last TLAST handshake,
+    // and mbist_done rises 5,129 edges after the next.
+    $display("mbist_done %0d cycles after the last TLAST handshake", done_cycle - last_tlast_cycle);
+    if (done_cycle - last_tlast_cycle > 2 * (PAYLOAD_BYTES + 8) + 16 + 5130) begin
+      fail($sformatf("mbist_done %0d cycles after the last TLAST handshake, more than the drain and a pass",
+                     done_cycle - last_tlast_cycle));
     end
     expect_bist_status(1, 0, "STATUS after a pass begun under load");
 
@@ -1825,6 +1868,8 @@ module rxe_tb;
     bit [63:0] value;
     bit [63:0] care;
     longint rise;
+    bit [15:0] frames[$];
+    int identifier;
     start(4, 4, 16);
     load_rules();
     @(negedge clk);
@@ -1848,6 +1893,23 @@ module rxe_tb;
       end
       ring_write(cluster, spaces[cluster], addresses[cluster], values[cluster]);
     end
+
+    // Each write waits in its node with STATUS.PENDING set, and the gates stay open. The
+    // reads go out together so that all of them fall within the pass.
+    for (int node = 0; node <= NODE_TOP; node++) begin
+      frames.delete();
+      frames.push_back(make_header(node, 0, SPACE_REGISTERS, node == NODE_TOP ? REGISTER_ACTIVE : REGISTER_STATUS));
+      ring_send(frames, identifier);
+    end
+    for (int node = 0; node <= NODE_TOP; node++) begin
+      ring_fetch(node, value, care);
+      if (node == NODE_TOP && value[3:0] != 4'hF) begin
+        fail($sformatf("ACTIVE reads %h during a pass, expected every clock gate open", value[15:0]));
+      end
+      if (node != NODE_TOP && !value[STATUS_PENDING]) begin
+        fail($sformatf("cluster %0d STATUS reads %h during a pass, with a write waiting and PENDING clear", node, value[15:0]));
+      end
+    end
     while (cycle - rise < 1000) begin
       @(posedge clk);
     end
@@ -1869,6 +1931,9 @@ module rxe_tb;
     end
     read_back_rules(8);
     expect_bist_status(0, 0, "STATUS after a pass cut short");
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      expect_register(cluster, REGISTER_STATUS, 16'h0, 16'h4, "STATUS.PENDING once the reload is done");
+    end
 
     traffic_flows = 32;
     segments_target = 300;
@@ -2095,8 +2160,11 @@ module rxe_tb;
           fail($sformatf("node %0d STATUS %h, read %0d ring cycles from the end of the pass: MBIST_DONE without MBIST_FAIL",
                          nodes[index], value[15:0], offset));
         end
-        if (nodes[index] == NODE_TOP && value[STATUS_MBIST_FAIL] && value[STATUS_FAIL_LSB + failing] == 0) begin
-          fail($sformatf("top STATUS %h: MBIST_FAIL without the fail bit of cluster %0d", value[15:0], failing));
+        if (nodes[index] == NODE_TOP && value[STATUS_MBIST_DONE] && value[STATUS_FAIL_LSB + failing] == 0) begin
+          fail($sformatf("top STATUS %h: MBIST_DONE without the fail bit of cluster %0d", value[15:0], failing));
+        end
+        if (nodes[index] != NODE_TOP && value[STATUS_MBIST_DONE] && value[9:STATUS_FAIL_LSB] == 0) begin
+          fail($sformatf("cluster %0d STATUS %h: MBIST_DONE without a macro's fail bit", failing, value[15:0]));
         end
       end
       while (!mbist_done && cycle - rise < 12000) begin
