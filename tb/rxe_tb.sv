@@ -1947,7 +1947,8 @@ module rxe_tb;
   // cycles are 24 core cycles, so each phase puts the two clocks a fifth of a core cycle apart from
   // the next. Returns whether the write was performed and the time from header to release, after
   // checking that STATUS.DROPPED is set exactly when the write was not performed.
-  task automatic first_access_trial(int node, int delay, int phase, output bit performed, output real gap);
+  task automatic first_access_trial(int node, int delay, int phase, output bit performed, output real gap,
+                                    output realtime last_frame, output realtime release_edge);
     int space;
     int address;
     bit [63:0] data;
@@ -1988,6 +1989,8 @@ module rxe_tb;
     end
     rst_n = 1;
     gap = ($realtime - header) / clock_period;
+    last_frame = header + real'(space == SPACE_REGISTERS ? 2 : 5) * RING_PERIOD;
+    release_edge = $realtime + 1.5 * clock_period;
     ring_settle();
     engine.core_mode = DOMAIN_RUNNING;
 
@@ -2001,32 +2004,61 @@ module rxe_tb;
     engine.status_care[node][STATUS_DROPPED] = 1;
   endtask
 
-  // A write sent long after the core reset's release is performed, and one that reaches the core
-  // while it is in reset is dropped, so across a sweep of the release time the outcome must change
-  // once. The ports do not show how many cycles the ring side takes to raise its request, so the
-  // sweep finds the change rather than aiming at it. Coarse steps of four cycles find it, then
-  // steps of a fifth of a cycle (one cycle and five clock phases) cover the last four.
-  // The request of the first dropped trial, or of the last performed one, therefore reaches the
-  // core within one cycle after the synchronized release, whichever outcome the design gives
-  // that cycle, and both trials are checked for a lost, repeated or unflagged write.
+  // A write whose last frame reaches its node at or after the core reset's synchronized release
+  // must be performed, and one whose last frame came more than two ring cycles before it must be
+  // dropped with STATUS.DROPPED set. The ports show when the last frame enters the ring but not
+  // which stage of the ring holds the node, so a trial is held to these rules only where they
+  // apply at every one of the RING_LATENCY stages. Between them either outcome is allowed, with
+  // DROPPED set exactly when the write was not performed, and the outcome must change once
+  // across the sweep. Coarse steps of four cycles find the change, then steps of a fifth of a
+  // cycle (one cycle and five clock phases) cover the last four, so the request of the first
+  // dropped trial, or of the last performed one, reaches the core within one cycle after the
+  // synchronized release.
+  real trial_gaps[$];
+  bit trial_outcomes[$];
+  int must_perform;
+  int must_drop;
+
+  task automatic release_trial(int node, int delay, int phase, output bit performed);
+    real gap;
+    realtime last_frame;
+    realtime release_edge;
+    first_access_trial(node, delay, phase, performed, gap, last_frame, release_edge);
+    trial_gaps.push_back(gap);
+    trial_outcomes.push_back(performed);
+    if (last_frame >= release_edge) begin
+      must_perform++;
+      if (!performed) begin
+        fail($sformatf("node %0d: write not performed, its last frame entered the ring %0.1f ns after the synchronized release",
+                       node, last_frame - release_edge));
+      end
+    end
+    if (last_frame + real'(RING_LATENCY - 1) * RING_PERIOD < release_edge - 2.0 * RING_PERIOD) begin
+      must_drop++;
+      if (performed) begin
+        fail($sformatf("node %0d: write performed, its last frame left the ring %0.1f ns before the synchronized release",
+                       node, release_edge - last_frame - real'(RING_LATENCY - 1) * RING_PERIOD));
+      end
+    end
+  endtask
+
   task automatic test_reset_first_access();
     int nodes [2] = '{1, NODE_TOP};
     start(4, 4, 16);
     load_rules();
     foreach (nodes[index]) begin
-      real gaps[$];
-      bit outcomes[$];
       bit performed;
-      real gap;
       int change;
       real dropped_first;
       real performed_last;
 
+      trial_gaps.delete();
+      trial_outcomes.delete();
+      must_perform = 0;
+      must_drop = 0;
       change = -1;
       for (int delay = 0; delay <= 120 && change < 0; delay += 4) begin
-        first_access_trial(nodes[index], delay, 0, performed, gap);
-        gaps.push_back(gap);
-        outcomes.push_back(performed);
+        release_trial(nodes[index], delay, 0, performed);
         if (!performed) begin
           change = delay;
         end
@@ -2038,29 +2070,33 @@ module rxe_tb;
       end
       for (int delay = change - 4; delay <= change; delay++) begin
         for (int phase = 0; phase < 5; phase++) begin
-          first_access_trial(nodes[index], delay, phase, performed, gap);
-          gaps.push_back(gap);
-          outcomes.push_back(performed);
+          release_trial(nodes[index], delay, phase, performed);
         end
       end
+      release_trial(nodes[index], change + 28, 0, performed);
+      release_trial(nodes[index], change + 60, 0, performed);
 
       dropped_first = 1.0e9;
       performed_last = -1.0;
-      foreach (gaps[trial]) begin
-        if (outcomes[trial] && gaps[trial] > performed_last) begin
-          performed_last = gaps[trial];
+      foreach (trial_gaps[trial]) begin
+        if (trial_outcomes[trial] && trial_gaps[trial] > performed_last) begin
+          performed_last = trial_gaps[trial];
         end
-        if (!outcomes[trial] && gaps[trial] < dropped_first) begin
-          dropped_first = gaps[trial];
+        if (!trial_outcomes[trial] && trial_gaps[trial] < dropped_first) begin
+          dropped_first = trial_gaps[trial];
         end
       end
-      $display("node %0d: %0d trials, writes performed with the release up to %0.2f core cycles behind the header, dropped from %0.2f",
-               nodes[index], gaps.size(), performed_last, dropped_first);
+      $display("node %0d: %0d trials (%0d held to be performed, %0d to be dropped), performed with the release up to %0.2f core cycles behind the header, dropped from %0.2f",
+               nodes[index], trial_gaps.size(), must_perform, must_drop, performed_last, dropped_first);
       if (performed_last >= dropped_first) begin
         fail($sformatf("node %0d: a write was performed with a later release than one that was dropped", nodes[index]));
       end else if (dropped_first - performed_last > 0.5) begin
         fail($sformatf("node %0d: the sweep left %0.2f core cycles between its last performed and first dropped write",
                        nodes[index], dropped_first - performed_last));
+      end
+      if (must_perform == 0 || must_drop == 0) begin
+        fail($sformatf("node %0d: no trial fell where the outcome is fixed (%0d performed, %0d dropped)", nodes[index],
+                       must_perform, must_drop));
       end
     end
 
