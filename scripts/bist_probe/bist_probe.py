@@ -17,6 +17,8 @@ WRAPPER_TOP = 'rxe_bist_probe_tb'
 # of the run that lists the BIST test.
 HOLD_TESTS = ['mbist_under_load', 'mbist_pulse']
 STATUS_TEST = 'status_fail'
+STOP_TEST = 'mbist_pulse'
+STOP_RELEASE_EDGES = 4
 SEED_TEST = 'mbist'
 
 
@@ -94,6 +96,13 @@ def main():
                   f'TREADY first high at {times[2]}')
             if not passed or held[0] == 0 or held[1] != 0 or held[2] != 0:
                 failed.append(name)
+
+            # A stopped pass releases every macro by edge F+4, F being the first edge that
+            # samples mbist_en low.
+            if name == STOP_TEST and not 0 <= times[1] - times[0] <= STOP_RELEASE_EDGES:
+                print(f'{name}: macros held {times[1] - times[0]} edges after mbist_en fell, '
+                      f'at most {STOP_RELEASE_EDGES} allowed')
+                failed.append(name)
         else:
             for line in re.findall(r'^(node \d+: STATUS read .*|failing pass: .*)$', text, re.M):
                 print(f'{name}: {line}')
@@ -101,6 +110,7 @@ def main():
             if not passed or lag[0] < 0 or (lag[1] > 0 and lag[2] == 0):
                 failed.append(name)
 
+    failed = sorted(set(failed))
     ok = not failed
     print(f'bist_probe: {len(cases)} runs, {"failed: " + " ".join(failed) if failed else "all passed"}: '
           f'{"PASS" if ok else "FAIL"}')
