@@ -28,6 +28,7 @@ include flow/checks.mk
 include flow/targets.mk
 include flow/power.mk
 include flow/latency.mk
+include flow/bist.mk
 include ci.mk
 
 FORCE:

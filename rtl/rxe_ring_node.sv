@@ -17,6 +17,7 @@ module rxe_ring_node (
   input  logic mbist_done,
   input  logic mbist_fail,
   input  logic [4:0] fail_flags,
+  input  logic command_hold,
   output logic command_valid,
   output logic command_write,
   output logic [2:0] command_space,
@@ -39,6 +40,7 @@ module rxe_ring_node (
 
   // BIST STATUS
   logic [6:0] bist_status;
+  logic done_seen_q;
 
   rxe_sync #(
     .WIDTH(7)
@@ -48,6 +50,17 @@ module rxe_ring_node (
     .d({fail_flags, mbist_fail, mbist_done}),
     .q(bist_status)
   );
+
+  // DONE and the fail bits change on one core edge but cross in separate flops, which
+  // can resolve a ring cycle apart, so DONE shows only after a cycle in which the
+  // others have settled.
+  always_ff @(posedge ring_clock or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      done_seen_q <= 1'b0;
+    end else begin
+      done_seen_q <= bist_status[0];
+    end
+  end
 
   // BRIDGE
   logic fill_enable;
@@ -65,10 +78,11 @@ module rxe_ring_node (
     .frame_data(ring_in_data),
     .fill_enable(fill_enable),
     .fill_data(fill_data),
-    .status_upper({6'd0, bist_status}),
+    .status_upper({6'd0, bist_status[6:1], bist_status[0] && done_seen_q}),
     .pending(wake),
     .clk(clk),
     .rst_n(rst_n),
+    .command_hold(command_hold),
     .command_valid(command_valid),
     .command_write(command_write),
     .command_space(command_space),

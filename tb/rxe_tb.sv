@@ -232,6 +232,8 @@ module rxe_tb;
   int length_min = 16;
   int length_max = SEGMENT_BYTES;
   int short_percent = 0;
+  int long_percent = 0;
+  int long_length = 0;
   int outstanding_limit = 0;
   int segments_target = 0;
   bit port_enable [2] = '{1, 1};
@@ -282,6 +284,8 @@ module rxe_tb;
           if (flow != null) begin
             if (short_percent > 0 && random.chance(short_percent)) begin
               send_segment(port, flow, random.range(1, 4));
+            end else if (long_percent > 0 && random.chance(long_percent)) begin
+              send_segment(port, flow, long_length);
             end else begin
               send_segment(port, flow, random.range(length_min, length_max));
             end
@@ -351,6 +355,7 @@ module rxe_tb;
       end
       entry.complete = 1;
       entry.last_cycle = cycle;
+      last_tlast_cycle = cycle;
       transitions += entry.verdict.transitions;
       guards_fired += entry.verdict.guards_fired;
       open_entry[port] = null;
@@ -388,6 +393,12 @@ module rxe_tb;
 
   bit core_flushed = 0;
   int mbist_edges = 0;
+  bit bist_quiet = 0;                           // mbist_done and mbist_fail must stay 0
+  bit bist_ended = 0;                           // mbist_done was 1 before mbist_en fell
+  int reopen_edges = 0;                         // edges left in which TREADY must stay 0
+  int reopen_closed = 0;
+  longint last_tlast_cycle = 0;
+  bit bist_failing = 0;                         // a macro fault is applied, so done needs fail
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -409,9 +420,35 @@ module rxe_tb;
           fail($sformatf("edge %0d after core reset release: s0_axis_tready %b s1_axis_tready %b m_axis_tvalid %b",
                          core_edges, s_tready[0], s_tready[1], m_tvalid));
         end
+        // After mbist_en falls the ports reopen only once every cluster has released its
+        // macros: a first beat may be taken from edge F+5 after a pass that ended and from F+7
+        // after one that was stopped, F being the first edge that samples mbist_en low.
+        if (!mbist_en && mbist_edges > 0) begin
+          reopen_closed = bist_ended ? 5 : 7;
+          reopen_edges = reopen_closed;
+        end
+        if (reopen_edges > 0) begin
+          if (s_tready[0] || s_tready[1]) begin
+            fail($sformatf("edge F+%0d after mbist_en fell with the pass %0s: s0_axis_tready %b s1_axis_tready %b",
+                           reopen_closed - reopen_edges, reopen_closed == 5 ? "ended" : "stopped", s_tready[0], s_tready[1]));
+          end
+          reopen_edges--;
+        end
+        bist_ended = mbist_en && mbist_done;
+
+        // TREADY is 0 from edge E on, E being the first edge that samples mbist_en high, except
+        // at a port inside a segment, which keeps its TREADY until its TLAST beat is taken.
         mbist_edges = mbist_en ? mbist_edges + 1 : 0;
-        if (mbist_edges >= 3 && (s_tready[0] || s_tready[1])) begin
-          fail($sformatf("mbist_en high for %0d edges: s0_axis_tready %b s1_axis_tready %b", mbist_edges, s_tready[0], s_tready[1]));
+        for (int port = 0; port < 2; port++) begin
+          if (mbist_edges >= 2 && open_entry[port] == null && s_tready[port]) begin
+            fail($sformatf("edge E+%0d after mbist_en rose: s%0d_axis_tready 1 outside a segment", mbist_edges - 1, port));
+          end
+        end
+        if (bist_quiet && (mbist_done || mbist_fail)) begin
+          fail($sformatf("mbist_done %b mbist_fail %b, no pass may end", mbist_done, mbist_fail));
+        end
+        if (bist_failing && mbist_done && !mbist_fail) begin
+          fail("mbist_done without mbist_fail in a pass over a faulty macro");
         end
         if (egress_stalled && (!m_tvalid || m_tdata !== stalled_data || m_tuser !== stalled_user)) begin
           fail($sformatf("m_axis changed before TREADY: tvalid %b tdata %h tuser %h, held %h %h", m_tvalid, m_tdata, m_tuser,
@@ -444,6 +481,7 @@ module rxe_tb;
   longint last_header [8];
   bit ring_pause = 0;
   int ring_started = 0;
+  realtime ring_header_time = 0;
   int ring_in_packet;
   bit ring_in_may_ignore;
 
@@ -502,6 +540,7 @@ module rxe_tb;
         ring_in_may_ignore <= ring_current.may_ignore;
         ring_position = 1;
         ring_started++;
+        ring_header_time = $realtime;
       end else begin
         ring_in_valid <= 0;
       end
@@ -792,7 +831,60 @@ module rxe_tb;
     fail($sformatf("ACTIVE reads %h with no traffic", active));
   endtask
 
+  // A run may take several tests in turn, so each test starts from the settings and counts that
+  // the bench declares.
+  task automatic clear_bench();
+    traffic_on = 0;
+    traffic_flows = 32;
+    length_min = 16;
+    length_max = SEGMENT_BYTES;
+    short_percent = 0;
+    long_percent = 0;
+    long_length = 0;
+    outstanding_limit = 0;
+    segments_target = 0;
+    port_enable = '{1, 1};
+    issued = 0;
+    released = 0;
+    outstanding = '{0, 0};
+    next_flow = 0;
+    length_count.delete();
+    keep_through_reset = 0;
+    gap_percent = 0;
+    gap_port = '{1, 1};
+    gap_length = 0;
+    between_gap = 0;
+    port_queue[0].delete();
+    port_queue[1].delete();
+    release_cycle.delete();
+    release_bytes.delete();
+    transitions = 0;
+    guards_fired = 0;
+    flows.delete();
+    ring_pause = 0;
+    m_tready = 1;
+    mbist_en = 0;
+    bist_quiet = 0;
+    bist_failing = 0;
+  endtask
+
+  // Segments queued at a port but not yet begun go back to their flows.
+  task automatic withdraw_queued();
+    rxe_segment segment;
+    for (int port = 0; port < 2; port++) begin
+      while (port_queue[port].size() > 0) begin
+        segment = port_queue[port].pop_back();
+        flows[segment.flow].in_flight = 0;
+        flows[segment.flow].segments--;
+        outstanding[port]--;
+        issued--;
+        length_count[segment.payload.size()]--;
+      end
+    end
+  endtask
+
   task automatic start(int state_count, int class_count, int letters);
+    clear_bench();
     random = new(seed);
     engine = new();
     order = new();
@@ -829,7 +921,7 @@ module rxe_tb;
   // The rate is the least-squares slope of bytes released against time over the window. Verdicts
   // leave in bursts behind long segments, so a ratio of two release events would lean on where
   // the window happens to start and end.
-  task automatic report_throughput(int warm);
+  task automatic measure_rate(int warm, output real rate, output longint from_cycle, output longint to_cycle);
     longint bytes;
     int first;
     int last;
@@ -839,8 +931,10 @@ module rxe_tb;
     real covariance;
     real variance;
     real total;
-    real rate;
     real peak;
+    rate = 0.0;
+    from_cycle = 0;
+    to_cycle = 0;
     if (release_cycle.size() < 2 * warm + 2) begin
       fail($sformatf("too few verdicts (%0d) for a steady-state window", release_cycle.size()));
       return;
@@ -870,16 +964,43 @@ module rxe_tb;
     end
     rate = covariance / variance * 8.0 / clock_period;
     peak = 4.0 * 8.0 / clock_period;
+    from_cycle = release_cycle[first];
+    to_cycle = release_cycle[last];
 
     $display("window: verdicts %0d to %0d of %0d (the first and last %0d left out as fill and drain), cycles %0d to %0d, %0d bytes",
-             first, last, release_cycle.size(), warm, release_cycle[first], release_cycle[last], bytes);
+             first, last, release_cycle.size(), warm, from_cycle, to_cycle, bytes);
     $display("rate: slope of bytes released against time over the window, %0.3f bytes a cycle of the 4 that four clusters scan",
              covariance / variance);
-    $display("FIGURE %s_from_ns %0.1f", test_name, real'(release_cycle[first]) * clock_period);
-    $display("FIGURE %s_to_ns %0.1f", test_name, real'(release_cycle[last]) * clock_period);
-    $display("FIGURE scan_gbps %0.4f", rate);
     if (rate > peak * 1.001) begin
       fail($sformatf("scan rate %0.4f Gb/s above the %0.4f Gb/s that four bytes a cycle give", rate, peak));
+    end
+  endtask
+
+  task automatic report_throughput(int warm);
+    real rate;
+    longint from_cycle;
+    longint to_cycle;
+    measure_rate(warm, rate, from_cycle, to_cycle);
+    if (to_cycle == 0) begin
+      return;
+    end
+    $display("FIGURE %s_from_ns %0.1f", test_name, real'(from_cycle) * clock_period);
+    $display("FIGURE %s_to_ns %0.1f", test_name, real'(to_cycle) * clock_period);
+    $display("FIGURE scan_gbps %0.4f", rate);
+  endtask
+
+  // Prints the rate as FIGURE NAME and fails below the floor.
+  task automatic report_rate(string figure, int warm, real floor_gbps);
+    real rate;
+    longint from_cycle;
+    longint to_cycle;
+    measure_rate(warm, rate, from_cycle, to_cycle);
+    if (to_cycle == 0) begin
+      return;
+    end
+    $display("FIGURE %s %0.4f", figure, rate);
+    if (rate < floor_gbps) begin
+      fail($sformatf("%s: %0.4f Gb/s over the steady window, below %0.3f Gb/s", figure, rate, floor_gbps));
     end
   endtask
 
@@ -922,35 +1043,52 @@ module rxe_tb;
     end
   endtask
 
+  // Cluster 0 alone takes segments, with enough flows that both of its contexts always hold a
+  // queued segment, so it scans at its line rate while the other clusters stay gated.
   task automatic test_one_busy();
     bit [63:0] active;
     int busy_reads;
+    real rate;
+    real line_rate;
+    longint from_cycle;
+    longint to_cycle;
     start(4, 4, 16);
     load_rules();
+    ring_write(NODE_TOP, SPACE_REGISTERS, REGISTER_DISPATCH_ENABLE, 64'h1);
+    ring_settle();
     wait_gates_closed(20, active);
-    traffic_flows = 8;
+    traffic_flows = 16;
     length_min = 16;
     length_max = SEGMENT_BYTES;
-    outstanding_limit = 1;
-    segments_target = 160;
+    segments_target = 480;
     traffic_on = 1;
-    $display("FIGURE one_busy_from_ns %0.1f", $realtime);
     busy_reads = 0;
     while (issued < segments_target) begin
       read_register(NODE_TOP, REGISTER_ACTIVE, active);
       if (active[3:1] != 0) begin
-        fail($sformatf("light traffic: ACTIVE reads %h, clusters other than 0 have their gates open", active));
+        fail($sformatf("one cluster busy: ACTIVE reads %h, clusters other than 0 have their gates open", active));
       end
       if (active[0]) begin
         busy_reads++;
       end
     end
-    $display("FIGURE one_busy_to_ns %0.1f", $realtime);
-    wait_traffic_done(20000);
+    wait_traffic_done(40000);
     if (busy_reads == 0) begin
-      fail("light traffic: ACTIVE never showed cluster 0 working");
+      fail("one cluster busy: ACTIVE never showed cluster 0 working");
     end
-    $display("light traffic: %0d segments, cluster 0 seen working in %0d reads of ACTIVE", released, busy_reads);
+    $display("one cluster busy: %0d segments, cluster 0 seen working in %0d reads of ACTIVE", released, busy_reads);
+
+    measure_rate(32, rate, from_cycle, to_cycle);
+    if (to_cycle == 0) begin
+      return;
+    end
+    line_rate = 8.0 / clock_period;
+    $display("FIGURE one_busy_from_ns %0.1f", real'(from_cycle) * clock_period);
+    $display("FIGURE one_busy_to_ns %0.1f", real'(to_cycle) * clock_period);
+    $display("FIGURE one_busy_gbps %0.4f", rate);
+    if (rate < 0.9 * line_rate) begin
+      fail($sformatf("one cluster busy: cluster 0 scans %0.4f Gb/s, below 0.9 of its %0.4f Gb/s line rate", rate, line_rate));
+    end
   endtask
 
   task automatic test_idle();
@@ -1361,6 +1499,44 @@ module rxe_tb;
     $display("FIGURE long_segment_gbps %0.3f", rate);
   endtask
 
+  // Every segment is one beat, so the ports and the dispatch pipeline limit the rate rather
+  // than the clusters.
+  task automatic test_short_segments();
+    start(4, 4, 16);
+    load_rules();
+    traffic_flows = 40;
+    length_min = 4;
+    length_max = 4;
+    segments_target = 3000;
+    traffic_on = 1;
+    wait_traffic_done(40 * segments_target);
+    report_mix();
+    foreach (length_count[length]) begin
+      if (length != 4) begin
+        fail($sformatf("short segments: %0d segments of %0d bytes", length_count[length], length));
+      end
+    end
+    report_rate("short_gbps", 128, 2.0);
+  endtask
+
+  task automatic test_mix_48_8();
+    start(4, 4, 16);
+    load_rules();
+    traffic_flows = 40;
+    length_min = 8;
+    length_max = 8;
+    long_percent = 25;
+    long_length = SEGMENT_BYTES;
+    segments_target = 2400;
+    traffic_on = 1;
+    wait_traffic_done(40 * segments_target);
+    report_mix();
+    if (!length_count.exists(8) || !length_count.exists(SEGMENT_BYTES) || length_count.num() != 2) begin
+      fail("mix: segments other than 8 and 48 bytes, or one of them missing");
+    end
+    report_rate("mix_gbps", 128, 2.0);
+  endtask
+
   task automatic test_backpressure();
     start(4, 4, 16);
     load_rules();
@@ -1569,35 +1745,539 @@ module rxe_tb;
     $display("after BIST: %0d verdicts checked", released);
   endtask
 
-  // RUN
-  initial begin
+  task automatic expect_bist_status(bit done, bit fail_bit, string what);
+    for (int node = 0; node < NODES; node++) begin
+      engine.status[node][STATUS_MBIST_DONE] = done;
+      engine.status[node][STATUS_MBIST_FAIL] = fail_bit;
+      expect_register(node, REGISTER_STATUS, done ? 16'h8 : 16'h0, node == NODE_TOP ? 16'h1FB : 16'h3FB, what);
+    end
+  endtask
+
+  // mbist_en rises with the block full of segments. Ingress must close and the pass wait until
+  // the block has drained, so every segment already taken is scanned against the tables as
+  // loaded.
+  task automatic test_mbist_under_load();
+    longint rise;
+    longint done_cycle;
+    longint last_release;
     bit [63:0] active;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    ring_trace = $test$plusargs("trace");
-    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, clock_period);
-    case (test_name)
+    int held;
+    int arriving;
+    int released_at_rise;
+    start(4, 4, 16);
+    load_rules();
+    traffic_flows = 40;
+    traffic_on = 1;
+    wait_cycles(1500);
+
+    // mbist_en rises while a port is inside a segment, which it must be let finish, and while
+    // no port offers a first beat not yet taken, since the parser offers no new segment from
+    // then until the tables are loaded again.
+    while (!(open_entry[0] != null || open_entry[1] != null) || (s_tvalid[0] && open_entry[0] == null)
+           || (s_tvalid[1] && open_entry[1] == null)) begin
+      @(negedge clk);
+    end
+    mbist_en = 1;
+    rise = cycle;
+    traffic_on = 0;
+    ingress_pause[0] = 1;
+    ingress_pause[1] = 1;
+    withdraw_queued();
+    arriving = (open_entry[0] != null) + (open_entry[1] != null);
+    held = order.size();
+    released_at_rise = released;
+
+    // The model scans a segment at its TLAST beat, so the tables are forgotten only after
+    // the last one.
+    while (port_current[0] != null || port_current[1] != null) begin
+      @(negedge clk);
+    end
+    engine.forget_tables();
+    $display("mbist_en raised at cycle %0d with %0d segments in the block, %0d of them still arriving, the last TLAST at cycle %0d",
+             rise, held, arriving, last_tlast_cycle);
+    if (held < CONTEXTS) begin
+      fail($sformatf("only %0d segments in the block when mbist_en rose, fewer than its %0d contexts", held, CONTEXTS));
+    end
+    wait_cycles(1000);
+    read_register(NODE_TOP, REGISTER_ACTIVE, active);
+    if (active[3:0] != 4'hF) begin
+      fail($sformatf("ACTIVE reads %h during a pass, expected every clock gate open", active[15:0]));
+    end
+
+    while (!mbist_done && cycle - rise < 10 * 512 + 8000) begin
+      @(posedge clk);
+    end
+    done_cycle = cycle;
+    if (!mbist_done) begin
+      fail("mbist_done never rose");
+      return;
+    end
+    if (mbist_fail) begin
+      fail("mbist_fail on fault-free macros");
+    end
+    if (released - released_at_rise != held || order.size() != 0) begin
+      fail($sformatf("%0d of the %0d segments in the block when mbist_en rose left no verdict before the end of the pass",
+                     held - (released - released_at_rise), held));
+    end else begin
+      // A pass takes at least 10 x 512 cycles, and the last verdict leaves within LATENCY_CYCLES of
+      // its last byte plus one release a cycle for every older verdict.
+      last_release = release_cycle[release_cycle.size() - 1];
+      $display("last held verdict at cycle %0d (%0d after mbist_en rose), mbist_done %0d cycles later", last_release,
+               last_release - rise, done_cycle - last_release);
+      if (done_cycle - last_release < 10 * 512 - LATENCY_CYCLES - ROB_ENTRIES) begin
+        fail($sformatf("mbist_done %0d cycles after the last held verdict left: the pass ran while segments were scanned",
+                       done_cycle - last_release));
+      end
+    end
+    // The drain ends within 2 x (PAYLOAD_BYTES + 8) + 16 cycles of the last TLAST handshake,
+    // and mbist_done rises 5,129 edges after the next.
+    $display("mbist_done %0d cycles after the last TLAST handshake", done_cycle - last_tlast_cycle);
+    if (done_cycle - last_tlast_cycle > 2 * (PAYLOAD_BYTES + 8) + 16 + 5130) begin
+      fail($sformatf("mbist_done %0d cycles after the last TLAST handshake, more than the drain and a pass",
+                     done_cycle - last_tlast_cycle));
+    end
+    expect_bist_status(1, 0, "STATUS after a pass begun under load");
+
+    @(negedge clk);
+    mbist_en = 0;
+    wait_cycles(4);
+    if (mbist_done || mbist_fail) begin
+      fail($sformatf("mbist_done %b mbist_fail %b after mbist_en fell", mbist_done, mbist_fail));
+    end
+    for (int node = 0; node < NODES; node++) begin
+      engine.status[node][STATUS_MBIST_DONE] = 0;
+    end
+
+    // reload and scan again
+    load_rules();
+    read_back_rules(4);
+    ingress_pause[0] = 0;
+    ingress_pause[1] = 0;
+    segments_target = issued + 300;
+    traffic_on = 1;
+    wait_traffic_done(40000);
+    $display("BIST under load: %0d held segments checked, %0d verdicts after the reload", held, released - released_at_rise - held);
+  endtask
+
+  // mbist_en is high for 1,000 cycles, a fifth of a pass. The pass must stop without done or
+  // fail, and a table access that arrives while the BIST holds the macros must not be lost.
+  task automatic test_mbist_pulse();
+    int spaces [CLUSTERS];
+    int addresses [CLUSTERS];
+    bit [63:0] values [CLUSTERS];
+    bit [63:0] value;
+    bit [63:0] care;
+    longint rise;
+    bit [15:0] frames[$];
+    int identifier;
+    start(4, 4, 16);
+    load_rules();
+    @(negedge clk);
+    mbist_en = 1;
+    rise = cycle;
+    bist_quiet = 1;
+    engine.forget_tables();
+
+    // accesses during the pass
+    // Tables take their write in clusters 0 and 2, class maps in 1 and 3, each at a location that
+    // the traffic never reaches, so the reload leaves it as written.
+    wait_cycles(300);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      if (cluster % 2 == 0) begin
+        rules.unused_location(spaces[cluster], addresses[cluster]);
+        values[cluster] = random.next();
+      end else begin
+        spaces[cluster] = SPACE_CLASS;
+        addresses[cluster] = rules.unused_byte();
+        values[cluster] = {48'h0, 16'(random.next())};
+      end
+      ring_write(cluster, spaces[cluster], addresses[cluster], values[cluster]);
+    end
+
+    // Each write waits in its node with STATUS.PENDING set, and the gates stay open. The
+    // reads go out together so that all of them fall within the pass.
+    for (int node = 0; node <= NODE_TOP; node++) begin
+      frames.delete();
+      frames.push_back(make_header(node, 0, SPACE_REGISTERS, node == NODE_TOP ? REGISTER_ACTIVE : REGISTER_STATUS));
+      ring_send(frames, identifier);
+    end
+    for (int node = 0; node <= NODE_TOP; node++) begin
+      ring_fetch(node, value, care);
+      if (node == NODE_TOP && value[3:0] != 4'hF) begin
+        fail($sformatf("ACTIVE reads %h during a pass, expected every clock gate open", value[15:0]));
+      end
+      if (node != NODE_TOP && !value[STATUS_PENDING]) begin
+        fail($sformatf("cluster %0d STATUS reads %h during a pass, with a write waiting and PENDING clear", node, value[15:0]));
+      end
+    end
+    while (cycle - rise < 1000) begin
+      @(posedge clk);
+    end
+    if (ring_queue.size() != 0 || ring_current != null) begin
+      fail("the writes meant for the pass were still queued when mbist_en fell");
+    end
+    @(negedge clk);
+    mbist_en = 0;
+    $display("mbist_en high from cycle %0d to %0d", rise, cycle);
+
+    // reload at once
+    load_rules();
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      ring_read(cluster, spaces[cluster], addresses[cluster], value, care);
+      if (value != values[cluster]) begin
+        fail($sformatf("cluster %0d space %0d entry %0d, written while its BIST held the macros, reads %h, expected %h",
+                       cluster, spaces[cluster], addresses[cluster], value, values[cluster]));
+      end
+    end
+    read_back_rules(8);
+    expect_bist_status(0, 0, "STATUS after a pass cut short");
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      expect_register(cluster, REGISTER_STATUS, 16'h0, 16'h4, "STATUS.PENDING once the reload is done");
+    end
+
+    traffic_flows = 32;
+    segments_target = 300;
+    traffic_on = 1;
+    wait_traffic_done(40000);
+    $display("BIST pulse: %0d verdicts after the reload", released);
+  endtask
+
+  // One write, and a core reset released DELAY core cycles or a little more after the write's
+  // header enters the ring. The header leaves at a ring edge numbered PHASE modulo five; five ring
+  // cycles are 24 core cycles, so each phase puts the two clocks a fifth of a core cycle apart from
+  // the next. Returns whether the write was performed and the time from header to release, after
+  // checking that STATUS.DROPPED is set exactly when the write was not performed.
+  task automatic first_access_trial(int node, int delay, int phase, output bit performed, output real gap,
+                                    output realtime last_frame, output realtime release_edge);
+    int space;
+    int address;
+    bit [63:0] data;
+    int started;
+    realtime header;
+    if (node == NODE_TOP) begin
+      space = SPACE_REGISTERS;
+      address = REGISTER_DISPATCH_ENABLE;
+      data = 64'(random.range(1, 14));
+    end else begin
+      rules.unused_location(space, address);
+      ring_write(node, space, address, random.next());
+      ring_settle();
+      data = random.next();
+    end
+
+    @(negedge clk);
+    rst_n = 0;
+    engine.core_reset();
+    engine.core_mode = DOMAIN_UNCERTAIN;
+    wait_cycles(4);
+
+    ring_pause = 1;
+    ring_write(node, space, address, data);
+    @(negedge ring_clk);
+    while ((ring_cycle + 1) % 5 != phase) begin
+      @(negedge ring_clk);
+    end
+    started = ring_started;
+    ring_pause = 0;
+    while (ring_started == started) begin
+      @(posedge ring_clk);
+    end
+    header = ring_header_time;
+    @(negedge clk);
+    while ($realtime < header + real'(delay) * clock_period) begin
+      @(negedge clk);
+    end
+    rst_n = 1;
+    gap = ($realtime - header) / clock_period;
+    last_frame = header + real'(space == SPACE_REGISTERS ? 2 : 5) * RING_PERIOD;
+    release_edge = $realtime + 1.5 * clock_period;
+    ring_settle();
+    engine.core_mode = DOMAIN_RUNNING;
+
+    settle_location(node, space, address, performed);
+    expect_register(node, REGISTER_STATUS, performed ? 16'h0 : 16'h1, 16'h1,
+                    $sformatf("STATUS.DROPPED after a write released %0.2f core cycles behind its header, %s", gap,
+                              performed ? "performed" : "not performed"));
+    ring_write(node, SPACE_REGISTERS, REGISTER_STATUS, 64'h1);
+    ring_settle();
+    engine.status[node][STATUS_DROPPED] = 0;
+    engine.status_care[node][STATUS_DROPPED] = 1;
+  endtask
+
+  // A write whose last frame reaches its node at or after the core reset's synchronized release
+  // must be performed, and one whose last frame came more than two ring cycles before it must be
+  // dropped with STATUS.DROPPED set. The ports show when the last frame enters the ring but not
+  // which stage of the ring holds the node, so a trial is held to these rules only where they
+  // apply at every one of the RING_LATENCY stages. Between them either outcome is allowed, with
+  // DROPPED set exactly when the write was not performed, and the outcome must change once
+  // across the sweep. Coarse steps of four cycles find the change, then steps of a fifth of a
+  // cycle (one cycle and five clock phases) cover the last four, so the request of the first
+  // dropped trial, or of the last performed one, reaches the core within one cycle after the
+  // synchronized release.
+  real trial_gaps[$];
+  bit trial_outcomes[$];
+  int must_perform;
+  int must_drop;
+
+  task automatic release_trial(int node, int delay, int phase, output bit performed);
+    real gap;
+    realtime last_frame;
+    realtime release_edge;
+    first_access_trial(node, delay, phase, performed, gap, last_frame, release_edge);
+    trial_gaps.push_back(gap);
+    trial_outcomes.push_back(performed);
+    if (last_frame >= release_edge) begin
+      must_perform++;
+      if (!performed) begin
+        fail($sformatf("node %0d: write not performed, its last frame entered the ring %0.1f ns after the synchronized release",
+                       node, last_frame - release_edge));
+      end
+    end
+    if (last_frame + real'(RING_LATENCY - 1) * RING_PERIOD < release_edge - 2.0 * RING_PERIOD) begin
+      must_drop++;
+      if (performed) begin
+        fail($sformatf("node %0d: write performed, its last frame left the ring %0.1f ns before the synchronized release",
+                       node, release_edge - last_frame - real'(RING_LATENCY - 1) * RING_PERIOD));
+      end
+    end
+  endtask
+
+  task automatic test_reset_first_access();
+    int nodes [2] = '{1, NODE_TOP};
+    start(4, 4, 16);
+    load_rules();
+    foreach (nodes[index]) begin
+      bit performed;
+      int change;
+      real dropped_first;
+      real performed_last;
+
+      trial_gaps.delete();
+      trial_outcomes.delete();
+      must_perform = 0;
+      must_drop = 0;
+      change = -1;
+      for (int delay = 0; delay <= 120 && change < 0; delay += 4) begin
+        release_trial(nodes[index], delay, 0, performed);
+        if (!performed) begin
+          change = delay;
+        end
+      end
+      if (change <= 0) begin
+        fail($sformatf("node %0d: release sweep found no change from performed to dropped (first drop at %0d)",
+                       nodes[index], change));
+        continue;
+      end
+      for (int delay = change - 4; delay <= change; delay++) begin
+        for (int phase = 0; phase < 5; phase++) begin
+          release_trial(nodes[index], delay, phase, performed);
+        end
+      end
+      release_trial(nodes[index], change + 28, 0, performed);
+      release_trial(nodes[index], change + 60, 0, performed);
+
+      dropped_first = 1.0e9;
+      performed_last = -1.0;
+      foreach (trial_gaps[trial]) begin
+        if (trial_outcomes[trial] && trial_gaps[trial] > performed_last) begin
+          performed_last = trial_gaps[trial];
+        end
+        if (!trial_outcomes[trial] && trial_gaps[trial] < dropped_first) begin
+          dropped_first = trial_gaps[trial];
+        end
+      end
+      $display("node %0d: %0d trials (%0d held to be performed, %0d to be dropped), performed with the release up to %0.2f core cycles behind the header, dropped from %0.2f",
+               nodes[index], trial_gaps.size(), must_perform, must_drop, performed_last, dropped_first);
+      if (performed_last >= dropped_first) begin
+        fail($sformatf("node %0d: a write was performed with a later release than one that was dropped", nodes[index]));
+      end else if (dropped_first - performed_last > 0.5) begin
+        fail($sformatf("node %0d: the sweep left %0.2f core cycles between its last performed and first dropped write",
+                       nodes[index], dropped_first - performed_last));
+      end
+      if (must_perform == 0 || must_drop == 0) begin
+        fail($sformatf("node %0d: no trial fell where the outcome is fixed (%0d performed, %0d dropped)", nodes[index],
+                       must_perform, must_drop));
+      end
+    end
+
+    // scanning after the last release
+    traffic_flows = 16;
+    segments_target = 60;
+    traffic_on = 1;
+    wait_traffic_done(20000);
+  endtask
+
+  // A pass over a faulty macro. No port can give a macro a fault, so the run needs a wrapper of the
+  // bench that applies one, and fails when the pass passes. STATUS of the top and of the failing
+  // cluster is read once a pass, at a time that steps by one ring cycle from pass to pass across
+  // the end of the pass. Each read samples STATUS in one ring cycle, at a fixed distance from the
+  // header, so the sweep samples every ring cycle around the rise of MBIST_DONE once, and a ring
+  // cycle that showed DONE without FAIL would be read.
+  task automatic test_status_fail();
+    realtime rise_time;
+    realtime length_ns;
+    realtime target;
+    longint rise;
+    bit [63:0] value;
+    bit [63:0] care;
+    int failing;
+    int nodes [2];
+    int done_reads [2] = '{0, 0};
+    int open_reads [2] = '{0, 0};
+    bit [15:0] frames[$];
+    int identifier;
+
+    start(4, 4, 16);
+    bist_failing = 1;
+    for (int node = 0; node < NODES; node++) begin
+      engine.status_care[node][9:3] = '0;
+    end
+
+    // first pass
+    @(negedge clk);
+    mbist_en = 1;
+    rise = cycle;
+    rise_time = $realtime;
+    while (!mbist_done && cycle - rise < 12000) begin
+      @(posedge clk);
+    end
+    if (!mbist_done) begin
+      mbist_en = 0;
+      fail("mbist_done never rose");
+      return;
+    end
+    if (!mbist_fail) begin
+      bist_failing = 0;
+      mbist_en = 0;
+      fail("the pass passed: this test needs a macro fault applied by a wrapper of the bench");
+      return;
+    end
+    length_ns = $realtime - rise_time;
+    $display("failing pass: mbist_done after %0d cycles", cycle - rise);
+    wait_ring(8);
+    read_register(NODE_TOP, REGISTER_STATUS, value);
+    failing = -1;
+    for (int cluster = CLUSTERS - 1; cluster >= 0; cluster--) begin
+      if (value[STATUS_FAIL_LSB + cluster]) begin
+        failing = cluster;
+      end
+    end
+    @(negedge clk);
+    mbist_en = 0;
+    wait_cycles(8);
+    if (value[4:3] != 2'b11 || failing < 0) begin
+      fail($sformatf("top STATUS %h after a failing pass, expected MBIST_DONE, MBIST_FAIL and a cluster's fail bit", value[15:0]));
+      return;
+    end
+    nodes = '{NODE_TOP, failing};
+
+    // sweep across the end of the pass
+    for (int offset = -10; offset <= 6; offset++) begin
+      @(negedge clk);
+      mbist_en = 1;
+      rise = cycle;
+      target = $realtime + length_ns + real'(offset) * RING_PERIOD;
+      while ($realtime < target) begin
+        @(posedge ring_clk);
+      end
+      foreach (nodes[index]) begin
+        frames.delete();
+        frames.push_back(make_header(nodes[index], 0, SPACE_REGISTERS, REGISTER_STATUS));
+        ring_send(frames, identifier);
+      end
+      foreach (nodes[index]) begin
+        ring_fetch(nodes[index], value, care);
+        if (value[STATUS_MBIST_DONE]) begin
+          done_reads[index]++;
+        end else begin
+          open_reads[index]++;
+        end
+        if (value[STATUS_MBIST_DONE] && !value[STATUS_MBIST_FAIL]) begin
+          fail($sformatf("node %0d STATUS %h, read %0d ring cycles from the end of the pass: MBIST_DONE without MBIST_FAIL",
+                         nodes[index], value[15:0], offset));
+        end
+        if (nodes[index] == NODE_TOP && value[STATUS_MBIST_DONE] && value[STATUS_FAIL_LSB + failing] == 0) begin
+          fail($sformatf("top STATUS %h: MBIST_DONE without the fail bit of cluster %0d", value[15:0], failing));
+        end
+        if (nodes[index] != NODE_TOP && value[STATUS_MBIST_DONE] && value[9:STATUS_FAIL_LSB] == 0) begin
+          fail($sformatf("cluster %0d STATUS %h: MBIST_DONE without a macro's fail bit", failing, value[15:0]));
+        end
+      end
+      while (!mbist_done && cycle - rise < 12000) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      mbist_en = 0;
+      wait_cycles(8);
+    end
+    foreach (nodes[index]) begin
+      $display("node %0d: STATUS read %0d times before MBIST_DONE and %0d times after", nodes[index], open_reads[index],
+               done_reads[index]);
+      if (done_reads[index] == 0 || open_reads[index] == 0) begin
+        fail($sformatf("node %0d: the reads did not straddle the end of the pass", nodes[index]));
+      end
+    end
+  endtask
+
+  // RUN
+  // The sign-off bench takes twelve runs at most, so a run may name several tests, separated by
+  // commas, which then run in turn, each from its own reset.
+  string tests[$];
+  realtime test_started = 0;
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "one_busy": test_one_busy();
       "idle": test_idle();
       "core_reset": test_core_reset();
+      "reset_first_access": test_reset_first_access();
       "ring_reset": test_ring_reset();
       "ring_access": test_ring_access();
       "long_segment": test_long_segment();
+      "short_segments": test_short_segments();
+      "mix_48_8": test_mix_48_8();
       "backpressure": test_backpressure();
       "verdict_full": test_verdict_full();
       "gated_latency": test_gated_latency();
       "ingress_gaps": test_ingress_gaps();
       "mbist": test_mbist();
-      default: fail($sformatf("unknown test %s", test_name));
+      "mbist_under_load": test_mbist_under_load();
+      "mbist_pulse": test_mbist_pulse();
+      "status_fail": test_status_fail();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    wait_cycles(20);
-    if (order.size() != 0) begin
-      fail($sformatf("%0d segments still wait for their verdicts", order.size()));
+  endtask
+
+  initial begin
+    bit [63:0] active;
+    string list;
+    int from;
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    void'($value$plusargs("seed=%d", seed));
+    ring_trace = $test$plusargs("trace");
+    from = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        tests.push_back(list.substr(from, position - 1));
+        from = position + 1;
+      end
     end
 
-    // back to idle
-    wait_gates_closed(20, active);
+    foreach (tests[index]) begin
+      test_name = tests[index];
+      test_started = $realtime;
+      $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, clock_period);
+      run_test(test_name);
+      wait_cycles(20);
+      if (order.size() != 0) begin
+        fail($sformatf("%0d segments still wait for their verdicts", order.size()));
+      end
+
+      // back to idle
+      wait_gates_closed(20, active);
+    end
     finish();
   end
 
@@ -1606,9 +2286,13 @@ module rxe_tb;
     longint limit_ns;
     limit_ns = 2_000_000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
-    #(limit_ns * 1ns);
-    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, limit_ns));
-    finish();
+    forever begin
+      #(10_000ns);
+      if ($realtime - test_started > real'(limit_ns)) begin
+        fail($sformatf("watchdog: test %s still running after %0d ns", test_name, limit_ns));
+        finish();
+      end
+    end
   end
 
 endmodule
