@@ -403,7 +403,8 @@ Power
 
 The three load states are each measured with their own workload in their own run:
 full load (all clusters at line rate, guards firing on 40% of transitions), one
-cluster busy, and idle. The IR drop limit of 2% at 1.25 times full-load power is
+cluster busy (every segment sent to cluster 0, which runs at its line rate), and
+idle. The IR drop limit of 2% at 1.25 times full-load power is
 shared between the levels: each is held to 0.8% at full load, since
 1.25 x (0.8 + 0.8) = 2.0%.
 

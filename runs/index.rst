@@ -187,7 +187,7 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 
      - 
      - 
-     - full load 218.2 mW (typ), idle 5.3% and one busy 22.0% of it; 99.5% of top pins and 99.99% of cluster pins annotated (`r14_power_states`)
+     - full load 218.2 mW (typ), idle 5.3% and one busy 26.5% of it (cluster 0 at line rate); 99.5% of top pins and 99.99% of cluster pins annotated (`r14_power_states`)
 
 .. toctree::
    :glob:
