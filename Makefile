@@ -26,8 +26,10 @@ include flow/cluster/rules.mk
 include flow/top/rules.mk
 include flow/checks.mk
 include flow/targets.mk
+include flow/power.mk
 include flow/latency.mk
 include flow/views.mk
+include flow/bist.mk
 include ci.mk
 
 FORCE:

@@ -178,6 +178,16 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 0 router violations
      - 582,840 um2
      - capacitance margin 35% at global route; electrical passes, one hold path 10 ps short (`r13_top_signoff`)
+   * - r16 load-state power
+     - 2026-12-21
+     - power on the routed netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - full load 218.2 mW (typ), idle 5.3% and one busy 26.5% of it (cluster 0 at line rate); 99.5% of top pins and 99.99% of cluster pins annotated (`r16_power_states`)
 
 .. toctree::
    :glob:
