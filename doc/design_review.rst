@@ -130,3 +130,68 @@ Second review
      - The scan-shift mode holds only ``test_mode`` by case analysis, so it times
        shift and capture at 40 ns with the ring flops on ``clk``.
      - sign-off timing of mode ``scan_shift``
+
+Third review
+------------
+
+The third review read the plan's changes after the first full pass: the shared
+reorder buffer, the segment limit, ring access under load, the outline, the top grid
+and the scan-shift case analysis. Each case got its directed test first, run on the
+design as it stood. T2, T3 and T5 failed there and were fixed in the RTL. The
+``bist-probe`` runs watch every macro's BIST enable and STATUS, which no port shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Full rate depends on the segment mix: a queued segment shorter than 7 bytes
+       idles its context, and a low mean length fills the 32 verdict entries.
+     - serious
+     - No design change. The interface states both conditions, and the rates of
+       short and mixed segments against the two gigabit ports' payload.
+     - ``short_segments`` (2.79 Gb/s), ``mix_48_8`` (3.31 Gb/s), ``workload``
+   * - T2
+     - BIST start is not fenced: ``mbist_en`` under full load switched the macros
+       to BIST within a few edges, and verdicts left computed from BIST data.
+     - serious
+     - Ingress closes when ``mbist_en`` rises (a segment under way runs to TLAST)
+       and the pass starts only once every context is drained. Failed before the
+       fix: held verdicts differed from the model from cycle 4,709.
+     - ``mbist_under_load``, ``bist-probe``
+   * - T3
+     - ``mbist_en`` falling before the pass ends reopened ingress and closed the
+       gates while the macros were still held, so ring writes were lost.
+     - serious
+     - A fall of ``mbist_en`` stops the pass. The top keeps ingress closed and the
+       gates open until every cluster has released its macros, and a ring access
+       waits in the node during a pass. Failed before the fix: TREADY was high for
+       4,410 cycles while the macros were held, and writes sent during the pulse
+       were lost.
+     - ``mbist_pulse``, ``bist-probe``
+   * - T4
+     - A ring request that rises just after the core reset's synchronized release
+       is dropped with STATUS.DROPPED.
+     - minor
+     - No design change, since the synchronizer has no earlier sample to tell it
+       apart. The interface's reset section states the rule, and the bench expects
+       it.
+     - ``reset_first_access``
+   * - T5
+     - BIST DONE and FAIL cross to the ring domain bit by bit, so a STATUS read can
+       show DONE with FAIL clear.
+     - minor
+     - STATUS shows MBIST_DONE one ring cycle after its synchronizer, in the top
+       and in every cluster. Failed before the fix.
+     - ``bist-probe`` (``status_fail``, 17 read times across the pass end)
+
+Of the smaller notes, the interface now says that a cluster receives four times its
+scan rate, the plan's chain order follows the layout (each cluster's chain, then the
+top's flops), the idle budget of free-running flops is stated per clock, and the
+``one_busy`` run holds cluster 0 at its line rate (0.96 Gb/s) with dispatch enabled
+to cluster 0 alone.

@@ -194,6 +194,43 @@ TREADY held high and no older verdict waiting, TVALID rises at most LATENCY_CYCL
 after the segment's last byte leaves its flow buffer, and at most PORT_LATENCY after
 the TLAST handshake of a one-byte segment sent to an idle block.
 
+Throughput
+----------
+
+The block scans four bytes a cycle (3.84 Gb/s) while every context holds a segment
+being scanned and a queued one behind it. Two things decide whether traffic keeps it
+there.
+
+* Segment length. A context is given its next segment only once the older segment's
+  verdict has come back, and the new segment's first byte is scanned 14 cycles after
+  the older segment's last byte. The queued segment fills that time if it scans for at
+  least 14 cycles, that is, if it is at least 7 bytes long (a flow scans one byte every
+  other cycle). With every segment L bytes long and L below 7, each context scans
+  2L bytes in every 14 + 2L cycles, a share of 4L / (14 + 2L) of the peak: 8/11 for
+  one-beat segments of 4 bytes (2.79 Gb/s).
+* Verdict entries. An entry is held from the first beat's acceptance until its verdict
+  leaves in order. A 48-byte segment queued behind another is the oldest entry for
+  about 192 cycles, while 768 bytes arrive at full rate, so about 1 + 768 / L entries
+  are in use for a mean segment length of L bytes. A first beat needs two free entries
+  of the 32, so full rate needs 1 + 768 / L of at most 30, a mean length of at least
+  27 bytes. Below that the rate falls, by less the fewer long segments there are.
+
+Two gigabit ports carry at most 2 Gb/s of payload, and less for short packets, since a
+frame of L payload bytes takes about L + 78 bytes on the wire with its headers,
+preamble and gap (2 x 48 / 126 = 0.76 Gb/s when every frame carries one 48-byte
+segment). Their worst traffic is therefore long packets cut into 48-byte segments,
+which meets both conditions, and any mix of short segments, which the block serves at
+well over the ports' payload. The testbench measures these rates:
+
+==================================================  ==============  ==========
+traffic at full load                                measured        run
+==================================================  ==============  ==========
+segments of 16 to 48 bytes, uniform                 3.8402 Gb/s     workload
+every segment 4 bytes                               2.79 Gb/s       short_segments
+48 bytes (25%) and 8 bytes (75%)                    3.31 Gb/s       mix_48_8
+cluster 0 alone (DISPATCH_ENABLE 0x1)               0.96 Gb/s       one_busy
+==================================================  ==============  ==========
+
 Ring
 ----
 
