@@ -32,7 +32,8 @@ ci:
 # SIGN-OFF OF EVERY LEVEL
 # Both levels from the RTL to GDS, the sign-off command at each level (cluster first,
 # since the top's levels check reads the cluster's run), then the project's own checks on
-# the final netlists and databases. Every step runs; the target fails if any failed.
+# the final netlists and databases, each with its bad input, and the hand-off views with
+# their check. Every step runs; the target fails if any failed.
 SIGNOFF_JOBS ?= $(THREADS)
 FINAL_NETLISTS = CLUSTER_NETLIST=$(CLUSTER)/7_route.v TOP_NETLIST=$(TOP_FINAL).v
 
@@ -52,7 +53,9 @@ signoff-top: gds-top
 
 signoff-scripts: gds-cluster gds-top
 	@status=0; \
-	for target in check-netsim-cluster check-netsim-top targets power-states flat-timing clock-skew; do \
+	for target in check-netsim-cluster check-netsim-top targets power-states flat-timing clock-skew \
+	    check-netsim-cluster-bad check-netsim-top-bad targets-bad power-states-bad flat-timing-bad clock-skew-bad \
+	    views check-views check-views-bad; do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_NETLISTS) || { echo "failed: $$target"; status=1; }; \
 	done; \
 	exit $$status
