@@ -178,6 +178,26 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 0 router violations
      - 582,840 um2
      - capacitance margin 35% at global route; electrical passes, one hold path 10 ps short (`r13_top_signoff`)
+   * - r14 hold spread and ECO
+     - 2026-12-21
+     - route and ECO stages on r13's database
+     - +1.071
+     - 0
+     - -0.096, then +0.042 (fast, own extraction)
+     - 
+     - 0 router violations
+     - 
+     - route stage read up to 0.175 ns more hold than sign-off (vias at 2 ohms); with the LEF's cut resistance +0.023 ns at most; ECO took 68 ends to none below 0.04 ns (`r14_hold_spread_eco`)
+   * - r15 top global route
+     - 2026-12-21
+     - global route
+     - 
+     - 
+     - 
+     - 7 to 8 gcell edges, one track each
+     - 0 router violations
+     - 
+     - five attempts left the overflow at the pin straps' via stacks in the strip; open (`r15_top_groute_overflow`)
    * - r16 load-state power
      - 2026-12-21
      - power on the routed netlists
