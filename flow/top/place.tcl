@@ -56,6 +56,11 @@ for {set chain 0} {$chain < $block_chains} {incr chain} {
   $port disconnect
   $port connect $previous
   if {$old ne "NULL"} {
+    # A net left behind with the port's name reads as the port's own net in the DEF, where
+    # sign-off then finds two drivers on it.
+    if {[$old getName] eq [$port getName]} {
+      $old rename "[$cluster getName]_scan_out_[expr {$chain % 2}]"
+    }
     remove_tie $old
   }
   lappend lengths [llength $members]
