@@ -62,6 +62,7 @@ set hold_margin 0.1
 set route_hold_margin 0.05                     ;# twice the largest excess of this flow's extraction over sign-off's
 set dont_use_cells {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1}
 set port_buffer sg13g2_buf_2
+set port_buffer_reach 50.0                     ;# um from its port, or the port gets a buffer of its own
 
 # GLOBAL ROUTE
 # Capacity cuts weighted toward Metal2, where pin access crowds the detailed router.

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/cluster/config.tcl
 
 load_stage slow $::env(INPUT_ODB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
@@ -43,9 +44,16 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-  set first [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [$first getName]]} {
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer
+  set first [[lindex $loads 0] getInst]
+  set port_x [expr {[[$bterm getBBox] xCenter] / double($dbu)}]
+  set port_y [expr {[[$bterm getBBox] yCenter] / double($dbu)}]
+  lassign [$first getLocation] buffer_x buffer_y
+  set reach [expr {abs($buffer_x / double($dbu) - $port_x) + abs($buffer_y / double($dbu) - $port_y)}]
+  # Placement repair can leave a port's lone buffer a millimetre away, and a view's pin then
+  # carries that wire as one lumped load, which flat timing of the top reads 80 ps apart.
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$first getMaster] getName]]
+      || $reach > $port_buffer_reach} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -location [list $port_x $port_y]
     incr restored
   }
   set_dont_touch [get_nets [$net getName]]
