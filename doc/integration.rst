@@ -243,42 +243,42 @@ Positions are the pin centres in um from the block's lower left corner, along th
 =====  =======================================  ======  ======  ====================  ===========
 edge   pins                                     dir     layer   position (um)         size (um)
 =====  =======================================  ======  ======  ====================  ===========
-north  scan_in[6:3, 1]                          input   Metal2  1,542.72 to 1,841.76  0.20 x 0.72
-north  scan_in[7, 2, 0]                         input   Metal4  1,542.72 to 1,841.76  0.20 x 0.72
-north  scan_out[6:5, 2:1]                       output  Metal2  1,543.20 to 1,842.24  0.20 x 0.72
-north  scan_out[7, 4:3, 0]                      output  Metal4  1,543.20 to 1,842.24  0.20 x 0.72
+north  scan_in[6, 2, 0]                         input   Metal4  1,542.72 to 1,841.76  0.20 x 0.72
+north  scan_in[7, 5:3, 1]                       input   Metal2  1,542.72 to 1,841.76  0.20 x 0.72
+north  scan_out[6:5, 3, 0]                      output  Metal2  1,543.20 to 1,842.24  0.20 x 0.72
+north  scan_out[7, 4, 2:1]                      output  Metal4  1,543.20 to 1,842.24  0.20 x 0.72
 north  mbist_done                               output  Metal4  1,544.64              0.20 x 0.72
 north  mbist_fail                               output  Metal2  1,544.64              0.20 x 0.72
 north  mbist_en                                 input   Metal4  1,545.12              0.20 x 0.72
 north  scan_en                                  input   Metal2  1,545.12              0.20 x 0.72
-north  rst_n                                    input   Metal2  1,769.76              0.20 x 0.72
-north  clk                                      input   Metal2  1,832.64              0.20 x 0.72
-north  test_mode                                input   Metal2  1,840.80              0.20 x 0.72
+north  rst_n                                    input   Metal2  1,778.88              0.20 x 0.72
+north  clk                                      input   Metal2  1,840.80              0.20 x 0.72
+north  test_mode                                input   Metal4  1,840.80              0.20 x 0.72
 east   m_axis_tdata[31:0]                       output  Metal3  1,233.96 to 1,633.80  0.72 x 0.20
-east   m_axis_tuser[51:0]                       output  Metal3  1,235.22 to 1,627.08  0.72 x 0.20
-east   m_axis_tlast                             output  Metal3  1,254.12              0.72 x 0.20
-east   m_axis_tvalid                            output  Metal3  1,509.90              0.72 x 0.20
-east   m_axis_tready                            input   Metal3  1,521.24              0.72 x 0.20
+east   m_axis_tuser[51:0]                       output  Metal3  1,240.26 to 1,628.76  0.72 x 0.20
+east   m_axis_tlast                             output  Metal3  1,252.44              0.72 x 0.20
+east   m_axis_tvalid                            output  Metal3  1,621.20              0.72 x 0.20
+east   m_axis_tready                            input   Metal3  1,629.18              0.72 x 0.20
 south  ring_in_data[14, 12, 10:9, 7, 5, 3, 1]   input   Metal4  1,430.88 to 1,434.24  0.20 x 0.72
 south  ring_in_data[15, 13, 11, 8, 6, 4, 2, 0]  input   Metal2  1,430.88 to 1,434.24  0.20 x 0.72
+south  ring_clk                                 input   Metal4  1,434.72              0.20 x 0.72
 south  ring_in_valid                            input   Metal2  1,434.72              0.20 x 0.72
-south  ring_rst_n                               input   Metal4  1,434.72              0.20 x 0.72
-south  ring_clk                                 input   Metal2  1,435.20              0.20 x 0.72
-south  ring_out_data[15:9, 7, 5, 0]             output  Metal2  1,444.32 to 1,457.76  0.20 x 0.72
-south  ring_out_data[8, 6, 4:1]                 output  Metal4  1,445.28 to 1,457.76  0.20 x 0.72
-south  ring_out_valid                           output  Metal2  1,456.80              0.20 x 0.72
-west   s1_axis_tkeep[3:0]                       input   Metal3  1,920.66 to 2,107.56  0.72 x 0.20
-west   s0_axis_tkeep[3:0]                       input   Metal3  1,921.08 to 2,058.42  0.72 x 0.20
-west   s1_axis_tuser[51:0]                      input   Metal3  1,987.02 to 2,072.70  0.72 x 0.20
-west   s0_axis_tuser[51:0]                      input   Metal3  1,987.86 to 2,044.14  0.72 x 0.20
-west   s0_axis_tdata[31:0]                      input   Metal3  2,008.44 to 2,049.60  0.72 x 0.20
-west   s0_axis_tlast                            input   Metal3  2,031.96              0.72 x 0.20
-west   s0_axis_tready                           output  Metal3  2,054.22              0.72 x 0.20
-west   s0_axis_tvalid                           input   Metal3  2,054.64              0.72 x 0.20
-west   s1_axis_tlast                            input   Metal3  2,077.32              0.72 x 0.20
-west   s1_axis_tdata[31:0]                      input   Metal3  2,077.74 to 2,097.48  0.72 x 0.20
-west   s1_axis_tready                           output  Metal3  2,100.00              0.72 x 0.20
-west   s1_axis_tvalid                           input   Metal3  2,102.52              0.72 x 0.20
+south  ring_rst_n                               input   Metal2  1,442.40              0.20 x 0.72
+south  ring_out_data[15:13, 11, 9:7, 4:2]       output  Metal2  1,446.24 to 1,457.76  0.20 x 0.72
+south  ring_out_data[12, 10, 6:5, 1:0]          output  Metal4  1,455.36 to 1,457.76  0.20 x 0.72
+south  ring_out_valid                           output  Metal2  1,455.36              0.20 x 0.72
+west   s1_axis_tkeep[3:0]                       input   Metal3  1,920.66 to 1,971.90  0.72 x 0.20
+west   s0_axis_tkeep[3:0]                       input   Metal3  1,921.08 to 2,086.98  0.72 x 0.20
+west   s1_axis_tuser[51:0]                      input   Metal3  1,987.86 to 2,013.06  0.72 x 0.20
+west   s1_axis_tdata[31:0]                      input   Metal3  1,988.28 to 2,027.34  0.72 x 0.20
+west   s1_axis_tlast                            input   Metal3  2,026.92              0.72 x 0.20
+west   s1_axis_tvalid                           input   Metal3  2,034.06              0.72 x 0.20
+west   s1_axis_tready                           output  Metal3  2,036.16              0.72 x 0.20
+west   s0_axis_tuser[51:0]                      input   Metal3  2,037.84 to 2,094.96  0.72 x 0.20
+west   s0_axis_tdata[31:0]                      input   Metal3  2,041.62 to 2,079.84  0.72 x 0.20
+west   s0_axis_tready                           output  Metal3  2,060.10              0.72 x 0.20
+west   s0_axis_tvalid                           input   Metal3  2,061.36              0.72 x 0.20
+west   s0_axis_tlast                            input   Metal3  2,062.62              0.72 x 0.20
 =====  =======================================  ======  ======  ====================  ===========
 
 ``rxe_top`` supply pins, with the edge that each tap lies on
@@ -297,37 +297,37 @@ edge   pins                 dir     layer   position (um)     size (um)
 =====  ===================  ======  ======  ================  ===========
 north  scan_in[1:0]         input   Metal4  251.04 to 252.00  0.20 x 0.72
 north  scan_en              input   Metal4  252.96            0.20 x 0.72
-north  ring_rst_n           input   Metal4  259.68            0.20 x 0.72
-north  ring_in_data[15:0]   input   Metal4  260.64 to 279.84  0.20 x 0.72
+north  ring_in_data[15:0]   input   Metal4  259.68 to 279.84  0.20 x 0.72
 north  test_mode            input   Metal4  261.60            0.20 x 0.72
 north  ring_clk             input   Metal4  263.52            0.20 x 0.72
-north  node_id[1:0]         input   Metal4  273.12 to 275.04  0.20 x 0.72
-north  mbist_en             input   Metal4  276.96            0.20 x 0.72
+north  ring_rst_n           input   Metal4  264.48            0.20 x 0.72
+north  mbist_en             input   Metal4  273.12            0.20 x 0.72
+north  node_id[1:0]         input   Metal4  275.04 to 276.96  0.20 x 0.72
 north  ring_in_valid        input   Metal4  280.80            0.20 x 0.72
-north  disp_bytes[1:0]      input   Metal4  281.76 to 305.76  0.20 x 0.72
-north  disp_context[51:0]   input   Metal4  282.72 to 376.80  0.20 x 0.72
-north  disp_data[31:0]      input   Metal4  304.80 to 380.64  0.20 x 0.72
-north  disp_first           input   Metal4  316.32            0.20 x 0.72
-north  disp_last            input   Metal4  319.20            0.20 x 0.72
-north  disp_flow            input   Metal4  321.12            0.20 x 0.72
-north  disp_tag[4:0]        input   Metal4  324.00 to 333.60  0.20 x 0.72
-north  disp_valid           input   Metal4  335.52            0.20 x 0.72
+north  disp_context[51:0]   input   Metal4  281.76 to 377.76  0.20 x 0.72
+north  disp_data[31:0]      input   Metal4  292.32 to 380.64  0.20 x 0.72
+north  disp_tag[4:0]        input   Metal4  316.32 to 321.12  0.20 x 0.72
+north  disp_first           input   Metal4  323.04            0.20 x 0.72
+north  disp_valid           input   Metal4  341.28            0.20 x 0.72
+north  disp_last            input   Metal4  343.20            0.20 x 0.72
+north  disp_flow            input   Metal4  344.16            0.20 x 0.72
+north  disp_bytes[1:0]      input   Metal4  374.88 to 376.80  0.20 x 0.72
 north  rst_n                input   Metal4  381.60            0.20 x 0.72
 north  clk                  input   Metal4  382.56            0.20 x 0.72
 north  busy                 output  Metal4  387.36            0.20 x 0.72
 north  cred_flow            output  Metal4  388.32            0.20 x 0.72
 north  cred_valid           output  Metal4  389.28            0.20 x 0.72
-north  vrd_context[51:0]    output  Metal4  390.24 to 468.96  0.20 x 0.72
-north  vrd_data[31:0]       output  Metal4  409.44 to 482.40  0.20 x 0.72
-north  vrd_flow             output  Metal4  422.88            0.20 x 0.72
-north  vrd_tag[4:0]         output  Metal4  424.80 to 441.12  0.20 x 0.72
-north  vrd_valid            output  Metal4  442.08            0.20 x 0.72
-north  wake                 output  Metal4  444.96            0.20 x 0.72
+north  vrd_context[51:0]    output  Metal4  390.24 to 482.40  0.20 x 0.72
+north  vrd_data[31:0]       output  Metal4  404.64 to 485.28  0.20 x 0.72
+north  vrd_flow             output  Metal4  433.44            0.20 x 0.72
+north  vrd_tag[4:0]         output  Metal4  435.36 to 447.84  0.20 x 0.72
+north  vrd_valid            output  Metal4  448.80            0.20 x 0.72
+north  wake                 output  Metal4  449.76            0.20 x 0.72
 north  mbist_done           output  Metal4  660.96            0.20 x 0.72
 north  mbist_fail           output  Metal4  661.92            0.20 x 0.72
 north  ring_out_data[15:0]  output  Metal4  662.88 to 677.28  0.20 x 0.72
 north  ring_out_valid       output  Metal4  678.24            0.20 x 0.72
-north  scan_out[1:0]        output  Metal4  681.12 to 682.08  0.20 x 0.72
+north  scan_out[1:0]        output  Metal4  679.20 to 680.16  0.20 x 0.72
 =====  ===================  ======  ======  ================  ===========
 
 ``rxe_cluster`` supply pins, with the edge that each tap lies on
