@@ -43,6 +43,9 @@ module mbist_tb;
     end
 
     // STATUS REGISTERS
+    // MBIST_DONE reaches STATUS two ring cycles through its synchronizer and one more
+    // behind it, so the reads start four ring cycles after mbist_done.
+    repeat (4) @(negedge ring_clk);
 `ifdef RXE_TOP
     for (int node = 0; node <= 4; node++) begin
       ring_read(3'(node), 9'd0, status, seen);
