@@ -67,8 +67,8 @@ define copy_good_states
 	  mkdir -p $(1)/$$state; cp $(POWER)/$$state/typ.log $(POWER)/$$state/window.txt $(1)/$$state/ || exit 1; done
 endef
 
-# $(call refused,WORK,PATTERN,WHAT): the summary must fail, on the line that the pattern finds
-define refused
+# $(call power_refused,WORK,PATTERN,WHAT): the summary must fail, on the line that the pattern finds
+define power_refused
 	@if $(call load_states,$(1),typ) > $(1)/summary.txt; then \
 	  cat $(1)/summary.txt; echo "power-states passed $(3)"; exit 1; fi
 	@grep -E '$(2)' $(1)/summary.txt || { cat $(1)/summary.txt; echo "power-states did not report $(3) as a miss"; exit 1; }
@@ -83,11 +83,11 @@ power-states-bad:
 	  --netlist $(POWER_CLUSTER_NETLIST) --state idle
 	$(call state_power,$(POWER_BAD)/open_gates,idle,typ)
 	$(call copy_good_states,$(POWER_BAD)/open_gates)
-	$(call refused,$(POWER_BAD)/open_gates,$(open_gates_miss),idle with open gates)
+	$(call power_refused,$(POWER_BAD)/open_gates,$(open_gates_miss),idle with open gates)
 	@mkdir -p $(POWER_BAD)/no_clusters/idle
 	$(PYTHON) tests/cases/power_drop_scopes.py $(POWER)/idle/activity.vcd $(POWER_BAD)/no_clusters/idle/activity.vcd \
 	  $(POWER_CLUSTERS)
 	cp $(POWER)/idle/window.txt $(POWER_BAD)/no_clusters/idle/
 	$(call state_power,$(POWER_BAD)/no_clusters,idle,typ)
 	$(call copy_good_states,$(POWER_BAD)/no_clusters)
-	$(call refused,$(POWER_BAD)/no_clusters,$(no_clusters_miss),an idle dump without the clusters)
+	$(call power_refused,$(POWER_BAD)/no_clusters,$(no_clusters_miss),an idle dump without the clusters)
