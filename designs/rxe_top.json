@@ -68,13 +68,13 @@
       "+test=one_busy +seed=2",
       "+test=idle +seed=3",
       "+test=core_reset,reset_first_access +seed=4",
-      "+test=ring_reset +seed=5",
+      "+test=ring_reset,scan_ring +seed=5",
       "+test=ring_access +seed=6",
       "+test=long_segment,short_segments,mix_48_8 +seed=7",
       "+test=backpressure,verdict_full +seed=8",
       "+test=gated_latency +seed=10",
       "+test=ingress_gaps +seed=11",
-      "+test=mbist +seed=12",
+      "+test=mbist,bist_access_race +seed=12",
       "+test=mbist_under_load,mbist_pulse +seed=13"
     ]
   },

@@ -506,9 +506,12 @@ module rxe_tb;
     ring_in_data <= {3'd5, 13'(ring_cycle * 40503)};
   endtask
 
+  bit ring_manual = 0;                          // a test drives ring_in itself
+
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
-    if (!ring_rst_n) begin
+    if (ring_manual) begin
+    end else if (!ring_rst_n) begin
       ring_release_edges = 0;
       ring_current = null;
       drive_noise();
@@ -1726,7 +1729,13 @@ module rxe_tb;
     end
     @(negedge clk);
     mbist_en = 0;
-    wait_cycles(4);
+
+    // Both ports expect a first beat, so TREADY must be high for edge F+5 after a pass that ended.
+    repeat (5) @(negedge clk);
+    if (!s_tready[0] || !s_tready[1]) begin
+      fail($sformatf("edge F+5 after a pass that ended: s0_axis_tready %b s1_axis_tready %b, a first beat must be taken",
+                     s_tready[0], s_tready[1]));
+    end
     if (mbist_done || mbist_fail) begin
       fail($sformatf("mbist_done %b mbist_fail %b after mbist_en fell", mbist_done, mbist_fail));
     end
@@ -2219,6 +2228,122 @@ module rxe_tb;
     end
   endtask
 
+  // A read handed to a cluster's core just before the pass reaches that cluster must be performed
+  // on the table as loaded, and one that arrives later waits and is performed after the release,
+  // on the same entry, since each pass is stopped after 100 cycles and rewrites only the lowest
+  // entries. mbist_en rises at a delay that steps by one core cycle from the read's header, so that
+  // in every cluster the read reaches the core in each cycle around the hand-over. A broadcast read
+  // of another entry first leaves a different value in the lane's read register.
+  task automatic test_bist_access_race();
+    localparam int READ_ADDRESS = 9'h1F7;
+    localparam int OTHER_ADDRESS = 9'h1E3;
+    int space;
+    bit [63:0] expected [CLUSTERS];
+    bit [63:0] value;
+    bit [63:0] care;
+    bit [15:0] frames[$];
+    int identifier;
+    int started;
+    realtime header;
+    int wrong;
+
+    start(4, 4, 16);
+    space = SPACE_TABLE + GROUPS - 1;
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      expected[cluster] = random.next();
+      ring_write(cluster, space, READ_ADDRESS, expected[cluster]);
+      ring_write(cluster, space, OTHER_ADDRESS, ~expected[cluster]);
+    end
+    ring_settle();
+    bist_quiet = 1;
+
+    wrong = 0;
+    for (int delay = 0; delay <= 40; delay++) begin
+      frames.delete();
+      frames.push_back(make_header(NODE_BROADCAST, 0, space, OTHER_ADDRESS));
+      ring_send(frames, identifier);
+      ring_settle();
+
+      ring_pause = 1;
+      frames.delete();
+      frames.push_back(make_header(NODE_BROADCAST, 0, space, READ_ADDRESS));
+      ring_send(frames, identifier);
+      started = ring_started;
+      ring_pause = 0;
+      while (ring_started == started) begin
+        @(posedge ring_clk);
+      end
+      header = ring_header_time;
+      @(negedge clk);
+      while ($realtime < header + real'(delay) * clock_period) begin
+        @(negedge clk);
+      end
+      mbist_en = 1;
+      engine.forget_tables();
+      wait_cycles(100);
+      @(negedge clk);
+      mbist_en = 0;
+      wait_cycles(40);
+      ring_settle();
+
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+        ring_fetch(cluster, value, care);
+        if (value != expected[cluster]) begin
+          wrong++;
+          fail($sformatf("cluster %0d: read sent %0d core cycles before mbist_en rose returned %h, the entry holds %h",
+                         cluster, delay, value, expected[cluster]));
+        end
+      end
+    end
+    $display("read against BIST start: 41 delays, %0d reads returned another value", wrong);
+  endtask
+
+  // In test_mode the ring registers run on clk, so every frame on ring_in leaves on ring_out
+  // RING_LATENCY core cycles later. Every frame names node 5, which no node takes. Both domains
+  // are reset afterwards, since the switch of the ring clock can glitch.
+  task automatic test_scan_ring();
+    bit [15:0] sent_data [$];
+    bit sent_valid [$];
+    int mismatches;
+    int frames;
+
+    start(4, 4, 16);
+    ring_checks = 0;
+    ring_manual = 1;
+    @(negedge clk);
+    test_mode = 1;
+    ring_in_valid = 0;
+    wait_cycles(2 * RING_LATENCY);
+
+    mismatches = 0;
+    frames = 0;
+    for (int step = 0; step < 200; step++) begin
+      @(negedge clk);
+      if (step >= RING_LATENCY) begin
+        if (ring_out_valid !== sent_valid[step - RING_LATENCY]
+            || (ring_out_valid && ring_out_data !== sent_data[step - RING_LATENCY])) begin
+          mismatches++;
+          if (mismatches <= 4) begin
+            fail($sformatf("test_mode: ring_out %b %h, expected %b %h from %0d cycles before", ring_out_valid, ring_out_data,
+                           sent_valid[step - RING_LATENCY], sent_data[step - RING_LATENCY], RING_LATENCY));
+          end
+        end
+      end
+      sent_valid.push_back(random.chance(70));
+      sent_data.push_back({3'd5, 13'(random.next())});
+      frames += sent_valid[step];
+      ring_in_valid = sent_valid[step];
+      ring_in_data = sent_data[step];
+    end
+    $display("test_mode ring: %0d frames, %0d cycles out of step", frames, mismatches);
+
+    @(negedge clk);
+    ring_in_valid = 0;
+    test_mode = 0;
+    ring_manual = 0;
+    start(4, 4, 16);
+  endtask
+
   // RUN
   // The sign-off bench takes twelve runs at most, so a run may name several tests, separated by
   // commas, which then run in turn, each from its own reset.
@@ -2245,6 +2370,8 @@ module rxe_tb;
       "mbist_under_load": test_mbist_under_load();
       "mbist_pulse": test_mbist_pulse();
       "status_fail": test_status_fail();
+      "bist_access_race": test_bist_access_race();
+      "scan_ring": test_scan_ring();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
