@@ -27,7 +27,8 @@ step() {
 }
 
 # FUNCTION
-step bench_top signoff run signoff/rxe_top.toml --only lock,design,bench,goals,coverage,mutants -j "$threads" --out "$out/so_top"
+# The goals are left to the full sign-off, since the die area they bound needs the layout.
+step bench_top signoff run signoff/rxe_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_top"
 step bench_cluster signoff run signoff/rxe_cluster.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_cluster"
 step bist_probe make bist-probe BIST_PROBE_THREADS="$threads"
 step bist_probe_bad make bist-probe-bad BIST_PROBE_THREADS="$threads"
