@@ -45,10 +45,10 @@ $(PLACEHOLDER_VIEWS)/rxe_cluster.lef $(PLACEHOLDER_VIEWS)/rxe_cluster_slow.lib &
 	tclsh $< $(PLACEHOLDER_VIEWS)
 
 # SYNTHESIS
-$(TOP_LEVEL)/1_synth.sha: FORCE
+$(TOP_LEVEL)/1_synth.sha: $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB) FORCE
 	$(call hash_inputs,$(SYNTH) $(SYNTH_PARAMETERS) threads $(TOP_THREADS),$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB))
 
-$(TOP_LEVEL)/1_synth.v: $(TOP_LEVEL)/1_synth.sha $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB)
+$(TOP_LEVEL)/1_synth.v: $(TOP_LEVEL)/1_synth.sha
 	THREADS=$(TOP_THREADS) DESIGN_TOP=$(TOP_DESIGN) RTL_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	  SYNTH_RESULTS=$(TOP_LEVEL) SYNTH_NETLIST=$@ SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  SYNTH_EXTRA_LIBS=$(CLUSTER_VIEW_LIB) SYNTH_EXTRA_LEFS=$(CLUSTER_VIEW_LEF) \
@@ -81,7 +81,7 @@ $(TOP_LEVEL)/4_place.odb: $(TOP_LEVEL)/4_place.sha
 	@grep -E '^(place|scan):' $(TOP_LEVEL)/4_place.log
 
 # CLOCK TREE AND REPAIR
-$(TOP_LEVEL)/5_cts.sha: $(TOP_LEVEL)/4_place.odb FORCE
+$(TOP_LEVEL)/5_cts.sha: $(TOP_LEVEL)/4_place.odb $(CLUSTER_VIEW_LIBS) FORCE
 	$(call hash_inputs,$(TOP_PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/cts.tcl $(CLUSTER_VIEW_LIBS))
 
 $(TOP_LEVEL)/5_cts.odb: $(TOP_LEVEL)/5_cts.sha
@@ -90,7 +90,7 @@ $(TOP_LEVEL)/5_cts.odb: $(TOP_LEVEL)/5_cts.sha
 	@grep '^cts:' $(TOP_LEVEL)/5_cts.log
 
 # GLOBAL ROUTE, CLUSTER DIODES AND REPAIR
-$(TOP_LEVEL)/6_groute.sha: $(TOP_LEVEL)/5_cts.odb FORCE
+$(TOP_LEVEL)/6_groute.sha: $(TOP_LEVEL)/5_cts.odb $(CLUSTER_VIEW_LIBS) FORCE
 	$(call hash_inputs,$(TOP_PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/groute.tcl $(CLUSTER_VIEW_LIBS))
 
 $(TOP_LEVEL)/6_groute.odb: $(TOP_LEVEL)/6_groute.sha
@@ -99,7 +99,7 @@ $(TOP_LEVEL)/6_groute.odb: $(TOP_LEVEL)/6_groute.sha
 	@grep '^groute:' $(TOP_LEVEL)/6_groute.log
 
 # DETAILED ROUTE AND REPAIR ON EXTRACTED WIRES
-$(TOP_LEVEL)/7_route.sha: $(TOP_LEVEL)/6_groute.odb FORCE
+$(TOP_LEVEL)/7_route.sha: $(TOP_LEVEL)/6_groute.odb $(CLUSTER_VIEW_LIBS) FORCE
 	$(call hash_inputs,$(TOP_PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/route.tcl $(CLUSTER_VIEW_LIBS))
 
 $(TOP_LEVEL)/7_route.odb: $(TOP_LEVEL)/7_route.sha
@@ -110,7 +110,7 @@ $(TOP_LEVEL)/7_route.odb: $(TOP_LEVEL)/7_route.sha
 # ECO
 # Hold ends below the ECO margin and pins over a limit, found on the routed wires in a
 # session of its own, then mended on the routed database.
-$(TOP_LEVEL)/8_eco.sha: $(TOP_LEVEL)/7_route.odb FORCE
+$(TOP_LEVEL)/8_eco.sha: $(TOP_LEVEL)/7_route.odb $(CLUSTER_VIEW_LIBS) FORCE
 	$(call hash_inputs,$(TOP_PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/eco_find.tcl flow/top/eco.tcl $(CLUSTER_VIEW_LIBS))
 
 # Each round finds the misses on the last round's database and mends them. A round whose
@@ -132,7 +132,7 @@ $(TOP_LEVEL)/8_eco.odb: $(TOP_LEVEL)/8_eco.sha
 	cp $$input.odb $(TOP_LEVEL)/8_eco.odb; cp $$input.def $(TOP_LEVEL)/8_eco.def
 
 # FILL, FINAL NETLIST AND EXTRACTION
-$(TOP_LEVEL)/9_fill.sha: $(TOP_LEVEL)/8_eco.odb FORCE
+$(TOP_LEVEL)/9_fill.sha: $(TOP_LEVEL)/8_eco.odb $(CLUSTER_VIEW_LIBS) FORCE
 	$(call hash_inputs,$(TOP_PNR),$< $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/scenes.tcl flow/top/fill.tcl $(CLUSTER_VIEW_LIBS))
 
 $(TOP_LEVEL)/9_fill.odb: $(TOP_LEVEL)/9_fill.sha
