@@ -198,20 +198,20 @@ the rails are 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the fast corne
 The requirement allows a static drop of 2% per rail at 1.25 times full-load power,
 from the chip's supply to the cells, and the drops of the chip's grid, the top and
 the cluster add. The block's share is taken from sign-off's drop analysis at
-full-load power (242.1 mW, typical corner), run r13 for the top with the taps as
-sources and run r10 for the cluster with its pins as sources. Drop scales with
-current, so the block's figures are multiplied by 1.25.
+full-load power (241.8 mW, typical corner) in run r18, for the top with the taps as
+sources and for the cluster with its pins as sources. Drop scales with current, so the
+block's figures are multiplied by 1.25.
 
 ==========  ===================  ===================  ===================  =====================
-rail        top, r13             cluster, r10         block at 1.25 x      left to the chip's
+rail        top                  cluster              block at 1.25 x      left to the chip's
                                                                            grid at 1.25 x
 ==========  ===================  ===================  ===================  =====================
-VDD         5.24 mV (0.437%)     0.58 mV (0.048%)     7.28 mV (0.606%)     16.72 mV (1.394%)
-VSS         4.92 mV (0.410%)     0.48 mV (0.040%)     6.75 mV (0.563%)     17.25 mV (1.437%)
+VDD         5.33 mV (0.444%)     0.34 mV (0.028%)     7.09 mV (0.591%)     16.91 mV (1.409%)
+VSS         4.88 mV (0.407%)     0.49 mV (0.041%)     6.72 mV (0.560%)     17.28 mV (1.440%)
 ==========  ===================  ===================  ===================  =====================
 
-The chip's grid may therefore drop 16.72 mV on VDD and 17.25 mV on VSS at 1.25 times
-full-load power, from its supply to the taps, which is 13.4 mV and 13.8 mV at
+The chip's grid may therefore drop 16.91 mV on VDD and 17.28 mV on VSS at 1.25 times
+full-load power, from its supply to the taps, which is 13.5 mV and 13.8 mV at
 full-load power.
 
 Keep-out
@@ -399,16 +399,16 @@ with its limit and PASS or FAIL, and fails on any miss.
   corner's.
 * The worst setup slack between registers, from the top with the views and from the
   cluster alone, must lie within 0.05 ns above and 0.25 ns below flat timing. Worst hold is
-  printed but not judged, since flat timing of hold is an open item.
+  printed but not judged.
 * At every cluster pin the views may read at most 0.05 ns more and 0.25 ns less
   setup or hold slack than flat timing. A pin's arc pairs the latest path behind it
   with the earliest clock among its registers, so it can lose up to their clock skew.
 * ``wake`` crosses into the top's core clock under a bound that ignores clock latency,
-  while its arc holds the cluster's ring clock latency. Its views read up to 2.16 ns
+  while its arc holds the cluster's ring clock latency. Its views read up to 2.31 ns
   less slack than flat timing at the slow corner, and only optimism is judged there.
 * The cluster's ``mbist_en`` has no arc in the func and mbist views, since the cluster
   holds it constant there. The top drives it from a register, and flat timing gives
-  its paths at least 2.94 ns of setup and 0.77 ns of hold slack.
+  its paths at least 2.91 ns of setup and 0.69 ns of hold slack.
 
 .. list-table::
    :header-rows: 1
@@ -421,12 +421,11 @@ with its limit and PASS or FAIL, and fails on any miss.
      - equal within 1 ps
      - +0.05/-0.25 ns
    * - setup at cluster pins
-     - +0.001 ns most optimistic, -0.205 ns most pessimistic (a ring input, slow
+     - +0.002 ns most optimistic, -0.097 ns most pessimistic (a ring output, slow
        corner)
      - +0.05/-0.25 ns
    * - hold at cluster pins
-     - +0.031 ns most optimistic (the ring from one cluster to the next, slow corner),
-       -0.003 ns most pessimistic
+     - +0.003 ns most optimistic, -0.002 ns most pessimistic
      - +0.05/-0.25 ns
    * - worst hold between registers
      - equal within 1 ps

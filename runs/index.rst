@@ -208,6 +208,26 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 
      - 
      - full load 218.2 mW (typ), idle 5.3% and one busy 26.5% of it (cluster 0 at line rate); 99.5% of top pins and 99.99% of cluster pins annotated (`r16_power_states`)
+   * - r17 rebuild, third review RTL
+     - 2026-12-21
+     - full sign-off of each level
+     - +0.730 (cluster)
+     - 0
+     - +0.087 (cluster, fast)
+     - 
+     - DRC, LVS pass
+     - 53.2% cluster utilization
+     - cluster outline held, port buffers kept and placed at the port, scan output net renamed, rows off the north edge (`r17_rebuild_third_review`)
+   * - r18 closing and release
+     - 2026-12-21
+     - make signoff from a clean checkout
+     - +0.754 (top), +0.762 (cluster)
+     - 0
+     - +0.063 (top), +0.021 (cluster)
+     - 7 to 9 gcell edges
+     - 0 router violations, DRC and LVS pass
+     - 560,289 um2 top cells
+     - SIGNOFF PASS at both levels, record check passes, databases identical to the recorded runs (`r18_closing_release`)
 
 .. toctree::
    :glob:
