@@ -467,3 +467,10 @@ The plan's sizes were estimates. The cluster came out at 13,307 cells against
 13,000, since the shared reorder buffer holds 32 verdicts of 84 bits. The outline
 grew from the plan's 3,150 x 2,080 um with the east column, which is sized for the
 verdict store.
+
+Changes after freeze, each named with its reason in its commit:
+
+* 321b48a, 1c4ec82, 2b6dfdb: the memory BIST fence, drain and stop, and MBIST_DONE one
+  ring cycle behind its synchronizer (Design review, Third review, T2, T3 and T5). The cluster
+  synthesizes to 13,376 cells and the top to 23,940, and both outlines stay those of
+  the table above.
