@@ -55,20 +55,20 @@ For each byte ``b`` of the segment, and for each group ``g``:
 
 Transition entry (64 bits). The 26 bits that form the next address lie on bits 44 to 19.
 
-=========  ===========  =============================================
-bits       field        meaning
-=========  ===========  =============================================
-7:0        set          flags set after the byte
-15:8       clear        flags cleared after the byte (set wins)
-18:16      reserved     written as 0, ignored
-23:19      default      next state when the guard fails
-28:24      alternative  next state when the guard holds
-36:29      mask         guard mask
-44:37      value        guard value
-51:45      rule         rule number reported
-52         report_valid the transition reports ``rule``
-63:53      reserved     written as 0, ignored
-=========  ===========  =============================================
+=========  ============  =============================================
+bits       field         meaning
+=========  ============  =============================================
+7:0        set           flags set after the byte
+15:8       clear         flags cleared after the byte (set wins)
+18:16      reserved      written as 0, ignored
+23:19      default       next state when the guard fails
+28:24      alternative   next state when the guard holds
+36:29      mask          guard mask
+44:37      value         guard value
+51:45      rule          rule number reported
+52         report_valid  the transition reports ``rule``
+63:53      reserved      written as 0, ignored
+=========  ============  =============================================
 
 Verdict. For each segment, one verdict beat leaves on ``m_axis``. TUSER holds the
 context after the segment's last byte, in the layout above. TDATA holds one byte for

@@ -1,5 +1,5 @@
 r14: hold spread between the route stage and sign-off, and the ECO stage
-=======================================================================
+========================================================================
 
 r13 failed one hold path by 10 ps at the fast corner, where the route stage had read
 +0.10 ns on its own extraction. We compared the two over every hold end, not only the

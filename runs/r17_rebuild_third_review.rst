@@ -1,5 +1,5 @@
 r17: both levels rebuilt on the third review's RTL
-=================================================
+==================================================
 
 The BIST fence, stop and STATUS changes (RTL commits 321b48a to 2b6dfdb), the sign-off
 Liberty and the extraction of r14 went into both levels, and the rebuilt databases went

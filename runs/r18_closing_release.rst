@@ -17,16 +17,16 @@ Reproduction
 The runs recorded in ``runs/signoff.csv`` (commit 72de3ed) were made on the working
 build folder. The clean build gave the same databases:
 
-====================================  ==========================
-file                                  against the working build
-====================================  ==========================
-``build/cluster/1_synth.v``           identical
-``build/cluster/7_route.def``         identical
-``build/cluster/rxe_cluster_fast.lib`` identical
-``build/rxe_top/1_synth.v``           identical
-``build/rxe_top/9_fill.def``          identical
-GDS of both levels                    differ in the file's date only
-====================================  ==========================
+========================================  ==========================
+file                                      against the working build
+========================================  ==========================
+``build/cluster/1_synth.v``               identical
+``build/cluster/7_route.def``             identical
+``build/cluster/rxe_cluster_fast.lib``    identical
+``build/rxe_top/1_synth.v``               identical
+``build/rxe_top/9_fill.def``              identical
+GDS of both levels                        differ in the file's date only
+========================================  ==========================
 
 Sign-off's record check passed at both levels (27 of 27 items each).
 
