@@ -20,17 +20,17 @@ above each cluster stay free of rows, and the boundary band is 60 um tall. The g
 route is made again whole after its timing repair, since the incremental one left more
 overflow.
 
-=======================================================  ==========
-change                                                   overflow
-=======================================================  ==========
-ingress region 250 um wide, adjustments 0.5 / 0.4 / 0.15  3,961
-ingress region 500 um wide with its cones                10,757
-no ingress region                                        2,010
-Metal2 0.35, Metal3 0.3, Metal4 and Metal5 0.1           953
-rail vias four cuts wide                                 11
-store 30 um from cluster 3                               9
-5 um free above the clusters, 60 um boundary band        7
-=======================================================  ==========
+=========================================================  ==========
+change                                                     overflow
+=========================================================  ==========
+ingress region 250 um wide, adjustments 0.5 / 0.4 / 0.15   3,961
+ingress region 500 um wide with its cones                  10,757
+no ingress region                                          2,010
+Metal2 0.35, Metal3 0.3, Metal4 and Metal5 0.1             953
+rail vias four cuts wide                                   11
+store 30 um from cluster 3                                 9
+5 um free above the clusters, 60 um boundary band          7
+=========================================================  ==========
 
 The remaining edges are each over by one track, at cluster pins in the boundary bands and
 where the strip meets the store region (7 here, 9 after the later repairs on global routes).

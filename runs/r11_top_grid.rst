@@ -33,12 +33,12 @@ column's north edge is shared, VDD on its west half and VSS on its east half. Ea
 thus has one tap of each rail, and each rail has three taps on the north edge and two on the
 south edge.
 
-=====  ==================================================  ==================================================
-rail   north taps (um)                                     south taps (um)
-=====  ==================================================  ==================================================
-VDD    (350.0, 2242.7), (1809.2, 2242.7), (3014.5, 2242.7)  (1079.6, 14.0), (2538.8, 14.0)
-VSS    (1079.6, 2242.7), (2538.8, 2242.7), (3262.8, 2242.7) (350.0, 14.0), (1809.2, 14.0)
-=====  ==================================================  ==================================================
+=====  ====================================================  ==================================================
+rail   north taps (um)                                       south taps (um)
+=====  ====================================================  ==================================================
+VDD    (350.0, 2242.7), (1809.2, 2242.7), (3014.5, 2242.7)    (1079.6, 14.0), (2538.8, 14.0)
+VSS    (1079.6, 2242.7), (2538.8, 2242.7), (3262.8, 2242.7)   (350.0, 14.0), (1809.2, 14.0)
+=====  ====================================================  ==================================================
 
 Three things in the grid generator had to be worked around. It lays a layer's straps along
 the layer's preferred direction, so TopMetal2 is set vertical while the grid is made. It
