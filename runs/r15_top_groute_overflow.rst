@@ -29,7 +29,9 @@ The congestion report puts the eight edges in four places:
 Attempts
 --------
 
-Each was judged at global route on the same placement and clock tree.
+r08 had already taken the overflow from 3,961 edges to 7 with the regions, layer
+adjustments and rail via width. Each change below was judged at global route on the
+same placement and clock tree.
 
 ==============================================================  ====================
 change                                                          edges over (final)
