@@ -147,6 +147,11 @@ for part of that time.
 Not covered
 -----------
 
-* The top's DRC in this run is the kit's main deck. The extra rules ran on the same GDS
-  in a run of their own (EXTRA_RULES).
+* The top's DRC in this run is the kit's main deck, the setting for a design of over
+  10,000 cells. The extra rules ran once in a run of their own, ``signoff run --only drc``
+  with a copy of the configuration that sets ``extra_rules = true``, on the GDS of the
+  working build, streamed from the same routed DEF::
+
+     PASS  drc          3 of 3 items passed, 7442 s
+     deck pass ran 862 KLayout rules
 * Density rules were not run, since the layout has no metal fill.
