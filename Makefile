@@ -30,6 +30,7 @@ include flow/power.mk
 include flow/latency.mk
 include flow/views.mk
 include flow/bist.mk
+include flow/eco.mk
 include ci.mk
 
 FORCE:

@@ -312,10 +312,42 @@ address  name             dom   reset    bits
 3        ACTIVE           core  (ro)     3:0 clock gate enables; 9:4 verdict
                                          entries in use, each from its first
                                          beat to its m_axis handshake
+4        SEGMENT_COUNT    core  0        31:0 first beats accepted on s0_axis and
+                                         s1_axis (release 1.1)
+5        VERDICT_COUNT    core  0        31:0 verdicts delivered, one for each
+                                         m_axis handshake (release 1.1)
 =======  ===============  ====  =======  ==========================================
 
 Writes to read-only bits and to unlisted addresses are ignored; reads of unlisted
 addresses return 0.
+
+Segment and verdict counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SEGMENT_COUNT and VERDICT_COUNT let firmware check, after a stall, a reset or a BIST
+pass, that every segment the parser handed in has left as a verdict.
+
+* SEGMENT_COUNT adds one in each cycle in which a first beat is accepted on
+  ``s0_axis`` and one more when a first beat is accepted on ``s1_axis``, so two first
+  beats in one cycle add two. VERDICT_COUNT adds one for each ``m_axis`` handshake.
+  Both wrap from 2^32 - 1 to 0.
+* A core reset clears both, and they count from the first cycle after the synchronized
+  release. A ring reset alone leaves them counting.
+* A ring write loads the packet's one value frame, zero extended to 32 bits, so a
+  write can clear a count or set it below 2^16. In the cycle in which a write is
+  performed the written value is loaded and that cycle's first beats or handshake are
+  not counted.
+* A read returns the count of one core cycle, the cycle in which the access is
+  performed, and includes every first beat or handshake of the cycles before it. A
+  read performed before any first beat or handshake since a core reset returns 0.
+* An access that reaches the top while its core is in reset is dropped with
+  STATUS.DROPPED, as for every top register (see Resets). During a BIST drain and pass
+  accesses are performed as usual. VERDICT_COUNT goes on counting the verdicts that
+  leave during the drain, and SEGMENT_COUNT stays still while the ports are closed.
+* With traffic stopped (no first beat accepted and no ``m_axis`` handshake since the
+  last count changed), SEGMENT_COUNT minus VERDICT_COUNT, modulo 2^32, equals the
+  verdict entries in use that ACTIVE bits 9:4 show, as long as neither count was
+  written since the last core reset.
 
 Resets
 ------
