@@ -24,7 +24,7 @@ diff -ruN a/rtl/rxe_ring_head.sv b/rtl/rxe_ring_head.sv
  
    logic                fill_enable;
    logic [15:0]         fill_data;
-@@ -40,11 +44,18 @@
+@@ -40,11 +44,21 @@
    logic [2:0]          command_space;
    logic [8:0]          command_address;
    // verilator lint_off UNUSEDSIGNAL
@@ -41,10 +41,13 @@ diff -ruN a/rtl/rxe_ring_head.sv b/rtl/rxe_ring_head.sv
 +  logic                verdict_clk;
 +  logic [31:0]         segment_count_q;
 +  logic [31:0]         verdict_count_q;
++  logic [31:0]         segment_plus_one;
++  logic [31:0]         segment_plus_two;
++  logic [31:0]         verdict_plus_one;
  
    // RING CLOCK
    rxe_clock_mux u_ring_clock_mux (
-@@ -153,6 +164,48 @@
+@@ -153,6 +167,56 @@
      end
    end
  
@@ -70,13 +73,21 @@ diff -ruN a/rtl/rxe_ring_head.sv b/rtl/rxe_ring_head.sv
 +    .gated_clk(verdict_clk)
 +  );
 +
++  // The sums come from the counts alone, so that the port handshakes, which arrive late in
++  // the cycle, only select among them.
++  assign segment_plus_one = segment_count_q + 32'd1;
++  assign segment_plus_two = segment_count_q + 32'd2;
++  assign verdict_plus_one = verdict_count_q + 32'd1;
++
 +  always_ff @(posedge segment_clk or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
 +      segment_count_q <= '0;
 +    end else if (segment_write) begin
 +      segment_count_q <= 32'(command_data[15:0]);
-+    end else begin
-+      segment_count_q <= segment_count_q + 32'(segment_first[0]) + 32'(segment_first[1]);
++    end else if (segment_first[0] && segment_first[1]) begin
++      segment_count_q <= segment_plus_two;
++    end else if (segment_first[0] || segment_first[1]) begin
++      segment_count_q <= segment_plus_one;
 +    end
 +  end
 +
@@ -85,15 +96,15 @@ diff -ruN a/rtl/rxe_ring_head.sv b/rtl/rxe_ring_head.sv
 +      verdict_count_q <= '0;
 +    end else if (verdict_write) begin
 +      verdict_count_q <= 32'(command_data[15:0]);
-+    end else begin
-+      verdict_count_q <= verdict_count_q + 32'(verdict_sent);
++    end else if (verdict_sent) begin
++      verdict_count_q <= verdict_plus_one;
 +    end
 +  end
 +
    always_comb begin
      command_read_data = '0;
      if (command_space == 3'(SPACE_REGISTERS)) begin
-@@ -160,6 +213,8 @@
+@@ -160,6 +224,8 @@
          ADDRESS_DISPATCH_ENABLE: command_read_data[CLUSTERS-1:0] = dispatch_enable_q;
          ADDRESS_GATE_FORCE: command_read_data[CLUSTERS-1:0] = gate_force_q;
          ADDRESS_ACTIVE: command_read_data[CLUSTERS+TAG_BITS:0] = {entries_used, gate_enable};
