@@ -24,7 +24,7 @@ diff -ruN a/rtl/rxe_ring_head.sv b/rtl/rxe_ring_head.sv
  
    logic                fill_enable;
    logic [15:0]         fill_data;
-@@ -40,11 +44,21 @@
+@@ -40,11 +44,22 @@
    logic [2:0]          command_space;
    logic [8:0]          command_address;
    // verilator lint_off UNUSEDSIGNAL
@@ -41,53 +41,59 @@ diff -ruN a/rtl/rxe_ring_head.sv b/rtl/rxe_ring_head.sv
 +  logic                verdict_clk;
 +  logic [31:0]         segment_count_q;
 +  logic [31:0]         verdict_count_q;
-+  logic [31:0]         segment_plus_one;
-+  logic [31:0]         segment_plus_two;
-+  logic [31:0]         verdict_plus_one;
++  logic [1:0]          segment_pending_q;   // first beats of the cycle before
++  logic                verdict_pending_q;
++  logic [31:0]         segment_count;
++  logic [31:0]         verdict_count;
  
    // RING CLOCK
    rxe_clock_mux u_ring_clock_mux (
-@@ -153,6 +167,56 @@
+@@ -153,6 +168,64 @@
      end
    end
  
 +  // SEGMENT AND VERDICT COUNTS
-+  // Each count loads on a clock gate of its own, open only in a cycle that counts or
-+  // writes it, so that an idle block clocks neither. A write loads its one frame, zero
-+  // extended, and the cycle's count is not added.
++  // The handshakes of a cycle are held in a pending register and added to the count in
++  // the next cycle, so that the late port inputs reach no adder. A read returns the count
++  // plus the pending handshakes, which is the count of the cycle before. A write loads its
++  // one frame, zero extended, and drops the handshakes of its own cycle.
 +  assign register_write = command_valid && command_write && command_space == 3'(SPACE_REGISTERS);
 +  assign segment_write = register_write && command_address == ADDRESS_SEGMENT_COUNT;
 +  assign verdict_write = register_write && command_address == ADDRESS_VERDICT_COUNT;
 +
++  always_ff @(posedge clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      segment_pending_q <= '0;
++      verdict_pending_q <= 1'b0;
++    end else begin
++      segment_pending_q <= segment_write ? 2'd0 : 2'(segment_first[0]) + 2'(segment_first[1]);
++      verdict_pending_q <= verdict_sent && !verdict_write;
++    end
++  end
++
++  // Each count loads on a clock gate of its own, open only when it is written or has
++  // handshakes pending, so that an idle block clocks neither.
 +  rxe_clock_gate u_segment_gate (
 +    .clk(clk),
-+    .enable(segment_write || segment_first[0] || segment_first[1]),
++    .enable(segment_write || segment_pending_q != 2'd0),
 +    .test_enable(test_mode),
 +    .gated_clk(segment_clk)
 +  );
 +
 +  rxe_clock_gate u_verdict_gate (
 +    .clk(clk),
-+    .enable(verdict_write || verdict_sent),
++    .enable(verdict_write || verdict_pending_q),
 +    .test_enable(test_mode),
 +    .gated_clk(verdict_clk)
 +  );
-+
-+  // The sums come from the counts alone, so that the port handshakes, which arrive late in
-+  // the cycle, only select among them.
-+  assign segment_plus_one = segment_count_q + 32'd1;
-+  assign segment_plus_two = segment_count_q + 32'd2;
-+  assign verdict_plus_one = verdict_count_q + 32'd1;
 +
 +  always_ff @(posedge segment_clk or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
 +      segment_count_q <= '0;
 +    end else if (segment_write) begin
 +      segment_count_q <= 32'(command_data[15:0]);
-+    end else if (segment_first[0] && segment_first[1]) begin
-+      segment_count_q <= segment_plus_two;
-+    end else if (segment_first[0] || segment_first[1]) begin
-+      segment_count_q <= segment_plus_one;
++    end else begin
++      segment_count_q <= segment_count_q + 32'(segment_pending_q);
 +    end
 +  end
 +
@@ -96,20 +102,23 @@ diff -ruN a/rtl/rxe_ring_head.sv b/rtl/rxe_ring_head.sv
 +      verdict_count_q <= '0;
 +    end else if (verdict_write) begin
 +      verdict_count_q <= 32'(command_data[15:0]);
-+    end else if (verdict_sent) begin
-+      verdict_count_q <= verdict_plus_one;
++    end else begin
++      verdict_count_q <= verdict_count_q + 32'(verdict_pending_q);
 +    end
 +  end
++
++  assign segment_count = segment_count_q + 32'(segment_pending_q);
++  assign verdict_count = verdict_count_q + 32'(verdict_pending_q);
 +
    always_comb begin
      command_read_data = '0;
      if (command_space == 3'(SPACE_REGISTERS)) begin
-@@ -160,6 +224,8 @@
+@@ -160,6 +233,8 @@
          ADDRESS_DISPATCH_ENABLE: command_read_data[CLUSTERS-1:0] = dispatch_enable_q;
          ADDRESS_GATE_FORCE: command_read_data[CLUSTERS-1:0] = gate_force_q;
          ADDRESS_ACTIVE: command_read_data[CLUSTERS+TAG_BITS:0] = {entries_used, gate_enable};
-+        ADDRESS_SEGMENT_COUNT: command_read_data[31:0] = segment_count_q;
-+        ADDRESS_VERDICT_COUNT: command_read_data[31:0] = verdict_count_q;
++        ADDRESS_SEGMENT_COUNT: command_read_data[31:0] = segment_count;
++        ADDRESS_VERDICT_COUNT: command_read_data[31:0] = verdict_count;
          default: command_read_data = '0;
        endcase
      end
