@@ -47,13 +47,15 @@ eco-patch:
 	done
 
 # SYNTHESIS
-# The new RTL as a whole, with the settings of the top's own synthesis. Its registers keep
-# their names, so the ECO matches them with the routed database's.
+# The new RTL as a whole, with the settings of the top's own synthesis and its constraints
+# less 3 ns of the core period (eco_synth.sdc). Its registers keep their names, so the ECO
+# matches them with the routed database's.
+ECO_SYNTH_SDC := constraints/rxe_top/eco_synth.sdc
 $(ECO_LEVEL)/1_synth.sha: $(ECO_SRC)/applied $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB) FORCE
-	$(call hash_inputs,$(SYNTH) $(SYNTH_PARAMETERS) threads $(TOP_THREADS),$(ECO_TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB))
+	$(call hash_inputs,$(SYNTH) $(SYNTH_PARAMETERS) threads $(TOP_THREADS),$(ECO_TOP_RTL) $(TOP_SDC_FILES) $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT) $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB))
 
 $(ECO_LEVEL)/1_synth.v: $(ECO_LEVEL)/1_synth.sha
-	THREADS=$(TOP_THREADS) DESIGN_TOP=$(TOP_DESIGN) RTL_FILES="$(ECO_TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	THREADS=$(TOP_THREADS) DESIGN_TOP=$(TOP_DESIGN) RTL_FILES="$(ECO_TOP_RTL)" SYNTH_SDC=$(ECO_SYNTH_SDC) \
 	  SYNTH_RESULTS=$(ECO_LEVEL) SYNTH_NETLIST=$@ SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  SYNTH_EXTRA_LIBS=$(CLUSTER_VIEW_LIB) SYNTH_EXTRA_LEFS=$(CLUSTER_VIEW_LEF) \
 	  $(SYNTH) > $(ECO_LEVEL)/1_synth.log 2>&1 || { tail -20 $(ECO_LEVEL)/1_synth.log; exit 1; }
@@ -61,3 +63,102 @@ $(ECO_LEVEL)/1_synth.v: $(ECO_LEVEL)/1_synth.sha
 
 .PHONY: synth-eco
 synth-eco: $(ECO_LEVEL)/1_synth.v
+
+# START
+# The released top database as the router left it: its netlist and places, read from it.
+eco_env = $(top_env) RESULTS=$(ECO_LEVEL) ECO_START=$(ECO_LEVEL)/10_start
+
+$(ECO_LEVEL)/10_start.sha: $(TOP_FINAL).odb FORCE
+	$(call hash_inputs,$(TOP_PNR),$(TOP_FINAL).odb flow/eco/start.tcl $(TOP_FLOW))
+
+$(ECO_LEVEL)/10_start.v: $(ECO_LEVEL)/10_start.sha
+	$(eco_env) INPUT_ODB=$(TOP_FINAL).odb $(TOP_PNR) flow/eco/start.tcl > $(ECO_LEVEL)/10_start.log 2>&1 \
+	  || { tail -20 $(ECO_LEVEL)/10_start.log; exit 1; }
+	@grep '^eco:' $(ECO_LEVEL)/10_start.log
+
+# PLAN
+# The changed registers' cones of the new netlist, mapped onto the start by register and
+# port names, with new clock leaves, scan links and the spare islands. Each group of new
+# registers is placed by its anchors. The handshake registers of the counts sit by the
+# ingress and the egress. The counts themselves sit with the read select by the ring head,
+# since a count's sum crossing the die to the read select missed setup by 2.28 ns.
+ECO_GROUPS := segment=^u_ring_head\.segment_pending_q=^u_ingress[01]\.(first_expected_q|ready_q);$\
+  verdict=^u_ring_head\.verdict_pending_q=^u_egress\.valid_q;$\
+  count=^u_ring_head\.(segment_count_q|verdict_count_q|u_segment_gate|u_verdict_gate)=^u_ring_head\.u_bridge\.core_read_data_q;$\
+  frame=^u_ring_head\.u_bridge\.(packet|holding)_data_q=^u_ring_head\.u_bridge\.(packet|holding)_data_q
+# Seven islands along the strip and five down the column, 31 cells each with their ties
+ECO_SPARES := 7;5;sg13g2_inv_2=4,sg13g2_nand2_1=4,sg13g2_nor2_1=4,sg13g2_mux2_1=4,sg13g2_buf_4=4,sg13g2_sdfrbpq_1=4
+
+ECO_PLAN_LEFS := $(CELL_LEF) $(SRAM_LEFS) $(CLUSTER_VIEW_LEF)
+
+$(ECO_LEVEL)/10_plan.sha: $(ECO_LEVEL)/10_start.v $(ECO_LEVEL)/1_synth.v $(TOP_LEVEL)/1_synth.v FORCE
+	$(call hash_inputs,$(PYTHON) $(ECO_GROUPS) $(ECO_SPARES),flow/eco/plan.py $(ECO_LEVEL)/10_start.v $(ECO_LEVEL)/10_start_places.tsv \
+	  $(ECO_LEVEL)/1_synth.v $(TOP_LEVEL)/1_synth.v $(ECO_PLAN_LEFS) $(CELL_LIB_TYP))
+
+$(ECO_LEVEL)/10_plan.tcl: $(ECO_LEVEL)/10_plan.sha
+	$(PYTHON) flow/eco/plan.py --new $(ECO_LEVEL)/1_synth.v --old $(TOP_LEVEL)/1_synth.v \
+	  --start $(ECO_LEVEL)/10_start.v --places $(ECO_LEVEL)/10_start_places.tsv --ports $(ECO_LEVEL)/10_start_ports.tsv \
+	  --lef $(ECO_PLAN_LEFS) --liberty $(CELL_LIB_TYP) --chains 8 --groups '$(ECO_GROUPS)' --spares '$(ECO_SPARES)' \
+	  --plan $@ --table $(ECO_LEVEL)/10_plan.tsv > $(ECO_LEVEL)/10_plan.log 2>&1 || { cat $(ECO_LEVEL)/10_plan.log; exit 1; }
+	@grep -v 'plan: changed' $(ECO_LEVEL)/10_plan.log
+
+# PATCH, PLACEMENT, ROUTING AND REPAIR
+$(ECO_LEVEL)/10_patch.sha: $(ECO_LEVEL)/10_plan.tcl $(CLUSTER_VIEW_LIBS) FORCE
+	$(call hash_inputs,$(TOP_PNR),$(ECO_LEVEL)/10_plan.tcl $(TOP_FINAL).odb flow/eco/apply.tcl $(TOP_MODE_SDC) $(TOP_FLOW) \
+	  flow/top/scenes.tcl $(CLUSTER_VIEW_LIBS))
+
+$(ECO_LEVEL)/10_patch.odb: $(ECO_LEVEL)/10_patch.sha
+	$(eco_env) INPUT_ODB=$(TOP_FINAL).odb ECO_PLAN=$(ECO_LEVEL)/10_plan.tcl $(TOP_PNR) flow/eco/apply.tcl \
+	  > $(ECO_LEVEL)/10_patch.log 2>&1 || { tail -20 $(ECO_LEVEL)/10_patch.log; exit 1; }
+	@grep -E '^(eco|scan)' $(ECO_LEVEL)/10_patch.log | grep -v 'eco: removed'
+
+# HOLD ROUNDS
+# The start's own ECO steps: hold ends below the margin and pins over a limit, found on the
+# routed wires in a session of their own, then mended.
+$(ECO_LEVEL)/10_hold.sha: $(ECO_LEVEL)/10_patch.odb FORCE
+	$(call hash_inputs,$(TOP_PNR) $(ECO_ROUNDS),$(ECO_LEVEL)/10_patch.odb flow/top/eco_find.tcl flow/top/eco.tcl $(TOP_MODE_SDC) \
+	  $(TOP_FLOW) flow/top/scenes.tcl $(CLUSTER_VIEW_LIBS))
+
+$(ECO_LEVEL)/10_hold.odb: $(ECO_LEVEL)/10_hold.sha
+	@input=$(ECO_LEVEL)/10_patch; for round in $$(seq $(ECO_ROUNDS)); do \
+	  plan=$(ECO_LEVEL)/10_hold_plan_$$round.tsv; stage=10_hold_$$round; \
+	  $(eco_env) INPUT_ODB=$$input.odb ECO_PLAN=$$plan $(TOP_PNR) flow/top/eco_find.tcl \
+	    > $(ECO_LEVEL)/$${stage}_find.log 2>&1 || { tail -20 $(ECO_LEVEL)/$${stage}_find.log; exit 1; }; \
+	  grep '^eco:' $(ECO_LEVEL)/$${stage}_find.log; \
+	  if [ ! -s $$plan ]; then break; fi; \
+	  $(eco_env) INPUT_ODB=$$input.odb ECO_PLAN=$$plan ECO_STAGE=$$stage $(TOP_PNR) flow/top/eco.tcl \
+	    > $(ECO_LEVEL)/$$stage.log 2>&1 || { tail -20 $(ECO_LEVEL)/$$stage.log; exit 1; }; \
+	  grep '^eco:' $(ECO_LEVEL)/$$stage.log; \
+	  input=$(ECO_LEVEL)/$$stage; \
+	done; \
+	cp $$input.odb $(ECO_LEVEL)/10_hold.odb; cp $$input.def $(ECO_LEVEL)/10_hold.def
+
+# FILL, FINAL NETLIST AND EXTRACTION
+ECO_FINAL := $(ECO_LEVEL)/10_eco
+
+$(ECO_FINAL).sha: $(ECO_LEVEL)/10_hold.odb FORCE
+	$(call hash_inputs,$(TOP_PNR),$(ECO_LEVEL)/10_hold.odb $(ECO_LEVEL)/10_start_places.tsv flow/eco/finish.tcl $(TOP_MODE_SDC) \
+	  $(TOP_FLOW) flow/top/scenes.tcl $(CLUSTER_VIEW_LIBS))
+
+$(ECO_FINAL).odb: $(ECO_FINAL).sha
+	$(eco_env) INPUT_ODB=$(ECO_LEVEL)/10_hold.odb ECO_FINAL=10_eco $(TOP_PNR) flow/eco/finish.tcl \
+	  > $(ECO_LEVEL)/10_eco.log 2>&1 || { tail -20 $(ECO_LEVEL)/10_eco.log; exit 1; }
+	@grep '^final:' $(ECO_LEVEL)/10_eco.log
+
+$(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef: $(ECO_FINAL).odb
+
+# GDS AND PICTURE
+$(ECO_LEVEL)/rxe_top.gds: $(ECO_FINAL).odb $(CLUSTER_GDS) flow/common/stream.py
+	$(PYTHON_KLAYOUT) flow/common/stream.py --def $(ECO_FINAL).def --top $(TOP_DESIGN) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CLUSTER_VIEW_LEF) --gds $(CELL_GDS) $(SRAM_GDS) $(CLUSTER_GDS) \
+	  --map $(LAYER_MAP) -o $@ > $(ECO_LEVEL)/stream.log 2>&1 || { tail -20 $(ECO_LEVEL)/stream.log; exit 1; }
+	@tail -1 $(ECO_LEVEL)/stream.log
+
+$(ECO_LEVEL)/rxe_top.png: $(ECO_FINAL).odb flow/top/picture.tcl
+	CLUSTER_LEF=$(CLUSTER_VIEW_LEF) PICTURE_DEF=$(ECO_FINAL).def PICTURE_PNG=$@ PICTURE_POWER=0 \
+	  $(PICTURE) flow/top/picture.tcl > $(ECO_LEVEL)/picture.log 2>&1
+
+.PHONY: eco eco-top gds-eco
+eco-top: $(ECO_FINAL).odb
+gds-eco: $(ECO_LEVEL)/rxe_top.gds
+eco: gds-eco

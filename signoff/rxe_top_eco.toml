@@ -153,3 +153,44 @@ modes = ["scan_shift"]
 from = ["ring_rst_n", "u_ring_head.ring_out_valid", "u_ring_head.ring_out_data", "u_cluster3.ring_out_valid", "u_cluster3.ring_out_data", "u_cluster*.wake"]
 reason = "in scan shift test_mode moves every ring register of the top and of each cluster onto clk, so both ends are clocked by clk; only the cluster's func-mode view names its ring pins by ring_clk. The timing across both levels (make flat-timing) times each of these paths in scan_shift at the slow and fast corners, clk to clk at both ends, and fails on any untimed one"
 
+
+# ECO
+# The start is the routed release 1.0 database, rebuilt by make from the frozen sources.
+# Ports, pins, outline, the start's placement and its clock tree are held. The cells and
+# clock sinks that the ECO adds, and the dead cells it sweeps, are named below.
+[frozen]
+start = "build/rxe_top/9_fill.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # new registers and clock gates of the release 1.1 RTL: the two counts, their
+  # handshake registers and their clock gates
+  "u_ring_head.segment_count_q*",
+  "u_ring_head.verdict_count_q*",
+  "u_ring_head.segment_pending_q*",
+  "u_ring_head.verdict_pending_q*",
+  "u_ring_head.u_segment_gate.u_cell",
+  "u_ring_head.u_verdict_gate.u_cell",
+  # frame bits 15:4 of node 4, which release 1.0 never read ("[[]" is a literal bracket)
+  "u_ring_head.u_bridge.packet_data_q[[][4-9][]]*", "u_ring_head.u_bridge.packet_data_q[[]1[0-5][]]*",
+  "u_ring_head.u_bridge.holding_data_q[[][4-9][]]*", "u_ring_head.u_bridge.holding_data_q[[]1[0-5][]]*",
+  # copied cones, ties and clock buffers of the new registers, and repair cells
+  "eco_*",
+  # spare islands
+  "spare_*",
+  # the 77 cells of the old read select that the rewiring left without a load, swept
+  # by the ECO (the plan's rows of kind "removed")
+  "_23738_", "_23742_", "_23743_", "_23747_", "_23748_", "_23749_",
+  "_23750_", "_23751_", "_23752_", "_23753_", "_23754_", "_23757_",
+  "_23758_", "_23759_", "_23760_", "_23761_", "_23762_", "_23763_",
+  "_23764_", "_23768_", "_23769_", "_23773_", "_23774_", "_23775_",
+  "_23782_", "_23783_", "_23792_", "_23793_", "_23794_", "_23795_",
+  "_23802_", "_23803_", "_23811_", "_23812_", "_23813_", "_23820_",
+  "_23821_", "_23822_", "_23824_", "_23826_", "_23828_", "_23829_",
+  "_23831_", "_23832_", "_23833_", "_23835_", "_23836_", "_23837_",
+  "_23839_", "_23840_", "_23841_", "_23842_", "_23843_", "_23844_",
+  "_23845_", "_23846_", "_23847_", "_23848_", "_23849_", "_23850_",
+  "_23947_", "_23948_", "_23949_", "_23950_", "_23951_", "_23952_",
+  "_23953_", "_23954_", "_23955_", "_23956_", "_25008_", "_38720_",
+  "_38721_", "_38722_", "rebuffer12977", "rebuffer2607", "rebuffer4673",
+]
+reason = "release 1.1 adds the segment and verdict counts as a functional ECO: new registers, clock gates and their clock buffers, the copied cones and repair cells (eco_*) and the spare islands are new, and the cells of the old read select that no longer drive anything are removed"
