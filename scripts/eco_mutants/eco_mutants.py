@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'power'))
+from activity import kit_models  # noqa: E402
+
+MUTANTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'mutants.json')
+COUNT_TEST = re.compile(r'^count_\w+$')
+UNMUTATED = 'unmutated'
+
+
+def bench_runs(bench, leave_out_counts):
+    """The bench's runs that hold count tests, with only those tests, or with all but those."""
+    runs = []
+    for entry in bench['plusargs']:
+        words = entry.split()
+        tests = [word[len('+test='):].split(',') for word in words if word.startswith('+test=')]
+        if not tests or not any(COUNT_TEST.match(name) for name in tests[0]):
+            continue
+        kept = [name for name in tests[0] if bool(COUNT_TEST.match(name)) != leave_out_counts]
+        if kept:
+            others = [word for word in words if not word.startswith('+test=')]
+            runs.append(['+test=' + ','.join(kept)] + others)
+    return runs
+
+
+def mutate(sources, folder, mutant):
+    rtl = os.path.join(folder, 'rtl')
+    if os.path.isdir(rtl):
+        shutil.rmtree(rtl)
+    shutil.copytree(os.path.join(sources, 'rtl'), rtl)
+    if mutant is None:
+        return rtl
+    path = os.path.join(rtl, mutant['file'])
+    with open(path) as channel:
+        text = channel.read()
+    found = text.count(mutant['find'])
+    if found != 1:
+        sys.exit(f'{mutant["name"]}: the text to change is found {found} times in {mutant["file"]}, not once')
+    with open(path, 'w') as out:
+        out.write(text.replace(mutant['find'], mutant['replace']))
+    return rtl
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--sim', required=True, help='simulator hook: WORK FILE_LIST TOP PLUSARGS')
+    parser.add_argument('--design', default='designs/rxe_top_eco.json')
+    parser.add_argument('--sources', required=True, help='the patched sources, with rtl/, tb/ and model/')
+    parser.add_argument('--work', required=True)
+    parser.add_argument('--leave-out-counts', action='store_true', help='run the other tests of the same runs')
+    arguments = parser.parse_args()
+
+    with open(arguments.design) as channel:
+        design = json.load(channel)
+    with open(MUTANTS) as channel:
+        mutants = json.load(channel)
+    bench = design['bench']
+    runs = bench_runs(bench, arguments.leave_out_counts)
+    if not runs:
+        sys.exit(f'no run of the bench in {arguments.design} holds a count test')
+    period = design['clocks'][0]['period_ns']
+    kind = 'others' if arguments.leave_out_counts else 'counts'
+
+    # The design's files, taken from the mutated copy of rtl/ and the patched bench.
+    design_files = [os.path.basename(path) for path in design['files']]
+    bench_files = [os.path.join(arguments.sources, os.path.relpath(path, 'build/eco/src')) for path in bench['files']]
+    models = kit_models(design['files'])
+    for path in bench_files:
+        if not os.path.exists(path):
+            sys.exit(f'missing bench file {path}')
+
+    print(f'eco_mutants: {len(mutants)} mutants of the counts, {len(runs)} runs with the '
+          f'{"count tests left out" if arguments.leave_out_counts else "count tests"}:')
+    for run in runs:
+        print(f'  {" ".join(run)}')
+
+    caught = 0
+    survivors = []
+    unmutated_passed = False
+    for mutant in [None] + mutants:
+        name = UNMUTATED if mutant is None else mutant['name']
+        folder = os.path.join(arguments.work, name)
+        os.makedirs(folder, exist_ok=True)
+        rtl = mutate(arguments.sources, folder, mutant)
+        files = os.path.join(folder, 'files.f')
+        with open(files, 'w') as out:
+            for path in models + [os.path.join(rtl, base) for base in design_files] + bench_files:
+                out.write(os.path.abspath(path) + '\n')
+
+        # RUNS
+        failed = []
+        for run in runs:
+            plusargs = run + [f'+period_ns={period}']
+            label = run[0][len('+test='):].replace(',', '_')
+            logs = os.path.join(folder, kind)
+            os.makedirs(logs, exist_ok=True)
+            log = os.path.join(logs, label + '.log')
+            with open(log, 'w') as out:
+                status = subprocess.run([arguments.sim, os.path.join(folder, 'sim'), files, bench['top']] + plusargs,
+                                        stdout=out, stderr=subprocess.STDOUT).returncode
+            with open(log) as channel:
+                text = channel.read()
+            passed = status == 0 and re.search(r'^BENCH PASS$', text, re.M) and not re.search(r'^BENCH FAIL', text, re.M)
+            if not passed:
+                first = re.search(r'^(ERROR .*)$', text, re.M)
+                failed.append((label, first.group(1) if first else f'no BENCH PASS (status {status}), see {log}'))
+
+        # VERDICT
+        if mutant is None:
+            unmutated_passed = not failed
+            print(f'{name}: {"every run passed" if not failed else "FAILED"}')
+            for label, line in failed:
+                print(f'  {label}: {line[:240]}')
+            if failed and os.path.exists(os.path.join(folder, 'sim', 'build.log')):
+                print(f'  build log: {os.path.join(folder, "sim", "build.log")}')
+            continue
+        if failed:
+            caught += 1
+            label, line = failed[0]
+            print(f'{name}: caught by {", ".join(run for run, _ in failed)}: {mutant["change"]}')
+            print(f'  {label}: {line[:240]}')
+        else:
+            survivors.append(name)
+            print(f'{name}: survived: {mutant["change"]}')
+
+    print(f'eco_mutants: {caught} of {len(mutants)} caught'
+          + (f', {len(survivors)} survived: {" ".join(survivors)}' if survivors else ''))
+    ok = unmutated_passed and not survivors
+    if not unmutated_passed:
+        print('eco_mutants: the unmutated copy failed a run, so no mutant counts as caught')
+    print(f'eco_mutants: {"PASS" if ok else "FAIL"}')
+    return 0 if ok else 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())
