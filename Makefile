@@ -31,6 +31,7 @@ include flow/latency.mk
 include flow/views.mk
 include flow/bist.mk
 include flow/eco.mk
+include flow/eco_mutants.mk
 include ci.mk
 
 FORCE:
