@@ -79,12 +79,11 @@ $(ECO_LEVEL)/10_start.v: $(ECO_LEVEL)/10_start.sha
 # PLAN
 # The changed registers' cones of the new netlist, mapped onto the start by register and
 # port names, with new clock leaves, scan links and the spare islands. Each group of new
-# registers is placed by its anchors. The handshake registers of the counts sit by the
-# ingress and the egress. The counts themselves sit with the read select by the ring head,
-# since a count's sum crossing the die to the read select missed setup by 2.28 ns.
-ECO_GROUPS := segment=^u_ring_head\.segment_pending_q=^u_ingress[01]\.(first_expected_q|ready_q);$\
-  verdict=^u_ring_head\.verdict_pending_q=^u_egress\.valid_q;$\
-  count=^u_ring_head\.(segment_count_q|verdict_count_q|u_segment_gate|u_verdict_gate)=^u_ring_head\.u_bridge\.core_read_data_q;$\
+# registers is placed by its anchors. The counts, their handshake registers and their
+# sums sit with the read select by the ring head: a count's sum that crossed the die from
+# the ingress or the egress to the read select missed setup by 2.3 to 4.1 ns, while the
+# handshakes cross it with one gate in the path.
+ECO_GROUPS := count=^u_ring_head\.(segment|verdict)_(count|pending)_q|^u_ring_head\.u_(segment|verdict)_gate=^u_ring_head\.u_bridge\.core_read_data_q;$\
   frame=^u_ring_head\.u_bridge\.(packet|holding)_data_q=^u_ring_head\.u_bridge\.(packet|holding)_data_q
 # Seven islands along the strip and five down the column, 31 cells each with their ties
 ECO_SPARES := 7;5;sg13g2_inv_2=4,sg13g2_nand2_1=4,sg13g2_nor2_1=4,sg13g2_mux2_1=4,sg13g2_buf_4=4,sg13g2_sdfrbpq_1=4

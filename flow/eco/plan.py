@@ -547,6 +547,24 @@ def main():
 
     # Each group's new registers sit at the centroid of its anchor cells in the start; cone
     # cells go to the mean of their neighbours, a few rounds over.
+    # Free room: the start's fill cells in bins of 20 um. A group goes to the window of 100 um
+    # with the most free room within 200 um of its anchors' centroid, and an island of spares
+    # to the emptiest bin near its spot, so that the legalizer keeps each together.
+    free = collections.Counter()
+    for cell, master in places.master.items():
+        if master.startswith("sg13g2_fill"):
+            x, y = places.at[cell]
+            free[(int(x // 20), int(y // 20))] += places.size[cell][0] * places.size[cell][1]
+
+    def roomiest(at, reach):
+        best = None
+        for bx in range(int((at[0] - reach) // 20), int((at[0] + reach) // 20) + 1):
+            for by in range(int((at[1] - reach) // 20), int((at[1] + reach) // 20) + 1):
+                room = sum(free[(bx + i, by + j)] for i in range(-2, 3) for j in range(-2, 3))
+                if best is None or room > best[0]:
+                    best = (room, ((bx + 0.5) * 20, (by + 0.5) * 20))
+        return best[1]
+
     position = {}
     fixed_targets = {}
     for entry in args.groups.split(";"):
@@ -555,7 +573,7 @@ def main():
         anchors = [places.at[c] for c in places.at if re.search(anchor_pattern, c)]
         if not members or not anchors:
             raise SystemExit(f"plan: group {name} has {len(members)} registers and {len(anchors)} anchors")
-        at = centroid(anchors)
+        at = roomiest(centroid(anchors), 200)
         for cell in members:
             fixed_targets[cell] = at
         print(f"plan: group {name}: {len(members)} cells at ({at[0]:.0f}, {at[1]:.0f}) from {len(anchors)} anchors")
@@ -621,6 +639,17 @@ def main():
                     nets.setdefault(target, []).append(places.at[cell])
         return nets
 
+    def branch_nets(net):
+        # the start's tree nets one level above the leaves of the registers on this clock
+        parents = {}
+        for leaf_net in sibling_nets(net, "CLK"):
+            driver_cell = start.driver.get(leaf_net, ("PORT", None))[0]
+            if driver_cell == "PORT" or not start.masters[driver_cell].startswith("sg13g2_buf"):
+                continue
+            parent = start.cells[driver_cell]["A"]
+            parents.setdefault(parent, []).append(places.at[driver_cell])
+        return parents
+
     def nearest_free(nets, at, strict=True):
         best = None
         for net, points in nets.items():
@@ -655,6 +684,16 @@ def main():
             if pin == "CLK" and is_register(new.masters[cell]):
                 tree_sinks[net].append(cell)
                 continue
+            if pin == "CLK":
+                # A new clock gate hangs one level above the leaves, so that the gate and its
+                # own leaf buffers take the place of one leaf buffer in the insertion delay.
+                choice = nearest_free(branch_nets(net), position[cell])
+                if choice is None:
+                    raise SystemExit(f"plan: no branch with a free load for {cell}")
+                connect(cell, pin, choice[1])
+                global_nets.add(choice[1])
+                clock_report.append((cell, choice[1], f"{choice[0]:.0f} um"))
+                continue
             if driver_cell != "PORT" and new.masters[driver_cell] in TIE_VALUES:
                 connect(cell, pin, ("TIE", new.masters[driver_cell]))
                 continue
@@ -676,13 +715,7 @@ def main():
     # free load, so that they sit as deep in the tree as the registers beside them.
     for net, sinks in sorted(tree_sinks.items()):
         leaves = sibling_nets(net, "CLK")
-        parents = {}
-        for leaf_net, points in leaves.items():
-            driver_cell = start.driver.get(leaf_net, ("PORT", None))[0]
-            if driver_cell == "PORT" or not start.masters[driver_cell].startswith("sg13g2_buf"):
-                continue
-            parent = start.cells[driver_cell]["A"]
-            parents.setdefault(parent, []).append(places.at[driver_cell])
+        parents = branch_nets(net)
         sinks = sorted(sinks, key=lambda c: (position[c][0], position[c][1]))
         groups = []
         for sink in sinks:
@@ -720,24 +753,18 @@ def main():
             global_nets.update([choice[1], leaf_net])
             clock_report.append((leaf, choice[1], f"{choice[0]:.0f} um, {len(group)} registers"))
 
-    # Each new clock gate drives its registers through one root buffer and leaf buffers of
-    # eight registers at most, as the tree builder drives the start's gates.
+    # Each new clock gate drives its registers through leaf buffers of eight registers at
+    # most, as the tree builder drives the start's gates.
     for gate, sinks in sorted(gate_sinks.items()):
-        root = f"eco_clkbuf_root_{gate.split('.')[-2] if '.' in gate else gate}"
-        root = re.sub(r"[^A-Za-z0-9_]", "_", root)
-        lines.append(f"eco_cell {{{root}}} sg13g2_buf_8")
-        added.append((root, "sg13g2_buf_8", "clock buffer", f"root below {gate}"))
+        stem = re.sub(r"[^A-Za-z0-9_]", "_", gate.split(".")[-2] if "." in gate else gate)
         gclk = sequential_output(gate, "GCLK")
-        connect(root, "A", gclk)
-        root_net = new_net(f"eco_clknet_{root}")
-        lines.append(f"eco_connect {{{root}}} X {{{root_net}}}")
         sinks = sorted(sinks, key=lambda c: (position[c][0], position[c][1]))
         leaves = [sinks[i:i + MAX_FANOUT] for i in range(0, len(sinks), MAX_FANOUT)]
         for number, group in enumerate(leaves):
-            leaf = f"{root.replace('root', 'leaf')}_{number}"
+            leaf = f"eco_clkbuf_leaf_{stem}_{number}"
             lines.append(f"eco_cell {{{leaf}}} sg13g2_buf_4")
             added.append((leaf, "sg13g2_buf_4", "clock buffer", f"leaf below {gate}"))
-            connect(leaf, "A", root_net)
+            connect(leaf, "A", gclk)
             leaf_net = new_net(f"eco_clknet_{leaf}")
             lines.append(f"eco_connect {{{leaf}}} X {{{leaf_net}}}")
             for sink in group:
@@ -745,9 +772,8 @@ def main():
             position[leaf] = centroid(position[s] for s in group)
             graph[leaf].append(leaf_net)
             net_members[leaf_net].add(leaf)
-        position[root] = centroid(position[l] for l in graph if l.startswith(root.replace('root', 'leaf')))
-        global_nets.update([gclk, root_net])
-        clock_report.append((gate, "own tree", len(leaves)))
+        global_nets.add(gclk)
+        clock_report.append((gate, "own leaves", len(leaves)))
 
     # SCAN CHAINS
     # Chains of the start, traced from scan_in through buffers and delay cells.
@@ -890,12 +916,6 @@ def main():
         spots.append(("strip", ((i + 0.5) * cluster_right / strip_count, (cluster_top + die_top) / 2)))
     for i in range(column_count):
         spots.append(("column", ((cluster_right + die_right) / 2, cluster_top * (i + 0.5) / column_count)))
-    # Free room: the start's fill cells in bins of 20 um, so that an island lands in one spot.
-    free = collections.Counter()
-    for cell, master in places.master.items():
-        if master.startswith("sg13g2_fill"):
-            x, y = places.at[cell]
-            free[(int(x // 20), int(y // 20))] += places.size[cell][0] * places.size[cell][1]
     spare_report = []
     for island, (area, spot) in enumerate(spots):
         near = min(logic, key=lambda p: distance(p, spot))
