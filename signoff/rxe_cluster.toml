@@ -111,3 +111,37 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 workload = "test=workload,seed=1"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# MEMORY BIST OVER A FAULTY MACRO
+# The bench's own models of both macros replace the kit's here, and each run sticks one read
+# data bit of one macro, so that every fail flag of STATUS is read set in some cluster.
+[[extra_bench]]
+top = "rxe_tb"
+files = [
+  "rtl/rxe_sync.sv",
+  "rtl/rxe_reset_sync.sv",
+  "rtl/rxe_clock_mux.sv",
+  "rtl/rxe_ring_bridge.sv",
+  "rtl/rxe_bist_sequencer.sv",
+  "rtl/rxe_boundary.sv",
+  "rtl/rxe_clock_control.sv",
+  "rtl/rxe_clock_gate.sv",
+  "rtl/rxe_dispatch.sv",
+  "rtl/rxe_egress.sv",
+  "rtl/rxe_ingress.sv",
+  "rtl/rxe_reorder.sv",
+  "rtl/rxe_ring_head.sv",
+  "rtl/rxe_ring_tail.sv",
+  "rtl/rxe_top.sv",
+  "model/rxe_model.sv",
+  "tb/rxe_stimulus.sv",
+  "tb/rxe_tb.sv",
+  "tb/rxe_faulty_macros.sv",
+]
+plusargs = [
+  "+test=status_fail +seed=21 +faulty_macro=u_cluster0.u_classifier.u_class_map +stuck_bit=9",
+  "+test=status_fail +seed=22 +faulty_macro=u_cluster1.g_lane[0].u_lane.u_table +stuck_bit=37",
+  "+test=status_fail +seed=23 +faulty_macro=u_cluster2.g_lane[1].u_lane.u_table +stuck_bit=0",
+  "+test=status_fail +seed=24 +faulty_macro=u_cluster3.g_lane[2].u_lane.u_table +stuck_bit=63",
+  "+test=status_fail +seed=25 +faulty_macro=u_cluster0.g_lane[3].u_lane.u_table +stuck_bit=20",
+]
