@@ -30,6 +30,7 @@ include flow/power.mk
 include flow/latency.mk
 include flow/views.mk
 include flow/bist.mk
+include flow/mutant_ports.mk
 include flow/eco.mk
 include flow/eco_mutants.mk
 include ci.mk
