@@ -113,8 +113,9 @@ from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
 # MEMORY BIST OVER A FAULTY MACRO
-# The bench's own models of both macros replace the kit's here, and each run sticks one read
-# data bit of one macro, so that every fail flag of STATUS is read set in some cluster.
+# The bench's own models of both macros replace the kit's here. The first run passes BIST on
+# them with no fault, and each other run sticks one read data bit of one macro, so that every
+# fail flag of STATUS is read set in some cluster.
 [[extra_bench]]
 top = "rxe_tb"
 files = [
@@ -139,6 +140,7 @@ files = [
   "tb/rxe_faulty_macros.sv",
 ]
 plusargs = [
+  "+test=mbist +seed=20",
   "+test=status_fail +seed=21 +faulty_macro=u_cluster0.u_classifier.u_class_map +stuck_bit=9",
   "+test=status_fail +seed=22 +faulty_macro=u_cluster1.g_lane[0].u_lane.u_table +stuck_bit=37",
   "+test=status_fail +seed=23 +faulty_macro=u_cluster2.g_lane[1].u_lane.u_table +stuck_bit=0",
