@@ -48,7 +48,7 @@ eco-patch:
 
 # SYNTHESIS
 # The new RTL as a whole, with the settings of the top's own synthesis and its constraints
-# less 3 ns of the core period (eco_synth.sdc). Its registers keep their names, so the ECO
+# less 4 ns of the core period (eco_synth.sdc). Its registers keep their names, so the ECO
 # matches them with the routed database's.
 ECO_SYNTH_SDC := constraints/rxe_top/eco_synth.sdc
 $(ECO_LEVEL)/1_synth.sha: $(ECO_SRC)/applied $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB) FORCE
@@ -161,3 +161,8 @@ $(ECO_LEVEL)/rxe_top.png: $(ECO_FINAL).odb flow/top/picture.tcl
 eco-top: $(ECO_FINAL).odb
 gds-eco: $(ECO_LEVEL)/rxe_top.gds
 eco: gds-eco
+
+# The plan's swept cells, listed under the sign-off configuration's [frozen] except
+.PHONY: eco-except
+eco-except: $(ECO_LEVEL)/10_plan.tcl
+	$(PYTHON) flow/eco/removed.py $(ECO_LEVEL)/10_plan.tsv signoff/rxe_top_eco.toml

@@ -639,16 +639,19 @@ def main():
                     nets.setdefault(target, []).append(places.at[cell])
         return nets
 
-    def branch_nets(net):
-        # the start's tree nets one level above the leaves of the registers on this clock
-        parents = {}
-        for leaf_net in sibling_nets(net, "CLK"):
-            driver_cell = start.driver.get(leaf_net, ("PORT", None))[0]
-            if driver_cell == "PORT" or not start.masters[driver_cell].startswith("sg13g2_buf"):
-                continue
-            parent = start.cells[driver_cell]["A"]
-            parents.setdefault(parent, []).append(places.at[driver_cell])
-        return parents
+    def branch_nets(net, levels=1):
+        # the start's tree nets some levels above the leaves of the registers on this clock
+        nets = {n: None for n in sibling_nets(net, "CLK")}
+        for _ in range(levels):
+            parents = {}
+            for child in nets:
+                driver_cell = start.driver.get(child, ("PORT", None))[0]
+                if driver_cell == "PORT" or not start.masters[driver_cell].startswith("sg13g2_buf"):
+                    continue
+                parent = start.cells[driver_cell]["A"]
+                parents.setdefault(parent, []).append(places.at[driver_cell])
+            nets = parents
+        return nets
 
     def nearest_free(nets, at, strict=True):
         best = None
@@ -685,9 +688,9 @@ def main():
                 tree_sinks[net].append(cell)
                 continue
             if pin == "CLK":
-                # A new clock gate hangs one level above the leaves, so that the gate and its
-                # own leaf buffers take the place of one leaf buffer in the insertion delay.
-                choice = nearest_free(branch_nets(net), position[cell])
+                # A new clock gate hangs two levels above the leaves, so that the gate and its
+                # own leaf buffers take the place of two buffers in the insertion delay.
+                choice = nearest_free(branch_nets(net, 2), position[cell])
                 if choice is None:
                     raise SystemExit(f"plan: no branch with a free load for {cell}")
                 connect(cell, pin, choice[1])
