@@ -474,3 +474,100 @@ Changes after freeze, each named with its reason in its commit:
   ring cycle behind its synchronizer (Design review, Third review, T2, T3 and T5). The cluster
   synthesizes to 13,376 cells and the top to 23,940, and both outlines stay those of
   the table above.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds SEGMENT_COUNT and VERDICT_COUNT to node 4 (Rothesay-RXE interface,
+Segment and verdict counts). The 1.0 RTL stays frozen and the change is kept as a
+patch to it. It is built as a functional ECO on the routed 1.0 top, and the cluster is
+unchanged.
+
+The change adds these registers to the ring head:
+
+* two 32-bit counts, each on its own clock gate, which opens only in a cycle that
+  writes the count or adds to it
+* three handshake registers (two bits for the first beats of a cycle and one for the
+  ``m_axis`` handshake), which hold a cycle's handshakes until the next cycle adds them
+  to the count, so that no port input reaches a 32-bit adder
+* bits 15:4 of node 4's packet data and holding registers, 24 flops in the ring
+  domain that 1.0 never read, since its registers took only bits 3:0 of a write
+
+The read select of addresses 4 and 5 feeds bits 31:0 of node 4's core read data, and
+a count reads as its register plus its pending handshakes.
+
+The counts, their handshake registers and the sums sit with the read select by the
+ring head, at x = 1,090 to 1,370 um and y = 2,020 to 2,210 um in the strip. When a
+count's sum had to cross the die from the ingress or the egress to the read select,
+setup failed by 2.3 to 4.1 ns. The handshake bits cross the same distance with one gate
+in the path.
+
+==========================================  ======
+ECO plan, cells                             count
+==========================================  ======
+new registers (``sg13g2_sdfrbpq_1``)        91
+new clock gates (``sg13g2_slgcp_1``)        2
+logic copied from the new cones             712
+ties on the frame bits' reset pins          24
+clock leaf buffers (``sg13g2_buf_4``)       12
+dead 1.0 cells removed                      74
+spare cells, 12 islands                     372
+==========================================  ======
+
+Eight of the leaf buffers sit below the two new gates. The other four are on running
+clocks, one on ``clk`` for the handshake registers and three on the ring clock for the
+frame bits. Besides the new cells, 41 register inputs of the 1.0 layout are rewired.
+These are the 32 read data bits and the fetch flag of node 4, and eight registers in
+dispatch, the reorder buffer and one boundary register whose cones the new synthesis
+builds from a different set of registers. The spare islands are listed in the
+integration notes (Integration notes, Spare cells).
+
+The register record of the 1.0 netlist (after the changes above) keeps 4,738 registers,
+and that of the 1.1 netlist keeps 4,829. The 91 new ones are the 64 count bits, the
+3 handshake bits and the 24 frame bits, and the clock gates go from 53 to 55. The new
+flops join the eight scan chains, whose share in the top grows from 587 to 593 flops a
+chain to 598 to 605.
+
+We counted the flops that see a running clock in idle again, with the method of the
+clock gating section. Every kept flop that the register record places behind no gate
+is counted, and its clock is traced in the netlist to the ``clk`` port or to the ring
+clock mux output.
+
+============  ======  ===========  ===========  ======
+clock         budget  1.0 netlist  1.1 netlist  change
+============  ======  ===========  ===========  ======
+``clk``       300     290          293          +3
+``ring_clk``  200     178          202          +24
+============  ======  ===========  ===========  ======
+
+The 1.0 netlist reads one more flop on each clock than at freeze (289 and 177), from
+the BIST changes after freeze. On ``clk`` the three handshake registers are new, and
+the budget holds with 7 flops to spare. On ``ring_clk`` the budget of 200 is exceeded
+by 2 flops. The whole rise there is the 24 frame bits, which load on an enable like the
+rest of node 4's collector and see the ring clock in every cycle. The counts add
+nothing to either figure, since they sit behind their gates, and the spare flops have
+their clock pins tied low.
+
+The budget is a planning figure, and the requirement is the idle ratio of the power
+section. We estimate the idle clock power of the new cells from the internal power of
+the clock pin in the typical Liberty, at an input transition of 0.1 ns, with reset off,
+scan enable low and each flop's data equal to its output. A flop takes 0.0103 to
+0.0107 pJ an edge, 0.021 pJ a cycle, and a clock gate 0.0146 pJ a cycle.
+
+==========================  =====  =======  ========
+cells                       count  clock    power
+==========================  =====  =======  ========
+handshake registers         3      120 MHz  7.6 uW
+frame bits of node 4        24     25 MHz   12.7 uW
+count clock gates           2      120 MHz  3.5 uW
+total                       29              23.8 uW
+==========================  =====  =======  ========
+
+The total is 0.5% of the block's idle cell power in run r18 (4.52 mW, typical corner)
+and takes the idle ratio from 5.7% to about 5.8% of full load, against the limit of
+15%. The two flops over the ring budget cost about 1.1 uW. The figure leaves out the
+four leaf buffers on running clocks and the clock wires to the new flops, so it is a
+lower bound, and idle power has not been measured on the 1.1 layout. Both budgets stay
+as they are. Node 4's packet data and holding registers load only on enables, so clock
+gates on those enables would take their 32 flops off the ring figure (170). That is a
+change of the ring bridge and stays open for the next RTL release.
