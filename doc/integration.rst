@@ -164,6 +164,10 @@ chains           cluster chain                     flops
 
 A full load takes 2,291 shift cycles, 91.6 us at 25 MHz.
 
+Release 1.1 adds 91 flops to the top's share of the chains, which becomes 598 to 605
+flops a chain. Chains 0 and 4 are then the longest at 2,304 flops, and a full load
+takes 92.2 us.
+
 Memory BIST
 -----------
 
@@ -185,6 +189,51 @@ least RING_SPACING (8) ring cycles apart, 320 ns, and a fetch at least FETCH_DEL
 (16) ring cycles after its read. Tables and class maps are loaded after reset and
 after every BIST pass, best by broadcast. Framing, addresses and the registers are in
 the interface note (Rothesay-RXE interface, Ring).
+
+Segment and verdict counts
+--------------------------
+
+Release 1.1 adds two counts to node 4, so that firmware can check after a stall, a
+reset or a BIST pass that every segment the parser handed in has left as a verdict.
+Both are 32 bits in the core domain, cleared by the core reset and read over the ring
+like ACTIVE. The exact rules are in the interface note (Rothesay-RXE interface, Segment
+and verdict counts).
+
+=======  ===============  ==================================================
+address  name             counts
+=======  ===============  ==================================================
+4        SEGMENT_COUNT    first beats accepted, one for each port that takes
+                          one in a cycle
+5        VERDICT_COUNT    ``m_axis`` handshakes
+=======  ===============  ==================================================
+
+* A read returns the count in the core cycle that performs it, and the two counts and
+  ACTIVE take three accesses. Compare them only with traffic stopped, with no first
+  beat accepted and no ``m_axis`` handshake from the first read to the last. Stopping
+  the parser and holding ``m_axis_tready`` low does that.
+* With traffic stopped, SEGMENT_COUNT minus VERDICT_COUNT (modulo 2^32) is the number
+  of segments still in the block and equals ACTIVE bits 9:4. A verdict that waits on
+  ``m_axis`` for TREADY is still in the block until its handshake. Once the
+  forwarding block has taken every verdict, the two counts are equal and ACTIVE bits
+  9:4 read 0.
+* SEGMENT_COUNT can also be checked against the parser's own count of segments sent,
+  and VERDICT_COUNT against the verdicts that the forwarding block took.
+* A core reset discards the segments in the block with no verdict and clears both
+  counts, so firmware that needs the counts from before a reset must read them before
+  it. A read that reaches the top during the reset is dropped with STATUS.DROPPED.
+  After the release both counts read 0 until the first segment is accepted.
+* A ring reset alone leaves the counts counting but clears node 4's read data, so a
+  read whose fetch has not returned is sent again after the release.
+* During a BIST drain and pass the counts can be read as usual. SEGMENT_COUNT holds
+  while the ports are closed and VERDICT_COUNT counts the verdicts that leave during
+  the drain, so the two are equal once the drain has ended and every verdict has been
+  taken. The pass does not clear them.
+* A write loads its 16-bit frame, zero extended. After a write the difference no
+  longer matches ACTIVE until the next core reset, so firmware that wants a count over
+  an interval should subtract two readings modulo 2^32 instead of clearing the count.
+* Each count wraps from 2^32 - 1 to 0. Each port takes at most one first beat a
+  cycle, so at 120 MHz SEGMENT_COUNT needs at least 17.9 s to wrap and VERDICT_COUNT
+  at least 35.8 s. Readings closer together than that give exact differences.
 
 Supply
 ------
