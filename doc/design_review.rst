@@ -195,3 +195,135 @@ scan rate, the plan's chain order follows the layout (each cluster's chain, then
 top's flops), the idle budget of free-running flops is stated per clock, and the
 ``one_busy`` run holds cluster 0 at its line rate (0.96 Gb/s) with dispatch enabled
 to cluster 0 alone.
+
+Release 1.1 review
+------------------
+
+The release 1.1 review worked each case of the count rules through the interface text
+(Rothesay-RXE interface, Segment and verdict counts) and the RTL patch. No case fails
+in the RTL or in the interface text. Every count test passes on the 1.1 RTL. Two rows
+fail outside the count logic, the idle budget of the ring clock (C11) and the count
+mutant check (C12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 42 24
+
+   * - id
+     - case
+     - result
+     - how the RTL meets it
+     - covered by
+   * - C1
+     - A write to a count is performed in a cycle that also takes first beats or a
+       handshake.
+     - holds
+     - The write loads its frame at the edge that ends its cycle, and the handshake
+       register takes 0 in place of that cycle's events, so a read from the next cycle
+       on shows the written value plus later events only. The events of the cycle
+       before, still pending, go with the old count. A write to one count leaves the
+       other counting.
+     - ``count_write`` (0xFFEF and 0xFFF0 written in cycles with two first beats and
+       with one handshake, then traffic that carries into bit 16)
+   * - C2
+     - Both ports take a first beat in one cycle.
+     - holds
+     - The handshake register takes the sum of the two ports' first beats (0 to 2),
+       and the count adds it in the next cycle.
+     - ``count_two_first`` (six pairs of 1 to 48 bytes offered on one edge),
+       ``count_workload`` (138 cycles with two first beats in 1,500 segments)
+   * - C3
+     - SEGMENT_COUNT minus VERDICT_COUNT against ACTIVE bits 9:4 after a stall.
+     - holds
+     - ACTIVE bits 9:4 are the reorder buffer's tail minus its head plus
+       ``m_axis_tvalid``. A released verdict moves into the one egress register and
+       its handshake empties it, so the entries in use are the first beats minus the
+       handshakes. A count read and an ACTIVE read each show the events of the cycles
+       before their own, so with traffic stopped between the reads the two agree.
+     - ``count_stall`` (TREADY low until the ports stop with at least 31 entries in
+       use, again with the parser stopped, and after random TREADY bursts)
+   * - C4
+     - The same difference with a verdict held on ``m_axis``.
+     - holds
+     - The held verdict has left the reorder buffer but counts in ACTIVE through
+       ``m_axis_tvalid``, and VERDICT_COUNT takes it only at its handshake, so it stays
+       in the difference. A cycle with TVALID high and TREADY low adds nothing.
+     - ``count_stall``, ``count_write`` (up to 30 verdicts held before a burst of
+       TREADY)
+   * - C5
+     - A core reset in traffic.
+     - holds
+     - The counts and the handshake registers clear on the synchronized core reset,
+       asynchronously, so their gates need not open. TREADY and TVALID stay 0 until
+       the cycle after the release, so counting starts there, and first beats held
+       through the reset are counted when they are taken.
+     - ``count_core_reset`` (reset with 23 segments in the block, and two first beats
+       held through a second reset and taken in the first cycle that may take them)
+   * - C6
+     - A read in the first cycle after a core reset.
+     - holds
+     - Node 4 performs no access before its request synchronizer has settled, and
+       drops a request that is already high at the first sample (Rothesay-RXE
+       interface, Resets). The earliest read comes a few cycles after the release and
+       shows the events since it, 0 with the ports idle. A read that reaches the top
+       in reset sets STATUS.DROPPED.
+     - ``count_core_reset`` (a read taken at the first ring edge at or after the
+       release reads 0, and a read sent in reset sets DROPPED)
+   * - C7
+     - A ring reset alone, in traffic.
+     - holds
+     - The counts are core registers, reset by ``rst_n`` only. The ring reset clears
+       node 4's read data, and an access in the handshake is performed once or not
+       at all, as in release 1.0.
+     - ``count_ring_reset`` (ring reset after 132 first beats, both counts against
+       the bench after the traffic)
+   * - C8
+     - A read in the first ring cycle after a ring reset.
+     - holds
+     - The header is taken at the first ring edge after the synchronized release.
+       Node 4 hands the read over once its acknowledge synchronizer, which resets to
+       1, has seen the core's acknowledge low, and the read shows every first beat
+       since the last core reset.
+     - ``count_ring_reset`` (header at the third ring edge after ``ring_rst_n``
+       rises, value at least the first beats taken before the reset)
+   * - C9
+     - A BIST drain and pass, with reads throughout.
+     - holds
+     - From edge E the ports refuse first beats, so SEGMENT_COUNT stays still, and the
+       verdicts that leave during the drain are counted. Node 4's command hold is
+       tied 0, so count accesses are performed during the drain and the pass, and the
+       pass clears neither count.
+     - ``count_bist`` (36 count reads across the drain and the pass, counts against
+       the bench after the drain, at the end of the pass and after the reload)
+   * - C10
+     - A count wraps at 2^32.
+     - holds, not simulated
+     - The counts, their sums with the handshake registers and the read select are
+       32 bits wide with no carry kept, so a count goes from 2^32 - 1 to 0 and the
+       difference modulo 2^32 is unchanged. A write sets at most 2^16 - 1, and the
+       wrap is at least 17.9 s of traffic away from it, so no bench run reaches it.
+     - ``count_write`` covers the carry into bit 16 only. The wrap itself is open.
+   * - C11
+     - Flops that see a running clock in idle, per clock.
+     - fails, minor
+     - 293 on ``clk`` against 300 and 202 on ``ring_clk`` against 200. The 24 new
+       frame bits of node 4 load on an enable behind no gate. No design change in this
+       release. The new free-running cells draw about 24 uW, 0.5% of idle power
+       (Rothesay-RXE specification, Release 1.1).
+     - register record of the 1.1 synthesis
+   * - C12
+     - The count mutant check on the 1.1 RTL.
+     - fails
+     - ``make eco-mutants`` stops at its third mutant. Eight of its twenty edits
+       (``segment_pair_counts_one``, ``segment_gate_without_port1``,
+       ``verdict_gate_without_write``, ``segment_count_before_write``,
+       ``read_4_gives_verdicts``, ``read_5_low_half``, ``read_4_bit0_stuck``,
+       ``verdict_carry_lost``) look for text of the first form of the RTL patch, in
+       which the port handshakes fed the count adders directly, and find none. The
+       unmutated copy passes every count run
+       and the first two mutants are caught. The check gives no result for release
+       1.1 until those edits follow the patch.
+     - none until then
+
+Every count read also checks that bits 63:32 of the fetched data are 0. The cluster has
+no spare cells in this release, which is an open item (Integration notes, Spare cells).
