@@ -181,19 +181,20 @@ except = [
   # spare islands
   "spare_*",
   # swept cells: begin (written by make eco-except from the ECO plan)
-  # the 70 cells of the old read select that the rewiring left without a load
-  "_22588_", "_22589_", "_22590_", "_23449_", "_23450_", "_23451_",
-  "_23452_", "_23453_", "_23742_", "_23743_", "_23747_", "_23748_",
-  "_23749_", "_23750_", "_23751_", "_23752_", "_23753_", "_23754_",
-  "_23757_", "_23758_", "_23759_", "_23760_", "_23761_", "_23762_",
-  "_23763_", "_23764_", "_23768_", "_23769_", "_23773_", "_23774_",
-  "_23775_", "_23782_", "_23783_", "_23793_", "_23794_", "_23795_",
-  "_23802_", "_23803_", "_23811_", "_23812_", "_23813_", "_23820_",
-  "_23821_", "_23822_", "_23824_", "_23826_", "_23828_", "_23829_",
-  "_23831_", "_23832_", "_23833_", "_23835_", "_23836_", "_23837_",
-  "_23839_", "_23840_", "_23841_", "_23842_", "_23843_", "_23844_",
-  "_23845_", "_23846_", "_23847_", "_23849_", "_25008_", "_38720_",
-  "_38721_", "_38722_", "rebuffer2607", "rebuffer4673",
+  # the 74 cells of the old read select that the rewiring left without a load
+  "_19910_", "_19911_", "_22588_", "_22589_", "_22590_", "_23449_",
+  "_23450_", "_23451_", "_23452_", "_23453_", "_23742_", "_23743_",
+  "_23747_", "_23748_", "_23749_", "_23750_", "_23751_", "_23752_",
+  "_23753_", "_23754_", "_23757_", "_23758_", "_23759_", "_23760_",
+  "_23761_", "_23762_", "_23763_", "_23764_", "_23768_", "_23769_",
+  "_23773_", "_23774_", "_23775_", "_23782_", "_23783_", "_23793_",
+  "_23794_", "_23795_", "_23802_", "_23803_", "_23811_", "_23812_",
+  "_23813_", "_23820_", "_23821_", "_23822_", "_23824_", "_23826_",
+  "_23828_", "_23829_", "_23831_", "_23832_", "_23833_", "_23835_",
+  "_23836_", "_23837_", "_23839_", "_23840_", "_23841_", "_23842_",
+  "_23843_", "_23844_", "_23845_", "_23846_", "_23849_", "_25008_",
+  "_38720_", "_38721_", "_38722_", "_38797_", "_38818_", "_38819_",
+  "rebuffer2607", "rebuffer4673",
   # swept cells: end
 ]
 reason = "release 1.1 adds the segment and verdict counts as a functional ECO: new registers, clock gates and their clock buffers, the copied cones and repair cells (eco_*) and the spare islands are new, and the cells of the old read select that no longer drive anything are removed"

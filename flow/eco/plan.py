@@ -468,7 +468,35 @@ def main():
     graph = {}        # new cell -> nets it connects to (for placement)
     net_members = collections.defaultdict(set)
 
+    # New data loads on a start net hang on a tap buffer of their own beside the net's
+    # driver, so that the start's paths see one small pin more and not the new wires.
+    taps = {}
+
+    def tapped(net):
+        if net not in taps:
+            tap = f"eco_tap_{next(counter)}"
+            lines.append(f"eco_cell {{{tap}}} sg13g2_buf_4")
+            added.append((tap, "sg13g2_buf_4", "tap", f"new loads of {net}"))
+            graph[tap] = []
+            lines.append(f"eco_connect {{{tap}}} A {{{net}}}")
+            pending_loads[net] += 1
+            output = new_net(f"eco_net_{tap}")
+            lines.append(f"eco_connect {{{tap}}} X {{{output}}}")
+            graph[tap].append(output)
+            net_members[output].add(tap)
+            driver_cell = start.driver[net][0]
+            at = port_at.get(net) if driver_cell == "PORT" else places.at.get(driver_cell)
+            if at is not None:
+                tap_targets[tap] = at
+            taps[net] = output
+        return taps[net]
+
+    tap_targets = {}
+
     def connect(cell, pin, net):
+        if (not isinstance(net, tuple) and net in start.driver and pin not in ("CLK", "RESET_B", "SCE", "SCD")
+                and not (cell in start.cells and pin == "D" and False)):
+            net = tapped(net)
         if isinstance(net, tuple) and net[0] == "TIE":
             tie = f"eco_tie_{next(counter)}"
             lines.append(f"eco_cell {{{tie}}} {net[1]}")
@@ -577,6 +605,7 @@ def main():
         for cell in members:
             fixed_targets[cell] = at
         print(f"plan: group {name}: {len(members)} cells at ({at[0]:.0f}, {at[1]:.0f}) from {len(anchors)} anchors")
+    fixed_targets.update(tap_targets)
     # Cone cells fed only by one group's registers (a count's own sums) stay with the group.
     group_at = {}
     for entry in args.groups.split(";"):
@@ -592,7 +621,7 @@ def main():
         if len(spots) == 1 and None not in spots:
             fixed_targets[copy] = spots.pop()
             local += 1
-    print(f"plan: {local} cone cells fed only by one group's registers stay with it")
+    print(f"plan: {local} cone cells fed only by one group's registers stay with it, {len(taps)} tap buffers")
 
     def net_points(net, skip):
         points = []
