@@ -166,3 +166,18 @@ eco: gds-eco
 .PHONY: eco-except
 eco-except: $(ECO_LEVEL)/10_plan.tcl
 	$(PYTHON) flow/eco/removed.py $(ECO_LEVEL)/10_plan.tsv signoff/rxe_top_eco.toml
+
+# PICTURE OF THE CHANGE
+# The die, the window around the ring head where the counts and the read select sit, and
+# that window with the ECO's cells alone.
+ECO_PICTURE_AREA ?= 1000 1900 1600 2256
+
+$(ECO_LEVEL)/rxe_top_eco.png $(ECO_LEVEL)/rxe_top_eco_zoom.png $(ECO_LEVEL)/rxe_top_eco_change.png &: \
+  $(ECO_FINAL).odb flow/eco/picture.tcl
+	CLUSTER_LEF=$(CLUSTER_VIEW_LEF) PICTURE_DEF=$(ECO_FINAL).def PICTURE_PNG=$(ECO_LEVEL)/rxe_top_eco.png \
+	  PICTURE_ZOOM_PNG=$(ECO_LEVEL)/rxe_top_eco_zoom.png PICTURE_CHANGE_PNG=$(ECO_LEVEL)/rxe_top_eco_change.png \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	  $(PICTURE) flow/eco/picture.tcl > $(ECO_LEVEL)/picture.log 2>&1 || { tail -20 $(ECO_LEVEL)/picture.log; exit 1; }
+
+.PHONY: picture-eco
+picture-eco: $(ECO_LEVEL)/rxe_top_eco.png
