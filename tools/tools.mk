@@ -18,6 +18,8 @@ PNR_AT = $(PNR_TOOL) -no_init -no_splash -threads $(1) -exit
 PNR = $(call PNR_AT,$(THREADS))
 CLUSTER_PNR = $(call PNR_AT,$(CLUSTER_THREADS))
 TOP_PNR = $(call PNR_AT,$(TOP_THREADS))
+# Repair on a routed database with the router's own command, for the ECO
+ROUTED_REPAIR := tools/routed_repair.tcl
 
 # PICTURES
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -threads $(THREADS) -exit
