@@ -66,7 +66,7 @@ synth-eco: $(ECO_LEVEL)/1_synth.v
 
 # START
 # The released top database as the router left it: its netlist and places, read from it.
-eco_env = $(top_env) RESULTS=$(ECO_LEVEL) ECO_START=$(ECO_LEVEL)/10_start
+eco_env = $(top_env) RESULTS=$(ECO_LEVEL) ECO_START=$(ECO_LEVEL)/10_start ROUTED_REPAIR=$(ROUTED_REPAIR)
 
 $(ECO_LEVEL)/10_start.sha: $(TOP_FINAL).odb FORCE
 	$(call hash_inputs,$(TOP_PNR),$(TOP_FINAL).odb flow/eco/start.tcl $(TOP_FLOW))
@@ -103,7 +103,7 @@ $(ECO_LEVEL)/10_plan.tcl: $(ECO_LEVEL)/10_plan.sha
 
 # PATCH, PLACEMENT, ROUTING AND REPAIR
 $(ECO_LEVEL)/10_patch.sha: $(ECO_LEVEL)/10_plan.tcl $(CLUSTER_VIEW_LIBS) FORCE
-	$(call hash_inputs,$(TOP_PNR),$(ECO_LEVEL)/10_plan.tcl $(TOP_FINAL).odb flow/eco/apply.tcl $(TOP_MODE_SDC) $(TOP_FLOW) \
+	$(call hash_inputs,$(TOP_PNR),$(ECO_LEVEL)/10_plan.tcl $(TOP_FINAL).odb flow/eco/apply.tcl $(ROUTED_REPAIR) $(TOP_MODE_SDC) $(TOP_FLOW) \
 	  flow/top/scenes.tcl $(CLUSTER_VIEW_LIBS))
 
 $(ECO_LEVEL)/10_patch.odb: $(ECO_LEVEL)/10_patch.sha

@@ -219,13 +219,9 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $start_cells]
 set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1}
 set_kit_cut_resistance
-# Every round that gains is kept, and area counts for little: the patch is small, start
-# cells cannot be resized, and sign-off reads its paths about 0.35 ns slower than this
-# extraction.
-set_opt_config -area_per_period 20
-repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin -all_gains -more_rounds \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -design_args [list -cap_margin $route_capacitance_margin -slew_margin $route_capacitance_margin]
+# Sign-off reads the patch's paths about 0.35 ns slower than this extraction.
+source $::env(ROUTED_REPAIR)
+routed_repair $route_setup_margin $route_hold_margin $::env(RCX_RULES) $route_capacitance_margin
 unset_dont_touch [get_cells $start_cells]
 keep_spares $block
 restore_start_cells $block
