@@ -163,7 +163,7 @@ diff -ruN a/tb/rxe_tb.sv b/tb/rxe_tb.sv
      expect_register(NODE_TOP, 9'h1FF, 16'h0, 16'hFFFF, "unlisted top register");
      expect_register(1, 1, 16'h0, 16'hFFFF, "unlisted cluster register");
      expect_register(3, 9'h100, 16'h0, 16'hFFFF, "unlisted cluster register");
-@@ -2344,6 +2401,628 @@
+@@ -2344,6 +2401,704 @@
      start(4, 4, 16);
    endtask
  
@@ -286,6 +286,8 @@ diff -ruN a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +  // cycle, and SEGMENT_COUNT must add two.
 +  task automatic test_count_two_first();
 +    int lengths [6] = '{1, 4, 16, 48, 2, 8};
++    bit done;
++    int trials;
 +    start(4, 4, 16);
 +    load_rules();
 +    traffic_flows = 16;
@@ -310,6 +312,18 @@ diff -ruN a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    end
 +    if (own_firsts != 2 * $size(lengths)) begin
 +      fail($sformatf("the bench took %0d first beats, expected %0d", own_firsts, 2 * $size(lengths)));
++    end
++
++    // a read performed in the cycle after a pair
++    traffic_flows = 64;
++    done = 0;
++    trials = 0;
++    while (!done && trials < 10) begin
++      count_read_trial((trials / 2) % 5, trials % 2, done);
++      trials++;
++    end
++    if (!done) begin
++      fail($sformatf("SEGMENT_COUNT: no read in %0d trials was performed in the cycle after a pair of first beats", trials));
 +    end
 +  endtask
 +
@@ -468,6 +482,54 @@ diff -ruN a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    end
 +  endtask
 +
++  // A read of SEGMENT_COUNT performed in the cycle after a pair of first beats must show the pair,
++  // which is still pending in that cycle. The cycle that performs the read is found as for a write.
++  // A trial whose cycle before took no pair, or whose offsets disagree, proves nothing.
++  task automatic count_read_trial(int phase, int lead, output bit done);
++    int first_offset;
++    int second_offset;
++    int identifier;
++    bit [15:0] frames[$];
++    bit [31:0] base;
++    bit [31:0] value;
++    bit [31:0] expected;
++    longint from_step;
++    longint performed;
++    int firsts_before;
++    done = 0;
++    perform_offset(phase, first_offset);
++    if (first_offset < 0) begin
++      return;
++    end
++
++    read_count(REGISTER_SEGMENT_COUNT, base);
++    from_step = engine.core_step;
++    frames.push_back(make_header(NODE_TOP, 0, SPACE_REGISTERS, REGISTER_SEGMENT_COUNT));
++    send_in_phase(frames, phase, 0, 40, lead, identifier);
++    read_count(-1, value);
++    wait_traffic_done(4000);
++    wait_cycles(20);
++    performed = packet_step[identifier] + first_offset;
++    firsts_before = int'(engine.counts[COUNT_SEGMENTS].counted(performed - 1, performed - 1));
++    expected = base + engine.counts[COUNT_SEGMENTS].counted(from_step + 1, performed - 1);
++
++    perform_offset(phase, second_offset);
++    if (second_offset != first_offset) begin
++      $display("SEGMENT_COUNT read in ring phase %0d: reads performed %0d and %0d cycles after their last frame, repeated",
++               phase, first_offset, second_offset);
++      return;
++    end
++    $display("SEGMENT_COUNT read in ring phase %0d, %0d cycles after its last frame, %0d first beats before: %h, expected %h",
++             phase, first_offset, firsts_before, value, expected);
++    if (firsts_before != 2) begin
++      return;
++    end
++    done = 1;
++    if (value != expected) begin
++      fail($sformatf("SEGMENT_COUNT read in the cycle after a pair of first beats: %h, expected %h", value, expected));
++    end
++  endtask
++
 +  task automatic test_count_write();
 +    bit done;
 +    int trials;
@@ -582,8 +644,22 @@ diff -ruN a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    read_count(-1, value);
 +  endtask
 +
-+  task automatic core_reset_now();
-+    @(negedge clk);
++  // With AFTER_EVENTS set, the reset is asserted at the first falling edge after a cycle that took a
++  // first beat and an m_axis handshake, so that both are still pending in the counts when it arrives.
++  task automatic core_reset_now(bit after_events = 0);
++    longint firsts;
++    longint handshakes;
++    int waited;
++    waited = 0;
++    do begin
++      firsts = own_firsts;
++      handshakes = own_handshakes;
++      @(negedge clk);
++      waited++;
++    end while (after_events && (own_firsts == firsts || own_handshakes == handshakes) && waited < 2000);
++    if (after_events && (own_firsts == firsts || own_handshakes == handshakes)) begin
++      fail($sformatf("no cycle took both a first beat and an m_axis handshake in %0d cycles", waited));
++    end
 +    rst_n = 0;
 +    traffic_on = 0;
 +    engine.core_mode = DOMAIN_IN_RESET;
@@ -609,7 +685,7 @@ diff -ruN a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    end
 +
 +    // in traffic
-+    core_reset_now();
++    core_reset_now(1);
 +    $display("core reset asserted at cycle %0d with %0d segments in the block, %0d counted", cycle, order.size(), value);
 +    wait_ring(4);
 +    release_with_read(REGISTER_SEGMENT_COUNT, value);
@@ -792,7 +868,7 @@ diff -ruN a/tb/rxe_tb.sv b/tb/rxe_tb.sv
    // RUN
    // The sign-off bench takes twelve runs at most, so a run may name several tests, separated by
    // commas, which then run in turn, each from its own reset.
-@@ -2372,6 +3051,8 @@
+@@ -2372,6 +3127,8 @@
        "status_fail": test_status_fail();
        "bist_access_race": test_bist_access_race();
        "scan_ring": test_scan_ring();
@@ -801,7 +877,7 @@ diff -ruN a/tb/rxe_tb.sv b/tb/rxe_tb.sv
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -2404,6 +3085,7 @@
+@@ -2404,6 +3161,7 @@
  
        // back to idle
        wait_gates_closed(20, active);
