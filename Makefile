@@ -6,6 +6,9 @@ override TOP_THREADS := 8
 BUILD ?= build
 PYTHON ?= python3
 
+# Release whose top the project checks read: 1.0 or 1.1
+RELEASE ?= 1.1
+
 export THREADS CLUSTER_THREADS TOP_THREADS
 
 .DEFAULT_GOAL := all
@@ -24,6 +27,33 @@ include flow/config.mk
 include tools/tools.mk
 include flow/cluster/rules.mk
 include flow/top/rules.mk
+include flow/eco.mk
+
+# RELEASE
+# Release 1.0 is the top's own flow to its filled database. Release 1.1 is the ECO on that
+# database, with the patched sources for the benches. The checks of each release write
+# under a folder of their own, since their file rules would otherwise take one release's
+# results as up to date for the other.
+ifeq ($(RELEASE),1.0)
+RELEASE_TOP := $(TOP_FINAL)
+release_top_latest = $(call latest,$(TOP_LEVEL),$(1))
+RELEASE_GDS := $(TOP_LEVEL)/rxe_top.gds
+RELEASE_SCAN_LOG := $(TOP_LEVEL)/4_place.log
+RELEASE_DESIGN := designs/rxe_top.json
+RELEASE_SOURCES :=
+RELEASE_BUILD := $(BUILD)
+else ifeq ($(RELEASE),1.1)
+RELEASE_TOP := $(ECO_FINAL)
+release_top_latest = $(RELEASE_TOP).$(1)
+RELEASE_GDS := $(ECO_LEVEL)/rxe_top.gds
+RELEASE_SCAN_LOG := $(ECO_LEVEL)/10_patch.log
+RELEASE_DESIGN := designs/rxe_top_eco.json
+RELEASE_SOURCES := $(ECO_SRC)/applied
+RELEASE_BUILD := $(ECO)
+else
+$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
+endif
+
 include flow/checks.mk
 include flow/targets.mk
 include flow/power.mk
@@ -31,7 +61,6 @@ include flow/latency.mk
 include flow/views.mk
 include flow/bist.mk
 include flow/mutant_ports.mk
-include flow/eco.mk
 include flow/eco_mutants.mk
 include ci.mk
 

@@ -3,7 +3,7 @@
 # the placed ones.
 NETSIM ?= tools/netsim.sh
 TCLSH ?= tclsh
-NETSIM_BUILD := $(BUILD)/netsim
+NETSIM_BUILD := $(RELEASE_BUILD)/netsim
 CLUSTER_NETLIST ?= $(BUILD)/cluster/4_place.v
 TOP_NETLIST ?= $(BUILD)/rxe_top/4_place.v
 TOP_CLUSTER_NETLIST ?= $(CLUSTER_NETLIST)

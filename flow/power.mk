@@ -6,9 +6,9 @@
 POWER := $(TARGETS)/power
 POWER_STATES := workload one_busy idle
 POWER_CORNERS := typ slow
-POWER_TOP_NETLIST ?= $(TOP_FINAL).v
+POWER_TOP_NETLIST ?= $(RELEASE_TOP).v
 POWER_CLUSTER_NETLIST ?= $(CLUSTER)/7_route.v
-POWER_TOP_SPEF ?= $(TOP_FINAL).spef
+POWER_TOP_SPEF ?= $(RELEASE_TOP).spef
 POWER_CLUSTER_SPEF ?= $(CLUSTER)/7_route.spef
 POWER_SDC := constraints/rxe_top/func.sdc
 POWER_SIM ?= $(NETSIM)
@@ -24,7 +24,7 @@ check_power_inputs = for file in $(power_inputs); do \
   [ -s $$file ] || { echo "missing $$file: power is measured on the routed databases"; exit 1; }; done
 
 activity_states = NETSIM_THREADS=$(POWER_THREADS) $(PYTHON) scripts/power/activity.py --sim $(POWER_SIM) \
-  $(foreach entry,$(POWER_PLUSARGS),--plusargs $(entry))
+  --design $(RELEASE_DESIGN) $(foreach entry,$(POWER_PLUSARGS),--plusargs $(entry))
 
 # $(call state_power,WORK,STATE,CORNER): power of one state's dump at one corner
 define state_power
@@ -42,7 +42,7 @@ load_states = $(PYTHON) scripts/power/load_states.py --work $(1) --full workload
 
 .PHONY: activity-states power-states power-states-bad
 
-activity-states:
+activity-states: $(RELEASE_SOURCES)
 	@$(check_power_inputs)
 	$(activity_states) --work $(POWER) --netlist $(POWER_TOP_NETLIST) --netlist $(POWER_CLUSTER_NETLIST) \
 	  $(foreach state,$(POWER_STATES),--state $(state))
@@ -75,7 +75,7 @@ define power_refused
 	@echo "power-states refused $(3), as it must"
 endef
 
-power-states-bad:
+power-states-bad: $(RELEASE_SOURCES)
 	@$(check_power_inputs)
 	@mkdir -p $(POWER_BAD)
 	$(TCLSH) tests/cases/power_open_gates.tcl $(POWER_TOP_NETLIST) $(POWER_BAD)/open_gates/rxe_top.v '$(CLUSTER_GATES)'

@@ -1,15 +1,15 @@
 # TARGET CHECKS
 # Targets that sign-off does not measure, each from the latest database of its level. The
-# routed stage is taken once it exists, else the placed one.
-TARGETS := $(BUILD)/targets
+# routed stage is taken once it exists, else the placed one. Release 1.1 has its ECO alone.
+TARGETS := $(RELEASE_BUILD)/targets
 TARGET_THREADS ?= 4
 TARGET_PNR = $(PNR_TOOL) -no_init -no_splash -threads $(TARGET_THREADS) -exit
 
 latest = $(lastword $(wildcard $(1)/4_place.$(2) $(1)/7_route.$(2) $(1)/9_fill.$(2)))
 CLUSTER_ODB ?= $(call latest,$(CLUSTER),odb)
 CLUSTER_SPEF ?= $(wildcard $(CLUSTER)/7_route.spef)
-TOP_ODB ?= $(call latest,$(TOP_LEVEL),odb)
-TOP_SPEF ?= $(wildcard $(TOP_FINAL).spef)
+TOP_ODB ?= $(call release_top_latest,odb)
+TOP_SPEF ?= $(wildcard $(RELEASE_TOP).spef)
 
 .PHONY: targets targets-cluster targets-top targets-bad
 
@@ -59,7 +59,7 @@ targets-bad:
 # timed with parasitics estimated from its placement. Each session times one corner.
 TIMING := $(TARGETS)/timing
 CLUSTER_NETLIST_FINAL ?= $(call latest,$(CLUSTER),v)
-TOP_NETLIST_FINAL ?= $(call latest,$(TOP_LEVEL),v)
+TOP_NETLIST_FINAL ?= $(call release_top_latest,v)
 TOP_TIMING_SPEF = $(or $(TOP_SPEF),$(TIMING)/rxe_top_estimated.spef)
 CLUSTER_TIMING_SPEF = $(or $(CLUSTER_SPEF),$(TIMING)/rxe_cluster_estimated.spef)
 FLAT_MODES := func scan_shift mbist

@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
-# Both levels for chip integration, from their routed databases, into build/views/LEVEL.
-VIEWS := $(BUILD)/views
+# Both levels for chip integration, from their routed databases, into build/views/LEVEL
+# for release 1.0 and build/eco/views/LEVEL for release 1.1.
+VIEWS := $(RELEASE_BUILD)/views
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_CLUSTER := $(VIEWS)/rxe_cluster
 VIEW_TOP := $(VIEWS)/rxe_top
@@ -10,9 +11,9 @@ VIEW_THREADS ?= 2
 VIEW_PNR = $(call PNR_AT,$(VIEW_THREADS))
 
 # Final databases of both levels, each with its DEF, netlist and SPEF beside it. The top's
-# is its route stage unless its rules name a later one.
+# is the one of the release.
 VIEW_CLUSTER_FINAL := $(CLUSTER_FINAL)
-VIEW_TOP_FINAL := $(or $(TOP_FINAL),$(TOP_LEVEL)/7_route)
+VIEW_TOP_FINAL := $(RELEASE_TOP)
 
 # Sign-off extracts with one rule set and times the slow corner with 12% more wire
 # capacitance and the fast corner with 12% less. The SPEF views do the same.
@@ -38,7 +39,7 @@ $(VIEW_CLUSTER)/rxe_cluster.gds: $(CLUSTER)/rxe_cluster.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_TOP)/rxe_top.gds: $(TOP_LEVEL)/rxe_top.gds
+$(VIEW_TOP)/rxe_top.gds: $(RELEASE_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
