@@ -12,6 +12,13 @@ TOP_CLUSTER_NETLIST ?= $(CLUSTER_NETLIST)
 CLUSTER_SCAN_LOG ?= $(BUILD)/cluster/4_place.log
 CLUSTER_SCAN_LENGTHS ?= $(shell sed -n 's/^scan: chains of \(.*\) flops$$/\1/p' $(CLUSTER_SCAN_LOG) 2>/dev/null | sed 's/ and / /g')
 
+# Each block chain of the top runs through its own flops and then chain (N mod 2) of one
+# cluster. The top's layout log gives its own flops per chain: the placement's for release
+# 1.0, the ECO's patch for release 1.1.
+TOP_SCAN_LENGTHS ?= $(shell sed -n -E 's/^scan: (top flops per block chain|chains of) //p' $(RELEASE_SCAN_LOG) 2>/dev/null \
+  | tr -cs '0-9' ' ' | awk -v cluster='$(CLUSTER_SCAN_LENGTHS)' \
+    'BEGIN { split(cluster, block, " ") } { for (i = 1; i <= NF; i++) printf "%d ", $$i + block[(i - 1) % 2 + 1] }')
+
 # The stuck bit sits in the table of lane 2, which is macro 3 in the order of the STATUS
 # fail bits (class map, then tables 0 to 3).
 STUCK_MACRO ?= g_lane[2].u_lane.u_table.u_macro
@@ -83,7 +90,9 @@ check-mbist-cluster-bad:
 check-netsim-top: check-scan-top check-xprop-top check-mbist-top
 
 check-scan-top:
-	$(scan_shift) --work $(NETSIM_BUILD)/top/scan --top rxe_top $(top_netlists)
+	@test $(words $(TOP_SCAN_LENGTHS)) -eq 8 -a $(words $(CLUSTER_SCAN_LENGTHS)) -eq 2 \
+	  || { echo "no chain lengths of the top in $(RELEASE_SCAN_LOG) or of the cluster in $(CLUSTER_SCAN_LOG)"; exit 1; }
+	$(scan_shift) --work $(NETSIM_BUILD)/top/scan --top rxe_top $(top_netlists) --expect "$(TOP_SCAN_LENGTHS)"
 
 check-xprop-top:
 	$(four_state) --work $(NETSIM_BUILD)/top/four_state --top rxe_top $(top_netlists)
