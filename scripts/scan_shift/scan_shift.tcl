@@ -20,6 +20,9 @@ if {![info exists ::modules($top)]} {
 }
 set chains [trace_chains $top]
 set total [count_scan_flops $top]
+if {$::spare_flops > 0} {
+  puts "spare flops: $::spare_flops with a tied clock and no output, on no chain"
+}
 set traced {}
 set on_chains {}
 foreach chain $chains {

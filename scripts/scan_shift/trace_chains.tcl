@@ -84,6 +84,31 @@ proc trace_back {module bit prefix} {
   }
 }
 
+# A spare flop that an ECO placed for later metal fixes has its clock tied off and no
+# output connected. It belongs on no chain, so it is counted apart.
+proc spare_flop {module pins} {
+  foreach pin {Q Q_N} {
+    if {[dict exists $pins $pin] && [lsearch -exact -not [dict get $pins $pin] ""] >= 0} {
+      return 0
+    }
+  }
+  if {![dict exists $pins CLK]} {
+    return 0
+  }
+  set clock [lindex [dict get $pins CLK] 0]
+  if {[string match const:* $clock]} {
+    return 1
+  }
+  if {![dict exists $::modules($module) drivers $clock]} {
+    return 0
+  }
+  lassign [dict get $::modules($module) drivers $clock] kind instance pin
+  return [expr {$kind eq "instance"
+    && [string match sg13g2_tie* [lindex [dict get $::modules($module) instances $instance] 0]]}]
+}
+
+# Scan flops of MODULE and of the blocks in it. Spare flops are left out and added to
+# ::spare_flops.
 proc count_scan_flops {module} {
   set count 0
   dict for {instance entry} [dict get $::modules($module) instances] {
@@ -91,11 +116,16 @@ proc count_scan_flops {module} {
     if {[info exists ::modules($cell)]} {
       incr count [count_scan_flops $cell]
     } elseif {[dict exists $pins SCD]} {
-      incr count
+      if {[spare_flop $module $pins]} {
+        incr ::spare_flops
+      } else {
+        incr count
+      }
     }
   }
   return $count
 }
+set ::spare_flops 0
 
 # Traces every chain of TOP. Returns a list of dicts with the keys chain, input,
 # flops, inversions and error.

@@ -13,18 +13,46 @@ check_parasitics
 
 # REGISTER CLOCKS
 # Each register of either level must be reached by exactly one clock, so that the ring clock
-# muxes of all five copies are cut as the mode's case analysis selects.
+# muxes of all five copies are cut as the mode's case analysis selects. A spare register that
+# an ECO placed for later metal fixes has its clock tied off and no output connected, and is
+# counted apart.
+proc spare_register {pin} {
+  foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+    if {[llength [get_nets -quiet -of_objects $output]] > 0} {
+      return 0
+    }
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach level [concat top $clusters] {
   set pattern [expr {$level eq "top" ? "*/*" : "$level/*/*"}]
   set unclocked 0
   set mixed 0
+  set spares 0
   foreach pin [get_pins -quiet $pattern -filter "is_register_clock == true"] {
     set count [llength [get_property $pin clocks]]
     if {$count == 0} {
-      incr unclocked
+      if {[spare_register $pin]} {
+        incr spares
+      } elseif {[incr unclocked] <= 5} {
+        puts "clock: [get_full_name $pin] has none"
+      }
     } elseif {$count > 1 && [incr mixed] <= 5} {
       puts "clock: [get_full_name $pin] has [lmap clock [get_property $pin clocks] {get_name $clock}]"
     }
+  }
+  if {$spares > 0} {
+    puts "clock: $level has $spares spare registers with a tied clock and no output"
   }
   set ok [expr {$unclocked == 0 && $mixed == 0}]
   if {!$ok} {
