@@ -30,19 +30,27 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF OF EVERY LEVEL
-# Both levels from the RTL to GDS, the sign-off command at each level (cluster first,
-# since the top's levels check reads the cluster's run), then the project's own checks on
-# the final netlists and databases, each with its bad input, and the hand-off views with
-# their check. Every step runs; the target fails if any failed.
+# Both levels and the release 1.1 ECO from the RTL to GDS, the sign-off command at each
+# level (cluster first, since the top's levels check reads the cluster's run), then the
+# project's own checks on the final netlists and databases, each with its bad input, and
+# the hand-off views with their check. Every step runs; the target fails if any failed.
+# signoff-1.0 does the same for release 1.0 alone.
 SIGNOFF_JOBS ?= $(THREADS)
-FINAL_NETLISTS = CLUSTER_NETLIST=$(CLUSTER)/7_route.v TOP_NETLIST=$(TOP_FINAL).v
+FINAL_NETLISTS = CLUSTER_NETLIST=$(CLUSTER)/7_route.v TOP_NETLIST=$(RELEASE_TOP).v
 
-.PHONY: signoff signoff-cluster signoff-top signoff-scripts
-signoff: gds-cluster gds-top
+.PHONY: signoff signoff-1.0 signoff-cluster signoff-top signoff-eco signoff-scripts
+signoff: gds-cluster gds-top eco
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-cluster || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts RELEASE=1.1 || status=1; \
+	exit $$status
+
+signoff-1.0: gds-cluster gds-top
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-cluster || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts RELEASE=1.0 || status=1; \
 	exit $$status
 
 signoff-cluster: gds-cluster
@@ -51,7 +59,10 @@ signoff-cluster: gds-cluster
 signoff-top: gds-top
 	signoff run signoff/rxe_top.toml -j $(SIGNOFF_JOBS)
 
-signoff-scripts: gds-cluster gds-top
+signoff-eco: eco
+	signoff run signoff/rxe_top_eco.toml -j $(SIGNOFF_JOBS)
+
+signoff-scripts: gds-cluster $(RELEASE_GDS)
 	@status=0; \
 	for target in check-netsim-cluster check-netsim-top targets power-states flat-timing clock-skew \
 	    check-netsim-cluster-bad check-netsim-top-bad targets-bad power-states-bad flat-timing-bad clock-skew-bad \
