@@ -48,14 +48,18 @@ eco-patch:
 
 # SYNTHESIS
 # The new RTL as a whole, with the settings of the top's own synthesis and its constraints
-# less 4 ns of the core period (eco_synth.sdc). Its registers keep their names, so the ECO
+# less 4 ns of the core period (constraints/eco). Its registers keep their names, so the ECO
 # matches them with the routed database's.
-ECO_SYNTH_SDC := constraints/rxe_top/eco_synth.sdc
+ECO_SYNTH_SDC := constraints/eco/rxe_top_synth.sdc
 $(ECO_LEVEL)/1_synth.sha: $(ECO_SRC)/applied $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB) FORCE
 	$(call hash_inputs,$(SYNTH) $(SYNTH_PARAMETERS) threads $(TOP_THREADS),$(ECO_TOP_RTL) $(TOP_SDC_FILES) $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT) $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB))
 
+# The ECO's constraint sources the top's own, so synthesis reads it from a copy beside them.
 $(ECO_LEVEL)/1_synth.v: $(ECO_LEVEL)/1_synth.sha
-	THREADS=$(TOP_THREADS) DESIGN_TOP=$(TOP_DESIGN) RTL_FILES="$(ECO_TOP_RTL)" SYNTH_SDC=$(ECO_SYNTH_SDC) \
+	@rm -rf $(ECO_LEVEL)/constraints && mkdir -p $(ECO_LEVEL)/constraints
+	@cp $(TOP_SDC_FILES) $(ECO_SYNTH_SDC) $(ECO_LEVEL)/constraints/
+	THREADS=$(TOP_THREADS) DESIGN_TOP=$(TOP_DESIGN) RTL_FILES="$(ECO_TOP_RTL)" \
+	  SYNTH_SDC=$(ECO_LEVEL)/constraints/$(notdir $(ECO_SYNTH_SDC)) \
 	  SYNTH_RESULTS=$(ECO_LEVEL) SYNTH_NETLIST=$@ SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  SYNTH_EXTRA_LIBS=$(CLUSTER_VIEW_LIB) SYNTH_EXTRA_LEFS=$(CLUSTER_VIEW_LEF) \
 	  $(SYNTH) > $(ECO_LEVEL)/1_synth.log 2>&1 || { tail -20 $(ECO_LEVEL)/1_synth.log; exit 1; }
@@ -157,8 +161,8 @@ $(ECO_LEVEL)/rxe_top.png: $(ECO_FINAL).odb flow/top/picture.tcl
 	CLUSTER_LEF=$(CLUSTER_VIEW_LEF) PICTURE_DEF=$(ECO_FINAL).def PICTURE_PNG=$@ PICTURE_POWER=0 \
 	  $(PICTURE) flow/top/picture.tcl > $(ECO_LEVEL)/picture.log 2>&1
 
-.PHONY: eco eco-top gds-eco
-eco-top: $(ECO_FINAL).odb
+.PHONY: eco layout-eco gds-eco
+layout-eco: $(ECO_FINAL).odb
 gds-eco: $(ECO_LEVEL)/rxe_top.gds
 eco: gds-eco
 

@@ -758,9 +758,12 @@ def main():
         number = 0
         for group in groups:
             at = centroid(position[c] for c in group)
-            # a few registers take free loads of a leaf close by
-            near = {n: p for n, p in leaves.items() if min(distance(at, q) for q in p) < 60}
-            if len(group) <= 2 and all(nearest_free(near, at) for _ in group):
+            # A few registers take free loads of leaves close by, so that their clock arrives
+            # with their neighbours' (the handshake registers are port registers, whose skew
+            # sign-off bounds).
+            near = {n: p for n, p in leaves.items() if min(distance(at, q) for q in p) < 100}
+            free_loads = sum(max(0, MAX_FANOUT - start_load_count.get(n, 0) - pending_loads[n]) for n in near)
+            if len(group) <= 3 and free_loads >= len(group):
                 for sink in group:
                     choice = nearest_free(near, at)
                     connect(sink, "CLK", choice[1])
