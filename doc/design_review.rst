@@ -201,9 +201,8 @@ Release 1.1 review
 
 The release 1.1 review worked each case of the count rules through the interface text
 (Rothesay-RXE interface, Segment and verdict counts) and the RTL patch. No case fails
-in the RTL or in the interface text. Every count test passes on the 1.1 RTL. Two rows
-fail outside the count logic, the idle budget of the ring clock (C11) and the count
-mutant check (C12).
+in the RTL or in the interface text. Every count test passes on the 1.1 RTL. One row
+fails outside the count logic, the idle budget of the ring clock (C11).
 
 .. list-table::
    :header-rows: 1
@@ -313,17 +312,19 @@ mutant check (C12).
      - register record of the 1.1 synthesis
    * - C12
      - The count mutant check on the 1.1 RTL.
-     - fails
-     - ``make eco-mutants`` stops at its third mutant. Eight of its twenty edits
-       (``segment_pair_counts_one``, ``segment_gate_without_port1``,
-       ``verdict_gate_without_write``, ``segment_count_before_write``,
-       ``read_4_gives_verdicts``, ``read_5_low_half``, ``read_4_bit0_stuck``,
-       ``verdict_carry_lost``) look for text of the first form of the RTL patch, in
-       which the port handshakes fed the count adders directly, and find none. The
-       unmutated copy passes every count run
-       and the first two mutants are caught. The check gives no result for release
-       1.1 until those edits follow the patch.
-     - none until then
+     - fixed
+     - ``make eco-mutants`` first failed to run on the present patch: eight of its
+       twenty edits looked for text of the first form of the RTL patch, in which the
+       port handshakes fed the count adders directly. The edits now follow the patch,
+       and eleven more cover the handshake registers (their reset, the write that
+       clears them, a pending pair), the read that adds the pending count and each gate
+       enable term. Four of the 31 survived the bench at first (the handshake
+       registers' lost reset, and a read that drops or halves a pending pair), so
+       ``count_core_reset`` now resets right after a cycle with a first beat and a
+       handshake, and ``count_two_first`` reads SEGMENT_COUNT in the cycle after a
+       pair. 31 of 31 are caught; with the count tests left out, 12 are
+       (``make eco-mutants-bad``).
+     - ``make eco-mutants``, ``eco-mutants-bad``
 
 Every count read also checks that bits 63:32 of the fetched data are 0. The cluster has
 no spare cells in this release, which is an open item (Integration notes, Spare cells).
