@@ -49,3 +49,28 @@ rxe_top,setup_slack_ns,0.753877
 rxe_top,synth_cells,23940
 rxe_top,timed_endpoints,36139
 rxe_top,wire_length_um,4.13444e+06
+rxe_top-eco,bench_cycles,32168
+rxe_top-eco,bench_idle_from_ns,595.9
+rxe_top-eco,bench_idle_to_ns,42863.1
+rxe_top-eco,bench_long_segment_gbps,1.46
+rxe_top-eco,bench_mix_gbps,3.3256
+rxe_top-eco,bench_one_busy_from_ns,37598.5
+rxe_top-eco,bench_one_busy_gbps,0.96
+rxe_top-eco,bench_one_busy_to_ns,147211
+rxe_top-eco,bench_scan_gbps,3.8402
+rxe_top-eco,bench_short_gbps,2.7928
+rxe_top-eco,bench_workload_from_ns,35590.2
+rxe_top-eco,bench_workload_to_ns,286455
+rxe_top-eco,cell_area_um2,587212
+rxe_top-eco,core_area_um2,7.5758e+06
+rxe_top-eco,die_area_um2,7.63979e+06
+rxe_top-eco,excepted_endpoints,1424
+rxe_top-eco,exceptions,13
+rxe_top-eco,hold_slack_ns,0.060499
+rxe_top-eco,max_delays_ns,8.333
+rxe_top-eco,period_ns,8.333
+rxe_top-eco,power_mw,10.4819
+rxe_top-eco,setup_slack_ns,0.697832
+rxe_top-eco,synth_cells,24257
+rxe_top-eco,timed_endpoints,36983
+rxe_top-eco,wire_length_um,4.32677e+06
