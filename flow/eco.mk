@@ -98,8 +98,9 @@ $(ECO_LEVEL)/10_plan.sha: $(ECO_LEVEL)/10_start.v $(ECO_LEVEL)/1_synth.v $(TOP_L
 	$(call hash_inputs,$(PYTHON) $(ECO_GROUPS) $(ECO_SPARES),flow/eco/plan.py $(ECO_LEVEL)/10_start.v $(ECO_LEVEL)/10_start_places.tsv \
 	  $(ECO_LEVEL)/1_synth.v $(TOP_LEVEL)/1_synth.v $(ECO_PLAN_LEFS) $(CELL_LIB_TYP))
 
+# String hashing is seeded, since the plan must come out the same in every run.
 $(ECO_LEVEL)/10_plan.tcl: $(ECO_LEVEL)/10_plan.sha
-	$(PYTHON) flow/eco/plan.py --new $(ECO_LEVEL)/1_synth.v --old $(TOP_LEVEL)/1_synth.v \
+	PYTHONHASHSEED=0 $(PYTHON) flow/eco/plan.py --new $(ECO_LEVEL)/1_synth.v --old $(TOP_LEVEL)/1_synth.v \
 	  --start $(ECO_LEVEL)/10_start.v --places $(ECO_LEVEL)/10_start_places.tsv --ports $(ECO_LEVEL)/10_start_ports.tsv \
 	  --lef $(ECO_PLAN_LEFS) --liberty $(CELL_LIB_TYP) --chains 8 --groups '$(ECO_GROUPS)' --spares '$(ECO_SPARES)' \
 	  --plan $@ --table $(ECO_LEVEL)/10_plan.tsv > $(ECO_LEVEL)/10_plan.log 2>&1 || { cat $(ECO_LEVEL)/10_plan.log; exit 1; }

@@ -631,7 +631,7 @@ def main():
                     points.append(port_at[net])
             elif cell in places.at and cell not in skip:
                 points.append(places.at[cell])
-        for cell in net_members.get(net, ()):
+        for cell in sorted(net_members.get(net, ())):
             if cell in position:
                 points.append(position[cell])
         return points
@@ -748,7 +748,7 @@ def main():
     for net, sinks in sorted(tree_sinks.items()):
         leaves = sibling_nets(net, "CLK")
         parents = branch_nets(net)
-        sinks = sorted(sinks, key=lambda c: (position[c][0], position[c][1]))
+        sinks = sorted(sinks, key=lambda c: (position[c][0], position[c][1], c))
         groups = []
         for sink in sinks:
             if groups and len(groups[-1]) < MAX_FANOUT and distance(position[groups[-1][0]], position[sink]) < 100:
@@ -793,7 +793,7 @@ def main():
     for gate, sinks in sorted(gate_sinks.items()):
         stem = re.sub(r"[^A-Za-z0-9_]", "_", gate.split(".")[-2] if "." in gate else gate)
         gclk = sequential_output(gate, "GCLK")
-        sinks = sorted(sinks, key=lambda c: (position[c][0], position[c][1]))
+        sinks = sorted(sinks, key=lambda c: (position[c][0], position[c][1], c))
         leaves = [sinks[i:i + MAX_FANOUT] for i in range(0, len(sinks), MAX_FANOUT)]
         for number, group in enumerate(leaves):
             leaf = f"eco_clkbuf_leaf_{stem}_{number}"
@@ -867,7 +867,7 @@ def main():
     lengths = [len(c) for c in chains]
     print(f"plan: start chains of {' '.join(map(str, lengths))} flops")
     scan_flops = sorted([c for c in new_cells if is_register(new.masters[c])],
-                        key=lambda c: (position[c][0], position[c][1]))
+                        key=lambda c: (position[c][0], position[c][1], c))
     per_chain = len(scan_flops) // args.chains
     extra = len(scan_flops) - per_chain * args.chains
     groups = []
@@ -896,7 +896,7 @@ def main():
         left = list(group)
         point = places.at[before_cell]
         while left:
-            nearest = min(left, key=lambda c: distance(point, position[c]))
+            nearest = min(left, key=lambda c: (distance(point, position[c]), c))
             order.append(nearest)
             left.remove(nearest)
             point = position[nearest]
