@@ -91,7 +91,11 @@ clock         edge   frequency                      insertion, slow   insertion,
 ============  =====  =============================  ================  ================
 
 The insertion delays from the pin to the registers are the top's Liberty clock tree
-paths at a sharp input edge, and they include the clusters' own trees. The
+paths at a sharp input edge, and they include the clusters' own trees. In release 1.1
+the latest registers on ``clk`` are the counts behind their clock gates. The views'
+latest clock tree path at a sharp edge is then 4.29 ns at the slow corner and 1.81 ns
+at the fast corner (run r20), against 3.88 ns and 1.75 ns in the release 1.0 views;
+the earliest is unchanged. The
 constraints allow 0.25 ns of setup and 50 ps of hold uncertainty on both clocks, so
 jitter and skew at the pins must fit in these. Each cluster's ``clk`` comes through a clock gate in the top, which
 ``test_mode`` opens. The ring registers run on ``ring_clk`` through a clock mux that
@@ -247,7 +251,7 @@ the rails are 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the fast corne
 The requirement allows a static drop of 2% per rail at 1.25 times full-load power,
 from the chip's supply to the cells, and the drops of the chip's grid, the top and
 the cluster add. The block's share is taken from sign-off's drop analysis at
-full-load power (241.8 mW, typical corner) in run r18, for the top with the taps as
+full-load power (242.1 mW, typical corner) in run r20, for the top with the taps as
 sources and for the cluster with its pins as sources. Drop scales with current, so the
 block's figures are multiplied by 1.25.
 
@@ -255,11 +259,11 @@ block's figures are multiplied by 1.25.
 rail        top                  cluster              block at 1.25 x      left to the chip's
                                                                            grid at 1.25 x
 ==========  ===================  ===================  ===================  =====================
-VDD         5.33 mV (0.444%)     0.34 mV (0.028%)     7.09 mV (0.591%)     16.91 mV (1.409%)
+VDD         5.39 mV (0.449%)     0.34 mV (0.028%)     7.16 mV (0.597%)     16.84 mV (1.403%)
 VSS         4.88 mV (0.407%)     0.49 mV (0.041%)     6.72 mV (0.560%)     17.28 mV (1.440%)
 ==========  ===================  ===================  ===================  =====================
 
-The chip's grid may therefore drop 16.91 mV on VDD and 17.28 mV on VSS at 1.25 times
+The chip's grid may therefore drop 16.84 mV on VDD and 17.28 mV on VSS at 1.25 times
 full-load power, from its supply to the taps, which is 13.5 mV and 13.8 mV at
 full-load power.
 
@@ -394,7 +398,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of both levels from their final routed
-databases into ``build/views/rxe_top`` and ``build/views/rxe_cluster``. Nothing there
+databases, release 1.1's into ``build/eco/views/rxe_top`` and
+``build/eco/views/rxe_cluster`` (release 1.0's into ``build/views`` with
+``RELEASE=1.0``). Nothing there
 is committed. On a fresh checkout the target builds both levels first.
 
 .. list-table::

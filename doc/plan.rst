@@ -508,15 +508,19 @@ ECO plan, cells                             count
 new registers (``sg13g2_sdfrbpq_1``)        91
 new clock gates (``sg13g2_slgcp_1``)        2
 logic copied from the new cones             712
+tap buffers beside start drivers            277
 ties on the frame bits' reset pins          24
-clock leaf buffers (``sg13g2_buf_4``)       12
+clock leaf buffers (``sg13g2_buf_4``)       11
 dead 1.0 cells removed                      74
 spare cells, 12 islands                     372
 ==========================================  ======
 
-Eight of the leaf buffers sit below the two new gates. The other four are on running
-clocks, one on ``clk`` for the handshake registers and three on the ring clock for the
-frame bits. Besides the new cells, 41 register inputs of the 1.0 layout are rewired.
+Eight of the leaf buffers sit below the two new gates and three are on the ring clock
+for the frame bits. The handshake registers take free loads of leaves of ``clk``
+beside them, since they are port registers whose skew sign-off bounds. New data loads
+on a net of the 1.0 layout hang on a tap buffer beside the net's driver, so that the
+1.0 paths see one small pin more and not the new wires. Repair adds 240 buffers and
+delay cells (run r22). Besides the new cells, 41 register inputs of the 1.0 layout are rewired.
 These are the 32 read data bits and the fetch flag of node 4, and eight registers in
 dispatch, the reorder buffer and one boundary register whose cones the new synthesis
 builds from a different set of registers. The spare islands are listed in the

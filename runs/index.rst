@@ -229,6 +229,47 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 560,289 um2 top cells
      - SIGNOFF PASS at both levels, record check passes, databases identical to the recorded runs (`r18_closing_release`)
 
+   * - r19 release 1.1 ECO stage
+     - 2026-12-22
+     - ECO on the routed top, sign-off slack runs
+     - -11.87 to +0.691 (sign-off)
+     - 
+     - +0.062
+     - 
+     - 0 router violations
+     - 1,489 cells added with 372 spares
+     - counts with the read select by the ring head, tap buffers on start nets, gates two levels above the leaves (`r19_release_1_1_eco`)
+   * - r20 release 1.1
+     - 2026-12-22
+     - make signoff from a clean checkout
+     - +0.457 (top), +0.762 (cluster)
+     - 0
+     - +0.062 (top), +0.021 (cluster)
+     - 
+     - 0 router violations, DRC and LVS pass
+     - 583,326 um2 top cells
+     - cluster SIGNOFF PASS; top 31 checks pass, record fails on figures recorded from a trial build, renewed (`r20_release_1_1`)
+   * - r21 release 1.1 top against the renewed record
+     - 2026-12-22
+     - sign-off of r20's top databases
+     - +0.457
+     - 0
+     - +0.062
+     - 
+     - DRC and LVS pass
+     - 
+     - SIGNOFF PASS, 32 checks, record included (`r20_release_1_1`)
+   * - r22 release 1.1 top, deterministic ECO plan
+     - 2026-12-22
+     - ECO of e5dec06 on r20's start, full sign-off and project checks
+     - +0.676
+     - 0
+     - +0.063
+     - 
+     - 0 router violations, DRC and LVS pass
+     - 584,799 um2 top cells
+     - SIGNOFF PASS, 32 checks, record renewed from it; every project check passes (`r20_release_1_1`)
+
 .. toctree::
    :glob:
 

@@ -61,16 +61,16 @@ rxe_top-eco,bench_scan_gbps,3.8402
 rxe_top-eco,bench_short_gbps,2.7928
 rxe_top-eco,bench_workload_from_ns,35590.2
 rxe_top-eco,bench_workload_to_ns,286455
-rxe_top-eco,cell_area_um2,587212
+rxe_top-eco,cell_area_um2,584799
 rxe_top-eco,core_area_um2,7.5758e+06
 rxe_top-eco,die_area_um2,7.63979e+06
-rxe_top-eco,excepted_endpoints,1424
+rxe_top-eco,excepted_endpoints,1320
 rxe_top-eco,exceptions,13
-rxe_top-eco,hold_slack_ns,0.060499
+rxe_top-eco,hold_slack_ns,0.062881
 rxe_top-eco,max_delays_ns,8.333
 rxe_top-eco,period_ns,8.333
-rxe_top-eco,power_mw,10.4819
-rxe_top-eco,setup_slack_ns,0.697832
+rxe_top-eco,power_mw,242.094
+rxe_top-eco,setup_slack_ns,0.676279
 rxe_top-eco,synth_cells,24257
 rxe_top-eco,timed_endpoints,36983
-rxe_top-eco,wire_length_um,4.32677e+06
+rxe_top-eco,wire_length_um,4.31206e+06
