@@ -90,6 +90,8 @@ sign-off lines of both levels.
 Pictures
 --------
 
+Made by ``make picture-eco`` (``flow/eco/picture.tcl``) from the final DEF.
+
 .. figure:: pictures/rxe_top_eco.png
    :width: 600
 
