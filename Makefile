@@ -6,8 +6,8 @@ override TOP_THREADS := 8
 BUILD ?= build
 PYTHON ?= python3
 
-# Release whose top the project checks read: 1.0 or 1.1
-RELEASE ?= 1.1
+# Release whose top the project checks read: 1.0, 1.1 or 1.2
+RELEASE ?= 1.2
 
 export THREADS CLUSTER_THREADS TOP_THREADS
 
@@ -28,12 +28,13 @@ include tools/tools.mk
 include flow/cluster/rules.mk
 include flow/top/rules.mk
 include flow/eco.mk
+include flow/metal.mk
 
 # RELEASE
 # Release 1.0 is the top's own flow to its filled database. Release 1.1 is the ECO on that
-# database, with the patched sources for the benches. The checks of each release write
-# under a folder of their own, since their file rules would otherwise take one release's
-# results as up to date for the other.
+# database, and release 1.2 the metal change on 1.1's, each with its patched sources for
+# the benches. The checks of each release write under a folder of their own, since their
+# file rules would otherwise take one release's results as up to date for the other.
 ifeq ($(RELEASE),1.0)
 RELEASE_TOP := $(TOP_FINAL)
 release_top_latest = $(call latest,$(TOP_LEVEL),$(1))
@@ -50,8 +51,16 @@ RELEASE_SCAN_LOG := $(ECO_LEVEL)/10_patch.log
 RELEASE_DESIGN := designs/rxe_top_eco.json
 RELEASE_SOURCES := $(ECO_SRC)/applied
 RELEASE_BUILD := $(ECO)
+else ifeq ($(RELEASE),1.2)
+RELEASE_TOP := $(METAL_FINAL)
+release_top_latest = $(RELEASE_TOP).$(1)
+RELEASE_GDS := $(METAL_LEVEL)/rxe_top.gds
+RELEASE_SCAN_LOG := $(ECO_LEVEL)/10_patch.log
+RELEASE_DESIGN := designs/rxe_top_metal.json
+RELEASE_SOURCES := $(METAL_SRC)/applied
+RELEASE_BUILD := $(METAL)
 else
-$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 
 include flow/checks.mk

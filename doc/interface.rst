@@ -171,8 +171,9 @@ Ingress rules
   has been accepted.
 * A flow must not have two segments in the block at once, because the second needs
   the first's verdict context. The block does not check this.
-* TREADY is 0 while the core reset is asserted and in the cycle it is released by
-  the synchronizer. Around a memory BIST pass it follows the rules under Memory BIST.
+* TREADY is 0 while the core reset is asserted, and after the release until a write
+  to DISPATCH_ENABLE enables a cluster (see Dispatch). Around a memory BIST pass it
+  follows the rules under Memory BIST.
 
 Dispatch
 --------
@@ -185,6 +186,16 @@ A port that holds a chosen context moves to a lower-numbered eligible context
 before its next first beat when that context holds no segment, or when the chosen
 context's cluster has no work outstanding. Light traffic therefore stays in
 cluster 0 and the other clusters stay gated.
+
+DISPATCH_ENABLE is 0 after a core reset and after a memory BIST pass (from release
+1.2; it was 0xF after a reset and kept through a pass before), so no segment reaches
+a table that has not been loaded. Firmware loads the tables and class maps and then
+writes DISPATCH_ENABLE. Until then no context is eligible and TREADY is 0 on both
+ports. A write loads the register at the core edge at which it is performed (edge W),
+and a port that expects a first beat can accept one from edge W+2. The same holds
+for a write that enables further clusters. A write that disables a cluster drops a
+port's choice of its contexts before the next first beat, and segments already
+accepted by the cluster are scanned and return their verdicts.
 
 Verdict release
 ---------------
@@ -307,7 +318,8 @@ address  name             dom   reset    bits
 0        STATUS           ring  0        0 DROPPED, 1 OVERRUN (write 1 to clear);
                                          2 PENDING; 3 MBIST_DONE; 4 MBIST_FAIL;
                                          8:5 fail of cluster 0 to 3
-1        DISPATCH_ENABLE  core  0xF      3:0 clusters that take new segments
+1        DISPATCH_ENABLE  core  0x0      3:0 clusters that take new segments;
+                                         0 after a BIST pass (release 1.2)
 2        GATE_FORCE       core  0x0      3:0 clusters whose clock gate is held open
 3        ACTIVE           core  (ro)     3:0 clock gate enables; 9:4 verdict
                                          entries in use, each from its first
@@ -344,6 +356,9 @@ pass, that every segment the parser handed in has left as a verdict.
   STATUS.DROPPED, as for every top register (see Resets). During a BIST drain and pass
   accesses are performed as usual. VERDICT_COUNT goes on counting the verdicts that
   leave during the drain, and SEGMENT_COUNT stays still while the ports are closed.
+* While no cluster is enabled in DISPATCH_ENABLE no first beat is accepted, so
+  SEGMENT_COUNT holds its value. A write still loads it, and VERDICT_COUNT goes on
+  counting the verdicts of segments accepted before.
 * With traffic stopped (no first beat accepted and no ``m_axis`` handshake since the
   last count changed), SEGMENT_COUNT minus VERDICT_COUNT, modulo 2^32, equals the
   verdict entries in use that ACTIVE bits 9:4 show, as long as neither count was
@@ -360,9 +375,10 @@ both.
 Core reset (``rst_n``) alone:
 
 * Every segment and verdict in the block is discarded, with no verdict for it.
-  TREADY and TVALID are 0 from the reset's assertion until the synchronized release,
-  and the first beat can be accepted in the cycle after it.
-* DISPATCH_ENABLE and GATE_FORCE return to their reset values.
+  TREADY and TVALID are 0 from the reset's assertion until the synchronized release.
+* DISPATCH_ENABLE and GATE_FORCE return to 0. TREADY then stays 0 until a write to
+  DISPATCH_ENABLE, performed at edge W, enables a cluster, and a first beat can be
+  accepted from edge W+2 (see Dispatch).
 * The clock gates are held open during reset and for 8 cycles after it.
 * A ring access that reaches a cluster or the top while its core is in reset is not
   performed and sets STATUS.DROPPED. An access already handed to the core when the
@@ -414,11 +430,9 @@ Fence and drain:
 * Verdicts keep leaving on ``m_axis`` as usual during the drain and the pass, in
   arrival order.
 * Ring accesses are performed as usual during the drain.
-* The parser must not offer a new segment from the time ``mbist_en`` rises until the
-  tables have been loaded again. A first beat that is still offered is accepted as
-  soon as the ports reopen, and would be scanned against BIST data.
-* If edge F comes before the hand-over, no pass is handed over, the tables keep
-  their contents, and a first beat can be accepted from edge F+1.
+* A first beat offered after edge E waits. If edge F comes before the hand-over, no
+  pass is handed over, the tables keep their contents, DISPATCH_ENABLE keeps its
+  value, and a first beat can be accepted from edge F+1.
 
 Pass and result:
 
@@ -439,17 +453,18 @@ Pass and result:
   MBIST_FAIL clear within four ring cycles in either order, and a read in that time
   may show either alone.
 * After ``mbist_en`` falls the ports stay closed, and the gates open, until every
-  cluster has shown on its ``busy`` output that it has released its macros. A first
-  beat can then be accepted from edge F+5.
+  cluster has shown on its ``busy`` output that it has released its macros. The
+  pass's hold on the ports ends at edge F+4, and they reopen with DISPATCH_ENABLE at
+  0 (see Dispatch after a pass).
 
 Stop:
 
 * A pass stops when ``mbist_en`` falls after the hand-over but before the pass has
   ended, that is when ``mbist_done`` is still 0 after edge F. Every cluster's BIST
   controller stops and releases its macros by edge F+4. The ports stay closed, and
-  the gates open, until every cluster has shown that on its ``busy`` output, and a
-  first beat can be accepted from edge F+7. When edge F is the hand-over edge or the
-  next one, both come up to two edges later (release by F+6, first beat from F+9).
+  the gates open, until every cluster has shown that on its ``busy`` output. The
+  pass's hold on the ports ends at edge F+6. When edge F is the hand-over edge or the
+  next one, both come up to two edges later (release by F+6, hold ended at F+8).
 * ``mbist_done`` and ``mbist_fail`` stay 0, and so do MBIST_DONE and MBIST_FAIL in
   every STATUS. A fall of ``mbist_en`` within four cycles of the pass's own end can
   leave a cluster's MBIST_DONE set while ``mbist_done`` stays 0.
@@ -464,6 +479,21 @@ Stop:
 After a pass, ended or stopped, the tables and class maps hold BIST data and must be
 loaded again before scanning. Only entries written by accesses that waited for the
 pass hold the values written.
+
+Dispatch after a pass:
+
+* A pass that has been handed over clears DISPATCH_ENABLE. Call the hand-over edge H
+  and the edge at which the pass's hold on the ports ends R (F+4 after a pass that
+  ended, F+6 or F+8 after one that was stopped, as above). DISPATCH_ENABLE is forced
+  to 0 at every edge from H+1 to R, and reads 0 from edge H+1 on.
+* A write to DISPATCH_ENABLE performed at any edge from H+1 to R, edge R included,
+  is lost and the register stays 0. One performed at edge H is loaded and then
+  cleared at H+1. The first write that takes effect is one performed at edge R+1 or
+  later, and a first beat can then be accepted from two edges after it (from edge
+  F+7 after an ended pass if the write is performed at F+5).
+* TREADY stays 0 on both ports from edge E until then, however long the parser
+  offers a first beat. A core reset during a pass also leaves DISPATCH_ENABLE at 0.
+* GATE_FORCE, ACTIVE and the counts behave as without the clear.
 
 Ports of rxe_cluster
 --------------------

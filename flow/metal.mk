@@ -1,0 +1,66 @@
+# RELEASE 1.2 METAL ECO
+# Release 1.1 stays as its sources and scripts make it. Release 1.2 clears DISPATCH_ENABLE
+# by a core reset and by a BIST pass, as a change of the metal layers alone on the routed
+# 1.1 database, made with the 1.1 spare cells. Its RTL, model and bench changes are the
+# patches in eco/1.2, applied after those of 1.1 to a copy of the 1.1 sources.
+METAL := $(BUILD)/metal
+METAL_SRC := $(METAL)/src
+METAL_PATCHES := $(sort $(wildcard eco/1.2/*.patch))
+METAL_LEVEL := $(METAL)/rxe_top
+METAL_TOP_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(TOP_RTL))
+
+.PHONY: metal-sources metal-patch
+
+# SOURCES
+$(METAL_SRC)/sources.sha: $(ECO_SRC)/applied FORCE
+	$(call hash_inputs,patch -p1,$(METAL_PATCHES) $(foreach tree,$(ECO_TREES),$(sort $(wildcard $(ECO_SRC)/$(tree)/*))))
+
+$(METAL_SRC)/applied: $(METAL_SRC)/sources.sha
+	@rm -rf $(addprefix $(METAL_SRC)/,$(ECO_TREES))
+	@cp -r $(addprefix $(ECO_SRC)/,$(ECO_TREES)) $(METAL_SRC)/
+	@for file in $(METAL_PATCHES); do \
+	  patch -d $(METAL_SRC) -p1 -s --no-backup-if-mismatch < $$file || { echo "metal: $$file does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "metal: $(words $(METAL_PATCHES)) patches applied in $(METAL_SRC)"
+
+metal-sources: $(METAL_SRC)/applied
+
+# Each patch is the difference of one tree between release 1.1 and an edited copy of the
+# sources in METAL_PATCH_SOURCE, with the header kept from the committed file.
+METAL_PATCH_SOURCE ?= $(METAL)/edit
+
+metal-patch: $(ECO_SRC)/applied
+	@test -d $(METAL_PATCH_SOURCE) || { echo "metal: no edited sources in $(METAL_PATCH_SOURCE)"; exit 1; }
+	@work=$$(mktemp -d); trap 'rm -rf $$work' EXIT; \
+	mkdir $$work/a $$work/b; \
+	for tree in $(ECO_TREES); do cp -r $(ECO_SRC)/$$tree $$work/a/; cp -r $(METAL_PATCH_SOURCE)/$$tree $$work/b/; done; \
+	mkdir -p eco/1.2; \
+	for name in rtl bench; do \
+	  if [ $$name = rtl ]; then trees=rtl; else trees="tb model"; fi; \
+	  file=eco/1.2/$$name.patch; \
+	  { if [ -f $$file ]; then sed -n '1,/^$$/p' $$file; fi; \
+	    for tree in $$trees; do (cd $$work && diff -ruN a/$$tree b/$$tree); done \
+	      | sed -E 's/^((---|\+\+\+) [^\t]*)\t.*/\1/'; } > $$work/$$name.patch; \
+	  if grep -q '^diff ' $$work/$$name.patch; then mv $$work/$$name.patch $$file; echo "metal: $$file written"; fi; \
+	done
+
+# SYNTHESIS
+# The 1.2 RTL as a whole, with the settings and constraints of the 1.1 synthesis. It is
+# the reference for equivalence; the layout takes none of its cells.
+$(METAL_LEVEL)/1_synth.sha: $(METAL_SRC)/applied $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB) FORCE
+	$(call hash_inputs,$(SYNTH) $(SYNTH_PARAMETERS) threads $(TOP_THREADS),$(METAL_TOP_RTL) $(TOP_SDC_FILES) $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT) $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB))
+
+$(METAL_LEVEL)/1_synth.v: $(METAL_LEVEL)/1_synth.sha
+	@rm -rf $(METAL_LEVEL)/constraints && mkdir -p $(METAL_LEVEL)/constraints
+	@cp $(TOP_SDC_FILES) $(ECO_SYNTH_SDC) $(METAL_LEVEL)/constraints/
+	THREADS=$(TOP_THREADS) DESIGN_TOP=$(TOP_DESIGN) RTL_FILES="$(METAL_TOP_RTL)" \
+	  SYNTH_SDC=$(METAL_LEVEL)/constraints/$(notdir $(ECO_SYNTH_SDC)) \
+	  SYNTH_RESULTS=$(METAL_LEVEL) SYNTH_NETLIST=$@ SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	  SYNTH_EXTRA_LIBS=$(CLUSTER_VIEW_LIB) SYNTH_EXTRA_LEFS=$(CLUSTER_VIEW_LEF) \
+	  $(SYNTH) > $(METAL_LEVEL)/1_synth.log 2>&1 || { tail -20 $(METAL_LEVEL)/1_synth.log; exit 1; }
+	@cat $(METAL_LEVEL)/synth_count.txt
+
+.PHONY: synth-metal
+synth-metal: $(METAL_LEVEL)/1_synth.v
+METAL_FINAL := $(METAL_LEVEL)/11_metal
