@@ -30,16 +30,23 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF OF EVERY LEVEL
-# Both levels and the release 1.1 ECO from the RTL to GDS, the sign-off command at each
-# level (cluster first, since the top's levels check reads the cluster's run), then the
-# project's own checks on the final netlists and databases, each with its bad input, and
-# the hand-off views with their check. Every step runs; the target fails if any failed.
-# signoff-1.0 does the same for release 1.0 alone.
+# Both levels, the release 1.1 ECO and the release 1.2 metal change from the RTL to GDS,
+# the sign-off command at each level (cluster first, since the top's levels check reads the
+# cluster's run), then the project's own checks on the final netlists and databases, each
+# with its bad input, and the hand-off views with their check. Every step runs; the target
+# fails if any failed. signoff-1.1 and signoff-1.0 do the same for the earlier releases.
 SIGNOFF_JOBS ?= $(THREADS)
 FINAL_NETLISTS = CLUSTER_NETLIST=$(CLUSTER)/7_route.v TOP_NETLIST=$(RELEASE_TOP).v
 
-.PHONY: signoff signoff-1.0 signoff-cluster signoff-top signoff-eco signoff-scripts
-signoff: gds-cluster gds-top eco
+.PHONY: signoff signoff-1.1 signoff-1.0 signoff-cluster signoff-top signoff-eco signoff-metal signoff-scripts
+signoff: gds-cluster gds-top eco metal
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-cluster || status=1; \
+	$(MAKE) --no-print-directory signoff-metal || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts RELEASE=1.2 || status=1; \
+	exit $$status
+
+signoff-1.1: gds-cluster gds-top eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-cluster || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
@@ -61,6 +68,9 @@ signoff-top: gds-top
 
 signoff-eco: eco
 	signoff run signoff/rxe_top_eco.toml -j $(SIGNOFF_JOBS)
+
+signoff-metal: metal
+	signoff run signoff/rxe_top_metal.toml -j $(SIGNOFF_JOBS)
 
 signoff-scripts: gds-cluster $(RELEASE_GDS)
 	@status=0; \

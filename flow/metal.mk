@@ -63,4 +63,74 @@ $(METAL_LEVEL)/1_synth.v: $(METAL_LEVEL)/1_synth.sha
 
 .PHONY: synth-metal
 synth-metal: $(METAL_LEVEL)/1_synth.v
+
+
+# PLAN
+# The 1.1 database as make builds it. The plan finds the registers and the spares by query.
+metal_env = $(top_env) RESULTS=$(METAL_LEVEL) METAL_PLAN=$(METAL_LEVEL)/11_plan.tsv METAL_PINS=$(METAL_LEVEL)/11_pins.tsv
+
+$(METAL_LEVEL)/11_plan.sha: $(ECO_FINAL).odb FORCE
+	$(call hash_inputs,$(TOP_PNR),$(ECO_FINAL).odb flow/metal/plan.tcl $(TOP_FLOW))
+
+$(METAL_LEVEL)/11_plan.tsv: $(METAL_LEVEL)/11_plan.sha
+	$(metal_env) INPUT_ODB=$(ECO_FINAL).odb $(TOP_PNR) flow/metal/plan.tcl > $(METAL_LEVEL)/11_plan.log 2>&1 \
+	  || { tail -20 $(METAL_LEVEL)/11_plan.log; exit 1; }
+	@grep '^metal:' $(METAL_LEVEL)/11_plan.log
+
+# SPLIT AND ROUTE
+# Nets rerouted whole and held nets with their stubs cut back, then the new wiring routed in
+# a scratch session where every other net is fixed metal.
+METAL_LAYERS := Metal2-Metal4
+metal_route_env = $(metal_env) START_DEF=$(ECO_FINAL).def METAL_LAYERS=$(METAL_LAYERS) \
+  METAL_REWIRE=$(METAL_LEVEL)/11_rewire.tcl METAL_ROUTES=$(METAL_LEVEL)/11_routes.tsv METAL_SCRATCH=$(METAL_LEVEL)/11_scratch.def
+
+$(METAL_LEVEL)/11_routes.tsv: $(METAL_LEVEL)/11_plan.tsv flow/metal/prune.py flow/metal/wires.py
+	$(PYTHON) flow/metal/prune.py --def $(ECO_FINAL).def --tech $(TECH_LEF) --plan $(METAL_LEVEL)/11_plan.tsv \
+	  --pins $(METAL_LEVEL)/11_pins.tsv --rewire $(METAL_LEVEL)/11_rewire.tcl --routes $@ > $(METAL_LEVEL)/11_prune.log 2>&1 \
+	  || { cat $(METAL_LEVEL)/11_prune.log; exit 1; }
+	@cat $(METAL_LEVEL)/11_prune.log
+
+$(METAL_LEVEL)/11_scratch.def: $(METAL_LEVEL)/11_routes.tsv flow/metal/route.tcl
+	$(metal_route_env) $(TOP_PNR) flow/metal/route.tcl > $(METAL_LEVEL)/11_route.log 2>&1 \
+	  || { tail -20 $(METAL_LEVEL)/11_route.log; exit 1; }
+	@grep '^metal:' $(METAL_LEVEL)/11_route.log
+
+# SPLICE AND FINAL DATABASE
 METAL_FINAL := $(METAL_LEVEL)/11_metal
+
+$(METAL_FINAL).def: $(METAL_LEVEL)/11_scratch.def flow/metal/splice.py
+	$(PYTHON) flow/metal/splice.py --start $(ECO_FINAL).def --scratch $(METAL_LEVEL)/11_scratch.def \
+	  --routes $(METAL_LEVEL)/11_routes.tsv -o $@
+
+$(METAL_FINAL).odb: $(METAL_FINAL).def flow/metal/finish.tcl
+	$(metal_env) METAL_DEF=$(METAL_FINAL).def $(TOP_PNR) flow/metal/finish.tcl > $(METAL_LEVEL)/11_metal.log 2>&1 \
+	  || { tail -20 $(METAL_LEVEL)/11_metal.log; exit 1; }
+	@grep '^final:' $(METAL_LEVEL)/11_metal.log
+
+$(METAL_FINAL).v $(METAL_FINAL).spef: $(METAL_FINAL).odb
+
+# GDS
+$(METAL_LEVEL)/rxe_top.gds: $(METAL_FINAL).odb $(CLUSTER_GDS) flow/common/stream.py
+	$(PYTHON_KLAYOUT) flow/common/stream.py --def $(METAL_FINAL).def --top $(TOP_DESIGN) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CLUSTER_VIEW_LEF) --gds $(CELL_GDS) $(SRAM_GDS) $(CLUSTER_GDS) \
+	  --map $(LAYER_MAP) -o $@ > $(METAL_LEVEL)/stream.log 2>&1 || { tail -20 $(METAL_LEVEL)/stream.log; exit 1; }
+	@tail -1 $(METAL_LEVEL)/stream.log
+
+.PHONY: metal layout-metal gds-metal
+layout-metal: $(METAL_FINAL).odb
+gds-metal: $(METAL_LEVEL)/rxe_top.gds
+metal: gds-metal
+
+# PICTURE OF THE CHANGE
+# The window from the DISPATCH_ENABLE registers to spare island 2, as routed and with the
+# changed nets alone.
+METAL_PICTURE_AREA ?= 880 2000 1360 2200
+
+$(METAL_LEVEL)/rxe_top_metal_zoom.png $(METAL_LEVEL)/rxe_top_metal_change.png &: $(METAL_FINAL).def flow/metal/picture.tcl
+	CLUSTER_LEF=$(CLUSTER_VIEW_LEF) PICTURE_DEF=$(METAL_FINAL).def METAL_ROUTES=$(METAL_LEVEL)/11_routes.tsv \
+	  PICTURE_ZOOM_PNG=$(METAL_LEVEL)/rxe_top_metal_zoom.png PICTURE_CHANGE_PNG=$(METAL_LEVEL)/rxe_top_metal_change.png \
+	  PICTURE_AREA="$(METAL_PICTURE_AREA)" \
+	  $(PICTURE) flow/metal/picture.tcl > $(METAL_LEVEL)/picture.log 2>&1 || { tail -20 $(METAL_LEVEL)/picture.log; exit 1; }
+
+.PHONY: picture-metal
+picture-metal: $(METAL_LEVEL)/rxe_top_metal_change.png
