@@ -111,10 +111,11 @@ both. The reset inputs reach only the synchronizers' reset pins, under a bound o
 one core period and with no hold or removal check.
 
 * Core reset alone discards every segment and verdict in the block, and no verdict
-  is sent for them. TREADY and TVALID stay low until the synchronized release, and the first
-  beat may be accepted in the cycle after it. DISPATCH_ENABLE and GATE_FORCE return
-  to their reset values, and the cluster clock gates are held open during the reset
-  and for 8 cycles after it. The ring keeps passing frames, and an access that
+  is sent for them. TREADY and TVALID stay low until the synchronized release.
+  DISPATCH_ENABLE and GATE_FORCE return to 0 (DISPATCH_ENABLE returned to 0xF before
+  release 1.2), so TREADY stays low until firmware enables a cluster (see Firmware
+  sequence). The cluster clock gates are held open during the reset and for 8 cycles
+  after it. The ring keeps passing frames, and an access that
   reaches a core in reset is dropped and flagged in STATUS.
 * Ring reset alone loses the frames in the ring, and ``ring_out_valid`` stays low
   until the synchronized release. Scanning, dispatch and verdicts carry on.
@@ -134,7 +135,8 @@ mode            ``test_mode``  ``scan_en``  ``mbist_en``  clocks
 ==============  =============  ===========  ============  ============================
 
 * Function follows both resets. Tables and class maps are then loaded over the ring,
-  best by broadcast (node 7), before the first segment is sent.
+  best by broadcast (node 7), and dispatch is enabled by a write to DISPATCH_ENABLE
+  (see Firmware sequence).
 * Scan shift is entered with ``test_mode`` and then ``scan_en`` at 1 and ``clk`` at
   25 MHz. ``test_mode`` opens every clock gate, moves the ring registers onto
   ``clk`` and lets the reset synchronizers' outputs follow the pins. It is left with
@@ -144,8 +146,9 @@ mode            ``test_mode``  ``scan_en``  ``mbist_en``  clocks
   lowering it. Ingress closes when ``mbist_en`` rises (a segment already under way is
   taken to its TLAST beat), and the pass starts once every accepted segment has been
   scanned. Lowering ``mbist_en`` before ``mbist_done`` stops the pass. BIST overwrites
-  every table and class map, so the parser must not offer a new segment from the time
-  ``mbist_en`` rises until the tables have been loaded again.
+  every table and class map. From release 1.2 a pass that was handed over also clears
+  DISPATCH_ENABLE, so the ports take no segment after it until firmware has loaded
+  the tables and written DISPATCH_ENABLE again.
 
 ``mbist_en`` is a constant in each mode's constraints (0 in func, 1 in mbist) and
 ``test_mode`` blocks it in scan shift, so no mode times it. The block samples it with
@@ -181,6 +184,29 @@ the end of the pass and ``mbist_fail`` a failing macro, and the per-cluster and
 per-macro fail flags can be read over the ring. When a pass may start, when it stops
 and how ``mbist_done`` and ``mbist_fail`` follow ``mbist_en`` are given in the
 interface note (Rothesay-RXE interface, Memory BIST).
+
+Firmware sequence
+-----------------
+
+Release 1.2 keeps dispatch off until firmware turns it on, at power-up and after every
+BIST pass that was handed over to the clusters, so the parser may offer segments at any
+time.
+
+1. After both resets (or a core reset alone), load every table and class map over the
+   ring, best by broadcast.
+2. Write DISPATCH_ENABLE with the clusters that take segments (0xF for all four). A
+   port can accept a first beat from the second core edge after the write is
+   performed.
+3. For a BIST pass, raise ``mbist_en``. DISPATCH_ENABLE reads 0 from the edge after the
+   hand-over, and writes to it are lost until the pass releases the ports (edge F+4
+   after a pass that ended, F+6 or F+8 after one that was stopped). After ``mbist_en``
+   has fallen and STATUS shows the result, go to step 1. A write made during the pass
+   must be made again after it.
+4. If ``mbist_en`` falls before the pass is handed over, no pass runs, the tables and
+   DISPATCH_ENABLE keep their values, and traffic resumes at edge F+1.
+
+A ring reset alone changes none of this. The exact edges are in the interface note
+(Rothesay-RXE interface, Dispatch and Memory BIST).
 
 Ring
 ----

@@ -575,3 +575,50 @@ lower bound, and idle power has not been measured on the 1.1 layout. Both budget
 as they are. Node 4's packet data and holding registers load only on enables, so clock
 gates on those enables would take their 32 flops off the ring figure (170). That is a
 change of the ring bridge and stays open for the next RTL release.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 clears DISPATCH_ENABLE at a core reset and for the whole of a BIST pass that
+has been handed over (Rothesay-RXE interface, Dispatch and Memory BIST), so that no
+segment reaches a table that holds random or BIST data. The change is made in the metal
+layers alone, on the routed 1.1 top, with the 1.1 spare cells. The RTL change is a patch
+after the 1.1 patches: the reset value of the register goes from 0xF to 0x0, and the
+BIST sequencer's pass register (``pass_q``, high from the hand-over until every cluster
+has released its macros) forces the register to 0 ahead of a ring write.
+
+In the 1.1 layout each DISPATCH_ENABLE bit is a reset flop that holds the complement of
+the bit, since synthesis built the reset value of 1 from a reset-to-0 flop with its data
+and output inverted. A reset value of 0 needs the flop to hold the bit itself. We weighed
+two ways to get there with spares:
+
+* an inverter on the flop's output, in front of its functional loads, and the clear in
+  the data path, so the flop keeps its place, its name, its clock leaf and its scan link
+* a spare flop with reset for each bit, with its own clock connection from a leaf net, a
+  new scan link or none, and the old flop left in place without a load
+
+The plan takes the first. It needs no clock or scan change, equivalence matches the
+register by name, and it uses 8 spares against 12 for the second. The cost is one
+inverter delay on the output paths, which have over 1 ns of slack.
+
+The clear uses a ``sg13g2_mux2_1`` per bit with S on the old data net (the complement of
+the next value), A1 left on its tie and A0 on the net that carries ``pass_q`` inverted,
+which an inverter of the 1.1 layout already drives. The mux gives 0 while the pass is
+held and the next value otherwise. An inverter per bit (``sg13g2_inv_2``) turns the flop's
+output back into the complement for the old loads.
+
+The plan finds the registers, the pass inverter and the spares by query in the routed
+database, takes for each bit the free spare of each kind nearest to the register, and
+checks that it is tied. All eight come from island 2, 150 to 170 um north of the
+registers, which leaves island 2 with no mux or inverter.
+
+Every start net that the change touches either is rerouted whole, when its wiring lies on
+Metal1 to Metal4 only, or keeps its wiring, when part of it lies on Via4 or above. A net
+that keeps its wiring has the stubs to the pins that it loses cut back, and any Metal1 or
+Metal2 over those pins, and the new pin joins it by a branch to one of its Metal2 or
+Metal3 wires. For each such register output the plan tries the loads, then the register
+with its scan link, then the loads with the scan link, and takes the first side whose cut
+leaves no held wiring unused. With the scan link on the loads' side the next scan flop
+shifts the inverted value, which the netlist scan check traces. The new wiring is routed
+on Metal2 to Metal4 in a scratch session in which every other net is fixed metal, so that
+no other wire moves, and is spliced into the 1.1 DEF.

@@ -41,9 +41,8 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanou
   > $reports/${stage}_setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $reports/${stage}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
-foreach name {u_ring_head.dispatch_enable_q*} {
-  report_checks -path_delay max -through [get_pins -of_objects [get_cells $name]] -digits 3 \
-    > $reports/${stage}_dispatch_setup.rpt
-  report_checks -path_delay min -through [get_pins -of_objects [get_cells $name]] -digits 3 \
-    > $reports/${stage}_dispatch_hold.rpt
+set registers [get_cells u_ring_head.dispatch_enable_q*]
+foreach {name options} [list from [list -from $registers] to [list -to $registers]] {
+  report_checks -path_delay max {*}$options -group_path_count 4 -digits 3 > $reports/${stage}_dispatch_${name}_setup.rpt
+  report_checks -path_delay min {*}$options -group_path_count 4 -digits 3 > $reports/${stage}_dispatch_${name}_hold.rpt
 }

@@ -1,14 +1,15 @@
 """Split the changed nets of the metal ECO plan: nets rerouted whole, and nets whose wiring
 on the held layers stays, with the stubs to the pins they lose cut back."""
 import argparse
+import re
 import sys
 from collections import defaultdict
 
 from wires import read_technology, split_nets, parse_routing, connectivity, items_layers, touches
 
-# Wiring of a held net this near its branch's anchor pin is left out of the branch's
-# obstacles, so that the router can reach the pin; the branch may overlap it, being the same net.
-ANCHOR_CLEARANCE = 1000
+# A branch lands on a held wire of at least this length on these layers
+ANCHOR_LAYERS = ("Metal2", "Metal3")
+ANCHOR_LENGTH = 2000
 
 # Wiring that stays this near a pin that the net loses would shut the pin in
 PIN_CLEARANCE = 300
@@ -39,6 +40,13 @@ def read_pins(path):
             inst, pin, layer, *rect = line.rstrip("\n").split("\t")
             pins[(inst, pin)].append((layer, tuple(int(v) for v in rect)))
     return pins
+
+
+def wire_length(item):
+    if item["kind"] != "wire":
+        return 0
+    (_, (x1, y1, x2, y2)), = item["shapes"]
+    return max(x2 - x1, y2 - y1)
 
 
 def bounding(shapes):
@@ -72,13 +80,22 @@ def prune(items, keep, drop, pins):
     def held(i):
         return bool(items_layers([items[i]]) & HELD_LAYERS)
 
+    def bare(i):
+        """A via that the wiring left reaches on one of its metals only"""
+        if items[i]["kind"] != "via":
+            return False
+        metals = {layer for layer, _ in items[i]["shapes"] if layer.startswith(("Metal", "TopMetal"))}
+        reached = {layer for j in neighbours[i] & alive for layer, rect in items[j]["shapes"]
+                   if layer in metals and any(l == layer and touches(r, rect) for l, r in items[i]["shapes"])}
+        return len(reached) < len(metals)
+
     changed = True
     while changed:
         changed = False
         for i in sorted(alive):
             if reaches[i] & set(keep) or held(i):
                 continue
-            if len(neighbours[i] & alive) <= 1:
+            if len(neighbours[i] & alive) <= 1 or bare(i):
                 alive.discard(i)
                 changed = True
 
@@ -98,17 +115,32 @@ def prune(items, keep, drop, pins):
     for piece in pieces:
         reached = sorted({pin for i in piece for pin in reaches[i]} & set(keep))
         if reached:
-            groups.append(reached)
+            groups.append(sorted(piece))
         elif any(held(i) for i in piece):
-            return None, None, "a piece on the held layers would be left without a pin"
+            return None, None, "a piece on the held layers would be left without a pin", 0
         else:
             alive -= piece
-    joined = {pin for group in groups for pin in group}
-    groups += [[pin] for pin in keep if pin not in joined]
+    joined = {pin for i in alive for pin in reaches[i]}
+    if set(keep) - joined:
+        return None, None, "a kept pin would be left without wiring", 0
     removed = set(range(len(items))) - alive
     if any(held(i) for i in removed):
-        return None, None, "the cut would remove wiring on the held layers"
-    return [items[i] for i in sorted(alive)], groups, f"{len(removed)} of {len(items)} wiring items cut, {len(groups)} pieces to join"
+        return None, None, "the cut would remove wiring on the held layers", 0
+
+    # held wiring that now leads to no pin stays in place, unused
+    spanning = set(alive)
+    changed = True
+    while changed:
+        changed = False
+        for i in sorted(spanning):
+            if not reaches[i] & set(keep) and len(neighbours[i] & spanning) <= 1:
+                spanning.discard(i)
+                changed = True
+    unused = sum(wire_length(items[i]) for i in alive - spanning)
+    groups = [[items[i] for i in group] for group in groups]
+    return [items[i] for i in sorted(alive)], groups, (
+        f"{len(removed)} of {len(items)} wiring items cut, {len(groups)} pieces to join, "
+        f"{unused / 1000:.1f} um of held wiring left unused"), unused
 
 
 def main():
@@ -144,9 +176,20 @@ def main():
         fresh.add(net)
 
     # TIES
+    # A tie cell whose inputs are all taken stays in place with its output on its net alone.
     for inst, pin, tie in plan["ties"]:
         rewire.append(f"metal_disconnect {{{inst}}} {pin}")
         whole(tie)
+    for tie in sorted({tie for _, _, tie in plan["ties"]}):
+        head = texts[tie].split("+", 1)[0]
+        loads = [p for p in re.findall(r"\( (\S+) (\S+) \)", head) if p[1] != "L_LO"]
+        lifted = [(i, p) for i, p, t in plan["ties"] if t == tie]
+        left = len(loads) - len(lifted)
+        driver = [i for i, p in re.findall(r"\( (\S+) (\S+) \)", head) if p == "L_LO"]
+        if left:
+            print(f"prune: {tie} keeps {left} of its {len(loads)} inputs")
+        else:
+            print(f"prune: {driver[0]} is left without a load; its L_LO pin stays on {tie}, which has no other pin")
 
     # CLEAR
     # The mux gives D = S ? A1 : A0, with S the old next state (low active), A1 tied low and
@@ -177,18 +220,22 @@ def main():
         kept = None
         side = "loads"
         if items_layers(items) & HELD_LAYERS:
-            # The old wiring stays with the loads, or with the loads and the scan path (which then
-            # takes the inverted value), or with the register and its scan path.
+            # The old wiring stays with the loads, or with the register and its scan path, or with
+            # the loads and the scan path, which then shifts the inverted value.
             options = [("loads", loads, register),
-                       ("loads and scan", loads + scan, [(b["flop"], "Q")]),
-                       ("register", register, loads)]
+                       ("register", register, loads),
+                       ("loads and scan", loads + scan, [(b["flop"], "Q")])]
+            # the first side that leaves no held wiring unused, or else the first that can
+            results = []
             for side, keep, drop in options:
-                kept, groups, reason = prune(items, keep, drop, pins)
+                kept, groups, reason, unused = prune(items, keep, drop, pins)
                 print(f"prune: {q}: the {side} keep the wiring? {'yes' if kept else 'no'}, {reason}")
                 if kept is not None:
-                    break
-            if kept is None:
+                    results.append((unused > 0, len(results), side, kept, groups))
+            if not results:
                 sys.exit(f"prune: {q}: no side can keep the wiring")
+            _, _, side, kept, groups = min(results, key=lambda r: r[:2])
+            print(f"prune: {q}: the {side} keep the wiring")
             if side == "loads and scan":
                 loads, register, side = loads + scan, [(b["flop"], "Q")], "loads"
         for inst, pin in register:
@@ -201,11 +248,18 @@ def main():
         if kept is None:
             fresh |= {q, output}
             continue
-        # the new pin joins every piece of the wiring that stays, each at its pin nearest to it
+        # The new pin joins every piece of the wiring that stays, each at its wire on Metal2 or
+        # Metal3 nearest to the pin, which the branch's router takes as a pin.
         new_pin = (b["inverter"], "Y") if side == "loads" else (b["inverter"], "A")
         at = centre(pins[new_pin])
-        nearest = [min(group, key=lambda p: (abs(centre(pins[p])[0] - at[0]) + abs(centre(pins[p])[1] - at[1]), p))
-                   for group in groups]
+        nearest = []
+        for group in groups:
+            wires = [item for item in group if item["kind"] == "wire"
+                     and item["shapes"][0][0] in ANCHOR_LAYERS and wire_length(item) >= ANCHOR_LENGTH]
+            if not wires:
+                sys.exit(f"prune: {q}: a piece of the wiring has no wire to take a branch")
+            nearest.append(min(wires, key=lambda item: (abs(centre(item["shapes"])[0] - at[0])
+                                                        + abs(centre(item["shapes"])[1] - at[1]), item["text"])))
         if side == "loads":
             held[q] = kept
             fresh.add(output)
@@ -221,18 +275,14 @@ def main():
     with open(args.routes, "w") as out:
         for net in sorted(fresh):
             out.write(f"fresh\t{net}\n")
+        anchor_texts = defaultdict(set)
         for net, (inst, pin), nearest in anchors:
-            out.write(f"branch\t{net}\t{inst}\t{pin}\t" + "\t".join(f"{i}\t{p}" for i, p in nearest) + "\n")
-        near_anchor = defaultdict(list)
-        for net, _, nearest in anchors:
-            for anchor in nearest:
-                box = bounding(pins[anchor])
-                near_anchor[net].append((box[0] - ANCHOR_CLEARANCE, box[1] - ANCHOR_CLEARANCE,
-                                         box[2] + ANCHOR_CLEARANCE, box[3] + ANCHOR_CLEARANCE))
+            layer_rects = [f"{item['shapes'][0][0]} {' '.join(map(str, item['shapes'][0][1]))}" for item in nearest]
+            out.write(f"branch\t{net}\t{inst}\t{pin}\t" + "\t".join(layer_rects) + "\n")
+            anchor_texts[net] |= {item["text"] for item in nearest}
         for net, items in sorted(held.items()):
             for item in items:
-                near = any(touches(r, box) for _, r in item["shapes"] for box in near_anchor[net])
-                out.write(f"held\t{net}\t{item['text']}\t{int(near)}\n")
+                out.write(f"held\t{net}\t{item['text']}\t{int(item['text'] in anchor_texts[net])}\n")
     print(f"prune: {len(fresh)} nets rerouted whole, {len(held)} keep their wiring, {len(anchors)} branches")
 
 

@@ -156,32 +156,46 @@ file mkdir $::env(RESULTS)/reports
 set whole_violations [route_pass 11_route_whole [lmap name $fresh { string map {\\ ""} $name }]]
 
 # BRANCHES
-# A held net gets a new pin by a branch to its nearest kept pin, routed as a net of those two
-# pins. The rest of its wiring is fixed metal of the branch, so that other wires keep clear.
+# A held net gets its new pin by a branch to a wire of each piece of its held wiring, routed
+# as a net of the pin and those wires, which stand in as block pins. The rest of the held
+# wiring stays fixed metal, so that other wires keep clear of it.
 foreach name $fresh {
   set holder [odb::dbNet_create $block metal_hold_$name]
   $holder setSpecial
   hold_wire [$block findNet $name] $holder
   [$block findNet $name] setSpecial
 }
+set anchors {}
 foreach branch $branches {
-  set name [lindex $branch 0]
+  lassign $branch name inst pin
   set holder [$block findNet metal_hold_$name]
   foreach swire [$holder getSWires] {
     odb::dbSWire_destroy $swire
   }
   hold_items $holder [dict get $held_clear $name]
   set net [odb::dbNet_create $block metal_branch_$name]
-  foreach {i p} [lrange $branch 1 end] {
-    set iterm [[$block findInst $i] findITerm $p]
-    $iterm disconnect
-    $iterm connect $net
+  set iterm [[$block findInst $inst] findITerm $pin]
+  $iterm disconnect
+  $iterm connect $net
+  set number 0
+  foreach anchor [lrange $branch 3 end] {
+    lassign $anchor layer x1 y1 x2 y2
+    set bterm [odb::dbBTerm_create $net metal_anchor_${name}_$number]
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    lappend anchors $bterm
+    incr number
   }
 }
 set branch_nets [lmap branch $branches { string map {\\ ""} metal_branch_[lindex $branch 0] }]
 set branch_violations [route_pass 11_route_branch $branch_nets]
 if {$whole_violations || $branch_violations} {
   error "metal: the router left violations on the routed nets"
+}
+foreach bterm $anchors {
+  odb::dbBTerm_destroy $bterm
 }
 
 # The scratch nets' special wiring is left out of the DEF

@@ -53,7 +53,7 @@ def main():
         branch_head, branch_paths = parts(scratch[f"metal_branch_{name}"])
         if not branch_paths:
             sys.exit(f"splice: the branch of {name} has no wiring")
-        pins = re.findall(r"\( \S+ \S+ \)", branch_head.split("+")[0])
+        pins = [pin for pin in re.findall(r"\( \S+ \S+ \)", branch_head.split("+")[0]) if not pin.startswith("( PIN ")]
         name_part, _, rest = head.partition(" ( ")
         head = head.replace(" + USE", " " + " ".join(pins) + " + USE", 1)
         entries[name] = compose(head, items + branch_paths)
