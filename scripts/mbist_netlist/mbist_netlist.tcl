@@ -2,13 +2,17 @@ set here [file dirname [info script]]
 source [file join $here .. netsim netsim.tcl]
 
 set options [options $argv [dict create sim tools/netsim.sh work build/netsim/mbist top rxe_cluster \
-  netlists {} models {} fail_cluster -1 fail_macro -1 limit 12000 seed 1]]
+  netlists {} models {} fail_cluster -1 fail_macro -1 dispatch_clear 0 limit 12000 seed 1]]
 set top [dict get $options top]
 set netlists [dict get $options netlists]
 set models [dict get $options models]
 set fail_cluster [dict get $options fail_cluster]
 set fail_macro [dict get $options fail_macro]
+set dispatch_clear [dict get $options dispatch_clear]
 set failures {}
+if {$dispatch_clear && $top ne "rxe_top"} {
+  closing mbist_netlist $top "DISPATCH_ENABLE is a register of rxe_top alone" 0
+}
 
 # EXPECTED STATUS
 # Cluster STATUS: bit 3 MBIST_DONE, bit 4 MBIST_FAIL, bits 9:5 class map and tables 0 to 3.
@@ -31,10 +35,13 @@ if {$top eq "rxe_top"} {
 # RUN
 set defines [expr {$top eq "rxe_top" ? {FUNCTIONAL RXE_TOP} : {FUNCTIONAL}}]
 set bench [file join $here mbist_tb.sv]
+set plusargs [list +limit=[dict get $options limit] +seed=[dict get $options seed]]
+if {$dispatch_clear} {
+  lappend plusargs +dispatch
+}
 if {[catch {
   set files [concat [list +incdir+[file join $here .. netsim] $bench] $netlists $models [kit_models $netlists $models]]
-  lassign [run_bench [dict get $options sim] [dict get $options work] mbist_tb $files $defines \
-    [list +limit=[dict get $options limit] +seed=[dict get $options seed]]] status log
+  lassign [run_bench [dict get $options sim] [dict get $options work] mbist_tb $files $defines $plusargs] status log
 } message]} {
   closing mbist_netlist $top $message 0
 }
@@ -81,6 +88,34 @@ if {[regexp {(?n)^mbist: after mbist_en fell, done (\S+), fail (\S+)$} $log -> d
   }
 } else {
   lappend failures "no result after mbist_en fell"
+}
+
+# DISPATCH_ENABLE
+# From release 1.2 the register is 0 after a core reset, and a pass that was handed over
+# clears it, whether the pass ended or was stopped. The bench writes 0x5 before the
+# ended pass and 0xa before the stopped one, and both writes must read back.
+if {$dispatch_clear} {
+  foreach {step value} {"after reset" 0x0 "before the pass" 0x5 "after the ended pass" 0x0
+      "before the stopped pass" 0xa "after the stopped pass" 0x0} {
+    if {[regexp "(?n)^dispatch $step: (\[0-9a-f\]{4})$" $log -> text]} {
+      scan $text %x read
+      puts [format "DISPATCH_ENABLE %s: 0x%x, expected 0x%x" $step $read $value]
+      if {$read != $value} {
+        lappend failures [format "DISPATCH_ENABLE 0x%x %s, 0x%x expected" $read $step $value]
+      }
+    } elseif {[regexp "(?n)^dispatch $step: (.*)$" $log -> text]} {
+      lappend failures "DISPATCH_ENABLE $step: $text"
+    } else {
+      lappend failures "DISPATCH_ENABLE $step not read"
+    }
+  }
+  if {[regexp {(?n)^mbist: stopped pass, done (\S+)$} $log -> done]} {
+    if {$done ne "0"} {
+      lappend failures "mbist_done $done in the stopped pass, so the pass was not stopped"
+    }
+  } else {
+    lappend failures "no result of the stopped pass"
+  }
 }
 
 foreach failure $failures {

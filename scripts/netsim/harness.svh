@@ -149,6 +149,12 @@
     return {node, write, space, address};
   endfunction
 
+  // A register write, then the least spacing before the node's next packet
+  task automatic ring_write(logic [2:0] node, logic [8:0] address, logic [15:0] value);
+    ring_send('{ring_header(node, 1'b1, 3'd0, address), value});
+    repeat (8) @(negedge ring_clk);
+  endtask
+
   // A register read, then the fetch that carries its data back. The fill is taken from
   // the frames that leave on ring_out behind the fetch's header.
   task automatic ring_read(logic [2:0] node, logic [8:0] address, output logic [63:0] data, output bit seen);
