@@ -27,6 +27,11 @@ STUCK_CLUSTER ?= 1
 CLUSTER_RESET_CUT ?= g_flow\[0\].u_buffer.count_q\[0\]*
 TOP_RESET_CUT ?= u_reorder.tail_q\[0\]*
 
+# From release 1.2 a BIST pass clears DISPATCH_ENABLE, and the top's BIST check asks for
+# that. Release 1.1 keeps the value through a pass, so its final netlist is the bad input.
+MBIST_DISPATCH_CLEAR ?= $(if $(filter 1.0 1.1,$(RELEASE)),0,1)
+DISPATCH_BAD_NETLIST ?= $(ECO_FINAL).v
+
 comma := ,
 scan_shift = $(TCLSH) scripts/scan_shift/scan_shift.tcl --sim $(NETSIM)
 four_state = $(TCLSH) scripts/four_state/four_state.tcl --sim $(NETSIM)
@@ -45,7 +50,8 @@ endef
 .PHONY: check-netsim-cluster check-scan-cluster check-xprop-cluster check-mbist-cluster \
   check-netsim-cluster-bad check-scan-cluster-bad check-xprop-cluster-bad check-mbist-cluster-bad \
   check-netsim-top check-scan-top check-xprop-top check-mbist-top \
-  check-netsim-top-bad check-scan-top-bad check-xprop-top-bad check-mbist-top-bad
+  check-netsim-top-bad check-scan-top-bad check-xprop-top-bad check-mbist-top-bad \
+  check-mbist-top-dispatch-bad
 
 # CLUSTER
 check-netsim-cluster: check-scan-cluster check-xprop-cluster check-mbist-cluster
@@ -98,10 +104,12 @@ check-xprop-top:
 	$(four_state) --work $(NETSIM_BUILD)/top/four_state --top rxe_top $(top_netlists)
 
 check-mbist-top:
-	$(mbist_netlist) --work $(NETSIM_BUILD)/top/mbist --top rxe_top $(top_netlists)
+	$(mbist_netlist) --work $(NETSIM_BUILD)/top/mbist --top rxe_top $(top_netlists) \
+	  --dispatch_clear $(MBIST_DISPATCH_CLEAR)
 
 # TOP BAD INPUTS
-check-netsim-top-bad: check-scan-top-bad check-xprop-top-bad check-mbist-top-bad
+check-netsim-top-bad: check-scan-top-bad check-xprop-top-bad check-mbist-top-bad \
+  $(if $(filter 1,$(MBIST_DISPATCH_CLEAR)),check-mbist-top-dispatch-bad)
 
 check-scan-top-bad:
 	$(TCLSH) tests/cases/scan_break.tcl $(TOP_NETLIST) $(NETSIM_BUILD)/cases/top_scan_link/rxe_top.v rxe_top link 5 \
@@ -131,3 +139,10 @@ check-mbist-top-bad:
 	  --netlists $(NETSIM_BUILD)/cases/top_mbist_stuck/rxe_cluster_copy.v \
 	  --models $(NETSIM_BUILD)/cases/top_mbist_stuck/stuck_model.v \
 	  --fail_cluster $(STUCK_CLUSTER) --fail_macro $(STUCK_MACRO_INDEX)
+
+# Both passes must be seen to keep the written value.
+check-mbist-top-dispatch-bad:
+	$(call refused,$(mbist_netlist) --work $(NETSIM_BUILD)/cases/top_dispatch_kept/run --top rxe_top \
+	  --netlists $(DISPATCH_BAD_NETLIST) --netlists $(TOP_CLUSTER_NETLIST) --dispatch_clear 1,DISPATCH_ENABLE 0x5 after the ended pass$(comma) 0x0 expected,$(NETSIM_BUILD)/cases/top_dispatch_kept.log)
+	@grep -q 'DISPATCH_ENABLE 0xa after the stopped pass, 0x0 expected' $(NETSIM_BUILD)/cases/top_dispatch_kept.log \
+	  || { echo "the stopped pass was not refused"; exit 1; }
