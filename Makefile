@@ -64,6 +64,7 @@ $(error RELEASE must be 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 
 include flow/checks.mk
+include flow/masks.mk
 include flow/targets.mk
 include flow/power.mk
 include flow/latency.mk
