@@ -76,7 +76,7 @@ signoff-scripts: gds-cluster $(RELEASE_GDS)
 	@status=0; \
 	for target in check-netsim-cluster check-netsim-top targets power-states flat-timing clock-skew \
 	    check-netsim-cluster-bad check-netsim-top-bad targets-bad power-states-bad flat-timing-bad clock-skew-bad \
-	    views check-views check-views-bad; do \
+	    views check-views check-views-bad $(SIGNOFF_MASKS); do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_NETLISTS) || { echo "failed: $$target"; status=1; }; \
 	done; \
 	exit $$status

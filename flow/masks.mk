@@ -5,6 +5,9 @@ GDS_MASKS = $(PYTHON_KLAYOUT) scripts/gds_masks/gds_masks.py
 MASKS_REFERENCE ?= $(ECO_LEVEL)/rxe_top.gds
 MASKS_BUILD := $(RELEASE_BUILD)/masks
 
+# Releases after 1.1 sign off their comparison with it.
+SIGNOFF_MASKS := $(if $(filter 1.0 1.1,$(RELEASE)),,masks masks-bad)
+
 .PHONY: masks masks-bad
 masks:
 	@mkdir -p $(MASKS_BUILD)
