@@ -9,7 +9,7 @@ MASKS_BUILD := $(RELEASE_BUILD)/masks
 SIGNOFF_MASKS := $(if $(filter 1.0 1.1,$(RELEASE)),,masks masks-bad)
 
 .PHONY: masks masks-bad
-masks:
+masks: $(MASKS_REFERENCE) $(RELEASE_GDS)
 	@mkdir -p $(MASKS_BUILD)
 	@$(GDS_MASKS) $(MASKS_REFERENCE) $(RELEASE_GDS) > $(MASKS_BUILD)/masks.rpt 2>&1; status=$$?; \
 	cat $(MASKS_BUILD)/masks.rpt; echo "report: $(MASKS_BUILD)/masks.rpt"; exit $$status
@@ -22,7 +22,7 @@ MASKS_ADDED_LAYER ?= 67/0
 MASKS_ADDED_BOX ?= 1900,700,1902,702
 MASKS_UNKNOWN_LAYER ?= 255/77
 
-masks-bad:
+masks-bad: $(MASKS_REFERENCE)
 	@mkdir -p $(MASKS_BUILD)/cases
 	$(PYTHON_KLAYOUT) scripts/gds_masks/add_shape.py $(MASKS_REFERENCE) $(MASKS_BUILD)/cases/added.gds \
 	  --layer $(MASKS_ADDED_LAYER) --box $(MASKS_ADDED_BOX)
