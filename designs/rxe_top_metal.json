@@ -67,15 +67,15 @@
       "+test=workload +seed=1",
       "+test=one_busy +seed=2",
       "+test=idle +seed=3",
-      "+test=core_reset,reset_first_access,count_core_reset +seed=4",
-      "+test=ring_reset,scan_ring,count_ring_reset +seed=5",
+      "+test=core_reset,reset_first_access,count_core_reset,dispatch_reset +seed=4",
+      "+test=ring_reset,scan_ring,count_ring_reset,dispatch_ring_reset +seed=5",
       "+test=ring_access +seed=6",
       "+test=long_segment,short_segments,mix_48_8,count_workload +seed=7",
       "+test=backpressure,verdict_full,count_stall +seed=8",
       "+test=gated_latency +seed=10",
       "+test=ingress_gaps,count_two_first,count_write +seed=11",
-      "+test=mbist,bist_access_race,count_bist +seed=12",
-      "+test=mbist_under_load,mbist_pulse +seed=13"
+      "+test=mbist,bist_access_race,count_bist,dispatch_bist_end,dispatch_bist_late +seed=12",
+      "+test=mbist_under_load,mbist_pulse,dispatch_bist_stop,dispatch_bist_abort +seed=13"
     ]
   },
   "spec": "doc/plan.rst",
