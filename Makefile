@@ -71,6 +71,7 @@ include flow/views.mk
 include flow/bist.mk
 include flow/mutant_ports.mk
 include flow/eco_mutants.mk
+include flow/metal_mutants.mk
 include ci.mk
 
 FORCE:

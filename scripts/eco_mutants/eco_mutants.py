@@ -12,19 +12,18 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'
 from activity import kit_models  # noqa: E402
 
 MUTANTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'mutants.json')
-COUNT_TEST = re.compile(r'^count_\w+$')
 UNMUTATED = 'unmutated'
 
 
-def bench_runs(bench, leave_out_counts):
-    """The bench's runs that hold count tests, with only those tests, or with all but those."""
+def bench_runs(bench, chosen, leave_out_counts):
+    """The bench's runs that hold chosen tests, with only those tests, or with all but those."""
     runs = []
     for entry in bench['plusargs']:
         words = entry.split()
         tests = [word[len('+test='):].split(',') for word in words if word.startswith('+test=')]
-        if not tests or not any(COUNT_TEST.match(name) for name in tests[0]):
+        if not tests or not any(chosen.match(name) for name in tests[0]):
             continue
-        kept = [name for name in tests[0] if bool(COUNT_TEST.match(name)) != leave_out_counts]
+        kept = [name for name in tests[0] if bool(chosen.match(name)) != leave_out_counts]
         if kept:
             others = [word for word in words if not word.startswith('+test=')]
             runs.append(['+test=' + ','.join(kept)] + others)
@@ -53,32 +52,36 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--sim', required=True, help='simulator hook: WORK FILE_LIST TOP PLUSARGS')
     parser.add_argument('--design', default='designs/rxe_top_eco.json')
+    parser.add_argument('--design-sources', default='build/eco/src', help='the folder of the sources that the design names')
     parser.add_argument('--sources', required=True, help='the patched sources, with rtl/, tb/ and model/')
     parser.add_argument('--work', required=True)
+    parser.add_argument('--mutants', default=MUTANTS)
+    parser.add_argument('--tests', default=r'^count_\w+$', help='pattern of the tests that must catch the mutants')
     parser.add_argument('--leave-out-counts', action='store_true', help='run the other tests of the same runs')
     arguments = parser.parse_args()
 
     with open(arguments.design) as channel:
         design = json.load(channel)
-    with open(MUTANTS) as channel:
+    with open(arguments.mutants) as channel:
         mutants = json.load(channel)
     bench = design['bench']
-    runs = bench_runs(bench, arguments.leave_out_counts)
+    chosen = re.compile(arguments.tests)
+    runs = bench_runs(bench, chosen, arguments.leave_out_counts)
     if not runs:
-        sys.exit(f'no run of the bench in {arguments.design} holds a count test')
+        sys.exit(f'no run of the bench in {arguments.design} holds a test matching {arguments.tests}')
     period = design['clocks'][0]['period_ns']
-    kind = 'others' if arguments.leave_out_counts else 'counts'
+    kind = 'others' if arguments.leave_out_counts else 'chosen'
 
     # The design's files, taken from the mutated copy of rtl/ and the patched bench.
     design_files = [os.path.basename(path) for path in design['files']]
-    bench_files = [os.path.join(arguments.sources, os.path.relpath(path, 'build/eco/src')) for path in bench['files']]
+    bench_files = [os.path.join(arguments.sources, os.path.relpath(path, arguments.design_sources)) for path in bench['files']]
     models = kit_models(design['files'])
     for path in bench_files:
         if not os.path.exists(path):
             sys.exit(f'missing bench file {path}')
 
-    print(f'eco_mutants: {len(mutants)} mutants of the counts, {len(runs)} runs with the '
-          f'{"count tests left out" if arguments.leave_out_counts else "count tests"}:')
+    print(f'eco_mutants: {len(mutants)} mutants from {os.path.basename(arguments.mutants)}, {len(runs)} runs with the tests '
+          f'{"matching" if not arguments.leave_out_counts else "other than"} {arguments.tests}:')
     for run in runs:
         print(f'  {" ".join(run)}')
 
