@@ -28,14 +28,14 @@ step() {
 
 # FUNCTION
 # The goals are left to the full sign-off, since the die area they bound needs the layout.
-# The top's bench runs for release 1.1 alone, on the patched copy of the sources: its runs
-# hold every run of release 1.0, and both together took about 20 of the 26 minutes.
-bench_eco() {
-  make eco-sources &&
-    signoff run signoff/rxe_top_eco.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_eco"
+# The top's bench runs for release 1.2 alone, on the patched copy of the sources: its runs
+# hold every run of releases 1.0 and 1.1, and all three together took about 20 of 26 minutes.
+bench_metal() {
+  make metal-sources &&
+    signoff run signoff/rxe_top_metal.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_metal"
 }
 
-step bench_eco bench_eco
+step bench_metal bench_metal
 step bench_cluster signoff run signoff/rxe_cluster.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_cluster"
 step bist_probe make bist-probe BIST_PROBE_THREADS="$threads"
 step bist_probe_bad make bist-probe-bad BIST_PROBE_THREADS="$threads"
