@@ -100,8 +100,12 @@ check-scan-top:
 	  || { echo "no chain lengths of the top in $(RELEASE_SCAN_LOG) or of the cluster in $(CLUSTER_SCAN_LOG)"; exit 1; }
 	$(scan_shift) --work $(NETSIM_BUILD)/top/scan --top rxe_top $(top_netlists) --expect "$(TOP_SCAN_LENGTHS)"
 
+# From release 1.2 the ports stay closed until DISPATCH_ENABLE is written, so the run writes
+# it first and lasts long enough for the ports to open.
+FOUR_STATE_TOP_OPTIONS = $(if $(filter 1,$(MBIST_DISPATCH_CLEAR)),--dispatch_enable 15 --run_cycles 400)
+
 check-xprop-top:
-	$(four_state) --work $(NETSIM_BUILD)/top/four_state --top rxe_top $(top_netlists)
+	$(four_state) --work $(NETSIM_BUILD)/top/four_state --top rxe_top $(top_netlists) $(FOUR_STATE_TOP_OPTIONS)
 
 check-mbist-top:
 	$(mbist_netlist) --work $(NETSIM_BUILD)/top/mbist --top rxe_top $(top_netlists) \
@@ -120,7 +124,7 @@ check-scan-top-bad:
 check-xprop-top-bad:
 	$(TCLSH) tests/cases/reset_cut.tcl $(TOP_NETLIST) $(NETSIM_BUILD)/cases/top_reset_cut/rxe_top.v '$(TOP_RESET_CUT)'
 	$(call refused,$(four_state) --work $(NETSIM_BUILD)/cases/top_reset_cut/run --top rxe_top \
-	  --netlists $(NETSIM_BUILD)/cases/top_reset_cut/rxe_top.v --netlists $(TOP_CLUSTER_NETLIST),unknown at,$(NETSIM_BUILD)/cases/top_reset_cut.log)
+	  --netlists $(NETSIM_BUILD)/cases/top_reset_cut/rxe_top.v --netlists $(TOP_CLUSTER_NETLIST) $(FOUR_STATE_TOP_OPTIONS),unknown at,$(NETSIM_BUILD)/cases/top_reset_cut.log)
 
 # One cluster gets a copy of the cluster netlist with the stuck macro, so that the top's
 # STATUS must name that cluster alone.

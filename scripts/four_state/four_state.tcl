@@ -2,7 +2,7 @@ set here [file dirname [info script]]
 source [file join $here .. netsim netsim.tcl]
 
 set options [options $argv [dict create sim tools/netsim.sh work build/netsim/four_state top rxe_cluster \
-  netlists {} run_cycles 200 seed 1]]
+  netlists {} run_cycles 200 seed 1 dispatch_enable -1]]
 set top [dict get $options top]
 set netlists [dict get $options netlists]
 set failures {}
@@ -16,7 +16,8 @@ set bench [file join $here four_state_tb.sv]
 if {[catch {
   set files [concat [list +incdir+[file join $here .. netsim] $bench] $netlists [kit_models $netlists {}]]
   lassign [run_bench [dict get $options sim] [dict get $options work] four_state_tb $files $defines \
-    [list +run_cycles=[dict get $options run_cycles] +seed=[dict get $options seed]]] status log
+    [list +run_cycles=[dict get $options run_cycles] +seed=[dict get $options seed] \
+      +dispatch_enable=[dict get $options dispatch_enable]]] status log
 } message]} {
   closing four_state $top $message 0
 }
@@ -40,6 +41,11 @@ foreach name $controls {
   }
 }
 regexp {(?n)^checked (\d+) edges} $log -> edges
+if {[dict get $options dispatch_enable] >= 0} {
+  if {![regexp {(?n)^dispatch enabled: TREADY seen on both ports} $log]} {
+    lappend failures "dispatch enabled, but TREADY was not seen high on both ports"
+  }
+}
 foreach failure $failures {
   puts "FAIL: $failure"
 }

@@ -11,6 +11,8 @@ module four_state_tb;
   realtime first_unknown[CONTROLS];
   int unknown_edges[CONTROLS];
   int checked_edges = 0;
+  int dispatch_enable = -1;  // written to the top after reset when given
+  bit ready_seen = 1'b0;
 
   // CONTROL OUTPUTS
   // Sampled at both clocks' falling edges, away from the edges that move them.
@@ -34,6 +36,7 @@ module four_state_tb;
   initial begin
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
     void'($value$plusargs("run_cycles=%d", run_cycles));
+    void'($value$plusargs("dispatch_enable=%d", dispatch_enable));
     idle_inputs();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -52,7 +55,25 @@ module four_state_tb;
     rst_n = 1'b1;
 
     // RUN
-    repeat (run_cycles) @(negedge clk);
+    // From release 1.2 the top takes no segment until DISPATCH_ENABLE is written, so the
+    // write comes first for the ports' state to depend on the dispatch and reorder logic.
+    // It waits for both synchronized releases, since earlier frames would be lost.
+`ifdef RXE_TOP
+    if (dispatch_enable >= 0) begin
+      fork
+        begin
+          repeat (4) @(negedge ring_clk);
+          ring_write(3'd4, 9'd1, 16'(dispatch_enable));
+        end
+      join_none
+    end
+`endif
+    repeat (run_cycles) begin
+      @(negedge clk);
+`ifdef RXE_TOP
+      if (s0_axis_tready === 1'b1 && s1_axis_tready === 1'b1) ready_seen = 1'b1;
+`endif
+    end
     checking = 1'b0;
 
     for (int index = 0; index < CONTROLS; index++) begin
@@ -64,6 +85,9 @@ module four_state_tb;
       end
     end
     $display("checked %0d edges, from the end of reset to %0d cycles after release", checked_edges, run_cycles);
+    if (dispatch_enable >= 0) begin
+      $display("dispatch enabled: TREADY %0s on both ports", ready_seen ? "seen" : "never seen");
+    end
     $finish;
   end
 

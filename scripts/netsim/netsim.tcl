@@ -2,7 +2,7 @@ proc options {arguments defaults} {
   set options $defaults
   foreach {key value} $arguments {
     set key [string trimleft $key -]
-    if {[dict exists $options $key] && [string match *s $key]} {
+    if {[dict exists $options $key] && $key in {netlists models}} {
       dict lappend options $key $value
     } else {
       dict set options $key $value
