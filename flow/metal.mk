@@ -84,13 +84,17 @@ METAL_LAYERS := Metal2-Metal4
 metal_route_env = $(metal_env) START_DEF=$(ECO_FINAL).def METAL_LAYERS=$(METAL_LAYERS) \
   METAL_REWIRE=$(METAL_LEVEL)/11_rewire.tcl METAL_ROUTES=$(METAL_LEVEL)/11_routes.tsv METAL_SCRATCH=$(METAL_LEVEL)/11_scratch.def
 
-$(METAL_LEVEL)/11_routes.tsv: $(METAL_LEVEL)/11_plan.tsv flow/metal/prune.py flow/metal/wires.py
+$(METAL_LEVEL)/11_route.sha: $(METAL_LEVEL)/11_plan.tsv FORCE
+	$(call hash_inputs,$(TOP_PNR) $(METAL_LAYERS),$(METAL_LEVEL)/11_plan.tsv $(METAL_LEVEL)/11_pins.tsv $(ECO_FINAL).def \
+	  flow/metal/prune.py flow/metal/wires.py flow/metal/route.tcl $(TECH_LEF) $(CELL_LEF) $(CLUSTER_VIEW_LEF))
+
+$(METAL_LEVEL)/11_routes.tsv: $(METAL_LEVEL)/11_route.sha
 	$(PYTHON) flow/metal/prune.py --def $(ECO_FINAL).def --tech $(TECH_LEF) --plan $(METAL_LEVEL)/11_plan.tsv \
 	  --pins $(METAL_LEVEL)/11_pins.tsv --rewire $(METAL_LEVEL)/11_rewire.tcl --routes $@ > $(METAL_LEVEL)/11_prune.log 2>&1 \
 	  || { cat $(METAL_LEVEL)/11_prune.log; exit 1; }
-	@cat $(METAL_LEVEL)/11_prune.log
+	@grep -v '? no,' $(METAL_LEVEL)/11_prune.log
 
-$(METAL_LEVEL)/11_scratch.def: $(METAL_LEVEL)/11_routes.tsv flow/metal/route.tcl
+$(METAL_LEVEL)/11_scratch.def: $(METAL_LEVEL)/11_routes.tsv
 	$(metal_route_env) $(TOP_PNR) flow/metal/route.tcl > $(METAL_LEVEL)/11_route.log 2>&1 \
 	  || { tail -20 $(METAL_LEVEL)/11_route.log; exit 1; }
 	@grep '^metal:' $(METAL_LEVEL)/11_route.log
@@ -102,7 +106,11 @@ $(METAL_FINAL).def: $(METAL_LEVEL)/11_scratch.def flow/metal/splice.py
 	$(PYTHON) flow/metal/splice.py --start $(ECO_FINAL).def --scratch $(METAL_LEVEL)/11_scratch.def \
 	  --routes $(METAL_LEVEL)/11_routes.tsv -o $@
 
-$(METAL_FINAL).odb: $(METAL_FINAL).def flow/metal/finish.tcl
+$(METAL_FINAL).sha: $(METAL_FINAL).def $(CLUSTER_VIEW_LIBS) FORCE
+	$(call hash_inputs,$(TOP_PNR),$(METAL_FINAL).def flow/metal/finish.tcl $(TOP_MODE_SDC) $(TOP_FLOW) \
+	  flow/top/scenes.tcl $(CLUSTER_VIEW_LIBS))
+
+$(METAL_FINAL).odb: $(METAL_FINAL).sha
 	$(metal_env) METAL_DEF=$(METAL_FINAL).def $(TOP_PNR) flow/metal/finish.tcl > $(METAL_LEVEL)/11_metal.log 2>&1 \
 	  || { tail -20 $(METAL_LEVEL)/11_metal.log; exit 1; }
 	@grep '^final:' $(METAL_LEVEL)/11_metal.log
@@ -119,7 +127,7 @@ $(METAL_LEVEL)/rxe_top.gds: $(METAL_FINAL).odb $(CLUSTER_GDS) flow/common/stream
 .PHONY: metal layout-metal gds-metal
 layout-metal: $(METAL_FINAL).odb
 gds-metal: $(METAL_LEVEL)/rxe_top.gds
-metal: gds-metal
+metal: gds-metal synth-metal
 
 # PICTURE OF THE CHANGE
 # The window from the DISPATCH_ENABLE registers to spare island 2, as routed and with the
