@@ -12,10 +12,9 @@ threads=${RTLSIM_THREADS:-4}
 [ "$threads" -le 4 ] || threads=4
 
 # BUILD
-# The bench is built with Verilator, as in sign-off, and not with poppy. The bench draws two
-# random numbers in one expression in places, and poppy evaluates such operands in the other
-# order, which gives other runs than sign-off's. Every variable without an initial value takes
-# the start state named at run time. The build is kept while this script, the file list and the
+# The bench is built with Verilator, as in sign-off, and not with poppy, for the random start
+# states: every variable without an initial value takes the start state named at run time,
+# which has not been tried in poppy. The build is kept while this script, the file list and the
 # sources in it are unchanged.
 if [ "$action" = build ]; then
   [ $# -eq 4 ] || usage
