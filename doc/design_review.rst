@@ -328,3 +328,109 @@ fails outside the count logic, the idle budget of the ring clock (C11).
 
 Every count read also checks that bits 63:32 of the fetched data are 0. The cluster has
 no spare cells in this release, which is an open item (Integration notes, Spare cells).
+
+Release 1.2 review
+------------------
+
+The release 1.2 review worked each case of the DISPATCH_ENABLE rules through the
+interface text (Rothesay-RXE interface, Dispatch and Memory BIST), the RTL patch and the
+metal ECO. Edges are core edges: W the edge at which a write is performed, E and F the
+first edges that sample ``mbist_en`` high and low, H the hand-over and R the end of the
+pass's hold on the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 42 24
+
+   * - id
+     - case
+     - result
+     - how the design meets it
+     - covered by
+   * - D1
+     - First beats are offered on both ports from the first cycle after a core reset.
+     - holds
+     - DISPATCH_ENABLE resets to 0, so no context is eligible and both TREADY stay 0.
+       The write at W makes the contexts eligible at W+1, the ports' ready registers
+       take it at W+2, and both first beats are taken there.
+     - ``dispatch_reset`` (both beats at exactly W+2, verdicts against the model)
+   * - D2
+     - A pass ends with firmware writing DISPATCH_ENABLE during it and at R.
+     - holds
+     - The pass register holds the data input at 0 from H+1 to R, and the clear wins over
+       a write in the same cycle, so both writes are lost and the register reads 0. The
+       ports reopen at R with no context eligible.
+     - ``dispatch_bist_end`` (H = E+1, R = F+4, writes during the pass and at R lost, no
+       first beat until a write after the reload, then at W+2 with verdicts checked)
+   * - D3
+     - A pass is stopped by ``mbist_en`` falling before ``mbist_done``.
+     - holds
+     - The pass register stays high until every cluster has released its macros, so the
+       clear lasts to R = F+6, and the outcome is that of D2.
+     - ``dispatch_bist_stop``
+   * - D4
+     - A write at R+1, the first edge after the clear.
+     - holds
+     - The pass register is low, so the write loads. First beats follow at R+3.
+     - ``dispatch_bist_late`` (F+7 after an ended pass, F+9 after a stopped one)
+   * - D5
+     - ``mbist_en`` falls before the hand-over.
+     - holds
+     - The pass register never rises, so DISPATCH_ENABLE keeps its value, and a first
+       beat that waited is taken at F+1, as in release 1.1.
+     - ``dispatch_bist_abort`` (0x5 kept, first beat at exactly F+1)
+   * - D6
+     - A ring reset alone in traffic.
+     - holds
+     - DISPATCH_ENABLE is a core register and the ring reset does not reach it.
+     - ``dispatch_ring_reset`` (0x6 kept; only four first beats fell inside the reset,
+       so the case is lightly covered)
+   * - D7
+     - ``mbist_en`` falls at the hand-over edge or the next one, and a write is performed
+       at the hand-over edge itself.
+     - holds, not simulated
+     - The clear runs from H+1 to R = F+8 and a write at H is overwritten at H+1, by the
+       same register and mux as D2.
+     - no test
+   * - D8
+     - SEGMENT_COUNT while no cluster is enabled.
+     - holds, not simulated on its own
+     - No first beat is accepted, so the count does not move. Writes load it as before.
+     - no test reads the count between a reset and the first write
+   * - D9
+     - A mutant of the new logic.
+     - holds
+     - Eight edits of the reset value and the clear (reset to 0xF, no clear, clear on the
+       request, on the request or the pass, on the clusters' BIST enable, for the
+       hand-over cycle alone, write over the clear, one bit cleared) are caught.
+     - ``make metal-mutants`` (8 of 8; 1 of 8 with the dispatch tests left out,
+       ``metal-mutants-bad``)
+   * - D10
+     - The clear on the final netlist.
+     - holds
+     - The netlist BIST check writes DISPATCH_ENABLE before an ended and a stopped pass
+       and reads 0 after each. Release 1.1's netlist keeps the value and is refused.
+     - ``make check-netsim-top``, ``check-mbist-top-dispatch-bad``
+   * - D11
+     - The four-state check with dispatch off after reset.
+     - fixed
+     - With DISPATCH_ENABLE at 0 the reorder pointers no longer reach TREADY, so the
+       check's reset-cut input was no longer refused. The check now writes
+       DISPATCH_ENABLE after both resets and requires TREADY to open on both ports.
+     - ``make check-xprop-top``, ``check-xprop-top-bad``
+   * - D12
+     - Scan through the rewired register outputs.
+     - holds
+     - The metal ECO leaves every flop and scan link in place. For ``_00003_`` the scan
+       link stays with the loads behind the new inverter, so chain 1 shifts inverted data
+       from that flop on. The chains keep their lengths.
+     - ``make check-netsim-top`` (8 chains of 2,297 to 2,305 flops, chain 1 inverted)
+   * - D13
+     - The bench in the two simulators.
+     - fixed
+     - Every random draw is a statement of its own and the bench's processes at one
+       clock edge run in a fixed order, so all twelve runs print the same lines in both.
+       ``ring_access`` (seed 6) failed in the simulator of the project's own scripts on
+       a class map byte drawn twice, and now draws six distinct bytes.
+     - the twelve bench runs in both simulators
+
