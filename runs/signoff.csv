@@ -74,3 +74,28 @@ rxe_top-eco,setup_slack_ns,0.676279
 rxe_top-eco,synth_cells,24257
 rxe_top-eco,timed_endpoints,36983
 rxe_top-eco,wire_length_um,4.31206e+06
+rxe_top-metal,bench_cycles,32168
+rxe_top-metal,bench_idle_from_ns,595.9
+rxe_top-metal,bench_idle_to_ns,42863.1
+rxe_top-metal,bench_long_segment_gbps,1.46
+rxe_top-metal,bench_mix_gbps,3.3108
+rxe_top-metal,bench_one_busy_from_ns,37598.5
+rxe_top-metal,bench_one_busy_gbps,0.96
+rxe_top-metal,bench_one_busy_to_ns,147211
+rxe_top-metal,bench_scan_gbps,3.8402
+rxe_top-metal,bench_short_gbps,2.7928
+rxe_top-metal,bench_workload_from_ns,36273.5
+rxe_top-metal,bench_workload_to_ns,287138
+rxe_top-metal,cell_area_um2,584799
+rxe_top-metal,core_area_um2,7.5758e+06
+rxe_top-metal,die_area_um2,7.63979e+06
+rxe_top-metal,excepted_endpoints,1320
+rxe_top-metal,exceptions,13
+rxe_top-metal,hold_slack_ns,0.062881
+rxe_top-metal,max_delays_ns,8.333
+rxe_top-metal,period_ns,8.333
+rxe_top-metal,power_mw,242.095
+rxe_top-metal,setup_slack_ns,0.676279
+rxe_top-metal,synth_cells,24242
+rxe_top-metal,timed_endpoints,36983
+rxe_top-metal,wire_length_um,4.31431e+06
