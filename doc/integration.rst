@@ -175,6 +175,12 @@ Release 1.1 adds 91 flops to the top's share of the chains, which becomes 598 to
 flops a chain. Chains 0 and 4 are then the longest at 2,304 flops, and a full load
 takes 92.2 us.
 
+Release 1.2 moves no flop and keeps every chain's length. The scan link from
+DISPATCH_ENABLE bit 2 to the next flop of chain 1 (``u_ring_head.u_bridge.read_data_q[34]``)
+now runs through the inverter that the metal change puts in front of the bit's loads, so
+chain 1 shifts inverted data from that flop to ``scan_out[1]``. Test patterns must allow
+for the inversion, which the netlist scan check traces.
+
 Memory BIST
 -----------
 
@@ -529,26 +535,33 @@ input low, the flops' clock, reset and scan pins included. The instances of isla
 are named ``spare_N_*``. Places are the bounding boxes of each island's cells in the
 final ECO layout, in um from the block's lower left corner.
 
-======  ======  ================  ========================================  =====
-island  area    centre            bounding box                              cells
-======  ======  ================  ========================================  =====
-0       strip   155.8, 2,029.9    134.88, 2,018.52 to 176.64, 2,041.20      31
-1       strip   635.8, 2,169.7    615.84, 2,158.38 to 655.68, 2,181.06      31
-2       strip   1,024.1, 2,169.7  1,004.16, 2,158.38 to 1,044.00, 2,181.06  31
-3       strip   1,415.8, 2,090.3  1,394.88, 2,079.00 to 1,436.64, 2,101.68  31
-4       strip   1,895.8, 2,090.3  1,874.88, 2,079.00 to 1,916.64, 2,101.68  31
-5       strip   2,255.8, 2,090.3  2,234.88, 2,079.00 to 2,276.64, 2,101.68  31
-6       strip   2,644.6, 2,090.3  2,623.20, 2,079.00 to 2,665.92, 2,101.68  31
-7       column  3,095.8, 790.0    3,065.28, 782.46 to 3,126.24, 797.58      31
-8       column  3,085.9, 790.0    3,067.20, 774.90 to 3,104.64, 805.14      31
-9       column  3,135.6, 922.3    3,112.32, 895.86 to 3,158.88, 948.78      31
-10      column  3,144.2, 1,351.3  3,124.32, 1,338.12 to 3,164.16, 1,364.58  31
-11      column  3,032.6, 1,791.7  2,982.72, 1,735.02 to 3,082.56, 1,848.42  31
-======  ======  ================  ========================================  =====
+======  ======  ================  ========================================  =====  =====
+island  area    centre            bounding box                              cells  left
+======  ======  ================  ========================================  =====  =====
+0       strip   155.8, 2,029.9    134.88, 2,018.52 to 176.64, 2,041.20      31     31
+1       strip   635.8, 2,169.7    615.84, 2,158.38 to 655.68, 2,181.06      31     31
+2       strip   1,024.1, 2,169.7  1,004.16, 2,158.38 to 1,044.00, 2,181.06  31     23
+3       strip   1,415.8, 2,090.3  1,394.88, 2,079.00 to 1,436.64, 2,101.68  31     31
+4       strip   1,895.8, 2,090.3  1,874.88, 2,079.00 to 1,916.64, 2,101.68  31     31
+5       strip   2,255.8, 2,090.3  2,234.88, 2,079.00 to 2,276.64, 2,101.68  31     31
+6       strip   2,644.6, 2,090.3  2,623.20, 2,079.00 to 2,665.92, 2,101.68  31     31
+7       column  3,095.8, 790.0    3,065.28, 782.46 to 3,126.24, 797.58      31     31
+8       column  3,085.9, 790.0    3,067.20, 774.90 to 3,104.64, 805.14      31     31
+9       column  3,135.6, 922.3    3,112.32, 895.86 to 3,158.88, 948.78      31     31
+10      column  3,144.2, 1,351.3  3,124.32, 1,338.12 to 3,164.16, 1,364.58  31     31
+11      column  3,032.6, 1,791.7  2,982.72, 1,735.02 to 3,082.56, 1,848.42  31     31
+======  ======  ================  ========================================  =====  =====
 
 The column's islands are spaced evenly from its south end, but the two southern spots
 fall inside the keep-out, so islands 7 and 8 both stand just north of it and their
-boxes overlap. Island 11 is the most spread, over about 100 x 113 um.
+boxes overlap. The base layers are frozen from release 1.1 on, so both stay in that
+spot. Island 11 is the most spread, over about 100 x 113 um.
+
+Release 1.2 takes all four ``sg13g2_mux2_1`` and all four ``sg13g2_inv_2`` of island 2,
+150 to 170 um north of the DISPATCH_ENABLE flops, and lifts their inputs from three of
+the island's tie nets. The last column counts the cells left after release 1.2. Island 2
+keeps its four each of ``sg13g2_buf_4``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and
+``sg13g2_sdfrbpq_1`` and its seven ties, and every other island keeps all its cells.
 
 The cluster has no spare cells in this release, so a metal change inside a cluster
 has no cells to use. This stays an open item.
