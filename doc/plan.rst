@@ -599,7 +599,9 @@ two ways to get there with spares:
 
 The plan takes the first. It needs no clock or scan change, equivalence matches the
 register by name, and it uses 8 spares against 12 for the second. The cost is one
-inverter delay on the output paths, which have over 1 ns of slack.
+inverter and about 300 um of wire on each path, which keep 6.9 ns of setup slack out of
+the flops and 4.7 ns into them (flow timing of run r24). The eight spares are
+combinational and see no clock, so idle power does not change (5.9% of full load in r24).
 
 The clear uses a ``sg13g2_mux2_1`` per bit with S on the old data net (the complement of
 the next value), A1 left on its tie and A0 on the net that carries ``pass_q`` inverted,

@@ -269,6 +269,26 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 0 router violations, DRC and LVS pass
      - 584,799 um2 top cells
      - SIGNOFF PASS, 32 checks, record renewed from it; every project check passes (`r20_release_1_1`)
+   * - r23 release 1.2 metal ECO, development
+     - 2026-12-22
+     - metal ECO on the rebuilt 1.1 top, sign-off of the layout and logic checks
+     - +0.676
+     - 0
+     - +0.063
+     - 
+     - 0 router violations on the routed nets; routing passes after 5 fails at anchors and cut points
+     - 584,799 um2 top cells, 0 added
+     - scratch routing with every other net fixed; held wiring kept with its stubs cut; frozen passes (`r23_release_1_2_metal_eco`)
+   * - r24 release 1.2
+     - 2026-12-22
+     - clean ``make signoff`` of c4f759f: both levels, 1.0, 1.1 and 1.2 tops to GDS, sign-off, project checks, views
+     - +0.676
+     - 0
+     - +0.063
+     - 
+     - DRC and LVS pass at both levels
+     - 584,799 um2 top cells, 0 added
+     - SIGNOFF PASS at both levels (cluster 30 checks, top 32 with record); every project check and the views pass; make signoff exit 0 in 73 minutes (`r24_release_1_2`)
 
 .. toctree::
    :glob:
