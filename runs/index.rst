@@ -290,6 +290,17 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 584,799 um2 top cells, 0 added
      - SIGNOFF PASS at both levels (cluster 30 checks, top 32 with record); every project check and the views pass; make signoff exit 0 in 73 minutes (`r24_release_1_2`)
 
+   * - r25 releases 1.1 and 1.0, extra DRC rules
+     - 2026-12-22
+     - sign-off
+     - +0.676
+     - 0
+     - +0.063
+     - 
+     - extra rules: 862 rules, no marker on the 1.2 top
+     - 
+     - make signoff-1.1 exit 0 (SIGNOFF PASS rxe_cluster and rxe_top-eco); signoff-1.0: SIGNOFF PASS rxe_cluster and rxe_top (`r25_earlier_releases_extra_drc`)
+
 .. toctree::
    :glob:
 
