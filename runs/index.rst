@@ -299,7 +299,7 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 
      - extra rules: 862 rules, no marker on the 1.2 top
      - 
-     - make signoff-1.1 exit 0 (SIGNOFF PASS rxe_cluster and rxe_top-eco); signoff-1.0: SIGNOFF PASS rxe_cluster and rxe_top (`r25_earlier_releases_extra_drc`)
+     - make signoff-1.1 exit 0 (SIGNOFF PASS rxe_cluster and rxe_top-eco); make signoff-1.0 exit 0 (SIGNOFF PASS rxe_cluster and rxe_top) (`r25_earlier_releases_extra_drc`)
 
 .. toctree::
    :glob:

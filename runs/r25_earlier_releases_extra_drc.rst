@@ -38,8 +38,8 @@ Release 1.0: make signoff-1.0
   SIGNOFF PASS rxe_cluster: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS rxe_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-The project checks of release 1.0 that the target runs after sign-off had not ended when
-this record was written; their outcome and the target's exit are not recorded here.
+Every project check of release 1.0 then passed with its bad input refused, and the target
+exited 0.
 
 The kit's extra DRC rules on the 1.2 top
 -----------------------------------------
