@@ -20,6 +20,8 @@ CLUSTER_PNR = $(call PNR_AT,$(CLUSTER_THREADS))
 TOP_PNR = $(call PNR_AT,$(TOP_THREADS))
 # Repair on a routed database with the router's own command, for the ECO
 ROUTED_REPAIR := tools/routed_repair.tcl
+# The router's own repair settings for the 140 MHz grade's top
+GRADE_REPAIR_SETTINGS := tools/repair_settings.tcl
 
 # PICTURES
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -threads $(THREADS) -exit
