@@ -1,10 +1,14 @@
 # CLOCKS
 
 # clk is the gated copy that the top's clock gate delivers. Inside the cluster it is simply the port.
+# A speed grade sets core_clock_period before it sources this file; release 1.2 runs clk at 8.333 ns.
+if {![info exists core_clock_period]} {
+    set core_clock_period 8.333
+}
 if {$timing_mode eq "scan_shift"} {
     set core_period 40.0
 } else {
-    set core_period 8.333
+    set core_period $core_clock_period
 }
 create_clock -name clk -period $core_period [get_ports clk]
 
@@ -132,7 +136,7 @@ if {$timing_mode eq "scan_shift"} {
     # synchronizer, or carries command and read data that are held stable until a synchronized request or
     # acknowledge qualifies them. Each is bounded to one core period so that the bits of a word arrive
     # together, and its hold check is dropped.
-    set crossing_bound 8.333
+    set crossing_bound $core_clock_period
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

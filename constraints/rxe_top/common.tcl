@@ -1,9 +1,13 @@
 # CLOCKS
 
+# A speed grade sets core_clock_period before it sources this file; release 1.2 runs clk at 8.333 ns.
+if {![info exists core_clock_period]} {
+    set core_clock_period 8.333
+}
 if {$timing_mode eq "scan_shift"} {
     set core_period 40.0
 } else {
-    set core_period 8.333
+    set core_period $core_clock_period
 }
 set ring_period 40.0
 
@@ -119,7 +123,7 @@ if {$timing_mode eq "scan_shift"} {
     # clk and ring_clk are asynchronous. Every path between them enters a two-flop synchronizer, or carries
     # data that is held stable until a synchronized request or acknowledge qualifies it. Each is bounded
     # to one core period so that the bits of a word arrive together, and its hold check is dropped.
-    set crossing_bound 8.333
+    set crossing_bound $core_clock_period
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

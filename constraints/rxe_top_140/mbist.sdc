@@ -1,0 +1,3 @@
+# 140 MHz speed grade: the release's mbist constraints with clk at 7.142 ns (140.02 MHz)
+set core_clock_period 7.142
+source [file join [file dirname [info script]] .. rxe_top mbist.sdc]
