@@ -6,8 +6,23 @@ override TOP_THREADS := 8
 BUILD ?= build
 PYTHON ?= python3
 
-# Release whose top the project checks read: 1.0, 1.1 or 1.2
+# Release whose top the project checks read: 1.0, 1.1 or 1.2, or 2.0 for the 140 MHz grade
 RELEASE ?= 1.2
+
+# SPEED GRADE
+# Release 2.0 is the 140 MHz grade of release 1.2: both levels built anew from release 1.2's
+# applied sources (GRADE_SOURCES) by the same rules, in a build folder of their own, with the
+# grade's constraints, design descriptions and layout settings. make grade-... and signoff
+# call this make again with those settings (flow/grade.mk).
+ifeq ($(RELEASE),2.0)
+GRADE := 140
+GRADE_SUFFIX := _$(GRADE)
+CLUSTER_CONSTRAINTS := constraints/rxe_cluster$(GRADE_SUFFIX)
+CLUSTER_DESIGN := designs/rxe_cluster$(GRADE_SUFFIX).json
+TOP_CONSTRAINTS := constraints/rxe_top$(GRADE_SUFFIX)
+TOP_RTL_DIR := $(GRADE_SOURCES)/rtl
+export GRADE
+endif
 
 export THREADS CLUSTER_THREADS TOP_THREADS
 
@@ -59,8 +74,16 @@ RELEASE_SCAN_LOG := $(ECO_LEVEL)/10_patch.log
 RELEASE_DESIGN := designs/rxe_top_metal.json
 RELEASE_SOURCES := $(METAL_SRC)/applied
 RELEASE_BUILD := $(METAL)
+else ifeq ($(RELEASE),2.0)
+RELEASE_TOP := $(TOP_FINAL)
+release_top_latest = $(call latest,$(TOP_LEVEL),$(1))
+RELEASE_GDS := $(TOP_LEVEL)/rxe_top.gds
+RELEASE_SCAN_LOG := $(TOP_LEVEL)/4_place.log
+RELEASE_DESIGN := designs/rxe_top$(GRADE_SUFFIX).json
+RELEASE_SOURCES := $(GRADE_SOURCES)/applied
+RELEASE_BUILD := $(BUILD)
 else
-$(error RELEASE must be 1.0, 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1, 1.2 or 2.0, not $(RELEASE))
 endif
 
 include flow/checks.mk
@@ -73,6 +96,7 @@ include flow/bist.mk
 include flow/mutant_ports.mk
 include flow/eco_mutants.mk
 include flow/metal_mutants.mk
+include flow/grade.mk
 include ci.mk
 
 FORCE:

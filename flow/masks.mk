@@ -6,7 +6,7 @@ MASKS_REFERENCE ?= $(ECO_LEVEL)/rxe_top.gds
 MASKS_BUILD := $(RELEASE_BUILD)/masks
 
 # Releases after 1.1 sign off their comparison with it.
-SIGNOFF_MASKS := $(if $(filter 1.0 1.1,$(RELEASE)),,masks masks-bad)
+SIGNOFF_MASKS := $(if $(filter 1.2,$(RELEASE)),masks masks-bad,)
 
 .PHONY: masks masks-bad
 masks: $(MASKS_REFERENCE) $(RELEASE_GDS)

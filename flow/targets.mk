@@ -65,7 +65,7 @@ CLUSTER_TIMING_SPEF = $(or $(CLUSTER_SPEF),$(TIMING)/rxe_cluster_estimated.spef)
 FLAT_MODES := func scan_shift mbist
 FLAT_CORNERS := slow fast
 timing_env = FLOW_DIR=flow TOP_NETLIST=$(TOP_NETLIST_FINAL) CLUSTER_NETLIST=$(CLUSTER_NETLIST_FINAL) \
-  TOP_SPEF=$(TIMING)/rxe_top_$(1).spef CLUSTER_SPEF=$(TIMING)/rxe_cluster_$(1).spef SDC_DIR=constraints/rxe_top \
+  TOP_SPEF=$(TIMING)/rxe_top_$(1).spef CLUSTER_SPEF=$(TIMING)/rxe_cluster_$(1).spef SDC_DIR=$(TOP_CONSTRAINTS) \
   CORNER=$(1)
 
 # Sign-off extracts once and times the slow corner with 12% more capacitance and the fast

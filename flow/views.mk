@@ -75,7 +75,7 @@ $(VIEW_TOP)/rxe_top_%.spef: $(VIEW_TOP_FINAL).odb flow/views/scale_spef.py
 define view_timing
 	@mkdir -p $(VIEW_LOGS)
 	FLOW_DIR=flow VIEW_LEVEL=$(1) VIEW_MODE=$(call view_mode,$(2)) VIEW_CORNER=$(call view_corner,$(2)) \
-	  VIEW_ODB=$(3) VIEW_SDC=constraints/$(1)/$(call view_mode,$(2)).sdc \
+	  VIEW_ODB=$(3) VIEW_SDC=constraints/$(1)$(GRADE_SUFFIX)/$(call view_mode,$(2)).sdc \
 	  VIEW_SPEF=$(VIEWS)/$(1)/$(1)_$(call view_corner,$(2)).spef VIEW_LIB=$@ $(4) \
 	  $(VIEW_PNR) flow/views/timing_view.tcl > $(VIEW_LOGS)/$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEW_LOGS)/$(1)_$(2).log; exit 1; }
@@ -95,7 +95,7 @@ $(VIEW_TOP)/rxe_top_%.lib: $(VIEW_CLUSTER)/rxe_cluster_%.lib $(VIEW_TOP_FINAL).o
 # register's clock pin.
 define view_constraints
 	@mkdir -p $(VIEW_LOGS)
-	FLOW_DIR=flow VIEW_ODB=$(3) VIEW_SDC=constraints/$(1)/$(2).sdc VIEW_SPEF=$(VIEWS)/$(1)/$(1)_slow.spef \
+	FLOW_DIR=flow VIEW_ODB=$(3) VIEW_SDC=constraints/$(1)$(GRADE_SUFFIX)/$(2).sdc VIEW_SPEF=$(VIEWS)/$(1)/$(1)_slow.spef \
 	  VIEW_SDC_OUT=$@ $(4) $(VIEW_PNR) flow/views/constraints.tcl > $(VIEW_LOGS)/$(1)_$(2)_sdc.log 2>&1 \
 	  || { tail -20 $(VIEW_LOGS)/$(1)_$(2)_sdc.log; exit 1; }
 endef
@@ -146,7 +146,7 @@ define view_reference
 	@mkdir -p $(VIEW_REFERENCE)
 	FLOW_DIR=flow CHECK_METHOD=$(1) CHECK_CORNER=$(call view_corner,$(2)) CHECK_OUT=$@ \
 	  TOP_NETLIST=$(VIEW_TOP)/rxe_top_physical.v TOP_SPEF=$(VIEW_TOP)/rxe_top_$(call view_corner,$(2)).spef \
-	  TOP_SDC=constraints/rxe_top/$(call view_mode,$(2)).sdc CLUSTER_NETLIST=$(VIEW_CLUSTER)/rxe_cluster_physical.v \
+	  TOP_SDC=$(TOP_CONSTRAINTS)/$(call view_mode,$(2)).sdc CLUSTER_NETLIST=$(VIEW_CLUSTER)/rxe_cluster_physical.v \
 	  CLUSTER_SPEF=$(VIEW_CLUSTER)/rxe_cluster_$(call view_corner,$(2)).spef \
 	  CLUSTER_SDC=$(VIEW_CLUSTER)/rxe_cluster_$(call view_mode,$(2)).sdc \
 	  $(VIEW_PNR) scripts/views/timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }

@@ -43,6 +43,15 @@ set scan_band 40.0                             ;# height of a band that a chain 
 set scan_enable_fanout 8                       ;# the library's fanout limit
 set synchronizer_pattern {*meta_q*}            ;# first stages, which must not end a chain
 
+# SPARE CELLS
+# The 140 MHz grade has four islands down the logic column between the table macros, each
+# with the mix of release 1.1's islands (about 520 um2).
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+  set spare_islands {{350 240} {350 720} {350 1200} {350 1580}}
+  set spare_mix {sg13g2_inv_2 4 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_mux2_1 4 sg13g2_buf_4 4 sg13g2_sdfrbpq_1 4}
+  set spare_fanout 8
+}
+
 # CLOCK TREE
 # Leaf clusters stay within the library's fanout limit of 8, which binds clock nets too.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -51,6 +60,16 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60.0
 set clock_buffer_distance 160.0
 set clock_max_skew 0.15
+
+# The 140 MHz grade's capture lag of the table read, bounds at the slow corner in ns
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+  set capture_lag {0.6 0.8}
+  set capture_lag_cell sg13g2_dlygate4sd1_1
+  set capture_lag_root sg13g2_buf_8
+  set capture_lag_driver sg13g2_buf_4
+  set capture_lag_fanout 8                     ;# flops on each driver, the library's limit
+  set capture_lag_stages 6
+}
 
 # REPAIR AFTER THE TREE
 # Every mode at the slow and fast corners. Hold into the SRAM pins needs a margin, since the

@@ -13,6 +13,12 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 scan_stitch $block $scan_chains $scan_band $synchronizer_pattern
 
+# SPARE CELLS
+if {[info exists spare_islands]} {
+  source $::env(FLOW_DIR)/common/spares.tcl
+  place_spare_islands $block $spare_islands $spare_mix $spare_fanout
+}
+
 # REPAIR
 # scan_en is held at 0 by case analysis in this mode, but its tree is built here all the same.
 estimate_parasitics -placement
@@ -20,6 +26,9 @@ buffer_ports -inputs -outputs
 repair_design -case_ports
 detailed_placement
 check_placement -verbose
+if {[info exists spare_islands]} {
+  report_spare_islands $block
+}
 
 # TIMING
 set reports $::env(RESULTS)/reports

@@ -6,9 +6,12 @@ PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 CLUSTER := $(BUILD)/cluster
 CLUSTER_TOP := rxe_cluster
-CLUSTER_SDC ?= constraints/rxe_cluster/func.sdc
-CLUSTER_SDC_FILES := $(CLUSTER_SDC) $(wildcard constraints/rxe_cluster/*.tcl)
-CLUSTER_DESIGN := designs/rxe_cluster.json
+CLUSTER_CONSTRAINTS ?= constraints/rxe_cluster
+CLUSTER_SDC := $(CLUSTER_CONSTRAINTS)/func.sdc
+# A speed grade's constraints source the release's own, which count as its inputs too.
+CLUSTER_SDC_FILES := $(CLUSTER_SDC) $(wildcard constraints/rxe_cluster/*.tcl) \
+  $(if $(filter-out constraints/rxe_cluster,$(CLUSTER_CONSTRAINTS)),$(wildcard constraints/rxe_cluster/*.sdc))
+CLUSTER_DESIGN ?= designs/rxe_cluster.json
 
 # RTL files in the order of the design description, else the package first and the rest.
 ifneq ($(wildcard $(CLUSTER_DESIGN)),)
@@ -19,7 +22,8 @@ endif
 
 CLUSTER_FLOW := flow/cluster/config.tcl $(wildcard flow/common/*.tcl)
 # Stages from the clock tree on time every mode at once.
-CLUSTER_MODE_SDC := $(sort $(wildcard constraints/rxe_cluster/*.sdc)) $(wildcard constraints/rxe_cluster/*.tcl)
+CLUSTER_MODE_SDC := $(sort $(wildcard constraints/rxe_cluster/*.sdc $(CLUSTER_CONSTRAINTS)/*.sdc)) \
+  $(wildcard constraints/rxe_cluster/*.tcl)
 # The abstract and the hand-off views come from the routed database.
 CLUSTER_FINAL := $(CLUSTER)/7_route
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)

@@ -61,6 +61,22 @@ set timing_derate 0.05
 # SCAN
 set block_chains 8
 
+# RESET SYNCHRONIZER
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+  set reset_sync_pattern {u_ring_head.u_core_reset_sync.u_sync.*}
+  set reset_sync_depth 40.0                    ;# below the north edge margin
+}
+
+# SPARE CELLS
+# The 140 MHz grade has seven islands along the middle of the strip and five down the middle
+# of the column above the keep-out, with the mix of release 1.1's islands.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+  set spare_strip_islands 7
+  set spare_column_islands 5
+  set spare_mix {sg13g2_inv_2 4 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_mux2_1 4 sg13g2_buf_4 4 sg13g2_sdfrbpq_1 4}
+  set spare_fanout 8
+}
+
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16

@@ -286,4 +286,30 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers [list Metal2 $pin_layer
 # The swap comes before the power grid: the scan replacement crashes on IHP once the grid exists.
 scan_swap_flops $block [get_ports scan_en]
 
+# RESET SYNCHRONIZER
+# At the 140 MHz grade the core reset's synchronizer stands under the rst_n pin in the
+# middle of the strip, so that its tree reaches the four clusters' rst_n pins and the store
+# alike. Left to the placer it went beside the store, 2.5 mm from cluster 0's pin, and that
+# tree missed setup there by 0.3 ns.
+if {[info exists reset_sync_pattern]} {
+  set x [snap [expr {$die_width / 2}] $site_width]
+  set y [snap [expr {$die_height - $edge_margin - $reset_sync_depth}] $row_height]
+  foreach inst [$block getInsts] {
+    if {![string match $reset_sync_pattern [$inst getName]]} {
+      continue
+    }
+    set orient R0
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == round($y * $dbu)} {
+        set orient [$row getOrient]
+      }
+    }
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: reset synchronizer %s at %.2f %.2f" [$inst getName] $x $y]
+    set y [expr {$y - $row_height}]
+  }
+}
+
 save_stage 2_floorplan

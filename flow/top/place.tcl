@@ -7,6 +7,8 @@ read_corner_liberty slow
 read_liberty $::env(CLUSTER_LIB)
 read_db $::env(INPUT_ODB)
 read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/top/scenes.tcl
+read_repair_settings
 source $::env(LAYER_RC)
 
 set block [ord::get_db_block]
@@ -67,6 +69,32 @@ for {set chain 0} {$chain < $block_chains} {incr chain} {
 }
 puts "scan: top flops per block chain [join $lengths {, }]"
 
+# SPARE CELLS
+if {[info exists spare_strip_islands]} {
+  source $::env(FLOW_DIR)/common/spares.tcl
+  set die [$block getDieArea]
+  set cluster_right 0
+  set cluster_top 0
+  dict for {number cluster} $clusters {
+    set cluster_right [expr {max($cluster_right, [[$cluster getBBox] xMax])}]
+    set cluster_top [expr {max($cluster_top, [[$cluster getBBox] yMax])}]
+  }
+  set keepout_top 0
+  foreach blockage [$block getBlockages] {
+    set keepout_top [expr {max($keepout_top, [[$blockage getBBox] yMax])}]
+  }
+  set spots {}
+  for {set island 0} {$island < $spare_strip_islands} {incr island} {
+    lappend spots [list [expr {($island + 0.5) * $cluster_right / $spare_strip_islands / $dbu}] \
+      [expr {($cluster_top + [$die yMax]) / 2.0 / $dbu}]]
+  }
+  for {set island 0} {$island < $spare_column_islands} {incr island} {
+    lappend spots [list [expr {($cluster_right + [$die xMax]) / 2.0 / $dbu}] \
+      [expr {($keepout_top + ($island + 0.5) * ([$die yMax] - $keepout_top) / $spare_column_islands) / $dbu}]]
+  }
+  place_spare_islands $block $spots $spare_mix $spare_fanout
+}
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
@@ -102,6 +130,9 @@ repair_timing -setup
 adopt_region_cells $block
 detailed_placement
 check_placement -verbose
+if {[info exists spare_strip_islands]} {
+  report_spare_islands $block
+}
 
 # TIMING
 set reports $::env(RESULTS)/reports

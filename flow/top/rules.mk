@@ -2,16 +2,20 @@ TOP_LEVEL := $(BUILD)/rxe_top
 TOP_DESIGN := rxe_top
 # The routed, mended and filled database that the GDS, the views and sign-off take
 TOP_FINAL := $(TOP_LEVEL)/9_fill
-TOP_SDC ?= constraints/rxe_top/func.sdc
-TOP_SDC_FILES := $(TOP_SDC) $(wildcard constraints/rxe_top/*.tcl)
-TOP_FLOW := flow/top/config.tcl flow/top/regions.tcl $(wildcard flow/common/*.tcl)
+TOP_CONSTRAINTS ?= constraints/rxe_top
+TOP_SDC := $(TOP_CONSTRAINTS)/func.sdc
+TOP_SDC_FILES := $(TOP_SDC) $(wildcard constraints/rxe_top/*.tcl) \
+  $(if $(filter-out constraints/rxe_top,$(TOP_CONSTRAINTS)),$(wildcard constraints/rxe_top/*.sdc))
+TOP_FLOW := flow/top/config.tcl flow/top/regions.tcl $(wildcard flow/common/*.tcl) $(if $(GRADE),$(GRADE_REPAIR_SETTINGS))
 
 # The cluster's own units stay out of the top's synthesis, which sees the cluster only
 # through its views.
 CLUSTER_UNITS := rtl/rxe_cluster.sv rtl/rxe_lane.sv rtl/rxe_classifier.sv rtl/rxe_flow_buffer.sv \
   rtl/rxe_verdict_builder.sv rtl/rxe_ring_node.sv rtl/rxe_bist_ctrl.sv rtl/rxe_table_ram.sv \
   rtl/rxe_class_ram.sv
-TOP_RTL := rtl/rxe_pkg.sv $(filter-out rtl/rxe_pkg.sv $(CLUSTER_UNITS),$(sort $(wildcard rtl/*.sv)))
+TOP_RTL_DIR ?= rtl
+TOP_RTL := $(TOP_RTL_DIR)/rxe_pkg.sv $(filter-out $(addprefix $(TOP_RTL_DIR)/,$(notdir rtl/rxe_pkg.sv $(CLUSTER_UNITS))),\
+  $(sort $(wildcard $(TOP_RTL_DIR)/*.sv)))
 
 # Views of the cluster: its abstract, or the placeholder written from the planned size and
 # port budgets (CLUSTER_VIEWS=$(PLACEHOLDER_VIEWS)) while the cluster is not yet placed.
@@ -21,12 +25,12 @@ CLUSTER_VIEW_LEF := $(CLUSTER_VIEWS)/rxe_cluster.lef
 CLUSTER_VIEW_LIB := $(CLUSTER_VIEWS)/rxe_cluster_slow.lib
 
 CLUSTER_VIEW_LIBS := $(foreach corner,slow typ fast,$(CLUSTER_VIEWS)/rxe_cluster_$(corner).lib)
-TOP_MODE_SDC := $(sort $(wildcard constraints/rxe_top/*.sdc)) $(wildcard constraints/rxe_top/*.tcl)
+TOP_MODE_SDC := $(sort $(wildcard constraints/rxe_top/*.sdc $(TOP_CONSTRAINTS)/*.sdc)) $(wildcard constraints/rxe_top/*.tcl)
 
 top_env = FLOW_DIR=flow DESIGN_TOP=$(TOP_DESIGN) RESULTS=$(TOP_LEVEL) SDC=$(TOP_SDC) RCX_RULES=$(PLATFORM)/rcx_patterns.rules \
   CLUSTER_LEF=$(CLUSTER_VIEW_LEF) CLUSTER_LIB=$(CLUSTER_VIEW_LIB) \
   CLUSTER_LIB_SLOW=$(CLUSTER_VIEWS)/rxe_cluster_slow.lib CLUSTER_LIB_TYP=$(CLUSTER_VIEWS)/rxe_cluster_typ.lib \
-  CLUSTER_LIB_FAST=$(CLUSTER_VIEWS)/rxe_cluster_fast.lib
+  CLUSTER_LIB_FAST=$(CLUSTER_VIEWS)/rxe_cluster_fast.lib $(if $(GRADE),REPAIR_SETTINGS=$(GRADE_REPAIR_SETTINGS))
 
 .PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top gds-top picture-top cluster-placeholder clean-top
 
@@ -73,7 +77,7 @@ $(TOP_LEVEL)/3_pdn.odb: $(TOP_LEVEL)/3_pdn.sha
 
 # PLACEMENT, SCAN CHAINS AND REPAIR
 $(TOP_LEVEL)/4_place.sha: $(TOP_LEVEL)/3_pdn.odb FORCE
-	$(call hash_inputs,$(TOP_PNR),$< $(TOP_SDC_FILES) $(TOP_FLOW) flow/top/place.tcl $(CLUSTER_VIEW_LIB))
+	$(call hash_inputs,$(TOP_PNR),$< $(TOP_SDC_FILES) $(TOP_FLOW) flow/top/scenes.tcl flow/top/place.tcl $(CLUSTER_VIEW_LIB))
 
 $(TOP_LEVEL)/4_place.odb: $(TOP_LEVEL)/4_place.sha
 	$(top_env) INPUT_ODB=$(TOP_LEVEL)/3_pdn.odb $(TOP_PNR) flow/top/place.tcl > $(TOP_LEVEL)/4_place.log 2>&1 \

@@ -26,6 +26,13 @@ proc read_top_scenes {modes corners} {
   source $::env(LAYER_RC)
 }
 
+# Repair settings that a speed grade gives, once the design is loaded
+proc read_repair_settings {} {
+  if {[info exists ::env(REPAIR_SETTINGS)]} {
+    source $::env(REPAIR_SETTINGS)
+  }
+}
+
 # The main mode's libraries at one corner, then the database and its SDC
 proc load_top_stage {corner odb} {
   set name [string toupper $corner]
@@ -35,6 +42,7 @@ proc load_top_stage {corner odb} {
   }
   read_db $odb
   read_sdc $::env(SDC)
+  read_repair_settings
   source $::env(LAYER_RC)
 }
 
