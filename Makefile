@@ -92,6 +92,7 @@ include flow/targets.mk
 include flow/power.mk
 include flow/latency.mk
 include flow/views.mk
+include flow/chains.mk
 include flow/bist.mk
 include flow/mutant_ports.mk
 include flow/eco_mutants.mk

@@ -524,6 +524,76 @@ cluster's fast Liberty in place of its slow one, the top's abstract without the
 ``make pin-table`` writes the pin tables above from the abstracts, and
 ``make check-views`` fails when they are out of date.
 
+Scan chain descriptions
+-----------------------
+
+``make scan-chains`` writes a description of every scan chain of both levels from their
+final netlists, ``rxe_cluster.chains`` and ``rxe_top.chains`` in ``build/chains/RELEASE``.
+The top's description lists the flops inside each cluster copy under the copy's instance
+name. The netlists come from ``CHAINS_CLUSTER_NETLIST`` and ``CHAINS_TOP_NETLIST`` and the
+folder from ``CHAINS_OUT``, so another build writes its own descriptions with the same rule.
+
+A description is plain text with one record a line and its fields separated by spaces.
+The first line is a comment (``#``) naming the level and the netlists. Each ``chain``
+record is followed by that chain's ``flop`` and ``inversion`` records in the order the
+data is shifted, from the scan input. Polarity is stated against the scan input, as
+``same`` or ``inverted``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - record
+     - fields
+   * - ``chain``
+     - chain, scan input port, scan output port, length in flops, polarity at the scan
+       output
+   * - ``flop``
+     - chain, position (1 is the flop next to the scan input), instance, polarity of the
+       data the flop holds
+   * - ``inversion``
+     - chain, position of the flop that the inversion follows (0 for the scan input),
+       that flop or port, the inverting element, polarity after it
+
+Instance names are those of the netlist without the Verilog escape, and ``/`` separates a
+cluster's instance name from the path inside it. An inverting element is an inverter or
+the ``Q_N`` pin of a flop (written ``INSTANCE/Q_N``). Buffers, hold delay cells and lockup
+latches on the scan links are not listed, since they do not change the data.
+
+Most inversions come in pairs of inverters that buffer a scan link, so they cancel.
+Release 1.2 has one unpaired inversion, after DISPATCH_ENABLE bit 2 on chain 1:
+
+.. code-block:: text
+
+   chain 1 scan_in[1] scan_out[1] 2304 inverted
+   flop 1 1853 u_ring_head.dispatch_enable_q[2]$_DFFE_PP1P_ same
+   inversion 1 1853 u_ring_head.dispatch_enable_q[2]$_DFFE_PP1P_ spare_2_inv_2_0 inverted
+   flop 1 1854 u_ring_head.u_bridge.read_data_q[34]$_DFFE_PP0P_ inverted
+
+=======  =====  =====  ==========  ========
+level    chain  flops  inversions  scan_out
+=======  =====  =====  ==========  ========
+cluster  0      1,700  2           same
+cluster  1      1,699  0           same
+top      0      2,305  6           same
+top      1      2,304  7           inverted
+top      2      2,304  4           same
+top      3      2,303  8           same
+top      4      2,305  4           same
+top      5      2,303  4           same
+top      6      2,304  2           same
+top      7      2,297  0           same
+=======  =====  =====  ==========  ========
+
+``make check-scan-chains`` writes the descriptions and runs the netlist scan check on the
+same netlists, which shifts a random pattern through every chain. It fails unless each
+chain's length and polarity at the scan output in the description are those the shift
+measured. It also fails on a line it cannot read, on records that disagree with each other
+(positions, polarities, the length) and on a flop listed twice. ``make check-scan-chains-bad``
+passes only when the check refuses descriptions that leave out one inversion or one flop
+of a chain, each rewritten to agree with itself, and when no description is written for a
+top netlist with a scan link tied low.
+
 Spare cells
 -----------
 

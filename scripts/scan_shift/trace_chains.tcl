@@ -20,16 +20,18 @@ proc pass_cell {cell} {
 
 # A chain is followed back from its scan output through buffers, inverters, lockup
 # latches, the scan inputs of scan flops and any hardened block it passes, until a scan
-# input port is reached. Returns the port, the flop paths from the input side and the
-# count of inversions.
+# input port is reached. Returns the port, the flop paths from the input side, the count
+# of inversions and each inverting element with the count of flops after it, from the
+# output side.
 proc trace_back {module bit prefix} {
   set flops {}
   set inversions 0
+  set points {}
   set seen {}
   while 1 {
     set ports [dict get $::modules($module) ports]
     if {[dict exists $ports $bit] && [dict get $ports $bit] eq "input"} {
-      return [list $bit [lreverse $flops] $inversions]
+      return [list $bit [lreverse $flops] $inversions $points]
     }
     if {[string match const:* $bit]} {
       error "$prefix$bit: the chain starts at a constant after [llength $flops] flops"
@@ -54,7 +56,11 @@ proc trace_back {module bit prefix} {
       if {![info exists ::block_chains($key)]} {
         set ::block_chains($key) [trace_back $cell $pin ""]
       }
-      lassign $::block_chains($key) inner inner_flops inner_inversions
+      lassign $::block_chains($key) inner inner_flops inner_inversions inner_points
+      foreach point $inner_points {
+        lassign $point element after
+        lappend points [list $prefix$instance/$element [expr {[llength $flops] + $after}]]
+      }
       set flops [concat $flops [lreverse [lmap flop $inner_flops {string cat $prefix$instance/ $flop}]]]
       incr inversions $inner_inversions
       set bit [pin_bit $module $instance $inner]
@@ -65,6 +71,7 @@ proc trace_back {module bit prefix} {
     if {[dict exists $pins SCD]} {
       if {$pin eq "Q_N"} {
         incr inversions
+        lappend points [list $prefix$instance/Q_N [llength $flops]]
       } elseif {$pin ne "Q"} {
         error "$prefix$instance: the chain leaves $cell on $pin"
       }
@@ -76,7 +83,10 @@ proc trace_back {module bit prefix} {
     # BUFFER, INVERTER OR LOCKUP LATCH
     set pass [pass_cell $cell]
     if {$pass ne {} && $pin eq [lindex $pass 1]} {
-      incr inversions [lindex $pass 2]
+      if {[lindex $pass 2]} {
+        incr inversions
+        lappend points [list $prefix$instance [llength $flops]]
+      }
       set bit [lindex [dict get $pins [lindex $pass 0]] 0]
       continue
     }
@@ -128,7 +138,8 @@ proc count_scan_flops {module} {
 set ::spare_flops 0
 
 # Traces every chain of TOP. Returns a list of dicts with the keys chain, input,
-# flops, inversions and error.
+# flops, inversions, error and inverted_after. Each entry of inverted_after pairs the
+# count of flops before an inverting element, from the scan input, with its path.
 proc trace_chains {top} {
   index_drivers
   set outputs {}
@@ -139,14 +150,17 @@ proc trace_chains {top} {
   }
   set chains {}
   foreach chain [lsort -integer $outputs] {
-    set result [dict create chain $chain input {} flops {} inversions 0 error {}]
+    set result [dict create chain $chain input {} flops {} inversions 0 error {} inverted_after {}]
     if {[catch {trace_back $top "scan_out\[$chain\]" ""} traced]} {
       dict set result error $traced
     } else {
-      lassign $traced input flops inversions
+      lassign $traced input flops inversions points
       dict set result input $input
       dict set result flops $flops
       dict set result inversions $inversions
+      dict set result inverted_after [lreverse [lmap point $points {
+        list [expr {[llength $flops] - [lindex $point 1]}] [lindex $point 0]
+      }]]
       if {$input ne "scan_in\[$chain\]"} {
         dict set result error "chain $chain starts at $input"
       }
