@@ -83,11 +83,20 @@ set test_inputs [get_ports {test_mode scan_en scan_in[*] mbist_en}]
 set test_outputs [get_ports {scan_out[*] mbist_done mbist_fail}]
 set test_budget [expr {0.4 * $core_period}]
 
+# The layout flow may hold the verdict outputs to a hold margin of its own, since timing
+# across both levels counts port budgets from a mean arrival that the clusters' registers
+# share. Sign-off reads this file without it.
+set verdict_hold 0.0
+if {[info exists ::flow_output_hold_margin]} {
+    set verdict_hold [expr {-$::flow_output_hold_margin}]
+}
+
 if {$timing_mode eq "scan_shift"} {
     set_input_delay {*}$outside -max $test_budget [all_inputs -no_clocks]
     set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
     set_output_delay {*}$outside -max $test_budget [all_outputs]
     set_output_delay {*}$outside -min 0.0 [all_outputs]
+    set_output_delay {*}$outside -min $verdict_hold [get_ports m_axis_* -filter "direction == output"]
 } else {
     # ingress, west
     set ingress_inputs [get_ports {s0_axis_* s1_axis_*} -filter "direction == input"]
@@ -103,7 +112,7 @@ if {$timing_mode eq "scan_shift"} {
     set_input_delay {*}$outside -max 4.2 $verdict_inputs
     set_input_delay {*}$outside -min 0.0 $verdict_inputs
     set_output_delay {*}$outside -max 4.2 $verdict_outputs
-    set_output_delay {*}$outside -min 0.0 $verdict_outputs
+    set_output_delay {*}$outside -min $verdict_hold $verdict_outputs
 
     # ring, south
     set ring_outside [at_mean_arrival ring_clk]

@@ -114,22 +114,27 @@ if {[info exists capture_lag]} {
     }
   }
 
-  # Leaf buffers left without a load
+  # Tree buffers left without a load, level by level
   set emptied 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set out [[$inst findITerm X] getNet]
-    if {$out ne "NULL" && [llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out
-      incr emptied
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL" && [llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr emptied
+        set found 1
+      }
     }
   }
   set_dont_touch [get_cells $lag_cells]
   set_dont_touch [get_nets $lag_nets]
-  puts "cts: [llength $lag_cells] capture lag cells, $emptied emptied leaf buffers removed"
+  puts "cts: [llength $lag_cells] capture lag cells, $emptied tree buffers left without a load removed"
 }
 
 # PORT BUDGETS AFTER THE TREE

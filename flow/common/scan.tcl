@@ -121,9 +121,10 @@ proc scan_stitch {block chains band_height avoid_last} {
       lappend order [lindex $flop 0]
     }
 
-    # A synchronizer's first stage must not drive the scan output port.
+    # A synchronizer's first stage must not drive the scan output port, nor a flop of the
+    # ring clock, which would make the port a crossing in the functional modes.
     set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [string match $avoid_last [[lindex $order $last] getName]]} {
+    while {$last > 0 && [ends_chain_badly [lindex $order $last] $avoid_last]} {
       incr last -1
     }
     if {$last < [llength $order] - 1} {
@@ -150,6 +151,21 @@ proc scan_stitch {block chains band_height avoid_last} {
   }
   puts "scan: chains of [join $lengths { and }] flops"
   return $lengths
+}
+
+proc ends_chain_badly {inst avoid_last} {
+  if {[string match $avoid_last [$inst getName]]} {
+    return 1
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match *clock_mux* [[$term getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 proc serpentine {flops direction} {

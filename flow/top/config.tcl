@@ -85,6 +85,22 @@ set clock_cluster_diameter 100.0
 set clock_max_skew 0.3
 set clock_pin_buffer sg13g2_buf_2              ;# in front of each cluster's clk pin
 set clock_pin_tolerance 0.05
+set cluster_latency_arc max_clock_tree_path    ;# of the cluster's view, at its clk pin
+
+# At the 140 MHz grade the view's max_clock_tree_path is that of the capture flops, which
+# lag the rest of the cluster's tree by 0.67 ns. The min path lies within 0.1 ns of the
+# cluster's other registers, so the pins are balanced to it.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+  set cluster_latency_arc min_clock_tree_path
+}
+
+# REPAIR MARGINS OF THE GRADE
+# Timing across both levels read the verdict outputs' hold 0.03 to 0.04 ns short at the fast
+# corner, against a mean arrival that takes in the clusters' registers; the flow holds them
+# 0.1 ns harder than their budget (see the top's constraints).
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+  set ::flow_output_hold_margin 0.1
+}
 
 # REPAIR AFTER THE TREE
 set timing_modes {func mbist scan_shift}

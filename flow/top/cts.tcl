@@ -28,14 +28,14 @@ estimate_parasitics -placement
 # CLUSTER CLOCK PINS
 # The tree builder leaves each cluster's clk pin right behind its gate, well ahead of the
 # boundary registers on the same gated clock. Buffers go in front of the pin until the
-# clock reaches it by the cluster's own latency (its view's max_clock_tree_path, at the
-# sharpest slew) ahead of the mean arrival at that cluster's boundary registers.
+# clock reaches it by the cluster's own latency (the view's arc named in the settings, at
+# the sharpest slew) ahead of the mean arrival at that cluster's boundary registers.
 set view [read [open $::env(CLUSTER_LIB)]]
 set pin_start [string first {pin("clk")} $view]
-set arc_start [string first max_clock_tree_path $view $pin_start]
+set arc_start [string first $cluster_latency_arc $view $pin_start]
 if {$pin_start < 0 || $arc_start < 0 || [string first {pin(} $view [expr {$pin_start + 1}]] < $arc_start
     || ![regexp -start $arc_start {values\("([0-9.]+)} $view -> view_latency]} {
-  error "no max_clock_tree_path at clk in $::env(CLUSTER_LIB)"
+  error "no $cluster_latency_arc at clk in $::env(CLUSTER_LIB)"
 }
 set clusters {}
 foreach inst [$block getInsts] {
