@@ -14,8 +14,10 @@ RELEASE ?= 1.2
 # applied sources (GRADE_SOURCES) by the same rules, in a build folder of their own, with the
 # grade's constraints, design descriptions and layout settings. make grade-... and signoff
 # call this make again with those settings (flow/grade.mk).
+CORE_PERIOD := 8.333
 ifeq ($(RELEASE),2.0)
 GRADE := 140
+CORE_PERIOD := 7.142
 GRADE_SUFFIX := _$(GRADE)
 CLUSTER_CONSTRAINTS := constraints/rxe_cluster$(GRADE_SUFFIX)
 CLUSTER_DESIGN := designs/rxe_cluster$(GRADE_SUFFIX).json

@@ -8,7 +8,7 @@ MODES := func scan_shift mbist
 ci-placed: $(CLUSTER)/4_place.odb
 	@mkdir -p $(CI)
 	@for mode in $(MODES); do \
-	  INPUT_ODB=$(CLUSTER)/4_place.odb CHECK_SDCS=constraints/rxe_cluster/$$mode.sdc \
+	  INPUT_ODB=$(CLUSTER)/4_place.odb CHECK_SDCS=$(CLUSTER_CONSTRAINTS)/$$mode.sdc \
 	    $(PNR) scripts/check_placed.tcl > $(CI)/check_placed_$$mode.log 2>&1 \
 	    || { grep 'check_placed' $(CI)/check_placed_$$mode.log; exit 1; }; \
 	  grep 'check_placed: PASS' $(CI)/check_placed_$$mode.log; \
@@ -30,20 +30,39 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF OF EVERY LEVEL
-# Both levels, the release 1.1 ECO and the release 1.2 metal change from the RTL to GDS,
-# the sign-off command at each level (cluster first, since the top's levels check reads the
-# cluster's run), then the project's own checks on the final netlists and databases, each
-# with its bad input, and the hand-off views with their check. Every step runs; the target
-# fails if any failed. signoff-1.1 and signoff-1.0 do the same for the earlier releases.
+# make signoff signs off release 2.0, the 140 MHz grade: both levels from the RTL to GDS in
+# their own build folder, the sign-off command at each level (cluster first, since the top's
+# levels check reads the cluster's run), then the project's own checks on the final netlists
+# and databases, each with its bad input, and the hand-off views with their check. Every step
+# runs; the target fails if any failed. signoff-1.2, signoff-1.1 and signoff-1.0 do the same
+# for the 120 MHz releases. The grade's BIST check takes release 1.1's final netlist, which
+# keeps DISPATCH_ENABLE through a pass, as its bad input.
 SIGNOFF_JOBS ?= $(THREADS)
 FINAL_NETLISTS = CLUSTER_NETLIST=$(CLUSTER)/7_route.v TOP_NETLIST=$(RELEASE_TOP).v
+SIGNOFF_CLUSTER_CONFIG := signoff/rxe_cluster$(GRADE_SUFFIX).toml
+SIGNOFF_TOP_CONFIG := signoff/rxe_top$(GRADE_SUFFIX).toml
+SIGNOFF_CHAINS := $(if $(filter 1.2 2.0,$(RELEASE)),check-scan-chains check-scan-chains-bad)
+SIGNOFF_LAG := $(if $(filter 2.0,$(RELEASE)),capture-lag capture-lag-bad)
 
-.PHONY: signoff signoff-1.1 signoff-1.0 signoff-cluster signoff-top signoff-eco signoff-metal signoff-scripts
-signoff: gds-cluster gds-top eco metal
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 signoff-grade signoff-cluster signoff-top signoff-eco \
+  signoff-metal signoff-scripts
+ifneq ($(RELEASE),2.0)
+signoff: eco $(METAL_SRC)/applied
+	+$(grade_make) DISPATCH_BAD_NETLIST=$(ECO_FINAL).v signoff-grade
+
+signoff-1.2: gds-cluster gds-top eco metal
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-cluster || status=1; \
 	$(MAKE) --no-print-directory signoff-metal || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts RELEASE=1.2 || status=1; \
+	exit $$status
+endif
+
+signoff-grade: gds-cluster abstract-cluster gds-top
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-cluster || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
 signoff-1.1: gds-cluster gds-top eco
@@ -61,10 +80,10 @@ signoff-1.0: gds-cluster gds-top
 	exit $$status
 
 signoff-cluster: gds-cluster
-	signoff run signoff/rxe_cluster.toml -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CLUSTER_CONFIG) -j $(SIGNOFF_JOBS)
 
 signoff-top: gds-top
-	signoff run signoff/rxe_top.toml -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_TOP_CONFIG) -j $(SIGNOFF_JOBS)
 
 signoff-eco: eco
 	signoff run signoff/rxe_top_eco.toml -j $(SIGNOFF_JOBS)
@@ -76,7 +95,7 @@ signoff-scripts: gds-cluster $(RELEASE_GDS)
 	@status=0; \
 	for target in check-netsim-cluster check-netsim-top targets power-states flat-timing clock-skew \
 	    check-netsim-cluster-bad check-netsim-top-bad targets-bad power-states-bad flat-timing-bad clock-skew-bad \
-	    views check-views check-views-bad $(SIGNOFF_MASKS); do \
+	    views check-views check-views-bad $(SIGNOFF_MASKS) $(SIGNOFF_CHAINS) $(SIGNOFF_LAG); do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_NETLISTS) || { echo "failed: $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -127,3 +127,25 @@ clock-skew-bad: timing-parasitics
 	$(TCLSH) tests/cases/cluster_clock_delay.tcl $(TOP_NETLIST_FINAL) $(FLAT_BAD)/rxe_top_delayed.v u_cluster0 \
 	  sg13g2_dlygate4sd3_1
 	$(call refused,$(call timing_env,slow) TOP_NETLIST=$(FLAT_BAD)/rxe_top_delayed.v $(TARGET_PNR) scripts/targets/port_clock.tcl,^target: port register skew across the hierarchy .*: FAIL$$,$(FLAT_BAD)/port_clock.log)
+
+# CAPTURE LAG
+# At the 140 MHz grade every lane's capture flops lag their table's A_CLK within the
+# specification's bounds at both corners. A copy whose capture flops hang on the table's
+# clock net again must miss them.
+LAG_BOUNDS := slow {0.60 0.80} fast {0.25 0.45}
+lag_session = FLOW_DIR=flow CHECK_ODB=$(1) CHECK_SPEF=$(TIMING)/rxe_cluster_$(2).spef \
+  CHECK_SDC=$(CLUSTER_CONSTRAINTS)/func.sdc CORNER=$(2) LAG_BOUNDS='$(LAG_BOUNDS)' \
+  $(TARGET_PNR) scripts/targets/capture_lag.tcl
+
+.PHONY: capture-lag capture-lag-bad
+capture-lag: timing-parasitics
+	@failed=0; for corner in $(FLAT_CORNERS); do \
+	  $(call lag_session,$(CLUSTER_ODB),$$corner) > $(TIMING)/capture_lag_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(target|Error)' $(TIMING)/capture_lag_$$corner.log || { echo "capture lag $$corner: no target line"; failed=1; }; \
+	done; exit $$failed
+
+capture-lag-bad: timing-parasitics
+	@mkdir -p $(FLAT_BAD)
+	INPUT_ODB=$(CLUSTER_ODB) BAD_ODB=$(FLAT_BAD)/capture_lag.odb $(TARGET_PNR) tests/cases/capture_lag_bad.tcl \
+	  > $(FLAT_BAD)/capture_lag_case.log 2>&1
+	$(call refused,$(call lag_session,$(FLAT_BAD)/capture_lag.odb,slow),^target: capture lag.*: FAIL$$,$(FLAT_BAD)/capture_lag.log)

@@ -30,9 +30,21 @@ VIEW_FILES := $(call view_files,rxe_cluster) $(call view_files,rxe_top)
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
+# From release 1.2 on, each level's scan chain description (flow/chains.mk) joins its views.
+VIEW_CHAINS := $(if $(filter 1.2 2.0,$(RELEASE)),$(VIEW_CLUSTER)/rxe_cluster.chains $(VIEW_TOP)/rxe_top.chains)
+
 .PHONY: views check-views check-views-bad pin-table
-views: $(VIEW_FILES)
-	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
+views: $(VIEW_FILES) $(VIEW_CHAINS)
+	@echo "views: $(words $(VIEW_FILES) $(VIEW_CHAINS)) files in $(VIEWS)"
+
+# SCAN CHAINS
+$(VIEW_CLUSTER)/rxe_cluster.chains $(VIEW_TOP)/rxe_top.chains &: $(CLUSTER_FINAL).v $(RELEASE_TOP).v \
+  scripts/views/scan_chains.tcl scripts/scan_shift/trace_chains.tcl
+	$(MAKE) --no-print-directory scan-chains
+	@mkdir -p $(VIEW_CLUSTER) $(VIEW_TOP)
+	cp $(CHAINS_OUT)/rxe_cluster.chains $(VIEW_CLUSTER)/rxe_cluster.chains
+	cp $(CHAINS_OUT)/rxe_top.chains $(VIEW_TOP)/rxe_top.chains
+
 
 # GDS
 $(VIEW_CLUSTER)/rxe_cluster.gds: $(CLUSTER)/rxe_cluster.gds

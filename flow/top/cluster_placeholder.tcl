@@ -1,6 +1,6 @@
 # Stands in for the cluster's abstract until that is built: a LEF of the planned size and a slow-corner
 # Liberty whose arcs are the cluster's port budgets.
-lassign $argv folder width height
+lassign $argv folder width height core_period
 if {$width eq ""} { set width 700.0 }
 if {$height eq ""} { set height 1870.0 }
 file mkdir $folder
@@ -46,7 +46,7 @@ set ports {
 # Budgets as the cluster's constraints give them: half the core period on either side of a core pin,
 # 30% of the ring period inside a ring pin, a quarter of the core period inside scan_out, and half a
 # core period for wake, whose crossing the top bounds to one core period.
-set core_period 8.333
+if {$core_period eq ""} { set core_period 8.333 }
 set ring_period 40.0
 set inside [dict create clk [expr {0.5 * $core_period}] ring_clk [expr {0.3 * $ring_period}] \
     wake [expr {0.5 * $core_period}] scan_out [expr {0.25 * $core_period}]]

@@ -46,7 +46,7 @@ picture-top: $(TOP_LEVEL)/rxe_top.png
 cluster-placeholder: $(PLACEHOLDER_VIEWS)/rxe_cluster.lef
 
 $(PLACEHOLDER_VIEWS)/rxe_cluster.lef $(PLACEHOLDER_VIEWS)/rxe_cluster_slow.lib &: flow/top/cluster_placeholder.tcl
-	tclsh $< $(PLACEHOLDER_VIEWS)
+	tclsh $< $(PLACEHOLDER_VIEWS) 700.0 1870.0 $(CORE_PERIOD)
 
 # SYNTHESIS
 $(TOP_LEVEL)/1_synth.sha: $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB) FORCE

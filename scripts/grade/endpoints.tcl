@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/common/libraries.tcl
 
 set corner $::env(ENDPOINTS_CORNER)
 read_corner_liberty $corner
-if {[info exists ::env(ENDPOINTS_EXTRA_LIBS)]} {
+if {[info exists ::env(ENDPOINTS_EXTRA_LIBS)] && $::env(ENDPOINTS_EXTRA_LIBS) ne ""} {
   foreach lib $::env(ENDPOINTS_EXTRA_LIBS) {
     read_liberty $lib
   }

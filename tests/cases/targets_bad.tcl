@@ -22,9 +22,12 @@ proc move_pin {block name edge} {
 
 if {$::env(CASE_LEVEL) eq "rxe_cluster"} {
   # One standard cell in six removed, and the clock pin moved to the south edge. Port nets
-  # are dont_touch in the routed database, which would refuse the removal.
+  # and spare cells are dont_touch in the routed database, which would refuse the removal.
   foreach net [$block getNets] {
     $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
   }
   set count 0
   foreach inst [$block getInsts] {
