@@ -624,3 +624,161 @@ leaves no held wiring unused. With the scan link on the loads' side the next sca
 shifts the inverted value, which the netlist scan check traces. The new wiring is routed
 on Metal2 to Metal4 in a scratch session in which every other net is fixed metal, so that
 no other wire moves, and is spliced into the 1.1 DEF.
+
+Speed grade: 140 MHz (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 140 MHz grade is a second implementation of both levels from the release 1.2 RTL, for a
+chip whose packet path runs at 140 MHz. ``clk`` runs at 7.142 ns (140.02 MHz) in func and
+mbist. Everything else stays as in release 1.2: function, RTL, bench, ports and their order,
+both outlines, pin edges and the top's pin positions, the five TopMetal2 taps of each rail,
+the keep-out, modes, the 25 MHz ring and shift clocks, uncertainties, derates, the 13-cycle
+latency and the power and IR limits. Release 1.2 stays as released and has its own make
+target. The grade builds in ``build/g140`` with the same scripts (``make grade``,
+``RELEASE=2.0``), with the period and the grade's settings as variables: the constraints
+set ``core_clock_period`` before they source the release's own, and the layout settings of
+the grade are switched by ``GRADE``.
+
+Port budgets stay in nanoseconds, since the parser's clock-to-output and the channel to the
+forwarding block do not shorten with our clock: ingress input delay 3.75 ns, verdict output
+delay 4.2 ns, ring 16 ns. Test ports keep 40% of their mode's period and the cluster's core
+ports half of it. The bound on every clock-domain crossing is one core period, 7.142 ns.
+Scan moves 4 bytes a cycle, 4.4805 Gb/s at full rate against the goal of 4.48 Gb/s.
+
+Timing of release 1.2 at 7.142 ns
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every path with less than 1.191 ns of slack at 8.333 ns fails at 7.142 ns. Run r26 timed the
+routed release 1.2 databases at 7.142 ns in every mode at the slow and fast corners, with
+the parasitics scaled as sign-off scales them (``make grade-before``). Only setup at the slow
+corner fails. Func and mbist fail alike, and scan shift and hold pass.
+
+=====================================  ============  ==========  ===========================================
+class                                  level         worst (ns)  failing ends
+=====================================  ============  ==========  ===========================================
+lane read (A_DOUT to ``entry_q``)      cluster       -0.427      256, every capture flop (sign-off -0.429)
+verdict return (boundary to store)     top           -0.379      4 (sign-off -0.515, 16 ends with the next)
+dispatch to the boundary registers     top           -0.279      3
+1.1 handshake registers and counts     top           -0.269      7
+DISPATCH_ENABLE to dispatch            top           -0.173      3
+ingress and dispatch                   top           -0.022      1
+cluster view's minimum period          top           -0.421      4 cluster pins (sign-off; a view of the
+                                                                 120 MHz cluster)
+=====================================  ============  ==========  ===========================================
+
+Classes that pass at 7.142 ns in r26: the class map read (+0.224 ns), the ports (+0.103 ns
+into the ingress), the gate enables (+0.206 ns), BIST (+0.051 ns), the core reset (+0.198 ns),
+the partition boundary both ways and scan shift. The worst hold is +0.023 ns into the table's
+A_DIN at the fast corner, which neither lag construction below moves.
+
+Budgets and fixes
+^^^^^^^^^^^^^^^^^
+
+Cycle A, the table read, does not fit 7.142 ns with the capture flops on the table's clock.
+At the slow corner the 512x64 macro's A_DOUT is about 6.50 ns after A_CLK at the tree's
+0.19 ns clock slew (6.82 ns with the 5% late derate), and the scan flops need 0.17 to 0.28 ns
+of setup. With 0.25 ns of uncertainty the read needs 8.333 - 0.762 = 7.571 ns as built, so
+it borrows about 0.43 ns from cycle B through the clock tree: the capture flops (``entry_q``)
+lag their table's A_CLK by a lag s.
+
+We weighed the two constructions of the plan:
+
+* Capture flops on a delayed branch. A delay counts early in a setup check, so s counts as
+  0.95 s in cycle A. Every path out of the capture flops loses s on setup: the next address
+  into A_ADDR, and the state, flag, hit, rule, done, BIST mismatch and ring read registers.
+  Only the scan links into the capture flops lose hold, by the lag at the fast corner. Paths
+  from other flops into the macro do not move.
+* The table's A_CLK on an early tap. The capture flops and all after them do not move, and
+  nothing loses hold. Every path into the macro loses s on setup, A_ADDR from the issue
+  stage as well as from the capture flops, and A_MEN, A_WEN, A_DIN and the BIST pins.
+
+We build the delayed branch. The tree builder balances the tables with the flops, and a
+tap 0.6 to 0.8 ns earlier than the leaves lies two or three levels up a tree of 2.28 ns at
+the slow corner, hundreds of microns from the macro, whereas the branch is a local change
+behind each table. Its hold cost is confined to scan links, which hold repair mends where the
+lag moves them. The class map read needs no skew.
+
+The clock tree stage builds the branch by query (``flow/cluster/cts.tcl``) once the tree
+stands and before repair: the 64 capture flops of each lane move off their leaf nets onto
+eight drivers (``sg13g2_buf_4``, eight flops each) under a root buffer (``sg13g2_buf_8``),
+fed by delay stages (``sg13g2_dlygate4sd1_1``) from the table's A_CLK net. Stages go in until
+the lane's lag at the slow corner reaches the lower bound. One stage reaches it in every
+lane.
+
+===========================  ===============  ==============================================
+lag s (every capture flop)   bounds (ns)      reason
+===========================  ===============  ==============================================
+slow corner                  0.60 to 0.80     lower: the read's -0.43 ns at 0.95 s with about
+                                              0.15 ns in hand; upper: keeps 1.0 ns for
+                                              cycle B's worst path (the BIST mismatch compare)
+fast corner                  0.22 to 0.40     the same cells give 0.37 to 0.5 of their slow
+                                              delay; the upper end bounds the hold lost on
+                                              scan links
+===========================  ===============  ==============================================
+
+The classes at 7.142 ns and their fixes:
+
+=====================================  ==============================================================
+class                                  budget and fix
+=====================================  ==============================================================
+lane read                              6.82 ns derated A_DOUT, 0.17 to 0.28 ns setup, 0.25 ns
+                                       uncertainty; capture lag s as above
+cycle B from the capture flops         loses s; keeps over 1.0 ns at the slow corner (BIST mismatch
+                                       compare worst, next address into A_ADDR 2.2 ns)
+into the tables                        unchanged by the branch; worst hold +0.02 ns into A_DIN at
+                                       the fast corner, repaired to the flow's margin as before
+scan links into the capture flops      lose the fast lag on hold; hold repair at the tree stage
+class map read                         5.57 ns derated A_DOUT, about +1 ns at 7.142 ns; no change
+verdict return, dispatch to the        placement and sizing at the new period: the top's repair may
+boundary, ingress and dispatch         trade area for slack freely (twice its cell area is free),
+                                       which gives long wires across the strip and column strong
+                                       drivers in place of chains of ``buf_1`` repeaters
+1.1 handshake registers and counts,    placed by the placer with the rest of the top, no longer
+DISPATCH_ENABLE to dispatch            fixed by the release 1.1 ECO next to the ring head
+core reset to the clusters' rst_n      the synchronizer stands under the ``rst_n`` pin in the middle
+                                       of the strip; left to the placer at 7.142 ns it went beside the
+                                       store, 2.5 mm from cluster 0's pin, and missed by 0.3 ns
+cluster view's minimum period          the grade's own cluster views, written from its routed database
+ports                                  unchanged budgets in ns, port registers near the pins as before
+=====================================  ==============================================================
+
+No RTL change is needed: no path report of the grade's layouts shows a class that placement
+and sizing do not close, and the latency table keeps its 13 cycles.
+
+Cluster area
+^^^^^^^^^^^^
+
+At the same outline the cluster's cells can grow by about 6,500 um2 over release 1.2 before
+utilization passes 54%. We budget it as below. The measured column compares the grade's
+routed cluster with release 1.2's (cells 351,083 against 345,580 um2, utilization 53.9%
+against 53.0%), and names delay and hold cells apart from the rest.
+
+=====================================  ===========  ===========  ================================
+item                                   budget um2   measured     content
+=====================================  ===========  ===========  ================================
+capture lag                            700          617          per lane one delay stage, a root
+                                                                 buffer and eight drivers
+spare cells                            2,100        2,090        four islands of 31 cells
+hold repair                            1,800        1,655        delay and hold cells over 1.2's,
+                                                                 mostly scan links into the
+                                                                 capture flops
+resizing for the shorter period        1,900        1,141        the other cells
+total                                  6,500        5,503        732 um2 left below 54%
+=====================================  ===========  ===========  ================================
+
+Spare cells
+^^^^^^^^^^^
+
+Both levels carry spare islands from the floorplan, placed at fixed spots before repair and
+legalized with the rest. Each island holds the mix of release 1.1's islands: four each of
+``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4``
+and ``sg13g2_sdfrbpq_1``, with every input tied low by seven ``sg13g2_tielo``. The placement
+stage reports each island's box and stops if two overlap.
+
+=========  =======  =====================================================================
+level      islands  spots (um)
+=========  =======  =====================================================================
+cluster    4        down the logic spine at x = 350: y = 240, 720, 1,200 and 1,580
+top        12       seven along the middle of the strip, evenly over the four clusters'
+                    width; five down the middle of the column above the keep-out
+=========  =======  =====================================================================
