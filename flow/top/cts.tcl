@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/top/scenes.tcl
 load_top_stage slow $::env(INPUT_ODB)
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1}
+set_dont_use [concat {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1} $repair_dont_use]
 
 # CLOCK TREE
 # Built in the main mode, where test_mode holds ring_clk at the ring clock mux. Each

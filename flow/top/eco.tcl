@@ -8,7 +8,7 @@ load_top_stage slow $::env(INPUT_ODB)
 read_top_scenes $timing_modes $timing_corners
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1}
+set_dont_use [concat {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1} $repair_dont_use]
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 lassign [split $signal_layers -] bottom_layer top_layer

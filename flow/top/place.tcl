@@ -14,7 +14,7 @@ source $::env(LAYER_RC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlygate*}
+set_dont_use [concat {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlygate*} $repair_dont_use]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
@@ -79,9 +79,12 @@ if {[info exists spare_strip_islands]} {
     set cluster_right [expr {max($cluster_right, [[$cluster getBBox] xMax])}]
     set cluster_top [expr {max($cluster_top, [[$cluster getBBox] yMax])}]
   }
+  # The keep-out is the one hard blockage; the channels' soft blockages reach the strip.
   set keepout_top 0
   foreach blockage [$block getBlockages] {
-    set keepout_top [expr {max($keepout_top, [[$blockage getBBox] yMax])}]
+    if {![$blockage isSoft]} {
+      set keepout_top [expr {max($keepout_top, [[$blockage getBBox] yMax])}]
+    }
   }
   set spots {}
   for {set island 0} {$island < $spare_strip_islands} {incr island} {

@@ -7,6 +7,9 @@ load_top_stage slow $::env(INPUT_ODB)
 read_top_scenes $timing_modes $timing_corners
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[llength $repair_dont_use] > 0} {
+  set_dont_use [concat {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1} $repair_dont_use]
+}
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 
@@ -25,10 +28,17 @@ puts "route: $violations router violations"
 # one, so the routed design is repaired with margins for both. Capacitance gets a margin for
 # the same 12%, since sign-off found a boundary register driving 315 fF against its 300 fF
 # limit where this stage read about 281 fF.
+# The 140 MHz grade takes every round that gains (ROUTED_REPAIR), since its verdict return
+# across the die ended two rounds short of the margin.
 set_kit_cut_resistance
-repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -design_args [list -cap_margin $route_capacitance_margin -slew_margin $route_capacitance_margin]
+if {[info exists ::env(ROUTED_REPAIR)]} {
+  source $::env(ROUTED_REPAIR)
+  routed_repair $route_setup_margin $route_hold_margin $::env(RCX_RULES) $route_capacitance_margin
+} else {
+  repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -design_args [list -cap_margin $route_capacitance_margin -slew_margin $route_capacitance_margin]
+}
 save_stage 7_route
 
 # TIMING ON EXTRACTED WIRES

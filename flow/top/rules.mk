@@ -6,7 +6,7 @@ TOP_CONSTRAINTS ?= constraints/rxe_top
 TOP_SDC := $(TOP_CONSTRAINTS)/func.sdc
 TOP_SDC_FILES := $(TOP_SDC) $(wildcard constraints/rxe_top/*.tcl) \
   $(if $(filter-out constraints/rxe_top,$(TOP_CONSTRAINTS)),$(wildcard constraints/rxe_top/*.sdc))
-TOP_FLOW := flow/top/config.tcl flow/top/regions.tcl $(wildcard flow/common/*.tcl) $(if $(GRADE),$(GRADE_REPAIR_SETTINGS))
+TOP_FLOW := flow/top/config.tcl flow/top/regions.tcl $(wildcard flow/common/*.tcl) $(if $(GRADE),$(GRADE_REPAIR_SETTINGS) $(ROUTED_REPAIR))
 
 # The cluster's own units stay out of the top's synthesis, which sees the cluster only
 # through its views.
@@ -30,7 +30,7 @@ TOP_MODE_SDC := $(sort $(wildcard constraints/rxe_top/*.sdc $(TOP_CONSTRAINTS)/*
 top_env = FLOW_DIR=flow DESIGN_TOP=$(TOP_DESIGN) RESULTS=$(TOP_LEVEL) SDC=$(TOP_SDC) RCX_RULES=$(PLATFORM)/rcx_patterns.rules \
   CLUSTER_LEF=$(CLUSTER_VIEW_LEF) CLUSTER_LIB=$(CLUSTER_VIEW_LIB) \
   CLUSTER_LIB_SLOW=$(CLUSTER_VIEWS)/rxe_cluster_slow.lib CLUSTER_LIB_TYP=$(CLUSTER_VIEWS)/rxe_cluster_typ.lib \
-  CLUSTER_LIB_FAST=$(CLUSTER_VIEWS)/rxe_cluster_fast.lib $(if $(GRADE),REPAIR_SETTINGS=$(GRADE_REPAIR_SETTINGS))
+  CLUSTER_LIB_FAST=$(CLUSTER_VIEWS)/rxe_cluster_fast.lib $(if $(GRADE),REPAIR_SETTINGS=$(GRADE_REPAIR_SETTINGS) ROUTED_REPAIR=$(ROUTED_REPAIR))
 
 .PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top gds-top picture-top cluster-placeholder clean-top
 
