@@ -20,6 +20,10 @@ set growth_allowance 0.13
 set outline_height 1905.12                     ;# die height at RTL freeze
 
 # PINS
+# The 140 MHz grade keeps every pin where release 1.2 has it.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+  set pin_positions cluster/pins_release_1_2.tsv
+}
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 

@@ -144,6 +144,10 @@ set_io_pin_constraint -region [pin_region [expr {$die_width - 40.0}] [expr {$die
   -pin_names [get_ports {ring_out_* scan_out* mbist_done mbist_fail}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -exclude left:* -exclude right:* -exclude bottom:* -exclude [format "top:0-%.1f" $pins_left]
+if {[info exists pin_positions]} {
+  source $::env(FLOW_DIR)/common/pins.tcl
+  place_pins_from $block $::env(FLOW_DIR)/$pin_positions
+}
 
 # SCAN FLOPS
 # The swap comes before the power grid: the scan replacement crashes on IHP once the grid exists.

@@ -30,6 +30,10 @@ set boundary_pattern {g_boundary\\?\[([0-3])\\?\]}
 set boundary_band 60.0                         ;# strip height kept for boundary registers
 
 # PINS
+# The 140 MHz grade keeps every pin where release 1.2 has it.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+  set pin_positions top/pins_release_1_2.tsv
+}
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 set ring_channel 1                             ;# ring pins at the mouth of the channel east of this cluster

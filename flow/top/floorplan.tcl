@@ -281,6 +281,10 @@ set north_middle [expr {$die_width / 2}]
 set_io_pin_constraint -region [format "top:%.1f-%.1f" [expr {$north_middle - $north_pin_width / 2}] [expr {$north_middle + $north_pin_width / 2}]] \
   -pin_names [get_ports {clk rst_n test_mode scan_en scan_in* scan_out* mbist_*}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers [list Metal2 $pin_layer_vertical] -min_distance_in_tracks -min_distance 1
+if {[info exists pin_positions]} {
+  source $::env(FLOW_DIR)/common/pins.tcl
+  place_pins_from $block $::env(FLOW_DIR)/$pin_positions
+}
 
 # SCAN FLOPS
 # The swap comes before the power grid: the scan replacement crashes on IHP once the grid exists.
