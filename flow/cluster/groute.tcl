@@ -54,8 +54,14 @@ check_antennas -report_file $reports/6_groute_antenna.rpt
 estimate_parasitics -global_routing
 report_scenes groute_before_repair $timing_modes $timing_corners
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  # Where setup is met a hold miss gets hold repair alone: the whole repair also resizes
+  # cells on paths that met, which took 3,200 um2 at the 140 MHz grade for a 0.011 ns miss.
   global_route -start_incremental
-  repair_timing -setup_margin 0 -hold_margin $hold_margin
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup_margin 0 -hold_margin $hold_margin
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_repair.rpt
   estimate_parasitics -global_routing
