@@ -115,12 +115,14 @@ set groute_setup_margin 0.6
 set capacitance_margin 35                      ;# percent; routed wires came out 11% over the estimate and sign-off extracts 12% more
 set slew_margin 20                             ;# percent
 set repair_dont_use {}                         ;# cells that repair may not add, on top of the fixed list
+set hold_port_nets 0                           ;# port nets dont_touch from placement on
 
 # At the 140 MHz grade repair strung sg13g2_buf_1 repeaters along the verdict return across
 # the die, each driving 90 to 140 fF at a 0.6 to 0.9 ns slew, which sign-off read 0.3 to
 # 0.5 ns slower than the flow's extraction.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
   set repair_dont_use {sg13g2_buf_1}
+  set hold_port_nets 1
 }
 
 # ROUTING

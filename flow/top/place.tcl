@@ -124,6 +124,16 @@ foreach bterm [$block getBTerms] {
     puts "place: buffer on input [$bterm getName]"
   }
 }
+# At the 140 MHz grade repair took the buffer off m_axis_tready and then drove its 300 fF
+# from a hold delay cell. Every port net is held there, so that each port keeps its buffer.
+if {$hold_port_nets} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [get_clocks -quiet [$bterm getName]]] == 0} {
+      $net setDoNotTouch 1
+    }
+  }
+}
 repair_design -case_ports
 adopt_region_cells $block
 detailed_placement
