@@ -434,3 +434,81 @@ pass's hold on the ports.
        a class map byte drawn twice, and now draws six distinct bytes.
      - the twelve bench runs in both simulators
 
+
+Fourth review: the 140 MHz grade
+--------------------------------
+
+The plan of the 140 MHz grade was reviewed from the requirements, the plan's speed-grade
+section, its locked limits, the specification and run records of release 1.2, and the kit's
+SRAM and cell Liberty. The grade's section of the specification was then reviewed on its
+own, from the requirements and the specification, by a reviewer who had no part in it
+(G1 to G5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The planned skew does not close the table read at its lower end. The read needs
+       7.571 ns as built, -0.429 ns at 7.142 ns; a lag of 0.4 ns leaves -0.049 ns on a
+       delayed branch. The plan's Liberty sum took A_DOUT at the smallest clock slew.
+     - blocking
+     - Lag of 0.60 to 0.80 ns at the slow corner, from the routed read slack; A_DOUT 6.50 ns
+       at the tree's 0.19 ns slew (6.82 ns derated); fast bounds from the cells' ratio.
+     - r26 (-0.427 ns on all 256 capture flops, sign-off -0.429 ns); the grade's lag per lane
+       at both corners (``make capture-lag``, ``capture-lag-bad``); the cluster's sign-off
+       slack in r28
+   * - S2
+     - The skew's side effects had the wrong sign and mixed two constructions.
+     - serious
+     - The specification lists what each construction moves on setup and hold and builds
+       the delayed branch; hold repair goes where it moves hold, the scan links into the
+       capture flops.
+     - the grade's slack by class (cycle B from the capture flops over 1.0 ns at the slow
+       corner), sign-off's hold at both levels and the netlist scan check in r28
+   * - S3
+     - The top fails at 7.142 ns as built, away from the lanes: port budgets stay in ns, and
+       every path under 1.191 ns of slack at 8.333 ns fails.
+     - serious
+     - The release 1.2 databases are timed at 7.142 ns first and each failing class gets its
+       fix in the specification (placement and sizing, strong drivers, the reset
+       synchronizer under its pin).
+     - r26 (``make grade-before``, ``grade-before-signoff``: verdict return -0.515 ns in
+       sign-off, 16 ends); the top's sign-off in r28
+   * - G1
+     - The area budget overstates the room: 54% of 651,510 um2 leaves 6,236 um2 over
+       release 1.2, not 6,500, and the four rows at their budgets give 54.04%.
+     - serious
+     - The budget is stated against the core less the macros and halos and cut to
+       6,236 um2; the grade's 53.89% leaves 732 um2.
+     - ``make targets`` (cluster utilization) in r28
+   * - G2
+     - The class map read's margin is about 0.8 ns too generous: the Liberty sum gives
+       about +1.25 ns, r26 measured +0.224 ns.
+     - minor
+     - The budget takes the measured figure and names the rest (tree skew and wires); the
+       path is watched.
+     - r26 near-miss list; the cluster's sign-off slack in r28
+   * - G3
+     - The fast lag bounds (0.22 to 0.40 ns) cannot both hold with the slow bounds: the
+       branch's cells give 0.42 to 0.54 of their slow delay, so 0.80 ns slow is about
+       0.41 ns fast.
+     - minor
+     - Fast bounds 0.25 to 0.45 ns.
+     - ``make capture-lag`` in r28
+   * - G4
+     - The r26 summary left out the top's tightest passing path, the egress in the column
+       to the ingress on the west edge (+0.002 ns).
+     - minor
+     - The class is listed with its fix (strong drivers across the die).
+     - the top's sign-off slack in r28
+   * - G5
+     - The runs the section relies on have no record.
+     - minor
+     - Run records r26 and r27, with their rows in the run table.
+     - ``runs/r26_release_1_2_at_140.rst``, ``runs/r27_grade_140.rst``

@@ -636,6 +636,66 @@ keeps its four each of ``sg13g2_buf_4``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` a
 The cluster has no spare cells in this release, so a metal change inside a cluster
 has no cells to use. This stays an open item.
 
+Speed grade: 140 MHz (release 2.0)
+----------------------------------
+
+The 140 MHz grade is the same block, implemented anew from the release 1.2 RTL. For
+integration it differs from release 1.2 only as follows.
+
+* ``clk`` runs at up to 140 MHz (7.142 ns) in func and mbist; ``ring_clk`` and the shift
+  clock stay at 25 MHz. The port budgets are the same in nanoseconds (ingress 3.75 ns,
+  verdict 4.2 ns, ring 16 ns), so the flow parser and the forwarding block see no change.
+  Test ports keep 40% of their mode's period.
+* Outline, pin positions, pin layers and sizes, supply taps and keep-out are those of
+  release 1.2 at both levels: every signal pin is placed from a table written from release
+  1.2's routed DEFs (``flow/top/pins_release_1_2.tsv``, ``flow/cluster/pins_release_1_2.tsv``),
+  and the pin tables above hold for both grades. No pin moved.
+* ``clk`` reaches the registers 3.80 to 4.78 ns after the pin at the slow corner and 1.57 to
+  2.02 ns at the fast corner (the top's views at a sharp edge, clusters included; the
+  latest are the clusters' capture flops), ``ring_clk`` 2.84 to 3.25 ns and 1.24 to 1.37 ns.
+* Timing views come from the grade's own databases: ``make grade-make GRADE_TARGETS=views`` (or the
+  grade's ``make signoff``) writes them into ``build/g140/views``. The cluster's Liberty
+  carries its 140 MHz arcs. Its ``max_clock_tree_path`` at ``clk`` is that of the capture
+  flops, which lag the rest of the cluster's tree by 0.67 ns on purpose (Rothesay-RXE
+  specification, Speed grade: 140 MHz), and its ``min_clock_tree_path`` stands for the
+  other registers. A level above that balances a cluster's clock must take the min path.
+* Scan chain descriptions of both levels join the views from release 1.2 on (see Scan
+  chain descriptions). The grade's chains have no inversion that does not cancel.
+* Both levels carry spare cells (next section).
+
+Spare cells of the 140 MHz grade
+--------------------------------
+
+Each island holds the mix of release 1.1's: four each of ``sg13g2_inv_2``,
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4`` and
+``sg13g2_sdfrbpq_1``, and seven ``sg13g2_tielo`` holding every input low. Island N of a
+level is named ``spare_N_*``. The boxes are those of the final layouts, in um from each
+level's lower left corner; no two islands share a place.
+
+=======  ======  =========  ===========================================
+level    island  area       bounding box (um)
+=======  ======  =========  ===========================================
+cluster  0       spine      326.4, 223.0 to 363.8, 253.3
+cluster  1       spine      329.8, 710.6 to 362.9, 733.3
+cluster  2       spine      327.4, 1,186.9 to 360.5, 1,217.2
+cluster  3       spine      327.4, 1,564.9 to 361.9, 1,598.9
+top      0       strip      177.6, 2,071.4 to 219.4, 2,097.9
+top      1       strip      605.3, 2,071.4 to 633.1, 2,105.5
+top      2       strip      1,009.4, 2,071.4 to 1,046.4, 2,101.7
+top      3       strip      1,426.1, 2,079.0 to 1,461.6, 2,101.7
+top      4       strip      1,839.4, 2,075.2 to 1,877.8, 2,101.7
+top      5       strip      2,245.4, 2,079.0 to 2,279.5, 2,105.5
+top      6       strip      2,664.5, 2,075.2 to 2,700.0, 2,101.7
+top      7       column     3,117.1, 763.6 to 3,149.8, 786.2
+top      8       column     3,112.8, 1,092.4 to 3,153.6, 1,122.7
+top      9       column     3,110.4, 1,425.1 to 3,163.2, 1,447.7
+top      10      column     3,112.8, 1,753.9 to 3,152.2, 1,776.6
+top      11      column     3,113.8, 2,082.8 to 3,155.5, 2,113.0
+=======  ======  =========  ===========================================
+
+The placement stage of each level prints these boxes and stops if two overlap. Each
+cluster copy carries its own four islands, 16 in the block with the top's 12.
+
 Open items
 ----------
 

@@ -668,7 +668,10 @@ cluster view's minimum period          top           -0.421      4 cluster pins 
 
 Classes that pass at 7.142 ns in r26: the class map read (+0.224 ns), the ports (+0.103 ns
 into the ingress), the gate enables (+0.206 ns), BIST (+0.051 ns), the core reset (+0.198 ns),
-the partition boundary both ways and scan shift. The worst hold is +0.023 ns into the table's
+the partition boundary both ways and scan shift. The tightest path that passes runs from the
+egress in the column to the ingress on the west edge (``u_egress.valid_q`` to
+``u_ingress0.ready_q``, +0.002 ns, 190 ends below 0.5 ns in that class), about 3 mm in one
+cycle. The worst hold is +0.023 ns into the table's
 A_DIN at the fast corner, which neither lag construction below moves.
 
 Budgets and fixes
@@ -711,9 +714,9 @@ lag s (every capture flop)   bounds (ns)      reason
 slow corner                  0.60 to 0.80     lower: the read's -0.43 ns at 0.95 s with about
                                               0.15 ns in hand; upper: keeps 1.0 ns for
                                               cycle B's worst path (the BIST mismatch compare)
-fast corner                  0.22 to 0.40     the same cells give 0.37 to 0.5 of their slow
-                                              delay; the upper end bounds the hold lost on
-                                              scan links
+fast corner                  0.25 to 0.45     the branch's cells give 0.42 to 0.54 of their
+                                              slow delay (Liberty, at their loads); the upper
+                                              end bounds the hold lost on scan links
 ===========================  ===============  ==============================================
 
 The classes at 7.142 ns and their fixes:
@@ -728,11 +731,15 @@ cycle B from the capture flops         loses s; keeps over 1.0 ns at the slow co
 into the tables                        unchanged by the branch; worst hold +0.02 ns into A_DIN at
                                        the fast corner, repaired to the flow's margin as before
 scan links into the capture flops      lose the fast lag on hold; hold repair at the tree stage
-class map read                         5.57 ns derated A_DOUT, about +1 ns at 7.142 ns; no change
+class map read                         5.31 ns derated A_DOUT at the tree's slew; the read measured
+                                       +0.224 ns in r26, about 1 ns less than the Liberty sum, the
+                                       rest being the tree's skew to ``classes_q`` and its wires;
+                                       no change, and the path is watched in the grade's runs
 verdict return, dispatch to the        placement and sizing at the new period: the top's repair may
 boundary, ingress and dispatch         trade area for slack freely (twice its cell area is free),
                                        which gives long wires across the strip and column strong
                                        drivers in place of chains of ``buf_1`` repeaters
+egress to ingress                      as the verdict return: strong drivers across the die
 1.1 handshake registers and counts,    placed by the placer with the rest of the top, no longer
 DISPATCH_ENABLE to dispatch            fixed by the release 1.1 ECO next to the ring head
 core reset to the clusters' rst_n      the synchronizer stands under the ``rst_n`` pin in the middle
@@ -742,16 +749,36 @@ cluster view's minimum period          the grade's own cluster views, written fr
 ports                                  unchanged budgets in ns, port registers near the pins as before
 =====================================  ==============================================================
 
+The grade's layout runs (r27) showed three more effects of the branch and the period, each
+fixed in the flow:
+
+* The cluster's view carries the capture flops in its ``max_clock_tree_path`` (2.74 ns at
+  the slow corner against a ``min_clock_tree_path`` of 2.06 ns). The top, which delays each
+  cluster's ``clk`` pin so that the cluster's registers clock with its boundary registers,
+  took the max path and clocked the clusters 0.6 ns early, which put the port registers
+  0.395 ns from the mean arrival across both levels (limit 0.3 ns). The grade's top balances
+  to the min path, which lies within 0.1 ns of the cluster's other registers.
+* Timing across both levels counts port budgets from the mean arrival over every register of
+  both levels. It read hold on the verdict outputs 0.03 to 0.04 ns short at the fast corner.
+  The grade's layout flow holds those outputs 0.1 ns harder than their budget (a margin of
+  the flow alone; sign-off reads the budget as specified).
+* Scan stitching ended a cluster chain on a ring-clock flop, which makes ``scan_out`` a
+  crossing in the functional modes. No chain now ends on a flop of the ring clock.
+
 No RTL change is needed: no path report of the grade's layouts shows a class that placement
 and sizing do not close, and the latency table keeps its 13 cycles.
 
 Cluster area
 ^^^^^^^^^^^^
 
-At the same outline the cluster's cells can grow by about 6,500 um2 over release 1.2 before
-utilization passes 54%. We budget it as below. The measured column compares the grade's
-routed cluster with release 1.2's (cells 351,083 against 345,580 um2, utilization 53.9%
-against 53.0%), and names delay and hold cells apart from the rest.
+Utilization counts the cells over the core less the macros and their halos, 651,510 um2. At
+the same outline the cluster's cells can grow by 6,236 um2 over release 1.2 (345,580 um2,
+53.04%) before utilization passes 54%, the upper end of the 53% target's tolerance. The
+grade's cluster sits at 53.86%, 0.86 points into that tolerance, and leaves 0.14 points
+(939 um2) for later changes.
+We budget the growth as below. The measured column compares the grade's
+routed cluster with release 1.2's (cells 350,876 against 345,580 um2, utilization 53.86%
+against 53.04%, run r27's final build), and names delay and hold cells apart from the rest.
 
 =====================================  ===========  ===========  ================================
 item                                   budget um2   measured     content
@@ -759,11 +786,11 @@ item                                   budget um2   measured     content
 capture lag                            700          617          per lane one delay stage, a root
                                                                  buffer and eight drivers
 spare cells                            2,100        2,090        four islands of 31 cells
-hold repair                            1,800        1,655        delay and hold cells over 1.2's,
+hold repair                            1,800        961          delay and hold cells over 1.2's,
                                                                  mostly scan links into the
                                                                  capture flops
-resizing for the shorter period        1,900        1,141        the other cells
-total                                  6,500        5,503        732 um2 left below 54%
+resizing for the shorter period        1,636        1,627        the other cells
+total                                  6,236        5,296        939 um2 left below 54%
 =====================================  ===========  ===========  ================================
 
 Spare cells

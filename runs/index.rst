@@ -300,6 +300,26 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - extra rules: 862 rules, no marker on the 1.2 top
      - 
      - make signoff-1.1 exit 0 (SIGNOFF PASS rxe_cluster and rxe_top-eco); make signoff-1.0 exit 0 (SIGNOFF PASS rxe_cluster and rxe_top) (`r25_earlier_releases_extra_drc`)
+   * - r26 release 1.2 at 7.142 ns
+     - 2026-12-22
+     - timing of the routed release 1.2 databases at the grade's period
+     - -0.427 (cluster), -0.515 (top, sign-off)
+     - 
+     - +0.021
+     - 
+     - 
+     - 
+     - lane read fails on all 256 capture flops; top fails on the verdict return and three more classes (`r26_release_1_2_at_140`)
+   * - r27 140 MHz grade, development
+     - 2026-12-22
+     - both levels to GDS at 7.142 ns, sign-off and project checks after each fix
+     - cluster +0.30, top +0.34
+     - 0
+     - +0.050
+     - 
+     - DRC and LVS pass at both levels
+     - cluster 53.9%
+     - capture lag branch, spares at both levels, pins as in 1.2, seven layout fixes (`r27_grade_140`)
 
 .. toctree::
    :glob:

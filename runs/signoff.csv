@@ -24,6 +24,31 @@ rxe_cluster,setup_slack_ns,0.761531
 rxe_cluster,synth_cells,13376
 rxe_cluster,timed_endpoints,27661
 rxe_cluster,wire_length_um,1.41682e+06
+rxe_cluster-140,bench_cycles,32098
+rxe_cluster-140,bench_idle_from_ns,546.4
+rxe_cluster-140,bench_idle_to_ns,42823.1
+rxe_cluster-140,bench_long_segment_gbps,1.875
+rxe_cluster-140,bench_mix_gbps,3.8854
+rxe_cluster-140,bench_one_busy_from_ns,36131.4
+rxe_cluster-140,bench_one_busy_gbps,1.1196
+rxe_cluster-140,bench_one_busy_to_ns,129399
+rxe_cluster-140,bench_scan_gbps,4.4803
+rxe_cluster-140,bench_short_gbps,3.2586
+rxe_cluster-140,bench_workload_from_ns,34938.7
+rxe_cluster-140,bench_workload_to_ns,249349
+rxe_cluster-140,cell_area_um2,350876
+rxe_cluster-140,core_area_um2,1.32799e+06
+rxe_cluster-140,die_area_um2,1.33358e+06
+rxe_cluster-140,excepted_endpoints,972
+rxe_cluster-140,exceptions,11
+rxe_cluster-140,hold_slack_ns,0.061962
+rxe_cluster-140,max_delays_ns,7.142
+rxe_cluster-140,period_ns,7.142
+rxe_cluster-140,power_mw,67.6935
+rxe_cluster-140,setup_slack_ns,0.292025
+rxe_cluster-140,synth_cells,12573
+rxe_cluster-140,timed_endpoints,27661
+rxe_cluster-140,wire_length_um,1.38821e+06
 rxe_top,bench_cycles,32168
 rxe_top,bench_idle_from_ns,595.9
 rxe_top,bench_idle_to_ns,42863.1
@@ -49,6 +74,31 @@ rxe_top,setup_slack_ns,0.753877
 rxe_top,synth_cells,23940
 rxe_top,timed_endpoints,36139
 rxe_top,wire_length_um,4.13444e+06
+rxe_top-140,bench_cycles,32098
+rxe_top-140,bench_idle_from_ns,546.4
+rxe_top-140,bench_idle_to_ns,42823.1
+rxe_top-140,bench_long_segment_gbps,1.875
+rxe_top-140,bench_mix_gbps,3.8854
+rxe_top-140,bench_one_busy_from_ns,36131.4
+rxe_top-140,bench_one_busy_gbps,1.1196
+rxe_top-140,bench_one_busy_to_ns,129399
+rxe_top-140,bench_scan_gbps,4.4803
+rxe_top-140,bench_short_gbps,3.2586
+rxe_top-140,bench_workload_from_ns,34938.7
+rxe_top-140,bench_workload_to_ns,249349
+rxe_top-140,cell_area_um2,599265
+rxe_top-140,core_area_um2,7.5758e+06
+rxe_top-140,die_area_um2,7.63979e+06
+rxe_top-140,excepted_endpoints,1472
+rxe_top-140,exceptions,13
+rxe_top-140,hold_slack_ns,0.039581
+rxe_top-140,max_delays_ns,7.142
+rxe_top-140,period_ns,7.142
+rxe_top-140,power_mw,282.822
+rxe_top-140,setup_slack_ns,0.261439
+rxe_top-140,synth_cells,24203
+rxe_top-140,timed_endpoints,36983
+rxe_top-140,wire_length_um,4.43399e+06
 rxe_top-eco,bench_cycles,32168
 rxe_top-eco,bench_idle_from_ns,595.9
 rxe_top-eco,bench_idle_to_ns,42863.1
