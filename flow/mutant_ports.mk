@@ -23,3 +23,9 @@ mutant-ports-bad:
 	@grep -q '^state_new_bit_inverted: port difference in [0-9]* of' $(MUTANT_PORTS)/bad.log \
 	  || { echo "the comparison did not report the port difference"; exit 1; }
 	@echo "the comparison refused a mutant that changes a port, as it must"
+
+# The 140 MHz grade's runs left one mutant that release 1.0's did not, on the grade's sources.
+.PHONY: mutant-ports-140
+mutant-ports-140: $(METAL_SRC)/applied
+	$(PYTHON) scripts/mutant_ports/mutant_ports.py --sim $(MUTANT_PORTS_SIM) --design designs/rxe_top_140.json \
+	  --work $(MUTANT_PORTS)_140 --jobs $(MUTANT_PORTS_THREADS) --mutants scripts/mutant_ports/survivors_140.toml

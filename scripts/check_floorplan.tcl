@@ -195,16 +195,21 @@ proc scan_successors {net} {
   return [list $flops $ports]
 }
 
+# A spare flop of a metal-change island is tied off, drives nothing and stays off the chains.
 set flops {}
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
+  if {[is_scan_flop $inst] && [string match spare_* [$inst getName]] && [[$inst findITerm Q] getNet] eq "NULL"} {
+    incr spare_flops
+  } elseif {[is_scan_flop $inst]} {
     dict set flops [$inst getName] 0
   } elseif {[scan_twin [[$inst getMaster] getName]] ne {}} {
     lappend plain [$inst getName]
   }
 }
 verdict [expr {[llength $plain] == 0}] "every flop is a scan flop ([llength $plain] are not)"
+puts "check: $spare_flops spare flops left off the chains"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set end [$block findBTerm "scan_out\[$chain\]"]

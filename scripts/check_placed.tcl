@@ -40,11 +40,46 @@ foreach query $queries {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
+# A spare flop of a metal-change island has its clock tied low and counts apart.
+proc tied_spare_clock {pin} {
+  if {![regexp {^(spare_\S+)/CLK$} $pin -> name]} {
+    return 0
+  }
+  set net [[[ord::get_db_block] findInst $name] findITerm CLK]
+  set net [$net getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set spare_clocks 0
+set unclocked_warning ""
+set findings {}
 foreach line [split $setup_report "\n"] {
-  if {[string trim $line] ne ""} {
-    fail "check_setup: [string trim $line]"
+  set line [string trim $line]
+  if {$line eq ""} {
+    continue
+  }
+  if {[tied_spare_clock $line]} {
+    incr spare_clocks
+  } elseif {[regexp {There are (\d+) unclocked register/latch pins} $line -> count]} {
+    set unclocked_warning [list $count $line]
+  } else {
+    lappend findings $line
   }
 }
+if {$unclocked_warning ne "" && [lindex $unclocked_warning 0] != $spare_clocks} {
+  lappend findings [lindex $unclocked_warning 1]
+}
+foreach line $findings {
+  fail "check_setup: $line"
+}
+puts "check_placed: $spare_clocks spare flops with a tied clock"
 
 # MACROS
 set die [$block getDieArea]

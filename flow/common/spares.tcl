@@ -50,6 +50,7 @@ proc place_spare_islands {block spots mix fanout} {
     }
     incr island
   }
+  global_connect
   puts "spares: [llength $spots] islands of [llength $cells] cells and $ties ties"
 }
 
