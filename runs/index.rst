@@ -320,6 +320,16 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - DRC and LVS pass at both levels
      - cluster 53.9%
      - capture lag branch, spares at both levels, pins as in 1.2, seven layout fixes (`r27_grade_140`)
+   * - r28 release 2.0 and release 1.2
+     - 2026-12-22
+     - clean ``make signoff`` and ``make signoff-1.2`` of bb0e0f3
+     - cluster +0.292, top +0.261
+     - 0
+     - +0.040
+     - 
+     - DRC and LVS pass at both levels; extra rules, 862, no marker at both levels
+     - cluster 53.9%
+     - SIGNOFF PASS rxe_cluster-140 (30) and rxe_top-140 (31); every project check passes; release 1.2 SIGNOFF PASS at both levels; both targets exit 0 (`r28_release_2_0`)
 
 .. toctree::
    :glob:
