@@ -1,0 +1,36 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "mbist"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "mbist"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["scan_shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[goal]]
+figure = "bench_scan_gbps"
+min = 3.84
+
+[[goal]]
+figure = "die_area_um2"
+max = 1950000
