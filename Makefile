@@ -6,7 +6,8 @@ override TOP_THREADS := 8
 BUILD ?= build
 PYTHON ?= python3
 
-# Release whose top the project checks read: 1.0, 1.1 or 1.2, or 2.0 for the 140 MHz grade
+# Release whose top the project checks read: 1.0, 1.1 or 1.2, 2.0 for the 140 MHz grade, or
+# 3.0 for the 64-state derivative
 RELEASE ?= 1.2
 
 # SPEED GRADE
@@ -24,6 +25,21 @@ CLUSTER_DESIGN := designs/rxe_cluster$(GRADE_SUFFIX).json
 TOP_CONSTRAINTS := constraints/rxe_top$(GRADE_SUFFIX)
 TOP_RTL_DIR := $(GRADE_SOURCES)/rtl
 export GRADE
+endif
+
+# 64-STATE DERIVATIVE
+# Release 3.0 is built the same way from its own applied sources (S64_SOURCES, see
+# flow/s64.mk) at 120 MHz, with 1024x64 table macros. GRADE names the build's variant for
+# the layout scripts: 140 for release 2.0, s64 for release 3.0.
+ifeq ($(RELEASE),3.0)
+GRADE := s64
+GRADE_SUFFIX := _$(GRADE)
+TABLE_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+CLUSTER_CONSTRAINTS := constraints/rxe_cluster$(GRADE_SUFFIX)
+CLUSTER_DESIGN := designs/rxe_cluster$(GRADE_SUFFIX).json
+TOP_CONSTRAINTS := constraints/rxe_top$(GRADE_SUFFIX)
+TOP_RTL_DIR := $(S64_SOURCES)/rtl
+export GRADE TABLE_SRAM
 endif
 
 export THREADS CLUSTER_THREADS TOP_THREADS
@@ -84,8 +100,16 @@ RELEASE_SCAN_LOG := $(TOP_LEVEL)/4_place.log
 RELEASE_DESIGN := designs/rxe_top$(GRADE_SUFFIX).json
 RELEASE_SOURCES := $(GRADE_SOURCES)/applied
 RELEASE_BUILD := $(BUILD)
+else ifeq ($(RELEASE),3.0)
+RELEASE_TOP := $(TOP_FINAL)
+release_top_latest = $(call latest,$(TOP_LEVEL),$(1))
+RELEASE_GDS := $(TOP_LEVEL)/rxe_top.gds
+RELEASE_SCAN_LOG := $(TOP_LEVEL)/4_place.log
+RELEASE_DESIGN := designs/rxe_top$(GRADE_SUFFIX).json
+RELEASE_SOURCES := $(S64_SOURCES)/applied
+RELEASE_BUILD := $(BUILD)
 else
-$(error RELEASE must be 1.0, 1.1, 1.2 or 2.0, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1, 1.2, 2.0 or 3.0, not $(RELEASE))
 endif
 
 include flow/checks.mk
@@ -100,6 +124,7 @@ include flow/mutant_ports.mk
 include flow/eco_mutants.mk
 include flow/metal_mutants.mk
 include flow/grade.mk
+include flow/s64.mk
 include ci.mk
 
 FORCE:

@@ -20,7 +20,8 @@ CELL_LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 LAYER_RC := $(PLATFORM)/setRC.tcl
 
 # MEMORIES
-SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+TABLE_SRAM ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAMS := $(TABLE_SRAM) RM_IHPSG13_1P_256x16_c2_bm_bist
 SRAM_LEFS := $(foreach name,$(SRAMS),$(firstword $(wildcard $(PLATFORM)/lef/$(name).lef) $(KIT_REF)/sg13g2_sram/lef/$(name).lef))
 sram_lib = $(firstword $(wildcard $(PLATFORM)/lib/$(1)_$(2).lib) $(KIT_REF)/sg13g2_sram/lib/$(1)_$(2).lib)
 SRAM_LIBS_SLOW := $(foreach name,$(SRAMS),$(call sram_lib,$(name),slow_1p08V_125C))

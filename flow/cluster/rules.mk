@@ -121,6 +121,14 @@ $(CLUSTER)/rxe_cluster.png: $(CLUSTER)/7_route.odb flow/common/picture.tcl
 	PICTURE_DEF=$(CLUSTER)/7_route.def PICTURE_PNG=$@ PICTURE_POWER=0 PICTURE_WIDTH=300 \
 	  $(PICTURE) flow/common/picture.tcl > $(CLUSTER)/picture_route.log 2>&1
 
+# Global-route congestion over the floorplan, from the router's report before repair
+$(CLUSTER)/rxe_cluster_congestion.png: $(CLUSTER)/6_groute.odb scripts/views/congestion_map.py
+	$(PYTHON) scripts/views/congestion_map.py --def $(CLUSTER)/6_groute.def --report $(CLUSTER)/reports/6_groute_congestion.rpt \
+	  --lef $(SRAM_LEFS) --width 300 -o $@
+
+.PHONY: congestion-cluster
+congestion-cluster: $(CLUSTER)/rxe_cluster_congestion.png
+
 # GDS
 # The routed DEF is streamed with the kit's cell and SRAM layouts.
 $(CLUSTER)/rxe_cluster.gds: $(CLUSTER)/7_route.odb flow/common/stream.py

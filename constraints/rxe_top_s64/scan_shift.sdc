@@ -1,0 +1,2 @@
+# 64-state derivative: the release's scan_shift constraints at 120 MHz
+source [file join [file dirname [info script]] .. rxe_top scan_shift.sdc]
