@@ -39,6 +39,37 @@ bad inputs refused                     18                            19
 
 Excerpts: ``runs/excerpts/r28_release_2_0.txt`` and ``runs/excerpts/r28_release_1_2.txt``.
 
+Bad inputs in the excerpts
+--------------------------
+
+Seven lines of the grade's excerpt were printed by checks reading their bad inputs, not the
+release's data, and stood among the results unmarked. They now begin with ``[bad input]``.
+Each check prints its usual lines for a damaged copy and is refused on another line of the
+same log, which the excerpt had left out:
+
+=========================================  =====================================  ==========================================
+line in the excerpt                        bad input                              refused on
+=========================================  =====================================  ==========================================
+flat setup slack func_fast 1.372 ns,       the cluster's fast SPEF without its    flat parasitics of u_cluster0 to
+flat hold slack func_fast 0.007 ns         clock tree nets                        u_cluster3, 653 nets without wires
+flat setup slack scan_shift_slow           the top's shift constraints with the   flat ring paths cluster to cluster,
+14.743 ns                                  ring clock muxes cut                   102 checks untimed
+rxe_cluster chain 0 described inverted     the cluster's description without one  chain 0: inverted at scan_out described,
+(1 inversions)                             inversion of chain 0                   same shifted
+rxe_cluster chain 1 described 1698 flops   the cluster's description without one  chain 1: 1698 flops described, 1699
+                                           flop of chain 1                        shifted
+rxe_top chain 1 described inverted         the top's description without one      chain 1: inverted at scan_out described,
+(29 inversions)                            inversion of chain 1                   same shifted
+rxe_top chain 0 described 2303 flops       the top's description without one      chain 0: 2303 flops described, 2304
+                                           flop of chain 0                        shifted
+=========================================  =====================================  ==========================================
+
+The release's own lines for the same checks are those just above them in the excerpt: flat
+timing at func_fast +1.584 ns setup and +0.055 ns hold, at scan_shift_slow +14.746 ns setup,
+and every chain described as it shifted. No figure of this record comes from a bad-input
+line. The release 1.2 excerpt holds no line of a bad input; its last line only counts the
+bad inputs refused.
+
 The kit's extra DRC rules
 -------------------------
 
