@@ -696,6 +696,67 @@ top      11      column     3,113.8, 2,082.8 to 3,155.5, 2,113.0
 The placement stage of each level prints these boxes and stops if two overlap. Each
 cluster copy carries its own four islands, 16 in the block with the top's 12.
 
+64-state derivative (release 3.0)
+---------------------------------
+
+Release 3.0 is the same block with 64 DFA states in each rule group, and so 1,024 entries in
+each transition table, at 120 MHz. It is a hard block of its own. Its outline is estimated
+at about 3,890 x 2,590 um, with clusters of about 810 x 2,240 um, and is fixed when its RTL
+is frozen. Its pin positions, supply tap positions and scan chain lengths come from its own
+layout. The ports keep their names, edges and functions, and the port budgets, clocks, modes,
+resets and the five supply taps a rail on the north and south edges are those of release
+1.2.
+
+For the flow parser and the forwarding block the only change is the context. TUSER is 56
+bits on ``s0_axis``, ``s1_axis`` and ``m_axis``, 14 bits a group: the state in bits
+``14g+5 .. 14g`` (0 to 63) and the flags in bits ``14g+13 .. 14g+6``. A new flow still starts
+with every state and flag at 0 unless the rule set says otherwise. The verdict's TDATA is
+unchanged.
+
+Firmware that loads and reads the tables must change in three ways.
+
+* Table packets carry the entry address in a frame of their own. A table write is six
+  frames: the header, an address frame with the entry address ``{state, class}`` in bits 9:0
+  and bits 15:10 at 0, then the entry in four frames, bits 15:0 first. A table read is two
+  frames, the header and the address frame, and its fetch follows at least FETCH_DELAY (16)
+  ring cycles after the read's header. Write the header's address field as 0 in a table
+  packet, since it is ignored. Register, class map and fetch packets are unchanged.
+* A table packet in the format of releases 1.2 and 2.0 is too short and is ignored without
+  a flag, so firmware that has not been ported loads nothing into the tables. Read a few
+  entries back after each load, before DISPATCH_ENABLE is written.
+* The entry's fields move, as below. Their meanings are unchanged, and the next states are
+  6 bits.
+
+=============  ============================  ============================
+field          releases 1.2 and 2.0 (bits)   release 3.0 (bits)
+=============  ============================  ============================
+set            7:0                           7:0
+clear          15:8                          15:8
+reserved       18:16                         17:16
+default        23:19                         23:18
+alternative    28:24                         29:24
+mask           36:29                         37:30
+value          44:37                         45:38
+rule           51:45                         52:46
+report_valid   52                            53
+reserved       63:53                         63:54
+=============  ============================  ============================
+
+Packets to one node still start at least RING_SPACING (8) ring cycles apart, so a full load
+by broadcast takes twice as long as before: 4,096 table writes and 256 class map writes,
+4,352 packets at 320 ns, about 1.39 ms against about 0.74 ms for release 1.2.
+
+A memory BIST pass covers the larger tables in about twice the time. In an idle block
+``mbist_done`` rises on the 10,251st rising edge of ``clk`` after ``mbist_en`` rises, 85.4 us
+at 120 MHz, against 5,131 edges (42.8 us) for release 1.2. With the drain in front of it (at
+most 224 cycles after the last segment's TLAST beat, and two more for each ring table or
+class map access meanwhile) a pass ends within about 87.3 us of ``mbist_en`` when no
+segment is held open and no access is made. A time-out chosen for release 1.2 fails every
+pass of release 3.0, so firmware or a tester that waits for ``mbist_done`` or for
+MBIST_DONE in STATUS must allow at least 10,475 core cycles, plus the time of any open
+segment and a few ring cycles for STATUS. The exact edges are in the interface note
+(Rothesay-RXE interface, Release 3.0: 64-state rule groups).
+
 Open items
 ----------
 

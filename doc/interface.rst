@@ -544,3 +544,142 @@ mbist_done           out  1 from the end of a pass until ``mbist_en`` falls, and
                           for a stopped pass
 mbist_fail           out  1 with ``mbist_done`` when a macro failed
 ===================  ===  =========================================================
+
+Release 3.0: 64-state rule groups
+---------------------------------
+
+Release 3.0 gives each rule group 64 DFA states. Everything above holds for it except the
+rules restated in this section, which replace the ones above for release 3.0 alone.
+Releases 1.2 and 2.0 keep the text above.
+
+Parameters of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  =======  ==============================================================
+name              value    meaning
+================  =======  ==============================================================
+STATE_BITS        6        DFA state of one group, 0 to 63
+CONTEXT_BITS      56       flow context, four groups of 14 bits
+TABLE_ADDR_BITS   10       table entry address ``{state, class}``, 1,024 entries
+RING_SPACING      8        least ring cycles from one packet's header to the next packet's
+                           header for the same node (broadcast counts for every cluster)
+FETCH_DELAY       16       least ring cycles from a table read's header to its fetch's
+                           header
+================  =======  ==============================================================
+
+PAYLOAD_BYTES, SEGMENT_BYTES, CONTEXTS, ROB_ENTRIES, RING_LATENCY, LATENCY_CYCLES and
+PORT_LATENCY keep their values.
+
+Scanning in release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Context layout (TUSER, 56 bits). Group ``g`` takes bits ``14g+13 .. 14g``:
+
+===================  ===========  =========================
+bits                 field        meaning
+===================  ===========  =========================
+``14g+5 .. 14g``     state[g]     DFA state, 0 to 63
+``14g+13 .. 14g+6``  flags[g]     history flags
+===================  ===========  =========================
+
+The scan of a byte is that of the steps above, with step 2 reading
+``entry = table[g][{state, class}]`` from 1,024 entries of 64 bits, address bits 9:4 the
+state and 3:0 the class. The verdict's TDATA keeps its format, and its TUSER carries the
+context after the segment's last byte in the layout above.
+
+Transition entry (64 bits). The 28 bits that form the next address lie on bits 45 to 18.
+
+=========  ============  =============================================
+bits       field         meaning
+=========  ============  =============================================
+7:0        set           flags set after the byte
+15:8       clear         flags cleared after the byte (set wins)
+17:16      reserved      written as 0, ignored
+23:18      default       next state when the guard fails
+29:24      alternative   next state when the guard holds
+37:30      mask          guard mask
+45:38      value         guard value
+52:46      rule          rule number reported
+53         report_valid  the transition reports ``rule``
+63:54      reserved      written as 0, ignored
+=========  ============  =============================================
+
+Ports of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+Five ports are wider. Every other port, and every port's name, direction, edge and
+function, is that of the tables above.
+
+=======================  ============  =====================  ==========================
+port                     level         release 1.2 and 2.0    release 3.0
+=======================  ============  =====================  ==========================
+``s0_axis_tuser``        rxe_top       [51:0]                 [55:0]
+``s1_axis_tuser``        rxe_top       [51:0]                 [55:0]
+``m_axis_tuser``         rxe_top       [51:0]                 [55:0]
+``disp_context``         rxe_cluster   [51:0]                 [55:0]
+``vrd_context``          rxe_cluster   [51:0]                 [55:0]
+=======================  ============  =====================  ==========================
+
+Ring in release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+A table packet (spaces 2 to 5) carries the entry address in an address frame that follows
+the header. The header's address field (bits 8:0) is ignored in a table packet. The header
+itself, the register and class map packets and the fetch packet are those of Ring above.
+
+====================================  =====================================================
+packet                                frames after the header
+====================================  =====================================================
+register write (space 0)              one: the value
+class map write (space 1)             one: bits ``4g+3 .. 4g`` the class of group ``g``
+table write (spaces 2 to 5)           five: the address frame, then entry bits 15:0,
+                                      31:16, 47:32, 63:48
+read (write 0, spaces 0 and 1)        none: the node reads the location into its read
+                                      data register (zero extended to 64 bits)
+table read (write 0, spaces 2 to 5)   one: the address frame (the node reads the entry
+                                      into its read data register)
+fetch (write 0, space 7)              four, any value: the node replaces them with its
+                                      read data register, bits 15:0 first
+====================================  =====================================================
+
+Address frame:
+
+=======  =========  ============================================================
+bits     field      meaning
+=======  =========  ============================================================
+15:10    reserved   written as 0, ignored
+9:0      address    table entry, bits 9:4 the state and 3:0 the class
+=======  =========  ============================================================
+
+A table write is therefore six frames and a table read two. The rules of Ring above hold
+with these lengths:
+
+* A packet with too few frames is ignored. A table read of the header alone, a table write
+  that ends before its fourth data frame, and a table write of five frames (the format of
+  releases 1.2 and 2.0) are ignored and change nothing.
+* A packet's last frame is the fourth data frame of a table write and the address frame of
+  a table read. The node raises its request at the ring edge after the one that takes the
+  last frame, and every rule of Resets that counts from a packet's last frame counts from
+  this one.
+* Packets for one node must start at least RING_SPACING ring cycles apart, header to
+  header, and packets at that spacing are never lost. A fetch must start at least
+  FETCH_DELAY ring cycles after the header of its read.
+* Broadcast (node 7) applies to table writes and reads of the clusters as to the other
+  packets. A broadcast fetch is ignored, and the top ignores broadcast.
+* A packet for a node that arrives while an access is already waiting there is ignored
+  whole, address frame included, and sets STATUS.OVERRUN.
+* During a memory BIST pass a table access waits in the node as described under Ring, and
+  a third packet for the cluster during the pass is ignored and sets STATUS.OVERRUN.
+
+A table access still takes one table cycle from one flow, which holds that flow's byte in
+all four lanes for one turn. A table write is written to the macro whole in that cycle, so a
+byte scanned at the same time as a write to the entry it reads uses either the old or the
+new entry whole, and which bytes see the new entry is free.
+
+Memory BIST in release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass covers the 1,024 entries of each table. ``mbist_done`` rises 10,249 edges after the pass is handed over, that is at edge E+10250 (the 10,251st rising edge after
+``mbist_en`` rises) when there is nothing to drain. The drain bound of 224 cycles after the
+last TLAST handshake, plus two cycles for each ring table or class map access, is unchanged,
+and so is every other rule of Memory BIST.

@@ -809,3 +809,371 @@ cluster    4        down the logic spine at x = 350: y = 240, 720, 1,200 and 1,5
 top        12       seven along the middle of the strip, evenly over the four clusters'
                     width; five down the middle of the column above the keep-out
 =========  =======  =====================================================================
+
+Derivative: 64-state rule groups (release 3.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 serves rule sets that need more than 32 states in a group. Each lane's DFA has
+64 states, so each transition table holds 1,024 entries and is one
+RM_IHPSG13_1P_1024x64_c2_bm_bist (784.48 x 336.46 um). The class maps stay 256x16, and the
+block has 20 macros as before. The derivative is a product of its own beside releases 1.2 and
+2.0, which stay as released and keep their make targets. It runs at 120 MHz against every
+target of release 1.2: scan rate 3.84 Gb/s, latency of 13 cycles, port budgets, modes, clocks,
+uncertainties and derates, the IR limit and its split, the power ratios, cluster utilization
+of 53%, an outline of 1.5:1, channels of at most 30 um, the keep-out, five TopMetal2 taps per
+rail and the layers.
+
+Its RTL, model and bench are release 1.2's with a patch of the derivative's own after 1.2's,
+applied to a copy, so ``rtl/``, ``tb/`` and ``model/`` are not edited and every earlier
+release builds the same netlists as before. ``make s64`` builds both levels in ``build/s64``
+with ``RELEASE=3.0``, by the same scripts with the derivative's constraints and layout
+settings. The sign-off configurations are ``signoff/rxe_cluster_s64.toml``
+(``rxe_cluster-s64``) and ``signoff/rxe_top_s64.toml`` (``rxe_top-s64``). Their locked limits
+keep the 120 MHz clocks, port budgets and test ports of release 1.2, ask for
+``bench_scan_gbps`` of at least 3.84 at both levels, and cap the die area at 1,950,000 um2 for
+the cluster and 10,600,000 um2 for the top.
+
+Widths
+^^^^^^
+
+===================  ===========  ===========  ===============================================
+parameter            release 1.2  release 3.0  where it shows
+===================  ===========  ===========  ===============================================
+STATE_BITS           5            6            next states of the entry, state registers
+GROUP_BITS           13           14           one group's context (state and 8 flags)
+CONTEXT_BITS         52           56           ``s0_axis_tuser``, ``s1_axis_tuser``,
+                                               ``m_axis_tuser``, ``disp_context``,
+                                               ``vrd_context``
+TABLE_ADDR_BITS      9            10           table address ``{state, class}``
+table macro          512x64       1024x64      16 in the block
+===================  ===========  ===========  ===============================================
+
+The verdict's TDATA, the port names and their edges, PAYLOAD_BYTES (96) and the lane's
+recurrence of two cycles a byte do not change. The latency table keeps its 13 cycles, and no
+stage is added.
+
+Transition entry
+^^^^^^^^^^^^^^^^
+
+The fields and their meaning are those of release 1.2. Both next states grow to 6 bits, so
+the 28 bits that form the next address (default, alternative, mask and value) now span
+bits 45 to 18.
+
+=====  ============  ======================================  =================
+bits   field         meaning                                 release 1.2 bits
+=====  ============  ======================================  =================
+7:0    set           flags set after the byte                7:0
+15:8   clear         flags cleared after the byte            15:8
+17:16  reserved      written as 0, ignored                   18:16
+23:18  default       next state when the guard fails         23:19
+29:24  alternative   next state when the guard holds         28:24
+37:30  mask          guard mask                              36:29
+45:38  value         guard value                             44:37
+52:46  rule          rule number reported                    51:45
+53     report_valid  the transition reports ``rule``         52
+63:54  reserved      written as 0, ignored                   63:53
+=====  ============  ======================================  =================
+
+The placement follows the macro's pins (the kit's LEF of the 1024x64 macro, which has the
+same pin edge as the 512x64). A_DOUT[0] to A_DOUT[63] lie along the 784.48 um edge at a
+pitch of 11.24 um, from x = 10.75 um to 773.73 um in the macro's own coordinates. The
+address pins and A_CLK, A_MEN, A_WEN and A_REN lie in the gap between A_DOUT[31]
+(x = 359.19 um) and A_DOUT[32] (x = 425.29 um), A_ADDR from x = 376.33 um (A_ADDR[6]) to
+406.42 um (A_ADDR[8]). The 28 data pins nearest to them are A_DOUT[18] to A_DOUT[45], fourteen on each side. The outermost, A_DOUT[18] at
+x = 213.07 um and A_DOUT[45] at x = 571.41 um, lie 163 and 165 um from the nearest address
+pin and at most 195 um from the farthest. Release 1.2's 26 bits ended one pin pitch nearer,
+at A_DOUT[19] and A_DOUT[44] (152 and 154 um). Set, clear, rule and report feed only the
+flag, hit and rule registers, so they take the outer pins.
+
+Ring table packets
+^^^^^^^^^^^^^^^^^^
+
+A table entry address needs 10 bits and the header's address field has 9. A table packet
+(spaces 2 to 5) therefore carries the entry address in an address frame right after the
+header, and the header's address field is ignored in it. Register, class map and fetch
+packets, the header and the 16-bit frames do not change.
+
+=====================================  ===============================================  ======
+packet                                 frames after the header                          frames
+=====================================  ===============================================  ======
+table write (spaces 2 to 5)            the address frame, then entry bits 15:0, 31:16,  6
+                                       47:32, 63:48
+table read (write 0, spaces 2 to 5)    the address frame                                2
+=====================================  ===============================================  ======
+
+==========  ============  ===========================
+frame bits  field         meaning
+==========  ============  ===========================
+9:0         address       table entry ``{state, class}``
+15:10       reserved      written as 0, ignored
+==========  ============  ===========================
+
+The ring rules of release 1.2 hold for the longer packets:
+
+* A packet with fewer frames than its kind needs is ignored. A table read of the header
+  alone, a table write that stops after the address frame or before its fourth data frame,
+  and a table write in release 1.2's format (header and four data frames) are ignored. A
+  table write ends with its fourth data frame and a table read with its address frame, and
+  the node raises its request at the ring edge after the one that takes that frame.
+* RING_SPACING stays 8 ring cycles from header to header. A six-frame write leaves two idle
+  cycles before the next header. Packets at that spacing are never lost because the node
+  holds one access in its collector while the previous one is in the handshake, which
+  holds only while a handshake takes no longer than RING_SPACING. The derivative's write
+  stages four 16-bit words in its lane before the table cycle (see Crossing nets). If the
+  words are sent after the command reaches the core, the handshake grows by about four core
+  cycles (33 ns, under one ring cycle). The bench must show a stream of six-frame table
+  writes to one node at RING_SPACING, each performed whole and none setting OVERRUN.
+* FETCH_DELAY stays 16 ring cycles, counted from the read's header. The derivative's read
+  is performed after its address frame, one ring cycle later than in release 1.2, and its
+  data reach the node over the chained read bus. The bench fetches at exactly FETCH_DELAY
+  after its reads and fails on old read data, as the first bench runs did at 8 ring
+  cycles (run r04).
+* Broadcast (node 7) reaches every cluster with table writes and reads, and the spacing
+  counts for every cluster. A broadcast fetch is ignored, and the top ignores broadcast.
+* A packet whose header arrives while an access waits in the node is ignored whole,
+  address frame included, and sets STATUS.OVERRUN when it completes.
+* A ring reset performs a pending access once with its whole data or not at all, and a
+  core reset drops an access that reaches the core while it is in reset, with
+  STATUS.DROPPED, as in release 1.2. A packet counts as pending from its last frame, the
+  fourth data frame of a write or the address frame of a read.
+* During a BIST pass a table access waits in the node as before. One waits in the handshake
+  and one in the collector, and a third packet is ignored and sets STATUS.OVERRUN.
+
+Memory BIST
+^^^^^^^^^^^
+
+March C- makes ten accesses to each entry, so a pass over the 1,024 entries of each table
+takes twice as long as release 1.2's. Release 1.2 gives ``mbist_done`` 5,129 edges after the
+hand-over, which is 10 x 512 and nine edges of start and drain. With the same controller
+written against the table address width, the derivative gives it 10 x 1,024 + 9 = 10,249
+edges after the hand-over, at edge E+10250 in an idle block, the 10,251st rising edge after
+``mbist_en`` rises. The class maps finish within the same pass. The drain bound (224 cycles
+after the last TLAST handshake, and two more for each ring access) does not depend on the
+pass length. The bench's time-outs and the netlist BIST check take the new length.
+
+Cycle A at 120 MHz
+^^^^^^^^^^^^^^^^^^
+
+The 1024x64 macro reads about 0.87 ns slower than the 512x64. From the kit's Liberty at the
+slow corner, A_CLK to A_DOUT, over output loads of 0.8 to 64 fF:
+
+=======================  ==================  ==================
+clock slew at A_CLK      512x64 (ns)         1024x64 (ns)
+=======================  ==================  ==================
+8 ps                     6.42 to 6.56        7.27 to 7.41
+0.19 ns (the tree's)     6.47 to 6.61        7.33 to 7.47
+=======================  ==================  ==================
+
+The figures are those of the rising output, the later edge. The difference is 0.86 to
+0.87 ns at every slew and load, 0.91 ns with the 5% late derate. At the fast corner the
+1024x64 reads in 2.64 to 2.80 ns. Release 1.2's read needs 7.571 ns as built (8.333 - 0.762 ns,
+run r24), so the derivative's needs about 8.48 ns and misses 8.333 ns by about 0.15 ns.
+
+We therefore build the capture lag of the 140 MHz grade here too (Speed grade: 140 MHz,
+Budgets and fixes). The capture flops (``entry_q``) of each lane move onto a delayed branch
+from their table's A_CLK net, built by the clock tree script by query. A lag s counts as
+0.95 s in cycle A. The RTL does not change for it, and ``entry_q`` stays loaded straight
+from the A_DOUT pins with no logic between.
+
+=====================  ==============  ===================================================
+lag s                  starting        reason
+                       bounds (ns)
+=====================  ==============  ===================================================
+slow corner            0.35 to 0.55    lower: covers the read's -0.15 ns at 0.95 s with
+                                       about 0.18 ns in hand; upper: 0.2 ns above it,
+                                       for the spread between lanes
+fast corner            0.15 to 0.30    the branch's cells give 0.42 to 0.54 of their slow
+                                       delay (release 2.0)
+=====================  ==============  ===================================================
+
+These are starting bounds. The bounds at both corners are set from the derivative's own
+placed read slack. We time A_DOUT to ``entry_q`` on the placed cluster after the tree, with
+the capture flops still on their table's clock, and take the worst slack x over the 256
+flops. The slow lower bound is the lag whose 0.95 s covers -x with at least 0.15 ns in hand,
+(0.15 - x) / 0.95 ns rounded up, and the upper bound lies 0.2 ns above it. The upper bound
+must also leave cycle B's worst path from the capture flops at least 1.0 ns
+at the slow corner, and the fast bounds follow from the cells' ratio. One delay stage of
+release 2.0 gives 0.66 to 0.72 ns (r28), above the upper bound, so the branch is built from
+smaller stages.
+
+The lag moves the same paths as in release 2.0. Every path out of the capture flops loses
+s on setup: the next address into A_ADDR, and the state, flag, hit, rule, done, BIST mismatch
+and ring read data registers. The ring read data now run over the chained read bus from
+lane 3 through lanes 2, 1 and 0 to the north end, about 1.2 mm, which makes them the longest
+of these paths. Cycle B has 1.19 ns more period than in release 2.0, which carried a lag of
+0.66 to 0.72 ns and kept over 1.0 ns. The scan links into the capture flops lose hold by the
+fast-corner lag and get hold repair at the tree stage. Paths from other flops into the
+macro do not move, and A_ADDR's setup and hold are the same in both macros.
+
+Crossing nets
+^^^^^^^^^^^^^
+
+The four table macros stand rotated in two columns as in release 1.2, lane 0 north-west,
+lane 1 north-east, lane 2 south-west and lane 3 south-east, with their pin edges facing a
+corridor between the columns. Each lane's logic sits in the corridor at its macro's pin edge,
+and the rest of the cluster (flow buffers, class map, classifier, verdict builder, ring node
+and BIST controller) takes the north end. Every net between the north end and a lane
+therefore crosses the top of lanes 0 and 1 inside the corridor (review finding V1).
+
+The corridor is 136.82 um wide: the cluster's 810 um less two rotated tables of 336.46 um,
+with the east column on the site grid at x = 473.28 um. The tables block Metal1 to Metal4
+over their outlines, and Metal5 runs east to west, so these nets run north to south on
+Metal2 and Metal4 alone.
+
+=====================================  ===============  ===============
+corridor                               release 1.2      release 3.0
+=====================================  ===============  ===============
+width                                  316.98 um        136.82 um
+tracks on Metal2 (pitch 0.48 um)       660              285
+tracks on Metal4 (pitch 0.48 um)       660              285
+usable tracks                          792              342
+=====================================  ===============  ===============
+
+The usable tracks are those that the cluster's global route adjustments leave, 35% of the
+Metal2 capacity and 85% of the Metal4 capacity.
+
+With release 1.2's lane ports at a 6-bit state, 524 nets cross, 153% of the derivative's
+usable tracks (66% of release 1.2's):
+
+=====================================  =====  ======  =====
+nets                                   each   copies  total
+=====================================  =====  ======  =====
+read data of a lane                    64     4       256
+result (state, flags, hit, rule)       22     4       88
+context of a lane                      14     4       56
+class of a lane                        4      4       16
+strobes of a lane                      3      4       12
+write data                             64     1       64
+ring access address                    10     1       10
+BIST address                           10     1       10
+controls                               12     1       12
+total                                                 524
+=====================================  =====  ======  =====
+
+The derivative's RTL cuts them in three places. Results, contexts, classes, slot strobes and
+each lane's BIST mismatch stay per lane.
+
+* Read data. One 64-bit read bus is chained through the lanes, from lane 3 through lanes 2,
+  1 and 0 to the north end. A lane drives its own captured entry onto the bus in the cycle
+  in which its access's read is done, and passes the next lane's bus on otherwise, through
+  AND-OR gates with no flops. The north end takes the bus into the node's read data as
+  before. 256 nets become 64.
+* Write data. The north end sends the entry to the lanes in 16-bit words on one shared word
+  bus, with a word index and a load strobe, before the access's table cycle. Each lane keeps
+  the words in a staging register and writes the entry to its macro whole in one macro
+  cycle, so a byte scanned at the same time sees the old or the new entry whole. Staging
+  three words and holding the fourth on the bus during the write is allowed once it is shown
+  correct. 64 nets become 19.
+* Address. One 10-bit address bus serves both the ring access and memory BIST. BIST holds
+  the macros while ring accesses wait, so the two never need it at once. 20 nets become 10.
+
+The derivative's RTL brings the crossing nets below 300, against 342 usable tracks. The
+cluster's global route congestion map checks them in the corridor, and if they do not fit
+the arrangement changes before the outline is fixed.
+
+Floorplan estimate
+^^^^^^^^^^^^^^^^^^
+
+Both levels are floorplanned anew, and the top keeps the structure of release 1.2: a strip
+along the north edge with the ingress on the west, a column on the east with the verdict
+store above the keep-out, the ring pins on the south edge, and four clusters in a row with
+30 um channels. A 2 x 2 arrangement would put the strip between the rows of clusters, a gap far
+wider than 30 um, so it is not used. The figures below are estimates from the floorplan
+scripts' own measures. The outline is fixed from the synthesized RTL at freeze.
+
+The cluster's width is the two macro columns and the corridor, about 810 um. It cannot
+widen at 1.5:1. Every 20 um of cluster width shortens the cluster by about 55 um at the
+same area, which narrows the die by about 80 um, while the row of four clusters grows by
+80 um, so the east column loses about 160 um. At 830 um the column would be about 397 um, too small
+for the verdict store (release 1.2's column is 496.64 um).
+
+The cluster floorplan script sizes the height from the width. It counts as blocked two
+macro columns from the die's south edge to 10 um above the upper tables, and the class map
+with its halo. It then adds the rows that the cells need, which it takes as the synthesized
+cell area with flops at their scan twins' area, plus the growth allowance of 13%, at 53%.
+The lower tables stand at y = 3.78 um and the upper ones at y = 808.92 um (one table and two
+halos, in whole rows), with their tops at y = 1,593.40 um.
+
+=======================================  ==================================================
+item                                     estimate
+=======================================  ==================================================
+blocked by the tables                    2 x (336.46 + 10) x (1,593.40 + 10) = 1,111,028 um2
+blocked by the class map                 (236.8 + 10) x (118.78 + 10) = 31,783 um2
+cells at the final database              about 355,000 um2 (release 1.2's 345,580 and the
+                                         wider state)
+rows at 53%                              about 670,000 um2
+height                                   (670,000 + 1,142,811) / 810 = 2,238 um, so about
+                                         2,240 um
+cluster                                  about 810 x 2,240 um (1.81 mm2)
+north end above the upper tables' halo   about 637 um (release 1.2: 302 um)
+=======================================  ==================================================
+
+At 810 x 2,240 um the core less the blocked areas is about 665,000 um2, so 355,000 um2 of
+cells is 53.3%, inside the 52 to 54% that the routed database must reach. The staging
+registers are not in the 355,000 um2. At 48 to 64 scan flops a lane (63.5 um2 each) they add
+12,000 to 16,000 um2, less any write register that the north end no longer needs, which is
+up to 2.4 points of utilization at this height. The die-area limit leaves room for a cluster
+up to about 2,400 um tall.
+
+The top floorplan script stands the clusters 15.12 um above the south edge, puts the strip
+(320 um in its settings) and the north margin of 15 um above them, rounds the height up to
+whole rows and sets the width to 1.5 times the height on the site grid. The column is what
+the row of clusters leaves, at a pitch of 840 um (a cluster and a 30 um channel on the site
+grid). The keep-out spans the column's width from the south edge, 4% of the die.
+
+=======================================  ==================================================
+item                                     estimate for a cluster of 810 x 2,240 um
+=======================================  ==================================================
+die height                               15.12 + 2,240 + 320 + 15 um in rows, 2,593.08 um
+die width                                1.5 x 2,593.08 um on the site grid, 3,889.92 um
+top                                      about 3,890 x 2,590 um (1.50:1, 10.09 mm2)
+row of four clusters                     3 x 840 + 810 = 3,330 um
+column                                   about 560 um (release 1.2: 496.64 um)
+strip above the clusters                 about 338 um (release 1.2: 336.42 um)
+keep-out                                 560 x 722 um, 404,000 um2, in the south half
+=======================================  ==================================================
+
+The die-area limits leave about 7% over the cluster's estimate (1,950,000 against
+1,814,400 um2) and 5% over the top's (10,600,000 against 10,086,874 um2).
+
+Power and IR drop
+^^^^^^^^^^^^^^^^^
+
+A 1024x64 read takes 33% more energy than a 512x64 read. The kit's typical Liberty gives
+A_CLK an internal power of 91.83 against 68.90 pJ a read (A_MEN and A_REN high). At full load
+every table is read in every cycle, so the 16 tables draw 16 x 22.93 pJ x 120 MHz = 44.0 mW
+more. Release 1.2's full load is 242.09 mW at the typical corner (r24), so the derivative's
+is about 286 mW, and about 285 to 290 mW with the wider state's cells. The SRAM share rests
+on the Liberty alone and is an estimate.
+
+=========================================  ===============================  ==================
+figure, typical corner                     release 1.2 (r24)                release 3.0,
+                                                                            estimate
+=========================================  ===============================  ==================
+full load (sign-off)                       242.09 mW                        285 to 290 mW
+one busy over full load, cells and SRAMs   26.7% (58.15 of 217.95 mW)       26.4% (69.2 of
+                                                                            262.0 mW)
+idle cells over full-load cells            5.9% (4.61 of 78.70 mW)          about 6%
+=========================================  ===============================  ==================
+
+The one-busy figure adds 11.0 mW for cluster 0's four tables and 44.0 mW for all 16 to
+r24's. Idle compares cells with cells, and the tables do not enter it. Each load state is
+measured again in its own run.
+
+The top's drop at full load grows with the current, by about 18%, and roughly with the
+square of the distance from the taps, 15% longer on the taller die. Release 1.2's top drops
+0.449% on VDD and 0.407% on VSS (r24), so the derivative's is about 0.70% and 0.63% against
+the top's 0.8% share. That takes the whole rise in current onto straps of release 1.2's
+count, while the wider clusters carry more, so it is an upper estimate. The TopMetal1 straps
+stay at least as dense as in release 1.2, and the grid is designed for the taller die. The
+cluster draws its current from its own TopMetal1 pins over a larger area, so its drop stays
+near release 1.2's 0.028% and 0.041%. At 1.25 times full load both levels together come to
+about 0.91% on VDD and 0.85% on VSS, against 2%.
+
+Size
+^^^^
+
+The cluster is estimated at about 13,500 cells after synthesis and the top at about 24,500,
+from release 1.2's 13,376 and 23,940 with the wider state, context and verdict store (a
+verdict entry holds 88 bits in place of 84). The crossing-net changes move the cluster's cell
+area, as above, and the die-area limits leave room for them.
