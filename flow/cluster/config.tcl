@@ -10,14 +10,30 @@ set macro_halo 10.0                            ;# each side, rows cut to it
 set core_margin_rows 1
 set north_end_least 200.0                      ;# class SRAM and the north-end logic
 set lane_pattern {lane[^0-9]*([0-3])}          ;# lane number in a table macro's name
+set east_orientation R270                      ;# table macros east of the spine
 set table_sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set class_sram RM_IHPSG13_1P_256x16_c2_bm_bist
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
+  set table_sram RM_IHPSG13_1P_1024x64_c2_bm_bist
+}
 
 # Cells added by the tree, scan stitching, repair and port diodes, on top of the scan
 # netlist, as a share of its area. The core is sized for the final database, not the
 # synthesized one: the first routed database grew 12.9% over the scan netlist.
 set growth_allowance 0.13
 set outline_height 1905.12                     ;# die height at RTL freeze
+
+# The 64-state derivative's tables are 1024x64 macros, 336.46 um wide when turned. At 810 um
+# the corridor between the macro columns (137 um) overflowed in global routing over lanes 0
+# and 1, where every net of lanes 2 and 3 passes, so the cluster is 830 um wide (157 um).
+# Its east tables are mirrored rather than turned, so that every table has its data pins in
+# the same order from south to north: the read bus between lanes 1 and 0, and 3 and 2, then
+# crosses the corridor straight, bit for bit, instead of running half a macro length along it.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
+  set die_width 830.0
+  set outline_height 2222.64
+  set east_orientation MXR90
+}
 
 # PINS
 # The 140 MHz grade keeps every pin where release 1.2 has it.
@@ -56,6 +72,14 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
   set spare_fanout 8
 }
 
+# The derivative's four islands: three down the corridor between the table macros and one in
+# the north end.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
+  set spare_islands {{415 300} {415 800} {415 1300} {415 1900}}
+  set spare_mix {sg13g2_inv_2 4 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_mux2_1 4 sg13g2_buf_4 4 sg13g2_sdfrbpq_1 4}
+  set spare_fanout 8
+}
+
 # CLOCK TREE
 # Leaf clusters stay within the library's fanout limit of 8, which binds clock nets too.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -65,14 +89,22 @@ set clock_cluster_diameter 60.0
 set clock_buffer_distance 160.0
 set clock_max_skew 0.15
 
-# The 140 MHz grade's capture lag of the table read, bounds at the slow corner in ns
-if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+# The capture lag of the table read, bounds at the slow corner in ns: the 140 MHz grade's,
+# and the 64-state derivative's for the 1024x64 macro's slower read at 120 MHz
+if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64}} {
   set capture_lag {0.6 0.8}
   set capture_lag_cell sg13g2_dlygate4sd1_1
   set capture_lag_root sg13g2_buf_8
   set capture_lag_driver sg13g2_buf_4
   set capture_lag_fanout 8                     ;# flops on each driver, the library's limit
   set capture_lag_stages 6
+}
+
+# One delay cell alone gives the branch 0.66 ns, so the derivative's shorter lag is built
+# from buffer stages.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
+  set capture_lag {0.40 0.70}
+  set capture_lag_cell sg13g2_buf_2
 }
 
 # REPAIR AFTER THE TREE
@@ -90,6 +122,9 @@ set port_buffer_reach 50.0                     ;# um from its port, or the port 
 # GLOBAL ROUTE
 # Capacity cuts weighted toward Metal2, where pin access crowds the detailed router.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
+  set layer_adjustments {Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_least_slack -0.1                     ;# below it the stage stops before detailed routing

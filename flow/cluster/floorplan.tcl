@@ -102,13 +102,13 @@ source $::env(FLOW_DIR)/common/tracks.tcl
 
 # MACRO PLACEMENT
 # Lanes 0 and 1 face each other across the spine in the upper half, lanes 2 and 3 in the
-# lower half. R90 turns the pin edge east, R270 west.
+# lower half. R90 turns the pin edge east, R270 and MXR90 west.
 set east_x [snap_grid [expr {floor(($die_width - $table_width) / $site_width) * $site_width}]]
 set places [dict create \
   0 [list 0.0 $upper_y R90] \
-  1 [list $east_x $upper_y R270] \
+  1 [list $east_x $upper_y $east_orientation] \
   2 [list 0.0 $lower_y R90] \
-  3 [list $east_x $lower_y R270]]
+  3 [list $east_x $lower_y $east_orientation]]
 dict for {lane inst} $lanes {
   lassign [dict get $places $lane] x y orientation
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

@@ -66,15 +66,16 @@ set timing_derate 0.05
 set block_chains 8
 
 # RESET SYNCHRONIZER
-if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64}} {
   set reset_sync_pattern {u_ring_head.u_core_reset_sync.u_sync.*}
   set reset_sync_depth 40.0                    ;# below the north edge margin
 }
 
 # SPARE CELLS
-# The 140 MHz grade has seven islands along the middle of the strip and five down the middle
-# of the column above the keep-out, with the mix of release 1.1's islands.
-if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+# The 140 MHz grade and the 64-state derivative have seven islands along the middle of the
+# strip and five down the middle of the column above the keep-out, with the mix of release
+# 1.1's islands.
+if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64}} {
   set spare_strip_islands 7
   set spare_column_islands 5
   set spare_mix {sg13g2_inv_2 4 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_mux2_1 4 sg13g2_buf_4 4 sg13g2_sdfrbpq_1 4}
@@ -91,18 +92,18 @@ set clock_pin_buffer sg13g2_buf_2              ;# in front of each cluster's clk
 set clock_pin_tolerance 0.05
 set cluster_latency_arc max_clock_tree_path    ;# of the cluster's view, at its clk pin
 
-# At the 140 MHz grade the view's max_clock_tree_path is that of the capture flops, which
-# lag the rest of the cluster's tree by 0.67 ns. The min path lies within 0.1 ns of the
-# cluster's other registers, so the pins are balanced to it.
-if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+# At the 140 MHz grade and in the derivative the view's max_clock_tree_path is that of the
+# capture flops, which lag the rest of the cluster's tree (0.67 ns and about 0.5 ns). The min
+# path lies within 0.1 ns of the cluster's other registers, so the pins are balanced to it.
+if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64}} {
   set cluster_latency_arc min_clock_tree_path
 }
 
-# REPAIR MARGINS OF THE GRADE
+# REPAIR MARGINS OF THE GRADE AND THE DERIVATIVE
 # Timing across both levels read the verdict outputs' hold 0.03 to 0.04 ns short at the fast
 # corner, against a mean arrival that takes in the clusters' registers; the flow holds them
 # 0.1 ns harder than their budget (see the top's constraints).
-if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64}} {
   set ::flow_output_hold_margin 0.1
 }
 
@@ -119,8 +120,8 @@ set hold_port_nets 0                           ;# port nets dont_touch from plac
 
 # At the 140 MHz grade repair strung sg13g2_buf_1 repeaters along the verdict return across
 # the die, each driving 90 to 140 fF at a 0.6 to 0.9 ns slew, which sign-off read 0.3 to
-# 0.5 ns slower than the flow's extraction.
-if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+# 0.5 ns slower than the flow's extraction. The derivative's wider die has longer runs still.
+if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64}} {
   set repair_dont_use {sg13g2_buf_1}
   set hold_port_nets 1
 }
@@ -134,6 +135,10 @@ set route_hold_margin 0.05                      ;# twice the largest excess of t
 set route_capacitance_margin 15                  ;# percent; sign-off extracts 12% more at the slow corner
 set eco_hold_margin 0.04                       ;# over 2,141 hold ends below 0.2 ns, this flow read at most 0.023 ns more than sign-off
 set eco_delay_cell sg13g2_dlygate4sd1_1
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
+  set limit_capacitance_scale 1.12             ;# sign-off's slow-corner extraction over this flow's
+  set limit_buffer sg13g2_buf_4
+}
 set eco_delay_setup 0.6                        ;# setup slack an end needs before it takes a delay cell
 set route_least_slack -0.3                     ;# no detailed routing from a global route worse than this
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

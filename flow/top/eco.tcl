@@ -16,6 +16,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # PLAN
 set hold_ends {}
 set limit_misses 0
+set limit_pins {}
 set plan [open $::env(ECO_PLAN)]
 while {[gets $plan line] >= 0} {
   lassign [split $line \t] kind name value setup
@@ -27,6 +28,7 @@ while {[gets $plan line] >= 0} {
     }
   } elseif {$kind eq "limit"} {
     incr limit_misses
+    lappend limit_pins $name
   }
 }
 close $plan
@@ -53,6 +55,31 @@ foreach name $hold_ends {
 if {$limit_misses > 0} {
   estimate_parasitics -global_routing
   repair_design -cap_margin $route_capacitance_margin -slew_margin $route_capacitance_margin
+}
+
+# The estimate can read a driver under its limit that the extraction put over it, and then
+# repair leaves it. Where set, such a driver gets a buffer halfway to its loads.
+if {[info exists limit_buffer]} {
+  set count 0
+  foreach name $limit_pins {
+    set driver [get_pins $name]
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [[$block findITerm $name] getAvgXY] found driver_x driver_y
+    set sum_x 0.0; set sum_y 0.0
+    foreach load $loads {
+      lassign [[$block findITerm [get_full_name $load]] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]; set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell $limit_buffer -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_limit -net_name eco_limit
+    incr count
+  }
+  puts "eco: $count drivers over a limit buffered halfway to their loads"
 }
 
 # Cells already placed stay where they are: only new and resized cells are legalized.

@@ -34,6 +34,22 @@ dict for {name slack} $ends {
 }
 
 # NETS OVER A LIMIT LESS ITS MARGIN
+# Where set, the limits are judged on the extraction scaled as sign-off scales it at the
+# slow corner: a 950 um scan link of the derivative's top met its limit here at 280 fF and
+# read 315 fF at sign-off.
+if {[info exists limit_capacitance_scale]} {
+  set input [open $::env(ECO_PLAN).spef]
+  set output [open $::env(ECO_PLAN).scaled.spef w]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $limit_capacitance_scale}] $unit"
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  read_spef $::env(ECO_PLAN).scaled.spef
+}
 set limits 0
 set report $::env(ECO_PLAN).limits
 report_check_types -max_slew -max_capacitance -violators > $report
