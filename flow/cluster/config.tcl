@@ -31,7 +31,7 @@ set outline_height 1905.12                     ;# die height at RTL freeze
 # crosses the corridor straight, bit for bit, instead of running half a macro length along it.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
   set die_width 830.0
-  set outline_height 2222.64
+  set outline_height 2241.54
   set east_orientation MXR90
 }
 
@@ -122,8 +122,10 @@ set port_buffer_reach 50.0                     ;# um from its port, or the port 
 # GLOBAL ROUTE
 # Capacity cuts weighted toward Metal2, where pin access crowds the detailed router.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The derivative's corridor routed with no violation left from a global route that was
+# 15,500 tracks over at 0.65 on Metal2, so Metal2 keeps more of its capacity there.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
-  set layer_adjustments {Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+  set layer_adjustments {Metal2 0.35 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 }
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
