@@ -43,7 +43,7 @@ load_ff = 10
 [[timing.port]]
 name = ["wake"]
 modes = ["func", "mbist"]
-output_ns = [0, 36.4]
+output_ns = [0, 35.8]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -56,38 +56,38 @@ workload = "test=workload,seed=1,period_ns=8.333"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 sources.VDD = [
-  ["TopMetal2", 400.0, 2560.2],
-  ["TopMetal2", 415.0, 2560.2],
-  ["TopMetal2", 430.0, 2560.2],
+  ["TopMetal2", 400.0, 2579.1],
+  ["TopMetal2", 415.0, 2579.1],
+  ["TopMetal2", 430.0, 2579.1],
   ["TopMetal2", 1259.7, 14.0],
   ["TopMetal2", 1274.7, 14.0],
   ["TopMetal2", 1289.7, 14.0],
-  ["TopMetal2", 2119.4, 2560.2],
-  ["TopMetal2", 2134.4, 2560.2],
-  ["TopMetal2", 2149.4, 2560.2],
+  ["TopMetal2", 2119.4, 2579.1],
+  ["TopMetal2", 2134.4, 2579.1],
+  ["TopMetal2", 2149.4, 2579.1],
   ["TopMetal2", 2979.0, 14.0],
   ["TopMetal2", 2994.0, 14.0],
   ["TopMetal2", 3009.0, 14.0],
-  ["TopMetal2", 3508.7, 2560.2],
-  ["TopMetal2", 3523.7, 2560.2],
-  ["TopMetal2", 3538.7, 2560.2],
+  ["TopMetal2", 3515.8, 2579.1],
+  ["TopMetal2", 3530.8, 2579.1],
+  ["TopMetal2", 3545.8, 2579.1],
 ]
 sources.VSS = [
   ["TopMetal2", 400.0, 14.0],
   ["TopMetal2", 415.0, 14.0],
   ["TopMetal2", 430.0, 14.0],
-  ["TopMetal2", 1259.7, 2560.2],
-  ["TopMetal2", 1274.7, 2560.2],
-  ["TopMetal2", 1289.7, 2560.2],
+  ["TopMetal2", 1259.7, 2579.1],
+  ["TopMetal2", 1274.7, 2579.1],
+  ["TopMetal2", 1289.7, 2579.1],
   ["TopMetal2", 2119.4, 14.0],
   ["TopMetal2", 2134.4, 14.0],
   ["TopMetal2", 2149.4, 14.0],
-  ["TopMetal2", 2979.0, 2560.2],
-  ["TopMetal2", 2994.0, 2560.2],
-  ["TopMetal2", 3009.0, 2560.2],
-  ["TopMetal2", 3735.0, 2560.2],
-  ["TopMetal2", 3750.0, 2560.2],
-  ["TopMetal2", 3765.0, 2560.2],
+  ["TopMetal2", 2979.0, 2579.1],
+  ["TopMetal2", 2994.0, 2579.1],
+  ["TopMetal2", 3009.0, 2579.1],
+  ["TopMetal2", 3756.2, 2579.1],
+  ["TopMetal2", 3771.2, 2579.1],
+  ["TopMetal2", 3786.2, 2579.1],
 ]
 
 # The kit's extra DRC rules run on one core and take over an hour on a die of this size;
