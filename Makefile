@@ -125,6 +125,7 @@ include flow/eco_mutants.mk
 include flow/metal_mutants.mk
 include flow/grade.mk
 include flow/s64.mk
+include flow/s64_mutants.mk
 include ci.mk
 
 FORCE:

@@ -7,6 +7,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'power'))
 from activity import kit_models  # noqa: E402
@@ -28,6 +29,30 @@ def bench_runs(bench, chosen, leave_out_counts):
             others = [word for word in words if not word.startswith('+test=')]
             runs.append(['+test=' + ','.join(kept)] + others)
     return runs
+
+
+def extra_benches(path, sources, design_sources, chosen, leave_out_counts):
+    """The [[extra_bench]] runs of a sign-off file, each bench built on the design that the file names."""
+    with open(path, 'rb') as channel:
+        signoff = tomllib.load(channel)
+    with open(signoff['design']) as channel:
+        design = json.load(channel)
+    rtl_sources = os.path.join(design_sources, 'rtl')
+    benches = []
+    for index, extra in enumerate(signoff.get('extra_bench', [])):
+        design_files = []
+        bench_files = []
+        for path in design['files'] + extra['files']:
+            if os.path.dirname(os.path.normpath(path)) == os.path.normpath(rtl_sources):
+                if os.path.basename(path) not in design_files:
+                    design_files.append(os.path.basename(path))
+            else:
+                bench_files.append(os.path.join(sources, os.path.relpath(path, design_sources)))
+        runs = bench_runs({'plusargs': extra['plusargs']}, chosen, leave_out_counts)
+        if runs:
+            benches.append({'name': f'extra{index}', 'top': extra['top'], 'design_files': design_files,
+                            'bench_files': bench_files, 'period': design['clocks'][0]['period_ns'], 'runs': runs})
+    return benches
 
 
 def mutate(sources, folder, mutant):
@@ -58,6 +83,7 @@ def main():
     parser.add_argument('--mutants', default=MUTANTS)
     parser.add_argument('--tests', default=r'^count_\w+$', help='pattern of the tests that must catch the mutants')
     parser.add_argument('--leave-out-counts', action='store_true', help='run the other tests of the same runs')
+    parser.add_argument('--extra-bench', help='sign-off file whose [[extra_bench]] runs are run too, on their own macro models')
     arguments = parser.parse_args()
 
     with open(arguments.design) as channel:
@@ -66,24 +92,35 @@ def main():
         mutants = json.load(channel)
     bench = design['bench']
     chosen = re.compile(arguments.tests)
-    runs = bench_runs(bench, chosen, arguments.leave_out_counts)
-    if not runs:
-        sys.exit(f'no run of the bench in {arguments.design} holds a test matching {arguments.tests}')
-    period = design['clocks'][0]['period_ns']
     kind = 'others' if arguments.leave_out_counts else 'chosen'
 
     # The design's files, taken from the mutated copy of rtl/ and the patched bench.
-    design_files = [os.path.basename(path) for path in design['files']]
-    bench_files = [os.path.join(arguments.sources, os.path.relpath(path, arguments.design_sources)) for path in bench['files']]
-    models = kit_models(design['files'])
-    for path in bench_files:
-        if not os.path.exists(path):
-            sys.exit(f'missing bench file {path}')
+    benches = [{'name': 'sim', 'top': bench['top'], 'models': kit_models(design['files']),
+                'design_files': [os.path.basename(path) for path in design['files']],
+                'bench_files': [os.path.join(arguments.sources, os.path.relpath(path, arguments.design_sources))
+                                for path in bench['files']],
+                'period': design['clocks'][0]['period_ns'], 'runs': bench_runs(bench, chosen, arguments.leave_out_counts)}]
 
-    print(f'eco_mutants: {len(mutants)} mutants from {os.path.basename(arguments.mutants)}, {len(runs)} runs with the tests '
+    # An extra bench brings its own models of the macros, so only the cells come from the kit.
+    if arguments.extra_bench:
+        for extra in extra_benches(arguments.extra_bench, arguments.sources, arguments.design_sources, chosen,
+                                   arguments.leave_out_counts):
+            extra['models'] = kit_models([])
+            benches.append(extra)
+    benches = [entry for entry in benches if entry['runs']]
+    if not benches:
+        sys.exit(f'no run of the bench in {arguments.design} holds a test matching {arguments.tests}')
+    for entry in benches:
+        for path in entry['bench_files']:
+            if not os.path.exists(path):
+                sys.exit(f'missing bench file {path}')
+
+    print(f'eco_mutants: {len(mutants)} mutants from {os.path.basename(arguments.mutants)}, '
+          f'{sum(len(entry["runs"]) for entry in benches)} runs with the tests '
           f'{"matching" if not arguments.leave_out_counts else "other than"} {arguments.tests}:')
-    for run in runs:
-        print(f'  {" ".join(run)}')
+    for entry in benches:
+        for run in entry['runs']:
+            print(f'  {"" if entry["name"] == "sim" else arguments.extra_bench + ": "}{" ".join(run)}')
 
     caught = 0
     survivors = []
@@ -93,28 +130,32 @@ def main():
         folder = os.path.join(arguments.work, name)
         os.makedirs(folder, exist_ok=True)
         rtl = mutate(arguments.sources, folder, mutant)
-        files = os.path.join(folder, 'files.f')
-        with open(files, 'w') as out:
-            for path in models + [os.path.join(rtl, base) for base in design_files] + bench_files:
-                out.write(os.path.abspath(path) + '\n')
 
         # RUNS
         failed = []
-        for run in runs:
-            plusargs = run + [f'+period_ns={period}']
-            label = run[0][len('+test='):].replace(',', '_')
-            logs = os.path.join(folder, kind)
-            os.makedirs(logs, exist_ok=True)
-            log = os.path.join(logs, label + '.log')
-            with open(log, 'w') as out:
-                status = subprocess.run([arguments.sim, os.path.join(folder, 'sim'), files, bench['top']] + plusargs,
-                                        stdout=out, stderr=subprocess.STDOUT).returncode
-            with open(log) as channel:
-                text = channel.read()
-            passed = status == 0 and re.search(r'^BENCH PASS$', text, re.M) and not re.search(r'^BENCH FAIL', text, re.M)
-            if not passed:
-                first = re.search(r'^(ERROR .*)$', text, re.M)
-                failed.append((label, first.group(1) if first else f'no BENCH PASS (status {status}), see {log}'))
+        for entry in benches:
+            files = os.path.join(folder, 'files.f' if entry['name'] == 'sim' else entry['name'] + '.f')
+            with open(files, 'w') as out:
+                for path in entry['models'] + [os.path.join(rtl, base) for base in entry['design_files']] + entry['bench_files']:
+                    out.write(os.path.abspath(path) + '\n')
+            for run in entry['runs']:
+                plusargs = run + [f'+period_ns={entry["period"]}']
+                label = run[0][len('+test='):].replace(',', '_')
+                if entry['name'] != 'sim':
+                    seed = [word[len('+seed='):] for word in run if word.startswith('+seed=')]
+                    label = f'{entry["name"]}_{label}' + (f'_seed{seed[0]}' if seed else '')
+                logs = os.path.join(folder, kind)
+                os.makedirs(logs, exist_ok=True)
+                log = os.path.join(logs, label + '.log')
+                with open(log, 'w') as out:
+                    status = subprocess.run([arguments.sim, os.path.join(folder, entry['name']), files, entry['top']] + plusargs,
+                                            stdout=out, stderr=subprocess.STDOUT).returncode
+                with open(log) as channel:
+                    text = channel.read()
+                passed = status == 0 and re.search(r'^BENCH PASS$', text, re.M) and not re.search(r'^BENCH FAIL', text, re.M)
+                if not passed:
+                    first = re.search(r'^(ERROR .*)$', text, re.M)
+                    failed.append((label, first.group(1) if first else f'no BENCH PASS (status {status}), see {log}'))
 
         # VERDICT
         if mutant is None:
@@ -122,8 +163,9 @@ def main():
             print(f'{name}: {"every run passed" if not failed else "FAILED"}')
             for label, line in failed:
                 print(f'  {label}: {line[:240]}')
-            if failed and os.path.exists(os.path.join(folder, 'sim', 'build.log')):
-                print(f'  build log: {os.path.join(folder, "sim", "build.log")}')
+            for entry in benches:
+                if failed and os.path.exists(os.path.join(folder, entry['name'], 'build.log')):
+                    print(f'  build log: {os.path.join(folder, entry["name"], "build.log")}')
             continue
         if failed:
             caught += 1

@@ -1,0 +1,30 @@
+# RELEASE 3.0 MUTANTS
+# Each mutant is one edit of the derivative's changed logic in a copy of its RTL. The
+# derivative's own tests must fail on every one and pass on the unmutated copy. mbist_fault
+# runs on the faulty-macro bench of the cluster's sign-off file, the others on the top bench.
+S64_MUTANTS := $(BUILD)/s64_mutants
+S64_MUTANTS_SIM ?= tools/activity.sh
+S64_MUTANTS_THREADS ?= $(THREADS)
+S64_MUTANTS_TESTS := ^(states_64|table_address|table_packets|tear_free|mbist_fault)$$
+S64_MUTANTS_COMMAND = ACTIVITY_THREADS=$(S64_MUTANTS_THREADS) $(PYTHON) scripts/eco_mutants/eco_mutants.py \
+  --sim $(S64_MUTANTS_SIM) --design designs/rxe_top_s64.json --design-sources $(S64_SRC) --sources $(S64_SRC) \
+  --extra-bench signoff/rxe_cluster_s64.toml --work $(S64_MUTANTS) --mutants scripts/eco_mutants/s64_mutants.json \
+  --tests '$(S64_MUTANTS_TESTS)'
+
+.PHONY: s64-mutants s64-mutants-bad
+
+ifneq ($(RELEASE),3.0)
+s64-mutants: $(S64_SRC)/applied
+	$(S64_MUTANTS_COMMAND)
+
+# The same runs with the derivative's tests left out must leave mutants alive, which the
+# check must report as a failure.
+s64-mutants-bad: $(S64_SRC)/applied
+	@mkdir -p $(S64_MUTANTS)
+	@if $(S64_MUTANTS_COMMAND) --leave-out-counts > $(S64_MUTANTS)/bad.log 2>&1; then \
+	  cat $(S64_MUTANTS)/bad.log; echo "every mutant was caught with the derivative's tests left out"; exit 1; fi
+	@cat $(S64_MUTANTS)/bad.log
+	@grep -q '^eco_mutants: [0-9]* of [0-9]* caught, [0-9]* survived' $(S64_MUTANTS)/bad.log \
+	  || { echo "the check failed without reporting a survivor"; exit 1; }
+	@echo "the check refused the runs without the derivative's tests, as it must"
+endif
