@@ -30,24 +30,28 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF OF EVERY LEVEL
-# make signoff signs off release 2.0, the 140 MHz grade: both levels from the RTL to GDS in
-# their own build folder, the sign-off command at each level (cluster first, since the top's
-# levels check reads the cluster's run), then the project's own checks on the final netlists
-# and databases, each with its bad input, and the hand-off views with their check. Every step
-# runs; the target fails if any failed. signoff-1.2, signoff-1.1 and signoff-1.0 do the same
-# for the 120 MHz releases. The grade's BIST check takes release 1.1's final netlist, which
-# keeps DISPATCH_ENABLE through a pass, as its bad input.
+# make signoff signs off release 3.0, the 64-state derivative: both levels from the RTL to GDS
+# in their own build folder, the sign-off command at each level (cluster first, since the
+# top's levels check reads the cluster's run), then the project's own checks on the final
+# netlists and databases, each with its bad input, and the hand-off views with their check.
+# Every step runs; the target fails if any failed. signoff-2.0 does the same for the 140 MHz
+# grade, and signoff-1.2, signoff-1.1 and signoff-1.0 for the 120 MHz releases. The grade's
+# BIST check takes release 1.1's final netlist, which keeps DISPATCH_ENABLE through a pass,
+# as its bad input.
 SIGNOFF_JOBS ?= $(THREADS)
 FINAL_NETLISTS = CLUSTER_NETLIST=$(CLUSTER)/7_route.v TOP_NETLIST=$(RELEASE_TOP).v
 SIGNOFF_CLUSTER_CONFIG := signoff/rxe_cluster$(GRADE_SUFFIX).toml
 SIGNOFF_TOP_CONFIG := signoff/rxe_top$(GRADE_SUFFIX).toml
-SIGNOFF_CHAINS := $(if $(filter 1.2 2.0,$(RELEASE)),check-scan-chains check-scan-chains-bad)
-SIGNOFF_LAG := $(if $(filter 2.0,$(RELEASE)),capture-lag capture-lag-bad)
+SIGNOFF_CHAINS := $(if $(filter 1.2 2.0 3.0,$(RELEASE)),check-scan-chains check-scan-chains-bad)
+SIGNOFF_LAG := $(if $(filter 2.0 3.0,$(RELEASE)),capture-lag capture-lag-bad)
 
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 signoff-grade signoff-cluster signoff-top signoff-eco \
-  signoff-metal signoff-scripts
-ifneq ($(RELEASE),2.0)
-signoff: eco $(METAL_SRC)/applied
+.PHONY: signoff signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0 signoff-grade signoff-cluster signoff-top \
+  signoff-eco signoff-metal signoff-scripts
+ifeq ($(filter 2.0 3.0,$(RELEASE)),)
+signoff: $(S64_SRC)/applied
+	+$(s64_make) signoff-grade
+
+signoff-2.0: eco $(METAL_SRC)/applied
 	+$(grade_make) DISPATCH_BAD_NETLIST=$(ECO_FINAL).v signoff-grade
 
 signoff-1.2: gds-cluster gds-top eco metal

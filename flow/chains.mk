@@ -40,6 +40,8 @@ check-scan-chains: scan-chains
 # In release 1.2 the top's dropped inversion is the one after DISPATCH_ENABLE bit 2, and
 # otherwise the first of its chain. A netlist with a scan link tied low gets no description.
 CHAINS_BAD_CLUSTER_INVERSION ?= 0
+# Release 3.0's cluster chains have no inversion, so one that the netlist lacks is described.
+CHAINS_BAD_CLUSTER_EDIT ?= $(if $(filter 3.0,$(RELEASE)),add-inversion,drop-inversion)
 CHAINS_BAD_CLUSTER_FLOP ?= 1
 CHAINS_BAD_TOP_INVERSION ?= 1
 CHAINS_BAD_TOP_AFTER ?= $(if $(filter 1.2,$(RELEASE)),u_ring_head.dispatch_enable_q[2])
@@ -53,7 +55,7 @@ define chains_refused
 endef
 
 check-scan-chains-bad: check-scan-chains tests/cases/chains_edit.py tests/cases/scan_break.tcl
-	$(call chains_refused,rxe_cluster,inversion,drop-inversion $(CHAINS_BAD_CLUSTER_INVERSION),^FAIL: chain $(CHAINS_BAD_CLUSTER_INVERSION): [a-z]* at scan_out described)
+	$(call chains_refused,rxe_cluster,inversion,$(CHAINS_BAD_CLUSTER_EDIT) $(CHAINS_BAD_CLUSTER_INVERSION),^FAIL: chain $(CHAINS_BAD_CLUSTER_INVERSION): [a-z]* at scan_out described)
 	$(call chains_refused,rxe_cluster,flop,drop-flop $(CHAINS_BAD_CLUSTER_FLOP),^FAIL: chain $(CHAINS_BAD_CLUSTER_FLOP): [0-9]* flops described)
 	$(call chains_refused,rxe_top,inversion,drop-inversion $(CHAINS_BAD_TOP_INVERSION) '$(CHAINS_BAD_TOP_AFTER)',^FAIL: chain $(CHAINS_BAD_TOP_INVERSION): [a-z]* at scan_out described)
 	$(call chains_refused,rxe_top,flop,drop-flop $(CHAINS_BAD_TOP_FLOP),^FAIL: chain $(CHAINS_BAD_TOP_FLOP): [0-9]* flops described)

@@ -32,6 +32,15 @@ TOP_RESET_CUT ?= u_reorder.tail_q\[0\]*
 MBIST_DISPATCH_CLEAR ?= $(if $(filter 1.0 1.1,$(RELEASE)),0,1)
 DISPATCH_BAD_NETLIST ?= $(ECO_FINAL).v
 
+# Release 3.0's cluster does not link with release 1.1's top. Its bad input is a copy of its
+# own top netlist in which the register's data logic reads the BIST pass tied low.
+ifeq ($(RELEASE),3.0)
+DISPATCH_KEPT_NETLIST := $(NETSIM_BUILD)/cases/top_dispatch_kept/rxe_top.v
+dispatch_bad_netlist := $(DISPATCH_KEPT_NETLIST)
+else
+dispatch_bad_netlist = $(DISPATCH_BAD_NETLIST)
+endif
+
 comma := ,
 scan_shift = $(TCLSH) scripts/scan_shift/scan_shift.tcl --sim $(NETSIM)
 four_state = $(TCLSH) scripts/four_state/four_state.tcl --sim $(NETSIM)
@@ -146,7 +155,9 @@ check-mbist-top-bad:
 
 # Both passes must be seen to keep the written value.
 check-mbist-top-dispatch-bad:
+	$(if $(DISPATCH_KEPT_NETLIST),$(TCLSH) tests/cases/dispatch_kept.tcl $(TOP_NETLIST) $(DISPATCH_KEPT_NETLIST) \
+	  'u_ring_head.dispatch_enable_q*' 'u_bist_sequencer.pass_q*')
 	$(call refused,$(mbist_netlist) --work $(NETSIM_BUILD)/cases/top_dispatch_kept/run --top rxe_top \
-	  --netlists $(DISPATCH_BAD_NETLIST) --netlists $(TOP_CLUSTER_NETLIST) --dispatch_clear 1,DISPATCH_ENABLE 0x5 after the ended pass$(comma) 0x0 expected,$(NETSIM_BUILD)/cases/top_dispatch_kept.log)
+	  --netlists $(dispatch_bad_netlist) --netlists $(TOP_CLUSTER_NETLIST) --dispatch_clear 1,DISPATCH_ENABLE 0x5 after the ended pass$(comma) 0x0 expected,$(NETSIM_BUILD)/cases/top_dispatch_kept.log)
 	@grep -q 'DISPATCH_ENABLE 0xa after the stopped pass, 0x0 expected' $(NETSIM_BUILD)/cases/top_dispatch_kept.log \
 	  || { echo "the stopped pass was not refused"; exit 1; }

@@ -129,10 +129,15 @@ clock-skew-bad: timing-parasitics
 	$(call refused,$(call timing_env,slow) TOP_NETLIST=$(FLAT_BAD)/rxe_top_delayed.v $(TARGET_PNR) scripts/targets/port_clock.tcl,^target: port register skew across the hierarchy .*: FAIL$$,$(FLAT_BAD)/port_clock.log)
 
 # CAPTURE LAG
-# At the 140 MHz grade every lane's capture flops lag their table's A_CLK within the
-# specification's bounds at both corners. A copy whose capture flops hang on the table's
-# clock net again must miss them.
+# At the 140 MHz grade and in release 3.0 every lane's capture flops lag their table's
+# A_CLK within the specification's bounds at both corners. A copy whose capture flops hang
+# on the table's clock net again must miss them. Release 3.0's fast bounds are the
+# specification's starting bounds until they are set from its own build.
+ifeq ($(RELEASE),3.0)
+LAG_BOUNDS := slow {0.40 0.70} fast {0.15 0.30}
+else
 LAG_BOUNDS := slow {0.60 0.80} fast {0.25 0.45}
+endif
 lag_session = FLOW_DIR=flow CHECK_ODB=$(1) CHECK_SPEF=$(TIMING)/rxe_cluster_$(2).spef \
   CHECK_SDC=$(CLUSTER_CONSTRAINTS)/func.sdc CORNER=$(2) LAG_BOUNDS='$(LAG_BOUNDS)' \
   $(TARGET_PNR) scripts/targets/capture_lag.tcl

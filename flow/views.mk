@@ -31,7 +31,7 @@ view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
 # From release 1.2 on, each level's scan chain description (flow/chains.mk) joins its views.
-VIEW_CHAINS := $(if $(filter 1.2 2.0,$(RELEASE)),$(VIEW_CLUSTER)/rxe_cluster.chains $(VIEW_TOP)/rxe_top.chains)
+VIEW_CHAINS := $(if $(filter 1.2 2.0 3.0,$(RELEASE)),$(VIEW_CLUSTER)/rxe_cluster.chains $(VIEW_TOP)/rxe_top.chains)
 
 .PHONY: views check-views check-views-bad pin-table
 views: $(VIEW_FILES) $(VIEW_CHAINS)
@@ -141,6 +141,11 @@ VIEW_PESSIMISM := 0.25
 # would leave out, so there only optimism is judged.
 VIEW_CROSSINGS := wake:func,mbist
 
+# Release 3.0's pins come from its own layout, so its abstracts are held to the pin tables
+# of the integration notes by each port's edge, direction and pin size and by the supply
+# taps' edges, without positions, layers or bus widths.
+VIEW_PIN_CHECK := $(if $(filter 3.0,$(RELEASE)),--check-ports,--check)
+
 view_scenes := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_REFERENCE_FILES := $(foreach scene,$(view_scenes),$(VIEW_REFERENCE)/flat_$(scene).tsv $(VIEW_REFERENCE)/cluster_$(scene).tsv)
 VIEW_REFERENCE_INPUTS := $(VIEW_TOP)/rxe_top_physical.v $(VIEW_CLUSTER)/rxe_cluster_physical.v \
@@ -148,7 +153,7 @@ VIEW_REFERENCE_INPUTS := $(VIEW_TOP)/rxe_top_physical.v $(VIEW_CLUSTER)/rxe_clus
   $(foreach mode,$(VIEW_MODES),$(VIEW_CLUSTER)/rxe_cluster_$(mode).sdc) scripts/views/timing.tcl
 view_check = PNR="$(VIEW_PNR)" PYTHON=$(PYTHON) FLOW_DIR=flow VIEW_MODES="$(VIEW_MODES)" VIEW_CORNERS="$(VIEW_CORNERS)" \
   VIEW_OPTIMISM=$(VIEW_OPTIMISM) VIEW_PESSIMISM=$(VIEW_PESSIMISM) VIEW_CROSSINGS="$(VIEW_CROSSINGS)" \
-  CLUSTER_DEF=$(VIEW_CLUSTER_FINAL).def TOP_DEF=$(VIEW_TOP_FINAL).def bash scripts/views/check.sh
+  PIN_TABLE_CHECK=$(VIEW_PIN_CHECK) CLUSTER_DEF=$(VIEW_CLUSTER_FINAL).def TOP_DEF=$(VIEW_TOP_FINAL).def bash scripts/views/check.sh
 
 # Reference: both netlists flat, and the cluster alone between its registers, each in a
 # session of one mode and one corner. Flat timing reads the top's own constraints, which
@@ -184,7 +189,7 @@ VIEW_BAD_PIN := m_axis_tvalid
 
 define view_copy
 	rm -rf $(VIEW_BAD)/$(1); mkdir -p $(VIEW_BAD)/$(1)/rxe_cluster $(VIEW_BAD)/$(1)/rxe_top
-	for file in $(VIEW_FILES); do ln -s $(CURDIR)/$$file $(VIEW_BAD)/$(1)/$${file#$(VIEWS)/}; done
+	for file in $(abspath $(VIEW_FILES)); do ln -s $$file $(VIEW_BAD)/$(1)/$${file#$(abspath $(VIEWS))/}; done
 endef
 
 define view_refused

@@ -11,9 +11,9 @@ set controls [expr {$top eq "rxe_top"
   : {cred_valid vrd_valid busy wake ring_out_valid mbist_done mbist_fail}}]
 
 # RUN
-set defines [expr {$top eq "rxe_top" ? {FUNCTIONAL RXE_TOP} : {FUNCTIONAL}}]
 set bench [file join $here four_state_tb.sv]
 if {[catch {
+  set defines [level_defines $top $netlists]
   set files [concat [list +incdir+[file join $here .. netsim] $bench] $netlists [kit_models $netlists {}]]
   lassign [run_bench [dict get $options sim] [dict get $options work] four_state_tb $files $defines \
     [list +run_cycles=[dict get $options run_cycles] +seed=[dict get $options seed] \

@@ -44,10 +44,13 @@ def main():
     limit = arguments.limit
     failed = []
     for name in arguments.run:
-        runs = [entry.split() for entry in bench['plusargs'] if f'+test={name}' in entry.split()]
+        # A run that names more tests than this one runs it alone, with the same seed.
+        runs = [entry.split() for entry in bench['plusargs']
+                if any(word.startswith('+test=') and name in word[6:].split(',') for word in entry.split())]
         if len(runs) != 1:
             sys.exit(f'{name}: no single testbench run with +test={name}')
-        plusargs = runs[0] + [f'+period_ns={period}', f'+latency_probe={arguments.probe}']
+        plusargs = [f'+test={name}' if word.startswith('+test=') else word for word in runs[0]]
+        plusargs += [f'+period_ns={period}', f'+latency_probe={arguments.probe}']
         if limit is not None:
             plusargs.append(f'+latency_limit={limit}')
 

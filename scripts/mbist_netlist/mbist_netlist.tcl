@@ -33,13 +33,13 @@ if {$top eq "rxe_top"} {
 }
 
 # RUN
-set defines [expr {$top eq "rxe_top" ? {FUNCTIONAL RXE_TOP} : {FUNCTIONAL}}]
 set bench [file join $here mbist_tb.sv]
 set plusargs [list +limit=[dict get $options limit] +seed=[dict get $options seed]]
 if {$dispatch_clear} {
   lappend plusargs +dispatch
 }
 if {[catch {
+  set defines [level_defines $top $netlists]
   set files [concat [list +incdir+[file join $here .. netsim] $bench] $netlists $models [kit_models $netlists $models]]
   lassign [run_bench [dict get $options sim] [dict get $options work] mbist_tb $files $defines $plusargs] status log
 } message]} {

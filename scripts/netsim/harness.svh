@@ -1,5 +1,9 @@
 // Design under test, its ports and ring tasks for the netlist benches.
 
+`ifndef CONTEXT_BITS
+`define CONTEXT_BITS 52
+`endif
+
   // CLOCKS
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -40,17 +44,17 @@
   logic [31:0] s0_axis_tdata;
   logic [3:0] s0_axis_tkeep;
   logic s0_axis_tlast;
-  logic [51:0] s0_axis_tuser;
+  logic [`CONTEXT_BITS-1:0] s0_axis_tuser;
   logic s1_axis_tvalid;
   logic s1_axis_tready;
   logic [31:0] s1_axis_tdata;
   logic [3:0] s1_axis_tkeep;
   logic s1_axis_tlast;
-  logic [51:0] s1_axis_tuser;
+  logic [`CONTEXT_BITS-1:0] s1_axis_tuser;
   logic m_axis_tvalid;
   logic m_axis_tready;
   logic [31:0] m_axis_tdata;
-  logic [51:0] m_axis_tuser;
+  logic [`CONTEXT_BITS-1:0] m_axis_tuser;
   logic m_axis_tlast;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
@@ -93,7 +97,7 @@
   logic disp_last;
   logic [1:0] disp_bytes;
   logic [31:0] disp_data;
-  logic [51:0] disp_context;
+  logic [`CONTEXT_BITS-1:0] disp_context;
   logic [4:0] disp_tag;
   logic cred_valid;
   logic cred_flow;
@@ -101,7 +105,7 @@
   logic vrd_flow;
   logic [4:0] vrd_tag;
   logic [31:0] vrd_data;
-  logic [51:0] vrd_context;
+  logic [`CONTEXT_BITS-1:0] vrd_context;
   logic busy;
   logic wake;
   logic [CHAINS-1:0] scan_in;

@@ -56,6 +56,31 @@ proc kit_models {sources own_models} {
   return $files
 }
 
+# Bench defines of a level. The context width is read from the level's ports in its
+# netlist, since it differs between releases.
+proc level_defines {top netlists} {
+  set port [expr {$top eq "rxe_top" ? "s0_axis_tuser" : "disp_context"}]
+  set width {}
+  foreach netlist $netlists {
+    set channel [open $netlist]
+    set text [read $channel]
+    close $channel
+    set start [string first "module $top" $text]
+    if {$start >= 0 && [regexp -start $start [format {input\s*\[(\d+):0\]\s*%s\s*;} $port] $text -> high]} {
+      set width [expr {$high + 1}]
+      break
+    }
+  }
+  if {$width eq {}} {
+    error "no port $port of $top in $netlists"
+  }
+  set defines [list FUNCTIONAL CONTEXT_BITS=$width]
+  if {$top eq "rxe_top"} {
+    lappend defines RXE_TOP
+  }
+  return $defines
+}
+
 # Writes the file list, where +incdir+ entries name include folders, and runs the bench. Returns the exit status and the log's text.
 proc run_bench {hook work bench files defines plusargs} {
   file mkdir $work

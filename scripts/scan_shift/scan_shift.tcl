@@ -72,9 +72,9 @@ if {$failures ne {}} {
 }
 set search [expr {$longest + 64}]
 set bits [expr {2 * $search + 64}]
-set defines [expr {$top eq "rxe_top" ? {FUNCTIONAL RXE_TOP} : {FUNCTIONAL}}]
 set bench [file join $here scan_shift_tb.sv]
 if {[catch {
+  set defines [level_defines $top $netlists]
   set files [concat [list +incdir+[file join $here .. netsim] $bench] $netlists [kit_models $netlists {}]]
   lassign [run_bench [dict get $options sim] [dict get $options work] scan_shift_tb $files $defines \
     [list +bits=$bits +longest=$search +seed=[dict get $options seed]]] status log

@@ -23,7 +23,7 @@ for level in rxe_cluster rxe_top; do
 done
 
 $PYTHON scripts/views/pin_table.py --lef "$views/rxe_top/rxe_top.lef" "$views/rxe_cluster/rxe_cluster.lef" \
-  --doc doc/integration.rst --check || status=1
+  --doc doc/integration.rst ${PIN_TABLE_CHECK:---check} || status=1
 
 # TIMING WITH THE CLUSTER'S VIEWS
 for mode in $VIEW_MODES; do

@@ -123,17 +123,91 @@ def table(header, rows):
     return "\n".join(lines) + "\n"
 
 
+# Tables of the document, as rows of cells under each caption
+def document_tables(block):
+    tables = {}
+    caption = None
+    lines = block.splitlines()
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if line.startswith("``"):
+            caption = line
+        elif re.fullmatch(r"=+( +=+)*", line) and caption:
+            spans = [match.span() for match in re.finditer(r"=+", line)]
+            rules = [position for position in range(index, len(lines)) if lines[position] == line][:3]
+            if len(rules) < 3:
+                sys.exit(f"{args.doc}: table under {caption} not closed")
+            rows = []
+            for row in lines[rules[1] + 1:rules[2]]:
+                cells = [row[start:spans[number + 1][0]] if number + 1 < len(spans) else row[start:]
+                         for number, (start, _) in enumerate(spans)]
+                rows.append(tuple(cell.strip() for cell in cells))
+            tables[caption] = rows
+            caption = None
+            index = rules[2]
+        index += 1
+    return tables
+
+
+# Edge, direction and pin size of every port, and the edges of the supply taps
+def port_summary(signal_rows, supply_rows):
+    ports = {}
+    for edge, label, direction, _, _, size in signal_rows:
+        ports.setdefault(re.sub(r"\[.*\]$", "", label), set()).add((edge, direction, size))
+    taps = {}
+    for net, layer, _, _, centres in supply_rows:
+        edges = [item.split()[1] for item in centres.split(", ") if len(item.split()) > 1]
+        taps[(net, layer)] = edges
+    return ports, taps
+
+
+def check_ports(document_block, levels):
+    tables = document_tables(document_block)
+    passed = True
+    for macro, size, pins in levels:
+        signal = next((rows for caption, rows in tables.items()
+                       if caption.startswith(f"``{macro}``, ") and caption.endswith("signal pins")), None)
+        supply = tables.get(f"``{macro}`` supply pins, with the edge that each tap lies on")
+        if signal is None or supply is None:
+            print(f"views: {macro} has no pin tables in {args.doc}: FAIL")
+            passed = False
+            continue
+        wanted_ports, wanted_taps = port_summary(signal, supply)
+        found_ports, found_taps = port_summary(bus_rows(macro, size, pins), supply_rows(pins, size))
+        moved = sorted(name for name in set(wanted_ports) | set(found_ports)
+                       if wanted_ports.get(name) != found_ports.get(name))
+        for name in moved[:8]:
+            print(f"views:   {macro} {name}: tables {sorted(wanted_ports.get(name, []))}, "
+                  f"abstract {sorted(found_ports.get(name, []))}")
+        ok = not moved
+        print(f"views: {macro} ports against the tables of {args.doc} by edge, direction and pin size, "
+              f"{len(found_ports)} ports, {len(moved)} differ: {'PASS' if ok else 'FAIL'}")
+        differ = sorted(key for key in set(wanted_taps) | set(found_taps) if wanted_taps.get(key) != found_taps.get(key))
+        for key in differ:
+            print(f"views:   {macro} {' '.join(key)} taps: tables {wanted_taps.get(key)}, abstract {found_taps.get(key)}")
+        taps_ok = not differ
+        print(f"views: {macro} supply taps on the outline against the tables, "
+              f"{sum(len(edges) for edges in found_taps.values())} taps, {len(differ)} rails differ: "
+              f"{'PASS' if taps_ok else 'FAIL'}")
+        passed = passed and ok and taps_ok
+    return passed
+
+
 parser = argparse.ArgumentParser(description="Write the pin tables of integration notes from the LEF views.")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--doc", required=True)
 parser.add_argument("--check", action="store_true", help="compare the tables with the document's and write nothing")
+parser.add_argument("--check-ports", action="store_true",
+                    help="compare each port's edge, direction and pin size and the supply taps' edges with the "
+                         "document's tables, without positions, layers or bus widths, and write nothing")
 args = parser.parse_args()
 
 text = "The tables between here and the section's end are generated from the abstracts by\n" \
        "``scripts/views/pin_table.py`` (``make pin-table``), and are not edited by hand.\n" \
        "Positions are the pin centres in um from the block's lower left corner, along the edge.\n"
-for path in args.lef:
-    macro, size, pins = read_lef(path)
+levels = [read_lef(path) for path in args.lef]
+for macro, size, pins in levels:
     text += f"\n``{macro}``, {size[0]:,.2f} x {size[1]:,.2f} um, signal pins\n\n"
     text += table(("edge", "pins", "dir", "layer", "position (um)", "size (um)"), bus_rows(macro, size, pins))
     text += f"\n``{macro}`` supply pins, with the edge that each tap lies on\n\n"
@@ -144,6 +218,8 @@ if document.count(BEGIN) != 1 or document.count(END) != 1:
     sys.exit(f"{args.doc}: the markers '{BEGIN.strip()}' and '{END.strip()}' must stand once each")
 head, rest = document.split(BEGIN)
 old, tail = rest.split(END)
+if args.check_ports:
+    sys.exit(0 if check_ports(old, levels) else 1)
 if args.check:
     current = old == "\n" + text + "\n"
     print(f"views: pin tables of {args.doc} against the abstracts, {'the same' if current else 'out of date'}: "
