@@ -700,12 +700,12 @@ cluster copy carries its own four islands, 16 in the block with the top's 12.
 ---------------------------------
 
 Release 3.0 is the same block with 64 DFA states in each rule group, and so 1,024 entries in
-each transition table, at 120 MHz. It is a hard block of its own. Its outline is estimated
-at about 3,890 x 2,590 um, with clusters of about 810 x 2,240 um, and is fixed when its RTL
-is frozen. Its pin positions, supply tap positions and scan chain lengths come from its own
-layout. The ports keep their names, edges and functions, and the port budgets, clocks, modes,
-resets and the five supply taps a rail on the north and south edges are those of release
-1.2.
+each transition table, at 120 MHz. It is a hard block of its own, 3,889.92 x 2,593.08 um,
+with four clusters of 830 x 2,241.54 um in a row at a pitch of 859.68 um (channels of
+29.68 um) and a column of 480.88 um east of them. Its pin positions, supply tap positions and
+scan chain lengths come from its own layout. The ports keep their names, edges and
+functions, and the port budgets, clocks, modes, resets and the five supply taps a rail on the
+north and south edges are those of release 1.2.
 
 For the flow parser and the forwarding block the only change is the context. TUSER is 56
 bits on ``s0_axis``, ``s1_axis`` and ``m_axis``, 14 bits a group: the state in bits
@@ -753,9 +753,151 @@ most 224 cycles after the last segment's TLAST beat, and two more for each ring 
 class map access meanwhile) a pass ends within about 87.3 us of ``mbist_en`` when no
 segment is held open and no access is made. A time-out chosen for release 1.2 fails every
 pass of release 3.0, so firmware or a tester that waits for ``mbist_done`` or for
-MBIST_DONE in STATUS must allow at least 10,475 core cycles, plus the time of any open
-segment and a few ring cycles for STATUS. The exact edges are in the interface note
-(Rothesay-RXE interface, Release 3.0: 64-state rule groups).
+MBIST_DONE in STATUS must allow at least 10,485 core cycles, plus the time of any open
+segment and a few ring cycles for STATUS. The 10,485 cycles include up to 10 for a ring
+table access that a cluster is still performing when the pass is handed over. The exact
+edges are in the interface note (Rothesay-RXE interface, Release 3.0: 64-state rule groups).
+
+Full load is estimated at 285 to 290 mW at the typical corner, against 242.1 mW for release
+1.2, because every 1024x64 read takes about a third more energy (Rothesay-RXE specification,
+Derivative: 64-state rule groups (release 3.0), Power and IR drop). The block's static drop at
+1.25 times full load is estimated at 0.91% on VDD and 0.85% on VSS, top and cluster
+together, which leaves the chip's grid less than for release 1.2 (Supply):
+
+==========  ======================  ===========================
+rail        block at 1.25 x         left to the chip's grid at
+            (estimate)              1.25 x
+==========  ======================  ===========================
+VDD         10.9 mV (0.91%)         13.1 mV (1.09%)
+VSS         10.2 mV (0.85%)         13.8 mV (1.15%)
+==========  ======================  ===========================
+
+These figures are estimates from the Liberty and from release 1.2's drop analysis scaled to
+the new current and die, and sign-off's analysis of the derivative replaces them.
+
+The cluster's view carries the capture flops in its ``max_clock_tree_path``, which lag the
+rest of the cluster's tree by about 0.5 ns on purpose, as at the 140 MHz grade. A level above
+that balances a cluster's clock must take the ``min_clock_tree_path``.
+
+Both levels carry spare islands with the mix of release 1.1's. The cluster has four at
+x = 415 um, three in the corridor between its table columns (y = 300, 800 and 1,300 um) and
+one in the north end (y = 1,900 um). The top has twelve, seven along the strip and five down
+the column above the keep-out.
+
+Pins of the derivative
+^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative's pins stand on the same edges as release 1.2's, at positions of its own
+outline.
+
+.. pin tables s64 begin
+
+The tables between here and the section's end are generated from the abstracts by
+``scripts/views/pin_table.py`` (``make pin-table``), and are not edited by hand.
+Positions are the pin centres in um from the block's lower left corner, along the edge.
+
+``rxe_top``, 3,889.92 x 2,593.08 um, signal pins
+
+=====  =======================================  ======  ======  ====================  ===========
+edge   pins                                     dir     layer   position (um)         size (um)
+=====  =======================================  ======  ======  ====================  ===========
+north  scan_in[6, 2, 0]                         input   Metal4  1,795.20 to 2,094.24  0.20 x 0.72
+north  scan_in[7, 5:3, 1]                       input   Metal2  1,795.20 to 2,094.24  0.20 x 0.72
+north  scan_out[6, 4:3, 0]                      output  Metal2  1,795.68 to 2,094.72  0.20 x 0.72
+north  scan_out[7, 5, 2:1]                      output  Metal4  1,795.68 to 2,094.72  0.20 x 0.72
+north  mbist_done                               output  Metal2  1,797.12              0.20 x 0.72
+north  mbist_fail                               output  Metal4  1,797.12              0.20 x 0.72
+north  mbist_en                                 input   Metal2  1,797.60              0.20 x 0.72
+north  test_mode                                input   Metal4  1,797.60              0.20 x 0.72
+north  scan_en                                  input   Metal2  1,798.08              0.20 x 0.72
+north  rst_n                                    input   Metal2  2,018.88              0.20 x 0.72
+north  clk                                      input   Metal2  2,093.28              0.20 x 0.72
+east   m_axis_tdata[31:0]                       output  Metal3  1,513.68 to 1,913.52  0.72 x 0.20
+east   m_axis_tuser[55:0]                       output  Metal3  1,516.62 to 1,906.38  0.72 x 0.20
+east   m_axis_tlast                             output  Metal3  1,540.56              0.72 x 0.20
+east   m_axis_tvalid                            output  Metal3  1,897.98              0.72 x 0.20
+east   m_axis_tready                            input   Metal3  1,906.80              0.72 x 0.20
+south  ring_in_data[14, 12, 10:9, 7, 5, 3, 1]   input   Metal4  1,691.04 to 1,694.40  0.20 x 0.72
+south  ring_in_data[15, 13, 11, 8, 6, 4, 2, 0]  input   Metal2  1,691.04 to 1,694.40  0.20 x 0.72
+south  ring_clk                                 input   Metal4  1,694.88              0.20 x 0.72
+south  ring_in_valid                            input   Metal2  1,694.88              0.20 x 0.72
+south  ring_rst_n                               input   Metal2  1,703.52              0.20 x 0.72
+south  ring_out_data[15:13, 11:0]               output  Metal2  1,707.84 to 1,717.92  0.20 x 0.72
+south  ring_out_data[12]                        output  Metal4  1,709.28              0.20 x 0.72
+south  ring_out_valid                           output  Metal4  1,717.92              0.20 x 0.72
+west   s1_axis_tkeep[3:0]                       input   Metal3  2,257.08 to 2,462.88  0.72 x 0.20
+west   s0_axis_tkeep[3:0]                       input   Metal3  2,257.50 to 2,338.56  0.72 x 0.20
+west   s0_axis_tuser[55:0]                      input   Metal3  2,326.38 to 2,375.10  0.72 x 0.20
+west   s1_axis_tuser[55:0]                      input   Metal3  2,344.02 to 2,404.08  0.72 x 0.20
+west   s0_axis_tdata[31:0]                      input   Metal3  2,386.02 to 2,425.50  0.72 x 0.20
+west   s0_axis_tlast                            input   Metal3  2,420.04              0.72 x 0.20
+west   s1_axis_tlast                            input   Metal3  2,423.82              0.72 x 0.20
+west   s0_axis_tready                           output  Metal3  2,425.08              0.72 x 0.20
+west   s1_axis_tready                           output  Metal3  2,425.92              0.72 x 0.20
+west   s0_axis_tvalid                           input   Metal3  2,426.34              0.72 x 0.20
+west   s1_axis_tvalid                           input   Metal3  2,427.18              0.72 x 0.20
+west   s1_axis_tdata[31:0]                      input   Metal3  2,433.06 to 2,458.68  0.72 x 0.20
+=====  =======================================  ======  ======  ====================  ===========
+
+``rxe_top`` supply pins, with the edge that each tap lies on
+
+===  =========  ======  =============  =======================================================================
+net  layer      shapes  size (um)      x of the centres (um)
+===  =========  ======  =============  =======================================================================
+VDD  TopMetal2  5       40.00 x 28.00  415.0 north, 1,274.7 south, 2,134.4 north, 2,994.0 south, 3,530.8 north
+VSS  TopMetal2  5       40.00 x 28.00  415.0 south, 1,274.7 north, 2,134.4 south, 2,994.0 north, 3,771.2 north
+===  =========  ======  =============  =======================================================================
+
+``rxe_cluster``, 830.00 x 2,241.54 um, signal pins
+
+=====  ===================  ======  ======  ================  ===========
+edge   pins                 dir     layer   position (um)     size (um)
+=====  ===================  ======  ======  ================  ===========
+north  scan_in[1:0]         input   Metal4  251.04 to 252.00  0.20 x 0.72
+north  scan_en              input   Metal4  252.96            0.20 x 0.72
+north  ring_in_data[15:0]   input   Metal4  259.68 to 278.88  0.20 x 0.72
+north  test_mode            input   Metal4  261.60            0.20 x 0.72
+north  ring_clk             input   Metal4  263.52            0.20 x 0.72
+north  mbist_en             input   Metal4  275.04            0.20 x 0.72
+north  node_id[1:0]         input   Metal4  276.00 to 276.96  0.20 x 0.72
+north  ring_in_valid        input   Metal4  279.84            0.20 x 0.72
+north  ring_rst_n           input   Metal4  280.80            0.20 x 0.72
+north  disp_bytes[1:0]      input   Metal4  281.76 to 299.04  0.20 x 0.72
+north  disp_data[31:0]      input   Metal4  282.72 to 326.88  0.20 x 0.72
+north  disp_valid           input   Metal4  293.28            0.20 x 0.72
+north  disp_tag[4:0]        input   Metal4  296.16 to 301.92  0.20 x 0.72
+north  disp_last            input   Metal4  303.84            0.20 x 0.72
+north  disp_flow            input   Metal4  304.80            0.20 x 0.72
+north  disp_first           input   Metal4  305.76            0.20 x 0.72
+north  disp_context[55:0]   input   Metal4  327.84 to 380.64  0.20 x 0.72
+north  clk                  input   Metal4  385.44            0.20 x 0.72
+north  rst_n                input   Metal4  386.40            0.20 x 0.72
+north  busy                 output  Metal4  387.36            0.20 x 0.72
+north  vrd_context[55:0]    output  Metal4  388.32 to 485.28  0.20 x 0.72
+north  vrd_data[31:0]       output  Metal4  390.24 to 489.12  0.20 x 0.72
+north  cred_flow            output  Metal4  396.96            0.20 x 0.72
+north  vrd_tag[4:0]         output  Metal4  403.68 to 417.12  0.20 x 0.72
+north  cred_valid           output  Metal4  405.60            0.20 x 0.72
+north  wake                 output  Metal4  407.52            0.20 x 0.72
+north  vrd_flow             output  Metal4  408.48            0.20 x 0.72
+north  vrd_valid            output  Metal4  490.08            0.20 x 0.72
+north  mbist_done           output  Metal4  790.56            0.20 x 0.72
+north  mbist_fail           output  Metal4  791.52            0.20 x 0.72
+north  ring_out_data[15:0]  output  Metal4  792.48 to 806.88  0.20 x 0.72
+north  ring_out_valid       output  Metal4  807.84            0.20 x 0.72
+north  scan_out[1:0]        output  Metal4  808.80 to 809.76  0.20 x 0.72
+=====  ===================  ======  ======  ================  ===========
+
+``rxe_cluster`` supply pins, with the edge that each tap lies on
+
+===  =========  ======  ===========================  ===============================================================================================
+net  layer      shapes  size (um)                    x of the centres (um)
+===  =========  ======  ===========================  ===============================================================================================
+VDD  TopMetal1  14      4.00 x 2,234.42 to 2,234.83  45.0, 105.0, 165.0, 225.0, 285.0, 345.0, 405.0, 465.0, 525.0, 585.0, 645.0, 705.0, 765.0, 825.0
+VSS  TopMetal1  14      4.00 x 2,234.42 to 2,234.83  15.0, 75.0, 135.0, 195.0, 255.0, 315.0, 375.0, 435.0, 495.0, 555.0, 615.0, 675.0, 735.0, 795.0
+===  =========  ======  ===========================  ===============================================================================================
+
+.. pin tables s64 end
 
 Open items
 ----------

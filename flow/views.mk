@@ -122,8 +122,12 @@ $(VIEW_TOP)/rxe_top_%.sdc: $(VIEW_CLUSTER)/rxe_cluster_%_slow.lib $(VIEW_TOP_FIN
 
 # PIN TABLES
 # The integration notes' pin tables are written from the abstracts.
+# Release 3.0 has tables of its own, between markers named s64.
+VIEW_PIN_MARKER := $(if $(filter 3.0,$(RELEASE)),--marker s64)
+
 pin-table: $(VIEW_TOP)/rxe_top.lef $(VIEW_CLUSTER)/rxe_cluster.lef scripts/views/pin_table.py
-	$(PYTHON) scripts/views/pin_table.py --lef $(VIEW_TOP)/rxe_top.lef $(VIEW_CLUSTER)/rxe_cluster.lef --doc doc/integration.rst
+	$(PYTHON) scripts/views/pin_table.py --lef $(VIEW_TOP)/rxe_top.lef $(VIEW_CLUSTER)/rxe_cluster.lef --doc doc/integration.rst \
+	  $(VIEW_PIN_MARKER)
 
 # CHECKS
 # The views are read back as an integrator reads them, and the top timed with the cluster's
@@ -141,10 +145,7 @@ VIEW_PESSIMISM := 0.25
 # would leave out, so there only optimism is judged.
 VIEW_CROSSINGS := wake:func,mbist
 
-# Release 3.0's pins come from its own layout, so its abstracts are held to the pin tables
-# of the integration notes by each port's edge, direction and pin size and by the supply
-# taps' edges, without positions, layers or bus widths.
-VIEW_PIN_CHECK := $(if $(filter 3.0,$(RELEASE)),--check-ports,--check)
+VIEW_PIN_CHECK := --check $(VIEW_PIN_MARKER)
 
 view_scenes := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_REFERENCE_FILES := $(foreach scene,$(view_scenes),$(VIEW_REFERENCE)/flat_$(scene).tsv $(VIEW_REFERENCE)/cluster_$(scene).tsv)
@@ -153,7 +154,7 @@ VIEW_REFERENCE_INPUTS := $(VIEW_TOP)/rxe_top_physical.v $(VIEW_CLUSTER)/rxe_clus
   $(foreach mode,$(VIEW_MODES),$(VIEW_CLUSTER)/rxe_cluster_$(mode).sdc) scripts/views/timing.tcl
 view_check = PNR="$(VIEW_PNR)" PYTHON=$(PYTHON) FLOW_DIR=flow VIEW_MODES="$(VIEW_MODES)" VIEW_CORNERS="$(VIEW_CORNERS)" \
   VIEW_OPTIMISM=$(VIEW_OPTIMISM) VIEW_PESSIMISM=$(VIEW_PESSIMISM) VIEW_CROSSINGS="$(VIEW_CROSSINGS)" \
-  PIN_TABLE_CHECK=$(VIEW_PIN_CHECK) CLUSTER_DEF=$(VIEW_CLUSTER_FINAL).def TOP_DEF=$(VIEW_TOP_FINAL).def bash scripts/views/check.sh
+  PIN_TABLE_CHECK="$(VIEW_PIN_CHECK)" CLUSTER_DEF=$(VIEW_CLUSTER_FINAL).def TOP_DEF=$(VIEW_TOP_FINAL).def bash scripts/views/check.sh
 
 # Reference: both netlists flat, and the cluster alone between its registers, each in a
 # session of one mode and one corner. Flat timing reads the top's own constraints, which

@@ -195,6 +195,7 @@ def check_ports(document_block, levels):
 
 
 parser = argparse.ArgumentParser(description="Write the pin tables of integration notes from the LEF views.")
+parser.add_argument("--marker", default="", help="name in the markers of the tables, for a document with several sets")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--doc", required=True)
 parser.add_argument("--check", action="store_true", help="compare the tables with the document's and write nothing")
@@ -213,6 +214,9 @@ for macro, size, pins in levels:
     text += f"\n``{macro}`` supply pins, with the edge that each tap lies on\n\n"
     text += table(("net", "layer", "shapes", "size (um)", "x of the centres (um)"), supply_rows(pins, size))
 
+if args.marker:
+    BEGIN = f".. pin tables {args.marker} begin\n"
+    END = f".. pin tables {args.marker} end\n"
 document = Path(args.doc).read_text()
 if document.count(BEGIN) != 1 or document.count(END) != 1:
     sys.exit(f"{args.doc}: the markers '{BEGIN.strip()}' and '{END.strip()}' must stand once each")
