@@ -115,6 +115,10 @@ set timing_corners {slow fast}
 set setup_margin 0.2
 set hold_margin 0.1
 set route_hold_margin 0.05                     ;# twice the largest excess of this flow's extraction over sign-off's
+# Sign-off read the derivative's hold into the class map's A_DIN 0.022 ns below this flow.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
+  set route_hold_margin 0.08
+}
 set dont_use_cells {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1}
 set port_buffer sg13g2_buf_2
 set port_buffer_reach 50.0                     ;# um from its port, or the port gets a buffer of its own
