@@ -512,3 +512,177 @@ own, from the requirements and the specification, by a reviewer who had no part 
      - minor
      - Run records r26 and r27, with their rows in the run table.
      - ``runs/r26_release_1_2_at_140.rst``, ``runs/r27_grade_140.rst``
+
+Fifth review: the 64-state derivative
+-------------------------------------
+
+The plan of the 64-state derivative was reviewed from the requirements, the plan's derivative
+section, the specification, interface notes and run records of release 2.0, the RTL package
+and lane, the floorplan scripts, and the kit's SRAM Liberty and LEF. V3 to V5 are its minor
+points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The corridor between the macro columns cannot carry the lanes' nets: about 524
+       cross at the top of lanes 0 and 1, 153% of the 340 usable tracks of a 137 um
+       corridor.
+     - blocking
+     - The RTL cuts the crossing nets to 233: a 16-bit read bus chained through the lanes,
+       write data in 16-bit words staged in each lane and written whole, one address bus
+       for ring and BIST. The cluster is 830 um wide with its east tables mirrored, so the
+       corridor is 156.98 um with 490 usable tracks, 48% used.
+     - ``make crossing-nets`` (233, most 300), ``crossing-nets-bad`` (release 1.2's cluster
+       refused at 518); ``make congestion-cluster``; r29 (global route of the corridor
+       about 500 tracks over, cleared by the detailed router); ``table_address``,
+       ``table_packets``, ``tear_free`` on the new buses; sign-off routing in r30
+   * - V2
+     - The cluster's rows were over-counted: the halos and the class map were left out, so
+       355,000 um2 of cells at 810 x 2,195 um is 56.4%, over the flow's 54%.
+     - serious
+     - Heights come from the floorplan script's own measure. As built the cluster is
+       830 x 2,241.54 um and the top 3,889.92 x 2,593.08 um, under die-area caps of
+       1,950,000 and 10,600,000 um2.
+     - r29 (floorplans of both levels); the utilization target and the locked die-area
+       goals in r30
+   * - V3
+     - The top's IR share was scaled from the wrong base; from 0.449% at full load (r24)
+       it is about 0.68%, not 0.57%, against 0.8%.
+     - minor
+     - The specification scales from 0.449% and 0.407% (r24) and gets about 0.70% and
+       0.63%, an upper estimate.
+     - sign-off's drop analysis in r30
+   * - V4
+     - ``mbist_done`` moves from about 5,130 to about 10,250 cycles after the start, while
+       the BIST drain bound does not depend on the pass length.
+     - minor
+     - ``mbist_done`` at edge E+10250 in an idle block (10,249 edges after the hand-over),
+       the drain bound unchanged, and firmware time-outs restated.
+     - ``mbist``, ``mbist_fault`` (the bench's monitor holds ``mbist_done`` to the
+       hand-over plus 10,250 edges; ``mbist_fault`` over a stuck bit above entry 511)
+   * - V5
+     - A state width made a build parameter in ``rtl/`` would edit the sources that the
+       released builds read.
+     - minor
+     - The derivative is a patch after release 1.2's, applied to a copy in
+       ``build/s64/src``. ``rtl/``, ``tb/`` and ``model/`` are not edited.
+     - r31 (releases 2.0 and 1.2 built and signed off at the same commit)
+
+Sixth review: the derivative's section of the specification
+------------------------------------------------------------
+
+The derivative's section of the specification was then reviewed on its own, independently of
+its writing. Row W1 is the review's finding 1, and so on. A mutant run on the derivative's changed
+logic (``make s64-mutants``) has no recorded result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - RING_SPACING is restated without an argument. The handshake is longer for a read
+       that must wake a gated cluster.
+     - serious
+     - The specification gives the worst handshake per access kind: 9 ring cycles for a
+       table read on a gated cluster (acknowledge at most 16 core cycles after the request),
+       8 for every other. The 9-cycle handshake comes only after the collector has been
+       empty, the packet after it waits at most one ring cycle, and a loss needs 6 (read)
+       or 2 (write). RING_SPACING stays 8. FETCH_DELAY stays 16 against a least working
+       value of 11.
+     - ``table_packets`` (writes and reads to one node at RING_SPACING, fetches at exactly
+       FETCH_DELAY, no OVERRUN); the streams at random clock phases (21 to 24 nine-cycle
+       handshakes a run, losses at spacing 7) were run on the RTL and are not bench tests
+   * - W2
+     - The die-area headroom is overstated and the staging flops are missing from the cell
+       estimate.
+     - serious
+     - The top's limit caps the cluster at 2,305.80 um (610 rows) at 1.5:1, below the
+       cluster's own 2,349.40 um at 830 um wide, 64.26 um above the built height. The
+       synthesized 336,519 um2 include the 192 staging flops and the 48-flop gather
+       register.
+     - r29 (floorplan logs of both levels); the locked die-area goals in r30
+   * - W3
+     - The staging registers drive A_DIN, whose hold in the kit is 1.05 to 1.11 ns at the
+       slow corner and 0.38 to 0.43 ns at the fast corner, and no class covers them.
+     - serious
+     - "Staging to A_DIN" is a timing class at both corners, repaired by the flow's hold
+       repair after the tree at both corners.
+     - sign-off's hold at both corners in r30
+   * - W4
+     - The two balance fixes of release 2.0 are not carried into release 3.0.
+     - serious
+     - The top balances cluster clock pins to the view's ``min_clock_tree_path`` and holds
+       the verdict outputs 0.1 ns harder for hold in the flow. It also keeps release 2.0's
+       ban on ``sg13g2_buf_1`` repeaters, its held port nets, the reset synchronizer under
+       its pin and the spare islands.
+     - the top's sign-off in r30
+   * - W5
+     - The exact edge of ``mbist_done`` when a ring access is open at the hand-over is not
+       bounded.
+     - minor
+     - The pass starts only once the access in the pipeline is done, so ``mbist_done``
+       comes at most 10 edges later after a table read and 7 after a table write.
+     - ``bist_access_race`` (reads sent 0 to 40 cycles before ``mbist_en`` return the
+       entry, so a read in the pipeline ends before the pass); the bound itself is derived
+       from the RTL, and no test holds ``mbist_done`` to it
+   * - W6
+     - The corridor count leaves out the global nets and has no fallback.
+     - minor
+     - Done. The count takes ``clk``, ``rst_n`` and the shared nets once, and the fallback
+       was taken: the read chain narrowed to 16 bits.
+     - ``make crossing-nets``, ``crossing-nets-bad``; ``make congestion-cluster``; r29
+   * - W7
+     - The core reset rule counts from the packet's last frame, which is wrong for an
+       access that waits in the collector.
+     - minor
+     - The rule counts from the rise of the access's request, and the collector case is
+       stated in the specification and the interface.
+     - ``table_packets`` (a write cut by a long core reset dropped, a write and a read whose
+       headers enter during a reset performed); the collector case was simulated on the
+       RTL and is not a bench test
+   * - W8
+     - The packet-length rules miss longer packets, and a short fetch cannot be ignored,
+       since its frames are replaced as they pass.
+     - minor
+     - A longer packet is performed as its kind (a seven-frame write as a six-frame write,
+       a three-frame read performed). A short fetch returns the low words of the read
+       data.
+     - ``table_packets`` (short table reads and writes, release 1.2's five-frame write);
+       longer packets and short fetches are not bench tests
+   * - W9
+     - The integration notes give no IR share for the chip's grid and no full-load power.
+     - minor
+     - The integration notes give the estimates: 285 to 290 mW, and 1.09% and 1.15% left
+       to the chip's grid at 1.25 times full load.
+     - sign-off's power and drop analysis in r30
+   * - W10
+     - ``command_address`` is still given as 9 bits.
+     - minor
+     - ``command_address[9:0]`` at the clusters, 9 bits at node 4.
+     - ``table_address`` (entries either side of 512, walking one and walking zero on the
+       address at every cluster)
+   * - W11
+     - The lag rule gives no rounding step, and hold on the scan links is noted at the fast
+       corner alone.
+     - minor
+     - Bounds in steps of 0.05 ns, slow 0.40 to 0.70 ns. The scan links into the capture
+       flops lose the lag on hold at both corners and are repaired at both.
+     - ``make capture-lag``, ``capture-lag-bad`` (slow bounds 0.40 to 0.70 ns, fast
+       bounds once they are set); sign-off's hold at both corners in r30
+   * - W12
+     - The channel is given as 30 um.
+     - minor
+     - The cluster pitch is 859.68 um on the site grid, which leaves channels of 29.68 um.
+     - r29 (the top's floorplan log)

@@ -657,19 +657,42 @@ with these lengths:
 * A packet with too few frames is ignored. A table read of the header alone, a table write
   that ends before its fourth data frame, and a table write of five frames (the format of
   releases 1.2 and 2.0) are ignored and change nothing.
+* A packet with more frames than its kind needs is performed as its kind, and its extra
+  frames are ignored. A seven-frame table write is performed as a six-frame write, and a
+  three-frame table read is performed.
+* A fetch is never ignored for its length. The node replaces its frames as they pass with
+  the read data register, bits 15:0 first, so a fetch of fewer than four frames returns only
+  the low words of the read data and a fetch of more than four leaves its later frames
+  unchanged.
 * A packet's last frame is the fourth data frame of a table write and the address frame of
   a table read. The node raises its request at the ring edge after the one that takes the
-  last frame, and every rule of Resets that counts from a packet's last frame counts from
-  this one.
+  last frame when no other access is in the handshake, and otherwise once the access ahead
+  has been acknowledged.
 * Packets for one node must start at least RING_SPACING ring cycles apart, header to
-  header, and packets at that spacing are never lost. A fetch must start at least
-  FETCH_DELAY ring cycles after the header of its read.
+  header, and packets at that spacing are never lost, also when a table read must first
+  wake a gated cluster. A fetch must start at least FETCH_DELAY ring cycles after the
+  header of its read.
 * Broadcast (node 7) applies to table writes and reads of the clusters as to the other
   packets. A broadcast fetch is ignored, and the top ignores broadcast.
 * A packet for a node that arrives while an access is already waiting there is ignored
   whole, address frame included, and sets STATUS.OVERRUN.
 * During a memory BIST pass a table access waits in the node as described under Ring, and
   a third packet for the cluster during the pass is ignored and sets STATUS.OVERRUN.
+
+The rules of Resets for an access that meets a core reset count, in release 3.0, from the
+rise of the access's request rather than from its last frame:
+
+* An access whose request rises one ring cycle or more after the synchronized release is
+  performed.
+* An access whose request rose while the core was in reset is not performed and sets
+  STATUS.DROPPED.
+* An access whose request rises within the ring cycle after the synchronized release may go
+  either way, and sets STATUS.DROPPED when it was not performed.
+* An access that waits in the collector during a core reset has its request raised only
+  when the access ahead has been acknowledged. If the access ahead is still waiting for the
+  core, that one is acknowledged as dropped after the release and the waiting access is then
+  performed. If the access ahead had already been acknowledged, the waiting access is handed
+  over during the reset and is dropped with STATUS.DROPPED.
 
 A table access still takes one table cycle from one flow, which holds that flow's byte in
 all four lanes for one turn. A table write is written to the macro whole in that cycle, so a
@@ -679,7 +702,14 @@ new entry whole, and which bytes see the new entry is free.
 Memory BIST in release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pass covers the 1,024 entries of each table. ``mbist_done`` rises 10,249 edges after the pass is handed over, that is at edge E+10250 (the 10,251st rising edge after
-``mbist_en`` rises) when there is nothing to drain. The drain bound of 224 cycles after the
-last TLAST handshake, plus two cycles for each ring table or class map access, is unchanged,
-and so is every other rule of Memory BIST.
+A pass covers the 1,024 entries of each table. ``mbist_done`` rises 10,249 edges after the
+pass is handed over, that is at edge E+10250 (the 10,251st rising edge after ``mbist_en``
+rises) when there is nothing to drain.
+
+A cluster starts its pass only once the ring access it is performing is done. When a table
+access is in a cluster's core at the hand-over, ``mbist_done`` therefore rises up to 10
+edges later after a table read and up to 7 after a table write, by edge E+10260 at the
+latest with nothing to drain.
+
+The drain bound of 224 cycles after the last TLAST handshake, plus two cycles for each ring
+table or class map access, is unchanged, and so is every other rule of Memory BIST.

@@ -879,11 +879,12 @@ same pin edge as the 512x64). A_DOUT[0] to A_DOUT[63] lie along the 784.48 um ed
 pitch of 11.24 um, from x = 10.75 um to 773.73 um in the macro's own coordinates. The
 address pins and A_CLK, A_MEN, A_WEN and A_REN lie in the gap between A_DOUT[31]
 (x = 359.19 um) and A_DOUT[32] (x = 425.29 um), A_ADDR from x = 376.33 um (A_ADDR[6]) to
-406.42 um (A_ADDR[8]). The 28 data pins nearest to them are A_DOUT[18] to A_DOUT[45], fourteen on each side. The outermost, A_DOUT[18] at
-x = 213.07 um and A_DOUT[45] at x = 571.41 um, lie 163 and 165 um from the nearest address
-pin and at most 195 um from the farthest. Release 1.2's 26 bits ended one pin pitch nearer,
-at A_DOUT[19] and A_DOUT[44] (152 and 154 um). Set, clear, rule and report feed only the
-flag, hit and rule registers, so they take the outer pins.
+406.42 um (A_ADDR[8]). The 28 data pins nearest to them are A_DOUT[18] to A_DOUT[45],
+fourteen on each side. The outermost, A_DOUT[18] at x = 213.07 um and A_DOUT[45] at
+x = 571.41 um, lie 163 and 165 um from the nearest address pin and at most 195 um from the
+farthest. Release 1.2's 26 bits ended one pin pitch nearer, at A_DOUT[19] and A_DOUT[44]
+(152 and 154 um). Set, clear, rule and report feed only the flag, hit and rule registers, so
+they take the outer pins.
 
 Ring table packets
 ^^^^^^^^^^^^^^^^^^
@@ -908,34 +909,77 @@ frame bits  field         meaning
 15:10       reserved      written as 0, ignored
 ==========  ============  ===========================
 
-The ring rules of release 1.2 hold for the longer packets:
+The ring bridge's ``command_address`` is 10 bits wide (``[9:0]``) at the clusters, where it
+carries the table entry, and stays 9 bits wide (``[8:0]``) at node 4, which has registers
+only. The other bridge ports are those of Ring bridge ports above.
+
+Packets of the wrong length behave as follows.
 
 * A packet with fewer frames than its kind needs is ignored. A table read of the header
   alone, a table write that stops after the address frame or before its fourth data frame,
-  and a table write in release 1.2's format (header and four data frames) are ignored. A
-  table write ends with its fourth data frame and a table read with its address frame, and
-  the node raises its request at the ring edge after the one that takes that frame.
-* RING_SPACING stays 8 ring cycles from header to header. A six-frame write leaves two idle
-  cycles before the next header. Packets at that spacing are never lost because the node
-  holds one access in its collector while the previous one is in the handshake, which
-  holds only while a handshake takes no longer than RING_SPACING. The derivative's write
-  stages four 16-bit words in its lane before the table cycle (see Crossing nets). If the
-  words are sent after the command reaches the core, the handshake grows by about four core
-  cycles (33 ns, under one ring cycle). The bench must show a stream of six-frame table
-  writes to one node at RING_SPACING, each performed whole and none setting OVERRUN.
-* FETCH_DELAY stays 16 ring cycles, counted from the read's header. The derivative's read
-  is performed after its address frame, one ring cycle later than in release 1.2, and its
-  data reach the node over the chained read bus. The bench fetches at exactly FETCH_DELAY
-  after its reads and fails on old read data, as the first bench runs did at 8 ring
-  cycles (run r04).
+  and a table write in release 1.2's format (header and four data frames) are ignored.
+* A packet with more frames than its kind needs is performed as its kind, and the frames
+  after its last are ignored. A seven-frame table write is performed as a six-frame write,
+  and a three-frame table read is performed.
+* A fetch is not collected. The node fills its read data into the fetch's frames as they
+  pass, bits 15:0 first, so a fetch of fewer than four frames returns only the low words and
+  a fetch of more than four carries its later frames unchanged.
+
+A table write ends with its fourth data frame and a table read with its address frame. The
+node raises its request at the ring edge after the one that takes that frame when no access
+is in the handshake, and otherwise once the access ahead has been acknowledged.
+
+The handshake of a table access now depends on its kind and on whether the cluster's clock
+must first wake from its gate. The figures are worst cases derived from the RTL and
+simulated at random clock phases. Times run from the rise of the request to the rise of the
+acknowledge, and the handshake is counted in ring cycles from the request's rise until the
+node can load its next access.
+
+===========  ================  =================================  ===================
+access       cluster clock     acknowledge after the request      handshake, most
+                                                                  (ring cycles)
+===========  ================  =================================  ===================
+table read   gated, must wake  16 core cycles (125 to 133.3 ns,   9
+                               after the third ring edge)
+table read   running           13 core cycles (108.3 ns)          8
+table write  gated, must wake  13 core cycles (108.3 ns)          8
+table write  running           10 core cycles (83.3 ns)           8
+===========  ================  =================================  ===================
+
+The ring rules of release 1.2 hold for the longer packets and the longer read.
+
+* RING_SPACING stays 8 ring cycles from header to header. The node holds one access in its
+  collector while the one ahead is in the handshake, and a packet is lost only when its
+  header arrives while that access still waits. A read in the collector has 6 idle ring
+  cycles before the next header at the spacing, and a six-frame write has 2. Every
+  handshake but one takes at most 8 ring cycles, so the collector empties in time. The
+  9-cycle handshake, a read that wakes a gated cluster, happens only when the node's
+  collector has been empty long enough for the gate to close. The packet after it then
+  waits at most one ring cycle, far less than the 6 (read) or 2 (write) that a loss needs,
+  and from then on the clock runs and every handshake takes at most 8. Streams at spacing 8
+  with gaps lost nothing with 21 to 24 nine-cycle handshakes a run, and at spacing 7
+  packets are lost.
+* FETCH_DELAY stays 16 ring cycles, counted from the read's header. The least value that
+  always works is 11 ring cycles, for a read that waits behind a write at RING_SPACING, and
+  8 for a read alone on a gated cluster, so 16 keeps 5 ring cycles in hand. The bench
+  fetches at exactly FETCH_DELAY after its reads and fails on old read data, as the first
+  bench runs did at 8 ring cycles (run r04).
 * Broadcast (node 7) reaches every cluster with table writes and reads, and the spacing
   counts for every cluster. A broadcast fetch is ignored, and the top ignores broadcast.
 * A packet whose header arrives while an access waits in the node is ignored whole,
   address frame included, and sets STATUS.OVERRUN when it completes.
-* A ring reset performs a pending access once with its whole data or not at all, and a
-  core reset drops an access that reaches the core while it is in reset, with
-  STATUS.DROPPED, as in release 1.2. A packet counts as pending from its last frame, the
-  fourth data frame of a write or the address frame of a read.
+* A ring reset performs a pending access once with its whole data or not at all, as in
+  release 1.2.
+* The core reset rules count from the rise of the access's request, not from its last
+  frame. An access whose request rises one ring cycle or more after the synchronized
+  release is performed, one whose request rose while the core was in reset is dropped with
+  STATUS.DROPPED, and one whose request rises within the ring cycle after the release may
+  go either way, with STATUS.DROPPED set when it was not performed.
+* An access that waits in the collector during a core reset follows from that rule. If the
+  access ahead of it is still waiting for the core, that one is acknowledged as dropped
+  after the release and the waiting access is then performed. If the access ahead had
+  already been acknowledged, the waiting access is handed over during the reset and dropped
+  with STATUS.DROPPED.
 * During a BIST pass a table access waits in the node as before. One waits in the handshake
   and one in the collector, and a third packet is ignored and sets STATUS.OVERRUN.
 
@@ -947,9 +991,16 @@ takes twice as long as release 1.2's. Release 1.2 gives ``mbist_done`` 5,129 edg
 hand-over, which is 10 x 512 and nine edges of start and drain. With the same controller
 written against the table address width, the derivative gives it 10 x 1,024 + 9 = 10,249
 edges after the hand-over, at edge E+10250 in an idle block, the 10,251st rising edge after
-``mbist_en`` rises. The class maps finish within the same pass. The drain bound (224 cycles
-after the last TLAST handshake, and two more for each ring access) does not depend on the
-pass length. The bench's time-outs and the netlist BIST check take the new length.
+``mbist_en`` rises. The RTL and the bench measure that edge, and the bench holds a pass to it
+exactly. The class maps finish within the same pass.
+
+A cluster's controller starts only once the ring access in its pipeline is done
+(``access_open_q``). A table read now runs 10 cycles from ``command_valid`` to its
+acknowledge and a table write 7, so with an access open at the hand-over ``mbist_done``
+rises at most 10 edges later than above, by edge E+10260 in a block with nothing to drain.
+The drain bound (224 cycles after the last TLAST handshake, and two more for each ring
+access) does not depend on the pass length. The bench's time-outs and the netlist BIST
+check take the new length.
 
 Cycle A at 120 MHz
 ^^^^^^^^^^^^^^^^^^
@@ -971,121 +1022,192 @@ run r24), so the derivative's needs about 8.48 ns and misses 8.333 ns by about 0
 
 We therefore build the capture lag of the 140 MHz grade here too (Speed grade: 140 MHz,
 Budgets and fixes). The capture flops (``entry_q``) of each lane move onto a delayed branch
-from their table's A_CLK net, built by the clock tree script by query. A lag s counts as
-0.95 s in cycle A. The RTL does not change for it, and ``entry_q`` stays loaded straight
-from the A_DOUT pins with no logic between.
+from their table's A_CLK net, built by release 2.0's clock tree script by query. A lag s
+counts as 0.95 s in cycle A. The RTL does not change for it, and ``entry_q`` stays loaded
+straight from the A_DOUT pins with no logic between. One delay stage of release 2.0 gives
+0.66 to 0.72 ns (r28), more than the derivative needs, so the derivative's branch has one
+buffer stage (``sg13g2_buf_2``) at its head in its place. After the tree the four lanes lag
+by 0.527 to 0.541 ns at the slow corner.
 
-=====================  ==============  ===================================================
-lag s                  starting        reason
-                       bounds (ns)
-=====================  ==============  ===================================================
-slow corner            0.35 to 0.55    lower: covers the read's -0.15 ns at 0.95 s with
-                                       about 0.18 ns in hand; upper: 0.2 ns above it,
-                                       for the spread between lanes
-fast corner            0.15 to 0.30    the branch's cells give 0.42 to 0.54 of their slow
-                                       delay (release 2.0)
-=====================  ==============  ===================================================
+=====================  ===========  ========================================================
+lag s                  bounds (ns)  reason
+=====================  ===========  ========================================================
+slow corner            0.40 to      lower: without the lag the read misses by about 0.1 ns
+                       0.70         at the placed estimate, and 0.95 x 0.40 = 0.38 ns covers
+                                    it with about 0.28 ns in hand; upper: cycle B's worst
+                                    path from the capture flops keeps over 2 ns
+fast corner            0.15 to      the measured fast lag (0.21 to 0.24 ns) with room on both
+                       0.30         sides; the hold it costs on scan links is repaired
+=====================  ===========  ========================================================
 
-These are starting bounds. The bounds at both corners are set from the derivative's own
-placed read slack. We time A_DOUT to ``entry_q`` on the placed cluster after the tree, with
-the capture flops still on their table's clock, and take the worst slack x over the 256
-flops. The slow lower bound is the lag whose 0.95 s covers -x with at least 0.15 ns in hand,
-(0.15 - x) / 0.95 ns rounded up, and the upper bound lies 0.2 ns above it. The upper bound
-must also leave cycle B's worst path from the capture flops at least 1.0 ns
-at the slow corner, and the fast bounds follow from the cells' ratio. One delay stage of
-release 2.0 gives 0.66 to 0.72 ns (r28), above the upper bound, so the branch is built from
-smaller stages.
+The lower bound must cover the read's miss at 0.95 s with at least 0.15 ns in hand, which
+here takes 0.27 ns, and bounds are set in steps of 0.05 ns. The bound is 0.40 ns rather
+than 0.30 ns because the branch is never shorter than its head stage, root buffer and
+drivers (about 0.52 ns at the slow corner), so the wider margin costs nothing. At the fast corner the branch
+lags by 0.212 to 0.235 ns on the routed database (``make capture-lag``, run r30), inside
+the starting bounds of 0.15 to 0.30 ns, which are kept.
 
-The lag moves the same paths as in release 2.0. Every path out of the capture flops loses
-s on setup: the next address into A_ADDR, and the state, flag, hit, rule, done, BIST mismatch
-and ring read data registers. The ring read data now run over the chained read bus from
-lane 3 through lanes 2, 1 and 0 to the north end, about 1.2 mm, which makes them the longest
-of these paths. Cycle B has 1.19 ns more period than in release 2.0, which carried a lag of
-0.66 to 0.72 ns and kept over 1.0 ns. The scan links into the capture flops lose hold by the
-fast-corner lag and get hold repair at the tree stage. Paths from other flops into the
-macro do not move, and A_ADDR's setup and hold are the same in both macros.
+The lag moves the same paths as in release 2.0, and the staging registers add a class of
+their own. The table lists the classes that the derivative changes.
+
+==================================  =============  ==============================================
+class                               check, corner  effect and fix
+==================================  =============  ==============================================
+lane read (A_DOUT to ``entry_q``)   setup, slow    the capture lag as above
+cycle B from the capture flops      setup, slow    loses s: the next address into A_ADDR, the
+                                                   state, flag, hit, rule, done and BIST mismatch
+                                                   registers, the staging load of a read and
+                                                   word 0 on the read chain; keeps over 2 ns
+scan links into the capture flops   hold, slow     lose the lag at each corner (0.53 to 0.54 ns
+                                    and fast       at the slow corner); hold repair after the
+                                                   tree at both corners
+staging to A_DIN                    hold, slow     the kit's A_DIN hold is 1.05 to 1.11 ns at the
+                                    and fast       slow corner and 0.38 to 0.43 ns at the fast
+                                                   corner; words 0 to 2 come from the lane's
+                                                   staging register and word 3 from the word
+                                                   bus; hold repair after the tree at both
+                                                   corners, to the flow's margin of 0.1 ns
+                                                   (0.08 ns after routing)
+==================================  =============  ==============================================
+
+Sign-off's worst hold into A_DIN from the staging registers is +0.329 ns at the slow corner
+and +0.119 ns at the fast corner (run r30, sign-off's timing of the final cluster). Paths from other flops into the macro do not move,
+and A_ADDR's setup and hold are the same in both macros.
 
 Crossing nets
 ^^^^^^^^^^^^^
 
 The four table macros stand rotated in two columns as in release 1.2, lane 0 north-west,
 lane 1 north-east, lane 2 south-west and lane 3 south-east, with their pin edges facing a
-corridor between the columns. Each lane's logic sits in the corridor at its macro's pin edge,
-and the rest of the cluster (flow buffers, class map, classifier, verdict builder, ring node
-and BIST controller) takes the north end. Every net between the north end and a lane
-therefore crosses the top of lanes 0 and 1 inside the corridor (review finding V1).
+corridor between the columns. The west tables are turned R90 and the east tables mirrored
+(MXR90) in place of release 1.2's R270, so that every table has its data pins in the same
+order from south to north. Each lane's logic sits in the corridor at its macro's pin edge, and the rest
+of the cluster (flow buffers, class map, classifier, verdict builder, ring node and BIST
+controller) takes the north end. Every net between the north end and a lane therefore
+crosses the top of lanes 0 and 1 inside the corridor (review finding V1).
 
-The corridor is 136.82 um wide: the cluster's 810 um less two rotated tables of 336.46 um,
-with the east column on the site grid at x = 473.28 um. The tables block Metal1 to Metal4
-over their outlines, and Metal5 runs east to west, so these nets run north to south on
-Metal2 and Metal4 alone.
+The tables block Metal1 to Metal4 over their outlines, and Metal5 runs east to west, so these
+nets run north to south on Metal2 and Metal4 alone. The corridor is 156.98 um wide: the
+cluster's 830 um less two rotated tables of 336.46 um, with the east column on the site grid
+at x = 493.44 um. The derivative's global route keeps 65% of the Metal2 capacity and 85% of
+the Metal4 capacity (adjustments of 0.35 and 0.15). Release 1.2 keeps 35% of Metal2. The
+derivative keeps more because its corridor routed without a violation from a global route
+far over the lower capacity.
 
 =====================================  ===============  ===============
 corridor                               release 1.2      release 3.0
 =====================================  ===============  ===============
-width                                  316.98 um        136.82 um
-tracks on Metal2 (pitch 0.48 um)       660              285
-tracks on Metal4 (pitch 0.48 um)       660              285
-usable tracks                          792              342
+width                                  316.98 um        156.98 um
+tracks on Metal2 (pitch 0.48 um)       660              327
+tracks on Metal4 (pitch 0.48 um)       660              327
+kept by the global route, Metal2       35%              65%
+kept by the global route, Metal4       85%              85%
+usable tracks                          792              490
 =====================================  ===============  ===============
 
-The usable tracks are those that the cluster's global route adjustments leave, 35% of the
-Metal2 capacity and 85% of the Metal4 capacity.
+``make crossing-nets`` counts the nets between the lanes and the north end on the elaborated
+RTL, with the lanes kept whole, a net shared by the lanes counted once, and ``clk`` and
+``rst_n`` included. It fails above 300. ``make crossing-nets-bad`` runs the same count on
+release 1.2's cluster, which must fail (518 nets at its 5-bit state).
 
-With release 1.2's lane ports at a 6-bit state, 524 nets cross, 153% of the derivative's
-usable tracks (66% of release 1.2's):
+=====================================================  ===========  ======================
+RTL                                                    crossing     share of the usable
+                                                       nets         tracks
+=====================================================  ===========  ======================
+release 1.2's lane ports at a 6-bit state              528          108%
+first derivative RTL (64-bit read chain)               281          57%
+release 3.0 (16-bit read chain)                        233          48%
+=====================================================  ===========  ======================
 
-=====================================  =====  ======  =====
-nets                                   each   copies  total
-=====================================  =====  ======  =====
-read data of a lane                    64     4       256
-result (state, flags, hit, rule)       22     4       88
-context of a lane                      14     4       56
-class of a lane                        4      4       16
-strobes of a lane                      3      4       12
-write data                             64     1       64
-ring access address                    10     1       10
-BIST address                           10     1       10
-controls                               12     1       12
-total                                                 524
-=====================================  =====  ======  =====
+Of the 233, 190 belong to one lane each and 43 are shared by all four. Another 48 run
+between lanes only (the read chain from lane 3 to lane 0).
 
-The derivative's RTL cuts them in three places. Results, contexts, classes, slot strobes and
-each lane's BIST mismatch stay per lane.
+===========================================================================  =====
+nets of release 3.0                                                          count
+===========================================================================  =====
+read chain into the north end (lane 0's output)                              16
+results of each lane (state, flags, hit, rule) and lane 0's valid and flow   90
+contexts (14 a lane)                                                         56
+classes (4 a lane)                                                           16
+slot access, access done and BIST mismatch (one each a lane)                 12
+write word bus, word index and load strobe                                   19
+address bus                                                                  10
+slot strobes (4), access write, BIST controls (7), ``clk`` and ``rst_n``     14
+total                                                                        233
+===========================================================================  =====
 
-* Read data. One 64-bit read bus is chained through the lanes, from lane 3 through lanes 2,
-  1 and 0 to the north end. A lane drives its own captured entry onto the bus in the cycle
-  in which its access's read is done, and passes the next lane's bus on otherwise, through
-  AND-OR gates with no flops. The north end takes the bus into the node's read data as
-  before. 256 nets become 64.
-* Write data. The north end sends the entry to the lanes in 16-bit words on one shared word
-  bus, with a word index and a load strobe, before the access's table cycle. Each lane keeps
-  the words in a staging register and writes the entry to its macro whole in one macro
-  cycle, so a byte scanned at the same time sees the old or the new entry whole. Staging
-  three words and holding the fourth on the bus during the write is allowed once it is shown
-  correct. 64 nets become 19.
+The RTL cuts the nets in three places. Results, contexts, classes, slot strobes and each
+lane's BIST mismatch stay per lane.
+
+* Read data. One 16-bit read bus is chained through the lanes, from lane 3 through lanes 2,
+  1 and 0 to the north end. A lane drives its entry onto the chain a word a cycle from its
+  update cycle on, and passes the next lane's chain on otherwise, through AND-OR gates with
+  no flops. A table read still takes one table cycle. 256 nets become 16.
+* Write data. The north end sends words 0 to 2 of the entry to every lane's staging register
+  over one 16-bit word bus, with a word index and a load strobe. Word 3 stays on the bus,
+  and the target lane writes word 3 and its staging register to the macro whole in its table
+  cycle, so a byte scanned at the same time sees the old or the new entry whole. 64 nets
+  become 19.
 * Address. One 10-bit address bus serves both the ring access and memory BIST. BIST holds
   the macros while ring accesses wait, so the two never need it at once. 20 nets become 10.
 
-The derivative's RTL brings the crossing nets below 300, against 342 usable tracks. The
-cluster's global route congestion map checks them in the corridor, and if they do not fit
-the arrangement changes before the outline is fixed.
+The lane's staging register (48 bits) serves both kinds of access: it holds words 0 to 2 of
+a write, or the upper 48 bits of a read's entry on their way up the chain. Only one access
+is in the pipeline at a time, so the two uses never meet. A table write is unchanged in
+time. Its words go out in the cycles from C1 to C3, where C0 is the edge that raises
+``command_valid``, its ``command_done`` follows C6 and the bridge acknowledges at C7. A
+table read runs as below.
 
-Floorplan estimate
-^^^^^^^^^^^^^^^^^^
+======  ==============================================  =========================================
+edge    lane of the access                              north end
+======  ==============================================  =========================================
+C0                                                      ``command_valid`` from the bridge
+C1-C3   classifier slot stages
+C4      issue stage: enable and address
+C5      the macro takes the address
+C6      ``entry_q`` takes A_DOUT (update stage); the
+        lane drives entry bits 15:0 on the chain
+C7      ``staging_q`` takes ``entry_q[63:16]``; the     the gather register takes word 0
+        lane drives bits 31:16
+C8      the lane drives bits 47:32                      the gather register takes bits 31:16
+C9      the lane drives bits 63:48                      the gather register takes bits 47:32;
+                                                        ``command_done`` with word 3 straight
+                                                        from the chain
+C10                                                     the bridge loads its read data and raises
+                                                        the acknowledge
+======  ==============================================  =========================================
 
-Both levels are floorplanned anew, and the top keeps the structure of release 1.2: a strip
-along the north edge with the ingress on the west, a column on the east with the verdict
-store above the keep-out, the ring pins on the south edge, and four clusters in a row with
-30 um channels. A 2 x 2 arrangement would put the strip between the rows of clusters, a gap far
-wider than 30 um, so it is not used. The figures below are estimates from the floorplan
-scripts' own measures. The outline is fixed from the synthesized RTL at freeze.
+The corridor was settled in run r29. At 810 um the first RTL overflowed the global route over
+lanes 0 and 1, where every net of lanes 2 and 3 also passes. With the east tables mirrored
+the read chain crosses the corridor straight, bit for bit, from lane 1 to lane 0 and from
+lane 3 to lane 2. Widening the cluster to 830 um
+widened the corridor by 20 um and cost the east column of the top 80 um (480.88 um, its
+store region 42% used). Narrowing the read chain did the rest.
 
-The cluster's width is the two macro columns and the corridor, about 810 um. It cannot
-widen at 1.5:1. Every 20 um of cluster width shortens the cluster by about 55 um at the
-same area, which narrows the die by about 80 um, while the row of four clusters grows by
-80 um, so the east column loses about 160 um. At 830 um the column would be about 397 um, too small
-for the verdict store (release 1.2's column is 496.64 um).
+==========  ============================  ===============================================
+width       RTL and arrangement           global route, upper corridor
+==========  ============================  ===============================================
+810 um      64-bit chain, east R270       about 19,800 tracks over
+810 um      64-bit chain, east MXR90      about 15,500 tracks over; the detailed router
+                                          still routed it with no violation
+830 um      64-bit chain                  about 6,000 tracks over
+830 um      32-bit chain (experiment)     about 2,600 tracks over
+830 um      16-bit chain (experiment)     about 150 tracks over
+830 um      release 3.0                   about 500 tracks over in the middle of the upper
+                                          corridor; the detailed router cleared them (633
+                                          violations in its first pass, 0 at the end)
+==========  ============================  ===============================================
+
+Floorplan
+^^^^^^^^^
+
+Both levels are floorplanned anew, from the synthesized RTL of release 3.0 (run r29), and
+the top keeps the structure of release 1.2: a strip along the north edge with the ingress on
+the west, a column on the east with the verdict store above the keep-out, the ring pins on the
+south edge, and four clusters in a row. The clusters stand at a pitch of 859.68 um, the
+cluster's width and a 30 um channel rounded down to the site grid, which leaves channels of
+29.68 um. A 2 x 2 arrangement would put the strip between the rows of clusters, a gap far
+wider than 30 um, so it is not used.
 
 The cluster floorplan script sizes the height from the width. It counts as blocked two
 macro columns from the die's south edge to 10 um above the upper tables, and the class map
@@ -1095,46 +1217,74 @@ The lower tables stand at y = 3.78 um and the upper ones at y = 808.92 um (one t
 halos, in whole rows), with their tops at y = 1,593.40 um.
 
 =======================================  ==================================================
-item                                     estimate
+item                                     as built
 =======================================  ==================================================
+cells after synthesis                    336,519 um2 with flops at their scan twins' area,
+                                         including the staging registers (192 flops, about
+                                         12,200 um2) and the north end's gather register
+                                         (48 flops, about 3,000 um2)
+rows at 53% with the 13% allowance       336,519 x 1.13 / 0.53 = 717,484 um2
 blocked by the tables                    2 x (336.46 + 10) x (1,593.40 + 10) = 1,111,028 um2
 blocked by the class map                 (236.8 + 10) x (118.78 + 10) = 31,783 um2
-cells at the final database              about 355,000 um2 (release 1.2's 345,580 and the
-                                         wider state)
-rows at 53%                              about 670,000 um2
-height                                   (670,000 + 1,142,811) / 810 = 2,238 um, so about
-                                         2,240 um
-cluster                                  about 810 x 2,240 um (1.81 mm2)
-north end above the upper tables' halo   about 637 um (release 1.2: 302 um)
+height                                   (717,484 + 1,142,811) / 830 = 2,241.3 um, in whole
+                                         rows 2,241.54 um
+cluster                                  830.00 x 2,241.54 um (1,860,478 um2)
+north end above the upper tables' halo   638.14 um (release 1.2: 302 um)
 =======================================  ==================================================
-
-At 810 x 2,240 um the core less the blocked areas is about 665,000 um2, so 355,000 um2 of
-cells is 53.3%, inside the 52 to 54% that the routed database must reach. The staging
-registers are not in the 355,000 um2. At 48 to 64 scan flops a lane (63.5 um2 each) they add
-12,000 to 16,000 um2, less any write register that the north end no longer needs, which is
-up to 2.4 points of utilization at this height. The die-area limit leaves room for a cluster
-up to about 2,400 um tall.
 
 The top floorplan script stands the clusters 15.12 um above the south edge, puts the strip
 (320 um in its settings) and the north margin of 15 um above them, rounds the height up to
 whole rows and sets the width to 1.5 times the height on the site grid. The column is what
-the row of clusters leaves, at a pitch of 840 um (a cluster and a 30 um channel on the site
-grid). The keep-out spans the column's width from the south edge, 4% of the die.
+the row of clusters leaves. The keep-out spans the column's width from the south edge, 4% of
+the die.
 
 =======================================  ==================================================
-item                                     estimate for a cluster of 810 x 2,240 um
+item                                     as built
 =======================================  ==================================================
-die height                               15.12 + 2,240 + 320 + 15 um in rows, 2,593.08 um
+die height                               15.12 + 2,241.54 + 320 + 15 um in rows, 2,593.08 um
 die width                                1.5 x 2,593.08 um on the site grid, 3,889.92 um
-top                                      about 3,890 x 2,590 um (1.50:1, 10.09 mm2)
-row of four clusters                     3 x 840 + 810 = 3,330 um
-column                                   about 560 um (release 1.2: 496.64 um)
-strip above the clusters                 about 338 um (release 1.2: 336.42 um)
-keep-out                                 560 x 722 um, 404,000 um2, in the south half
+top                                      3,889.92 x 2,593.08 um (1.50:1, 10,086,874 um2)
+row of four clusters                     3 x 859.68 + 830 = 3,409.04 um
+column                                   480.88 um (release 1.2: 496.64 um)
+keep-out                                 480.88 x 839.16 um, 4.0% of the die
+verdict store region                     318,745 um2 of cells in 762,246 um2 (42%)
 =======================================  ==================================================
 
-The die-area limits leave about 7% over the cluster's estimate (1,950,000 against
-1,814,400 um2) and 5% over the top's (10,600,000 against 10,086,874 um2).
+The cluster uses 1,860,478 um2 of its 1,950,000 um2 limit, 89,522 um2 (4.6%) below it, and
+the top 10,086,874 um2 of its 10,600,000 um2, 513,126 um2 (4.8%) below. The top's limit
+binds first. At 1.5:1 it allows a die at most 2,657.34 um high (703 rows, 3,986.40 um wide,
+10,593,220 um2), and that die holds a cluster of at most 2,305.80 um (610 rows). The
+cluster's own limit would allow 2,349.40 um at 830 um wide. The cap leaves 64.26 um of
+height (17 rows) above the built cluster, about 53,300 um2 of core and room for about
+28,000 um2 more cells at 53%.
+
+Layout of both levels
+^^^^^^^^^^^^^^^^^^^^^
+
+The cluster's layout settings for the derivative are those of release 1.2 except for these:
+
+* The outline is 830 um wide with the east tables mirrored (Crossing nets), and the global
+  route keeps 65% of Metal2.
+* The capture lag is a buffer stage on each lane's branch (Cycle A at 120 MHz).
+* Four spare islands stand at x = 415 um, three down the corridor at y = 300, 800 and
+  1,300 um and one above it in the north end at y = 1,900 um, with the mix of release 1.1's
+  islands.
+
+The top carries release 2.0's layout fixes (Speed grade: 140 MHz, Budgets and fixes) into
+the derivative:
+
+* Each cluster's ``clk`` pin is balanced to the view's ``min_clock_tree_path``, since the
+  capture flops make the view's ``max_clock_tree_path`` about 0.5 ns later than the
+  cluster's other registers.
+* The layout flow holds the verdict outputs 0.1 ns harder for hold than their budget.
+* Repair uses no ``sg13g2_buf_1`` repeaters, and the port nets are held.
+* The core reset synchronizer stands under the ``rst_n`` pin in the middle of the strip.
+* Twelve spare islands stand as in release 2.0, seven along the strip and five down the
+  column above the keep-out.
+
+The top's ECO judges capacitance limits on its own extraction scaled by 1.12, the factor
+that sign-off applies at the slow corner, and buffers a driver over its limit halfway to its
+loads. A 950 um scan link, for example, read 280 fF in the flow and 315 fF at sign-off.
 
 Power and IR drop
 ^^^^^^^^^^^^^^^^^
@@ -1168,12 +1318,14 @@ count, while the wider clusters carry more, so it is an upper estimate. The TopM
 stay at least as dense as in release 1.2, and the grid is designed for the taller die. The
 cluster draws its current from its own TopMetal1 pins over a larger area, so its drop stays
 near release 1.2's 0.028% and 0.041%. At 1.25 times full load both levels together come to
-about 0.91% on VDD and 0.85% on VSS, against 2%.
+about 0.91% on VDD and 0.85% on VSS, against 2%, which leaves the chip's grid about 1.09%
+(13.1 mV) and 1.15% (13.8 mV).
 
 Size
 ^^^^
 
-The cluster is estimated at about 13,500 cells after synthesis and the top at about 24,500,
-from release 1.2's 13,376 and 23,940 with the wider state, context and verdict store (a
-verdict entry holds 88 bits in place of 84). The crossing-net changes move the cluster's cell
-area, as above, and the die-area limits leave room for them.
+Synthesis gives the cluster 13,756 cells (3,700 registers) and the top 25,196 cells (5,025
+registers), against estimates of about 13,500 and 24,500 from release 1.2's 13,376 and 23,940
+with the wider state, context and verdict store (a verdict entry holds 88 bits in place of
+84). The cluster's extra registers are mostly the staging and gather registers of the
+crossing-net changes.
