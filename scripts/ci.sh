@@ -26,11 +26,44 @@ step() {
   fi
 }
 
-# FUNCTION
-# CI checks release 2.0, the 140 MHz grade. Its RTL and bench are release 1.2's, run with clk
-# at 7.142 ns, so these runs also hold release 1.2's function; the bench at 8.333 ns and the
-# 120 MHz layouts are left to make signoff-1.2. The goals are left to the full sign-off, since
-# the die area they bound needs the layout.
+# RELEASE 3.0, THE 64-STATE DERIVATIVE
+# The derivative is the newest product and has RTL of its own, so CI takes it through the
+# most: its bench, coverage and mutants at both levels, the crossing-net count, the cluster
+# to its routed database with the placed-design, floorplan and equivalence checks, and the
+# early sign-off of both levels. The routed cluster's views let the top synthesize against
+# the real cluster. The full sign-off is left to make signoff.
+s64() {
+  make --no-print-directory s64-make S64_TARGETS="$*" THREADS="$threads"
+}
+
+bench_s64_top() {
+  make s64-sources &&
+    signoff run signoff/rxe_top_s64.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_s64_top"
+}
+
+bench_s64_cluster() {
+  make s64-sources &&
+    signoff run signoff/rxe_cluster_s64.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_s64_cluster"
+}
+
+step bench_s64_top bench_s64_top
+step bench_s64_cluster bench_s64_cluster
+step crossing_nets s64 crossing-nets crossing-nets-bad
+step place_s64_cluster s64 place-cluster
+step placed_checks_s64 s64 ci-placed
+step placed_checks_s64_bad s64 ci-placed-bad
+step floorplan_check_s64 s64 check-cluster
+step floorplan_check_s64_bad s64 check-cluster-bad
+step equivalence_s64 s64 equiv-cluster
+step early_s64_cluster signoff run signoff/rxe_cluster_s64.toml --early build/s64/cluster/4_place.def -j "$threads" --out "$out/early_s64_cluster"
+step views_s64_cluster s64 route-cluster abstract-cluster synth-top
+step early_s64_top signoff run signoff/rxe_top_s64.toml --early build/s64/rxe_top/1_synth.v -j "$threads" --out "$out/early_s64_top"
+
+# RELEASE 2.0, THE 140 MHZ GRADE
+# The grade's RTL and bench are release 1.2's, run with clk at 7.142 ns, so these runs also
+# hold release 1.2's function. Its layouts, and the 8.333 ns bench of release 1.2, are left to
+# make signoff-2.0 and make signoff-1.2, since their scripts are shared with the derivative,
+# which CI takes through layout.
 bench_grade_top() {
   make metal-sources &&
     signoff run signoff/rxe_top_140.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_top"
@@ -41,29 +74,10 @@ bench_grade_cluster() {
     signoff run signoff/rxe_cluster_140.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_cluster"
 }
 
-grade() {
-  make --no-print-directory grade-make GRADE_TARGETS="$*" THREADS="$threads"
-}
-
 step bench_grade_top bench_grade_top
 step bench_grade_cluster bench_grade_cluster
 step bist_probe make bist-probe BIST_PROBE_THREADS="$threads"
 step bist_probe_bad make bist-probe-bad BIST_PROBE_THREADS="$threads"
-
-# CLUSTER THROUGH PLACEMENT
-step place_cluster grade place-cluster
-step placed_checks grade ci-placed
-step placed_checks_bad grade ci-placed-bad
-step floorplan_check grade check-cluster
-step floorplan_check_bad grade check-cluster-bad
-step equivalence grade equiv-cluster
-
-# EARLY SIGN-OFF
-step early_cluster signoff run signoff/rxe_cluster_140.toml --early build/g140/cluster/4_place.def -j "$threads" --out "$out/early_cluster"
-# The top synthesizes around the cluster's placeholder views here, since the cluster's
-# own views come from its routed database, which CI does not build.
-step synth_top grade cluster-placeholder synth-top CLUSTER_VIEWS=build/g140/flow_b/cluster
-step early_top signoff run signoff/rxe_top_140.toml --early build/g140/rxe_top/1_synth.v -j "$threads" --out "$out/early_top"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
