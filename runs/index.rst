@@ -330,6 +330,26 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - DRC and LVS pass at both levels; extra rules, 862, no marker at both levels
      - cluster 53.9%
      - SIGNOFF PASS rxe_cluster-140 (30) and rxe_top-140 (31); every project check passes; release 1.2 SIGNOFF PASS at both levels; both targets exit 0 (`r28_release_2_0`)
+   * - r29 derivative's corridor
+     - 2026-12-23
+     - global route of the derivative's cluster, then detailed route
+     - 
+     - 
+     - 
+     - 12,935 (release 1.2's ports) to 495 tracks
+     - detailed route 0
+     - cluster 830 x 2,241.54 um
+     - 528 to 233 crossing nets; mirrored east tables; 16-bit read bus (`r29_s64_corridor`)
+   * - r30 derivative to sign-off
+     - 2026-12-23
+     - full sign-off of both levels, ``--record``
+     - cluster +0.455, top +0.923
+     - 0
+     - cluster +0.107, top +0.052
+     - 
+     - DRC and LVS pass at both levels
+     - cluster 53.8%
+     - SIGNOFF PASS rxe_cluster-s64 and rxe_top-s64; wake budget, hold margin after routing, ECO limits as sign-off extracts (`r30_s64_closure`)
 
 .. toctree::
    :glob:

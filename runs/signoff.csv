@@ -49,6 +49,31 @@ rxe_cluster-140,setup_slack_ns,0.292025
 rxe_cluster-140,synth_cells,12573
 rxe_cluster-140,timed_endpoints,27661
 rxe_cluster-140,wire_length_um,1.38821e+06
+rxe_cluster-s64,bench_cycles,32168
+rxe_cluster-s64,bench_idle_from_ns,595.9
+rxe_cluster-s64,bench_idle_to_ns,42863.1
+rxe_cluster-s64,bench_long_segment_gbps,1.46
+rxe_cluster-s64,bench_mix_gbps,3.3027
+rxe_cluster-s64,bench_one_busy_from_ns,37640.2
+rxe_cluster-s64,bench_one_busy_gbps,0.9602
+rxe_cluster-s64,bench_one_busy_to_ns,147194
+rxe_cluster-s64,bench_scan_gbps,3.8402
+rxe_cluster-s64,bench_short_gbps,2.7928
+rxe_cluster-s64,bench_workload_from_ns,36306.9
+rxe_cluster-s64,bench_workload_to_ns,287172
+rxe_cluster-s64,cell_area_um2,383876
+rxe_cluster-s64,core_area_um2,1.85402e+06
+rxe_cluster-s64,die_area_um2,1.86048e+06
+rxe_cluster-s64,excepted_endpoints,1324
+rxe_cluster-s64,exceptions,11
+rxe_cluster-s64,hold_slack_ns,0.107083
+rxe_cluster-s64,max_delays_ns,8.333
+rxe_cluster-s64,period_ns,8.333
+rxe_cluster-s64,power_mw,71.2702
+rxe_cluster-s64,setup_slack_ns,0.45509
+rxe_cluster-s64,synth_cells,13751
+rxe_cluster-s64,timed_endpoints,29891
+rxe_cluster-s64,wire_length_um,1.36812e+06
 rxe_top,bench_cycles,32168
 rxe_top,bench_idle_from_ns,595.9
 rxe_top,bench_idle_to_ns,42863.1
@@ -149,3 +174,28 @@ rxe_top-metal,setup_slack_ns,0.676279
 rxe_top-metal,synth_cells,24242
 rxe_top-metal,timed_endpoints,36983
 rxe_top-metal,wire_length_um,4.31431e+06
+rxe_top-s64,bench_cycles,32168
+rxe_top-s64,bench_idle_from_ns,595.9
+rxe_top-s64,bench_idle_to_ns,42863.1
+rxe_top-s64,bench_long_segment_gbps,1.46
+rxe_top-s64,bench_mix_gbps,3.3027
+rxe_top-s64,bench_one_busy_from_ns,37640.2
+rxe_top-s64,bench_one_busy_gbps,0.9602
+rxe_top-s64,bench_one_busy_to_ns,147194
+rxe_top-s64,bench_scan_gbps,3.8402
+rxe_top-s64,bench_short_gbps,2.7928
+rxe_top-s64,bench_workload_from_ns,36306.9
+rxe_top-s64,bench_workload_to_ns,287172
+rxe_top-s64,cell_area_um2,623524
+rxe_top-s64,core_area_um2,1.00134e+07
+rxe_top-s64,die_area_um2,1.00869e+07
+rxe_top-s64,excepted_endpoints,1448
+rxe_top-s64,exceptions,13
+rxe_top-s64,hold_slack_ns,0.05225
+rxe_top-s64,max_delays_ns,8.333
+rxe_top-s64,period_ns,8.333
+rxe_top-s64,power_mw,296.106
+rxe_top-s64,setup_slack_ns,0.923394
+rxe_top-s64,synth_cells,25196
+rxe_top-s64,timed_endpoints,38415
+rxe_top-s64,wire_length_um,5.13567e+06

@@ -69,7 +69,7 @@ foreach inst $macros {
   incr tables
   set box [$inst getBBox]
   set west [expr {[$box xMax] <= $middle_x}]
-  set wanted [expr {$west ? "R90" : "R270"}]
+  set wanted [expr {$west ? "R90" : $east_orientation}]
   set side [expr {$west ? "west" : "east"}]
   verdict [expr {[$inst getOrient] eq $wanted}] "[$inst getName] in the $side column is $wanted (is [$inst getOrient])"
   if {[regexp $lane_pattern [$inst getName] -> lane]} {
