@@ -350,6 +350,16 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - DRC and LVS pass at both levels
      - cluster 53.8%
      - SIGNOFF PASS rxe_cluster-s64 and rxe_top-s64; wake budget, hold margin after routing, ECO limits as sign-off extracts (`r30_s64_closure`)
+   * - r31 release 3.0, with 2.0 and 1.2
+     - 2026-12-23
+     - clean ``make signoff``, ``signoff-2.0`` and ``signoff-1.2`` of c477781
+     - derivative cluster +0.455, top +0.923
+     - 0
+     - +0.052
+     - 
+     - DRC and LVS pass at both levels of all three; extra rules, 862, no marker on the derivative's cluster
+     - derivative cluster 53.8%
+     - SIGNOFF PASS at both levels of all three products; every project check passes; all three exit 0; DEFs byte-identical to r28 and r30 (`r31_release_3_0`)
 
 .. toctree::
    :glob:

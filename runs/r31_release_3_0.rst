@@ -60,7 +60,8 @@ Also on the derivative's databases (the working build, whose DEFs equal r31's):
   survivors.
 * The kit's extra DRC rules, sign-off's drc with ``extra_rules = true`` on copies of the
   derivative's configurations (``--only drc``): 862 rules and no marker on the cluster in
-  1,275 s (the SRAMs as black boxes); the top is given below.
+  1,275 s (the SRAMs as black boxes), and 862 rules and no marker on the top in 3,716 s (the
+  cluster as a black box).
 
 Synthesis counts against release 1.2: the cluster has 13,756 cells (3,700 registers),
 against 13,381 (3,399); the staging registers of the lanes (192), the read gather (51) and
@@ -69,5 +70,6 @@ registers) against 24,242 (4,829); the verdict store's wider contexts (32 entrie
 more bits, 128 registers) moved most of it, and synthesis added 1,572 more buffers and ties.
 
 Excerpts: ``runs/excerpts/r31_release_3_0.txt``, ``r31_release_2_0.txt`` and
-``r31_release_1_2.txt``, written from the logs by ``scripts/runs/excerpt.py``; lines printed
+``r31_release_1_2.txt``, written from the logs by ``scripts/runs/excerpt.py`` (the extra DRC lines
+after it copied from their own runs' logs); lines printed
 while a check read a bad input begin with ``[bad input]``.
