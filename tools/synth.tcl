@@ -31,7 +31,15 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 }
 read_rtl -top $::env(DESIGN_TOP) {*}$params {*}$::env(RTL_FILES)
 link_design $::env(DESIGN_TOP)
-read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
+# A product's constraints source the release's own from the folder beside them, which
+# synthesis may read only when SYNTH_SDC_SHARED names it. The 140 MHz grade and the 64-state
+# derivative were synthesized without it: their read stopped at that line (SDC-002) and they
+# were built for area. They keep that netlist, so only the low-power build sets it.
+set sdc_dirs [list -read_dir $::env(SIGNOFF_SDC_DIR)]
+if {[info exists ::env(SYNTH_SDC_SHARED)]} {
+  lappend sdc_dirs -read_dir $::env(SYNTH_SDC_SHARED)
+}
+read_sdc {*}$sdc_dirs $::env(SYNTH_SDC)
 
 # SYNTHESIS
 set results $::env(SYNTH_RESULTS)

@@ -8,7 +8,8 @@ PICTURE_TOOL := openroad
 # SYNTHESIS
 # The script reads DESIGN_TOP, RTL_FILES, SYNTH_SDC, SYNTH_RESULTS and SYNTH_NETLIST.
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+SYNTH_ENV = $(if $(filter lp,$(GRADE)),SYNTH_SDC_SHARED=constraints)
+SYNTH = $(SYNTH_ENV) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # PLACE AND ROUTE
 # Stage scripts are plain OpenROAD Tcl, run with the thread count pinned: each level's
