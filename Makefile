@@ -6,8 +6,8 @@ override TOP_THREADS := 8
 BUILD ?= build
 PYTHON ?= python3
 
-# Release whose top the project checks read: 1.0, 1.1 or 1.2, 2.0 for the 140 MHz grade, or
-# 3.0 for the 64-state derivative
+# Release whose top the project checks read: 1.0, 1.1 or 1.2, 2.0 for the 140 MHz grade,
+# 3.0 for the 64-state derivative or 4.0 for the low-power build
 RELEASE ?= 1.2
 
 # SPEED GRADE
@@ -40,6 +40,20 @@ CLUSTER_DESIGN := designs/rxe_cluster$(GRADE_SUFFIX).json
 TOP_CONSTRAINTS := constraints/rxe_top$(GRADE_SUFFIX)
 TOP_RTL_DIR := $(S64_SOURCES)/rtl
 export GRADE TABLE_SRAM
+endif
+
+# LOW-POWER BUILD
+# Release 4.0 is release 1.2's 32-state product at 120 MHz with clock gates on its holding
+# registers, built the same way from its own applied sources (LP_SOURCES, see flow/lp.mk) in
+# an outline derived again from its cells. GRADE lp names it for the layout scripts.
+ifeq ($(RELEASE),4.0)
+GRADE := lp
+GRADE_SUFFIX := _$(GRADE)
+CLUSTER_CONSTRAINTS := constraints/rxe_cluster$(GRADE_SUFFIX)
+CLUSTER_DESIGN := designs/rxe_cluster$(GRADE_SUFFIX).json
+TOP_CONSTRAINTS := constraints/rxe_top$(GRADE_SUFFIX)
+TOP_RTL_DIR := $(LP_SOURCES)/rtl
+export GRADE
 endif
 
 export THREADS CLUSTER_THREADS TOP_THREADS
@@ -108,8 +122,16 @@ RELEASE_SCAN_LOG := $(TOP_LEVEL)/4_place.log
 RELEASE_DESIGN := designs/rxe_top$(GRADE_SUFFIX).json
 RELEASE_SOURCES := $(S64_SOURCES)/applied
 RELEASE_BUILD := $(BUILD)
+else ifeq ($(RELEASE),4.0)
+RELEASE_TOP := $(TOP_FINAL)
+release_top_latest = $(call latest,$(TOP_LEVEL),$(1))
+RELEASE_GDS := $(TOP_LEVEL)/rxe_top.gds
+RELEASE_SCAN_LOG := $(TOP_LEVEL)/4_place.log
+RELEASE_DESIGN := designs/rxe_top$(GRADE_SUFFIX).json
+RELEASE_SOURCES := $(LP_SOURCES)/applied
+RELEASE_BUILD := $(BUILD)
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 2.0 or 3.0, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1, 1.2, 2.0, 3.0 or 4.0, not $(RELEASE))
 endif
 
 include flow/checks.mk
@@ -126,6 +148,7 @@ include flow/metal_mutants.mk
 include flow/grade.mk
 include flow/s64.mk
 include flow/s64_mutants.mk
+include flow/lp.mk
 include ci.mk
 
 FORCE:

@@ -1,0 +1,2 @@
+# Low-power build: the release's mbist constraints
+source [file join [file dirname [info script]] .. rxe_cluster mbist.sdc]

@@ -1,0 +1,2 @@
+# Low-power build: the release's func constraints
+source [file join [file dirname [info script]] .. rxe_top func.sdc]
