@@ -252,9 +252,17 @@ verdict [expr {$missing == 0}] "every scan flop is on a chain ($missing are not)
 
 # SCAN ENABLE TREE
 # Every scan enable pin is reached from the port through buffers, none of which drives
-# more loads than the library's fanout limit.
+# more loads than the library's fanout limit. Clock gates take their test enable from
+# scan_en too, so that shift clocks every bank while capture follows each gate's enable.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    incr gates
+  }
+}
 set pending [list [[$block findBTerm scan_en] getNet]]
 set reached 0
+set gates_reached 0
 set buffers 0
 set widest 0
 set visited [dict create]
@@ -275,14 +283,17 @@ while {[llength $pending] > 0} {
     if {$output ne {}} {
       incr buffers
       lappend pending $output
-    } elseif {[[$term getMTerm] getName] eq "SCE"} {
+    } elseif {[[$term getMTerm] getName] eq "SCE" && [dict exists $flops [$inst getName]]} {
       incr reached
+    } elseif {[[$term getMTerm] getName] eq "SCE" && [string match *lgcp* [[$inst getMaster] getName]]} {
+      incr gates_reached
     }
   }
   set widest [expr {max($widest, $loads)}]
 }
 verdict [expr {$reached == [dict size $flops] && $widest <= $scan_enable_fanout}] \
   "scan_en reaches $reached of [dict size $flops] scan flops through $buffers buffers, at most $widest loads a net"
+verdict [expr {$gates_reached == $gates}] "scan_en reaches the test enable of $gates_reached of $gates clock gates"
 
 if {$failures == 0} {
   puts "PASS: floorplan and scan targets hold"

@@ -53,38 +53,38 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 # prints the taps' centres.
 [power]
 sources.VDD = [
-  ["TopMetal2", 335.0, 2242.7],
-  ["TopMetal2", 350.0, 2242.7],
-  ["TopMetal2", 365.0, 2242.7],
-  ["TopMetal2", 1064.6, 14.0],
-  ["TopMetal2", 1079.6, 14.0],
-  ["TopMetal2", 1094.6, 14.0],
-  ["TopMetal2", 1794.2, 2242.7],
-  ["TopMetal2", 1809.2, 2242.7],
-  ["TopMetal2", 1824.2, 2242.7],
-  ["TopMetal2", 2523.8, 14.0],
-  ["TopMetal2", 2538.8, 14.0],
-  ["TopMetal2", 2553.8, 14.0],
-  ["TopMetal2", 2999.5, 2242.7],
-  ["TopMetal2", 3014.5, 2242.7],
-  ["TopMetal2", 3029.5, 2242.7],
+  ["TopMetal2", 325.6, 2223.8],
+  ["TopMetal2", 340.6, 2223.8],
+  ["TopMetal2", 355.6, 2223.8],
+  ["TopMetal2", 1036.4, 14.0],
+  ["TopMetal2", 1051.4, 14.0],
+  ["TopMetal2", 1066.4, 14.0],
+  ["TopMetal2", 1747.3, 2223.8],
+  ["TopMetal2", 1762.3, 2223.8],
+  ["TopMetal2", 1777.3, 2223.8],
+  ["TopMetal2", 2458.2, 14.0],
+  ["TopMetal2", 2473.2, 14.0],
+  ["TopMetal2", 2488.2, 14.0],
+  ["TopMetal2", 2936.0, 2223.8],
+  ["TopMetal2", 2951.0, 2223.8],
+  ["TopMetal2", 2966.0, 2223.8],
 ]
 sources.VSS = [
-  ["TopMetal2", 335.0, 14.0],
-  ["TopMetal2", 350.0, 14.0],
-  ["TopMetal2", 365.0, 14.0],
-  ["TopMetal2", 1064.6, 2242.7],
-  ["TopMetal2", 1079.6, 2242.7],
-  ["TopMetal2", 1094.6, 2242.7],
-  ["TopMetal2", 1794.2, 14.0],
-  ["TopMetal2", 1809.2, 14.0],
-  ["TopMetal2", 1824.2, 14.0],
-  ["TopMetal2", 2523.8, 2242.7],
-  ["TopMetal2", 2538.8, 2242.7],
-  ["TopMetal2", 2553.8, 2242.7],
-  ["TopMetal2", 3247.8, 2242.7],
-  ["TopMetal2", 3262.8, 2242.7],
-  ["TopMetal2", 3277.8, 2242.7],
+  ["TopMetal2", 325.6, 14.0],
+  ["TopMetal2", 340.6, 14.0],
+  ["TopMetal2", 355.6, 14.0],
+  ["TopMetal2", 1036.4, 2223.8],
+  ["TopMetal2", 1051.4, 2223.8],
+  ["TopMetal2", 1066.4, 2223.8],
+  ["TopMetal2", 1747.3, 14.0],
+  ["TopMetal2", 1762.3, 14.0],
+  ["TopMetal2", 1777.3, 14.0],
+  ["TopMetal2", 2458.2, 2223.8],
+  ["TopMetal2", 2473.2, 2223.8],
+  ["TopMetal2", 2488.2, 2223.8],
+  ["TopMetal2", 3207.4, 2223.8],
+  ["TopMetal2", 3222.4, 2223.8],
+  ["TopMetal2", 3237.4, 2223.8],
 ]
 
 # The kit's extra DRC rules run on one core and take over an hour on a die of this size;

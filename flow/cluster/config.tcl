@@ -35,6 +35,17 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
   set east_orientation MXR90
 }
 
+# The low-power build keeps release 1.2's height, which the macro columns and the north end
+# set, and takes its width from the cells of its gated netlist: the rows that the word
+# store's multiplexers leave come out of the spine and the north end together.
+# Its first routed database grew 23.9% over the scan netlist, against release 1.2's 12.9%:
+# the subtrees behind the word gates, whose flops the placer spreads by bit rather than by
+# word, took 1,884 tree buffers against 719, and hold repair 1,052 cells against 470.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  set derive_width 1
+  set growth_allowance 0.24
+}
+
 # PINS
 # The 140 MHz grade keeps every pin where release 1.2 has it.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
@@ -56,6 +67,14 @@ set topmetal1_pitch 60.0
 
 # PLACEMENT
 set place_density 0.62
+set place_options {}
+
+# The low-power build's narrower spine overflowed in global routing over the word store, whose
+# read multiplexers draw every word's bits to the head register, while the foot of the spine
+# stood empty. Its cells are spread lower.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  set place_density 0.55
+}
 
 # SCAN
 set scan_chains 2
@@ -76,6 +95,13 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
 # the north end.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
   set spare_islands {{415 300} {415 800} {415 1300} {415 1900}}
+  set spare_mix {sg13g2_inv_2 4 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_mux2_1 4 sg13g2_buf_4 4 sg13g2_sdfrbpq_1 4}
+  set spare_fanout 8
+}
+
+# The low-power build's four islands stand down the middle of its narrower spine.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  set spare_islands {{326 240} {326 720} {326 1200} {326 1580}}
   set spare_mix {sg13g2_inv_2 4 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_mux2_1 4 sg13g2_buf_4 4 sg13g2_sdfrbpq_1 4}
   set spare_fanout 8
 }
@@ -130,6 +156,12 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # 15,500 tracks over at 0.65 on Metal2, so Metal2 keeps more of its capacity there.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
   set layer_adjustments {Metal2 0.35 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+}
+# The low-power build's narrower spine asks the same of its vertical layers over the word
+# store, and Metal4 along the east column's pin edge, where the lanes' north-south nets pass
+# the macros, stood single tracks over at a 15% cut; it takes the top's 10%.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  set layer_adjustments {Metal2 0.35 Metal3 0.5 Metal4 0.1 Metal5 0.15}
 }
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10

@@ -77,6 +77,11 @@ set macros_top [expr {$upper_y + $table_height}]
 set table_blocked [expr {2 * ($table_width + $macro_halo) * ($macros_top + $macro_halo)}]
 set class_blocked [expr {($class_width + $macro_halo) * ($class_height + $macro_halo)}]
 set needed_area [expr {$cell_area * (1.0 + $growth_allowance) / $target_utilization}]
+if {[info exists derive_width]} {
+  set die_width [snap_up [expr {($needed_area + $table_blocked + $class_blocked) / $outline_height}] $site_width]
+  puts [format "floorplan: cell area %.0f um2 with scan flops needs a die %.2f um wide at %.2f um" \
+    $cell_area $die_width $outline_height]
+}
 set die_height [expr {($needed_area + $table_blocked + $class_blocked) / $die_width}]
 set least_height [expr {$macros_top + $macro_halo + $north_end_least}]
 if {$die_height < $least_height} {

@@ -44,6 +44,8 @@ puts "groute: $diodes diodes at input port loads"
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router writes no report when nothing is over, so an earlier run's must not stand.
+file delete -force $reports/6_groute_congestion.rpt $reports/6_groute_congestion_repair.rpt
 global_route -congestion_report_file $reports/6_groute_congestion.rpt -verbose
 
 # ANTENNAS

@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlygate*}
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
 
 # SCAN CHAINS
 scan_stitch $block $scan_chains $scan_band $synchronizer_pattern

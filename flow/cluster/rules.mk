@@ -175,7 +175,8 @@ check-cluster-final: $(CLUSTER)/7_route.odb
 	  | tee $(CLUSTER)/check_floorplan_final.log | grep -E '^(check|FAIL|PASS)'
 	@grep -q '^PASS' $(CLUSTER)/check_floorplan_final.log
 
-# The check must refuse a layout with a macro turned the wrong way and an unstitched chain.
+# The check must refuse a layout with a macro turned the wrong way, an unstitched chain and a
+# clock gate whose test enable is off scan_en.
 check-cluster-bad: $(CLUSTER)/4_place.odb
 	@mkdir -p $(CLUSTER)/bad
 	$(cluster_env) INPUT_ODB=$< BAD_ODB=$(CLUSTER)/bad/bad.odb \

@@ -17,6 +17,13 @@ set keepout_share 0.04                         ;# of the die, for the process mo
 set cluster_halo 5.0                           ;# rows cut this far from a cluster, for pin escape
 set cluster_number_pattern {([0-9])[^0-9]*$}   ;# last digit of a cluster instance's name
 
+# The low-power build's clusters are 681 um wide, which widens the column by 76 um at the
+# same height. A strip 20 um lower gives back about that area, so the top's logic keeps
+# release 1.2's room (about 2.03 mm2 in the strip and the column) at 1.5:1.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  set strip_height 300.0
+}
+
 # Verdict store and egress: their registers and the logic whose inputs all come from them,
 # or whose outputs all go to them, sit in one region of the column. The store's tail pointer
 # stays out of it, since it counts first beats in the cycle of the ingress TVALID on the west
@@ -66,7 +73,7 @@ set timing_derate 0.05
 set block_chains 8
 
 # RESET SYNCHRONIZER
-if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64}} {
+if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64 lp}} {
   set reset_sync_pattern {u_ring_head.u_core_reset_sync.u_sync.*}
   set reset_sync_depth 40.0                    ;# below the north edge margin
 }
@@ -74,8 +81,8 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64}} {
 # SPARE CELLS
 # The 140 MHz grade and the 64-state derivative have seven islands along the middle of the
 # strip and five down the middle of the column above the keep-out, with the mix of release
-# 1.1's islands.
-if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64}} {
+# 1.1's islands, and so has the low-power build.
+if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64 lp}} {
   set spare_strip_islands 7
   set spare_column_islands 5
   set spare_mix {sg13g2_inv_2 4 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_mux2_1 4 sg13g2_buf_4 4 sg13g2_sdfrbpq_1 4}
@@ -102,8 +109,9 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64}} {
 # REPAIR MARGINS OF THE GRADE AND THE DERIVATIVE
 # Timing across both levels read the verdict outputs' hold 0.03 to 0.04 ns short at the fast
 # corner, against a mean arrival that takes in the clusters' registers; the flow holds them
-# 0.1 ns harder than their budget (see the top's constraints).
-if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64}} {
+# 0.1 ns harder than their budget (see the top's constraints). The low-power build keeps
+# these fixes.
+if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64 lp}} {
   set ::flow_output_hold_margin 0.1
 }
 
@@ -121,7 +129,7 @@ set hold_port_nets 0                           ;# port nets dont_touch from plac
 # At the 140 MHz grade repair strung sg13g2_buf_1 repeaters along the verdict return across
 # the die, each driving 90 to 140 fF at a 0.6 to 0.9 ns slew, which sign-off read 0.3 to
 # 0.5 ns slower than the flow's extraction. The derivative's wider die has longer runs still.
-if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64}} {
+if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64 lp}} {
   set repair_dont_use {sg13g2_buf_1}
   set hold_port_nets 1
 }
@@ -135,7 +143,7 @@ set route_hold_margin 0.05                      ;# twice the largest excess of t
 set route_capacitance_margin 15                  ;# percent; sign-off extracts 12% more at the slow corner
 set eco_hold_margin 0.04                       ;# over 2,141 hold ends below 0.2 ns, this flow read at most 0.023 ns more than sign-off
 set eco_delay_cell sg13g2_dlygate4sd1_1
-if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
+if {[info exists ::env(GRADE)] && $::env(GRADE) in {s64 lp}} {
   set limit_capacitance_scale 1.12             ;# sign-off's slow-corner extraction over this flow's
   set limit_buffer sg13g2_buf_4
 }

@@ -2,7 +2,7 @@ read_db $::env(INPUT_ODB)
 set block [ord::get_db_block]
 
 # Lane 0 turned away from the spine, one pin moved to the south edge, and one link of
-# chain 0 cut.
+# chain 0 cut
 foreach inst [$block getInsts] {
   if {[string match *lane*0* [$inst getName]] && [[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -25,6 +25,14 @@ foreach inst [$block getInsts] {
   set term [$inst findITerm SCD]
   if {$term ne "NULL" && [incr seen] == 100} {
     $term disconnect
+    break
+  }
+}
+
+# In a build with clock gates, one gate's test enable taken off scan_en
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    [$inst findITerm SCE] disconnect
     break
   }
 }
