@@ -149,6 +149,7 @@ include flow/grade.mk
 include flow/s64.mk
 include flow/s64_mutants.mk
 include flow/lp.mk
+include flow/capture.mk
 include ci.mk
 
 FORCE:

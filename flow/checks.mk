@@ -32,14 +32,26 @@ TOP_RESET_CUT ?= u_reorder.tail_q\[0\]*
 MBIST_DISPATCH_CLEAR ?= $(if $(filter 1.0 1.1,$(RELEASE)),0,1)
 DISPATCH_BAD_NETLIST ?= $(ECO_FINAL).v
 
-# Release 3.0's cluster does not link with release 1.1's top. Its bad input is a copy of its
-# own top netlist in which the register's data logic reads the BIST pass tied low.
-ifeq ($(RELEASE),3.0)
+# Release 3.0's cluster does not link with release 1.1's top, and release 4.0's build has no
+# release 1.1 top. Their bad input is a copy of their own top netlist in which the register's
+# data logic reads the BIST pass tied low.
+ifneq ($(filter 3.0 4.0,$(RELEASE)),)
 DISPATCH_KEPT_NETLIST := $(NETSIM_BUILD)/cases/top_dispatch_kept/rxe_top.v
 dispatch_bad_netlist := $(DISPATCH_KEPT_NETLIST)
 else
 dispatch_bad_netlist = $(DISPATCH_BAD_NETLIST)
 endif
+
+# CLOCK GATES
+# From release 4.0 the cluster's holding registers sit behind clock gates. The scan check
+# must also refuse a word gate with its test enable tied low, and the four-state check a word
+# gate enabled from a flop of another word, which has no reset.
+CLUSTER_GATES := $(filter 4.0,$(RELEASE))
+SCAN_BAD_GATE ?= g_flow[0].u_buffer.g_word[12].u_gate.u_cell
+XPROP_BAD_GATE ?= g_flow[0].u_buffer.g_word[0].u_gate.u_cell
+XPROP_BAD_SOURCE ?= g_flow[1].u_buffer.g_word[0].u_gate.u_cell
+gate_edit = $(TCLSH) scripts/netsim/gate_edit.tcl
+grep_literal = $(subst .,\.,$(subst [,\[,$(subst ],\],$(1))))
 
 comma := ,
 scan_shift = $(TCLSH) scripts/scan_shift/scan_shift.tcl --sim $(NETSIM)
@@ -58,6 +70,7 @@ endef
 
 .PHONY: check-netsim-cluster check-scan-cluster check-xprop-cluster check-mbist-cluster \
   check-netsim-cluster-bad check-scan-cluster-bad check-xprop-cluster-bad check-mbist-cluster-bad \
+  check-scan-cluster-gate-bad check-xprop-cluster-gate-bad \
   check-netsim-top check-scan-top check-xprop-top check-mbist-top \
   check-netsim-top-bad check-scan-top-bad check-xprop-top-bad check-mbist-top-bad \
   check-mbist-top-dispatch-bad
@@ -78,7 +91,7 @@ check-mbist-cluster:
 # CLUSTER BAD INPUTS
 check-netsim-cluster-bad: check-scan-cluster-bad check-xprop-cluster-bad check-mbist-cluster-bad
 
-check-scan-cluster-bad:
+check-scan-cluster-bad: $(if $(CLUSTER_GATES),check-scan-cluster-gate-bad)
 	$(TCLSH) tests/cases/scan_break.tcl $(CLUSTER_NETLIST) $(NETSIM_BUILD)/cases/scan_link/rxe_cluster.v rxe_cluster link 1
 	$(call refused,$(scan_shift) --work $(NETSIM_BUILD)/cases/scan_link/run --top rxe_cluster \
 	  --netlists $(NETSIM_BUILD)/cases/scan_link/rxe_cluster.v,pattern lost,$(NETSIM_BUILD)/cases/scan_link.log)
@@ -86,10 +99,21 @@ check-scan-cluster-bad:
 	$(call refused,$(scan_shift) --work $(NETSIM_BUILD)/cases/scan_enable/run --top rxe_cluster \
 	  --netlists $(NETSIM_BUILD)/cases/scan_enable/rxe_cluster.v,pattern lost,$(NETSIM_BUILD)/cases/scan_enable.log)
 
-check-xprop-cluster-bad:
+check-xprop-cluster-bad: $(if $(CLUSTER_GATES),check-xprop-cluster-gate-bad)
 	$(TCLSH) tests/cases/reset_cut.tcl $(CLUSTER_NETLIST) $(NETSIM_BUILD)/cases/reset_cut/rxe_cluster.v '$(CLUSTER_RESET_CUT)'
 	$(call refused,$(four_state) --work $(NETSIM_BUILD)/cases/reset_cut/run --top rxe_cluster \
 	  --netlists $(NETSIM_BUILD)/cases/reset_cut/rxe_cluster.v,unknown at,$(NETSIM_BUILD)/cases/reset_cut.log)
+
+check-scan-cluster-gate-bad:
+	$(gate_edit) $(CLUSTER_NETLIST) $(NETSIM_BUILD)/cases/scan_gate/rxe_cluster.v rxe_cluster '$(SCAN_BAD_GATE)' SCE 0
+	$(call refused,$(scan_shift) --work $(NETSIM_BUILD)/cases/scan_gate/run --top rxe_cluster \
+	  --netlists $(NETSIM_BUILD)/cases/scan_gate/rxe_cluster.v,gate $(call grep_literal,$(SCAN_BAD_GATE)): open on,$(NETSIM_BUILD)/cases/scan_gate.log)
+
+check-xprop-cluster-gate-bad:
+	$(gate_edit) $(CLUSTER_NETLIST) $(NETSIM_BUILD)/cases/gate_unknown/rxe_cluster.v rxe_cluster '$(XPROP_BAD_GATE)' GATE \
+	  'behind:$(XPROP_BAD_SOURCE)'
+	$(call refused,$(four_state) --work $(NETSIM_BUILD)/cases/gate_unknown/run --top rxe_cluster \
+	  --netlists $(NETSIM_BUILD)/cases/gate_unknown/rxe_cluster.v,gate $(call grep_literal,$(XPROP_BAD_GATE)) unknown at,$(NETSIM_BUILD)/cases/gate_unknown.log)
 
 # The pass must fail on the stuck bit, and name the macro when it is expected.
 check-mbist-cluster-bad:

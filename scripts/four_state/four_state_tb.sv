@@ -4,6 +4,7 @@
 module four_state_tb;
 
 `include "harness.svh"
+`include "gates.svh"
 
   int reset_cycles = 16;
   int run_cycles = 200;
@@ -32,6 +33,28 @@ module four_state_tb;
 
   always @(negedge clk) if (checking) sample();
   always @(negedge ring_clk) if (checking) sample();
+
+  // CLOCK GATES
+  // Sampled 1 ns after each rising core clock edge. A running gate's latch is closed then
+  // and its output shows the latch, and a stopped gate's latch follows its enable.
+  int gate_samples = 0;
+  int gate_unknown[GATE_SLOTS];
+  realtime gate_first_unknown[GATE_SLOTS];
+
+  always @(posedge clk) begin
+    if (checking) begin
+      #1ns;
+      gate_samples++;
+      for (int gate = 0; gate < GATES; gate++) begin
+        if ($isunknown({gate_latches[gate], gate_clocks[gate]})) begin
+          if (gate_unknown[gate] == 0) begin
+            gate_first_unknown[gate] = $realtime;
+          end
+          gate_unknown[gate]++;
+        end
+      end
+    end
+  end
 
   initial begin
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
@@ -82,6 +105,15 @@ module four_state_tb;
       end else begin
         $display("output %s: unknown at %0d of %0d edges, first at %0.1f ns", CONTROL_NAMES[index],
                  unknown_edges[index], checked_edges, first_unknown[index] / 1ns);
+      end
+    end
+    $display("gate samples: %0d", gate_samples);
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gate_unknown[gate] == 0) begin
+        $display("gate %0d: known", gate);
+      end else begin
+        $display("gate %0d: unknown at %0d of %0d samples, first at %0.1f ns", gate, gate_unknown[gate],
+                 gate_samples, gate_first_unknown[gate] / 1ns);
       end
     end
     $display("checked %0d edges, from the end of reset to %0d cycles after release", checked_edges, run_cycles);

@@ -1,6 +1,7 @@
 set here [file dirname [info script]]
 source [file join $here .. netsim netsim.tcl]
 source [file join $here trace_chains.tcl]
+source [file join $here .. netsim clock_gates.tcl]
 
 set options [options $argv [dict create sim tools/netsim.sh work build/netsim/scan top rxe_cluster \
   netlists {} expect {} seed 1]]
@@ -60,6 +61,13 @@ if {$stated ne {}} {
   }
 }
 
+# GATED FLOPS
+# Every flop behind a clock gate must lie on a chain, and the gate must pass every shift
+# edge, which the bench counts at its output.
+set gates [gated_flops $top]
+set include [file join [dict get $options work] gates.svh]
+write_gate_include $include [dict keys $gates] [join $netlists {, }]
+
 # SHIFT
 # The bench looks for the latency itself, up to a bound well past the traced lengths,
 # so that a chain the trace misreads still shows its real length.
@@ -75,7 +83,8 @@ set bits [expr {2 * $search + 64}]
 set bench [file join $here scan_shift_tb.sv]
 if {[catch {
   set defines [level_defines $top $netlists]
-  set files [concat [list +incdir+[file join $here .. netsim] $bench] $netlists [kit_models $netlists {}]]
+  set files [concat [list +incdir+[file join $here .. netsim] +incdir+[file dirname $include] $bench] $netlists \
+    [kit_models $netlists {}]]
   lassign [run_bench [dict get $options sim] [dict get $options work] scan_shift_tb $files $defines \
     [list +bits=$bits +longest=$search +seed=[dict get $options seed]]] status log
 } message]} {
@@ -104,6 +113,69 @@ foreach chain $chains {
   }
 }
 
+# GATES DURING THE SHIFT
+# A gated flop shifted when its chain kept the pattern at the traced length and its gate
+# passed every shift edge.
+set on_chain_set {}
+foreach flop $on_chains {
+  dict set on_chain_set $flop 1
+}
+set intact {}
+foreach chain $chains {
+  set index [dict get $chain chain]
+  if {[regexp "(?n)^chain $index: length (\\d+), inverted (\\d)," $log -> length inverted]
+      && [dict get $traced $index] eq [list $length $inverted]} {
+    foreach flop [dict get $chain flops] {
+      dict set intact $flop 1
+    }
+  }
+}
+set index 0
+set group_gates {}
+set group_flops {}
+set group_off {}
+set group_shifted {}
+dict for {gate flops} $gates {
+  set group [gate_group $gate]
+  set open 0
+  if {[regexp "(?n)^gate $index: (\\d+) of (\\d+) shift edges$" $log -> passed edges]} {
+    if {$edges > 0 && $passed == $edges} {
+      set open 1
+    } else {
+      lappend failures "gate $gate: open on $passed of $edges shift edges"
+    }
+  } else {
+    lappend failures "gate $gate: no result from the bench"
+  }
+  dict incr group_gates $group
+  dict incr group_flops $group [llength $flops]
+  dict incr group_shifted $group 0
+  foreach flop $flops {
+    if {![dict exists $on_chain_set $flop]} {
+      dict lappend group_off $group $flop
+    }
+    if {$open && [dict exists $intact $flop]} {
+      dict incr group_shifted $group
+    }
+  }
+  incr index
+}
+foreach group [group_order [dict keys $group_gates]] {
+  set flops [dict get $group_flops $group]
+  set shifted [dict get $group_shifted $group]
+  set off [expr {[dict exists $group_off $group] ? [dict get $group_off $group] : {}}]
+  puts "gated $group: gates [dict get $group_gates $group], flops $flops, on chains [expr {$flops - [llength $off]}], shifted $shifted"
+  if {$off ne {}} {
+    lappend failures "gated $group: [llength $off] of $flops flops on no chain ([lindex $off 0])"
+  }
+  if {$shifted < $flops} {
+    lappend failures "gated $group: [expr {$flops - $shifted}] of $flops flops not shifted"
+  }
+}
+if {[dict size $gates] > 0 && [regexp {(?n)^shift edges: (\d+)$} $log -> edges]} {
+  puts "clock gates: [dict size $gates], each open on $edges shift edges unless stated below"
+}
+
 foreach failure $failures {
   puts "FAIL: $failure"
 }
@@ -111,5 +183,12 @@ set count [llength $chains]
 set summary "$count chains, [join $lengths [expr {$count > 2 ? {, } : { and }}]] flops"
 if {[llength $lengths] < $count} {
   append summary ", [expr {$count - [llength $lengths]}] lost"
+}
+if {[dict size $gates] > 0} {
+  set gated 0
+  foreach flops [dict values $gates] {
+    incr gated [llength $flops]
+  }
+  append summary ", $gated behind [dict size $gates] clock gates"
 }
 closing scan_shift $top $summary [expr {$failures eq {}}]

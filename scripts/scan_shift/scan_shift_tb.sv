@@ -4,12 +4,25 @@
 module scan_shift_tb;
 
 `include "harness.svh"
+`include "gates.svh"
 
   int bits;
   int longest;
   int seed = 1;
   bit pattern[CHAINS][];
   logic observed[CHAINS][];
+
+  // GATED CLOCKS
+  // Rising edges at each gate's output during the shift, and those of the core clock
+  bit shifting = 1'b0;
+  int shift_edges = 0;
+  int gate_edges[GATE_SLOTS];
+
+  always @(posedge clk) if (shifting) shift_edges++;
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_gate_edges
+    always @(posedge gate_clocks[gate]) if (shifting) gate_edges[gate]++;
+  end
 
   initial begin
     if (!$value$plusargs("bits=%d", bits) || !$value$plusargs("longest=%d", longest)) begin
@@ -45,7 +58,9 @@ module scan_shift_tb;
         observed[chain][cycle] = scan_out[chain];
         scan_in[chain] = pattern[chain][cycle];
       end
+      shifting = 1'b1;
     end
+    shifting = 1'b0;
 
     // LATENCY
     // The first latency at which every later bit matches, either way up.
@@ -78,6 +93,10 @@ module scan_shift_tb;
         $display("chain %0d: no latency up to %0d matches, %0d of the last %0d bits unknown",
                  chain, longest, unknown, bits - longest);
       end
+    end
+    $display("shift edges: %0d", shift_edges);
+    for (int gate = 0; gate < GATES; gate++) begin
+      $display("gate %0d: %0d of %0d shift edges", gate, gate_edges[gate], shift_edges);
     end
     $display("shift done at %0t", $realtime);
     $finish;
