@@ -150,6 +150,7 @@ include flow/s64.mk
 include flow/s64_mutants.mk
 include flow/lp.mk
 include flow/capture.mk
+include flow/power_groups.mk
 include ci.mk
 
 FORCE:
