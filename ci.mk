@@ -30,25 +30,34 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF OF EVERY LEVEL
-# make signoff signs off release 3.0, the 64-state derivative: both levels from the RTL to GDS
-# in their own build folder, the sign-off command at each level (cluster first, since the
-# top's levels check reads the cluster's run), then the project's own checks on the final
-# netlists and databases, each with its bad input, and the hand-off views with their check.
-# Every step runs; the target fails if any failed. signoff-2.0 does the same for the 140 MHz
-# grade, and signoff-1.2, signoff-1.1 and signoff-1.0 for the 120 MHz releases. The grade's
+# make signoff signs off release 4.0, the low-power build: both levels from the RTL to GDS in
+# their own build folder, the sign-off command at each level (cluster first, since the top's
+# levels check reads the cluster's run), then the project's own checks on the final netlists
+# and databases, each with its bad input, and the hand-off views with their check, then the
+# build's checks against release 1.2's RTL. Every step runs; the target fails if any failed.
+# signoff-3.0 does the same for the 64-state derivative, signoff-2.0 for the 140 MHz grade,
+# and signoff-1.2, signoff-1.1 and signoff-1.0 for the 120 MHz releases. The grade's
 # BIST check takes release 1.1's final netlist, which keeps DISPATCH_ENABLE through a pass,
 # as its bad input.
 SIGNOFF_JOBS ?= $(THREADS)
 FINAL_NETLISTS = CLUSTER_NETLIST=$(CLUSTER)/7_route.v TOP_NETLIST=$(RELEASE_TOP).v
 SIGNOFF_CLUSTER_CONFIG := signoff/rxe_cluster$(GRADE_SUFFIX).toml
 SIGNOFF_TOP_CONFIG := signoff/rxe_top$(GRADE_SUFFIX).toml
-SIGNOFF_CHAINS := $(if $(filter 1.2 2.0 3.0,$(RELEASE)),check-scan-chains check-scan-chains-bad)
+SIGNOFF_CHAINS := $(if $(filter 1.2 2.0 3.0 4.0,$(RELEASE)),check-scan-chains check-scan-chains-bad)
 SIGNOFF_LAG := $(if $(filter 2.0 3.0,$(RELEASE)),capture-lag capture-lag-bad)
 
-.PHONY: signoff signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0 signoff-grade signoff-cluster signoff-top \
-  signoff-eco signoff-metal signoff-scripts
-ifeq ($(filter 2.0 3.0,$(RELEASE)),)
-signoff: $(S64_SRC)/applied
+.PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0 signoff-grade signoff-cluster \
+  signoff-top signoff-eco signoff-metal signoff-scripts
+ifeq ($(filter 2.0 3.0 4.0,$(RELEASE)),)
+signoff: $(LP_SRC)/applied
+	@status=0; \
+	$(lp_make) signoff-grade || status=1; \
+	for target in $(LP_AGAINST_1_2); do \
+	  $(MAKE) --no-print-directory $$target || { echo "failed: $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-3.0: $(S64_SRC)/applied
 	+$(s64_make) signoff-grade
 
 signoff-2.0: eco $(METAL_SRC)/applied
@@ -97,8 +106,9 @@ signoff-metal: metal
 
 signoff-scripts: gds-cluster $(RELEASE_GDS)
 	@status=0; \
-	for target in check-netsim-cluster check-netsim-top targets power-states flat-timing clock-skew \
+	for target in check-netsim-cluster check-netsim-top targets power-states flat-timing clock-skew unloaded-cells \
 	    check-netsim-cluster-bad check-netsim-top-bad targets-bad power-states-bad flat-timing-bad clock-skew-bad \
+	    unloaded-cells-bad \
 	    views check-views check-views-bad $(SIGNOFF_MASKS) $(SIGNOFF_CHAINS) $(SIGNOFF_LAG); do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_NETLISTS) || { echo "failed: $$target"; status=1; }; \
 	done; \

@@ -27,4 +27,25 @@ s64-mutants-bad: $(S64_SRC)/applied
 	@grep -q '^eco_mutants: [0-9]* of [0-9]* caught, [0-9]* survived' $(S64_MUTANTS)/bad.log \
 	  || { echo "the check failed without reporting a survivor"; exit 1; }
 	@echo "the check refused the runs without the derivative's tests, as it must"
+
+# PORTS OF THE SURVIVING MUTANTS
+# Sign-off's mutant check left release 1.0's survivors alive in the derivative too. Each is
+# written for the derivative's sources and compared port by port with the unmutated copy, as
+# make mutant-ports does for release 1.0. A mutant that the bench catches through the
+# verdicts must fail the comparison.
+MUTANT_PORTS_S64 = $(PYTHON) scripts/mutant_ports/mutant_ports.py --sim $(MUTANT_PORTS_SIM) --design designs/rxe_top_s64.json \
+  --work $(MUTANT_PORTS)_s64 --jobs $(MUTANT_PORTS_THREADS)
+
+.PHONY: mutant-ports-s64 mutant-ports-s64-bad
+mutant-ports-s64: $(S64_SRC)/applied
+	$(MUTANT_PORTS_S64) --mutants scripts/mutant_ports/survivors_s64.toml
+
+mutant-ports-s64-bad: $(S64_SRC)/applied
+	@mkdir -p $(MUTANT_PORTS)_s64
+	@if $(MUTANT_PORTS_S64) --mutants scripts/mutant_ports/bad_s64.toml > $(MUTANT_PORTS)_s64/bad.log 2>&1; then \
+	  cat $(MUTANT_PORTS)_s64/bad.log; echo "the comparison passed a mutant that changes the verdicts"; exit 1; fi
+	@cat $(MUTANT_PORTS)_s64/bad.log
+	@grep -q '^state_new_bit_inverted: port difference in [0-9]* of' $(MUTANT_PORTS)_s64/bad.log \
+	  || { echo "the comparison did not report the port difference"; exit 1; }
+	@echo "the comparison refused a mutant that changes a port, as it must"
 endif

@@ -128,6 +128,22 @@ clock-skew-bad: timing-parasitics
 	  sg13g2_dlygate4sd3_1
 	$(call refused,$(call timing_env,slow) TOP_NETLIST=$(FLAT_BAD)/rxe_top_delayed.v $(TARGET_PNR) scripts/targets/port_clock.tcl,^target: port register skew across the hierarchy .*: FAIL$$,$(FLAT_BAD)/port_clock.log)
 
+# UNLOADED BUFFERS AND INVERTERS
+# No buffer or inverter of either level's final layout may drive nothing. Spare cells, whose
+# inputs are tied off, are left out. A copy of the cluster's DEF with the one load of a
+# buffer taken off its net must fail.
+UNLOADED_DEFS = $(call latest,$(CLUSTER),def) $(call release_top_latest,def)
+unloaded_cells = $(PYTHON) scripts/targets/unloaded_cells.py --liberty $(CELL_LIB_TYP)
+
+.PHONY: unloaded-cells unloaded-cells-bad
+unloaded-cells:
+	$(unloaded_cells) --def $(UNLOADED_DEFS)
+
+unloaded-cells-bad:
+	@mkdir -p $(FLAT_BAD)
+	$(PYTHON) tests/cases/def_drop_load.py $(call latest,$(CLUSTER),def) $(FLAT_BAD)/unloaded.def
+	$(call refused,$(unloaded_cells) --def $(FLAT_BAD)/unloaded.def,^target: unloaded buffers and inverters .* 1 .*limit 0: FAIL$$,$(FLAT_BAD)/unloaded.log)
+
 # CAPTURE LAG
 # At the 140 MHz grade and in release 3.0 every lane's capture flops lag their table's
 # A_CLK within the specification's bounds at both corners. A copy whose capture flops hang

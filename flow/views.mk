@@ -88,15 +88,22 @@ define view_timing
 	@mkdir -p $(VIEW_LOGS)
 	FLOW_DIR=flow VIEW_LEVEL=$(1) VIEW_MODE=$(call view_mode,$(2)) VIEW_CORNER=$(call view_corner,$(2)) \
 	  VIEW_ODB=$(3) VIEW_SDC=constraints/$(1)$(GRADE_SUFFIX)/$(call view_mode,$(2)).sdc \
-	  VIEW_SPEF=$(VIEWS)/$(1)/$(1)_$(call view_corner,$(2)).spef VIEW_LIB=$@ $(4) \
+	  VIEW_SPEF=$(VIEWS)/$(1)/$(1)_$(call view_corner,$(2)).spef VIEW_LIB=$(or $(5),$@) $(4) \
 	  $(VIEW_PNR) flow/views/timing_view.tcl > $(VIEW_LOGS)/$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEW_LOGS)/$(1)_$(2).log; exit 1; }
 	@grep '^views: $(1) ' $(VIEW_LOGS)/$(1)_$(2).log
 endef
 
+# The cluster's view is written with node_id free and once for each node number, and the
+# ring pins whose arcs depend on the number get one set of arcs for each.
+VIEW_WORK := $(VIEWS)/work
+
 $(VIEW_CLUSTER)/rxe_cluster_%.lib: $(VIEW_CLUSTER_FINAL).odb $(foreach corner,$(VIEW_CORNERS),$(VIEW_CLUSTER)/rxe_cluster_$(corner).spef) \
-  $(CLUSTER_MODE_SDC) flow/views/timing_view.tcl
-	$(call view_timing,rxe_cluster,$*,$(VIEW_CLUSTER_FINAL).odb)
+  $(CLUSTER_MODE_SDC) flow/views/timing_view.tcl flow/views/node_arcs.py
+	@mkdir -p $(VIEW_WORK)
+	rm -f $(VIEW_WORK)/rxe_cluster_$*_node_*.lib
+	$(call view_timing,rxe_cluster,$*,$(VIEW_CLUSTER_FINAL).odb,VIEW_NODE_MODELS=$(VIEW_WORK)/rxe_cluster_$*_node,$(VIEW_WORK)/rxe_cluster_$*_free.lib)
+	$(PYTHON) flow/views/node_arcs.py --free $(VIEW_WORK)/rxe_cluster_$*_free.lib --nodes $(VIEW_WORK)/rxe_cluster_$*_node -o $@
 
 $(VIEW_TOP)/rxe_top_%.lib: $(VIEW_CLUSTER)/rxe_cluster_%.lib $(VIEW_TOP_FINAL).odb \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_TOP)/rxe_top_$(corner).spef) $(TOP_MODE_SDC) flow/views/timing_view.tcl
@@ -122,8 +129,8 @@ $(VIEW_TOP)/rxe_top_%.sdc: $(VIEW_CLUSTER)/rxe_cluster_%_slow.lib $(VIEW_TOP_FIN
 
 # PIN TABLES
 # The integration notes' pin tables are written from the abstracts.
-# Release 3.0 has tables of its own, between markers named s64.
-VIEW_PIN_MARKER := $(if $(filter 3.0,$(RELEASE)),--marker s64)
+# Releases 3.0 and 4.0 have tables of their own, between markers named s64 and lp.
+VIEW_PIN_MARKER := $(if $(filter 3.0,$(RELEASE)),--marker s64)$(if $(filter 4.0,$(RELEASE)),--marker lp)
 
 pin-table: $(VIEW_TOP)/rxe_top.lef $(VIEW_CLUSTER)/rxe_cluster.lef scripts/views/pin_table.py
 	$(PYTHON) scripts/views/pin_table.py --lef $(VIEW_TOP)/rxe_top.lef $(VIEW_CLUSTER)/rxe_cluster.lef --doc doc/integration.rst \
@@ -132,9 +139,7 @@ pin-table: $(VIEW_TOP)/rxe_top.lef $(VIEW_CLUSTER)/rxe_cluster.lef scripts/views
 # CHECKS
 # The views are read back as an integrator reads them, and the top timed with the cluster's
 # views must agree with flat timing of both netlists. A view may read more slack than flat
-# timing by VIEW_OPTIMISM at most, and less by VIEW_PESSIMISM at most. The view of a pin
-# pairs the latest path behind it with the earliest clock among its registers, so it can
-# lose up to their clock skew, which came to 0.2 ns at the slow corner on the ring inputs.
+# timing by VIEW_OPTIMISM at most, and less by VIEW_PESSIMISM at most.
 VIEW_CHECK := $(VIEWS)/check
 VIEW_REFERENCE := $(VIEW_CHECK)/reference
 VIEW_OPTIMISM := 0.05

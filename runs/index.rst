@@ -360,6 +360,16 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - DRC and LVS pass at both levels of all three; extra rules, 862, no marker on the derivative's cluster
      - derivative cluster 53.8%
      - SIGNOFF PASS at both levels of all three products; every project check passes; all three exit 0; DEFs byte-identical to r28 and r30 (`r31_release_3_0`)
+   * - r32 review of release 3.0
+     - 2026-12-23
+     - route and fill stages of all three products run again, views checks, mutants and benches of the derivative
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - unloaded inverters left by scan stitching now removed after the last repair, ``make unloaded-cells``; ring pin view pessimism came from ``node_id``, -0.241 to -0.006 ns; port records of the derivative's survivors; whole table writes, 30 of 30 mutants; DEFs byte-identical (`r32_review_3_0`)
 
 .. toctree::
    :glob:

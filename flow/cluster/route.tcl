@@ -22,6 +22,45 @@ set_kit_cut_resistance
 repair_routed_timing -setup_margin 0 -hold_margin $route_hold_margin \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
+# UNLOADED BUFFERS
+# Timing-driven placement may give a flop's scan input a buffer or inverter of its own while
+# the pin is still tied to the flop's output, and scan stitching then takes the pin away.
+# Whatever repair has not reused or removed is removed here after the last repair, with any
+# buffer or inverter that this leaves without a load. The wire to the removed input stays on
+# its net. Spare cells are held by dont_touch and stay.
+set unloaded 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![info exists repeater($master)]} {
+      set cell [lindex [get_lib_cells -quiet */$master] 0]
+      set repeater($master) [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    }
+    if {!$repeater($master) || [$inst isDoNotTouch]} {
+      continue
+    }
+    set net NULL
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set net [$term getNet]
+      }
+    }
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    puts "route: $master [$inst getName] drives nothing, removed"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr unloaded
+    set found 1
+  }
+}
+puts "route: $unloaded unloaded buffers and inverters removed"
+
 # FILL
 # Plain fill cells only: decap cells break the kit's Metal1 spacing rule.
 filler_placement $fill_cells

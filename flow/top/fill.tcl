@@ -8,6 +8,43 @@ read_top_scenes $timing_modes $timing_corners
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 
+# UNLOADED BUFFERS
+# As in the cluster's route stage, a buffer or inverter that drives nothing after the last
+# repair is removed, with any that this leaves without a load. Spare cells stay.
+set block [ord::get_db_block]
+set unloaded 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![info exists repeater($master)]} {
+      set cell [lindex [get_lib_cells -quiet */$master] 0]
+      set repeater($master) [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    }
+    if {!$repeater($master) || [$inst isDoNotTouch]} {
+      continue
+    }
+    set net NULL
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set net [$term getNet]
+      }
+    }
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    puts "final: $master [$inst getName] drives nothing, removed"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr unloaded
+    set found 1
+  }
+}
+puts "final: $unloaded unloaded buffers and inverters removed"
+
 # FILL
 # Plain fill cells only: decap cells break the kit's Metal1 spacing rule.
 filler_placement $fill_cells
