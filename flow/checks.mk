@@ -46,7 +46,7 @@ endif
 # From release 4.0 the cluster's holding registers sit behind clock gates. The scan check
 # must also refuse a word gate with its test enable tied low, and the four-state check a word
 # gate enabled from a flop of another word, which has no reset.
-CLUSTER_GATES := $(filter 4.0,$(RELEASE))
+GATED_CLUSTER := $(filter 4.0,$(RELEASE))
 SCAN_BAD_GATE ?= g_flow[0].u_buffer.g_word[12].u_gate.u_cell
 XPROP_BAD_GATE ?= g_flow[0].u_buffer.g_word[0].u_gate.u_cell
 XPROP_BAD_SOURCE ?= g_flow[1].u_buffer.g_word[0].u_gate.u_cell
@@ -91,7 +91,7 @@ check-mbist-cluster:
 # CLUSTER BAD INPUTS
 check-netsim-cluster-bad: check-scan-cluster-bad check-xprop-cluster-bad check-mbist-cluster-bad
 
-check-scan-cluster-bad: $(if $(CLUSTER_GATES),check-scan-cluster-gate-bad)
+check-scan-cluster-bad: $(if $(GATED_CLUSTER),check-scan-cluster-gate-bad)
 	$(TCLSH) tests/cases/scan_break.tcl $(CLUSTER_NETLIST) $(NETSIM_BUILD)/cases/scan_link/rxe_cluster.v rxe_cluster link 1
 	$(call refused,$(scan_shift) --work $(NETSIM_BUILD)/cases/scan_link/run --top rxe_cluster \
 	  --netlists $(NETSIM_BUILD)/cases/scan_link/rxe_cluster.v,pattern lost,$(NETSIM_BUILD)/cases/scan_link.log)
@@ -99,7 +99,7 @@ check-scan-cluster-bad: $(if $(CLUSTER_GATES),check-scan-cluster-gate-bad)
 	$(call refused,$(scan_shift) --work $(NETSIM_BUILD)/cases/scan_enable/run --top rxe_cluster \
 	  --netlists $(NETSIM_BUILD)/cases/scan_enable/rxe_cluster.v,pattern lost,$(NETSIM_BUILD)/cases/scan_enable.log)
 
-check-xprop-cluster-bad: $(if $(CLUSTER_GATES),check-xprop-cluster-gate-bad)
+check-xprop-cluster-bad: $(if $(GATED_CLUSTER),check-xprop-cluster-gate-bad)
 	$(TCLSH) tests/cases/reset_cut.tcl $(CLUSTER_NETLIST) $(NETSIM_BUILD)/cases/reset_cut/rxe_cluster.v '$(CLUSTER_RESET_CUT)'
 	$(call refused,$(four_state) --work $(NETSIM_BUILD)/cases/reset_cut/run --top rxe_cluster \
 	  --netlists $(NETSIM_BUILD)/cases/reset_cut/rxe_cluster.v,unknown at,$(NETSIM_BUILD)/cases/reset_cut.log)
