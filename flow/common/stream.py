@@ -83,6 +83,10 @@ for info in [layout.get_info(index) for index in layout.layer_indexes()]:
         top.shapes(drawing_layer).insert(uncovered)
         copied += uncovered.count()
 
-layout.write(args.output)
+# No time stamps, so that the same database streams to the same bytes and a rebuilt GDS
+# still matches the one that sign-off recorded.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.output, options)
 print(f"stream: {args.output} with {len(top.called_cells())} cells below {args.top}, "
       f"{copied} pin shapes copied to their drawing layer")
