@@ -151,6 +151,7 @@ include flow/s64_mutants.mk
 include flow/lp.mk
 include flow/capture.mk
 include flow/power_groups.mk
+include flow/lp_function.mk
 include ci.mk
 
 FORCE:

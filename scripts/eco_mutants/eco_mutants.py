@@ -124,6 +124,8 @@ def main():
 
     caught = 0
     survivors = []
+    listed = []
+    unexpected = []
     unmutated_passed = False
     for mutant in [None] + mutants:
         name = UNMUTATED if mutant is None else mutant['name']
@@ -167,18 +169,30 @@ def main():
                 if failed and os.path.exists(os.path.join(folder, entry['name'], 'build.log')):
                     print(f'  build log: {os.path.join(folder, entry["name"], "build.log")}')
             continue
+        # A mutant listed with the cause of its survival must survive, so that the list stays exact.
         if failed:
             caught += 1
             label, line = failed[0]
             print(f'{name}: caught by {", ".join(run for run, _ in failed)}: {mutant["change"]}')
             print(f'  {label}: {line[:240]}')
+            if 'survives' in mutant:
+                unexpected.append(name)
+                print(f'  listed as a survivor: {mutant["survives"]}')
+        elif 'survives' in mutant:
+            listed.append(name)
+            print(f'{name}: survived, as listed: {mutant["change"]}')
+            print(f'  cause: {mutant["survives"]}')
         else:
             survivors.append(name)
             print(f'{name}: survived: {mutant["change"]}')
 
     print(f'eco_mutants: {caught} of {len(mutants)} caught'
-          + (f', {len(survivors)} survived: {" ".join(survivors)}' if survivors else ''))
-    ok = unmutated_passed and not survivors
+          + (f', {len(survivors) + len(listed)} survived: {" ".join(survivors + listed)}' if survivors or listed else ''))
+    if listed:
+        print(f'eco_mutants: {len(listed)} of the survivors listed with their cause, {len(survivors)} not')
+    if unexpected:
+        print(f'eco_mutants: caught, though listed as survivors: {" ".join(unexpected)}')
+    ok = unmutated_passed and not survivors and not unexpected
     if not unmutated_passed:
         print('eco_mutants: the unmutated copy failed a run, so no mutant counts as caught')
     print(f'eco_mutants: {"PASS" if ok else "FAIL"}')
