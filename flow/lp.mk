@@ -54,3 +54,27 @@ lp-top: lp-cluster
 
 lp: lp-top
 endif
+
+# Checks of the build against release 1.2's RTL, which make signoff runs after the build's
+# own sign-off (flow/lp_function.mk)
+LP_AGAINST_1_2 := lp-ports lp-ports-bad lp-mutants lp-mutants-bad
+
+# KIT'S EXTRA DRC RULES
+# Sign-off's drc with the kit's extra rules, once on each level's GDS, from copies of the
+# configurations that turn them on. They run on one core for over an hour on the top, which
+# is why the configurations leave them out. --only drc signs nothing off.
+EXTRA_DRC := $(BUILD)/extra_drc
+.PHONY: extra-drc
+extra-drc: $(if $(filter 4.0,$(RELEASE)),gds-cluster gds-top)
+	@mkdir -p $(EXTRA_DRC)
+	{ sed 's/^name = "rxe_cluster-\(.*\)"/name = "rxe_cluster-\1-extra-drc"/' $(SIGNOFF_CLUSTER_CONFIG); \
+	  printf '\n[decks]\nextra_rules = true\n'; } > $(EXTRA_DRC)/cluster.toml
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^name = "rxe_top-\(.*\)"/name = "rxe_top-\1-extra-drc"/' \
+	  $(SIGNOFF_TOP_CONFIG) > $(EXTRA_DRC)/top.toml
+	@grep -q '^extra_rules = true' $(EXTRA_DRC)/top.toml || { echo "extra-drc: the top's configuration has no extra_rules line"; exit 1; }
+	signoff run $(EXTRA_DRC)/cluster.toml --only drc -j 1 --out $(EXTRA_DRC)/cluster > $(EXTRA_DRC)/cluster.log 2>&1 & \
+	signoff run $(EXTRA_DRC)/top.toml --only drc -j 1 --out $(EXTRA_DRC)/top > $(EXTRA_DRC)/top.log 2>&1 & \
+	wait
+	@tail -3 $(EXTRA_DRC)/cluster.log $(EXTRA_DRC)/top.log
+	@grep -q '^SIGNOFF PARTIAL' $(EXTRA_DRC)/cluster.log && grep -q '^SIGNOFF PARTIAL' $(EXTRA_DRC)/top.log \
+	  && ! grep -q '^FAIL\|^ERROR' $(EXTRA_DRC)/cluster.log $(EXTRA_DRC)/top.log
