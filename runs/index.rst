@@ -371,6 +371,17 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 
      - unloaded inverters left by scan stitching now removed after the last repair, ``make unloaded-cells``; ring pin view pessimism came from ``node_id``, -0.241 to -0.006 ns; port records of the derivative's survivors; whole table writes, 30 of 30 mutants; DEFs byte-identical (`r32_review_3_0`)
 
+   * - r33 low-power build to sign-off
+     - 2026-12-23
+     - sign-off of both levels
+     - +0.660
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 681.12 x 1,905.12 um
+     - 56 clock gates, cluster 57.91 to 47.07 mW; outline from the measured 24% growth, global route with nothing over; per-word registers for the rtl check; GDS without time stamps (`r33_lp_closure`)
+
 .. toctree::
    :glob:
 

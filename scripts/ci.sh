@@ -26,6 +26,30 @@ step() {
   fi
 }
 
+# RELEASE 4.0, THE LOW-POWER BUILD
+# The newest product: release 1.2's function with clock gates on the cluster's holding
+# registers. CI runs release 1.2's bench, coverage and mutants on its RTL at the top, the
+# port-record comparison with release 1.2's RTL, the cluster to its routed database with the
+# floorplan and scan check, and the capture check through the gates with its stuck-enable
+# copies. Its sign-off and the rest of its checks are left to make signoff.
+lp() {
+  make --no-print-directory lp-make LP_TARGETS="$*" THREADS="$threads"
+}
+
+bench_lp_top() {
+  make lp-sources &&
+    signoff run signoff/rxe_top_lp.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_lp_top"
+}
+
+step bench_lp_top bench_lp_top
+step ports_lp make lp-ports LP_FUNCTION_THREADS="$threads"
+step ports_lp_bad make lp-ports-bad LP_FUNCTION_THREADS="$threads"
+step route_lp_cluster lp route-cluster
+step floorplan_check_lp lp check-cluster-final
+step floorplan_check_lp_bad lp check-cluster-bad
+step capture_lp lp capture-gates CLUSTER_NETLIST=build/lp/cluster/7_route.v
+step capture_lp_bad lp capture-gates-bad CLUSTER_NETLIST=build/lp/cluster/7_route.v
+
 # RELEASE 3.0, THE 64-STATE DERIVATIVE
 # The derivative is the newest product and has RTL of its own, so CI takes it through the
 # most: its bench, coverage and mutants at both levels, the crossing-net count, the cluster
@@ -59,23 +83,10 @@ step early_s64_cluster signoff run signoff/rxe_cluster_s64.toml --early build/s6
 step views_s64_cluster s64 route-cluster abstract-cluster synth-top
 step early_s64_top signoff run signoff/rxe_top_s64.toml --early build/s64/rxe_top/1_synth.v -j "$threads" --out "$out/early_s64_top"
 
-# RELEASE 2.0, THE 140 MHZ GRADE
-# The grade's RTL and bench are release 1.2's, run with clk at 7.142 ns, so these runs also
-# hold release 1.2's function. Its layouts, and the 8.333 ns bench of release 1.2, are left to
-# make signoff-2.0 and make signoff-1.2, since their scripts are shared with the derivative,
-# which CI takes through layout.
-bench_grade_top() {
-  make metal-sources &&
-    signoff run signoff/rxe_top_140.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_top"
-}
-
-bench_grade_cluster() {
-  make metal-sources &&
-    signoff run signoff/rxe_cluster_140.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_cluster"
-}
-
-step bench_grade_top bench_grade_top
-step bench_grade_cluster bench_grade_cluster
+# RELEASES 2.0 AND 1.2
+# Release 1.2's bench runs on its own RTL in the port-record comparison above. The grade's
+# benches at 7.142 ns, and the layouts of both, are left to make signoff-2.0 and make
+# signoff-1.2; CI keeps the BIST probes on release 1.2's RTL.
 step bist_probe make bist-probe BIST_PROBE_THREADS="$threads"
 step bist_probe_bad make bist-probe-bad BIST_PROBE_THREADS="$threads"
 
