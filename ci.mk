@@ -45,6 +45,7 @@ SIGNOFF_CLUSTER_CONFIG := signoff/rxe_cluster$(GRADE_SUFFIX).toml
 SIGNOFF_TOP_CONFIG := signoff/rxe_top$(GRADE_SUFFIX).toml
 SIGNOFF_CHAINS := $(if $(filter 1.2 2.0 3.0 4.0,$(RELEASE)),check-scan-chains check-scan-chains-bad)
 SIGNOFF_LAG := $(if $(filter 2.0 3.0,$(RELEASE)),capture-lag capture-lag-bad)
+SIGNOFF_GATES := $(if $(filter 4.0,$(RELEASE)),capture-gates capture-gates-bad density-cluster)
 
 .PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0 signoff-grade signoff-cluster \
   signoff-top signoff-eco signoff-metal signoff-scripts
@@ -109,7 +110,7 @@ signoff-scripts: gds-cluster $(RELEASE_GDS)
 	for target in check-netsim-cluster check-netsim-top targets power-states flat-timing clock-skew unloaded-cells \
 	    check-netsim-cluster-bad check-netsim-top-bad targets-bad power-states-bad flat-timing-bad clock-skew-bad \
 	    unloaded-cells-bad \
-	    views check-views check-views-bad $(SIGNOFF_MASKS) $(SIGNOFF_CHAINS) $(SIGNOFF_LAG); do \
+	    views check-views check-views-bad $(SIGNOFF_MASKS) $(SIGNOFF_CHAINS) $(SIGNOFF_LAG) $(SIGNOFF_GATES); do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_NETLISTS) || { echo "failed: $$target"; status=1; }; \
 	done; \
 	exit $$status
