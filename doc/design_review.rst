@@ -686,3 +686,101 @@ logic (``make s64-mutants``) has no recorded result yet.
      - minor
      - The cluster pitch is 859.68 um on the site grid, which leaves channels of 29.68 um.
      - r29 (the top's floorplan log)
+
+Seventh review: the low-power build
+-----------------------------------
+
+The plan of the low-power build was reviewed for its power goals, its floorplan and the scan
+test of its clock gates. P1 and P2 are serious and P3 is minor. The build's section of the
+specification was then reviewed on its own, by a reviewer who had no part in it, against the
+requirements, the RTL patch, the build's databases and the kit's Liberty (L1 to L4, all minor).
+
+That review found the rest of the section sound. The gate and flop counts, the holding count
+(2,814 to 671, also at a depth of five cells) and the saving estimate recompute. Every enable
+comes from flops with a reset, and no gated bank takes a wrong edge in a core reset, a ring
+reset alone, a BIST pass, scan shift or capture. The floorplan and power arithmetic
+recomputes, and the top's own logic in the trial sign-off sums to 10.40 mW against the 10.46 mW
+assumed. Hold into the gated banks before repair was estimated from the routed database, not
+timed again without the repair cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The top's goal fails while every cluster meets its own. A cluster at 52.0 mW passes a
+       goal of 52.1 mW, and the top then reads 4 x 52.0 + 10.46 = 218.46 mW against
+       217.8 mW.
+     - serious
+     - The cluster's goal is the top's share. Sign-off counts the top as four clusters and
+       its own logic (10.46 mW in release 1.2, whose top RTL the build keeps), so the
+       cluster's goal is (217.8 - 10.46) / 4, locked at 51.8 mW.
+     - the locked power goals of both levels (``rxe_cluster-lp`` at most 51.8 mW,
+       ``rxe_top-lp`` at most 217.8 mW) in sign-off's power check of the release run
+   * - P2
+     - The outline was cut where no area was freed, 77 um off the north end.
+     - serious
+     - The cluster keeps release 1.2's height and takes its width from the cells of a
+       synthesized gated netlist, so the rows come out of the spine and the north end
+       together (681.12 x 1,905.12 um). The density of each region is stated.
+     - the floorplan derivation and each region's placed density (Rothesay-RXE
+       specification, Low-power build (release 4.0), Floorplan), with the placed density
+       map of ``make density-cluster``; the utilization target and the locked die-area goals
+       in the release run
+   * - P3
+     - Gates opened by ``test_mode`` hide their own enables. The gate is open in capture as
+       in shift, so no scan test sees a stuck enable.
+     - minor
+     - The cluster's new gates take ``scan_en`` as their test enable, so they open in shift
+       and follow their enables in capture. The top's cluster gates keep ``test_mode``.
+     - the netlist scan shift through every gated bank (``make check-scan-cluster``, and
+       ``check-scan-cluster-gate-bad``, which refuses a word gate with its test enable tied
+       low); the capture check with one enable stuck (``make capture-gates``,
+       ``capture-gates-bad``, words 0, 12 and 23, one head word and one segment slot of each
+       flow); the floorplan check's count of gates on ``scan_en`` (56 of 56)
+   * - L1
+     - The stated reasons for leaving registers ungated are wrong for 244 core-clock flops.
+       The lanes' ``done_*`` (84 flops) load once a segment, like the gated verdict
+       registers, ``held_flags_q`` (32) on ``slot_first`` and ``rule_q`` and ``hit_q`` (64)
+       once or twice a segment. The bridge's ``core_read_data_q`` (64) is on ``clk`` and
+       loads once a ring read. Together they draw about 1.4 mW a cluster in release 1.2.
+     - minor
+     - The specification lists the 244 flops with their load rates and power and states that
+       they are left ungated by choice. The goal is met without them (4.73 mW to spare at the
+       cluster, 19.05 mW at the top in r33), and every added gate is an RTL change with its
+       own enable to prove.
+     - ``make holding-registers`` (lanes 284 holding, ring node 311) and
+       ``make holding-saving``; ``make power-groups-4.0`` in the release run
+   * - L2
+     - The Timing section gives no figures, and "earlier by the gate's insertion" has no
+       value to check.
+     - minor
+     - The specification gives, on r33's routed cluster, the gates' clock at 1.9 to 2.5 ns
+       against 3.4 to 3.65 ns at the banks, the enable budget of 6.0 ns after 1.72 ns of
+       skew, the least gating slack (segment slot, +2.950 ns at the slow corner by sign-off,
+       head word +3.321 ns), the view's ``clk`` latency (3.15 to 3.36 ns against 2.09 to 2.20 ns) and
+       the top's boundary registers at 4.75 ns against 3.60 ns.
+     - sign-off's setup and hold with its clock-gating checks, at the slow and fast
+       corners; ``make clock-skew``; ``make flat-timing``
+   * - L3
+     - The placed density table does not match the script that produces it (north end 45.9%
+       against 45.6%, spine 48.4% against 48.5%), and the tree and hold counts are those of
+       a database that the build no longer holds.
+     - minor
+     - The table takes the figures of ``make density-cluster``, placed and routed, for both
+       releases. The 1,884 tree buffers and 1,052 hold cells are named as the first routed
+       database's, and the final database's 1,691 and 1,133 are given beside them.
+     - ``make density-cluster``
+   * - L4
+     - The width derivation counts the die's core margins as rows. The floorplan check reads
+       615,988 um2 of core less macros and halos, so the derived outline gives 53.4%, not
+       53%.
+     - minor
+     - The specification states that the derivation gives 53.4% on the check's measure and
+       that the final database reads 53.1%, inside the band of 52% to 54%.
+     - the floorplan check on the final database; ``make targets`` (cluster utilization)

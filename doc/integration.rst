@@ -459,6 +459,11 @@ is committed. On a fresh checkout the target builds both levels first.
 * Each Liberty view is written in a session of its own, with one mode's constraints
   and one corner's libraries and parasitics, and without port drivers. The top's
   view holds the cluster's view of the same mode and corner.
+* The cluster compares each ring header with ``node_id``, which the top ties to a
+  different number for each cluster. The ring input pins whose arcs depend on that
+  number (``ring_in_data[13]`` to ``[15]``) carry one set of arcs for each number,
+  under a ``when`` condition on ``node_id``. With ``node_id`` tied, as in the top, the
+  timer takes the set of the cluster's own number.
 * The func and mbist views come out the same but for the library name. ``mbist_en``
   is the only pin whose case analysis differs between the two modes, and it selects
   only paths between registers and macros, behind registered ports. Either view
@@ -488,8 +493,7 @@ with its limit and PASS or FAIL, and fails on any miss.
   cluster alone, must lie within 0.05 ns above and 0.25 ns below flat timing. Worst hold is
   printed but not judged.
 * At every cluster pin the views may read at most 0.05 ns more and 0.25 ns less
-  setup or hold slack than flat timing. A pin's arc pairs the latest path behind it
-  with the earliest clock among its registers, so it can lose up to their clock skew.
+  setup or hold slack than flat timing.
 * ``wake`` crosses into the top's core clock under a bound that ignores clock latency,
   while its arc holds the cluster's ring clock latency. Its views read up to 2.31 ns
   less slack than flat timing at the slow corner, and only optimism is judged there.
@@ -508,8 +512,7 @@ with its limit and PASS or FAIL, and fails on any miss.
      - equal within 1 ps
      - +0.05/-0.25 ns
    * - setup at cluster pins
-     - +0.002 ns most optimistic, -0.097 ns most pessimistic (a ring output, slow
-       corner)
+     - +0.002 ns most optimistic, -0.005 ns most pessimistic
      - +0.05/-0.25 ns
    * - hold at cluster pins
      - +0.003 ns most optimistic, -0.002 ns most pessimistic
@@ -898,6 +901,176 @@ VSS  TopMetal1  14      4.00 x 2,234.42 to 2,234.83  15.0, 75.0, 135.0, 195.0, 2
 ===  =========  ======  ===========================  ===============================================================================================
 
 .. pin tables s64 end
+
+Low-power build (release 4.0)
+-----------------------------
+
+Release 4.0 is release 1.2 with clock gates on the cluster's holding registers, for less power
+at full load. It is a hard block of its own, 3,356.64 x 2,237.76 um, which holds four clusters of
+681.12 x 1,905.12 um in a row along its south edge, at x = 0, 710.88, 1,421.76 and 2,132.64 um
+and y = 15.12 um (channels of 29.76 um), with a column of 542.88 um east of them. The outline is
+7,511,355 um2 against release 1.2's 7,639,787 um2.
+
+The ports keep their names, widths, directions and functions, and stand on the edges of release
+1.2 with their groups in the same order along each edge. Their positions come from the new
+outline, and within a group the order of single pins is the layout's own. The port budgets,
+clocks, modes, resets, firmware sequence, ring rules, counts, memory BIST timing and the 13-cycle
+latency are those of release 1.2, so the flow parser and the forwarding block see no change.
+Clock insertion delays, scan chain lengths and spare cell places come from the build's own
+layout and views.
+
+Scan test must allow for the new gates. Each cluster has 56 clock gates of its own whose test
+enable is ``scan_en``, so they are open throughout shift, where ``scan_en`` is 1 as before. In a
+capture cycle a gated bank loads only when its enable is true in the shifted state, so test
+patterns must model the gates' enables. The cluster gates in the top still open with
+``test_mode``.
+
+The keep-out is the south end of the east column, from x = 2,813.76 to 3,356.64 um and y = 0 to
+555.66 um, 4.02% of the outline. It holds no cells and no metal from Metal1 to TopMetal1, the
+block's TopMetal2 straps cross it, and the abstract shows it open as in release 1.2.
+
+Supply enters on TopMetal2 at five 40 x 28 um taps a rail, three on the north edge and two on the
+south edge as in release 1.2, at the positions below. Each cluster has 11 VDD and 12 VSS
+TopMetal1 straps at a pitch of 60 um, as in release 1.2.
+
+===  =====================================================================================
+net  x of the tap centres (um), with the edge each lies on
+===  =====================================================================================
+VDD  340.6 north, 1,051.4 south, 1,762.3 north, 2,473.2 south, 2,951.0 north
+VSS  340.6 south, 1,051.4 north, 1,762.3 south, 2,473.2 north, 3,222.4 north
+===  =====================================================================================
+
+Full-load power at the typical corner is at most 217.8 mW for the block, 10% below release 1.2's
+242.1 mW, and at most 51.8 mW for each cluster. In the trial sign-off of the first full build
+(run r33) the cluster reads 47.07 mW and the block 198.75 mW, 17.9% below release 1.2.
+
+=================================  ==========================  ==========================
+figure, typical corner             release 1.2                 release 4.0, r33
+=================================  ==========================  ==========================
+block, full load                   242.1 mW                    198.75 mW
+cluster, full load                 57.91 mW                    47.07 mW
+block's drop at 1.25 x, VDD        7.16 mV (0.597%)            (r34)
+block's drop at 1.25 x, VSS        6.72 mV (0.560%)            (r34)
+=================================  ==========================  ==========================
+
+The block draws about 18% less current than release 1.2 on a grid of the same structure, so we
+expect its drops to stay below release 1.2's and the chip's grid to keep at least the share
+given in Supply.
+
+Pins of the low-power build
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The build's pins stand on the same edges as release 1.2's, at positions of its own outline. The
+tables below are written from its abstracts by ``make pin-table``.
+
+.. pin tables lp begin
+
+The tables between here and the section's end are generated from the abstracts by
+``scripts/views/pin_table.py`` (``make pin-table``), and are not edited by hand.
+Positions are the pin centres in um from the block's lower left corner, along the edge.
+
+``rxe_top``, 3,356.64 x 2,237.76 um, signal pins
+
+=====  =======================================  ======  ======  ====================  ===========
+edge   pins                                     dir     layer   position (um)         size (um)
+=====  =======================================  ======  ======  ====================  ===========
+north  scan_in[6:3, 1]                          input   Metal2  1,528.32 to 1,827.36  0.20 x 0.72
+north  scan_in[7, 2, 0]                         input   Metal4  1,528.32 to 1,827.36  0.20 x 0.72
+north  scan_out[6:5, 2:1]                       output  Metal4  1,528.80 to 1,827.84  0.20 x 0.72
+north  scan_out[7, 4:3, 0]                      output  Metal2  1,528.80 to 1,827.84  0.20 x 0.72
+north  mbist_done                               output  Metal2  1,530.24              0.20 x 0.72
+north  mbist_fail                               output  Metal4  1,530.24              0.20 x 0.72
+north  mbist_en                                 input   Metal4  1,530.72              0.20 x 0.72
+north  scan_en                                  input   Metal2  1,530.72              0.20 x 0.72
+north  rst_n                                    input   Metal2  1,786.56              0.20 x 0.72
+north  clk                                      input   Metal2  1,787.52              0.20 x 0.72
+north  test_mode                                input   Metal2  1,826.40              0.20 x 0.72
+east   m_axis_tdata[31:0]                       output  Metal3  1,194.48 to 1,593.90  0.72 x 0.20
+east   m_axis_tuser[51:0]                       output  Metal3  1,198.68 to 1,588.02  0.72 x 0.20
+east   m_axis_tlast                             output  Metal3  1,210.86              0.72 x 0.20
+east   m_axis_tvalid                            output  Metal3  1,578.78              0.72 x 0.20
+east   m_axis_tready                            input   Metal3  1,588.44              0.72 x 0.20
+south  ring_in_data[14, 12, 10:9, 7, 5, 3, 1]   input   Metal4  1,393.44 to 1,396.80  0.20 x 0.72
+south  ring_in_data[15, 13, 11, 8, 6, 4, 2, 0]  input   Metal2  1,393.44 to 1,396.80  0.20 x 0.72
+south  ring_in_valid                            input   Metal2  1,397.28              0.20 x 0.72
+south  ring_rst_n                               input   Metal4  1,397.28              0.20 x 0.72
+south  ring_clk                                 input   Metal2  1,397.76              0.20 x 0.72
+south  ring_out_data[15, 13:11, 9:6, 4:3]       output  Metal2  1,408.32 to 1,419.84  0.20 x 0.72
+south  ring_out_data[14, 10, 5, 2:0]            output  Metal4  1,413.12 to 1,420.32  0.20 x 0.72
+south  ring_out_valid                           output  Metal2  1,420.32              0.20 x 0.72
+west   s1_axis_tkeep[3:0]                       input   Metal3  1,920.66 to 2,102.94  0.72 x 0.20
+west   s0_axis_tkeep[3:0]                       input   Metal3  1,921.08 to 2,008.86  0.72 x 0.20
+west   s0_axis_tuser[51:0]                      input   Metal3  1,986.18 to 2,031.12  0.72 x 0.20
+west   s0_axis_tdata[31:0]                      input   Metal3  1,991.22 to 2,014.32  0.72 x 0.20
+west   s0_axis_tlast                            input   Metal3  2,015.58              0.72 x 0.20
+west   s0_axis_tvalid                           input   Metal3  2,024.40              0.72 x 0.20
+west   s0_axis_tready                           output  Metal3  2,025.66              0.72 x 0.20
+west   s1_axis_tuser[51:0]                      input   Metal3  2,034.48 to 2,088.66  0.72 x 0.20
+west   s1_axis_tdata[31:0]                      input   Metal3  2,044.56 to 2,067.66  0.72 x 0.20
+west   s1_axis_tready                           output  Metal3  2,050.86              0.72 x 0.20
+west   s1_axis_tvalid                           input   Metal3  2,051.70              0.72 x 0.20
+west   s1_axis_tlast                            input   Metal3  2,052.96              0.72 x 0.20
+=====  =======================================  ======  ======  ====================  ===========
+
+``rxe_top`` supply pins, with the edge that each tap lies on
+
+===  =========  ======  =============  =======================================================================
+net  layer      shapes  size (um)      x of the centres (um)
+===  =========  ======  =============  =======================================================================
+VDD  TopMetal2  5       40.00 x 28.00  340.6 north, 1,051.4 south, 1,762.3 north, 2,473.2 south, 2,951.0 north
+VSS  TopMetal2  5       40.00 x 28.00  340.6 south, 1,051.4 north, 1,762.3 south, 2,473.2 north, 3,222.4 north
+===  =========  ======  =============  =======================================================================
+
+``rxe_cluster``, 681.12 x 1,905.12 um, signal pins
+
+=====  ===================  ======  ======  ================  ===========
+edge   pins                 dir     layer   position (um)     size (um)
+=====  ===================  ======  ======  ================  ===========
+north  scan_in[1:0]         input   Metal4  251.04 to 252.00  0.20 x 0.72
+north  node_id[1:0]         input   Metal4  254.88 to 255.84  0.20 x 0.72
+north  test_mode            input   Metal4  260.64            0.20 x 0.72
+north  ring_rst_n           input   Metal4  261.60            0.20 x 0.72
+north  ring_clk             input   Metal4  262.56            0.20 x 0.72
+north  ring_in_data[15:0]   input   Metal4  263.52 to 278.88  0.20 x 0.72
+north  ring_in_valid        input   Metal4  271.20            0.20 x 0.72
+north  mbist_en             input   Metal4  279.84            0.20 x 0.72
+north  scan_en              input   Metal4  280.80            0.20 x 0.72
+north  disp_context[51:0]   input   Metal4  281.76 to 379.68  0.20 x 0.72
+north  disp_data[31:0]      input   Metal4  304.80 to 354.72  0.20 x 0.72
+north  disp_bytes[1:0]      input   Metal4  323.04 to 336.48  0.20 x 0.72
+north  disp_flow            input   Metal4  331.68            0.20 x 0.72
+north  disp_last            input   Metal4  333.60            0.20 x 0.72
+north  disp_valid           input   Metal4  334.56            0.20 x 0.72
+north  disp_first           input   Metal4  348.96            0.20 x 0.72
+north  disp_tag[4:0]        input   Metal4  366.24 to 380.64  0.20 x 0.72
+north  rst_n                input   Metal4  381.60            0.20 x 0.72
+north  clk                  input   Metal4  382.56            0.20 x 0.72
+north  busy                 output  Metal4  387.36            0.20 x 0.72
+north  cred_flow            output  Metal4  388.32            0.20 x 0.72
+north  cred_valid           output  Metal4  389.28            0.20 x 0.72
+north  vrd_context[51:0]    output  Metal4  390.24 to 464.16  0.20 x 0.72
+north  vrd_data[31:0]       output  Metal4  415.20 to 479.52  0.20 x 0.72
+north  vrd_flow             output  Metal4  430.56            0.20 x 0.72
+north  vrd_tag[4:0]         output  Metal4  431.52 to 439.20  0.20 x 0.72
+north  vrd_valid            output  Metal4  433.44            0.20 x 0.72
+north  wake                 output  Metal4  434.40            0.20 x 0.72
+north  mbist_done           output  Metal4  641.76            0.20 x 0.72
+north  mbist_fail           output  Metal4  642.72            0.20 x 0.72
+north  ring_out_data[15:0]  output  Metal4  643.68 to 658.08  0.20 x 0.72
+north  ring_out_valid       output  Metal4  659.04            0.20 x 0.72
+north  scan_out[1:0]        output  Metal4  660.00 to 660.96  0.20 x 0.72
+=====  ===================  ======  ======  ================  ===========
+
+``rxe_cluster`` supply pins, with the edge that each tap lies on
+
+===  =========  ======  ===========================  ================================================================================
+net  layer      shapes  size (um)                    x of the centres (um)
+===  =========  ======  ===========================  ================================================================================
+VDD  TopMetal1  11      4.00 x 1,898.00              45.0, 105.0, 165.0, 225.0, 285.0, 345.0, 405.0, 465.0, 525.0, 585.0, 645.0
+VSS  TopMetal1  12      4.00 x 1,898.00 to 1,898.82  15.0, 75.0, 135.0, 195.0, 255.0, 315.0, 375.0, 435.0, 495.0, 555.0, 615.0, 675.0
+===  =========  ======  ===========================  ================================================================================
+
+.. pin tables lp end
 
 Open items
 ----------

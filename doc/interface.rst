@@ -713,3 +713,29 @@ latest with nothing to drain.
 
 The drain bound of 224 cycles after the last TLAST handshake, plus two cycles for each ring
 table or class map access, is unchanged, and so is every other rule of Memory BIST.
+
+Release 4.0: low-power build
+----------------------------
+
+Release 4.0 is release 1.2 with clock gates on the cluster's holding registers. Its ports,
+parameters and rules are those above, and the section on release 3.0 does not apply to it. Only
+the test ports read differently.
+
+==============  ====================================  ============================================
+port            releases 1.2 to 3.0                   release 4.0
+==============  ====================================  ============================================
+``test_mode``   1 in scan: clock gates open, ring     1 in scan: the top's clock gates open (those
+                registers on ``clk``                  ahead of the clusters included), ring
+                                                      registers on ``clk``
+``scan_en``     scan shift enable                     scan shift enable, and test enable of the
+                                                      clusters' own clock gates
+==============  ====================================  ============================================
+
+Each cluster has 56 clock gates of its own, on the flow-buffer words, the head words, the
+segment slots, the access register and the verdict registers.
+
+* In shift (``scan_en`` 1) every one of them is open, so every chain shifts through every gated
+  register.
+* In capture (``scan_en`` 0) each gate follows its enable, so a gated register loads only when
+  its enable is true in the shifted state and otherwise keeps its shifted value. Test patterns
+  must model the enables.

@@ -1329,3 +1329,434 @@ registers), against estimates of about 13,500 and 24,500 from release 1.2's 13,3
 with the wider state, context and verdict store (a verdict entry holds 88 bits in place of
 84). The cluster's extra registers are mostly the staging and gather registers of the
 crossing-net changes.
+
+Low-power build (release 4.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is release 1.2's 32-state product at 120 MHz with less full-load power. Its
+function, ports, modes, clocks, port budgets and the 13-cycle latency are those of release 1.2,
+and release 1.2's bench runs on it unchanged. The saving comes from clock gates on the cluster's
+holding registers. Releases 1.2, 2.0 and 3.0 stay as released and keep their make targets.
+
+The RTL is release 1.2's with a patch of the build's own after 1.2's, applied to a copy in
+``build/lp/src`` (``make lp-sources``), so ``rtl/``, ``tb/`` and ``model/`` are not edited.
+``make lp`` builds both levels in ``build/lp`` with ``RELEASE=4.0``, by the same scripts with the
+build's constraints and layout settings. The sign-off configurations are
+``signoff/rxe_cluster_lp.toml`` (``rxe_cluster-lp``) and ``signoff/rxe_top_lp.toml``
+(``rxe_top-lp``). Their locked limits are release 1.2's, with full-load power goals of at most
+51.8 mW for the cluster and 217.8 mW for the top (Power goals below) and die areas of at most
+1,334,000 and 7,640,000 um2, the areas of release 1.2's outlines.
+
+Synthesis of this build reads its constraints and times its paths at 8.333 ns, and by its own
+estimate of the layout meets the clock with 1.07 ns to spare. The 140 MHz grade and the 64-state
+derivative were synthesized with no constraints read, because synthesis could not read the line
+of their constraints that sources the release's own, and so were built for area alone. They
+keep the netlists they were signed off with.
+
+Clock gates
+^^^^^^^^^^^
+
+In release 1.2 every flop of the cluster sees every edge of its clock, and a register that keeps
+its value reloads it through a multiplexer from its own output. At full load most of these
+registers hold in nearly every cycle. A flow-buffer word, for example, is written about once in
+192 cycles. In release 4.0 the largest holding registers of the cluster load on clocks of their
+own through ``rxe_clock_gate``, the kit's integrated clock gate (``sg13g2_slgcp_1``) with a scan
+test enable. The cluster has 56 such gates with 2,144 flops of the RTL behind them, 2,143 of the
+netlist's 3,399 (Power goals below).
+
+=================  ===========  ================================  ========================================
+register           gates        flops each                        enable
+=================  ===========  ================================  ========================================
+flow-buffer word   48 (24       35 (32 data, 2 byte count,        ``write_valid`` of the flow and
+                   words x 2    last mark)                        ``write_pointer_q`` equal to the word
+                   flows)
+head word          2 (one a     35                                ``head_load`` of the flow
+                   flow)
+segment slot       4 (two a     57 (52 context, 5 tag)            ``write_valid``, ``write_first`` and
+                   flow)                                          ``segment_write_q`` equal to the slot
+access register    1            77 (space 3, write 1, address     ``command_valid``
+                                9, data 64), 76 in the netlist
+verdict registers  1            89 (tag 5, data 32, context 52)   ``done_valid`` of lane 0
+=================  ===========  ================================  ========================================
+
+* ``write_valid`` of a flow is ``in_valid_q`` with ``in_flow_q`` equal to the flow. Both are
+  input registers, and the write pointer and ``segment_write_q`` are registers too, so a word's
+  or a slot's enable is one decode level after flops.
+* ``head_load`` is (NOT ``head_valid_q`` OR ``head_done``) AND ``count_q`` not 0, with
+  ``head_done`` = ``take`` AND ``byte_index_q`` = ``head_bytes_q``. ``take`` comes from the
+  classifier in the same cycle.
+* ``command_valid`` is a one-cycle pulse from the core side of the ring bridge.
+
+At line rate a word loads once in 192 cycles, a head word once in 8 cycles, a segment slot once
+in two segments of its flow, the verdict registers once a verdict and the access register once a
+ring access.
+
+The test enable of every new gate is ``scan_en`` (Design review, Seventh review, P3). Scan shift
+opens every gate, so every gated bank shifts. In capture each gate follows its enable, so a
+stuck enable shows as a bank that capture did not load. The top's cluster gates keep
+``test_mode``, as in release 1.2.
+
+None of the gated flops has a reset, and none had one in release 1.2. The gates replace the
+hold multiplexers in front of the 2,144 flops. Each word is a register of its own, loaded from
+the input registers at its gate's edge, and the head word reads the words through the read
+pointer's multiplexer as before.
+
+Both netlists are synthesized against their constraints at 8.333 ns. Release 4.0's cluster has
+8,471 cells (3,399 registers) against release 1.2's 13,381 (3,399), and its cells take
+265,046 um2 with flops at their scan twins' area against 308,060 um2. The count falls by the
+hold multiplexers that the gates replace, 1,680 in front of the words and those of the segment
+slots and head words. Synthesis built each of them from an and-or-invert cell and an inverter,
+with buffers on the selects. The top, whose RTL does not change, has 24,141 cells (4,829
+registers) against 24,242 (4,829).
+
+The lane pipeline, the entry capture flops and the input registers load in every cycle at full
+load. A gate there would open in nearly every cycle and add a clock pin of its own. The ring
+bridge's ring-domain flops run at 25 MHz and cost about a fifth of a core flop's clock power.
+
+Some registers load rarely and still stay on the cluster's clock. They are left ungated by
+choice, not because a gate could not serve them. The goal is met without them, with 4.73 mW to
+spare at the cluster and 19.05 mW at the top in the trial sign-off of the first full build
+(run r33, Power goals below), and every added gate is an RTL change whose enable has to be
+proven through reset, BIST and scan capture like the others. Their flops draw about 1.2 mW in
+release 1.2's power of each instance and about 1.4 mW a cluster with their share of the leaf
+buffers, 5.8 mW at the top.
+
+================================  =====  ======  ================================  ============
+register                          where  flops   loads                             1.2 (uW)
+================================  =====  ======  ================================  ============
+``done_state``, ``done_flags``,   lanes  84      once a segment, on                390
+``done_hit``, ``done_rule``                      ``update_byte_q`` and
+                                                 ``update_last_q``
+``held_flags_q``                  lanes  32      on ``slot_first``                 141
+``rule_q``, ``hit_q``             lanes  64      once or twice a segment           302
+``core_read_data_q``              ring   64      once a ring read (``busy_q`` and  332
+                                  node           ``command_done``)
+total                                    244                                       1,165
+================================  =====  ======  ================================  ============
+
+A lane could gate its ``done_*`` registers with one gate enabled by the D input of
+``done_valid``, the same condition as their load. The bridge is also the top's ring head, whose
+RTL stays release 1.2's, so a gate on ``core_read_data_q`` would need a variant of the module.
+``make holding-registers`` counts all 244 among the holding flops that are not gated (lanes 284,
+ring node 311).
+
+The BIST controller, 47 flops and 0.25 mW in release 1.2, is left out too. Its enable would
+have to cover the drain of the compare pipeline.
+
+Resets and mode changes
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Every enable is low in a core reset, and none is forced open in function.
+
+* Core reset. ``in_valid_q``, ``head_valid_q`` and ``count_q``, ``command_valid`` and the lanes'
+  ``done_valid`` reset to 0. The word and segment enables are then low through ``write_valid``,
+  the head enable through ``count_q`` (no word is waiting), and the access and verdict enables
+  directly. No gated bank is written during the reset or in the first cycle after it.
+* Gate latches. A gate's latch is transparent while ``clk`` is low and takes its enable from
+  these reset flops, so it is known after the first low phase of ``clk``. The top holds the
+  cluster's clock open during a core reset and for 8 cycles after it, so that phase comes during
+  the reset.
+* Ring reset alone. It does not touch the core-side enables. ``command_valid`` is a core flop,
+  and an access in the handshake is performed once or not at all, as in release 1.2.
+* Scan shift. ``scan_en`` at 1 opens every new gate, and ``test_mode`` opens the top's cluster
+  gates, so every chain shifts through every gated bank.
+* Capture. With ``scan_en`` at 0 each gate follows the enable that the shifted state gives. A
+  bank whose enable is stuck at 0 keeps its shifted value.
+* BIST start, pass and stop. The BIST controller does not write the flow buffers, and a pass is
+  handed over only once the block has drained, so the word, head, segment and verdict enables
+  stay low until the ports reopen. Ring accesses wait in the node while BIST holds the macros
+  (``command_hold``), so the access gate's enable stays low during a pass. A pass that is
+  stopped releases the macros in the same way, and the waiting access then opens the gate with
+  its own ``command_valid``.
+
+Timing
+^^^^^^
+
+The gates add two timing classes. The table lists them with the hold class that release 1.2
+already had.
+
+================================  =============  ===============================================
+class                             check, corner  effect and fix
+================================  =============  ===============================================
+enable to the gate's latch        setup, slow    The path ends at the gate, whose clock arrives
+                                                 at 1.9 to 2.5 ns at the slow corner, against
+                                                 about 3.4 to 3.65 ns at the bank's flops. Word
+                                                 and segment enables are a registered pointer
+                                                 and one decode level. The head enable starts
+                                                 at ``take`` and is the longest in delay.
+ungated launch into a gated bank  hold, slow     ``in_data_q`` into the words, for example. The
+                                  and fast       tree is balanced through the gates, since the
+                                                 tree builder delays its taps so that gated and
+                                                 ungated flops meet. Before repair no hold miss
+                                                 ends in a gated bank.
+into the tables and port          hold, slow     The misses before repair end at the macros'
+registers                         and fast       A_DIN, A_ADDR and BIST pins and at the input
+                                                 ports' registers, as in release 1.2, and the
+                                                 flow's hold repair after the tree mends them.
+================================  =============  ===============================================
+
+The enable's budget is set by the skew from its launching flop to the gate. The tree's skew
+report gives 1.72 ns, from ``segment_write_q`` at 3.61 ns to a segment slot's gate at
+2.05 ns, so an enable has 8.333 - 1.72 - 0.25 - 0.34 = 6.0 ns for clock-to-Q and decode, after
+the setup uncertainty and the gate's own setup.
+
+The gates' setup slack below is sign-off's, on the routed cluster of the first full build
+(run r33), in function mode at the slow corner. The segment slot gates have the least slack,
+although the head path is longer, because their clock arrives earliest.
+
+==============  ==============
+gate            setup, slow
+==============  ==============
+segment slot    +2.950 ns
+word            +3.315 ns
+head word       +3.321 ns
+access          +4.625 ns
+verdict         +5.061 ns
+==============  ==============
+
+At the fast corner every gate has at least 6.22 ns of setup slack, and hold slack of 0.48 ns
+(word gates) to 0.84 ns.
+
+The gates lengthen the cluster's clock tree. The view's ``clk`` latency rose from 2.09 to
+2.20 ns in release 1.2 to 3.15 to 3.36 ns at the slow corner, and from 0.93 to 0.97 ns to 1.34
+to 1.44 ns at the fast corner. The top's tree now places its own boundary registers at 4.75 ns,
+against 3.60 ns in release 1.2, to meet the cluster pins.
+
+The first full build gives these figures in its trial sign-off and the flat timing and skew
+checks (``make flat-timing``, ``make clock-skew``).
+
+==========================================  ======================  ======================
+figure                                      release 4.0, r33        limit
+==========================================  ======================  ======================
+cluster, sign-off setup and hold            +0.660 ns, +0.075 ns    0 ns
+top, sign-off setup and hold                (r34)                   0 ns
+flat timing, setup (slow) and hold (fast)   +0.665 ns, +0.054 ns    0 ns
+port register skew, slow and fast           0.114 ns, 0.061 ns      0.3 ns from the mean
+==========================================  ======================  ======================
+
+Floorplan
+^^^^^^^^^
+
+The cluster keeps release 1.2's height, 1,905.12 um, which the macro columns (two 512x64 tables
+in each, turned) and the north end set, and takes its width from the cells (Design review,
+Seventh review, P2). The floorplan script counts the tables and the class map as blocked, as for
+the derivative, takes the rows that the cells need from the synthesized gated netlist with flops
+at their scan twins' area, and solves for the width at the fixed height.
+
+The growth allowance of 24% is the one measured on the first routed database of this build,
+23.9% over the scan netlist against release 1.2's 12.9%. In that database the subtrees behind
+the word gates took 1,884 tree buffers against release 1.2's 719, because the placer spreads a
+word's flops by bit, and hold repair took 1,052 cells against 470. The final database, with each
+word a register of its own, has 1,691 tree buffers and 1,133 hold cells, and its cells grew by
+23.5% to 327,245 um2.
+
+=======================================  ==================================================
+item                                     as built
+=======================================  ==================================================
+cells after synthesis                    265,046 um2 with flops at their scan twins' area
+                                         (release 1.2: 308,060 um2)
+rows at 53% with the 24% allowance       265,046 x 1.24 / 0.53 = 620,108 um2
+blocked by the tables                    2 x (191.34 + 10) x (1,593.40 + 10) = 645,657 um2
+blocked by the class map                 (236.8 + 10) x (118.78 + 10) = 31,783 um2
+width                                    (620,108 + 677,440) / 1,905.12 = 681.08 um, on the
+                                         site grid 681.12 um
+cluster                                  681.12 x 1,905.12 um (1,297,615 um2, release 1.2
+                                         1,333,584 um2)
+spine between the halos                  278.26 um (release 1.2: 296.98 um)
+=======================================  ==================================================
+
+The derivation divides by the die's height, but rows stand only in the core, which is
+1,897.56 um tall inside margins of 3.78 um. The floorplan check reads utilization as the cells
+over the core less the macros and halos, 615,988 um2 at this width. On that measure the derived
+outline gives 265,046 x 1.24 / 615,988 = 53.4%, and the final database reads 53.1%
+(327,245 um2), inside the check's band of 52% to 54%.
+
+The die is 18.88 um narrower over its whole height, so the rows come out of the spine and the
+north end together. The north end is the core above the upper tables' halo (y = 1,603.40 um),
+and the spine the rows between the columns' halos below it. Each region's density is its cells'
+area over its rows' area. ``make density-cluster`` gives the figures below from the placed and
+routed databases, and draws the placed density map in 20 um bins
+(``rxe_cluster_density.png`` in the cluster's build folder).
+
+===========  ===========  ===========  ===========  ===========
+region       release 1.2  release 1.2  release 4.0  release 4.0
+             placed       routed       placed       routed
+===========  ===========  ===========  ===========  ===========
+north end    47.1%        49.3%        45.6%        51.2%
+spine        52.0%        54.7%        48.5%        54.1%
+all rows     50.7%        53.2%        47.7%        53.3%
+===========  ===========  ===========  ===========  ===========
+
+Release 4.0's figures are those of the final build's placed and routed databases at 681.12 um
+(292,616 and 327,245 um2 of cells), and release 1.2's those of its rebuilt databases (329,170
+and 345,580 um2). When placed, the spine is 3.5 points less dense than release 1.2's. Routed,
+after the tree and hold repair, the spine and all rows come within 0.6 points of release 1.2's
+and the north end is 1.9 points denser. The map shows the foot of the spine and the corners of
+the north end nearly empty.
+
+The layout settings of the cluster are release 1.2's except for these:
+
+* Global placement runs at a density of 0.55 (release 1.2: 0.62). At 0.62 the narrower spine
+  overflowed in global routing over the word store, whose read multiplexers draw every word's
+  bits to the head register, while the foot of the spine stood empty.
+* The global route keeps 65% of Metal2 and 90% of Metal4 (cuts of 0.35 and 0.1), where release
+  1.2 keeps 35% and 85%. Metal4 along the east column's pin edge, where the lanes' north-south
+  nets pass the macros, stood single tracks over at a cut of 0.15. Global routing ends with
+  nothing over.
+* Four spare islands stand down the middle of the spine at x = 326 um, y = 240, 720, 1,200 and
+  1,580 um, with the mix of release 1.1's islands.
+
+The top is floorplanned anew from the cluster's width at 1.5:1, with the strip cut to 300 um so
+that the top's logic keeps release 1.2's room.
+
+=======================================  ==================================================
+item                                     as built
+=======================================  ==================================================
+die height                               15.12 + 1,905.12 + 300 + 15 um in rows, 2,237.76 um
+die width                                1.5 x 2,237.76 um on the site grid, 3,356.64 um
+top                                      3,356.64 x 2,237.76 um (1.50:1, 7,511,355 um2,
+                                         release 1.2 7,639,787 um2)
+cluster pitch                            681.12 + 30 um down to the site grid, 710.88 um,
+                                         channels of 29.76 um
+row of four clusters                     3 x 710.88 + 681.12 = 2,813.76 um
+column                                   542.88 um (release 1.2: 496.64 um)
+keep-out                                 542.88 x 555.66 um in the south of the column, 4.02%
+                                         of the die
+strip and column                         3,356.64 x 300 + 542.88 x 1,905.12 = 2.04 mm2
+                                         (release 1.2: 2.03 mm2)
+=======================================  ==================================================
+
+On the first full build (r33) ``make targets`` reads a cluster utilization of 53.1%, an aspect
+of 1.500:1, channels of 29.76 um and a keep-out of 4.02% of the die, each within its limit.
+
+The supply keeps five TopMetal2 taps a rail, three north and two south, over the clusters' ends
+and the column's halves as in release 1.2. VDD has its taps at x = 340.6, 1,051.4, 1,762.3,
+2,473.2 and 2,951.0 um, and VSS at x = 340.6, 1,051.4, 1,762.3, 2,473.2 and 3,222.4 um.
+
+The top's layout settings are release 1.2's with these fixes of releases 2.0 and 3.0:
+
+* The layout flow holds the verdict outputs 0.1 ns harder for hold than their budget.
+* Repair uses no ``sg13g2_buf_1`` repeaters, and the port nets are held.
+* The core reset synchronizer stands under the ``rst_n`` pin in the middle of the strip.
+* The ECO judges capacitance limits on its own extraction scaled by 1.12 and buffers a driver
+  over its limit with ``sg13g2_buf_4``.
+* Twelve spare islands stand as in release 2.0, seven along the strip and five down the column
+  above the keep-out.
+
+Each cluster's ``clk`` pin is balanced to the view's ``max_clock_tree_path``, as in release 1.2.
+That path now ends in a gated bank (``g_word[21].last_q`` in the tree's latency report), and the
+view's spread from min to max has doubled to 0.21 ns (release 1.2: 0.11 ns). Balancing to the
+max therefore aligns the top's tree with the gated banks, which hold 2,143 of the cluster's
+3,399 flops. The cluster has none of the delayed capture flops that made the derivative balance
+to the min.
+
+Power goals
+^^^^^^^^^^^
+
+The goal is full-load power of at most 217.8 mW at the top, 10% below release 1.2, in sign-off's
+power check (workload test, seed 1, typical corner). Sign-off counts the top as its four
+clusters and its own logic. On release 1.2's final databases, checked again for this build, the
+cluster draws 57.909 mW and the top's own logic 10.460 mW, 242.09 mW in all as in r24. The top's
+RTL does not change, so the cluster's goal is the top's share, (217.8 - 10.46) / 4 = 51.83 mW,
+locked at 51.8 mW (Design review, Seventh review, P1). A cluster goal of 52.1 mW would pass a
+cluster at 52.0 mW while the top, at 4 x 52.0 + 10.46 = 218.46 mW, fails.
+
+Release 1.2's cluster at full load by group, from sign-off's power of each instance
+(``make power-groups-1.2``), in mW:
+
+==========================  =====  ==========  =============  ======  ======
+group                       clock  sequential  combinational  SRAMs   total
+==========================  =====  ==========  =============  ======  ======
+word store                         6.904       0.256                  7.160
+head words                         0.329       0.069                  0.397
+segment contexts and tags          1.004       0.006                  1.010
+other flow-buffer logic            0.235       0.012                  0.247
+lanes                              3.967       0.675                  4.642
+class map path                     0.409       0.112                  0.521
+verdict registers                  0.443       0.029                  0.472
+BIST controller                    0.249                              0.249
+ring node                          0.682       0.037                  0.719
+access register                    0.395                              0.395
+input and output registers         0.491       0.035                  0.526
+logic shared by groups                         0.257                  0.257
+clock tree                  6.506                                     6.506
+SRAMs                                                         34.807  34.807
+total                       6.506  15.109      1.488          34.807  57.909
+==========================  =====  ==========  =============  ======  ======
+
+The clock tree's 6.51 mW is 4.51 mW in 527 leaf buffers and 2.00 mW in 192 upper buffers. The
+word store's 1,680 flops draw 4.11 uW each, nearly all of it at their clock pins.
+
+A flop holds when its output reaches its data input through at most three cells, buffers and
+inverters not counted, and the input can equal the output (``make holding-registers``, on the
+synthesized netlists). The count does not change from three cells to five.
+
+==================================  =====  ============  ============  ==========
+group                               flops  holding, 1.2  holding, 4.0  gated, 4.0
+==================================  =====  ============  ============  ==========
+word store                          1,680  1,680         0             1,680
+head words                          70     70            0             70
+segment contexts and tags           228    228           0             228
+verdict registers                   91     89            0             89
+access register                     76     76            0             76
+other flow-buffer logic             48     48            48            0
+lanes                               646    284           284           0
+class map path                      57     2             2             0
+BIST controller, ``access_open_q``  48     26            26            0
+ring node                           354    311           311           0
+input and output registers          101    0             0             0
+total                               3,399  2,814         671           2,143
+==================================  =====  ============  ============  ==========
+
+The netlist's access register has 76 flops, since synthesis drops bit 2 of the space. Only the
+low two bits reach the lane select. The gates therefore cover 2,143 flops of the netlist, and
+holding flops fall by exactly those.
+
+We estimate each measure's saving from release 1.2's power of each instance. A gated flop saves
+its internal power and its share of its leaf buffer in every cycle without a load, and each gate
+costs its own power. The least saving credits the leaf buffers with their switching power alone,
+since a buffer that keeps other loads keeps its internal power.
+
+==========================  ================  ============  ==================
+measure                     load rate         saving (uW)   least saving (uW)
+==========================  ================  ============  ==================
+word store                  1 in 192          9,066         8,002
+head words                  1 in 8            358           319
+segment contexts and tags   1 in 127          1,295         1,156
+verdict registers           1 in 32           507           455
+access register             none in the       505           447
+                            window
+total                                         11,730        10,378
+==========================  ================  ============  ==================
+
+The rates of the words and head words are those of line rate, and the others are sign-off's
+activity in its window, which holds no ring access. The estimate puts the cluster at 46.2 to
+47.5 mW and the top at 195.2 to 200.6 mW. It leaves out the tree that the layout builds around
+the gates and the word store's combinational power.
+
+Sign-off's power check on the first routed cluster database of this build gave 48.06 mW, with
+the words still written as one array on 24 gated clocks. The final database, with each word a
+register of its own, reads 47.07 mW in the trial sign-off of the first full build (run r33),
+18.7% below release 1.2 and inside the estimate. Its tree has 1,691 buffers against release
+1.2's 719 (Floorplan above), and the tree's share has not been broken down further. The top's
+own logic reads 10.46 mW as in release 1.2, so the top comes to 4 x 47.071 + 10.463 =
+198.75 mW, 17.9% below release 1.2 and 19.05 mW under the goal.
+
+The architecture estimated 49 to 51 mW for the cluster and 206 to 214 mW for the top, with idle
+cell power at about 8% of full load and one busy cluster at about 27% (limits 15% and 35%). Idle
+power hardly moves, since the top already gates the clusters' clocks in idle, so its ratio rises
+as full load falls. The load-state runs on the final netlists (``make power-states``) read idle
+at 9.3% and one busy at 26.8%.
+
+=========================================  ======================  ========================
+figure, typical corner                     release 1.2             release 4.0, r33
+=========================================  ======================  ========================
+cluster, full load (sign-off)              57.91 mW                47.07 mW
+top, full load (sign-off)                  242.09 mW               198.75 mW
+top's own logic                            10.46 mW                10.46 mW
+idle cells over full-load cells            5.9% (r24)              9.3%
+one busy over full load                    26.7% (r24)             26.8%
+=========================================  ======================  ========================
+
+The table of both releases by group (``make power-groups-4.0``) comes from the release run
+(r34).
