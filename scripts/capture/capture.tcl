@@ -14,14 +14,19 @@ if {$top ne "rxe_cluster"} {
 }
 
 # A case names the bank that the capture must write: word:FLOW:WORD, head:FLOW:WORD for the
-# head loaded from that word, or segment:FLOW:SLOT.
+# head loaded from that word, segment:FLOW:SLOT, access for the access register, or
+# verdict:FLOW:SLOT for the verdict registers loaded from that flow's segment slot.
 proc case_gate {case} {
-  if {![regexp {^(word|head|segment):([01]):(\d+)$} $case -> kind flow index]} {
-    error "case $case is not word:FLOW:WORD, head:FLOW:WORD or segment:FLOW:SLOT"
+  if {$case eq "access"} {
+    return u_access_gate.u_cell
+  }
+  if {![regexp {^(word|head|segment|verdict):([01]):(\d+)$} $case -> kind flow index]
+      || ($kind eq "verdict" && $index > 1)} {
+    error "case $case is not word:FLOW:WORD, head:FLOW:WORD, segment:FLOW:SLOT, access or verdict:FLOW:SLOT"
   }
   set buffer "g_flow\[$flow\].u_buffer"
   return [dict get [list word "$buffer.g_word\[$index\].u_gate.u_cell" head "$buffer.u_head_gate.u_cell" \
-    segment "$buffer.g_segment\[$index\].u_gate.u_cell"] $kind]
+    segment "$buffer.g_segment\[$index\].u_gate.u_cell" verdict u_verdict_builder.u_gate.u_cell] $kind]
 }
 
 # Register bit of a flop, from the name synthesis gave it
@@ -95,6 +100,31 @@ proc set_register {state_name name value} {
   }
 }
 
+proc register_value {state name} {
+  set value 0
+  dict for {index flop} [register_flops $name] {
+    check_polarity $flop
+    set value [expr {$value | ([dict get $state $flop] << $index)}]
+  }
+  return $value
+}
+
+proc expect_register {written_name name value} {
+  upvar $written_name written
+  dict for {index flop} [register_flops $name] {
+    check_polarity $flop
+    dict set written $flop [expr {($value >> $index) & 1}]
+  }
+}
+
+proc random_value {bits} {
+  set value 0
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    set value [expr {($value << 1) | [random_bit]}]
+  }
+  return $value
+}
+
 proc random_bit {} {
   return [expr {int(rand() * 2)}]
 }
@@ -138,15 +168,10 @@ foreach chain $chains {
   set shift [expr {max($shift, [llength [dict get $chain flops]])}]
 }
 
-# Banks of both flow buffers: the flops behind each of their gates
-set banks {}
-dict for {gate flops} $gates {
-  if {[string match {g_flow\[*\].u_buffer.*} $gate]} {
-    dict set banks $gate $flops
-  }
-}
+# Banks: the flops behind each clock gate
+set banks [dict filter $gates script {gate flops} {expr {$flops ne {}}}]
 if {[dict size $banks] == 0} {
-  closing capture $top "no clock gates in the flow buffers" 0
+  closing capture $top "no flops behind clock gates" 0
 }
 foreach flops [dict values $banks] {
   foreach flop $flops {
@@ -158,9 +183,19 @@ foreach flops [dict values $banks] {
 
 # STATES
 # Every flop not named is loaded with 0, the reset value of the flops that take part.
-# Banks and the input registers get random values and every bank the capture must write
-# is loaded with the complement of what it must take, so that each of its bits must turn.
+# Banks and the registers that feed them get random values and every bank the capture must
+# write is loaded with the complement of what it must take, so that each of its bits must
+# turn.
 expr {srand([dict get $options seed])}
+set sources {in_data_q in_bytes_q in_last_q in_context_q in_tag_q u_ring_node.u_bridge.holding_header_q
+  u_ring_node.u_bridge.holding_data_q}
+set lanes 0
+while {[dict exists $registers "g_lane\[$lanes\].u_lane.done_hit"]} {
+  foreach field {done_state done_flags done_hit done_rule} {
+    lappend sources "g_lane\[$lanes\].u_lane.$field"
+  }
+  incr lanes
+}
 set expected {}
 set states {}
 foreach case $cases {
@@ -172,7 +207,7 @@ foreach case $cases {
     lassign [split $case :] kind flow index
     set buffer "g_flow\[$flow\].u_buffer"
     set state {}
-    foreach name {in_data_q in_bytes_q in_last_q in_context_q in_tag_q} {
+    foreach name $sources {
       dict for {bit flop} [register_flops $name] {
         check_polarity $flop
         dict set state $flop [random_bit]
@@ -207,6 +242,52 @@ foreach case $cases {
         dict set written $flop [dict get $state [dict get $word_by_source $source]]
       }
       set targets [list $gate]
+    } elseif {$kind eq "access"} {
+      # The holding register is clocked from clk in test mode and is not loaded in this state,
+      # so the access register takes the command fields as scanned in.
+      set_register state u_ring_node.u_bridge.command_valid 1
+      # Header: write, space, address
+      set header [register_value $state u_ring_node.u_bridge.holding_header_q]
+      expect_register written access_write_q [expr {($header >> 12) & 1}]
+      expect_register written access_space_q [expr {($header >> 9) & 7}]
+      expect_register written access_address_q [expr {$header & 511}]
+      expect_register written access_data_q [register_value $state u_ring_node.u_bridge.holding_data_q]
+      set targets [list $gate]
+    } elseif {$kind eq "verdict"} {
+      # The other three slots hold tags unlike the chosen one, so that the capture also
+      # proves the flow and slot selection.
+      set_register state "g_lane\[0\].u_lane.done_valid" 1
+      set_register state "g_lane\[0\].u_lane.done_flow" $flow
+      set_register state "$buffer.segment_verdict_q" $index
+      set tag_bits [llength [dict keys [register_flops "$buffer.g_segment\[$index\].slot_tag_q"]]]
+      set tag [random_value $tag_bits]
+      foreach slot_flow {0 1} {
+        foreach slot {0 1} {
+          set value $tag
+          while {($slot_flow != $flow || $slot != $index) && $value == $tag} {
+            set value [random_value $tag_bits]
+          }
+          set_register state "g_flow\[$slot_flow\].u_buffer.g_segment\[$slot\].slot_tag_q" $value
+        }
+      }
+      expect_register written u_verdict_builder.vrd_tag $tag
+      set data 0
+      set context 0
+      for {set lane 0} {$lane < $lanes} {incr lane} {
+        set path "g_lane\[$lane\].u_lane"
+        set state_bits [llength [dict keys [register_flops $path.done_state]]]
+        set hit [register_value $state $path.done_hit]
+        set rule [register_value $state $path.done_rule]
+        set flags [register_value $state $path.done_flags]
+        set lane_state [register_value $state $path.done_state]
+        set rule_bits [llength [dict keys [register_flops $path.done_rule]]]
+        set data [expr {$data | ((($hit << $rule_bits) | $rule) << (($rule_bits + 1) * $lane))}]
+        set group_bits [expr {$state_bits + [llength [dict keys [register_flops $path.done_flags]]]}]
+        set context [expr {$context | ((($flags << $state_bits) | $lane_state) << ($group_bits * $lane))}]
+      }
+      expect_register written u_verdict_builder.vrd_data $data
+      expect_register written u_verdict_builder.vrd_context $context
+      set targets [list $gate]
     } else {
       set pointer [expr {$kind eq "word" ? $index : [dict get $options pointer]}]
       set_register state in_valid_q 1
@@ -225,6 +306,13 @@ foreach case $cases {
             error "$flop takes $source, which is no input register"
           }
           dict set written $flop [dict get $state $source]
+        }
+      }
+    }
+    foreach target $targets {
+      foreach flop [dict get $banks $target] {
+        if {![dict exists $written $flop]} {
+          error "no value expected for $flop of $target"
         }
       }
     }
@@ -336,6 +424,7 @@ foreach case $cases state $states {
     }
   }
   set changed {}
+  set changed_gates {}
   set others 0
   dict for {gate flops} $banks {
     if {$gate in $targets} {
@@ -345,6 +434,9 @@ foreach case $cases state $states {
       incr others
       if {[dict get $unloaded $flop] ne [dict get $state $flop]} {
         lappend changed $flop
+        if {$gate ni $changed_gates} {
+          lappend changed_gates $gate
+        }
       }
     }
   }
@@ -352,7 +444,11 @@ foreach case $cases state $states {
     puts "case $case: $others bits of the other banks unchanged"
   } else {
     set ok 0
-    lappend failures "case $case: [llength $changed] of $others bits of the other banks changed ([lindex $changed 0])"
+    set named [join [lrange $changed_gates 0 2] ", "]
+    if {[llength $changed_gates] > 3} {
+      append named " and [expr {[llength $changed_gates] - 3}] more"
+    }
+    lappend failures "case $case: [llength $changed] of $others bits of the other banks changed ([lindex $changed 0]), behind $named"
   }
   incr passed $ok
 }
