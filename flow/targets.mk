@@ -170,3 +170,20 @@ capture-lag-bad: timing-parasitics
 	INPUT_ODB=$(CLUSTER_ODB) BAD_ODB=$(FLAT_BAD)/capture_lag.odb $(TARGET_PNR) tests/cases/capture_lag_bad.tcl \
 	  > $(FLAT_BAD)/capture_lag_case.log 2>&1
 	$(call refused,$(call lag_session,$(FLAT_BAD)/capture_lag.odb,slow),^target: capture lag.*: FAIL$$,$(FLAT_BAD)/capture_lag.log)
+
+# PIN ORDER
+# The low-power build keeps every pin of both levels on its edge and in release 1.2's order
+# along it. A copy of the cluster's DEF with two pins' places swapped must fail.
+PIN_ORDER_CLUSTER := --table flow/cluster/pins_release_1_2.tsv --table-die 0 0 700 1905.12
+PIN_ORDER_TOP := --table flow/top/pins_release_1_2.tsv --table-die 0 0 3385.44 2256.66
+pin_order = $(PYTHON) scripts/targets/pin_order.py
+
+.PHONY: pin-order pin-order-bad
+pin-order:
+	$(pin_order) $(PIN_ORDER_CLUSTER) --def $(call latest,$(CLUSTER),def)
+	$(pin_order) $(PIN_ORDER_TOP) --def $(call release_top_latest,def)
+
+pin-order-bad:
+	@mkdir -p $(FLAT_BAD)
+	$(PYTHON) tests/cases/def_swap_pins.py $(call latest,$(CLUSTER),def) $(FLAT_BAD)/pins_swapped.def 'disp_data[0]' vrd_valid
+	$(call refused,$(pin_order) $(PIN_ORDER_CLUSTER) --def $(FLAT_BAD)/pins_swapped.def,^target: pins of .* pairs in the other order [1-9][0-9]*.*: FAIL$$,$(FLAT_BAD)/pin_order.log)

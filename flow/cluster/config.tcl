@@ -40,8 +40,12 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "s64"} {
 # store's multiplexers leave come out of the spine and the north end together.
 # Its first routed database grew 23.9% over the scan netlist, against release 1.2's 12.9%:
 # the subtrees behind the word gates, whose flops the placer spreads by bit rather than by
-# word, took 1,884 tree buffers against 719, and hold repair 1,052 cells against 470.
+# word, took 1,884 tree buffers against 719, and hold repair 1,052 cells against 470. Its
+# macros keep 14 um of halo: along the pin edges of the narrower spine, where the lanes'
+# north-south nets pass the macros, global routing stood up to three tracks over at 10 and
+# 12 um.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  set macro_halo 14.0
   set derive_width 1
   set growth_allowance 0.24
 }
@@ -50,6 +54,11 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
 # The 140 MHz grade keeps every pin where release 1.2 has it.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
   set pin_positions cluster/pins_release_1_2.tsv
+}
+# The low-power build keeps every pin on its edge and in release 1.2's order, on the places
+# that its own outline gives.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  set pin_order cluster/pins_release_1_2.tsv
 }
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3

@@ -153,6 +153,10 @@ if {[info exists pin_positions]} {
   source $::env(FLOW_DIR)/common/pins.tcl
   place_pins_from $block $::env(FLOW_DIR)/$pin_positions
 }
+if {[info exists pin_order]} {
+  source $::env(FLOW_DIR)/common/pins.tcl
+  order_pins_as $block $::env(FLOW_DIR)/$pin_order
+}
 
 # SCAN FLOPS
 # The swap comes before the power grid: the scan replacement crashes on IHP once the grid exists.

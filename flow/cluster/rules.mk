@@ -129,12 +129,15 @@ $(CLUSTER)/rxe_cluster_congestion.png: $(CLUSTER)/6_groute.odb scripts/views/con
 .PHONY: congestion-cluster
 congestion-cluster: $(CLUSTER)/rxe_cluster_congestion.png
 
-# Placed density in 20 um bins, with the density of the north end, the spine and the core
+# Placed density in 20 um bins, with the density of the north end, the spine and the core.
+# The regions stop at the macros' halo, which flow/cluster/config.tcl sets (14 um in the
+# low-power build, 10 um in the others).
+CLUSTER_MACRO_HALO := $(if $(filter lp,$(GRADE)),14.0,10.0)
 $(CLUSTER)/rxe_cluster_density.png: $(CLUSTER)/4_place.odb $(CLUSTER)/7_route.odb scripts/views/density_map.py
 	$(PYTHON) scripts/views/density_map.py --def $(CLUSTER)/4_place.def --cell-lef $(CELL_LEF) --lef $(SRAM_LEFS) \
-	  --width 300 -o $@ | tee $(CLUSTER)/density_place.txt
+	  --halo $(CLUSTER_MACRO_HALO) --width 300 -o $@ | tee $(CLUSTER)/density_place.txt
 	$(PYTHON) scripts/views/density_map.py --def $(CLUSTER)/7_route.def --cell-lef $(CELL_LEF) --lef $(SRAM_LEFS) \
-	  --width 300 -o $(CLUSTER)/rxe_cluster_density_route.png | tee $(CLUSTER)/density_route.txt
+	  --halo $(CLUSTER_MACRO_HALO) --width 300 -o $(CLUSTER)/rxe_cluster_density_route.png | tee $(CLUSTER)/density_route.txt
 
 .PHONY: density-cluster
 density-cluster: $(CLUSTER)/rxe_cluster_density.png

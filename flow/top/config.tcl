@@ -41,6 +41,11 @@ set boundary_band 60.0                         ;# strip height kept for boundary
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
   set pin_positions top/pins_release_1_2.tsv
 }
+# The low-power build keeps every pin on its edge and in release 1.2's order, on the places
+# that its own outline gives.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  set pin_order top/pins_release_1_2.tsv
+}
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 set ring_channel 1                             ;# ring pins at the mouth of the channel east of this cluster
