@@ -53,38 +53,38 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 # prints the taps' centres.
 [power]
 sources.VDD = [
-  ["TopMetal2", 325.6, 2223.8],
-  ["TopMetal2", 340.6, 2223.8],
-  ["TopMetal2", 355.6, 2223.8],
-  ["TopMetal2", 1036.4, 14.0],
-  ["TopMetal2", 1051.4, 14.0],
-  ["TopMetal2", 1066.4, 14.0],
-  ["TopMetal2", 1747.3, 2223.8],
-  ["TopMetal2", 1762.3, 2223.8],
-  ["TopMetal2", 1777.3, 2223.8],
-  ["TopMetal2", 2458.2, 14.0],
-  ["TopMetal2", 2473.2, 14.0],
-  ["TopMetal2", 2488.2, 14.0],
-  ["TopMetal2", 2936.0, 2223.8],
-  ["TopMetal2", 2951.0, 2223.8],
-  ["TopMetal2", 2966.0, 2223.8],
+  ["TopMetal2", 330.6, 2223.8],
+  ["TopMetal2", 345.6, 2223.8],
+  ["TopMetal2", 360.6, 2223.8],
+  ["TopMetal2", 1051.6, 14.0],
+  ["TopMetal2", 1066.6, 14.0],
+  ["TopMetal2", 1081.6, 14.0],
+  ["TopMetal2", 1772.5, 2223.8],
+  ["TopMetal2", 1787.5, 2223.8],
+  ["TopMetal2", 1802.5, 2223.8],
+  ["TopMetal2", 2493.5, 14.0],
+  ["TopMetal2", 2508.5, 14.0],
+  ["TopMetal2", 2523.5, 14.0],
+  ["TopMetal2", 2966.2, 2223.8],
+  ["TopMetal2", 2981.2, 2223.8],
+  ["TopMetal2", 2996.2, 2223.8],
 ]
 sources.VSS = [
-  ["TopMetal2", 325.6, 14.0],
-  ["TopMetal2", 340.6, 14.0],
-  ["TopMetal2", 355.6, 14.0],
-  ["TopMetal2", 1036.4, 2223.8],
-  ["TopMetal2", 1051.4, 2223.8],
-  ["TopMetal2", 1066.4, 2223.8],
-  ["TopMetal2", 1747.3, 14.0],
-  ["TopMetal2", 1762.3, 14.0],
-  ["TopMetal2", 1777.3, 14.0],
-  ["TopMetal2", 2458.2, 2223.8],
-  ["TopMetal2", 2473.2, 2223.8],
-  ["TopMetal2", 2488.2, 2223.8],
-  ["TopMetal2", 3207.4, 2223.8],
-  ["TopMetal2", 3222.4, 2223.8],
-  ["TopMetal2", 3237.4, 2223.8],
+  ["TopMetal2", 330.6, 14.0],
+  ["TopMetal2", 345.6, 14.0],
+  ["TopMetal2", 360.6, 14.0],
+  ["TopMetal2", 1051.6, 2223.8],
+  ["TopMetal2", 1066.6, 2223.8],
+  ["TopMetal2", 1081.6, 2223.8],
+  ["TopMetal2", 1772.5, 14.0],
+  ["TopMetal2", 1787.5, 14.0],
+  ["TopMetal2", 1802.5, 14.0],
+  ["TopMetal2", 2493.5, 2223.8],
+  ["TopMetal2", 2508.5, 2223.8],
+  ["TopMetal2", 2523.5, 2223.8],
+  ["TopMetal2", 3217.5, 2223.8],
+  ["TopMetal2", 3232.5, 2223.8],
+  ["TopMetal2", 3247.5, 2223.8],
 ]
 
 # The kit's extra DRC rules run on one core and take over an hour on a die of this size;
