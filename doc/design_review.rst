@@ -727,7 +727,7 @@ timed again without the repair cells.
      - serious
      - The cluster keeps release 1.2's height and takes its width from the cells of a
        synthesized gated netlist, so the rows come out of the spine and the north end
-       together (681.12 x 1,905.12 um). The density of each region is stated.
+       together (691.20 x 1,905.12 um with 14 um halos). The density of each region is stated.
      - the floorplan derivation and each region's placed density (Rothesay-RXE
        specification, Low-power build (release 4.0), Floorplan), with the placed density
        map of ``make density-cluster``; the utilization target and the locked die-area goals
@@ -781,6 +781,6 @@ timed again without the repair cells.
        615,988 um2 of core less macros and halos, so the derived outline gives 53.4%, not
        53%.
      - minor
-     - The specification states that the derivation gives 53.4% on the check's measure and
-       that the final database reads 53.1%, inside the band of 52% to 54%.
+     - The specification states the check's measure of the core less the macros and halos,
+       and that the final database reads 53.7% on it, inside the band of 52% to 54%.
      - the floorplan check on the final database; ``make targets`` (cluster utilization)

@@ -907,13 +907,13 @@ Low-power build (release 4.0)
 
 Release 4.0 is release 1.2 with clock gates on the cluster's holding registers, for less power
 at full load. It is a hard block of its own, 3,356.64 x 2,237.76 um, which holds four clusters of
-681.12 x 1,905.12 um in a row along its south edge, at x = 0, 710.88, 1,421.76 and 2,132.64 um
-and y = 15.12 um (channels of 29.76 um), with a column of 542.88 um east of them. The outline is
+691.20 x 1,905.12 um in a row along its south edge, at x = 0, 720.96, 1,441.92 and 2,162.88 um
+and y = 15.12 um (channels of 29.76 um), with a column of 502.56 um east of them. The outline is
 7,511,355 um2 against release 1.2's 7,639,787 um2.
 
-The ports keep their names, widths, directions and functions, and stand on the edges of release
-1.2 with their groups in the same order along each edge. Their positions come from the new
-outline, and within a group the order of single pins is the layout's own. The port budgets,
+The ports keep their names, widths, directions and functions, and every pin of both levels
+stands on its release 1.2 edge and in release 1.2's order along it (``make pin-order``). Their
+positions come from the new outline. The port budgets,
 clocks, modes, resets, firmware sequence, ring rules, counts, memory BIST timing and the 13-cycle
 latency are those of release 1.2, so the flow parser and the forwarding block see no change.
 Clock insertion delays, scan chain lengths and spare cell places come from the build's own
@@ -925,8 +925,8 @@ capture cycle a gated bank loads only when its enable is true in the shifted sta
 patterns must model the gates' enables. The cluster gates in the top still open with
 ``test_mode``.
 
-The keep-out is the south end of the east column, from x = 2,813.76 to 3,356.64 um and y = 0 to
-555.66 um, 4.02% of the outline. It holds no cells and no metal from Metal1 to TopMetal1, the
+The keep-out is the south end of the east column, from x = 2,854.08 to 3,356.64 um and y = 0 to
+601.02 um, 4.0% of the outline. It holds no cells and no metal from Metal1 to TopMetal1, the
 block's TopMetal2 straps cross it, and the abstract shows it open as in release 1.2.
 
 Supply enters on TopMetal2 at five 40 x 28 um taps a rail, three on the north edge and two on the
@@ -936,8 +936,8 @@ TopMetal1 straps at a pitch of 60 um, as in release 1.2.
 ===  =====================================================================================
 net  x of the tap centres (um), with the edge each lies on
 ===  =====================================================================================
-VDD  340.6 north, 1,051.4 south, 1,762.3 north, 2,473.2 south, 2,951.0 north
-VSS  340.6 south, 1,051.4 north, 1,762.3 south, 2,473.2 north, 3,222.4 north
+VDD  345.6 north, 1,066.6 south, 1,787.5 north, 2,508.5 south, 2,981.2 north
+VSS  345.6 south, 1,066.6 north, 1,787.5 south, 2,508.5 north, 3,232.5 north
 ===  =====================================================================================
 
 Full-load power at the typical corner is at most 217.8 mW for the block, 10% below release 1.2's
@@ -974,42 +974,42 @@ Positions are the pin centres in um from the block's lower left corner, along th
 =====  =======================================  ======  ======  ====================  ===========
 edge   pins                                     dir     layer   position (um)         size (um)
 =====  =======================================  ======  ======  ====================  ===========
-north  scan_in[6:3, 1]                          input   Metal2  1,528.32 to 1,827.36  0.20 x 0.72
-north  scan_in[7, 2, 0]                         input   Metal4  1,528.32 to 1,827.36  0.20 x 0.72
-north  scan_out[6:5, 2:1]                       output  Metal4  1,528.80 to 1,827.84  0.20 x 0.72
-north  scan_out[7, 4:3, 0]                      output  Metal2  1,528.80 to 1,827.84  0.20 x 0.72
-north  mbist_done                               output  Metal2  1,530.24              0.20 x 0.72
-north  mbist_fail                               output  Metal4  1,530.24              0.20 x 0.72
+north  scan_in[6, 2, 0]                         input   Metal4  1,528.32 to 1,827.36  0.20 x 0.72
+north  scan_in[7, 5:3, 1]                       input   Metal2  1,528.32 to 1,827.36  0.20 x 0.72
+north  scan_out[6, 4:3, 0]                      output  Metal2  1,528.80 to 1,827.84  0.20 x 0.72
+north  scan_out[7, 5, 2:1]                      output  Metal4  1,528.80 to 1,827.84  0.20 x 0.72
+north  mbist_done                               output  Metal4  1,530.24              0.20 x 0.72
+north  mbist_fail                               output  Metal2  1,530.24              0.20 x 0.72
 north  mbist_en                                 input   Metal4  1,530.72              0.20 x 0.72
 north  scan_en                                  input   Metal2  1,530.72              0.20 x 0.72
-north  rst_n                                    input   Metal2  1,786.56              0.20 x 0.72
-north  clk                                      input   Metal2  1,787.52              0.20 x 0.72
-north  test_mode                                input   Metal2  1,826.40              0.20 x 0.72
-east   m_axis_tdata[31:0]                       output  Metal3  1,194.48 to 1,593.90  0.72 x 0.20
-east   m_axis_tuser[51:0]                       output  Metal3  1,198.68 to 1,588.02  0.72 x 0.20
-east   m_axis_tlast                             output  Metal3  1,210.86              0.72 x 0.20
-east   m_axis_tvalid                            output  Metal3  1,578.78              0.72 x 0.20
-east   m_axis_tready                            input   Metal3  1,588.44              0.72 x 0.20
-south  ring_in_data[14, 12, 10:9, 7, 5, 3, 1]   input   Metal4  1,393.44 to 1,396.80  0.20 x 0.72
-south  ring_in_data[15, 13, 11, 8, 6, 4, 2, 0]  input   Metal2  1,393.44 to 1,396.80  0.20 x 0.72
-south  ring_in_valid                            input   Metal2  1,397.28              0.20 x 0.72
-south  ring_rst_n                               input   Metal4  1,397.28              0.20 x 0.72
-south  ring_clk                                 input   Metal2  1,397.76              0.20 x 0.72
-south  ring_out_data[15, 13:11, 9:6, 4:3]       output  Metal2  1,408.32 to 1,419.84  0.20 x 0.72
-south  ring_out_data[14, 10, 5, 2:0]            output  Metal4  1,413.12 to 1,420.32  0.20 x 0.72
-south  ring_out_valid                           output  Metal2  1,420.32              0.20 x 0.72
-west   s1_axis_tkeep[3:0]                       input   Metal3  1,920.66 to 2,102.94  0.72 x 0.20
-west   s0_axis_tkeep[3:0]                       input   Metal3  1,921.08 to 2,008.86  0.72 x 0.20
-west   s0_axis_tuser[51:0]                      input   Metal3  1,986.18 to 2,031.12  0.72 x 0.20
-west   s0_axis_tdata[31:0]                      input   Metal3  1,991.22 to 2,014.32  0.72 x 0.20
-west   s0_axis_tlast                            input   Metal3  2,015.58              0.72 x 0.20
-west   s0_axis_tvalid                           input   Metal3  2,024.40              0.72 x 0.20
-west   s0_axis_tready                           output  Metal3  2,025.66              0.72 x 0.20
-west   s1_axis_tuser[51:0]                      input   Metal3  2,034.48 to 2,088.66  0.72 x 0.20
-west   s1_axis_tdata[31:0]                      input   Metal3  2,044.56 to 2,067.66  0.72 x 0.20
-west   s1_axis_tready                           output  Metal3  2,050.86              0.72 x 0.20
-west   s1_axis_tvalid                           input   Metal3  2,051.70              0.72 x 0.20
-west   s1_axis_tlast                            input   Metal3  2,052.96              0.72 x 0.20
+north  rst_n                                    input   Metal2  1,779.36              0.20 x 0.72
+north  clk                                      input   Metal2  1,826.40              0.20 x 0.72
+north  test_mode                                input   Metal4  1,826.40              0.20 x 0.72
+east   m_axis_tdata[31:0]                       output  Metal3  1,217.16 to 1,616.58  0.72 x 0.20
+east   m_axis_tuser[51:0]                       output  Metal3  1,223.46 to 1,611.54  0.72 x 0.20
+east   m_axis_tlast                             output  Metal3  1,237.74              0.72 x 0.20
+east   m_axis_tvalid                            output  Metal3  1,603.98              0.72 x 0.20
+east   m_axis_tready                            input   Metal3  1,611.96              0.72 x 0.20
+south  ring_in_data[13, 11, 9, 7, 5, 3, 1:0]    input   Metal2  1,413.60 to 1,416.96  0.20 x 0.72
+south  ring_in_data[15:14, 12, 10, 8, 6, 4, 2]  input   Metal4  1,413.60 to 1,416.96  0.20 x 0.72
+south  ring_clk                                 input   Metal4  1,417.44              0.20 x 0.72
+south  ring_in_valid                            input   Metal2  1,417.44              0.20 x 0.72
+south  ring_rst_n                               input   Metal2  1,417.92              0.20 x 0.72
+south  ring_out_data[14:12, 10:8, 4:0]          output  Metal2  1,428.96 to 1,440.48  0.20 x 0.72
+south  ring_out_data[15, 11, 7:5]               output  Metal4  1,428.96 to 1,440.48  0.20 x 0.72
+south  ring_out_valid                           output  Metal4  1,436.64              0.20 x 0.72
+west   s1_axis_tkeep[3:0]                       input   Metal3  1,920.66 to 1,987.44  0.72 x 0.20
+west   s0_axis_tkeep[3:0]                       input   Metal3  1,921.08 to 2,099.16  0.72 x 0.20
+west   s1_axis_tuser[51:0]                      input   Metal3  1,987.86 to 2,018.10  0.72 x 0.20
+west   s1_axis_tdata[31:0]                      input   Metal3  1,989.54 to 2,039.52  0.72 x 0.20
+west   s1_axis_tlast                            input   Metal3  2,039.10              0.72 x 0.20
+west   s1_axis_tvalid                           input   Metal3  2,041.62              0.72 x 0.20
+west   s1_axis_tready                           output  Metal3  2,042.04              0.72 x 0.20
+west   s0_axis_tuser[51:0]                      input   Metal3  2,042.46 to 2,112.18  0.72 x 0.20
+west   s0_axis_tdata[31:0]                      input   Metal3  2,048.76 to 2,093.28  0.72 x 0.20
+west   s0_axis_tready                           output  Metal3  2,062.62              0.72 x 0.20
+west   s0_axis_tvalid                           input   Metal3  2,064.30              0.72 x 0.20
+west   s0_axis_tlast                            input   Metal3  2,065.14              0.72 x 0.20
 =====  =======================================  ======  ======  ====================  ===========
 
 ``rxe_top`` supply pins, with the edge that each tap lies on
@@ -1017,48 +1017,48 @@ west   s1_axis_tlast                            input   Metal3  2,052.96        
 ===  =========  ======  =============  =======================================================================
 net  layer      shapes  size (um)      x of the centres (um)
 ===  =========  ======  =============  =======================================================================
-VDD  TopMetal2  5       40.00 x 28.00  340.6 north, 1,051.4 south, 1,762.3 north, 2,473.2 south, 2,951.0 north
-VSS  TopMetal2  5       40.00 x 28.00  340.6 south, 1,051.4 north, 1,762.3 south, 2,473.2 north, 3,222.4 north
+VDD  TopMetal2  5       40.00 x 28.00  345.6 north, 1,066.6 south, 1,787.5 north, 2,508.5 south, 2,981.2 north
+VSS  TopMetal2  5       40.00 x 28.00  345.6 south, 1,066.6 north, 1,787.5 south, 2,508.5 north, 3,232.5 north
 ===  =========  ======  =============  =======================================================================
 
-``rxe_cluster``, 681.12 x 1,905.12 um, signal pins
+``rxe_cluster``, 691.20 x 1,905.12 um, signal pins
 
 =====  ===================  ======  ======  ================  ===========
 edge   pins                 dir     layer   position (um)     size (um)
 =====  ===================  ======  ======  ================  ===========
-north  scan_in[1:0]         input   Metal4  251.04 to 252.00  0.20 x 0.72
-north  node_id[1:0]         input   Metal4  254.88 to 255.84  0.20 x 0.72
-north  test_mode            input   Metal4  260.64            0.20 x 0.72
-north  ring_rst_n           input   Metal4  261.60            0.20 x 0.72
-north  ring_clk             input   Metal4  262.56            0.20 x 0.72
-north  ring_in_data[15:0]   input   Metal4  263.52 to 278.88  0.20 x 0.72
-north  ring_in_valid        input   Metal4  271.20            0.20 x 0.72
-north  mbist_en             input   Metal4  279.84            0.20 x 0.72
-north  scan_en              input   Metal4  280.80            0.20 x 0.72
-north  disp_context[51:0]   input   Metal4  281.76 to 379.68  0.20 x 0.72
-north  disp_data[31:0]      input   Metal4  304.80 to 354.72  0.20 x 0.72
-north  disp_bytes[1:0]      input   Metal4  323.04 to 336.48  0.20 x 0.72
-north  disp_flow            input   Metal4  331.68            0.20 x 0.72
-north  disp_last            input   Metal4  333.60            0.20 x 0.72
-north  disp_valid           input   Metal4  334.56            0.20 x 0.72
-north  disp_first           input   Metal4  348.96            0.20 x 0.72
-north  disp_tag[4:0]        input   Metal4  366.24 to 380.64  0.20 x 0.72
-north  rst_n                input   Metal4  381.60            0.20 x 0.72
-north  clk                  input   Metal4  382.56            0.20 x 0.72
-north  busy                 output  Metal4  387.36            0.20 x 0.72
-north  cred_flow            output  Metal4  388.32            0.20 x 0.72
-north  cred_valid           output  Metal4  389.28            0.20 x 0.72
-north  vrd_context[51:0]    output  Metal4  390.24 to 464.16  0.20 x 0.72
-north  vrd_data[31:0]       output  Metal4  415.20 to 479.52  0.20 x 0.72
-north  vrd_flow             output  Metal4  430.56            0.20 x 0.72
-north  vrd_tag[4:0]         output  Metal4  431.52 to 439.20  0.20 x 0.72
-north  vrd_valid            output  Metal4  433.44            0.20 x 0.72
-north  wake                 output  Metal4  434.40            0.20 x 0.72
-north  mbist_done           output  Metal4  641.76            0.20 x 0.72
-north  mbist_fail           output  Metal4  642.72            0.20 x 0.72
-north  ring_out_data[15:0]  output  Metal4  643.68 to 658.08  0.20 x 0.72
-north  ring_out_valid       output  Metal4  659.04            0.20 x 0.72
-north  scan_out[1:0]        output  Metal4  660.00 to 660.96  0.20 x 0.72
+north  scan_in[1:0]         input   Metal4  254.88 to 255.84  0.20 x 0.72
+north  scan_en              input   Metal4  258.72            0.20 x 0.72
+north  ring_in_data[15:0]   input   Metal4  259.68 to 283.68  0.20 x 0.72
+north  test_mode            input   Metal4  265.44            0.20 x 0.72
+north  ring_clk             input   Metal4  267.36            0.20 x 0.72
+north  ring_rst_n           input   Metal4  268.32            0.20 x 0.72
+north  mbist_en             input   Metal4  276.96            0.20 x 0.72
+north  node_id[1:0]         input   Metal4  278.88 to 280.80  0.20 x 0.72
+north  ring_in_valid        input   Metal4  284.64            0.20 x 0.72
+north  disp_context[51:0]   input   Metal4  285.60 to 381.60  0.20 x 0.72
+north  disp_data[31:0]      input   Metal4  296.16 to 384.48  0.20 x 0.72
+north  disp_tag[4:0]        input   Metal4  320.16 to 324.96  0.20 x 0.72
+north  disp_first           input   Metal4  326.88            0.20 x 0.72
+north  disp_valid           input   Metal4  336.48            0.20 x 0.72
+north  disp_last            input   Metal4  338.40            0.20 x 0.72
+north  disp_flow            input   Metal4  339.36            0.20 x 0.72
+north  disp_bytes[1:0]      input   Metal4  378.72 to 380.64  0.20 x 0.72
+north  rst_n                input   Metal4  385.44            0.20 x 0.72
+north  clk                  input   Metal4  386.40            0.20 x 0.72
+north  busy                 output  Metal4  391.20            0.20 x 0.72
+north  cred_flow            output  Metal4  392.16            0.20 x 0.72
+north  cred_valid           output  Metal4  393.12            0.20 x 0.72
+north  vrd_context[51:0]    output  Metal4  394.08 to 481.44  0.20 x 0.72
+north  vrd_data[31:0]       output  Metal4  408.48 to 484.32  0.20 x 0.72
+north  vrd_flow             output  Metal4  437.28            0.20 x 0.72
+north  vrd_tag[4:0]         output  Metal4  442.08 to 454.56  0.20 x 0.72
+north  vrd_valid            output  Metal4  455.52            0.20 x 0.72
+north  wake                 output  Metal4  456.48            0.20 x 0.72
+north  mbist_done           output  Metal4  651.36            0.20 x 0.72
+north  mbist_fail           output  Metal4  652.32            0.20 x 0.72
+north  ring_out_data[15:0]  output  Metal4  653.28 to 667.68  0.20 x 0.72
+north  ring_out_valid       output  Metal4  668.64            0.20 x 0.72
+north  scan_out[1:0]        output  Metal4  669.60 to 670.56  0.20 x 0.72
 =====  ===================  ======  ======  ================  ===========
 
 ``rxe_cluster`` supply pins, with the edge that each tap lies on

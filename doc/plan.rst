@@ -1546,9 +1546,12 @@ at their scan twins' area, and solves for the width at the fixed height.
 The growth allowance of 24% is the one measured on the first routed database of this build,
 23.9% over the scan netlist against release 1.2's 12.9%. In that database the subtrees behind
 the word gates took 1,884 tree buffers against release 1.2's 719, because the placer spreads a
-word's flops by bit, and hold repair took 1,052 cells against 470. The final database, with each
-word a register of its own, has 1,691 tree buffers and 1,133 hold cells, and its cells grew by
-23.5% to 327,245 um2.
+word's flops by bit, and hold repair took 1,052 cells against 470. The final database has 1,613
+tree buffers and 1,759 hold cells (instances named ``clkbuf`` and ``hold``).
+
+The macros keep a halo of 14 um in this build (release 1.2: 10 um). Along the pin edges of the
+narrower spine, where the lanes' north-south nets pass the macros, global routing stood up to
+three tracks over at 10 and 12 um, and at 14 um nothing is over (run r33).
 
 =======================================  ==================================================
 item                                     as built
@@ -1556,43 +1559,44 @@ item                                     as built
 cells after synthesis                    265,046 um2 with flops at their scan twins' area
                                          (release 1.2: 308,060 um2)
 rows at 53% with the 24% allowance       265,046 x 1.24 / 0.53 = 620,108 um2
-blocked by the tables                    2 x (191.34 + 10) x (1,593.40 + 10) = 645,657 um2
-blocked by the class map                 (236.8 + 10) x (118.78 + 10) = 31,783 um2
-width                                    (620,108 + 677,440) / 1,905.12 = 681.08 um, on the
-                                         site grid 681.12 um
-cluster                                  681.12 x 1,905.12 um (1,297,615 um2, release 1.2
+upper tables' top                        816.48 + 784.48 = 1,600.96 um
+blocked by the tables                    2 x (191.34 + 14) x (1,600.96 + 14) = 663,238 um2
+blocked by the class map                 (236.8 + 14) x (118.78 + 14) = 33,301 um2
+width                                    (620,108 + 696,539) / 1,905.12 = 691.11 um, on the
+                                         site grid 691.20 um
+cluster                                  691.20 x 1,905.12 um (1,316,819 um2, release 1.2
                                          1,333,584 um2)
-spine between the halos                  278.26 um (release 1.2: 296.98 um)
+spine between the halos                  280.34 um (release 1.2: 296.98 um)
 =======================================  ==================================================
 
 The derivation divides by the die's height, but rows stand only in the core, which is
 1,897.56 um tall inside margins of 3.78 um. The floorplan check reads utilization as the cells
-over the core less the macros and halos, 615,988 um2 at this width. On that measure the derived
-outline gives 265,046 x 1.24 / 615,988 = 53.4%, and the final database reads 53.1%
-(327,245 um2), inside the check's band of 52% to 54%.
+over the core less the macros and halos, and the final database reads 53.7%, inside the
+check's band of 52% to 54%.
 
-The die is 18.88 um narrower over its whole height, so the rows come out of the spine and the
-north end together. The north end is the core above the upper tables' halo (y = 1,603.40 um),
-and the spine the rows between the columns' halos below it. Each region's density is its cells'
-area over its rows' area. ``make density-cluster`` gives the figures below from the placed and
-routed databases, and draws the placed density map in 20 um bins
-(``rxe_cluster_density.png`` in the cluster's build folder).
+The die is 8.80 um narrower over its whole height, so the rows come out of the spine and the
+north end together, and the wider halos take more. The north end is the core above the upper
+tables' halo (y = 1,614.96 um), and the spine the rows between the columns' halos below it.
+Each region's density is its cells' area over its rows' area. ``make density-cluster`` gives the
+figures below from the placed and routed databases, and draws the placed density map in 20 um
+bins (``rxe_cluster_density.png`` in the cluster's build folder, ``runs/pictures/`` for the
+release).
 
 ===========  ===========  ===========  ===========  ===========
 region       release 1.2  release 1.2  release 4.0  release 4.0
              placed       routed       placed       routed
 ===========  ===========  ===========  ===========  ===========
-north end    47.1%        49.3%        45.6%        51.2%
-spine        52.0%        54.7%        48.5%        54.1%
-all rows     50.7%        53.2%        47.7%        53.3%
+north end    47.1%        49.3%        45.0%        50.9%
+spine        52.0%        54.7%        48.7%        55.0%
+all rows     50.7%        53.2%        47.7%        53.9%
 ===========  ===========  ===========  ===========  ===========
 
-Release 4.0's figures are those of the final build's placed and routed databases at 681.12 um
-(292,616 and 327,245 um2 of cells), and release 1.2's those of its rebuilt databases (329,170
-and 345,580 um2). When placed, the spine is 3.5 points less dense than release 1.2's. Routed,
-after the tree and hold repair, the spine and all rows come within 0.6 points of release 1.2's
-and the north end is 1.9 points denser. The map shows the foot of the spine and the corners of
-the north end nearly empty.
+Release 4.0's figures are those of the final build's placed and routed databases at 691.20 um
+(292,587 and 330,874 um2 of cells), and release 1.2's those of its rebuilt databases (329,170
+and 345,580 um2). When placed, the spine is 3.3 points less dense than release 1.2's. Routed,
+after the tree and hold repair, the spine is 0.3 points denser than release 1.2's and the
+north end 1.6 points. The map shows the foot of the spine and the corners of the north end
+nearly empty.
 
 The layout settings of the cluster are release 1.2's except for these:
 
@@ -1600,14 +1604,16 @@ The layout settings of the cluster are release 1.2's except for these:
   overflowed in global routing over the word store, whose read multiplexers draw every word's
   bits to the head register, while the foot of the spine stood empty.
 * The global route keeps 65% of Metal2 and 90% of Metal4 (cuts of 0.35 and 0.1), where release
-  1.2 keeps 35% and 85%. Metal4 along the east column's pin edge, where the lanes' north-south
-  nets pass the macros, stood single tracks over at a cut of 0.15. Global routing ends with
-  nothing over.
+  1.2 keeps 35% and 85%. Metal4 along the east column's pin edge stood single tracks over at a
+  cut of 0.15. With the 14 um halos, global routing ends with nothing over.
+* Every pin keeps its edge and release 1.2's order along it. The placer first places the pins
+  in the regions of this outline, then each edge's places are dealt out again in the order of
+  release 1.2's pin table (``order_pins_as``), and ``make pin-order`` holds the result at both
+  levels.
 * Four spare islands stand down the middle of the spine at x = 326 um, y = 240, 720, 1,200 and
   1,580 um, with the mix of release 1.1's islands.
 
-The top is floorplanned anew from the cluster's width at 1.5:1, with the strip cut to 300 um so
-that the top's logic keeps release 1.2's room.
+The top is floorplanned anew from the cluster's width at 1.5:1, with the strip cut to 300 um.
 
 =======================================  ==================================================
 item                                     as built
@@ -1616,22 +1622,23 @@ die height                               15.12 + 1,905.12 + 300 + 15 um in rows,
 die width                                1.5 x 2,237.76 um on the site grid, 3,356.64 um
 top                                      3,356.64 x 2,237.76 um (1.50:1, 7,511,355 um2,
                                          release 1.2 7,639,787 um2)
-cluster pitch                            681.12 + 30 um down to the site grid, 710.88 um,
+cluster pitch                            691.20 + 30 um down to the site grid, 720.96 um,
                                          channels of 29.76 um
-row of four clusters                     3 x 710.88 + 681.12 = 2,813.76 um
-column                                   542.88 um (release 1.2: 496.64 um)
-keep-out                                 542.88 x 555.66 um in the south of the column, 4.02%
+row of four clusters                     3 x 720.96 + 691.20 = 2,854.08 um
+column                                   502.56 um (release 1.2: 496.64 um)
+keep-out                                 502.56 x 601.02 um in the south of the column, 4.0%
                                          of the die
-strip and column                         3,356.64 x 300 + 542.88 x 1,905.12 = 2.04 mm2
+strip and column                         3,356.64 x 300 + 502.56 x 1,905.12 = 1.96 mm2
                                          (release 1.2: 2.03 mm2)
 =======================================  ==================================================
 
-On the first full build (r33) ``make targets`` reads a cluster utilization of 53.1%, an aspect
-of 1.500:1, channels of 29.76 um and a keep-out of 4.02% of the die, each within its limit.
+The strip of 300 um was derived with clusters of 681.12 um, which left the top's logic release
+1.2's room. With the wider halos the clusters came out 691.20 um wide and the room 3.5% less.
+The verdict store's region holds its cells at 41%, and the top routes with no violation.
 
 The supply keeps five TopMetal2 taps a rail, three north and two south, over the clusters' ends
-and the column's halves as in release 1.2. VDD has its taps at x = 340.6, 1,051.4, 1,762.3,
-2,473.2 and 2,951.0 um, and VSS at x = 340.6, 1,051.4, 1,762.3, 2,473.2 and 3,222.4 um.
+and the column's halves as in release 1.2. VDD has its taps at x = 345.6, 1,066.6, 1,787.5,
+2,508.5 and 2,981.2 um, and VSS at x = 345.6, 1,066.6, 1,787.5, 2,508.5 and 3,232.5 um.
 
 The top's layout settings are release 1.2's with these fixes of releases 2.0 and 3.0:
 
