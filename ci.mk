@@ -45,7 +45,7 @@ SIGNOFF_CLUSTER_CONFIG := signoff/rxe_cluster$(GRADE_SUFFIX).toml
 SIGNOFF_TOP_CONFIG := signoff/rxe_top$(GRADE_SUFFIX).toml
 SIGNOFF_CHAINS := $(if $(filter 1.2 2.0 3.0 4.0,$(RELEASE)),check-scan-chains check-scan-chains-bad)
 SIGNOFF_LAG := $(if $(filter 2.0 3.0,$(RELEASE)),capture-lag capture-lag-bad)
-SIGNOFF_GATES := $(if $(filter 4.0,$(RELEASE)),capture-gates capture-gates-bad capture-survivors density-cluster pin-order pin-order-bad)
+SIGNOFF_GATES := $(if $(filter 4.0,$(RELEASE)),capture-gates capture-gates-bad capture-survivors density-cluster pin-order pin-order-bad latency latency-bad)
 
 .PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0 signoff-grade signoff-cluster \
   signoff-top signoff-eco signoff-metal signoff-scripts

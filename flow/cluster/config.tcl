@@ -91,6 +91,12 @@ set scan_band 40.0                             ;# height of a band that a chain 
 set scan_enable_fanout 8                       ;# the library's fanout limit
 set synchronizer_pattern {*meta_q*}            ;# first stages, which must not end a chain
 
+# In the low-power build chain 1 came to start at the ring node's ring_out_valid, which made
+# the top's scan link into the cluster a crossing into ring_clk in the functional modes.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  set scan_first_off_ring 1
+}
+
 # SPARE CELLS
 # The 140 MHz grade has four islands down the logic column between the table macros, each
 # with the mix of release 1.1's islands (about 520 um2).

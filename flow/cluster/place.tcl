@@ -11,7 +11,7 @@ set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g
 global_placement -timing_driven -density $place_density {*}$place_options
 
 # SCAN CHAINS
-scan_stitch $block $scan_chains $scan_band $synchronizer_pattern
+scan_stitch $block $scan_chains $scan_band $synchronizer_pattern [info exists scan_first_off_ring]
 
 # SPARE CELLS
 if {[info exists spare_islands]} {

@@ -82,7 +82,7 @@ proc scan_swap_flops {block scan_en_port} {
 # Flops are split by x into two halves of equal count, one chain each. A chain runs down
 # the west side of its half and back up the east side, band by band, so that it starts and
 # ends near the north edge where its ports are.
-proc scan_stitch {block chains band_height avoid_last} {
+proc scan_stitch {block chains band_height avoid_last {first_off_ring 0}} {
   set dbu [$block getDbUnitsPerMicron]
   set flops {}
   foreach inst [$block getInsts] {
@@ -133,6 +133,19 @@ proc scan_stitch {block chains band_height avoid_last} {
       lappend order $moved
     }
 
+    # Where asked, the scan input port must not feed a flop of the ring clock first either,
+    # since the level above drives it from a flop of its own clock.
+    if {$first_off_ring} {
+      set first 0
+      while {$first < [llength $order] - 1 && [on_ring_clock [lindex $order $first]]} {
+        incr first
+      }
+      if {$first > 0} {
+        set moved [lindex $order $first]
+        set order [linsert [lreplace $order $first $first] 0 $moved]
+      }
+    }
+
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach inst $order {
       set term [$inst findITerm SCD]
@@ -157,6 +170,10 @@ proc ends_chain_badly {inst avoid_last} {
   if {[string match $avoid_last [$inst getName]]} {
     return 1
   }
+  return [on_ring_clock $inst]
+}
+
+proc on_ring_clock {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net ne "NULL"} {
     foreach term [$net getITerms] {

@@ -148,6 +148,12 @@ set route_hold_margin 0.05                      ;# twice the largest excess of t
 set route_capacitance_margin 15                  ;# percent; sign-off extracts 12% more at the slow corner
 set eco_hold_margin 0.04                       ;# over 2,141 hold ends below 0.2 ns, this flow read at most 0.023 ns more than sign-off
 set eco_delay_cell sg13g2_dlygate4sd1_1
+# Sign-off read the low-power top's reset net behind rebuffer356 at 2.64 ns of slew against
+# the kit's 2.507 ns at the slow corner, where this flow's scaled extraction read it within;
+# its ECO judges slews against that limit less 10%.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  set limit_max_transition 2.25
+}
 if {[info exists ::env(GRADE)] && $::env(GRADE) in {s64 lp}} {
   set limit_capacitance_scale 1.12             ;# sign-off's slow-corner extraction over this flow's
   set limit_buffer sg13g2_buf_4

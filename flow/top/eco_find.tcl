@@ -52,6 +52,9 @@ if {[info exists limit_capacitance_scale]} {
 }
 set limits 0
 set report $::env(ECO_PLAN).limits
+if {[info exists limit_max_transition]} {
+  set_max_transition $limit_max_transition [current_design]
+}
 report_check_types -max_slew -max_capacitance -violators > $report
 set lines [open $report]
 while {[gets $lines line] >= 0} {
