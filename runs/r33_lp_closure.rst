@@ -60,6 +60,9 @@ density 0.55, routability-driven           652.32                  3,293
 Metal2 cut 0.35                            652.32                  11
 24% growth (measured), Metal2 0.35         681.12     53.6%        4
 Metal4 cut 0.1, no routability             681.12     53.1%        0             0
+pins in release 1.2's order                681.12     53.1%        8             0
+halo 12 um                                 686.40     53.9%        8
+halo 14 um                                 691.20     53.7%        0             0
 =========================================  =========  ===========  ============  ==========
 
 * The first outline took release 1.2's 13% growth from the scan netlist to the routed
@@ -73,6 +76,25 @@ Metal4 cut 0.1, no routability             681.12     53.1%        0            
   The last edges, single tracks over on Metal4 along the east column's pin edge, went with
   the top's 0.1 cut on Metal4. Routability-driven placement made no difference that held
   from one build to the next and was left out.
+* The pins had kept their groups' edges and order, but not each pin's order within a group.
+  Dealing each edge's places out again in release 1.2's order (``order_pins_as``) moved the
+  placement enough that Metal2 and Metal4 stood up to three tracks over along the east
+  column's pin edge, x = 460 to 490 um, where the lanes' north-south nets pass the macros and
+  the cells near the pins take Metal2 for their own pins. Wider halos give that edge room:
+  8 tracks over at 12 um, none at 14 um. The derivation takes the halos in, so the cluster
+  came out 691.20 um wide.
+* In that build chain 1 of the cluster came to start at ``u_ring_node.ring_out_valid``, a flop
+  of the ring clock. The top's scan link into the cluster then became a crossing from clk
+  into ring_clk in the functional modes (sign-off's ``crossings`` failed at the top), and the
+  port path from ``scan_in[1]`` the cluster's worst (+0.055 ns). Chains of the build now
+  start on a flop of clk, as they already ended on one; the cluster's worst setup is back
+  in the lanes.
+* The same top failed ``electrical`` on a reset net behind ``rebuffer356`` (2.64 ns of slew
+  against 2.507 ns at the slow corner), which the ECO's scaled extraction had read within
+  the limit. The build's ECO judges slews against the limit less 10%.
+* The top's global route ends 8 tracks over on 8 gcell edges, single tracks above the
+  clusters' north edge where the boundary registers meet the cluster pins, as release 1.2's
+  top did (7 to 9); the router clears them. It is listed open.
 * Before repair, the tree's balance through the gates left no hold miss in a gated bank:
   the 568 ends below 0 ns were into the tables' A_DIN, A_BIST and A_ADDR pins and the input
   registers, as in release 1.2.

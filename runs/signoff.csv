@@ -49,6 +49,31 @@ rxe_cluster-140,setup_slack_ns,0.292025
 rxe_cluster-140,synth_cells,12573
 rxe_cluster-140,timed_endpoints,27661
 rxe_cluster-140,wire_length_um,1.38821e+06
+rxe_cluster-lp,bench_cycles,32168
+rxe_cluster-lp,bench_idle_from_ns,595.9
+rxe_cluster-lp,bench_idle_to_ns,42863.1
+rxe_cluster-lp,bench_long_segment_gbps,1.46
+rxe_cluster-lp,bench_mix_gbps,3.3108
+rxe_cluster-lp,bench_one_busy_from_ns,37598.5
+rxe_cluster-lp,bench_one_busy_gbps,0.96
+rxe_cluster-lp,bench_one_busy_to_ns,147211
+rxe_cluster-lp,bench_scan_gbps,3.8402
+rxe_cluster-lp,bench_short_gbps,2.7928
+rxe_cluster-lp,bench_workload_from_ns,36273.5
+rxe_cluster-lp,bench_workload_to_ns,287138
+rxe_cluster-lp,cell_area_um2,327860
+rxe_cluster-lp,core_area_um2,1.31159e+06
+rxe_cluster-lp,die_area_um2,1.31682e+06
+rxe_cluster-lp,excepted_endpoints,1148
+rxe_cluster-lp,exceptions,11
+rxe_cluster-lp,hold_slack_ns,0.044157
+rxe_cluster-lp,max_delays_ns,8.333
+rxe_cluster-lp,period_ns,8.333
+rxe_cluster-lp,power_mw,47.1187
+rxe_cluster-lp,setup_slack_ns,0.601341
+rxe_cluster-lp,synth_cells,8466
+rxe_cluster-lp,timed_endpoints,27885
+rxe_cluster-lp,wire_length_um,1.32192e+06
 rxe_cluster-s64,bench_cycles,32168
 rxe_cluster-s64,bench_idle_from_ns,595.9
 rxe_cluster-s64,bench_idle_to_ns,42863.1
@@ -149,6 +174,31 @@ rxe_top-eco,setup_slack_ns,0.676279
 rxe_top-eco,synth_cells,24257
 rxe_top-eco,timed_endpoints,36983
 rxe_top-eco,wire_length_um,4.31206e+06
+rxe_top-lp,bench_cycles,32168
+rxe_top-lp,bench_idle_from_ns,595.9
+rxe_top-lp,bench_idle_to_ns,42863.1
+rxe_top-lp,bench_long_segment_gbps,1.46
+rxe_top-lp,bench_mix_gbps,3.3108
+rxe_top-lp,bench_one_busy_from_ns,37598.5
+rxe_top-lp,bench_one_busy_gbps,0.96
+rxe_top-lp,bench_one_busy_to_ns,147211
+rxe_top-lp,bench_scan_gbps,3.8402
+rxe_top-lp,bench_short_gbps,2.7928
+rxe_top-lp,bench_workload_from_ns,36273.5
+rxe_top-lp,bench_workload_to_ns,287138
+rxe_top-lp,cell_area_um2,587797
+rxe_top-lp,core_area_um2,7.44791e+06
+rxe_top-lp,die_area_um2,7.51135e+06
+rxe_top-lp,excepted_endpoints,1440
+rxe_top-lp,exceptions,13
+rxe_top-lp,hold_slack_ns,0.055281
+rxe_top-lp,max_delays_ns,8.333
+rxe_top-lp,period_ns,8.333
+rxe_top-lp,power_mw,198.721
+rxe_top-lp,setup_slack_ns,1.07356
+rxe_top-lp,synth_cells,24224
+rxe_top-lp,timed_endpoints,36983
+rxe_top-lp,wire_length_um,4.39062e+06
 rxe_top-metal,bench_cycles,32168
 rxe_top-metal,bench_idle_from_ns,595.9
 rxe_top-metal,bench_idle_to_ns,42863.1
