@@ -974,42 +974,42 @@ Positions are the pin centres in um from the block's lower left corner, along th
 =====  =======================================  ======  ======  ====================  ===========
 edge   pins                                     dir     layer   position (um)         size (um)
 =====  =======================================  ======  ======  ====================  ===========
-north  scan_in[6, 2, 0]                         input   Metal4  1,528.32 to 1,827.36  0.20 x 0.72
-north  scan_in[7, 5:3, 1]                       input   Metal2  1,528.32 to 1,827.36  0.20 x 0.72
-north  scan_out[6, 4:3, 0]                      output  Metal2  1,528.80 to 1,827.84  0.20 x 0.72
-north  scan_out[7, 5, 2:1]                      output  Metal4  1,528.80 to 1,827.84  0.20 x 0.72
+north  scan_in[6:3, 1]                          input   Metal2  1,528.32 to 1,827.36  0.20 x 0.72
+north  scan_in[7, 2, 0]                         input   Metal4  1,528.32 to 1,827.36  0.20 x 0.72
+north  scan_out[6:5, 2:1]                       output  Metal4  1,528.80 to 1,827.84  0.20 x 0.72
+north  scan_out[7, 4:3, 0]                      output  Metal2  1,528.80 to 1,827.84  0.20 x 0.72
 north  mbist_done                               output  Metal4  1,530.24              0.20 x 0.72
 north  mbist_fail                               output  Metal2  1,530.24              0.20 x 0.72
 north  mbist_en                                 input   Metal4  1,530.72              0.20 x 0.72
 north  scan_en                                  input   Metal2  1,530.72              0.20 x 0.72
-north  rst_n                                    input   Metal2  1,779.36              0.20 x 0.72
-north  clk                                      input   Metal2  1,826.40              0.20 x 0.72
-north  test_mode                                input   Metal4  1,826.40              0.20 x 0.72
+north  rst_n                                    input   Metal2  1,742.88              0.20 x 0.72
+north  clk                                      input   Metal2  1,818.72              0.20 x 0.72
+north  test_mode                                input   Metal2  1,826.40              0.20 x 0.72
 east   m_axis_tdata[31:0]                       output  Metal3  1,217.16 to 1,616.58  0.72 x 0.20
 east   m_axis_tuser[51:0]                       output  Metal3  1,223.46 to 1,611.54  0.72 x 0.20
-east   m_axis_tlast                             output  Metal3  1,237.74              0.72 x 0.20
-east   m_axis_tvalid                            output  Metal3  1,603.98              0.72 x 0.20
+east   m_axis_tlast                             output  Metal3  1,278.48              0.72 x 0.20
+east   m_axis_tvalid                            output  Metal3  1,596.00              0.72 x 0.20
 east   m_axis_tready                            input   Metal3  1,611.96              0.72 x 0.20
-south  ring_in_data[13, 11, 9, 7, 5, 3, 1:0]    input   Metal2  1,413.60 to 1,416.96  0.20 x 0.72
-south  ring_in_data[15:14, 12, 10, 8, 6, 4, 2]  input   Metal4  1,413.60 to 1,416.96  0.20 x 0.72
+south  ring_in_data[14, 12, 9, 7, 4, 2:0]       input   Metal4  1,413.60 to 1,416.96  0.20 x 0.72
+south  ring_in_data[15, 13, 11:10, 8, 6:5, 3]   input   Metal2  1,413.60 to 1,416.96  0.20 x 0.72
 south  ring_clk                                 input   Metal4  1,417.44              0.20 x 0.72
 south  ring_in_valid                            input   Metal2  1,417.44              0.20 x 0.72
-south  ring_rst_n                               input   Metal2  1,417.92              0.20 x 0.72
-south  ring_out_data[14:12, 10:8, 4:0]          output  Metal2  1,428.96 to 1,440.48  0.20 x 0.72
-south  ring_out_data[15, 11, 7:5]               output  Metal4  1,428.96 to 1,440.48  0.20 x 0.72
-south  ring_out_valid                           output  Metal4  1,436.64              0.20 x 0.72
-west   s1_axis_tkeep[3:0]                       input   Metal3  1,920.66 to 1,987.44  0.72 x 0.20
-west   s0_axis_tkeep[3:0]                       input   Metal3  1,921.08 to 2,099.16  0.72 x 0.20
-west   s1_axis_tuser[51:0]                      input   Metal3  1,987.86 to 2,018.10  0.72 x 0.20
-west   s1_axis_tdata[31:0]                      input   Metal3  1,989.54 to 2,039.52  0.72 x 0.20
-west   s1_axis_tlast                            input   Metal3  2,039.10              0.72 x 0.20
-west   s1_axis_tvalid                           input   Metal3  2,041.62              0.72 x 0.20
-west   s1_axis_tready                           output  Metal3  2,042.04              0.72 x 0.20
-west   s0_axis_tuser[51:0]                      input   Metal3  2,042.46 to 2,112.18  0.72 x 0.20
-west   s0_axis_tdata[31:0]                      input   Metal3  2,048.76 to 2,093.28  0.72 x 0.20
-west   s0_axis_tready                           output  Metal3  2,062.62              0.72 x 0.20
-west   s0_axis_tvalid                           input   Metal3  2,064.30              0.72 x 0.20
-west   s0_axis_tlast                            input   Metal3  2,065.14              0.72 x 0.20
+south  ring_rst_n                               input   Metal2  1,423.68              0.20 x 0.72
+south  ring_out_data[15:13, 11, 9:7, 5:4, 1:0]  output  Metal2  1,430.88 to 1,440.48  0.20 x 0.72
+south  ring_out_valid                           output  Metal2  1,438.08              0.20 x 0.72
+south  ring_out_data[12, 10, 6, 3:2]            output  Metal4  1,438.56 to 1,440.48  0.20 x 0.72
+west   s1_axis_tkeep[3:0]                       input   Metal3  1,920.66 to 1,993.74  0.72 x 0.20
+west   s0_axis_tkeep[3:0]                       input   Metal3  1,921.08 to 2,105.46  0.72 x 0.20
+west   s1_axis_tuser[51:0]                      input   Metal3  1,994.16 to 2,026.50  0.72 x 0.20
+west   s1_axis_tdata[31:0]                      input   Metal3  1,994.58 to 2,041.62  0.72 x 0.20
+west   s1_axis_tlast                            input   Metal3  2,041.20              0.72 x 0.20
+west   s1_axis_tvalid                           input   Metal3  2,042.04              0.72 x 0.20
+west   s1_axis_tready                           output  Metal3  2,042.46              0.72 x 0.20
+west   s0_axis_tuser[51:0]                      input   Metal3  2,042.88 to 2,112.18  0.72 x 0.20
+west   s0_axis_tdata[31:0]                      input   Metal3  2,060.52 to 2,102.52  0.72 x 0.20
+west   s0_axis_tready                           output  Metal3  2,075.64              0.72 x 0.20
+west   s0_axis_tvalid                           input   Metal3  2,076.90              0.72 x 0.20
+west   s0_axis_tlast                            input   Metal3  2,078.16              0.72 x 0.20
 =====  =======================================  ======  ======  ====================  ===========
 
 ``rxe_top`` supply pins, with the edge that each tap lies on
