@@ -2,6 +2,8 @@
 # Each mutant is one edit of the derivative's changed logic in a copy of its RTL. The
 # derivative's own tests must fail on every one and pass on the unmutated copy. mbist_fault
 # runs on the faulty-macro bench of the cluster's sign-off file, the others on the top bench.
+# Every bench of the run also takes the whole-write checker, bound to the table macros, which
+# sign-off's bench may not carry since it would reach inside the design.
 S64_MUTANTS := $(BUILD)/s64_mutants
 S64_MUTANTS_SIM ?= tools/activity.sh
 S64_MUTANTS_THREADS ?= $(THREADS)
@@ -9,7 +11,7 @@ S64_MUTANTS_TESTS := ^(states_64|table_address|table_packets|tear_free|mbist_fau
 S64_MUTANTS_COMMAND = ACTIVITY_THREADS=$(S64_MUTANTS_THREADS) $(PYTHON) scripts/eco_mutants/eco_mutants.py \
   --sim $(S64_MUTANTS_SIM) --design designs/rxe_top_s64.json --design-sources $(S64_SRC) --sources $(S64_SRC) \
   --extra-bench signoff/rxe_cluster_s64.toml --work $(S64_MUTANTS) --mutants scripts/eco_mutants/s64_mutants.json \
-  --tests '$(S64_MUTANTS_TESTS)'
+  --tests '$(S64_MUTANTS_TESTS)' --checker tests/checkers/whole_write_check.sv
 
 .PHONY: s64-mutants s64-mutants-bad
 

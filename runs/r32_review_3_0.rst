@@ -196,3 +196,13 @@ Unchecked or thin
   cells. The check passes on release 1.2's final DEF.
 * Sign-off's gate-level runs of the bench were not run with the new checker. The one try
   (``--only gatesim`` on the cluster) stopped when the machine's disk filled.
+
+Correction (run r34)
+--------------------
+
+The checker above was bound from the derivative's bench patch, and the sign-off runs of this
+record took only the ``bench`` check. Sign-off's ``design`` check, which CI runs with the
+bench, refuses a bench that reaches inside the design (``bench/inside``, at the ``bind``
+line), so the derivative's bench failed it from this record's commit on. The checker now
+stands in a file of its own that only ``make s64-mutants`` adds to its benches, and the
+derivative's bench patch is r31's again; see r34.

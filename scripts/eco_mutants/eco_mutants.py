@@ -84,6 +84,8 @@ def main():
     parser.add_argument('--tests', default=r'^count_\w+$', help='pattern of the tests that must catch the mutants')
     parser.add_argument('--leave-out-counts', action='store_true', help='run the other tests of the same runs')
     parser.add_argument('--extra-bench', help='sign-off file whose [[extra_bench]] runs are run too, on their own macro models')
+    parser.add_argument('--checker', action='append', default=[],
+                        help='a checker file added to every bench of this run, not to sign-off\'s bench')
     arguments = parser.parse_args()
 
     with open(arguments.design) as channel:
@@ -108,6 +110,8 @@ def main():
             extra['models'] = kit_models([])
             benches.append(extra)
     benches = [entry for entry in benches if entry['runs']]
+    for entry in benches:
+        entry['bench_files'] = entry['bench_files'] + arguments.checker
     if not benches:
         sys.exit(f'no run of the bench in {arguments.design} holds a test matching {arguments.tests}')
     for entry in benches:
