@@ -31,7 +31,10 @@ power-groups-1.2:
 	$(PYTHON) scripts/power/groups.py $(POWER_GROUPS_TOP) --rst --out $(POWER_GROUPS)/1.2/rxe_top.rst \
 	  --list $(POWER_GROUPS)/1.2/rxe_top_instances.tsv --cluster-report $(POWER_GROUPS_CLUSTER)/report.json
 
-# Release 1.2 against the low-power build, group by group, from the build's own sign-off
+# Release 1.2 against the low-power build, group by group, from the build's own sign-off.
+# The build's top run counts its four clusters as macros at the cluster run's power, and
+# release 1.2's top run, taken with --only power, does not; each side's cluster report lets
+# the sum check take either.
 POWER_GROUPS_CLUSTER_4_0 ?= $(BUILD)/signoff/rxe_cluster-lp
 POWER_GROUPS_TOP_4_0 ?= $(BUILD)/signoff/rxe_top-lp
 
@@ -39,6 +42,7 @@ power-groups-4.0:
 	$(PYTHON) scripts/power/groups.py --compare $(POWER_GROUPS_CLUSTER) $(POWER_GROUPS_CLUSTER_4_0) --rst \
 	  --out $(POWER_GROUPS)/4.0/rxe_cluster.rst
 	$(PYTHON) scripts/power/groups.py --compare $(POWER_GROUPS_TOP) $(POWER_GROUPS_TOP_4_0) --rst \
+	  --cluster-reports $(POWER_GROUPS_CLUSTER)/report.json $(POWER_GROUPS_CLUSTER_4_0)/report.json \
 	  --out $(POWER_GROUPS)/4.0/rxe_top.rst
 
 # A power table without the first flow's word store is not the run that report.json
@@ -56,6 +60,20 @@ power-groups-bad:
 	@grep '^FAIL rxe_cluster: the table is not the run that sign-off reported' $(POWER_GROUPS_BAD)/groups.log \
 	  || { cat $(POWER_GROUPS_BAD)/groups.log; echo "power groups failed for another reason"; exit 1; }
 	@echo "power groups refused a table without a word store, as they must"
+	@if [ -f $(POWER_GROUPS_TOP_4_0)/report.json ]; then \
+	  rm -rf $(POWER_GROUPS_BAD)/top && mkdir -p $(POWER_GROUPS_BAD)/top/power && \
+	  cp $(POWER_GROUPS_TOP_4_0)/report.json $(POWER_GROUPS_BAD)/top/ && \
+	  cp $(POWER_GROUPS_TOP_4_0)/power/power.tcl $(POWER_GROUPS_BAD)/top/power/ && \
+	  ln -s $(abspath $(POWER_GROUPS_TOP_4_0))/layout $(POWER_GROUPS_BAD)/top/layout && \
+	  grep -v '^u_ingress0\.' $(POWER_GROUPS_TOP_4_0)/power/instances.tsv > $(POWER_GROUPS_BAD)/top/power/instances.tsv && \
+	  if $(PYTHON) scripts/power/groups.py --compare $(POWER_GROUPS_TOP) $(POWER_GROUPS_BAD)/top \
+	      --cluster-reports $(POWER_GROUPS_CLUSTER)/report.json $(POWER_GROUPS_CLUSTER_4_0)/report.json \
+	      > $(POWER_GROUPS_BAD)/top.log 2>&1; then \
+	    cat $(POWER_GROUPS_BAD)/top.log; echo "power groups accepted a top table without an ingress"; exit 1; fi; \
+	  grep '^FAIL after: the table is not the run that sign-off reported' $(POWER_GROUPS_BAD)/top.log \
+	    || { cat $(POWER_GROUPS_BAD)/top.log; echo "power groups failed the top table for another reason"; exit 1; }; \
+	  echo "power groups refused a top table without an ingress, with the clusters counted, as they must"; \
+	else echo "power-groups-bad: no sign-off run of the build's top in $(POWER_GROUPS_TOP_4_0)"; exit 1; fi
 
 # HOLDING REGISTERS
 # Flops that hold their value through their own data input, in the synthesized cluster of

@@ -540,8 +540,10 @@ def build_table(folder, libraries, use_layout):
             'library': library, 'outputs': outputs}
 
 
-def check_sums(result, label):
-    """The table against its own instances.tsv and against sign-off's report."""
+def check_sums(result, label, cluster_power=None):
+    """The table against its own instances.tsv and against sign-off's report. A top's report
+    may count its clusters as macros at the power of the cluster's own run, which the table
+    does not hold: with the cluster's figure given, that sum is taken too, exactly."""
     table = result['table']
     failed = False
     listed = result['columns']['total_w']
@@ -562,6 +564,12 @@ def check_sums(result, label):
         difference = grouped * 1e3 - signed
         print(f'{label}: groups {grouped * 1e3:.4f} mW, sign-off power_mw {signed:.4f} mW, '
               f'difference {difference:+.6f} mW')
+        clusters = sum(1 for row in result['rows'].values() if row[0] == 'rxe_cluster')
+        if abs(difference) > 1e-3 and cluster_power is not None and clusters:
+            with_clusters = grouped * 1e3 + clusters * cluster_power
+            print(f'{label}: groups and {clusters} clusters at {cluster_power:.4f} mW {with_clusters:.4f} mW, '
+                  f'sign-off power_mw {signed:.4f} mW, difference {with_clusters - signed:+.6f} mW')
+            difference = with_clusters - signed
         if abs(difference) > 1e-3:
             print(f'FAIL {label}: the table is not the run that sign-off reported')
             failed = True
@@ -623,7 +631,7 @@ def print_groups(result, rst, cluster_power):
               f'{own + clusters * cluster_power:.2f} mW.')
 
 
-def print_compare(before, after, rst):
+def print_compare(before, after, rst, cluster_powers=(None, None)):
     order = list(before['table'].order)
     order += [group for group in after['table'].order if group not in order]
     headers = ['group', 'before', 'after', 'delta', 'clock', 'sequential', 'combinational', 'macro']
@@ -643,6 +651,16 @@ def print_compare(before, after, rst):
           '(the parts are deltas)')
     print()
     print(format_table(headers, lines, rst))
+    if any(power is not None for power in cluster_powers):
+        print()
+        sums = []
+        for label, result, power in zip(('before', 'after'), (before, after), cluster_powers):
+            clusters = sum(1 for row in result['rows'].values() if row[0] == 'rxe_cluster')
+            own = result['table'].total() * 1e3
+            if power is not None:
+                sums.append(f'{label} {own:.3f} + {clusters} x {power:.3f} = {own + clusters * power:.2f} mW')
+        print('The cluster instances carry no power in this table. With the clusters at their own runs\' '
+              'figures the product draws ' + ', '.join(sums) + '.')
 
 
 def main():
@@ -654,6 +672,8 @@ def main():
     parser.add_argument('--no-layout', action='store_true', help='group by instance names alone')
     parser.add_argument('--rst', action='store_true', help='print reStructuredText tables')
     parser.add_argument('--cluster-report', help='the cluster\'s report.json, to add the clusters at the top')
+    parser.add_argument('--cluster-reports', nargs=2, metavar=('BEFORE', 'AFTER'),
+                        help='with --compare at the top: each side\'s cluster report.json')
     parser.add_argument('--list', help='write each instance\'s group and part to this file')
     parser.add_argument('--out', help='write what is printed to this file too')
     arguments = parser.parse_args()
@@ -666,9 +686,14 @@ def main():
                    for path in arguments.compare]
         if results[0]['design'] != results[1]['design']:
             sys.exit(f'cannot compare {results[0]["design"]} with {results[1]["design"]}')
-        failed = any([check_sums(result, label) for result, label in zip(results, ('before', 'after'))])
+        cluster_powers = [None, None]
+        for index, path in enumerate(arguments.cluster_reports or []):
+            with open(path) as channel:
+                cluster_powers[index] = json.load(channel)['figures']['power_mw']
+        failed = any([check_sums(result, label, power)
+                      for result, label, power in zip(results, ('before', 'after'), cluster_powers)])
         print()
-        print_compare(*results, arguments.rst)
+        print_compare(*results, arguments.rst, cluster_powers)
         return 1 if failed else 0
 
     result = build_table(signoff_folder(arguments.signoff), arguments.liberty, not arguments.no_layout)
