@@ -77,6 +77,17 @@ extra-drc: $(if $(filter 4.0,$(RELEASE)),gds-cluster gds-top)
 	signoff run $(EXTRA_DRC)/cluster.toml --only drc -j 1 --out $(EXTRA_DRC)/cluster > $(EXTRA_DRC)/cluster.log 2>&1 & \
 	signoff run $(EXTRA_DRC)/top.toml --only drc -j 1 --out $(EXTRA_DRC)/top > $(EXTRA_DRC)/top.log 2>&1 & \
 	wait
-	@tail -3 $(EXTRA_DRC)/cluster.log $(EXTRA_DRC)/top.log
-	@grep -q '^SIGNOFF PARTIAL' $(EXTRA_DRC)/cluster.log && grep -q '^SIGNOFF PARTIAL' $(EXTRA_DRC)/top.log \
-	  && ! grep -q '^FAIL\|^ERROR' $(EXTRA_DRC)/cluster.log $(EXTRA_DRC)/top.log
+	@$(MAKE) --no-print-directory extra-drc-verdict
+
+# The verdict of both runs, from their logs: each must end in SIGNOFF PARTIAL with its drc
+# check passed and no check failed.
+.PHONY: extra-drc-verdict
+extra-drc-verdict:
+	@for level in cluster top; do \
+	  test -f $(EXTRA_DRC)/$$level.log || { echo "extra-drc: no log of the $$level run"; exit 1; }; \
+	  grep '^PASS  drc\|^FAIL\|^ERROR\|^SIGNOFF' $(EXTRA_DRC)/$$level.log | cut -c1-120; \
+	  grep -q '^PASS  drc' $(EXTRA_DRC)/$$level.log && grep -q '^SIGNOFF PARTIAL' $(EXTRA_DRC)/$$level.log \
+	    && ! grep -q '^FAIL\|^ERROR' $(EXTRA_DRC)/$$level.log || { echo "extra-drc: the $$level run did not pass drc"; exit 1; }; \
+	done
+	@echo "extra-drc: drc with the kit's extra rules passed at both levels"
+

@@ -19,13 +19,34 @@ REPEATED = re.compile(r'^target: (flat|port register|capture lag)')
 parser = argparse.ArgumentParser()
 parser.add_argument('log')
 parser.add_argument('--title', required=True)
+parser.add_argument('--low-power', action='store_true',
+                    help='also the figure lines of release 4.0\'s own checks (capture, port records, mutants, '
+                         'latency, unloaded cells, densities, power by group)')
 args = parser.parse_args()
+if args.low_power:
+    FIGURE = re.compile(FIGURE.pattern + r'|^capture rxe_cluster:|^capture-survivors:|^survivor \w+: refused|'
+                        r'^latency: \d+ segments|^low_power: same|^reference: \d+ runs|^eco_mutants: \d+ of|'
+                        r'^eco_mutants: \d+ of the survivors|^mutant_ports: \d+ mutants|'
+                        r'^target: unloaded buffers|^region |^(before|after): groups|^pin_order: .* pins$')
 
 lines = open(args.log, errors='replace').read().split('\n')
 verdicts, figures, seen = [], [], set()
 bad = False
 keys = set()
-for line in lines:
+
+
+def refused_next(index):
+    """A failing line of a check that runs its bad input with its commands silenced: the
+    check's refusal follows within a few lines, before any failed target."""
+    for later in lines[index + 1:index + 9]:
+        if later.startswith('failed:'):
+            return False
+        if 'as it must' in later:
+            return True
+    return False
+
+
+for index, line in enumerate(lines):
     if COMMAND.search(line) and not line.startswith(('target:', 'views:', 'scan_')):
         bad = bool(BAD_COMMAND.search(line))
     if VERDICT.match(line):
@@ -35,6 +56,16 @@ for line in lines:
         continue
     key = re.split(r' -?\d+\.\d+', line)[0]
     marked = bad or (REPEATED.search(line) is not None and key in keys)
+    if args.low_power and line.startswith('capture rxe_cluster:'):
+        # The first is the release's netlist; the later ones are its stuck-enable copies and
+        # survivor controls, which the refused count and the survivor lines stand for.
+        if 'capture rxe_cluster:' in keys:
+            continue
+        keys.add('capture rxe_cluster:')
+    if args.low_power and line.startswith('survivor '):
+        marked = True
+    if args.low_power and ('FAIL' in line or re.search(r'survived|, [1-9]\d* not$', line)) and refused_next(index):
+        marked = True
     keys.add(key)
     if line in seen:
         continue
