@@ -762,9 +762,10 @@ timed again without the repair cells.
      - minor
      - The specification gives, on r33's routed cluster, the gates' clock at 1.9 to 2.5 ns
        against 3.4 to 3.65 ns at the banks, the enable budget of 6.0 ns after 1.72 ns of
-       skew, the least gating slack (segment slot, +2.950 ns at the slow corner by sign-off,
-       head word +3.321 ns), the view's ``clk`` latency (3.15 to 3.36 ns against 2.09 to 2.20 ns) and
-       the top's boundary registers at 4.75 ns against 3.60 ns.
+       skew, the least gating slack (segment slot, +3.264 ns at the slow corner by sign-off in
+       r34, head word +3.722 ns), the view's ``clk`` latency as the top's tree reads it (3.121 ns
+       against 2.195 ns in r34) and the top's boundary registers at 4.20 to 4.24 ns against
+       3.57 to 3.61 ns.
      - sign-off's setup and hold with its clock-gating checks, at the slow and fast
        corners; ``make clock-skew``; ``make flat-timing``
    * - L3
@@ -774,7 +775,8 @@ timed again without the repair cells.
      - minor
      - The table takes the figures of ``make density-cluster``, placed and routed, for both
        releases. The 1,884 tree buffers and 1,052 hold cells are named as the first routed
-       database's, and the final database's 1,691 and 1,133 are given beside them.
+       database's, and the release run's final database's 1,613 tree buffers and 1,735 inserted
+       hold buffers are given beside them.
      - ``make density-cluster``
    * - L4
      - The width derivation counts the die's core margins as rows. The floorplan check reads
@@ -782,5 +784,6 @@ timed again without the repair cells.
        53%.
      - minor
      - The specification states the check's measure of the core less the macros and halos,
-       and that the final database reads 53.7% on it, inside the band of 52% to 54%.
+       and that the final database reads 53.2% on it in the release run (r34), inside the band of 52%
+       to 54%.
      - the floorplan check on the final database; ``make targets`` (cluster utilization)

@@ -941,21 +941,24 @@ VSS  345.6 south, 1,066.6 north, 1,787.5 south, 2,508.5 north, 3,232.5 north
 ===  =====================================================================================
 
 Full-load power at the typical corner is at most 217.8 mW for the block, 10% below release 1.2's
-242.1 mW, and at most 51.8 mW for each cluster. In the trial sign-off of the first full build
-(run r33) the cluster reads 47.07 mW and the block 198.75 mW, 17.9% below release 1.2.
+242.1 mW, and at most 51.8 mW for each cluster. In the release run (run r34) the cluster reads
+47.12 mW and the block 198.72 mW, 17.9% below release 1.2.
 
 =================================  ==========================  ==========================
-figure, typical corner             release 1.2                 release 4.0, r33
+figure, typical corner             release 1.2                 release 4.0, r34
 =================================  ==========================  ==========================
-block, full load                   242.1 mW                    198.75 mW
-cluster, full load                 57.91 mW                    47.07 mW
-block's drop at 1.25 x, VDD        7.16 mV (0.597%)            (r34)
-block's drop at 1.25 x, VSS        6.72 mV (0.560%)            (r34)
+block, full load                   242.1 mW                    198.72 mW
+cluster, full load                 57.91 mW                    47.12 mW
+block's drop at 1.25 x, VDD        7.16 mV (0.597%)            6.25 mV (0.521%)
+block's drop at 1.25 x, VSS        6.72 mV (0.560%)            6.06 mV (0.505%)
 =================================  ==========================  ==========================
 
-The block draws about 18% less current than release 1.2 on a grid of the same structure, so we
-expect its drops to stay below release 1.2's and the chip's grid to keep at least the share
-given in Supply.
+The block's drop at 1.25 x is 1.25 times the sum of the top's and the cluster's static drops at
+full load, each from sign-off's ir check (top 4.60 and 4.40 mV, cluster 0.40 and 0.45 mV).
+
+The block draws about 18% less current than release 1.2 on a grid of the same structure, and
+its drops stay below release 1.2's, so the chip's grid keeps at least the share given in
+Supply.
 
 Pins of the low-power build
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -1500,39 +1500,40 @@ report gives 1.72 ns, from ``segment_write_q`` at 3.61 ns to a segment slot's ga
 2.05 ns, so an enable has 8.333 - 1.72 - 0.25 - 0.34 = 6.0 ns for clock-to-Q and decode, after
 the setup uncertainty and the gate's own setup.
 
-The gates' setup slack below is sign-off's, on the routed cluster of the first full build
-(run r33), in function mode at the slow corner. The segment slot gates have the least slack,
+The gates' setup slack below is sign-off's, on the final routed cluster (run r34), in function
+mode at the slow corner. The segment slot gates have the least slack,
 although the head path is longer, because their clock arrives earliest.
 
 ==============  ==============
 gate            setup, slow
 ==============  ==============
-segment slot    +2.950 ns
-word            +3.315 ns
-head word       +3.321 ns
-access          +4.625 ns
-verdict         +5.061 ns
+segment slot    +3.264 ns
+word            +3.578 ns
+head word       +3.722 ns
+access          +3.857 ns
+verdict         +5.179 ns
 ==============  ==============
 
-At the fast corner every gate has at least 6.22 ns of setup slack, and hold slack of 0.48 ns
-(word gates) to 0.84 ns.
+At the fast corner every gate has at least 6.31 ns of setup slack, and hold slack of 0.41 ns
+to 1.13 ns.
 
-The gates lengthen the cluster's clock tree. The view's ``clk`` latency rose from 2.09 to
-2.20 ns in release 1.2 to 3.15 to 3.36 ns at the slow corner, and from 0.93 to 0.97 ns to 1.34
-to 1.44 ns at the fast corner. The top's tree now places its own boundary registers at 4.75 ns,
-against 3.60 ns in release 1.2, to meet the cluster pins.
+The gates lengthen the cluster's clock tree. The top's tree stage reads the cluster view's
+``clk`` latency as 3.121 ns at the slow corner, against 2.195 ns in release 1.2, and places the
+top's own boundary registers at 4.20 to 4.24 ns, against 3.57 to 3.61 ns in release 1.2, to
+meet the cluster pins (run r34, the tree logs of both tops).
 
-The first full build gives these figures in its trial sign-off and the flat timing and skew
-checks (``make flat-timing``, ``make clock-skew``).
+The first full build gave these figures in its trial sign-off (run r33), and the release run
+(run r34) gives them on the final databases, with the flat timing and skew checks
+(``make flat-timing``, ``make clock-skew``).
 
-==========================================  ======================  ======================
-figure                                      release 4.0, r33        limit
-==========================================  ======================  ======================
-cluster, sign-off setup and hold            +0.660 ns, +0.075 ns    0 ns
-top, sign-off setup and hold                (r34)                   0 ns
-flat timing, setup (slow) and hold (fast)   +0.665 ns, +0.054 ns    0 ns
-port register skew, slow and fast           0.114 ns, 0.061 ns      0.3 ns from the mean
-==========================================  ======================  ======================
+==========================================  ======================  ======================  ====================
+figure                                      release 4.0, r33        release 4.0, r34        limit
+==========================================  ======================  ======================  ====================
+cluster, sign-off setup and hold            +0.660 ns, +0.075 ns    +0.601 ns, +0.044 ns    0 ns
+top, sign-off setup and hold                (not signed off)        +1.074 ns, +0.055 ns    0 ns
+flat timing, setup (slow) and hold (fast)   +0.665 ns, +0.054 ns    +0.601 ns, +0.045 ns    0 ns
+port register skew, slow and fast           0.114 ns, 0.061 ns      0.200 ns, 0.091 ns      0.3 ns from the mean
+==========================================  ======================  ======================  ====================
 
 Floorplan
 ^^^^^^^^^
@@ -1546,8 +1547,10 @@ at their scan twins' area, and solves for the width at the fixed height.
 The growth allowance of 24% is the one measured on the first routed database of this build,
 23.9% over the scan netlist against release 1.2's 12.9%. In that database the subtrees behind
 the word gates took 1,884 tree buffers against release 1.2's 719, because the placer spreads a
-word's flops by bit, and hold repair took 1,052 cells against 470. The final database has 1,613
-tree buffers and 1,759 hold cells (instances named ``clkbuf`` and ``hold``).
+word's flops by bit, and hold repair took 1,052 cells against 470. The final database of the
+release run (run r34) has 1,613 tree buffers (instances named ``clkbuf``), and the repair
+stages inserted 1,735 hold buffers (477 after the tree, 754 after global routing and 504 after
+routing, by their logs).
 
 The macros keep a halo of 14 um in this build (release 1.2: 10 um). Along the pin edges of the
 narrower spine, where the lanes' north-south nets pass the macros, global routing stood up to
@@ -1571,8 +1574,8 @@ spine between the halos                  280.34 um (release 1.2: 296.98 um)
 
 The derivation divides by the die's height, but rows stand only in the core, which is
 1,897.56 um tall inside margins of 3.78 um. The floorplan check reads utilization as the cells
-over the core less the macros and halos, and the final database reads 53.7%, inside the
-check's band of 52% to 54%.
+over the core less the macros and halos, and the final database reads 53.2% (run r34), inside
+the check's band of 52% to 54%.
 
 The die is 8.80 um narrower over its whole height, so the rows come out of the spine and the
 north end together, and the wider halos take more. The north end is the core above the upper
@@ -1586,16 +1589,16 @@ release).
 region       release 1.2  release 1.2  release 4.0  release 4.0
              placed       routed       placed       routed
 ===========  ===========  ===========  ===========  ===========
-north end    47.1%        49.3%        45.0%        50.9%
-spine        52.0%        54.7%        48.7%        55.0%
-all rows     50.7%        53.2%        47.7%        53.9%
+north end    47.1%        49.3%        45.0%        50.7%
+spine        52.0%        54.7%        48.7%        54.4%
+all rows     50.7%        53.2%        47.7%        53.4%
 ===========  ===========  ===========  ===========  ===========
 
-Release 4.0's figures are those of the final build's placed and routed databases at 691.20 um
-(292,587 and 330,874 um2 of cells), and release 1.2's those of its rebuilt databases (329,170
-and 345,580 um2). When placed, the spine is 3.3 points less dense than release 1.2's. Routed,
-after the tree and hold repair, the spine is 0.3 points denser than release 1.2's and the
-north end 1.6 points. The map shows the foot of the spine and the corners of the north end
+Release 4.0's figures are those of the release run's placed and routed databases at 691.20 um
+(run r34; 292,587 and 327,860 um2 of cells), and release 1.2's those of its rebuilt databases
+(329,170 and 345,580 um2). When placed, the spine is 3.3 points less dense than release 1.2's.
+Routed, after the tree and hold repair, the spine is 0.3 points less dense than release 1.2's
+and the north end 1.4 points denser. The map shows the foot of the spine and the corners of the north end
 nearly empty.
 
 The layout settings of the cluster are release 1.2's except for these:
@@ -1742,28 +1745,32 @@ activity in its window, which holds no ring access. The estimate puts the cluste
 the gates and the word store's combinational power.
 
 Sign-off's power check on the first routed cluster database of this build gave 48.06 mW, with
-the words still written as one array on 24 gated clocks. The final database, with each word a
-register of its own, reads 47.07 mW in the trial sign-off of the first full build (run r33),
-18.7% below release 1.2 and inside the estimate. Its tree has 1,691 buffers against release
-1.2's 719 (Floorplan above), and the tree's share has not been broken down further. The top's
-own logic reads 10.46 mW as in release 1.2, so the top comes to 4 x 47.071 + 10.463 =
-198.75 mW, 17.9% below release 1.2 and 19.05 mW under the goal.
+the words still written as one array on 24 gated clocks. The database with each word a
+register of its own read 47.07 mW in the trial sign-off of the first full build (run r33), and
+the final database reads 47.12 mW in the release run (run r34), 18.6% below release 1.2 and
+inside the estimate. Its tree has 1,613 buffers against release 1.2's 719 (Floorplan above).
+The top's own logic reads 10.25 mW against 10.46 mW in release 1.2, so the top comes to
+10.246 + 4 x 47.119 = 198.72 mW, 17.9% below release 1.2 and 19.08 mW under the goal.
 
 The architecture estimated 49 to 51 mW for the cluster and 206 to 214 mW for the top, with idle
 cell power at about 8% of full load and one busy cluster at about 27% (limits 15% and 35%). Idle
 power hardly moves, since the top already gates the clusters' clocks in idle, so its ratio rises
-as full load falls. The load-state runs on the final netlists (``make power-states``) read idle
-at 9.3% and one busy at 26.8%.
+as full load falls. The load-state runs on the final netlists (``make power-states``, run r34)
+read idle at 8.8% and one busy at 26.7%.
 
 =========================================  ======================  ========================
-figure, typical corner                     release 1.2             release 4.0, r33
+figure, typical corner                     release 1.2             release 4.0, r34
 =========================================  ======================  ========================
-cluster, full load (sign-off)              57.91 mW                47.07 mW
-top, full load (sign-off)                  242.09 mW               198.75 mW
-top's own logic                            10.46 mW                10.46 mW
-idle cells over full-load cells            5.9% (r24)              9.3%
-one busy over full load                    26.7% (r24)             26.8%
+cluster, full load (sign-off)              57.91 mW                47.12 mW
+top, full load (sign-off)                  242.09 mW               198.72 mW
+top's own logic                            10.46 mW                10.25 mW
+idle cells over full-load cells            5.9% (r24)              8.8%
+one busy over full load                    26.7% (r24)             26.7%
 =========================================  ======================  ========================
 
-The table of both releases by group (``make power-groups-4.0``) comes from the release run
-(r34).
+The tables of both releases by group (``make power-groups-4.0``, both from sign-off's
+per-instance power on the same workload and window) are in run r34. In the cluster the word
+store fell from 7.16 to 1.26 mW, the clock tree from 6.51 to 3.62 mW, the segment contexts
+from 1.01 to 0.04 mW, and the access, verdict and head registers by 0.39, 0.38 and 0.27 mW;
+the SRAMs stay at 34.81 mW and the lanes rose by 0.10 mW. The cluster's clock, sequential and
+combinational parts fell by 2.77, 7.83 and 0.19 mW.

@@ -382,6 +382,17 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 681.12 x 1,905.12 um
      - 56 clock gates, cluster 57.91 to 47.07 mW; outline from the measured 24% growth, global route with nothing over; per-word registers for the rtl check; GDS without time stamps (`r33_lp_closure`)
 
+   * - r34 release 4.0, with 3.0, 2.0 and 1.2 rebuilt
+     - 2026-12-23
+     - clean ``make signoff`` of 7a534ae (one step failed) and of dcdfad9 (exit 0); ``make s64`` and ``make grade`` of 7a534ae
+     - cluster +0.601, top +1.074
+     - 0
+     - cluster +0.044, top +0.055
+     - cluster 0, top 8 tracks (open)
+     - DRC and LVS pass at both levels; extra rules, 862, no marker at either level
+     - cluster 53.2%, 691.20 x 1,905.12 um
+     - SIGNOFF PASS at both levels, 198.72 mW against 217.8 mW (release 1.2 242.09 mW); every project check passes; DEFs of 3.0, 2.0 and 1.2 byte-identical to r31; the derivative's bench checker moved out of sign-off's bench; power grouping at the top takes the clusters (`r34_release_4_0`)
+
 .. toctree::
    :glob:
 
