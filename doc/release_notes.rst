@@ -601,8 +601,8 @@ port register skew, fast      0.069 ns
 full scan                     2,297 to 2,305 flops, chain 1 inverted after DISPATCH_ENABLE
                               bit 2
 spare cells                   top 12 islands (islands 7 and 8 overlap)
-synthesis, cells (registers)  cluster 13,381 (3,399), top 24,242 (4,829), as rebuilt in
-                              r31
+synthesis, cells (registers)  cluster 13,381 (3,399), top 24,242 (4,829), from r31's
+                              rebuild of the same sources
 ============================  ============================================================
 
 Make targets
