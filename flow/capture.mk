@@ -94,3 +94,98 @@ capture-survivors:
 	  echo "survivor word_test_enable_tied_low: refused by the scan shift check, $$shut word gates reported shut on shift edges"; \
 	  test $$shut -eq 48
 	@echo "capture-survivors: all $(words $(CAPTURE_SURVIVOR_NAMES)) listed survivors made as netlist edits and refused"
+
+# SURVIVORS BUILT FROM THEIR RTL
+# Each listed survivor is also built from its own RTL: the mutant's find and replace on a copy
+# of the build's applied sources, then the build's synthesis, floorplan, power grid and
+# placement with scan stitching, each in a build folder of its own. The unmutated copy is
+# built the same way and must give the build's own placed netlist, on which the capture and
+# scan shift checks pass, so that a refusal comes from the mutant.
+SURVIVORS_BUILT := $(BUILD)/lp_survivors
+SURVIVORS_CHECKS ?= $(SURVIVORS_BUILT)/checks
+# The bad input reads this copy's netlist in place of every survivor's
+SURVIVORS_READ_AS ?=
+
+.PHONY: capture-survivors-built capture-survivors-built-bad
+
+ifneq ($(RELEASE),4.0)
+survivor_sources = $(PYTHON) scripts/capture/survivor_sources.py --mutants scripts/eco_mutants/lp_mutants.json
+LP_CLUSTER_FILES := $(notdir $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  designs/rxe_cluster_lp.json))
+built_cluster = $(SURVIVORS_BUILT)/$(1)/cluster
+built_netlist = $(call built_cluster,$(or $(SURVIVORS_READ_AS),$(1)))/4_place.v
+built_make = $(MAKE) --no-print-directory RELEASE=4.0 BUILD=$(SURVIVORS_BUILT)/$(1) LP_SOURCES=$(SURVIVORS_BUILT)/$(1)/src \
+  CLUSTER_RTL="$(addprefix $(SURVIVORS_BUILT)/$(1)/src/rtl/,$(LP_CLUSTER_FILES))" $(call built_cluster,$(1))/4_place.odb
+# In the copy built from the RTL the word gates' outputs stay unknown through the shift, which
+# the scan shift check counts as open edges, so it names no gate shut and the line required is
+# that of the word group's unshifted flops.
+word_unshifted = ^FAIL: gated word: [0-9]* of [0-9]* flops not shifted
+
+# Name: sources and the layout stages up to the placed, scan-stitched netlist
+define built_copy
+	@$(survivor_sources) --sources $(LP_SRC) --name $(1) --out $(SURVIVORS_BUILT)/$(1)/src
+	+@$(call built_make,$(1)) > $(SURVIVORS_BUILT)/$(1)/build.log 2>&1 || { tail -20 $(SURVIVORS_BUILT)/$(1)/build.log; exit 1; }
+	@echo "copy $(1): $$(cat $(call built_cluster,$(1))/synth_count.txt)"
+	@echo "copy $(1): $$(grep '^place: [0-9]* instances' $(call built_cluster,$(1))/4_place.log)"
+
+endef
+
+# Name, command, pattern of the failing line, check. The verdict holds the first line that the
+# pattern finds in a failed run, or why the copy was not refused.
+define built_verdict
+	@status=0; $(2) > $(SURVIVORS_CHECKS)/$(1).log 2>&1 || status=$$?; \
+	line=$$(grep -m 1 -e '$(3)' $(SURVIVORS_CHECKS)/$(1).log); \
+	if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "refused: $$line"; \
+	elif [ $$status -eq 0 ]; then echo "not refused: the check passed"; \
+	else echo "not refused: the check failed (status $$status) without the expected line: $$(grep -m 1 '^FAIL' $(SURVIVORS_CHECKS)/$(1).log || tail -1 $(SURVIVORS_CHECKS)/$(1).log)"; \
+	fi > $(SURVIVORS_CHECKS)/$(1).verdict
+	@echo "survivor $(1), $(4): $$(cat $(SURVIVORS_CHECKS)/$(1).verdict)"
+
+endef
+
+# Name, bank pattern
+built_capture = $(call built_verdict,$(1),$(capture) --work $(SURVIVORS_CHECKS)/$(1) --netlists $(call built_netlist,$(1)) \
+  --cases "$(CAPTURE_CASES)",other banks changed .*behind $(2),capture check)
+
+capture-survivors-built: $(LP_SRC)/applied
+	@$(survivor_sources) --list | $(PYTHON) -c "import sys; listed = sorted(sys.stdin.read().split()); \
+	  made = sorted(sys.argv[1:]); sys.exit(0 if listed == made else 'survivors listed: %s; checked: %s' % (listed, made))" \
+	  $(CAPTURE_SURVIVOR_NAMES)
+	+$(lp_make) $(LP_BUILD)/cluster/4_place.odb
+	+$(lp_make) capture-gates check-scan-cluster
+	$(call built_copy,unmutated)
+	@cmp -s $(call built_cluster,unmutated)/4_place.v $(LP_BUILD)/cluster/4_place.v \
+	  || { echo "capture-survivors-built: the unmutated copy's placed netlist differs from the build's"; exit 1; }
+	@echo "copy unmutated: the same placed netlist as the build's"
+	$(foreach name,$(CAPTURE_SURVIVOR_NAMES),$(call built_copy,$(name)))
+	@rm -rf $(SURVIVORS_CHECKS)
+	@mkdir -p $(SURVIVORS_CHECKS)
+	$(call built_capture,word_strobe_dropped,$(behind_word))
+	$(call built_capture,head_gate_free_only,$(behind_head))
+	$(call built_capture,access_gate_open,$(behind_access))
+	$(call built_capture,verdict_gate_open,$(behind_verdict))
+	$(call built_capture,buffer_test_enable_test_mode,$(behind_buffer))
+	$(call built_capture,access_test_enable_test_mode,$(behind_access))
+	$(call built_capture,verdict_test_enable_test_mode,$(behind_verdict))
+	$(call built_verdict,word_test_enable_tied_low,$(scan_shift) --work $(SURVIVORS_CHECKS)/word_test_enable_tied_low --top rxe_cluster \
+	  --netlists $(call built_netlist,word_test_enable_tied_low) \
+	  --expect "$$(sed -n 's/^scan: chains of \(.*\) flops$$/\1/p' $(dir $(call built_netlist,word_test_enable_tied_low))4_place.log | sed 's/ and / /g')",$(word_unshifted),scan shift check)
+	@refused=0; for name in $(CAPTURE_SURVIVOR_NAMES); do \
+	  grep -q '^refused: ' $(SURVIVORS_CHECKS)/$$name.verdict && refused=$$((refused + 1)); \
+	done; \
+	echo "capture-survivors-built: $$refused of $(words $(CAPTURE_SURVIVOR_NAMES)) survivors built from their RTL refused"; \
+	test $$refused -eq $(words $(CAPTURE_SURVIVOR_NAMES)) || { echo "capture-survivors-built: a survivor was not refused"; exit 1; }
+
+# The unmutated netlist read in place of every survivor must fail the target, with every
+# survivor passing its check.
+capture-survivors-built-bad: $(LP_SRC)/applied
+	@mkdir -p $(SURVIVORS_BUILT)
+	@if $(MAKE) --no-print-directory capture-survivors-built SURVIVORS_READ_AS=unmutated SURVIVORS_CHECKS=$(SURVIVORS_BUILT)/bad \
+	  > $(SURVIVORS_BUILT)/bad.log 2>&1; then \
+	  cat $(SURVIVORS_BUILT)/bad.log; echo "capture-survivors-built passed the unmutated netlist in place of every survivor"; exit 1; fi
+	@grep -E '^(survivor|capture-survivors-built)' $(SURVIVORS_BUILT)/bad.log
+	@grep -q '^capture-survivors-built: a survivor was not refused' $(SURVIVORS_BUILT)/bad.log \
+	  && test $$(grep -c '^survivor .*: not refused: the check passed$$' $(SURVIVORS_BUILT)/bad.log) -eq $(words $(CAPTURE_SURVIVOR_NAMES)) \
+	  || { echo "capture-survivors-built failed on the unmutated netlist without reporting each survivor as passed"; exit 1; }
+	@echo "capture-survivors-built refused the unmutated netlist in place of every survivor, as it must"
+endif
