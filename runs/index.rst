@@ -392,6 +392,16 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - DRC and LVS pass at both levels; extra rules, 862, no marker at either level
      - cluster 53.2%, 691.20 x 1,905.12 um
      - SIGNOFF PASS at both levels, 198.72 mW against 217.8 mW (release 1.2 242.09 mW); every project check passes; DEFs of 3.0, 2.0 and 1.2 byte-identical to r31; the derivative's bench checker moved out of sign-off's bench; power grouping at the top takes the clusters (`r34_release_4_0`)
+   * - r35 enable-mutant survivors built from their RTL
+     - 2026-12-23
+     - placement of 8 mutated cluster copies, ``make capture-survivors-built`` of 307037d
+     - copies +0.458 to +0.855 (placement)
+     - 0
+     - 
+     - 
+     - 
+     - 12,140 to 12,249 instances against 12,194
+     - 8 of 8 copies refused (7 by the capture check, 1 by the scan shift check, which names no gate on that copy); the unmutated copy gives the build's placed netlist; the bad input refused (`r35_survivors_built`)
 
 .. toctree::
    :glob:
