@@ -34,7 +34,8 @@ ci:
 # their own build folder, the sign-off command at each level (cluster first, since the top's
 # levels check reads the cluster's run), then the project's own checks on the final netlists
 # and databases, each with its bad input, and the hand-off views with their check, then the
-# build's checks against release 1.2's RTL. Every step runs; the target fails if any failed.
+# build's checks against release 1.2's RTL and its enable-mutant survivors built from their
+# RTL. Every step runs; the target fails if any failed.
 # signoff-3.0 does the same for the 64-state derivative, signoff-2.0 for the 140 MHz grade,
 # and signoff-1.2, signoff-1.1 and signoff-1.0 for the 120 MHz releases. The grade's
 # BIST check takes release 1.1's final netlist, which keeps DISPATCH_ENABLE through a pass,
@@ -53,7 +54,7 @@ ifeq ($(filter 2.0 3.0 4.0,$(RELEASE)),)
 signoff: $(LP_SRC)/applied
 	@status=0; \
 	$(lp_make) signoff-grade || status=1; \
-	for target in $(LP_AGAINST_1_2); do \
+	for target in $(LP_AFTER_SIGNOFF); do \
 	  $(MAKE) --no-print-directory $$target || { echo "failed: $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -55,11 +55,12 @@ lp-top: lp-cluster
 lp: lp-top
 endif
 
-# Checks of the build against release 1.2, which make signoff runs after the build's own
-# sign-off: function (flow/lp_function.mk), holding registers and power by group
-# (flow/power_groups.mk)
-LP_AGAINST_1_2 := lp-ports lp-ports-bad lp-mutants lp-mutants-bad power-before-1.2 holding-registers \
-  holding-registers-bad holding-saving power-groups-1.2 power-groups-4.0 power-groups-bad
+# Checks that make signoff runs after the build's own sign-off: against release 1.2, function
+# (flow/lp_function.mk), holding registers and power by group (flow/power_groups.mk); then
+# the enable mutants' survivors built from their RTL (flow/capture.mk)
+LP_AFTER_SIGNOFF := lp-ports lp-ports-bad lp-mutants lp-mutants-bad power-before-1.2 holding-registers \
+  holding-registers-bad holding-saving power-groups-1.2 power-groups-4.0 power-groups-bad \
+  capture-survivors-built capture-survivors-built-bad
 
 # KIT'S EXTRA DRC RULES
 # Sign-off's drc with the kit's extra rules, once on each level's GDS, from copies of the
