@@ -149,8 +149,9 @@ What failed, and what was not checked
   above. The check itself was not changed.
 * The copies stop at placement. Their clock trees, routing and sign-off were not run, since
   both checks read the placed, scan-stitched netlist, as ``capture-survivors`` does.
-* ``capture-survivors`` is kept unchanged beside the new target, and neither target is part
-  of ``make signoff``.
+* ``capture-survivors`` is kept unchanged beside the new target. From commit cf9108a on,
+  ``make signoff`` runs ``capture-survivors-built`` and its bad input after the checks against
+  release 1.2; no ``make signoff`` has run since.
 
 Excerpt: ``runs/excerpts/r35_survivors_built.txt``, copied from the output of both runs at
 307037d and from the tied-low copy's check log.
