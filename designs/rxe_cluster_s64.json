@@ -76,7 +76,7 @@
       "+test=ring_access,table_address,table_packets +seed=6 +period_ns=8.333",
       "+test=long_segment,short_segments,mix_48_8,count_workload +seed=7 +period_ns=8.333",
       "+test=backpressure,verdict_full,count_stall,states_64 +seed=8 +period_ns=8.333",
-      "+test=gated_latency,tear_free +seed=10 +period_ns=8.333",
+      "+test=gated_latency,tear_free,tear_free_under_load +seed=10 +period_ns=8.333",
       "+test=ingress_gaps,count_two_first,count_write +seed=11 +period_ns=8.333",
       "+test=mbist,bist_access_race,count_bist,dispatch_bist_end,dispatch_bist_late +seed=12 +period_ns=8.333",
       "+test=mbist_under_load,mbist_pulse,dispatch_bist_stop,dispatch_bist_abort +seed=13 +period_ns=8.333"
