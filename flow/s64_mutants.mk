@@ -7,13 +7,13 @@
 S64_MUTANTS := $(BUILD)/s64_mutants
 S64_MUTANTS_SIM ?= tools/activity.sh
 S64_MUTANTS_THREADS ?= $(THREADS)
-S64_MUTANTS_TESTS := ^(states_64|table_address|table_packets|tear_free|mbist_fault)$$
+S64_MUTANTS_TESTS := ^(states_64|table_address|table_packets|tear_free|tear_free_under_load|mbist_fault)$$
 S64_MUTANTS_COMMAND = ACTIVITY_THREADS=$(S64_MUTANTS_THREADS) $(PYTHON) scripts/eco_mutants/eco_mutants.py \
   --sim $(S64_MUTANTS_SIM) --design designs/rxe_top_s64.json --design-sources $(S64_SRC) --sources $(S64_SRC) \
   --extra-bench signoff/rxe_cluster_s64.toml --work $(S64_MUTANTS) --mutants scripts/eco_mutants/s64_mutants.json \
   --tests '$(S64_MUTANTS_TESTS)' --checker tests/checkers/whole_write_check.sv
 
-.PHONY: s64-mutants s64-mutants-bad
+.PHONY: s64-mutants s64-mutants-bad s64-split-write s64-split-write-bad
 
 ifneq ($(RELEASE),3.0)
 s64-mutants: $(S64_SRC)/applied
@@ -29,6 +29,35 @@ s64-mutants-bad: $(S64_SRC)/applied
 	@grep -q '^eco_mutants: [0-9]* of [0-9]* caught, [0-9]* survived' $(S64_MUTANTS)/bad.log \
 	  || { echo "the check failed without reporting a survivor"; exit 1; }
 	@echo "the check refused the runs without the derivative's tests, as it must"
+
+# SPLIT TABLE WRITES
+# table_word3_alone writes word 3 of an entry in the lane's table cycle and the rest in the
+# macro's next free cycle. tear_free_under_load keeps every lane of a cluster reading the
+# entry in every cycle while it is rewritten, so the test alone must catch the mutant at the
+# ports, without the whole-write checker, on every seed, and the unmutated copy must pass.
+# The bad run puts states_64 in its place, which rewrites nothing under load, so the mutant
+# must survive and the check must say so.
+S64_SPLIT_WRITE := $(BUILD)/s64_split_write
+S64_SPLIT_WRITE_SEEDS ?= 1 2 3 4 5
+S64_SPLIT_WRITE_COMMAND = ACTIVITY_THREADS=$(S64_MUTANTS_THREADS) $(PYTHON) scripts/eco_mutants/eco_mutants.py \
+  --sim $(S64_MUTANTS_SIM) --design designs/rxe_top_s64.json --design-sources $(S64_SRC) --sources $(S64_SRC) \
+  --mutants scripts/eco_mutants/s64_mutants.json --mutant table_word3_alone
+
+s64-split-write: $(S64_SRC)/applied
+	@for seed in $(S64_SPLIT_WRITE_SEEDS); do \
+	  echo "s64-split-write: seed $$seed"; \
+	  $(S64_SPLIT_WRITE_COMMAND) --tests '^tear_free_under_load$$' --seed $$seed --work $(S64_SPLIT_WRITE)/seed$$seed || exit 1; \
+	done
+	@echo "s64-split-write: table_word3_alone caught and the unmutated copy passed with seeds $(S64_SPLIT_WRITE_SEEDS)"
+
+s64-split-write-bad: $(S64_SRC)/applied
+	@mkdir -p $(S64_SPLIT_WRITE)/bad
+	@if $(S64_SPLIT_WRITE_COMMAND) --tests '^states_64$$' --seed 1 --work $(S64_SPLIT_WRITE)/bad > $(S64_SPLIT_WRITE)/bad.log 2>&1; then \
+	  cat $(S64_SPLIT_WRITE)/bad.log; echo "table_word3_alone was caught without tear_free_under_load"; exit 1; fi
+	@cat $(S64_SPLIT_WRITE)/bad.log
+	@grep -q '^table_word3_alone: survived' $(S64_SPLIT_WRITE)/bad.log \
+	  || { echo "the check failed without reporting the survivor"; exit 1; }
+	@echo "the check refused the run in which table_word3_alone survived, as it must"
 
 # PORTS OF THE SURVIVING MUTANTS
 # Sign-off's mutant check left release 1.0's survivors alive in the derivative too. Each is

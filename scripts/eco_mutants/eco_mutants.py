@@ -86,12 +86,19 @@ def main():
     parser.add_argument('--extra-bench', help='sign-off file whose [[extra_bench]] runs are run too, on their own macro models')
     parser.add_argument('--checker', action='append', default=[],
                         help='a checker file added to every bench of this run, not to sign-off\'s bench')
+    parser.add_argument('--mutant', action='append', default=[], help='run only the named mutants of the list')
+    parser.add_argument('--seed', type=int, help='run every chosen run with this seed in place of its own')
     arguments = parser.parse_args()
 
     with open(arguments.design) as channel:
         design = json.load(channel)
     with open(arguments.mutants) as channel:
         mutants = json.load(channel)
+    if arguments.mutant:
+        unknown = sorted(set(arguments.mutant) - {mutant['name'] for mutant in mutants})
+        if unknown:
+            sys.exit(f'no mutant named {" ".join(unknown)} in {arguments.mutants}')
+        mutants = [mutant for mutant in mutants if mutant['name'] in arguments.mutant]
     bench = design['bench']
     chosen = re.compile(arguments.tests)
     kind = 'others' if arguments.leave_out_counts else 'chosen'
@@ -110,6 +117,10 @@ def main():
             extra['models'] = kit_models([])
             benches.append(extra)
     benches = [entry for entry in benches if entry['runs']]
+    if arguments.seed is not None:
+        for entry in benches:
+            entry['runs'] = [[word for word in run if not word.startswith('+seed=')] + [f'+seed={arguments.seed}']
+                             for run in entry['runs']]
     for entry in benches:
         entry['bench_files'] = entry['bench_files'] + arguments.checker
     if not benches:
