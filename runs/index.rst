@@ -403,6 +403,17 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 12,140 to 12,249 instances against 12,194
      - 8 of 8 copies refused (7 by the capture check, 1 by the scan shift check, which names no gate on that copy); the unmutated copy gives the build's placed netlist; the bad input refused (`r35_survivors_built`)
 
+   * - r36 split table writes under load
+     - 2026-12-23
+     - bench, design, coverage and mutant checks of the derivative at both levels; ``make s64``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``tear_free_under_load`` keeps the lanes reading a rewritten entry in every cycle and catches ``table_word3_alone`` at the ports with seeds 1 to 5, without the whole-write checker; ``make s64-split-write``; 30 of 30 mutants; DEFs as r31 (`r36_split_write`)
+
 .. toctree::
    :glob:
 
