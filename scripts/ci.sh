@@ -30,8 +30,9 @@ step() {
 # The newest product: release 1.2's function with clock gates on the cluster's holding
 # registers. CI runs release 1.2's bench, coverage and mutants on its RTL at the top, the
 # port-record comparison with release 1.2's RTL, the cluster to its routed database with the
-# floorplan and scan check, and the capture check through the gates with its stuck-enable
-# copies. Its sign-off and the rest of its checks are left to make signoff.
+# floorplan and scan check, the capture check through the gates with its stuck-enable
+# copies, and the enable mutants' survivors built from their RTL, whose bad input (about two
+# minutes more) is left to make signoff with the rest of the build's checks.
 lp() {
   make --no-print-directory lp-make LP_TARGETS="$*" THREADS="$threads"
 }
@@ -49,13 +50,15 @@ step floorplan_check_lp lp check-cluster-final
 step floorplan_check_lp_bad lp check-cluster-bad
 step capture_lp lp capture-gates CLUSTER_NETLIST=build/lp/cluster/7_route.v
 step capture_lp_bad lp capture-gates-bad CLUSTER_NETLIST=build/lp/cluster/7_route.v
+step survivors_built_lp make capture-survivors-built THREADS="$threads"
 
 # RELEASE 3.0, THE 64-STATE DERIVATIVE
 # The derivative is the newest product and has RTL of its own, so CI takes it through the
-# most: its bench, coverage and mutants at both levels, the crossing-net count, the cluster
+# most: its bench, coverage and mutants at both levels, the split table write at its ports
+# without the whole-write checker, the crossing-net count, the cluster
 # to its routed database with the placed-design, floorplan and equivalence checks, and the
 # early sign-off of both levels. The routed cluster's views let the top synthesize against
-# the real cluster. The full sign-off is left to make signoff.
+# the real cluster. The full sign-off is left to make signoff-3.0.
 s64() {
   make --no-print-directory s64-make S64_TARGETS="$*" THREADS="$threads"
 }
@@ -72,6 +75,8 @@ bench_s64_cluster() {
 
 step bench_s64_top bench_s64_top
 step bench_s64_cluster bench_s64_cluster
+step split_write_s64 make s64-split-write THREADS="$threads"
+step split_write_s64_bad make s64-split-write-bad THREADS="$threads"
 step crossing_nets s64 crossing-nets crossing-nets-bad
 step place_s64_cluster s64 place-cluster
 step placed_checks_s64 s64 ci-placed
