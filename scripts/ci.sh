@@ -30,9 +30,10 @@ step() {
 # The newest product: release 1.2's function with clock gates on the cluster's holding
 # registers. CI runs release 1.2's bench, coverage and mutants on its RTL at the top, the
 # port-record comparison with release 1.2's RTL, the cluster to its routed database with the
-# floorplan and scan check, the capture check through the gates with its stuck-enable
-# copies, and the enable mutants' survivors built from their RTL, whose bad input (about two
-# minutes more) is left to make signoff with the rest of the build's checks.
+# floorplan and scan check, and the capture check through the gates with its stuck-enable
+# copies. Its sign-off and the rest of its checks, the enable mutants' survivors built from
+# their RTL among them (over two minutes, which would take CI well past 20 minutes), are
+# left to make signoff.
 lp() {
   make --no-print-directory lp-make LP_TARGETS="$*" THREADS="$threads"
 }
@@ -50,7 +51,6 @@ step floorplan_check_lp lp check-cluster-final
 step floorplan_check_lp_bad lp check-cluster-bad
 step capture_lp lp capture-gates CLUSTER_NETLIST=build/lp/cluster/7_route.v
 step capture_lp_bad lp capture-gates-bad CLUSTER_NETLIST=build/lp/cluster/7_route.v
-step survivors_built_lp make capture-survivors-built THREADS="$threads"
 
 # RELEASE 3.0, THE 64-STATE DERIVATIVE
 # The derivative is the newest product and has RTL of its own, so CI takes it through the
