@@ -542,7 +542,8 @@ points.
      - ``make crossing-nets`` (233, most 300), ``crossing-nets-bad`` (release 1.2's cluster
        refused at 518); ``make congestion-cluster``; r29 (global route of the corridor
        about 500 tracks over, cleared by the detailed router); ``table_address``,
-       ``table_packets``, ``tear_free`` on the new buses; sign-off routing in r30
+       ``table_packets``, ``tear_free`` and ``tear_free_under_load`` (r36, ``make
+       s64-split-write``) on the new buses; sign-off routing in r30
    * - V2
      - The cluster's rows were over-counted: the halos and the class map were left out, so
        355,000 um2 of cells at 810 x 2,195 um is 56.4%, over the flow's 54%.

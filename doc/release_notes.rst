@@ -20,15 +20,37 @@ r33 took the build to sign-off.
 Hand-off of release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-After the release, the README was cut down to the design, the products, the targets
-against results and the status, and the change lists, status lists and make targets of
-every release moved here. No layout changed.
+After the release we cut the README down to the design, the products, the targets against
+results and the status, and moved the change lists, status lists and make targets of every
+release here. No layout changed, and no product was signed off again.
 
-We read the new README as a new user and ran its commands for release 4.0 in a clean clone
-of commit 6a6d539 with ``build/`` a link to an empty folder: ``make lp`` (124 s, routed
-DEFs ``2c14f3e1`` and ``1f42c195`` as r34's), then ``make lp-make LP_TARGETS=...`` with
-``capture-gates`` (13 of 13 cases), ``pin-order``, ``latency`` (worst 13 cycles) and
-``views`` (38 files), and ``make lp-ports`` (214 s). Every command worked as written.
+* README as a new user reads it: in a clean clone of commit 6a6d539 with ``build/`` a link to
+  an empty folder, ``make lp`` (124 s, routed DEFs ``2c14f3e1`` and ``1f42c195`` as r34's),
+  ``make lp-make LP_TARGETS=...`` with ``capture-gates`` (13 of 13 cases), ``pin-order``,
+  ``latency`` (worst 13 cycles) and ``views`` (38 files), and ``make lp-ports`` (214 s) all
+  worked as written.
+* Enable-mutant survivors built from their RTL (run r35, ``make capture-survivors-built``):
+  each of the 8 survivors goes through the build's synthesis, floorplan, power grid and
+  placement with scan stitching, and the check that must refuse it reads the placed netlist.
+  All 8 are refused, 7 by the capture check and ``word_test_enable_tied_low`` by the scan
+  shift check; the unmutated copy gives the build's own placed netlist byte for byte, and the
+  bad input (the unmutated netlist read in place of every survivor) fails the target. The
+  hand-made copies (``capture-survivors``) are kept. ``make signoff`` runs both targets.
+* The derivative's split table write at its ports (run r36): the bench gains
+  ``tear_free_under_load``, which keeps both flows of a cluster reading a rewritten entry in
+  every cycle, so that a write left in parts is read part-written. ``make s64-split-write``
+  runs ``table_word3_alone`` against the new test alone, without the whole-write checker:
+  caught with seeds 1 to 5, and the unmutated derivative passes (``-bad``: ``states_64`` in
+  its place, the mutant survives). Sign-off's bench, design, coverage and mutants checks
+  pass at both levels with the new test, each in its own ``--out`` run, and
+  ``make s64-mutants`` still catches 30 of 30. The derivative's routed DEFs are unchanged.
+* Clean rebuild of every product (run r37): in a clean clone of commit 3a3a3fa, ``make lp``,
+  ``make s64``, ``make grade`` and ``make metal`` gave the routed DEFs of r34 for all four
+  products, byte for byte (12 min 25 s), and release 4.0's GDS files too. CI in a fresh clone
+  of 3a3a3fa with an empty HOME passed 24 of 24 steps in 23 min 17 s at ``THREADS=8``. With
+  ``capture-survivors-built`` as a step it had taken 24 min 51 s, so that target is left to
+  ``make signoff``. CI stays a little over its 20-minute aim, against 20 min 11 s in r34,
+  and the growth beyond the new steps' 12 s was not traced.
 
 Changes
 ~~~~~~~
@@ -123,10 +145,19 @@ Open items
   2.36 mW of flop internal power and 0.68 mW of leaf share a cluster (``make
   holding-saving``). They load about once a segment or once a ring read. The goal is met
   without them, and each would be an RTL change with an enable of its own to prove.
-* The bench cannot see 8 of the 25 enable mutants (listed with their causes); the netlist
-  checks refuse each as a netlist copy, but those copies are built by hand-made edits that
-  give the mutant's function at the gate pins, not the netlist that synthesis would make of
-  the mutated RTL. The capture check runs without delays and sees function only.
+* The bench cannot see 8 of the 25 enable mutants (listed with their causes). Each is
+  refused by a netlist check, both as a hand-made netlist copy and as a copy synthesized and
+  placed from its mutated RTL (run r35), but the capture check runs without delays and sees
+  function only.
+* On the copy of ``word_test_enable_tied_low`` built from its RTL, the scan shift check
+  fails with both chains lost and names no gate: that copy's chain order leaves the word
+  gates' enable unknown through the shift, and the check counts an edge into an unknown
+  value as a rising edge, so it reports the gates as open rather than unknown (run r35).
+  The refusal stands, but the check's lines do not point at the fault there.
+* CI takes 23 min 17 s (run r37), a little over its 20-minute aim.
+* ``make signoff`` runs ``capture-survivors-built`` and its bad input from commit cf9108a on,
+  and has not run as a whole since; both targets passed on their own in r35, and every DEF
+  that ``make signoff`` builds is r34's (r37).
 * The downsizing of cells on paths with slack after routing (``repair_timing -recover_power``)
   sized nothing down, since the netlist's logic is at its least sizes, and was dropped from
   the flow (run r33).
@@ -134,12 +165,15 @@ Open items
   capacity in the middle of the upper corridor, against the rule of starting only from none;
   the router clears it (run r29). The derivative's other thin margins stand (flat hold
   +0.055 ns, port register skew 0.281 ns against 0.3 ns, the scan rate met only at full rate).
-* The derivative's whole-write check is not in its sign-off bench, as the review of release
-  3.0 asked: it has to watch the table macros' pins, and sign-off's design check refuses a
-  bench that reaches inside the design. It runs in ``make s64-mutants`` alone, and the
-  sign-off bench catches the split-write mutant only through ``tear_free``, when a scanned
-  byte falls between the two parts (run r32). A bench test that shows the tear at the ports,
-  by a ring read of the entry before the rest is written, was not written.
+* The derivative's whole-write checker is not in its sign-off bench, as the review of
+  release 3.0 asked: it has to watch the table macros' pins, and sign-off's design check
+  refuses a bench that reaches inside the design. It runs in ``make s64-mutants`` alone. The
+  sign-off bench now catches the split-write mutant at the ports through
+  ``tear_free_under_load`` on every seed tried (run r36). Splits of word 0 alone, and splits
+  that join the first version's word 3 to the second's other words (10 of the 28 mixtures),
+  still show only through ``tear_free``, when a byte falls between the parts. No mutant made
+  of two whole writes was run, and the new test has not run at gate level or in a full
+  sign-off run (only ``--only`` bench, design, coverage and mutants at both levels).
 * RING_SPACING 8 for the derivative rests on an argument and on simulation at random clock
   phases without metastability.
 * Carried from earlier releases: the kit's ``run_drc.py`` with its extra rules fails
@@ -207,6 +241,9 @@ command                            what it does
                                    ``power-groups-1.2`` and ``power-groups-4.0`` by group and
                                    ``holding-registers`` (``-bad`` for each); ``holding-saving``
                                    estimates the saving
+``make capture-survivors-built``   the 8 enable-mutant survivors built from their RTL to the placed
+                                   netlist, each refused by the capture or scan shift check (``-bad``:
+                                   the unmutated netlist in place of every survivor)
 ``make unloaded-cells``            no buffer or inverter of either final layout drives nothing
                                    (``-bad``: a load taken off)
 ``make signoff``                   release 4.0: both levels from RTL to GDS, the sign-off command
@@ -356,6 +393,9 @@ command                              what it does
                                      ``views``, ``pin-table``, ``latency``
 ``make s64-mutants``                 mutants of the derivative's changed logic against its new tests,
                                      with the whole-write checker (``-bad``: without the tests)
+``make s64-split-write``             ``table_word3_alone`` against ``tear_free_under_load`` alone,
+                                     without the whole-write checker, seeds 1 to 5 (``-bad``:
+                                     ``states_64`` in its place)
 ``make mutant-ports-s64``            port records of the derivative's surviving sign-off mutants
                                      against the unmutated RTL (``-bad``: a mutant that changes a port)
 ``make signoff-3.0``                 release 3.0 from RTL to GDS, sign-off and every project check

@@ -414,6 +414,17 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 
      - ``tear_free_under_load`` keeps the lanes reading a rewritten entry in every cycle and catches ``table_word3_alone`` at the ports with seeds 1 to 5, without the whole-write checker; ``make s64-split-write``; 30 of 30 mutants; DEFs as r31 (`r36_split_write`)
 
+   * - r37 hand-off of release 4.0
+     - 2026-12-23
+     - routed databases of all four products in clean clones of d357919 and 3a3a3fa; CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every released make target gives r34's DEFs; the README's commands work in a clean clone; CI 24 of 24 in 23 min 17 s (`r37_handoff_rebuild`)
+
 .. toctree::
    :glob:
 
