@@ -1315,6 +1315,42 @@ module rxe_tb;
     $display("ring reset: %0d verdicts checked", released);
   endtask
 
+  // A STATUS read sent behind a table read that still waits for a write ahead of it. The node took
+  // the STATUS read last, so its fetch must return STATUS and not the table entry.
+  task automatic test_ring_read_order();
+    bit [63:0] value;
+    bit [63:0] care;
+    bit [15:0] frames[$];
+    int identifier;
+    int space;
+    int address;
+
+    start(4, 4, 16);
+    load_rules();
+
+    // running clusters first, then gated ones
+    ring_write(NODE_TOP, SPACE_REGISTERS, REGISTER_GATE_FORCE, 64'hF);
+    ring_settle();
+    for (int round = 0; round < 24; round++) begin
+      int cluster;
+      cluster = round % CLUSTERS;
+      if (round == 12) begin
+        ring_write(NODE_TOP, SPACE_REGISTERS, REGISTER_GATE_FORCE, 64'h0);
+        ring_settle();
+      end
+      rules.unused_location(space, address);
+      ring_write(cluster, space, address, random.next());
+      frames.delete();
+      frames.push_back(make_header(cluster, 0, space, address));
+      ring_send(frames, identifier);
+      frames.delete();
+      frames.push_back(make_header(cluster, 0, SPACE_REGISTERS, REGISTER_STATUS));
+      ring_send(frames, identifier, RING_SPACING + round % 3);
+      ring_fetch(cluster, value, care);
+      ring_settle();
+    end
+  endtask
+
   task automatic test_ring_access();
     bit [63:0] value;
     bit [63:0] care;
@@ -2359,6 +2395,7 @@ module rxe_tb;
       "reset_first_access": test_reset_first_access();
       "ring_reset": test_ring_reset();
       "ring_access": test_ring_access();
+      "ring_read_order": test_ring_read_order();
       "long_segment": test_long_segment();
       "short_segments": test_short_segments();
       "mix_48_8": test_mix_48_8();
