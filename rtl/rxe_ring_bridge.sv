@@ -50,6 +50,7 @@ module rxe_ring_bridge #(
   logic dropped_q;
   logic overrun_q;
   logic [63:0] read_data_q;
+  logic superseded_q;                   // a register read was taken during the handshake
   logic [12:0] holding_header_q;
   logic [63:0] holding_data_q;
   logic ack_sync;
@@ -215,6 +216,7 @@ module rxe_ring_bridge #(
       dropped_q <= 1'b0;
       overrun_q <= 1'b0;
       read_data_q <= '0;
+      superseded_q <= 1'b0;
     end else begin
       request_q <= request_next;
       queued_q <= queued_next;
@@ -236,7 +238,17 @@ module rxe_ring_bridge #(
       if (local_go && !packet_header_q[12]) begin
         read_data_q <= (packet_header_q[8:0] == '0) ? {48'd0, status} : '0;
       end else if (ack_event && !core_dropped_q && !holding_header_q[12]) begin
-        read_data_q <= core_read_data_q;
+        if (!superseded_q) begin
+          read_data_q <= core_read_data_q;
+        end
+      end
+
+      // A register read taken while a core access is in its handshake is the newer read, so the
+      // core's read data is then dropped. No register read is taken while an access is queued.
+      if (load) begin
+        superseded_q <= 1'b0;
+      end else if (local_go && !packet_header_q[12] && request_q) begin
+        superseded_q <= 1'b1;
       end
     end
   end
