@@ -40,12 +40,16 @@ if {$timing_mode ne "scan_shift"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# mbist_en hands the macro ports to the BIST controller. It is free in shift, where it only feeds registers.
+# mbist_en hands the macro ports to the BIST controller. The mode is held on the output of the register
+# that samples the pin, not on the port, so that the pin's own path is timed in func and mbist and the
+# timing views carry its arc. It is free in shift, where it only feeds registers.
+set mbist_sample [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df*" *mbist_en_q*] \
+    -filter "direction == output"]
 if {$timing_mode eq "func"} {
-    set_case_analysis 0 [get_ports mbist_en]
+    set_case_analysis 0 $mbist_sample
 }
 if {$timing_mode eq "mbist"} {
-    set_case_analysis 1 [get_ports mbist_en]
+    set_case_analysis 1 $mbist_sample
 }
 
 # RING CLOCK MUX

@@ -102,8 +102,8 @@ if {[info exists spare_strip_islands]} {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
-# Inputs under case analysis in some mode (mbist_en, test_mode, scan_en) get no buffer
-# from buffer_ports, so each input that still meets logic directly gets one here.
+# Inputs under case analysis in some mode (test_mode, scan_en) get no buffer from
+# buffer_ports, so each input that still meets logic directly gets one here.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
@@ -117,7 +117,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {!$buffered} {
-    # Kept from later repair, whose setup moves took the buffer on mbist_en out again.
+    # Kept from later repair, whose setup moves can take such a buffer out again.
     set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
       -buffer_name [$bterm getName]_input -net_name [$bterm getName]_input]
     set_dont_touch $buffer

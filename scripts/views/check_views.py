@@ -130,7 +130,6 @@ EXPECTED = {
         ("ring_clk", SHIFT, None),                 # the ring registers run on clk in shift
         ("test_mode", EVERY, None),
         ("scan_en", CORE, None),
-        ("mbist_en", CORE, None),
         ("ring_in_*", CORE, "ring_clk"),
         ("ring_out_*", CORE, "ring_clk"),
         ("ring_rst_n", CORE, "ring_clk"),
@@ -144,7 +143,7 @@ EXPECTED = {
         ("ring_clk", SHIFT, None),
         ("test_mode", EVERY, None),
         ("scan_en", CORE, None),
-        ("mbist_en", EVERY, None),                 # constant in func and mbist, gated by test_mode in shift
+        ("mbist_en", SHIFT, None),                 # gated by test_mode in shift
         ("s[01]_axis_tkeep[[]0[]]", EVERY, None),  # unread, since TKEEP is contiguous from bit 0
         ("m_axis_tlast", EVERY, None),             # tied to 1
         ("ring_in_*", CORE, "ring_clk"),
