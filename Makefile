@@ -6,8 +6,8 @@ override TOP_THREADS := 8
 BUILD ?= build
 PYTHON ?= python3
 
-# Release whose top the project checks read: 1.0, 1.1 or 1.2, 2.0 for the 140 MHz grade,
-# 3.0 for the 64-state derivative or 4.0 for the low-power build
+# Release whose top the project checks read: 1.2, 2.0 for the 140 MHz grade, 3.0 for the
+# 64-state derivative or 4.0 for the low-power build
 RELEASE ?= 1.2
 
 # SPEED GRADE
@@ -72,40 +72,31 @@ endef
 
 include flow/config.mk
 include tools/tools.mk
+include flow/sources.mk
+
+# Release 1.2's top is built from its applied sources.
+ifeq ($(RELEASE),1.2)
+TOP_RTL_DIR := $(METAL_SRC)/rtl
+TOP_RTL_APPLIED := $(METAL_SRC)/applied
+endif
+
 include flow/cluster/rules.mk
 include flow/top/rules.mk
-include flow/eco.mk
-include flow/metal.mk
 
 # RELEASE
-# Release 1.0 is the top's own flow to its filled database. Release 1.1 is the ECO on that
-# database, and release 1.2 the metal change on 1.1's, each with its patched sources for
-# the benches. The checks of each release write under a folder of their own, since their
-# file rules would otherwise take one release's results as up to date for the other.
-ifeq ($(RELEASE),1.0)
+# Release 1.2 is both levels' own flow from its applied sources. Releases 1.0 and 1.1 and
+# the 1.1 ECO and 1.2 metal change on their databases (flow/eco.mk, flow/metal.mk) are no
+# longer part of the build; they build at commit f3e4065. The checks of each release write
+# under a folder of their own, since their file rules would otherwise take one release's
+# results as up to date for another.
+ifeq ($(RELEASE),1.2)
 RELEASE_TOP := $(TOP_FINAL)
 release_top_latest = $(call latest,$(TOP_LEVEL),$(1))
 RELEASE_GDS := $(TOP_LEVEL)/rxe_top.gds
 RELEASE_SCAN_LOG := $(TOP_LEVEL)/4_place.log
-RELEASE_DESIGN := designs/rxe_top.json
-RELEASE_SOURCES :=
-RELEASE_BUILD := $(BUILD)
-else ifeq ($(RELEASE),1.1)
-RELEASE_TOP := $(ECO_FINAL)
-release_top_latest = $(RELEASE_TOP).$(1)
-RELEASE_GDS := $(ECO_LEVEL)/rxe_top.gds
-RELEASE_SCAN_LOG := $(ECO_LEVEL)/10_patch.log
-RELEASE_DESIGN := designs/rxe_top_eco.json
-RELEASE_SOURCES := $(ECO_SRC)/applied
-RELEASE_BUILD := $(ECO)
-else ifeq ($(RELEASE),1.2)
-RELEASE_TOP := $(METAL_FINAL)
-release_top_latest = $(RELEASE_TOP).$(1)
-RELEASE_GDS := $(METAL_LEVEL)/rxe_top.gds
-RELEASE_SCAN_LOG := $(ECO_LEVEL)/10_patch.log
 RELEASE_DESIGN := designs/rxe_top_metal.json
 RELEASE_SOURCES := $(METAL_SRC)/applied
-RELEASE_BUILD := $(METAL)
+RELEASE_BUILD := $(BUILD)
 else ifeq ($(RELEASE),2.0)
 RELEASE_TOP := $(TOP_FINAL)
 release_top_latest = $(call latest,$(TOP_LEVEL),$(1))
@@ -131,11 +122,16 @@ RELEASE_DESIGN := designs/rxe_top$(GRADE_SUFFIX).json
 RELEASE_SOURCES := $(LP_SOURCES)/applied
 RELEASE_BUILD := $(BUILD)
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 2.0, 3.0 or 4.0, not $(RELEASE))
+$(error RELEASE must be 1.2, 2.0, 3.0 or 4.0, not $(RELEASE); releases 1.0 and 1.1 build at commit f3e4065)
+endif
+
+# Release 1.2's routed layout, both levels
+.PHONY: layout-1.2
+ifeq ($(RELEASE),1.2)
+layout-1.2: gds-cluster abstract-cluster gds-top
 endif
 
 include flow/checks.mk
-include flow/masks.mk
 include flow/targets.mk
 include flow/power.mk
 include flow/latency.mk

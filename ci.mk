@@ -36,10 +36,8 @@ ci:
 # and databases, each with its bad input, and the hand-off views with their check, then the
 # build's checks against release 1.2's RTL and its enable-mutant survivors built from their
 # RTL. Every step runs; the target fails if any failed.
-# signoff-3.0 does the same for the 64-state derivative, signoff-2.0 for the 140 MHz grade,
-# and signoff-1.2, signoff-1.1 and signoff-1.0 for the 120 MHz releases. The grade's
-# BIST check takes release 1.1's final netlist, which keeps DISPATCH_ENABLE through a pass,
-# as its bad input.
+# signoff-3.0 does the same for the 64-state derivative, signoff-2.0 for the 140 MHz grade
+# and signoff-1.2 for release 1.2.
 SIGNOFF_JOBS ?= $(THREADS)
 FINAL_NETLISTS = CLUSTER_NETLIST=$(CLUSTER)/7_route.v TOP_NETLIST=$(RELEASE_TOP).v
 SIGNOFF_CLUSTER_CONFIG := signoff/rxe_cluster$(GRADE_SUFFIX).toml
@@ -48,8 +46,7 @@ SIGNOFF_CHAINS := $(if $(filter 1.2 2.0 3.0 4.0,$(RELEASE)),check-scan-chains ch
 SIGNOFF_LAG := $(if $(filter 2.0 3.0,$(RELEASE)),capture-lag capture-lag-bad)
 SIGNOFF_GATES := $(if $(filter 4.0,$(RELEASE)),capture-gates capture-gates-bad capture-survivors density-cluster pin-order pin-order-bad latency latency-bad)
 
-.PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0 signoff-grade signoff-cluster \
-  signoff-top signoff-eco signoff-metal signoff-scripts
+.PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.2 signoff-grade signoff-cluster signoff-top signoff-scripts
 ifeq ($(filter 2.0 3.0 4.0,$(RELEASE)),)
 signoff: $(LP_SRC)/applied
 	@status=0; \
@@ -62,15 +59,10 @@ signoff: $(LP_SRC)/applied
 signoff-3.0: $(S64_SRC)/applied
 	+$(s64_make) signoff-grade
 
-signoff-2.0: eco $(METAL_SRC)/applied
-	+$(grade_make) DISPATCH_BAD_NETLIST=$(ECO_FINAL).v signoff-grade
+signoff-2.0: $(METAL_SRC)/applied
+	+$(grade_make) signoff-grade
 
-signoff-1.2: gds-cluster gds-top eco metal
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-cluster || status=1; \
-	$(MAKE) --no-print-directory signoff-metal || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts RELEASE=1.2 || status=1; \
-	exit $$status
+signoff-1.2: signoff-grade
 endif
 
 signoff-grade: gds-cluster abstract-cluster gds-top
@@ -80,38 +72,18 @@ signoff-grade: gds-cluster abstract-cluster gds-top
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
-signoff-1.1: gds-cluster gds-top eco
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-cluster || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts RELEASE=1.1 || status=1; \
-	exit $$status
-
-signoff-1.0: gds-cluster gds-top
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-cluster || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts RELEASE=1.0 || status=1; \
-	exit $$status
-
 signoff-cluster: gds-cluster
 	signoff run $(SIGNOFF_CLUSTER_CONFIG) -j $(SIGNOFF_JOBS)
 
 signoff-top: gds-top
 	signoff run $(SIGNOFF_TOP_CONFIG) -j $(SIGNOFF_JOBS)
 
-signoff-eco: eco
-	signoff run signoff/rxe_top_eco.toml -j $(SIGNOFF_JOBS)
-
-signoff-metal: metal
-	signoff run signoff/rxe_top_metal.toml -j $(SIGNOFF_JOBS)
-
 signoff-scripts: gds-cluster $(RELEASE_GDS)
 	@status=0; \
 	for target in check-netsim-cluster check-netsim-top targets power-states flat-timing clock-skew unloaded-cells \
 	    check-netsim-cluster-bad check-netsim-top-bad targets-bad power-states-bad flat-timing-bad clock-skew-bad \
 	    unloaded-cells-bad \
-	    views check-views check-views-bad $(SIGNOFF_MASKS) $(SIGNOFF_CHAINS) $(SIGNOFF_LAG) $(SIGNOFF_GATES); do \
+	    views check-views check-views-bad $(SIGNOFF_CHAINS) $(SIGNOFF_LAG) $(SIGNOFF_GATES); do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_NETLISTS) || { echo "failed: $$target"; status=1; }; \
 	done; \
 	exit $$status

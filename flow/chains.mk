@@ -37,14 +37,14 @@ check-scan-chains: scan-chains
 # BAD INPUTS
 # Descriptions with one inversion or one flop dropped, each rewritten to agree with
 # itself so that only the shift can refuse it, are held to the shift logs of the check.
-# In release 1.2 the top's dropped inversion is the one after DISPATCH_ENABLE bit 2, and
-# otherwise the first of its chain. A netlist with a scan link tied low gets no description.
+# The top's dropped inversion is the first of its chain. A netlist with a scan link tied low
+# gets no description.
 CHAINS_BAD_CLUSTER_INVERSION ?= $(if $(filter 4.0,$(RELEASE)),1,0)
 # Release 3.0's cluster chains have no inversion, so one that the netlist lacks is described.
 CHAINS_BAD_CLUSTER_EDIT ?= $(if $(filter 3.0,$(RELEASE)),add-inversion,drop-inversion)
 CHAINS_BAD_CLUSTER_FLOP ?= 1
 CHAINS_BAD_TOP_INVERSION ?= 1
-CHAINS_BAD_TOP_AFTER ?= $(if $(filter 1.2,$(RELEASE)),u_ring_head.dispatch_enable_q[2])
+CHAINS_BAD_TOP_AFTER ?=
 CHAINS_BAD_TOP_FLOP ?= 0
 CHAINS_BAD_LINK ?= 5
 

@@ -13,8 +13,7 @@ CLUSTER_SCAN_LOG ?= $(BUILD)/cluster/4_place.log
 CLUSTER_SCAN_LENGTHS ?= $(shell sed -n 's/^scan: chains of \(.*\) flops$$/\1/p' $(CLUSTER_SCAN_LOG) 2>/dev/null | sed 's/ and / /g')
 
 # Each block chain of the top runs through its own flops and then chain (N mod 2) of one
-# cluster. The top's layout log gives its own flops per chain: the placement's for release
-# 1.0, the ECO's patch for release 1.1.
+# cluster. The top's placement log gives its own flops per chain.
 TOP_SCAN_LENGTHS ?= $(shell sed -n -E 's/^scan: (top flops per block chain|chains of) //p' $(RELEASE_SCAN_LOG) 2>/dev/null \
   | tr -cs '0-9' ' ' | awk -v cluster='$(CLUSTER_SCAN_LENGTHS)' \
     'BEGIN { split(cluster, block, " ") } { for (i = 1; i <= NF; i++) printf "%d ", $$i + block[(i - 1) % 2 + 1] }')
@@ -28,19 +27,11 @@ CLUSTER_RESET_CUT ?= g_flow\[0\].u_buffer.count_q\[0\]*
 TOP_RESET_CUT ?= u_reorder.tail_q\[0\]*
 
 # From release 1.2 a BIST pass clears DISPATCH_ENABLE, and the top's BIST check asks for
-# that. Release 1.1 keeps the value through a pass, so its final netlist is the bad input.
-MBIST_DISPATCH_CLEAR ?= $(if $(filter 1.0 1.1,$(RELEASE)),0,1)
-DISPATCH_BAD_NETLIST ?= $(ECO_FINAL).v
-
-# Release 3.0's cluster does not link with release 1.1's top, and release 4.0's build has no
-# release 1.1 top. Their bad input is a copy of their own top netlist in which the register's
+# that. Its bad input is a copy of the release's own top netlist in which the register's
 # data logic reads the BIST pass tied low.
-ifneq ($(filter 3.0 4.0,$(RELEASE)),)
+MBIST_DISPATCH_CLEAR ?= 1
 DISPATCH_KEPT_NETLIST := $(NETSIM_BUILD)/cases/top_dispatch_kept/rxe_top.v
 dispatch_bad_netlist := $(DISPATCH_KEPT_NETLIST)
-else
-dispatch_bad_netlist = $(DISPATCH_BAD_NETLIST)
-endif
 
 # CLOCK GATES
 # From release 4.0 the cluster's holding registers sit behind clock gates. The scan check

@@ -1,4 +1,6 @@
 # RELEASE 1.1 ECO
+# Not read by the Makefile since release 1.2 is laid out from its own sources: these rules
+# run at commit f3e4065, where the Makefile includes them.
 # Release 1.0 stays as committed in rtl/, tb/ and model/, and make rebuilds its database
 # with the rules above. Release 1.1 adds the segment and verdict counts as a functional
 # ECO on that database. Its RTL, model and bench changes are patches in eco/, applied to

@@ -30,14 +30,14 @@ GRADE_140 := 140
 
 .PHONY: grade-before
 ifneq ($(RELEASE),2.0)
-grade-before: $(CLUSTER)/7_route.odb $(METAL_FINAL).odb
+grade-before: $(CLUSTER)/7_route.odb $(TOP_FINAL).odb
 	@mkdir -p $(GRADE_BEFORE)
 	$(foreach corner,$(FLAT_CORNERS),$(TCLSH) scripts/targets/corner_spef.tcl $(CLUSTER)/7_route.spef \
 	  $(GRADE_BEFORE)/rxe_cluster_$(corner).spef $(CAP_SCALE_$(corner)) && \
-	  $(TCLSH) scripts/targets/corner_spef.tcl $(METAL_FINAL).spef $(GRADE_BEFORE)/rxe_top_$(corner).spef $(CAP_SCALE_$(corner)) && ) true
+	  $(TCLSH) scripts/targets/corner_spef.tcl $(TOP_FINAL).spef $(GRADE_BEFORE)/rxe_top_$(corner).spef $(CAP_SCALE_$(corner)) && ) true
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do for level in rxe_cluster rxe_top; do \
 	  if [ $$level = rxe_cluster ]; then odb=$(CLUSTER)/7_route.odb; extra=; \
-	  else odb=$(METAL_FINAL).odb; extra=$(CLUSTER)/rxe_cluster_$$corner.lib; fi; \
+	  else odb=$(TOP_FINAL).odb; extra=$(CLUSTER)/rxe_cluster_$$corner.lib; fi; \
 	  FLOW_DIR=flow ENDPOINTS_ODB=$$odb ENDPOINTS_SPEF=$(GRADE_BEFORE)/$${level}_$$corner.spef \
 	    ENDPOINTS_SDC=constraints/$${level}_$(GRADE_140)/$$mode.sdc ENDPOINTS_CORNER=$$corner \
 	    ENDPOINTS_MARGIN=$(GRADE_BEFORE_MARGIN) ENDPOINTS_EXTRA_LIBS=$$extra \
@@ -56,14 +56,14 @@ endif
 GRADE_BEFORE_SIGNOFF := $(GRADE_BEFORE)/signoff
 .PHONY: grade-before-signoff
 ifneq ($(RELEASE),2.0)
-grade-before-signoff: $(CLUSTER)/rxe_cluster.gds $(METAL_FINAL).odb
+grade-before-signoff: $(CLUSTER)/rxe_cluster.gds $(TOP_FINAL).odb
 	@mkdir -p $(GRADE_BEFORE_SIGNOFF)
 	sed -e 's#signoff/rxe_cluster.limits.toml#signoff/rxe_cluster_140.limits.toml#' \
 	  -e 's#constraints/rxe_cluster/#constraints/rxe_cluster_140/#' \
 	  -e '0,/^design/s#^\(design = .*\)#\1\nname = "rxe_cluster-1.2-at-140"#' \
 	  signoff/rxe_cluster.toml > $(GRADE_BEFORE_SIGNOFF)/cluster.toml
 	sed -e 's#signoff/rxe_top.limits.toml#signoff/rxe_top_140.limits.toml#' -e 's#constraints/rxe_top/#constraints/rxe_top_140/#' \
-	  -e 's#^name = "rxe_top-metal"#name = "rxe_top-1.2-at-140"#' signoff/rxe_top_metal.toml > $(GRADE_BEFORE_SIGNOFF)/top.toml
+	  -e '0,/^design/s#^\(design = .*\)#\1\nname = "rxe_top-1.2-at-140"#' signoff/rxe_top.toml > $(GRADE_BEFORE_SIGNOFF)/top.toml
 	-signoff run $(GRADE_BEFORE_SIGNOFF)/cluster.toml --only slack -j $(SIGNOFF_JOBS) --out $(GRADE_BEFORE_SIGNOFF)/cluster
 	-signoff run $(GRADE_BEFORE_SIGNOFF)/top.toml --only slack -j $(SIGNOFF_JOBS) --out $(GRADE_BEFORE_SIGNOFF)/top \
 	  -D cluster_run=$(GRADE_BEFORE_SIGNOFF)/cluster

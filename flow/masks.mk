@@ -1,4 +1,6 @@
 # MASK COMPARISON
+# Not read by the Makefile since release 1.2 is laid out from its own sources: these rules
+# run at commit f3e4065, where the Makefile includes them.
 # Release 1.1's GDS against the release's own, layer by layer. The report lists every
 # layer with the area of its difference and ends with the masks that differ.
 GDS_MASKS = $(PYTHON_KLAYOUT) scripts/gds_masks/gds_masks.py

@@ -1,4 +1,6 @@
 # RELEASE 1.2 METAL ECO
+# Not read by the Makefile since release 1.2 is laid out from its own sources: these rules
+# run at commit f3e4065, where the Makefile includes them.
 # Release 1.1 stays as its sources and scripts make it. Release 1.2 clears DISPATCH_ENABLE
 # by a core reset and by a BIST pass, as a change of the metal layers alone on the routed
 # 1.1 database, made with the 1.1 spare cells. Its RTL, model and bench changes are the

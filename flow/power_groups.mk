@@ -13,14 +13,14 @@ POWER_GROUPS_TOP ?= $(POWER_BEFORE)/top
 # did not change; here it reads release 1.2's bench at 8.333 ns, so that both releases are
 # measured on the same workload and window. --only power signs nothing off.
 .PHONY: power-before-1.2
-power-before-1.2: $(CLUSTER)/rxe_cluster.gds $(METAL_FINAL).odb $(METAL_SRC)/applied
+power-before-1.2: $(CLUSTER)/rxe_cluster.gds $(TOP_LEVEL)/rxe_top.gds $(METAL_SRC)/applied
 	@mkdir -p $(POWER_BEFORE)
 	sed -e 's# +period_ns=7.142##' -e 's#7\.142#8.333#' -e 's#constraints/rxe_cluster_140/#constraints/rxe_cluster/#' \
 	  designs/rxe_cluster_140.json > $(POWER_BEFORE)/rxe_cluster_1_2.json
 	sed -e 's#designs/rxe_cluster.json#$(POWER_BEFORE)/rxe_cluster_1_2.json#' \
 	  -e '0,/^design/s#^\(design = .*\)#\1\nname = "rxe_cluster-1.2-power"#' signoff/rxe_cluster.toml > $(POWER_BEFORE)/cluster.toml
 	signoff run $(POWER_BEFORE)/cluster.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_BEFORE)/cluster
-	signoff run signoff/rxe_top_metal.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_BEFORE)/top \
+	signoff run signoff/rxe_top.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_BEFORE)/top \
 	  -D cluster_run=$(POWER_BEFORE)/cluster
 
 .PHONY: power-groups-1.2 power-groups-4.0 power-groups-bad holding-registers holding-registers-bad holding-saving

@@ -1,6 +1,6 @@
 # TARGET CHECKS
 # Targets that sign-off does not measure, each from the latest database of its level. The
-# routed stage is taken once it exists, else the placed one. Release 1.1 has its ECO alone.
+# routed stage is taken once it exists, else the placed one.
 TARGETS := $(RELEASE_BUILD)/targets
 TARGET_THREADS ?= 4
 TARGET_PNR = $(PNR_TOOL) -no_init -no_splash -threads $(TARGET_THREADS) -exit

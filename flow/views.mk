@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
-# Both levels for chip integration, from their routed databases, into build/views/LEVEL
-# for release 1.0 and build/eco/views/LEVEL for release 1.1.
+# Both levels for chip integration, from their routed databases, into views/LEVEL under
+# the release's build folder.
 VIEWS := $(RELEASE_BUILD)/views
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_CLUSTER := $(VIEWS)/rxe_cluster

@@ -1,11 +1,12 @@
 include = "signoff/rxe_top.limits.toml"
-design = "designs/rxe_top.json"
+design = "designs/rxe_top_metal.json"
 
 # The cluster's own full run, by default where a plain run of its configuration writes it;
 # -D cluster_run=FOLDER names another.
 [vars]
 cluster_run = "build/signoff/rxe_cluster"
 
+# Release 1.2, from its applied sources
 [files]
 synth = "build/rxe_top/1_synth.v"
 def = "build/rxe_top/9_fill.def"

@@ -13,9 +13,11 @@ TOP_FLOW := flow/top/config.tcl flow/top/regions.tcl $(wildcard flow/common/*.tc
 CLUSTER_UNITS := rtl/rxe_cluster.sv rtl/rxe_lane.sv rtl/rxe_classifier.sv rtl/rxe_flow_buffer.sv \
   rtl/rxe_verdict_builder.sv rtl/rxe_ring_node.sv rtl/rxe_bist_ctrl.sv rtl/rxe_table_ram.sv \
   rtl/rxe_class_ram.sv
+# Applied sources hold the same files as rtl/, so the list is taken from rtl/ and holds
+# before they are written.
 TOP_RTL_DIR ?= rtl
-TOP_RTL := $(TOP_RTL_DIR)/rxe_pkg.sv $(filter-out $(addprefix $(TOP_RTL_DIR)/,$(notdir rtl/rxe_pkg.sv $(CLUSTER_UNITS))),\
-  $(sort $(wildcard $(TOP_RTL_DIR)/*.sv)))
+TOP_RTL := $(patsubst rtl/%,$(TOP_RTL_DIR)/%,rtl/rxe_pkg.sv $(filter-out rtl/rxe_pkg.sv $(CLUSTER_UNITS),\
+  $(sort $(wildcard rtl/*.sv))))
 
 # Views of the cluster: its abstract, or the placeholder written from the planned size and
 # port budgets (CLUSTER_VIEWS=$(PLACEHOLDER_VIEWS)) while the cluster is not yet placed.
@@ -49,7 +51,7 @@ $(PLACEHOLDER_VIEWS)/rxe_cluster.lef $(PLACEHOLDER_VIEWS)/rxe_cluster_slow.lib &
 	tclsh $< $(PLACEHOLDER_VIEWS) 700.0 1870.0 $(CORE_PERIOD)
 
 # SYNTHESIS
-$(TOP_LEVEL)/1_synth.sha: $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB) FORCE
+$(TOP_LEVEL)/1_synth.sha: $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB) $(TOP_RTL_APPLIED) FORCE
 	$(call hash_inputs,$(SYNTH) $(SYNTH_PARAMETERS) threads $(TOP_THREADS),$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(CLUSTER_VIEW_LEF) $(CLUSTER_VIEW_LIB))
 
 $(TOP_LEVEL)/1_synth.v: $(TOP_LEVEL)/1_synth.sha
