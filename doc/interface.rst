@@ -12,7 +12,8 @@ Parameters
 name              value    meaning
 ================  =======  ==============================================================
 PAYLOAD_BYTES     96       flow buffer of one context, in bytes (24 words of 32 bits)
-SEGMENT_BYTES     48       longest segment that never stalls its port (PAYLOAD_BYTES / 2)
+SEGMENT_BYTES     48       longest segment that always finds room in its context's buffer
+                           (PAYLOAD_BYTES / 2)
 CONTEXTS          8        four clusters, two flows each; context ``c`` is cluster
                            ``c / 2``, flow ``c % 2``
 ROB_ENTRIES       32       verdict entries held in arrival order
@@ -155,9 +156,11 @@ Ingress rules
   chosen for it and two verdict entries are free. Both ports may accept a first beat
   in one cycle. Verdicts leave in the order in which first beats were accepted, port
   0 before port 1 within a cycle.
-* Segments of up to SEGMENT_BYTES bytes never wait for buffer room once the first
-  beat is accepted. A longer segment is scanned correctly, but its port stalls
-  whenever its context's buffer is full, until the buffer drains.
+* A segment of up to SEGMENT_BYTES bytes always finds room in its context's buffer.
+  A longer segment is scanned correctly, but its port stalls whenever its context's
+  buffer is full, until the buffer drains. A segment that follows a longer one on its
+  port waits until the longer one's last beats have room, and on the other port a
+  segment to the same cluster shares the beat path with those beats.
 * The two flows of a cluster share one beat path from the top. When both ports send
   to one cluster at once, they take turns beat by beat, so each sees TREADY low in
   every other cycle. The cluster still receives one beat of four bytes in every

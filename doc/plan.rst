@@ -73,7 +73,9 @@ a byte ready in every turn. The rules below come from that.
   the count about three cycles later, so the count is never above the free space.
 * A context is eligible at SEGMENT_WORDS (12) credits. A chosen context receives
   beats only from its own port until TLAST, so a segment of up to SEGMENT_BYTES
-  always finds room and never waits for it.
+  always finds room in its buffer. A segment that follows a longer one on its port
+  waits until the longer one's last beats have room, and on the other port a segment
+  to the same cluster shares the beat path with those beats.
 * At the threshold the context still holds up to SEGMENT_BYTES (48) bytes of work,
   96 cycles at one byte every two cycles. The next segment needs about 13 cycles to
   reach the classifier (choice, first beat, ingress and boundary registers, cluster
