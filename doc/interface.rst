@@ -162,9 +162,10 @@ Ingress rules
   port waits until the longer one's last beats have room, and on the other port a
   segment to the same cluster shares the beat path with those beats.
 * The two flows of a cluster share one beat path from the top. When both ports send
-  to one cluster at once, they take turns beat by beat, so each sees TREADY low in
-  every other cycle. The cluster still receives one beat of four bytes in every
-  cycle, four times its scan rate of one byte a cycle.
+  to one cluster at once, they take turns beat by beat, and each port's TREADY is low
+  at most once for each beat that the other port sends to that cluster, within four
+  cycles of it. The cluster still receives one beat of four bytes in every cycle, four
+  times its scan rate of one byte a cycle.
 * The flow parser should cut payload into segments of at most SEGMENT_BYTES, each
   sent with the context of the flow's previous verdict.
 * After a one-beat segment, TREADY is low for one cycle while the port's next
@@ -182,12 +183,16 @@ Dispatch
 --------
 
 A context is eligible when its cluster is enabled in DISPATCH_ENABLE, no port is
-sending a segment to it or holds it chosen, it holds fewer than two segments, and
-the top's credit count shows at least SEGMENT_BYTES / 4 free words. Each port
-without a chosen context takes the lowest-numbered eligible context, port 0 first.
-A port that holds a chosen context moves to a lower-numbered eligible context
-before its next first beat when that context holds no segment, or when the chosen
-context's cluster has no work outstanding. Light traffic therefore stays in
+sending a segment to it (from its first beat's handshake until its last beat has left
+the port's queue, which for a segment of up to SEGMENT_BYTES is at most three cycles
+after the TLAST handshake) or holds it chosen, it holds fewer than two segments, and
+the top's credit count shows at least SEGMENT_BYTES / 4 free words. Each port without
+a chosen context takes the lowest-numbered eligible context, port 0 first. A port
+that holds a chosen context moves to a lower-numbered eligible context before its
+next first beat when that context holds no segment, or when the chosen context's
+cluster has no work outstanding. A choice or move takes effect at the next edge, so a
+first beat accepted within four cycles of the TLAST handshake of such a segment on its
+port can still go to the context chosen before. Light traffic therefore stays in
 cluster 0 and the other clusters stay gated.
 
 DISPATCH_ENABLE is 0 after a core reset and after a memory BIST pass (from release
