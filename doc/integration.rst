@@ -205,7 +205,9 @@ time.
    performed.
 3. For a BIST pass, raise ``mbist_en``. DISPATCH_ENABLE reads 0 from the edge after the
    hand-over, and writes to it are lost until the pass releases the ports (edge F+4
-   after a pass that ended, F+6 or F+8 after one that was stopped). After ``mbist_en``
+   after a pass that ended, F+6 or F+8 after one that was stopped). When ``mbist_en``
+   falls within four edges before ``mbist_done`` would rise, the clusters have ended
+   their passes and the hold ends at F+4 or F+5. After ``mbist_en``
    has fallen and STATUS shows the result, go to step 1. A write made during the pass
    must be made again after it.
 4. If ``mbist_en`` falls before the pass is handed over, no pass runs, the tables and

@@ -448,8 +448,9 @@ Pass and result:
   at least until the ports reopen.
 * ``mbist_done`` rises 5,129 edges after the pass is handed over, that is at edge
   E+5130 (the 5,131st rising edge after ``mbist_en`` rises) when there is nothing to
-  drain. ``mbist_fail`` rises with it when any macro failed. Both stay 1 until
-  ``mbist_en`` falls and are 0 from edge F+1.
+  drain. When a ring table access is in a cluster's core at the hand-over,
+  ``mbist_done`` rises up to 10 edges later. ``mbist_fail`` rises with it when any
+  macro failed. Both stay 1 until ``mbist_en`` falls and are 0 from edge F+1.
 * The per-macro fail flags of each cluster (STATUS bits 9:5) and the per-cluster
   flags of the top (STATUS bits 8:5) are cleared when a pass is handed over and kept
   until the next pass or a core reset.
@@ -473,6 +474,8 @@ Stop:
   the gates open, until every cluster has shown that on its ``busy`` output. The
   pass's hold on the ports ends at edge F+6. When edge F is the hand-over edge or the
   next one, both come up to two edges later (release by F+6, hold ended at F+8).
+  When ``mbist_en`` falls within four edges before ``mbist_done`` would rise, the
+  clusters have ended their passes and the hold ends at F+4 or F+5.
 * ``mbist_done`` and ``mbist_fail`` stay 0, and so do MBIST_DONE and MBIST_FAIL in
   every STATUS. A fall of ``mbist_en`` within four cycles of the pass's own end can
   leave a cluster's MBIST_DONE set while ``mbist_done`` stays 0.
@@ -492,8 +495,10 @@ Dispatch after a pass:
 
 * A pass that has been handed over clears DISPATCH_ENABLE. Call the hand-over edge H
   and the edge at which the pass's hold on the ports ends R (F+4 after a pass that
-  ended, F+6 or F+8 after one that was stopped, as above). DISPATCH_ENABLE is forced
-  to 0 at every edge from H+1 to R, and reads 0 from edge H+1 on.
+  ended, F+6 or F+8 after one that was stopped, as above). When ``mbist_en`` falls
+  within four edges before ``mbist_done`` would rise, the clusters have ended their
+  passes and R is F+4 or F+5. DISPATCH_ENABLE is forced to 0 at every edge from H+1
+  to R, and reads 0 from edge H+1 on.
 * A write to DISPATCH_ENABLE performed at any edge from H+1 to R, edge R included,
   is lost and the register stays 0. One performed at edge H is loaded and then
   cleared at H+1. The first write that takes effect is one performed at edge R+1 or
