@@ -203,13 +203,17 @@ time.
 2. Write DISPATCH_ENABLE with the clusters that take segments (0xF for all four). A
    port can accept a first beat from the second core edge after the write is
    performed.
-3. For a BIST pass, raise ``mbist_en``. DISPATCH_ENABLE reads 0 from the edge after the
-   hand-over, and writes to it are lost until the pass releases the ports (edge F+4
-   after a pass that ended, F+6 or F+8 after one that was stopped). When ``mbist_en``
-   falls within four edges before ``mbist_done`` would rise, the clusters have ended
-   their passes and the hold ends at F+4 or F+5. After ``mbist_en``
-   has fallen and STATUS shows the result, go to step 1. A write made during the pass
-   must be made again after it.
+3. For a BIST pass, raise ``mbist_en``, and read the result (``mbist_done`` and
+   ``mbist_fail``, or MBIST_DONE and MBIST_FAIL in STATUS) before lowering it, because
+   MBIST_DONE and MBIST_FAIL clear within four ring cycles after ``mbist_en`` falls.
+   DISPATCH_ENABLE reads 0 from the edge after the hand-over, and writes to it are lost
+   until the pass releases the ports (edge F+4 after a pass that ended, F+6 or F+8
+   after one that was stopped). When ``mbist_en`` falls within four edges before
+   ``mbist_done`` would rise, the clusters have ended their passes and the hold ends at
+   F+4 or F+5. After ``mbist_en`` has fallen, go to step 1. After a pass during which
+   accesses waited for a cluster, its next packet must start at least 2 x RING_SPACING
+   ring cycles after edge F. A write to DISPATCH_ENABLE made during the pass must be
+   made again after it.
 4. If ``mbist_en`` falls before the pass is handed over, no pass runs, the tables and
    DISPATCH_ENABLE keep their values, and traffic resumes at edge F+1.
 

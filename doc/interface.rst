@@ -304,7 +304,9 @@ STATUS.PENDING and ``wake`` at 1, and is performed once the macros are released,
 whether the pass ended or was stopped. Only one access waits in the handshake and one
 more in the collector, so a third packet for the cluster during a pass is ignored
 and sets STATUS.OVERRUN, as any packet that arrives while an access waits. Packets
-at RING_SPACING are therefore not safe during a pass. A read that waits loads the
+at RING_SPACING are therefore not safe during a pass. After a pass during which
+accesses waited for a cluster, its next packet must start at least 2 x RING_SPACING
+ring cycles after edge F (see Memory BIST). A read that waits loads the
 node's read data only after the release, and a fetch sent before then returns the
 previous read data. Register accesses and accesses to the top do not wait.
 
