@@ -267,7 +267,8 @@ bits     field      meaning
 12       write      1: write, 0: read or fetch
 11:9     space      0: registers; 1: class map; 2 to 5: table of group 0 to 3;
                     7: fetch read data
-8:0      address    register number, class map entry (7:0) or table entry
+8:0      address    register number, class map entry (7:0; bit 8 ignored) or
+                    table entry
 =======  =========  ==========================================================
 
 ================================  =================================================
@@ -282,10 +283,12 @@ fetch (write 0, space 7)          four, any value: the node replaces them with i
                                   data register, bits 15:0 first
 ================================  =================================================
 
-A packet with too few frames, a space of 6, or a write to space 7 is ignored. The top
-(node 4) has only registers. Broadcast applies to writes and reads of the clusters;
-a broadcast fetch is ignored, and the top ignores broadcast. Packets for one node
-must start at least RING_SPACING ring cycles apart. A node holds one access while
+A write with too few frames, a space of 6, or a write to space 7 is ignored. A packet
+with more frames than its kind needs is performed as its kind, and its extra frames
+are ignored. A fetch is never ignored for its length, and its frames are filled as
+they pass, bits 15:0 first. The top (node 4) has only registers. Broadcast applies to
+writes and reads of the clusters; a broadcast fetch is ignored, and the top ignores
+broadcast. Packets for one node must start at least RING_SPACING ring cycles apart. A node holds one access while
 the previous one is still being performed, so packets at that spacing are never
 lost. A packet that arrives while an access is already waiting is ignored and sets
 STATUS.OVERRUN. A fetch must start at least FETCH_DELAY ring cycles after its read.
