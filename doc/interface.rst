@@ -394,19 +394,27 @@ Core reset (``rst_n``) alone:
   accepted from edge W+2 (see Dispatch).
 * The clock gates are held open during reset and for 8 cycles after it.
 * A ring access that reaches a cluster or the top while its core is in reset is not
-  performed and sets STATUS.DROPPED. An access already handed to the core when the
-  reset arrives is performed once or not at all, and STATUS.DROPPED is set when it
-  was not. No access is repeated or made of reset values.
+  performed, and STATUS.DROPPED is set for it within four ring cycles after the
+  synchronized release. An access already handed to the core when the reset arrives
+  is performed once or not at all, and STATUS.DROPPED is set when it may not have been
+  performed, which includes an access performed just before the reset. No access is
+  repeated or made of reset values.
 * The node's core side takes its first sample of the ring request at the first
   rising edge of ``clk`` after the synchronized release. A request that is high at
   that sample cannot be told from one that was served before the reset, so its
   access is not performed and sets STATUS.DROPPED, also when the request rose only
   after the release. The node raises its request at the ring edge after the one
-  that takes a packet's last frame, when no other access is in the handshake. Every
-  access whose last frame the node takes at or after the synchronized release is
-  therefore performed, one whose last frame it took more than one ring cycle before
-  the release is dropped, and one in between may go either way, with STATUS.DROPPED
-  set when it was not performed.
+  that takes a packet's last frame, when no other access is in the handshake. Of the
+  accesses that did not wait in the collector, every one whose last frame the node
+  takes at or after the synchronized release is therefore performed, one whose last
+  frame it took more than one ring cycle before the release is dropped, and one in
+  between may go either way, with STATUS.DROPPED set when it was not performed.
+* An access that waits in the collector during a core reset has its request raised
+  only when the access ahead has been acknowledged. If the access ahead is still
+  waiting for the core, that one is acknowledged as dropped after the release and the
+  waiting access is then performed. If the access ahead had already been acknowledged,
+  the waiting access is handed over during the reset and is dropped with
+  STATUS.DROPPED.
 * The ring keeps passing frames.
 
 Ring reset (``ring_rst_n``) alone:
@@ -706,11 +714,6 @@ rise of the access's request rather than from its last frame:
   STATUS.DROPPED.
 * An access whose request rises within the ring cycle after the synchronized release may go
   either way, and sets STATUS.DROPPED when it was not performed.
-* An access that waits in the collector during a core reset has its request raised only
-  when the access ahead has been acknowledged. If the access ahead is still waiting for the
-  core, that one is acknowledged as dropped after the release and the waiting access is then
-  performed. If the access ahead had already been acknowledged, the waiting access is handed
-  over during the reset and is dropped with STATUS.DROPPED.
 
 A table access still takes one table cycle from one flow, which holds that flow's byte in
 all four lanes for one turn. A table write is written to the macro whole in that cycle, so a
