@@ -24,7 +24,8 @@ sdc = ["constraints/rxe_cluster_140/mbist.sdc"]
 
 # PORT BUDGETS
 # The ring runs from one cluster's output flop straight into the next one's input flop, so
-# the cluster keeps 70% of the ring period and leaves 30% to the wire between them.
+# the cluster keeps 30% of the ring period on each side and leaves 40% to the wire
+# between them.
 [[timing.port]]
 name = ["ring_in_*", "ring_rst_n", "node_id*"]
 modes = ["func", "mbist"]

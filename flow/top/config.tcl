@@ -17,9 +17,10 @@ set keepout_share 0.04                         ;# of the die, for the process mo
 set cluster_halo 5.0                           ;# rows cut this far from a cluster, for pin escape
 set cluster_number_pattern {([0-9])[^0-9]*$}   ;# last digit of a cluster instance's name
 
-# The low-power build's clusters are 681 um wide, which widens the column by 76 um at the
-# same height. A strip 20 um lower gives back about that area, so the top's logic keeps
-# release 1.2's room (about 2.03 mm2 in the strip and the column) at 1.5:1.
+# The low-power build's clusters are 691.20 um wide, 8.80 um narrower than release 1.2's,
+# which widens the column by about 35 um at the same height. With a strip 20 um lower the
+# top's logic has about 1.96 mm2 in the strip and the column at 1.5:1, 3.5% less than
+# release 1.2's 2.03 mm2.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
   set strip_height 300.0
 }
