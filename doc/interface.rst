@@ -292,6 +292,10 @@ broadcast. Packets for one node must start at least RING_SPACING ring cycles apa
 the previous one is still being performed, so packets at that spacing are never
 lost. A packet that arrives while an access is already waiting is ignored and sets
 STATUS.OVERRUN. A fetch must start at least FETCH_DELAY ring cycles after its read.
+The read data register always holds the data of the last read the node took, and a
+fetch returns it. A register read of a cluster, or of the top's STATUS, is served at
+once, also while the node's previous access is still in the handshake with its core,
+and is then the newer read, so that access's read data is not loaded.
 
 Table and class map accesses reach the memories through the core domain of their
 cluster. A pending access opens the cluster's clock gate through ``wake``, so a
@@ -311,7 +315,11 @@ at RING_SPACING are therefore not safe during a pass. After a pass during which
 accesses waited for a cluster, its next packet must start at least 2 x RING_SPACING
 ring cycles after edge F (see Memory BIST). A read that waits loads the
 node's read data only after the release, and a fetch sent before then returns the
-previous read data. Register accesses and accesses to the top do not wait.
+previous read data. Register accesses and accesses to the top do not wait. A STATUS
+read of the cluster while a read waits (firmware polling MBIST_DONE, for example) is
+the newer read, so the waiting read's data is never loaded and the read must be sent
+again after the pass. While a second access waits in the collector, a STATUS read of
+the cluster is ignored and sets STATUS.OVERRUN like any other packet.
 
 Registers of a cluster (node 0 to 3):
 

@@ -246,7 +246,11 @@ RING_SPACING. A packet for the node whose header arrives while an access is
 already waiting is ignored whole and sets OVERRUN when it completes. It stays
 ignored when the waiting access leaves for the holding register before the packet
 ends, because its first frames were never collected. Register accesses served in
-the ring domain take effect at once unless an access is waiting.
+the ring domain take effect at once, also while a core access is in the handshake, and
+like every packet are ignored while an access is waiting. A register read taken while a
+core access is in the handshake is the newer read, so that access's read data does not
+overwrite the read data register (``superseded_q``). The read data register therefore
+always holds the data of the last read the node took, and a fetch returns it.
 
 Memory BIST sequencing
 ~~~~~~~~~~~~~~~~~~~~~~
