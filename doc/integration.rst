@@ -66,7 +66,8 @@ its own hold within its share.
      - south
      - ring_clk
      - 16 ns each way
-   * - ``scan_in[7:0]``, ``scan_en``, ``scan_out[7:0]``, ``mbist_done``, ``mbist_fail``
+   * - ``scan_in[7:0]``, ``scan_en``, ``scan_out[7:0]``, ``mbist_en``, ``mbist_done``,
+       ``mbist_fail``
      - north
      - clk
      - 40% of the mode's period, 3.33 ns at 120 MHz and 16 ns in scan shift
@@ -77,8 +78,9 @@ its own hold within its share.
 
 The views time every input as driven by an ``sg13g2_buf_4`` and every output into
 10 fF (20 fF on the ``m_axis`` outputs). A weaker driver or a larger load is covered
-by the Liberty tables but not by the budgets above. ``test_mode`` and ``mbist_en``
-are timed in no mode, so no view carries an arc for them (see Modes).
+by the Liberty tables but not by the budgets above. ``test_mode`` is timed in no mode,
+so no view carries an arc for it, and ``mbist_en`` is timed in func and mbist only (see
+Modes).
 
 Clocks
 ------
@@ -150,9 +152,11 @@ mode            ``test_mode``  ``scan_en``  ``mbist_en``  clocks
   DISPATCH_ENABLE, so the ports take no segment after it until firmware has loaded
   the tables and written DISPATCH_ENABLE again.
 
-``mbist_en`` is a constant in each mode's constraints (0 in func, 1 in mbist) and
-``test_mode`` blocks it in scan shift, so no mode times it. The block samples it with
-one register on ``clk``, so the chip must drive it from a register on ``clk``.
+The block samples ``mbist_en`` with one register on ``clk`` (the BIST sequencer's
+``request_q``), so the chip must drive it from a register on ``clk``. Each mode's
+constraints hold the mode by case analysis on that register's output (0 in func, 1 in
+mbist), so the path from the pin to the register is timed in func and mbist under the
+test ports' budget. ``test_mode`` blocks it in scan shift.
 
 Scan chains
 -----------
@@ -470,10 +474,9 @@ is committed. On a fresh checkout the target builds both levels first.
   number (``ring_in_data[13]`` to ``[15]``) carry one set of arcs for each number,
   under a ``when`` condition on ``node_id``. With ``node_id`` tied, as in the top, the
   timer takes the set of the cluster's own number.
-* The func and mbist views come out the same but for the library name. ``mbist_en``
-  is the only pin whose case analysis differs between the two modes, and it selects
-  only paths between registers and macros, behind registered ports. Either view
-  serves both modes, and both are written.
+* The func and mbist views differ only through the case analysis on the register that
+  samples ``mbist_en`` (the top's ``request_q``, the cluster's ``mbist_en_q``). Both
+  are written, and each serves its own mode.
 * Extraction has one rule set. Like sign-off, the slow corner's SPEF counts the
   extracted capacitance 12% higher and the fast corner's 12% lower, through the
   capacitance unit in its header, and resistance is the same at every corner.
@@ -503,9 +506,10 @@ with its limit and PASS or FAIL, and fails on any miss.
 * ``wake`` crosses into the top's core clock under a bound that ignores clock latency,
   while its arc holds the cluster's ring clock latency. Its views read up to 2.31 ns
   less slack than flat timing at the slow corner, and only optimism is judged there.
-* The cluster's ``mbist_en`` has no arc in the func and mbist views, since the cluster
-  holds it constant there. The top drives it from a register, and flat timing gives
-  its paths at least 2.91 ns of setup and 0.69 ns of hold slack.
+* The cluster's func and mbist views carry the ``mbist_en`` arc to the register that
+  samples it (``mbist_en_q``), under half the core period like the other core ports.
+  The top drives the pin from a register, and flat timing gives its paths at least
+  2.91 ns of setup and 0.69 ns of hold slack.
 
 .. list-table::
    :header-rows: 1
