@@ -288,14 +288,15 @@ with more frames than its kind needs is performed as its kind, and its extra fra
 are ignored. A fetch is never ignored for its length, and its frames are filled as
 they pass, bits 15:0 first. The top (node 4) has only registers. Broadcast applies to
 writes and reads of the clusters; a broadcast fetch is ignored, and the top ignores
-broadcast. Packets for one node must start at least RING_SPACING ring cycles apart. A node holds one access while
-the previous one is still being performed, so packets at that spacing are never
-lost. A packet that arrives while an access is already waiting is ignored and sets
-STATUS.OVERRUN. A fetch must start at least FETCH_DELAY ring cycles after its read.
-The read data register always holds the data of the last read the node took, and a
-fetch returns it. A register read of a cluster, or of the top's STATUS, is served at
-once, also while the node's previous access is still in the handshake with its core,
-and is then the newer read, so that access's read data is not loaded.
+broadcast. Packets for one node must start at least RING_SPACING ring cycles apart. A
+node holds one access while the previous one is still being performed, so packets at
+that spacing are never lost. A packet that arrives while an access is already waiting
+is ignored and sets STATUS.OVERRUN. A fetch must start at least FETCH_DELAY ring
+cycles after its read. The read data register always holds the data of the last read
+the node took, and a fetch returns it. A register read of a cluster, or of the top's
+STATUS, is served at once, also while the node's previous access is still in the
+handshake with its core, and is then the newer read, so that access's read data is
+not loaded.
 
 Table and class map accesses reach the memories through the core domain of their
 cluster. A pending access opens the cluster's clock gate through ``wake``, so a
