@@ -72,11 +72,13 @@ signoff-grade: gds-cluster abstract-cluster gds-top
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the run, after a change that moves
+# the main figures.
 signoff-cluster: gds-cluster
-	signoff run $(SIGNOFF_CLUSTER_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CLUSTER_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff-top: gds-top
-	signoff run $(SIGNOFF_TOP_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff-scripts: gds-cluster $(RELEASE_GDS)
 	@status=0; \
