@@ -73,7 +73,7 @@
       "+test=idle +seed=3",
       "+test=core_reset,reset_first_access +seed=4",
       "+test=ring_reset,scan_ring +seed=5",
-      "+test=ring_access +seed=6",
+      "+test=ring_access,ring_read_order +seed=6",
       "+test=long_segment,short_segments,mix_48_8 +seed=7",
       "+test=backpressure,verdict_full +seed=8",
       "+test=gated_latency +seed=10",

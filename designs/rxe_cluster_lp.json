@@ -74,7 +74,7 @@
       "+test=idle +seed=3",
       "+test=core_reset,reset_first_access,count_core_reset,dispatch_reset +seed=4",
       "+test=ring_reset,scan_ring,count_ring_reset,dispatch_ring_reset +seed=5",
-      "+test=ring_access +seed=6",
+      "+test=ring_access,ring_read_order +seed=6",
       "+test=long_segment,short_segments,mix_48_8,count_workload +seed=7",
       "+test=backpressure,verdict_full,count_stall +seed=8",
       "+test=gated_latency +seed=10",

@@ -69,7 +69,7 @@
       "+test=idle +seed=3 +period_ns=8.333",
       "+test=core_reset,reset_first_access,count_core_reset,dispatch_reset +seed=4 +period_ns=8.333",
       "+test=ring_reset,scan_ring,count_ring_reset,dispatch_ring_reset +seed=5 +period_ns=8.333",
-      "+test=ring_access,table_address,table_packets +seed=6 +period_ns=8.333",
+      "+test=ring_access,table_address,table_packets,ring_read_order +seed=6 +period_ns=8.333",
       "+test=long_segment,short_segments,mix_48_8,count_workload +seed=7 +period_ns=8.333",
       "+test=backpressure,verdict_full,count_stall,states_64 +seed=8 +period_ns=8.333",
       "+test=gated_latency,tear_free,tear_free_under_load +seed=10 +period_ns=8.333",
