@@ -95,6 +95,14 @@ scheme = "synchroniser"
 from = ["u_bist.mbist_done", "u_bist.mbist_fail", "u_bist.fail_flags"]
 reason = "BIST done and fail flags are status levels that hold until the next pass or a core reset; each bit is read on its own in the ring domain's STATUS through a two-flop synchronizer"
 
+# In mbist the mode is held on the register that samples mbist_en, which holds every ring
+# access in the node (command_hold), so the core never takes the holding register there.
+[[crossing]]
+scheme = "other"
+modes = ["mbist"]
+from = ["u_ring_node.u_bridge.holding_header_q", "u_ring_node.u_bridge.holding_data_q"]
+reason = "with mbist_en high the BIST holds the node's command (command_hold from mbist_en_q), so command_valid never rises and no register of the core loads the holding register; a waiting access is taken only after mbist_en falls, in func, where the qualified entry below covers it"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_bridge.holding_header_q", "u_ring_node.u_bridge.holding_data_q"]
