@@ -425,6 +425,17 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 
      - every released make target gives r34's DEFs; the README's commands work in a clean clone; CI 24 of 24 in 23 min 17 s (`r37_handoff_rebuild`)
 
+   * - r38 ring read order in every product's bench
+     - 2026-12-24
+     - ``ring_read_order`` on the faulty and the mended ring bridge of all four products; bench, design, coverage and mutant checks of all eight sign-off configurations
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the test joins the ``ring_access`` run of seed 6 in every design description, and the derivative's table read carries its address frame; faulty bridge 8 errors at 8.333 ns (releases 1.2 and 4.0) and 50 on the derivative, none at release 2.0's 7.142 ns, where the test cannot see the fault; mended bridge passes everywhere (`r38_ring_read_order`)
+
 .. toctree::
    :glob:
 
