@@ -203,8 +203,8 @@ def first_difference(names, reference, mutated):
     return None
 
 
-def build(hook, work, design, name, edits, wrappers, top, options):
-    """The copy's bench, built with one thread. Returns the simulation folder, or an error."""
+def build(hook, work, design, name, edits, wrappers, top, options, threads):
+    """The copy's bench, built with THREADS threads. Returns the simulation folder, or an error."""
     folder = os.path.join(work, name)
     try:
         files = write_copy(folder, design, edits, wrappers, options)
@@ -213,7 +213,7 @@ def build(hook, work, design, name, edits, wrappers, top, options):
     simulation = os.path.join(folder, 'sim')
     with open(os.path.join(folder, 'build.out'), 'w') as out:
         status = subprocess.run([hook, 'build', simulation, files, top], stdout=out, stderr=subprocess.STDOUT,
-                                env=dict(os.environ, RTLSIM_THREADS='1')).returncode
+                                env=dict(os.environ, RTLSIM_THREADS=str(threads))).returncode
     if status != 0:
         return None, f'{name}: the build failed, see {simulation}/build.log'
     return simulation, None
@@ -309,9 +309,13 @@ def main():
     options = ['-fno-inline'] if arguments.keep_modules else []
     copies = [(reference, reference_design, [])] + [(mutant['name'], design, mutant.get('edit', [])) for mutant in mutants]
 
+    # The copies build side by side, each with its share of the jobs, since the compiler
+    # takes most of a build's time.
+    build_threads = max(1, arguments.jobs // len(copies))
+
     def build_copy(copy):
         name, source, edits = copy
-        return build(arguments.sim, arguments.work, source, name, edits, wrappers, top, options)
+        return build(arguments.sim, arguments.work, source, name, edits, wrappers, top, options, build_threads)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         built = dict(zip([name for name, _, _ in copies], pool.map(build_copy, copies)))
