@@ -27,13 +27,14 @@ step() {
 }
 
 # RELEASE 4.0, THE LOW-POWER BUILD
-# The newest product: release 1.2's function with clock gates on the cluster's holding
-# registers. CI runs release 1.2's bench, coverage and mutants on its RTL at the top, the
-# port-record comparison with release 1.2's RTL, the cluster to its routed database with the
-# floorplan and scan check, and the capture check through the gates with its stuck-enable
-# copies. Its sign-off and the rest of its checks, the enable mutants' survivors built from
-# their RTL among them (over two minutes, which would take CI well past 20 minutes), are
-# left to make signoff.
+# The newest product and the one signed off: release 1.2's function with clock gates on the
+# cluster's holding registers, in RTL of its own. CI runs the bench, coverage and mutants at
+# both levels, the port-record comparison with release 1.2's RTL, the cluster through
+# placement with the placed-design, floorplan and equivalence checks and on to its routed
+# database with the floorplan check again, the early sign-off of both levels, and the
+# capture check through the gates with its stuck-enable copies. The top synthesizes against
+# the routed cluster's views. Its sign-off and the rest of its checks, the enable mutants'
+# survivors built from their RTL among them, are left to make signoff.
 lp() {
   make --no-print-directory lp-make LP_TARGETS="$*" THREADS="$threads"
 }
@@ -43,22 +44,36 @@ bench_lp_top() {
     signoff run signoff/rxe_top_lp.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_lp_top"
 }
 
+bench_lp_cluster() {
+  make lp-sources &&
+    signoff run signoff/rxe_cluster_lp.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_lp_cluster"
+}
+
 step bench_lp_top bench_lp_top
+step bench_lp_cluster bench_lp_cluster
 step ports_lp make lp-ports LP_FUNCTION_THREADS="$threads"
 step ports_lp_bad make lp-ports-bad LP_FUNCTION_THREADS="$threads"
-step route_lp_cluster lp route-cluster
-step floorplan_check_lp lp check-cluster-final
+step place_lp_cluster lp place-cluster
+step placed_checks_lp lp ci-placed
+step placed_checks_lp_bad lp ci-placed-bad
+step floorplan_check_lp lp check-cluster
 step floorplan_check_lp_bad lp check-cluster-bad
+step equivalence_lp lp equiv-cluster
+step early_lp_cluster signoff run signoff/rxe_cluster_lp.toml --early build/lp/cluster/4_place.def -j "$threads" --out "$out/early_lp_cluster"
+step route_lp_cluster lp route-cluster
+step floorplan_check_lp_final lp check-cluster-final
+step views_lp_cluster lp abstract-cluster synth-top
+step early_lp_top signoff run signoff/rxe_top_lp.toml --early build/lp/rxe_top/1_synth.v -j "$threads" --out "$out/early_lp_top"
 step capture_lp lp capture-gates CLUSTER_NETLIST=build/lp/cluster/7_route.v
 step capture_lp_bad lp capture-gates-bad CLUSTER_NETLIST=build/lp/cluster/7_route.v
 
 # RELEASE 3.0, THE 64-STATE DERIVATIVE
-# The derivative is the newest product and has RTL of its own, so CI takes it through the
-# most: its bench, coverage and mutants at both levels, the split table write at its ports
-# without the whole-write checker, the crossing-net count, the cluster
-# to its routed database with the placed-design, floorplan and equivalence checks, and the
-# early sign-off of both levels. The routed cluster's views let the top synthesize against
-# the real cluster. The full sign-off is left to make signoff-3.0.
+# The derivative has RTL of its own, and CI takes it as far as release 4.0: its bench,
+# coverage and mutants at both levels, the split table write at its ports without the
+# whole-write checker, the crossing-net count, the cluster to its routed database with the
+# placed-design, floorplan and equivalence checks, and the early sign-off of both levels.
+# The routed cluster's views let the top synthesize against the real cluster. The full
+# sign-off is left to make signoff-3.0.
 s64() {
   make --no-print-directory s64-make S64_TARGETS="$*" THREADS="$threads"
 }
