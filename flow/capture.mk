@@ -64,13 +64,18 @@ define capture_control
 
 endef
 
-.PHONY: capture-gates capture-gates-bad capture-survivors
+# Each stuck copy is a target of its own, so that make -j runs them side by side.
+capture_stuck_targets := $(foreach case,$(CAPTURE_CASES),capture-stuck-$(subst :,-,$(case)))
+
+.PHONY: capture-gates capture-gates-bad capture-survivors $(capture_stuck_targets)
 
 capture-gates:
 	$(capture) --work $(CAPTURE_BUILD)/run --netlists $(CLUSTER_NETLIST) --cases "$(CAPTURE_CASES)"
 
-capture-gates-bad:
-	$(foreach case,$(CAPTURE_CASES),$(call capture_stuck_case,$(case)))
+capture-gates-bad: $(capture_stuck_targets)
+
+$(capture_stuck_targets): capture-stuck-%:
+	$(call capture_stuck_case,$(subst -,:,$*))
 
 capture-survivors:
 	@$(PYTHON) -c "import json, sys; listed = sorted(m['name'] for m in json.load(open(sys.argv[1])) if 'survives' in m); \

@@ -49,6 +49,12 @@ bench_lp_cluster() {
     signoff run signoff/rxe_cluster_lp.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_lp_cluster"
 }
 
+# Each stuck copy is a simulation on one thread, so the copies run side by side.
+capture_lp_bad() {
+  make --no-print-directory -j "$threads" --output-sync=target lp-make LP_TARGETS=capture-gates-bad \
+    CLUSTER_NETLIST=build/lp/cluster/7_route.v NETSIM_THREADS=1
+}
+
 step bench_lp_top bench_lp_top
 step bench_lp_cluster bench_lp_cluster
 step ports_lp make lp-ports LP_FUNCTION_THREADS="$threads"
@@ -65,7 +71,7 @@ step floorplan_check_lp_final lp check-cluster-final
 step views_lp_cluster lp abstract-cluster synth-top
 step early_lp_top signoff run signoff/rxe_top_lp.toml --early build/lp/rxe_top/1_synth.v -j "$threads" --out "$out/early_lp_top"
 step capture_lp lp capture-gates CLUSTER_NETLIST=build/lp/cluster/7_route.v
-step capture_lp_bad lp capture-gates-bad CLUSTER_NETLIST=build/lp/cluster/7_route.v
+step capture_lp_bad capture_lp_bad
 
 # RELEASE 3.0, THE 64-STATE DERIVATIVE
 # The derivative has RTL of its own, and CI takes it as far as release 4.0: its bench,
