@@ -51,7 +51,7 @@ release here. No layout changed, and no product was signed off again.
   ``capture-survivors-built`` as a step it had taken 24 min 51 s, so that target is left to
   ``make signoff``. CI stays a little over its 20-minute aim, against 20 min 11 s in r34,
   and the growth beyond the new steps' 12 s was not traced.
-* CI takes release 4.0's cluster as far as the derivative's (run r38): the cluster's
+* CI takes release 4.0's cluster as far as the derivative's (run r39): the cluster's
   sign-off bench, coverage and mutants, the placed-design checks with their bad input, the
   floorplan check on the placed database beside the routed one, equivalence of the placed
   netlist, and the early sign-off of the placed cluster and of the top synthesized against
@@ -163,7 +163,7 @@ Open items
   gates' enable unknown through the shift, and the check counts an edge into an unknown
   value as a rising edge, so it reports the gates as open rather than unknown (run r35).
   The refusal stands, but the check's lines do not point at the fault there.
-* CI's time alone is not known since it gained release 4.0's cluster (run r38): 52 min 53 s
+* CI's time alone is not known since it gained release 4.0's cluster (run r39): 52 min 53 s
   on a machine loaded by other runs, which from its benches' times would be about 20 to 29
   minutes alone, against its 20-minute aim.
 * ``make signoff`` runs ``capture-survivors-built`` and its bad input from commit cf9108a on,

@@ -436,6 +436,17 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 
      - the test joins the ``ring_access`` run of seed 6 in every design description, and the derivative's table read carries its address frame; faulty bridge 8 errors at 8.333 ns (releases 1.2 and 4.0) and 50 on the derivative, none at release 2.0's 7.142 ns, where the test cannot see the fault; mended bridge passes everywhere (`r38_ring_read_order`)
 
+   * - r39 CI with release 4.0's cluster
+     - 2026-12-24
+     - ``make ci`` in a fresh clone of 032b3f6 with an empty HOME, ``THREADS=8``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 33 of 33 steps; release 4.0's cluster bench, coverage and mutants, placed checks, equivalence and early sign-off of both levels added; 52 min 53 s at a load average of 24 from other runs, so CI's time alone is not known (`r39_ci_release_4_0`)
+
 .. toctree::
    :glob:
 

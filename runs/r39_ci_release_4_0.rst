@@ -1,4 +1,4 @@
-r38: CI takes release 4.0's cluster
+r39: CI takes release 4.0's cluster
 ===================================
 
 CI now takes release 4.0's cluster as far as the derivative's: the cluster's sign-off
