@@ -59,7 +59,7 @@ $(CLUSTER)/1_synth.v: $(CLUSTER)/1_synth.sha
 
 # FLOORPLAN, SCAN FLOPS AND POWER GRID
 $(CLUSTER)/2_floorplan.sha: $(CLUSTER)/1_synth.v FORCE
-	$(call hash_inputs,$(CLUSTER_PNR),$< $(CLUSTER_SDC_FILES) $(CLUSTER_FLOW) $(KIT_VIEWS) flow/cluster/floorplan.tcl $(if $(GRADE),flow/cluster/pins_release_1_2.tsv))
+	$(call hash_inputs,$(CLUSTER_PNR),$< $(CLUSTER_SDC_FILES) $(CLUSTER_FLOW) $(KIT_VIEWS) flow/cluster/floorplan.tcl flow/cluster/pins_release_1_2.tsv)
 
 $(CLUSTER)/2_floorplan.odb: $(CLUSTER)/2_floorplan.sha
 	$(cluster_env) NETLIST=$(CLUSTER)/1_synth.v $(CLUSTER_PNR) flow/cluster/floorplan.tcl > $(CLUSTER)/2_floorplan.log 2>&1 \

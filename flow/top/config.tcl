@@ -38,8 +38,8 @@ set boundary_pattern {g_boundary\\?\[([0-3])\\?\]}
 set boundary_band 60.0                         ;# strip height kept for boundary registers
 
 # PINS
-# The 140 MHz grade keeps every pin where release 1.2 has it.
-if {[info exists ::env(GRADE)] && $::env(GRADE) eq "140"} {
+# Release 1.2 and its 140 MHz grade keep every pin where release 1.2's layout has it.
+if {![info exists ::env(GRADE)] || $::env(GRADE) eq "140"} {
   set pin_positions top/pins_release_1_2.tsv
 }
 # The low-power build keeps every pin on its edge and in release 1.2's order, on the places

@@ -63,7 +63,7 @@ $(TOP_LEVEL)/1_synth.v: $(TOP_LEVEL)/1_synth.sha
 
 # FLOORPLAN, SCAN FLOPS AND POWER GRID
 $(TOP_LEVEL)/2_floorplan.sha: $(TOP_LEVEL)/1_synth.v FORCE
-	$(call hash_inputs,$(TOP_PNR),$< $(TOP_SDC_FILES) $(TOP_FLOW) flow/top/floorplan.tcl $(CLUSTER_VIEW_LEF) $(if $(GRADE),flow/top/pins_release_1_2.tsv))
+	$(call hash_inputs,$(TOP_PNR),$< $(TOP_SDC_FILES) $(TOP_FLOW) flow/top/floorplan.tcl $(CLUSTER_VIEW_LEF) flow/top/pins_release_1_2.tsv)
 
 $(TOP_LEVEL)/2_floorplan.odb: $(TOP_LEVEL)/2_floorplan.sha
 	$(top_env) NETLIST=$(TOP_LEVEL)/1_synth.v $(TOP_PNR) flow/top/floorplan.tcl > $(TOP_LEVEL)/2_floorplan.log 2>&1 \
