@@ -61,6 +61,8 @@ while {$found} {
 }
 puts "route: $unloaded unloaded buffers and inverters removed"
 
+route_faults_again $reports/7_route_faults.rpt $bottom_layer $top_layer
+
 # FILL
 # Plain fill cells only: decap cells break the kit's Metal1 spacing rule.
 filler_placement $fill_cells

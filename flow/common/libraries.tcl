@@ -88,3 +88,25 @@ proc set_kit_cut_resistance {} {
   }
   close $lef
 }
+
+# ROUTING FAULTS AFTER REPAIR
+# The routed repair reroutes what it changes by itself and can leave a fault there: in the
+# derivative's cluster a via stayed on Metal1, under the layer's minimum area, where a
+# resized cell's pin had stood. A layout with any fault in the router's own check is routed
+# once more, which mends such wiring and leaves a clean one as it is.
+proc route_faults_again {report bottom_layer top_layer} {
+  drt::check_drc -output_file $report
+  set channel [open $report]
+  set faults [regexp -all {violation type:} [read $channel]]
+  close $channel
+  puts "route: $faults faults in the router's check after repair"
+  if {$faults == 0} {
+    return
+  }
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  drt::check_drc -output_file $report
+  set channel [open $report]
+  set faults [regexp -all {violation type:} [read $channel]]
+  close $channel
+  puts "route: $faults faults in the router's check after routing again"
+}

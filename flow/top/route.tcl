@@ -39,6 +39,7 @@ if {[info exists ::env(ROUTED_REPAIR)]} {
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -design_args [list -cap_margin $route_capacitance_margin -slew_margin $route_capacitance_margin]
 }
+route_faults_again $reports/7_route_faults.rpt $bottom_layer $top_layer
 save_stage 7_route
 
 # TIMING ON EXTRACTED WIRES
