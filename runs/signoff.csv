@@ -11,19 +11,19 @@ rxe_cluster,bench_scan_gbps,3.8402
 rxe_cluster,bench_short_gbps,2.7928
 rxe_cluster,bench_workload_from_ns,35590.2
 rxe_cluster,bench_workload_to_ns,286455
-rxe_cluster,cell_area_um2,345580
+rxe_cluster,cell_area_um2,344968
 rxe_cluster,core_area_um2,1.32799e+06
 rxe_cluster,die_area_um2,1.33358e+06
 rxe_cluster,excepted_endpoints,1076
 rxe_cluster,exceptions,11
-rxe_cluster,hold_slack_ns,0.020847
+rxe_cluster,hold_slack_ns,0.014961
 rxe_cluster,max_delays_ns,8.333
 rxe_cluster,period_ns,8.333
-rxe_cluster,power_mw,57.9087
-rxe_cluster,setup_slack_ns,0.761531
-rxe_cluster,synth_cells,13376
-rxe_cluster,timed_endpoints,27661
-rxe_cluster,wire_length_um,1.41682e+06
+rxe_cluster,power_mw,57.9706
+rxe_cluster,setup_slack_ns,0.78163
+rxe_cluster,synth_cells,13769
+rxe_cluster,timed_endpoints,27664
+rxe_cluster,wire_length_um,1.3919e+06
 rxe_cluster-140,bench_cycles,32098
 rxe_cluster-140,bench_idle_from_ns,546.4
 rxe_cluster-140,bench_idle_to_ns,42823.1
@@ -36,19 +36,19 @@ rxe_cluster-140,bench_scan_gbps,4.4803
 rxe_cluster-140,bench_short_gbps,3.2586
 rxe_cluster-140,bench_workload_from_ns,34938.7
 rxe_cluster-140,bench_workload_to_ns,249349
-rxe_cluster-140,cell_area_um2,350876
+rxe_cluster-140,cell_area_um2,350992
 rxe_cluster-140,core_area_um2,1.32799e+06
 rxe_cluster-140,die_area_um2,1.33358e+06
-rxe_cluster-140,excepted_endpoints,972
+rxe_cluster-140,excepted_endpoints,1104
 rxe_cluster-140,exceptions,11
-rxe_cluster-140,hold_slack_ns,0.061962
+rxe_cluster-140,hold_slack_ns,0.04035
 rxe_cluster-140,max_delays_ns,7.142
 rxe_cluster-140,period_ns,7.142
-rxe_cluster-140,power_mw,67.6935
-rxe_cluster-140,setup_slack_ns,0.292025
-rxe_cluster-140,synth_cells,12573
-rxe_cluster-140,timed_endpoints,27661
-rxe_cluster-140,wire_length_um,1.38821e+06
+rxe_cluster-140,power_mw,67.629
+rxe_cluster-140,setup_slack_ns,0.294406
+rxe_cluster-140,synth_cells,12564
+rxe_cluster-140,timed_endpoints,27664
+rxe_cluster-140,wire_length_um,1.38225e+06
 rxe_cluster-lp,bench_cycles,32168
 rxe_cluster-lp,bench_idle_from_ns,595.9
 rxe_cluster-lp,bench_idle_to_ns,42863.1
@@ -61,19 +61,19 @@ rxe_cluster-lp,bench_scan_gbps,3.8402
 rxe_cluster-lp,bench_short_gbps,2.7928
 rxe_cluster-lp,bench_workload_from_ns,36273.5
 rxe_cluster-lp,bench_workload_to_ns,287138
-rxe_cluster-lp,cell_area_um2,327860
-rxe_cluster-lp,core_area_um2,1.31159e+06
-rxe_cluster-lp,die_area_um2,1.31682e+06
-rxe_cluster-lp,excepted_endpoints,1148
+rxe_cluster-lp,cell_area_um2,328757
+rxe_cluster-lp,core_area_um2,1.31433e+06
+rxe_cluster-lp,die_area_um2,1.31956e+06
+rxe_cluster-lp,excepted_endpoints,1044
 rxe_cluster-lp,exceptions,11
-rxe_cluster-lp,hold_slack_ns,0.044157
+rxe_cluster-lp,hold_slack_ns,0.012096
 rxe_cluster-lp,max_delays_ns,8.333
 rxe_cluster-lp,period_ns,8.333
-rxe_cluster-lp,power_mw,47.1187
-rxe_cluster-lp,setup_slack_ns,0.601341
-rxe_cluster-lp,synth_cells,8466
-rxe_cluster-lp,timed_endpoints,27885
-rxe_cluster-lp,wire_length_um,1.32192e+06
+rxe_cluster-lp,power_mw,48.3748
+rxe_cluster-lp,setup_slack_ns,0.691611
+rxe_cluster-lp,synth_cells,8512
+rxe_cluster-lp,timed_endpoints,27888
+rxe_cluster-lp,wire_length_um,1.29389e+06
 rxe_cluster-s64,bench_cycles,32168
 rxe_cluster-s64,bench_idle_from_ns,595.9
 rxe_cluster-s64,bench_idle_to_ns,42863.1
@@ -109,21 +109,21 @@ rxe_top,bench_one_busy_gbps,0.96
 rxe_top,bench_one_busy_to_ns,147211
 rxe_top,bench_scan_gbps,3.8402
 rxe_top,bench_short_gbps,2.7928
-rxe_top,bench_workload_from_ns,35590.2
-rxe_top,bench_workload_to_ns,286455
-rxe_top,cell_area_um2,560289
+rxe_top,bench_workload_from_ns,36273.5
+rxe_top,bench_workload_to_ns,287138
+rxe_top,cell_area_um2,566521
 rxe_top,core_area_um2,7.5758e+06
 rxe_top,die_area_um2,7.63979e+06
-rxe_top,excepted_endpoints,932
+rxe_top,excepted_endpoints,1408
 rxe_top,exceptions,13
-rxe_top,hold_slack_ns,0.06275
+rxe_top,hold_slack_ns,0.055757
 rxe_top,max_delays_ns,8.333
 rxe_top,period_ns,8.333
-rxe_top,power_mw,241.815
-rxe_top,setup_slack_ns,0.753877
-rxe_top,synth_cells,23940
-rxe_top,timed_endpoints,36139
-rxe_top,wire_length_um,4.13444e+06
+rxe_top,power_mw,242.008
+rxe_top,setup_slack_ns,0.831448
+rxe_top,synth_cells,24180
+rxe_top,timed_endpoints,36983
+rxe_top,wire_length_um,4.35789e+06
 rxe_top-140,bench_cycles,32098
 rxe_top-140,bench_idle_from_ns,546.4
 rxe_top-140,bench_idle_to_ns,42823.1
@@ -136,19 +136,19 @@ rxe_top-140,bench_scan_gbps,4.4803
 rxe_top-140,bench_short_gbps,3.2586
 rxe_top-140,bench_workload_from_ns,34938.7
 rxe_top-140,bench_workload_to_ns,249349
-rxe_top-140,cell_area_um2,599265
+rxe_top-140,cell_area_um2,627839
 rxe_top-140,core_area_um2,7.5758e+06
 rxe_top-140,die_area_um2,7.63979e+06
-rxe_top-140,excepted_endpoints,1472
+rxe_top-140,excepted_endpoints,1496
 rxe_top-140,exceptions,13
-rxe_top-140,hold_slack_ns,0.039581
+rxe_top-140,hold_slack_ns,0.04569
 rxe_top-140,max_delays_ns,7.142
 rxe_top-140,period_ns,7.142
-rxe_top-140,power_mw,282.822
-rxe_top-140,setup_slack_ns,0.261439
-rxe_top-140,synth_cells,24203
+rxe_top-140,power_mw,282.696
+rxe_top-140,setup_slack_ns,0.30059
+rxe_top-140,synth_cells,24354
 rxe_top-140,timed_endpoints,36983
-rxe_top-140,wire_length_um,4.43399e+06
+rxe_top-140,wire_length_um,4.34751e+06
 rxe_top-eco,bench_cycles,32168
 rxe_top-eco,bench_idle_from_ns,595.9
 rxe_top-eco,bench_idle_to_ns,42863.1
