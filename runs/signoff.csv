@@ -186,19 +186,19 @@ rxe_top-lp,bench_scan_gbps,3.8402
 rxe_top-lp,bench_short_gbps,2.7928
 rxe_top-lp,bench_workload_from_ns,36273.5
 rxe_top-lp,bench_workload_to_ns,287138
-rxe_top-lp,cell_area_um2,587797
+rxe_top-lp,cell_area_um2,596065
 rxe_top-lp,core_area_um2,7.44791e+06
 rxe_top-lp,die_area_um2,7.51135e+06
-rxe_top-lp,excepted_endpoints,1440
+rxe_top-lp,excepted_endpoints,1560
 rxe_top-lp,exceptions,13
-rxe_top-lp,hold_slack_ns,0.055281
+rxe_top-lp,hold_slack_ns,0.034379
 rxe_top-lp,max_delays_ns,8.333
 rxe_top-lp,period_ns,8.333
-rxe_top-lp,power_mw,198.721
-rxe_top-lp,setup_slack_ns,1.07356
-rxe_top-lp,synth_cells,24224
+rxe_top-lp,power_mw,203.405
+rxe_top-lp,setup_slack_ns,0.93498
+rxe_top-lp,synth_cells,24109
 rxe_top-lp,timed_endpoints,36983
-rxe_top-lp,wire_length_um,4.39062e+06
+rxe_top-lp,wire_length_um,4.31147e+06
 rxe_top-metal,bench_cycles,32168
 rxe_top-metal,bench_idle_from_ns,595.9
 rxe_top-metal,bench_idle_to_ns,42863.1
