@@ -85,15 +85,12 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64 lp}} {
 }
 
 # SPARE CELLS
-# The 140 MHz grade and the 64-state derivative have seven islands along the middle of the
-# strip and five down the middle of the column above the keep-out, with the mix of release
-# 1.1's islands, and so has the low-power build.
-if {[info exists ::env(GRADE)] && $::env(GRADE) in {140 s64 lp}} {
-  set spare_strip_islands 7
-  set spare_column_islands 5
-  set spare_mix {sg13g2_inv_2 4 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_mux2_1 4 sg13g2_buf_4 4 sg13g2_sdfrbpq_1 4}
-  set spare_fanout 8
-}
+# Every release has seven islands along the middle of the strip and five down the middle of
+# the column above the keep-out, with the mix of release 1.1's islands.
+set spare_strip_islands 7
+set spare_column_islands 5
+set spare_mix {sg13g2_inv_2 4 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_mux2_1 4 sg13g2_buf_4 4 sg13g2_sdfrbpq_1 4}
+set spare_fanout 8
 
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
