@@ -45,6 +45,7 @@ SIGNOFF_TOP_CONFIG := signoff/rxe_top$(GRADE_SUFFIX).toml
 SIGNOFF_CHAINS := $(if $(filter 1.2 2.0 3.0 4.0,$(RELEASE)),check-scan-chains check-scan-chains-bad)
 SIGNOFF_LAG := $(if $(filter 2.0 3.0,$(RELEASE)),capture-lag capture-lag-bad)
 SIGNOFF_GATES := $(if $(filter 4.0,$(RELEASE)),capture-gates capture-gates-bad capture-survivors density-cluster pin-order pin-order-bad latency latency-bad)
+SIGNOFF_SPEF := $(if $(filter 1.2,$(RELEASE)),spef-connected spef-connected-bad)
 
 .PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.2 signoff-grade signoff-cluster signoff-top signoff-scripts
 ifeq ($(filter 2.0 3.0 4.0,$(RELEASE)),)
@@ -85,7 +86,27 @@ signoff-scripts: gds-cluster $(RELEASE_GDS)
 	for target in check-netsim-cluster check-netsim-top targets power-states flat-timing clock-skew unloaded-cells \
 	    check-netsim-cluster-bad check-netsim-top-bad targets-bad power-states-bad flat-timing-bad clock-skew-bad \
 	    unloaded-cells-bad \
-	    views check-views check-views-bad $(SIGNOFF_CHAINS) $(SIGNOFF_LAG) $(SIGNOFF_GATES); do \
+	    views check-views check-views-bad $(SIGNOFF_CHAINS) $(SIGNOFF_LAG) $(SIGNOFF_GATES) $(SIGNOFF_SPEF); do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_NETLISTS) || { echo "failed: $$target"; status=1; }; \
 	done; \
 	exit $$status
+
+# EXTRACTED NETS OF THE TOP
+# Sign-off's extraction of release 1.2's top leaves one spare tie net with its driver apart
+# from its loads, where its own routing and lvs checks find the net whole (signoff/pending).
+# The flow's extraction of the same layout stands in: every net must join its driver to
+# every load through its resistors. The bad input cuts that net's driver off.
+SPEF_NET ?= spare_0_tie_3
+.PHONY: spef-connected spef-connected-bad
+spef-connected: $(RELEASE_GDS)
+	$(PYTHON) scripts/spef/connected.py $(RELEASE_TOP).spef
+
+spef-connected-bad: $(RELEASE_GDS)
+	@mkdir -p $(BUILD)/spef
+	$(PYTHON) tests/cases/spef_cut.py $(RELEASE_TOP).spef $(BUILD)/spef/cut.spef $(SPEF_NET)
+	@if $(PYTHON) scripts/spef/connected.py $(BUILD)/spef/cut.spef > $(BUILD)/spef/cut.log 2>&1; then \
+	  cat $(BUILD)/spef/cut.log; echo "the check passed a net cut from its driver"; exit 1; fi
+	@grep -q '^spef: $(SPEF_NET): [0-9]* of [0-9]* pins apart' $(BUILD)/spef/cut.log \
+	  || { cat $(BUILD)/spef/cut.log; echo "the check did not name $(SPEF_NET)"; exit 1; }
+	@grep '^spef: ' $(BUILD)/spef/cut.log
+	@echo "the check refused the cut net, as it must"
