@@ -11,19 +11,19 @@ rxe_cluster,bench_scan_gbps,3.8402
 rxe_cluster,bench_short_gbps,2.7928
 rxe_cluster,bench_workload_from_ns,35590.2
 rxe_cluster,bench_workload_to_ns,286455
-rxe_cluster,cell_area_um2,344968
+rxe_cluster,cell_area_um2,343954
 rxe_cluster,core_area_um2,1.32799e+06
 rxe_cluster,die_area_um2,1.33358e+06
-rxe_cluster,excepted_endpoints,1076
+rxe_cluster,excepted_endpoints,1028
 rxe_cluster,exceptions,11
-rxe_cluster,hold_slack_ns,0.014961
+rxe_cluster,hold_slack_ns,0.044143
 rxe_cluster,max_delays_ns,8.333
 rxe_cluster,period_ns,8.333
-rxe_cluster,power_mw,57.9706
-rxe_cluster,setup_slack_ns,0.78163
+rxe_cluster,power_mw,57.7486
+rxe_cluster,setup_slack_ns,0.755514
 rxe_cluster,synth_cells,13769
 rxe_cluster,timed_endpoints,27664
-rxe_cluster,wire_length_um,1.3919e+06
+rxe_cluster,wire_length_um,1.37887e+06
 rxe_cluster-140,bench_cycles,32098
 rxe_cluster-140,bench_idle_from_ns,546.4
 rxe_cluster-140,bench_idle_to_ns,42823.1
@@ -86,19 +86,19 @@ rxe_cluster-s64,bench_scan_gbps,3.8402
 rxe_cluster-s64,bench_short_gbps,2.7928
 rxe_cluster-s64,bench_workload_from_ns,36306.9
 rxe_cluster-s64,bench_workload_to_ns,287172
-rxe_cluster-s64,cell_area_um2,383876
+rxe_cluster-s64,cell_area_um2,385896
 rxe_cluster-s64,core_area_um2,1.85402e+06
 rxe_cluster-s64,die_area_um2,1.86048e+06
-rxe_cluster-s64,excepted_endpoints,1324
+rxe_cluster-s64,excepted_endpoints,1348
 rxe_cluster-s64,exceptions,11
-rxe_cluster-s64,hold_slack_ns,0.107083
+rxe_cluster-s64,hold_slack_ns,0.109578
 rxe_cluster-s64,max_delays_ns,8.333
 rxe_cluster-s64,period_ns,8.333
-rxe_cluster-s64,power_mw,71.2702
-rxe_cluster-s64,setup_slack_ns,0.45509
-rxe_cluster-s64,synth_cells,13751
-rxe_cluster-s64,timed_endpoints,29891
-rxe_cluster-s64,wire_length_um,1.36812e+06
+rxe_cluster-s64,power_mw,71.4915
+rxe_cluster-s64,setup_slack_ns,0.307334
+rxe_cluster-s64,synth_cells,13830
+rxe_cluster-s64,timed_endpoints,29894
+rxe_cluster-s64,wire_length_um,1.36442e+06
 rxe_top,bench_cycles,32168
 rxe_top,bench_idle_from_ns,595.9
 rxe_top,bench_idle_to_ns,42863.1
@@ -111,19 +111,19 @@ rxe_top,bench_scan_gbps,3.8402
 rxe_top,bench_short_gbps,2.7928
 rxe_top,bench_workload_from_ns,36273.5
 rxe_top,bench_workload_to_ns,287138
-rxe_top,cell_area_um2,566521
+rxe_top,cell_area_um2,594269
 rxe_top,core_area_um2,7.5758e+06
 rxe_top,die_area_um2,7.63979e+06
-rxe_top,excepted_endpoints,1408
+rxe_top,excepted_endpoints,1456
 rxe_top,exceptions,13
-rxe_top,hold_slack_ns,0.055757
+rxe_top,hold_slack_ns,0.052075
 rxe_top,max_delays_ns,8.333
 rxe_top,period_ns,8.333
-rxe_top,power_mw,242.008
-rxe_top,setup_slack_ns,0.831448
-rxe_top,synth_cells,24180
+rxe_top,power_mw,241.335
+rxe_top,setup_slack_ns,0.824796
+rxe_top,synth_cells,24010
 rxe_top,timed_endpoints,36983
-rxe_top,wire_length_um,4.35789e+06
+rxe_top,wire_length_um,4.31683e+06
 rxe_top-140,bench_cycles,32098
 rxe_top-140,bench_idle_from_ns,546.4
 rxe_top-140,bench_idle_to_ns,42823.1
@@ -236,16 +236,16 @@ rxe_top-s64,bench_scan_gbps,3.8402
 rxe_top-s64,bench_short_gbps,2.7928
 rxe_top-s64,bench_workload_from_ns,36306.9
 rxe_top-s64,bench_workload_to_ns,287172
-rxe_top-s64,cell_area_um2,623524
+rxe_top-s64,cell_area_um2,655316
 rxe_top-s64,core_area_um2,1.00134e+07
 rxe_top-s64,die_area_um2,1.00869e+07
-rxe_top-s64,excepted_endpoints,1448
+rxe_top-s64,excepted_endpoints,1472
 rxe_top-s64,exceptions,13
-rxe_top-s64,hold_slack_ns,0.05225
+rxe_top-s64,hold_slack_ns,0.056168
 rxe_top-s64,max_delays_ns,8.333
 rxe_top-s64,period_ns,8.333
-rxe_top-s64,power_mw,296.106
-rxe_top-s64,setup_slack_ns,0.923394
-rxe_top-s64,synth_cells,25196
+rxe_top-s64,power_mw,297.558
+rxe_top-s64,setup_slack_ns,0.68141
+rxe_top-s64,synth_cells,25148
 rxe_top-s64,timed_endpoints,38415
-rxe_top-s64,wire_length_um,5.13567e+06
+rxe_top-s64,wire_length_um,5.01445e+06
