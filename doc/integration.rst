@@ -163,27 +163,20 @@ Scan chains
 
 Every flop is a scan flop that keeps its reset. There are eight block chains, shifted
 at 25 MHz with ``scan_en`` reaching the flops through a buffer tree. Chain ``2k+j``
-runs from ``scan_in[2k+j]`` through chain ``j`` of cluster ``k`` and then through 592
-of the top's flops to ``scan_out[2k+j]``.
+runs from ``scan_in[2k+j]`` through chain ``j`` of cluster ``k`` (1,700 flops) and then
+through 604 of the top's flops (602 on chain 7) to ``scan_out[2k+j]``.
 
 ===============  ================================  =====
 chains           cluster chain                     flops
 ===============  ================================  =====
-0, 2, 4, 6       chain 0 of the cluster (1,699)    2,291
-1, 3, 5, 7       chain 1 of the cluster (1,698)    2,290
+0, 2, 4, 6       chain 0 of the cluster (1,700)    2,304
+1, 3, 5          chain 1 of the cluster (1,700)    2,304
+7                chain 1 of the cluster (1,700)    2,302
 ===============  ================================  =====
 
-A full load takes 2,291 shift cycles, 91.6 us at 25 MHz.
-
-Release 1.1 adds 91 flops to the top's share of the chains, which becomes 598 to 605
-flops a chain. Chains 0 and 4 are then the longest at 2,304 flops, and a full load
-takes 92.2 us.
-
-Release 1.2 moves no flop and keeps every chain's length. The scan link from
-DISPATCH_ENABLE bit 2 to the next flop of chain 1 (``u_ring_head.u_bridge.read_data_q[34]``)
-now runs through the inverter that the metal change puts in front of the bit's loads, so
-chain 1 shifts inverted data from that flop to ``scan_out[1]``. Test patterns must allow
-for the inversion, which the netlist scan check traces.
+A full load takes 2,304 shift cycles, 92.2 us at 25 MHz. Every chain shifts its data to
+its scan output with the polarity of its scan input. These are release 1.2's figures from
+its layout of run r41.
 
 Memory BIST
 -----------
@@ -574,28 +567,22 @@ the ``Q_N`` pin of a flop (written ``INSTANCE/Q_N``). Buffers, hold delay cells 
 latches on the scan links are not listed, since they do not change the data.
 
 Most inversions come in pairs of inverters that buffer a scan link, so they cancel.
-Release 1.2 has one unpaired inversion, after DISPATCH_ENABLE bit 2 on chain 1:
-
-.. code-block:: text
-
-   chain 1 scan_in[1] scan_out[1] 2304 inverted
-   flop 1 1853 u_ring_head.dispatch_enable_q[2]$_DFFE_PP1P_ same
-   inversion 1 1853 u_ring_head.dispatch_enable_q[2]$_DFFE_PP1P_ spare_2_inv_2_0 inverted
-   flop 1 1854 u_ring_head.u_bridge.read_data_q[34]$_DFFE_PP0P_ inverted
+Release 1.2's descriptions of run r41 have no unpaired inversion (the top's counts include
+those inside the cluster copies):
 
 =======  =====  =====  ==========  ========
 level    chain  flops  inversions  scan_out
 =======  =====  =====  ==========  ========
-cluster  0      1,700  2           same
-cluster  1      1,699  0           same
-top      0      2,305  6           same
-top      1      2,304  7           inverted
-top      2      2,304  4           same
-top      3      2,303  8           same
-top      4      2,305  4           same
-top      5      2,303  4           same
-top      6      2,304  2           same
-top      7      2,297  0           same
+cluster  0      1,700  4           same
+cluster  1      1,700  2           same
+top      0      2,304  12          same
+top      1      2,304  66          same
+top      2      2,304  10          same
+top      3      2,304  4           same
+top      4      2,304  6           same
+top      5      2,304  8           same
+top      6      2,304  8           same
+top      7      2,302  4           same
 =======  =====  =====  ==========  ========
 
 ``make check-scan-chains`` writes the descriptions and runs the netlist scan check on the
@@ -610,41 +597,31 @@ top netlist with a scan link tied low.
 Spare cells
 -----------
 
-Release 1.1 places 12 islands of spare cells in the top for later metal changes, seven
-along the north strip and five down the east column. Every island holds 31 cells: four
+The top holds 12 islands of spare cells for later metal changes, seven along the north
+strip and five down the east column above the keep-out. Every island holds 31 cells: four
 each of ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``,
 ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, and seven ``sg13g2_tielo`` that hold every
 input low, the flops' clock, reset and scan pins included. The instances of island N
-are named ``spare_N_*``. Places are the bounding boxes of each island's cells in the
-final ECO layout, in um from the block's lower left corner.
+are named ``spare_N_*``. Places are the bounding boxes of each island's cells in release
+1.2's layout of run r41, in um from the block's lower left corner. No island overlaps
+another, and every cell is unused.
 
-======  ======  ================  ========================================  =====  =====
-island  area    centre            bounding box                              cells  left
-======  ======  ================  ========================================  =====  =====
-0       strip   155.8, 2,029.9    134.88, 2,018.52 to 176.64, 2,041.20      31     31
-1       strip   635.8, 2,169.7    615.84, 2,158.38 to 655.68, 2,181.06      31     31
-2       strip   1,024.1, 2,169.7  1,004.16, 2,158.38 to 1,044.00, 2,181.06  31     23
-3       strip   1,415.8, 2,090.3  1,394.88, 2,079.00 to 1,436.64, 2,101.68  31     31
-4       strip   1,895.8, 2,090.3  1,874.88, 2,079.00 to 1,916.64, 2,101.68  31     31
-5       strip   2,255.8, 2,090.3  2,234.88, 2,079.00 to 2,276.64, 2,101.68  31     31
-6       strip   2,644.6, 2,090.3  2,623.20, 2,079.00 to 2,665.92, 2,101.68  31     31
-7       column  3,095.8, 790.0    3,065.28, 782.46 to 3,126.24, 797.58      31     31
-8       column  3,085.9, 790.0    3,067.20, 774.90 to 3,104.64, 805.14      31     31
-9       column  3,135.6, 922.3    3,112.32, 895.86 to 3,158.88, 948.78      31     31
-10      column  3,144.2, 1,351.3  3,124.32, 1,338.12 to 3,164.16, 1,364.58  31     31
-11      column  3,032.6, 1,791.7  2,982.72, 1,735.02 to 3,082.56, 1,848.42  31     31
-======  ======  ================  ========================================  =====  =====
-
-The column's islands are spaced evenly from its south end, but the two southern spots
-fall inside the keep-out, so islands 7 and 8 both stand just north of it and their
-boxes overlap. The base layers are frozen from release 1.1 on, so both stay in that
-spot. Island 11 is the most spread, over about 100 x 113 um.
-
-Release 1.2 takes all four ``sg13g2_mux2_1`` and all four ``sg13g2_inv_2`` of island 2,
-150 to 170 um north of the DISPATCH_ENABLE flops, and lifts their inputs from three of
-the island's tie nets. The last column counts the cells left after release 1.2. Island 2
-keeps its four each of ``sg13g2_buf_4``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and
-``sg13g2_sdfrbpq_1`` and its seven ties, and every other island keeps all its cells.
+======  ======  ==================  ========================================  =====
+island  area    centre              bounding box                              cells
+======  ======  ==================  ========================================  =====
+0       strip   198.5, 2,090.3      182.9, 2,075.2 to 214.1, 2,105.5          31
+1       strip   616.8, 2,088.4      601.4, 2,075.2 to 632.2, 2,101.7          31
+2       strip   1,031.0, 2,086.6    1,014.2, 2,071.4 to 1,047.8, 2,101.7      31
+3       strip   1,441.2, 2,088.4    1,424.2, 2,075.2 to 1,458.2, 2,101.7      31
+4       strip   1,854.9, 2,090.3    1,839.8, 2,075.2 to 1,870.1, 2,105.5      31
+5       strip   2,262.5, 2,090.3    2,246.9, 2,075.2 to 2,278.1, 2,105.5      31
+6       strip   2,680.8, 2,088.4    2,668.3, 2,071.4 to 2,693.3, 2,105.5      31
+7       column  3,133.4, 776.8      3,118.6, 763.6 to 3,148.3, 790.0          31
+8       column  3,132.2, 1,109.5    3,102.2, 1,096.2 to 3,162.2, 1,122.7      31
+9       column  3,133.7, 1,436.4    3,108.5, 1,425.1 to 3,158.9, 1,447.7      31
+10      column  3,133.2, 1,765.2    3,117.6, 1,750.1 to 3,148.8, 1,780.4      31
+11      column  3,136.6, 2,096.0    3,111.4, 2,082.8 to 3,161.8, 2,109.2      31
+======  ======  ==================  ========================================  =====
 
 The cluster has no spare cells in this release, so a metal change inside a cluster
 has no cells to use. This stays an open item.
