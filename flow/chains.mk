@@ -45,6 +45,10 @@ CHAINS_BAD_CLUSTER_EDIT ?= $(if $(filter 3.0,$(RELEASE)),add-inversion,drop-inve
 CHAINS_BAD_CLUSTER_FLOP ?= 1
 CHAINS_BAD_TOP_INVERSION ?= 1
 CHAINS_BAD_TOP_AFTER ?=
+# The derivative's top chain 1 has no inversion in its layout of run r41, so one that the
+# netlist lacks is described there too.
+CHAINS_BAD_TOP_EDIT ?= $(if $(filter 3.0,$(RELEASE)),add-inversion $(CHAINS_BAD_TOP_INVERSION),\
+  drop-inversion $(CHAINS_BAD_TOP_INVERSION) '$(CHAINS_BAD_TOP_AFTER)')
 CHAINS_BAD_TOP_FLOP ?= 0
 CHAINS_BAD_LINK ?= 5
 
@@ -57,7 +61,7 @@ endef
 check-scan-chains-bad: check-scan-chains tests/cases/chains_edit.py tests/cases/scan_break.tcl
 	$(call chains_refused,rxe_cluster,inversion,$(CHAINS_BAD_CLUSTER_EDIT) $(CHAINS_BAD_CLUSTER_INVERSION),^FAIL: chain $(CHAINS_BAD_CLUSTER_INVERSION): [a-z]* at scan_out described)
 	$(call chains_refused,rxe_cluster,flop,drop-flop $(CHAINS_BAD_CLUSTER_FLOP),^FAIL: chain $(CHAINS_BAD_CLUSTER_FLOP): [0-9]* flops described)
-	$(call chains_refused,rxe_top,inversion,drop-inversion $(CHAINS_BAD_TOP_INVERSION) '$(CHAINS_BAD_TOP_AFTER)',^FAIL: chain $(CHAINS_BAD_TOP_INVERSION): [a-z]* at scan_out described)
+	$(call chains_refused,rxe_top,inversion,$(CHAINS_BAD_TOP_EDIT),^FAIL: chain $(CHAINS_BAD_TOP_INVERSION): [a-z]* at scan_out described)
 	$(call chains_refused,rxe_top,flop,drop-flop $(CHAINS_BAD_TOP_FLOP),^FAIL: chain $(CHAINS_BAD_TOP_FLOP): [0-9]* flops described)
 	$(TCLSH) tests/cases/scan_break.tcl $(CHAINS_TOP_NETLIST) $(CHAINS_BAD)/rxe_top_link.v rxe_top link $(CHAINS_BAD_LINK) \
 	  $(CHAINS_CLUSTER_NETLIST)
