@@ -788,46 +788,46 @@ Positions are the pin centres in um from the block's lower left corner, along th
 
 ``rxe_top``, 3,889.92 x 2,593.08 um, signal pins
 
-=====  =======================================  ======  ======  ====================  ===========
-edge   pins                                     dir     layer   position (um)         size (um)
-=====  =======================================  ======  ======  ====================  ===========
-north  scan_in[6, 2, 0]                         input   Metal4  1,795.20 to 2,094.24  0.20 x 0.72
-north  scan_in[7, 5:3, 1]                       input   Metal2  1,795.20 to 2,094.24  0.20 x 0.72
-north  scan_out[6, 4:3, 0]                      output  Metal2  1,795.68 to 2,094.72  0.20 x 0.72
-north  scan_out[7, 5, 2:1]                      output  Metal4  1,795.68 to 2,094.72  0.20 x 0.72
-north  mbist_done                               output  Metal2  1,797.12              0.20 x 0.72
-north  mbist_fail                               output  Metal4  1,797.12              0.20 x 0.72
-north  mbist_en                                 input   Metal2  1,797.60              0.20 x 0.72
-north  test_mode                                input   Metal4  1,797.60              0.20 x 0.72
-north  scan_en                                  input   Metal2  1,798.08              0.20 x 0.72
-north  rst_n                                    input   Metal2  2,018.88              0.20 x 0.72
-north  clk                                      input   Metal2  2,093.28              0.20 x 0.72
-east   m_axis_tdata[31:0]                       output  Metal3  1,513.68 to 1,913.52  0.72 x 0.20
-east   m_axis_tuser[55:0]                       output  Metal3  1,516.62 to 1,906.38  0.72 x 0.20
-east   m_axis_tlast                             output  Metal3  1,540.56              0.72 x 0.20
-east   m_axis_tvalid                            output  Metal3  1,897.98              0.72 x 0.20
-east   m_axis_tready                            input   Metal3  1,906.80              0.72 x 0.20
-south  ring_in_data[14, 12, 10:9, 7, 5, 3, 1]   input   Metal4  1,691.04 to 1,694.40  0.20 x 0.72
-south  ring_in_data[15, 13, 11, 8, 6, 4, 2, 0]  input   Metal2  1,691.04 to 1,694.40  0.20 x 0.72
-south  ring_clk                                 input   Metal4  1,694.88              0.20 x 0.72
-south  ring_in_valid                            input   Metal2  1,694.88              0.20 x 0.72
-south  ring_rst_n                               input   Metal2  1,703.52              0.20 x 0.72
-south  ring_out_data[15:13, 11:0]               output  Metal2  1,707.84 to 1,717.92  0.20 x 0.72
-south  ring_out_data[12]                        output  Metal4  1,709.28              0.20 x 0.72
-south  ring_out_valid                           output  Metal4  1,717.92              0.20 x 0.72
-west   s1_axis_tkeep[3:0]                       input   Metal3  2,257.08 to 2,462.88  0.72 x 0.20
-west   s0_axis_tkeep[3:0]                       input   Metal3  2,257.50 to 2,338.56  0.72 x 0.20
-west   s0_axis_tuser[55:0]                      input   Metal3  2,326.38 to 2,375.10  0.72 x 0.20
-west   s1_axis_tuser[55:0]                      input   Metal3  2,344.02 to 2,404.08  0.72 x 0.20
-west   s0_axis_tdata[31:0]                      input   Metal3  2,386.02 to 2,425.50  0.72 x 0.20
-west   s0_axis_tlast                            input   Metal3  2,420.04              0.72 x 0.20
-west   s1_axis_tlast                            input   Metal3  2,423.82              0.72 x 0.20
-west   s0_axis_tready                           output  Metal3  2,425.08              0.72 x 0.20
-west   s1_axis_tready                           output  Metal3  2,425.92              0.72 x 0.20
-west   s0_axis_tvalid                           input   Metal3  2,426.34              0.72 x 0.20
-west   s1_axis_tvalid                           input   Metal3  2,427.18              0.72 x 0.20
-west   s1_axis_tdata[31:0]                      input   Metal3  2,433.06 to 2,458.68  0.72 x 0.20
-=====  =======================================  ======  ======  ====================  ===========
+=====  ====================================  ======  ======  ====================  ===========
+edge   pins                                  dir     layer   position (um)         size (um)
+=====  ====================================  ======  ======  ====================  ===========
+north  scan_in[6, 2, 0]                      input   Metal4  1,795.20 to 2,094.24  0.20 x 0.72
+north  scan_in[7, 5:3, 1]                    input   Metal2  1,795.20 to 2,094.24  0.20 x 0.72
+north  scan_out[6, 4:3, 0]                   output  Metal2  1,795.68 to 2,094.72  0.20 x 0.72
+north  scan_out[7, 5, 2:1]                   output  Metal4  1,795.68 to 2,094.72  0.20 x 0.72
+north  mbist_done                            output  Metal2  1,797.12              0.20 x 0.72
+north  mbist_fail                            output  Metal4  1,797.12              0.20 x 0.72
+north  mbist_en                              input   Metal2  1,797.60              0.20 x 0.72
+north  test_mode                             input   Metal4  1,797.60              0.20 x 0.72
+north  scan_en                               input   Metal2  1,798.08              0.20 x 0.72
+north  rst_n                                 input   Metal2  2,036.64              0.20 x 0.72
+north  clk                                   input   Metal2  2,093.28              0.20 x 0.72
+east   m_axis_tdata[31:0]                    output  Metal3  1,513.68 to 1,913.52  0.72 x 0.20
+east   m_axis_tuser[55:0]                    output  Metal3  1,519.98 to 1,909.32  0.72 x 0.20
+east   m_axis_tlast                          output  Metal3  1,535.94              0.72 x 0.20
+east   m_axis_tvalid                         output  Metal3  1,899.24              0.72 x 0.20
+east   m_axis_tready                         input   Metal3  1,909.74              0.72 x 0.20
+south  ring_in_data[14, 12, 10:8, 5:4, 2:1]  input   Metal2  1,691.04 to 1,694.88  0.20 x 0.72
+south  ring_in_data[15, 13, 11, 7:6, 3, 0]   input   Metal4  1,691.04 to 1,694.40  0.20 x 0.72
+south  ring_in_valid                         input   Metal4  1,692.96              0.20 x 0.72
+south  ring_clk                              input   Metal4  1,694.88              0.20 x 0.72
+south  ring_out_data[11:4, 1:0]              output  Metal2  1,709.28 to 1,717.92  0.20 x 0.72
+south  ring_out_data[15:12, 3:2]             output  Metal4  1,711.68 to 1,717.44  0.20 x 0.72
+south  ring_rst_n                            input   Metal2  1,716.48              0.20 x 0.72
+south  ring_out_valid                        output  Metal4  1,717.92              0.20 x 0.72
+west   s1_axis_tkeep[3:0]                    input   Metal3  2,257.08 to 2,308.32  0.72 x 0.20
+west   s0_axis_tkeep[3:0]                    input   Metal3  2,257.50 to 2,400.72  0.72 x 0.20
+west   s1_axis_tuser[55:0]                   input   Metal3  2,326.38 to 2,371.74  0.72 x 0.20
+west   s1_axis_tdata[31:0]                   input   Metal3  2,326.80 to 2,344.44  0.72 x 0.20
+west   s1_axis_tlast                         input   Metal3  2,347.80              0.72 x 0.20
+west   s1_axis_tvalid                        input   Metal3  2,371.32              0.72 x 0.20
+west   s1_axis_tready                        output  Metal3  2,372.58              0.72 x 0.20
+west   s0_axis_tdata[31:0]                   input   Metal3  2,380.98 to 2,396.10  0.72 x 0.20
+west   s0_axis_tlast                         input   Metal3  2,394.00              0.72 x 0.20
+west   s0_axis_tready                        output  Metal3  2,399.04              0.72 x 0.20
+west   s0_axis_tvalid                        input   Metal3  2,399.46              0.72 x 0.20
+west   s0_axis_tuser[55:0]                   input   Metal3  2,402.40 to 2,436.84  0.72 x 0.20
+=====  ====================================  ======  ======  ====================  ===========
 
 ``rxe_top`` supply pins, with the edge that each tap lies on
 
@@ -848,34 +848,34 @@ north  scan_en              input   Metal4  252.96            0.20 x 0.72
 north  ring_in_data[15:0]   input   Metal4  259.68 to 278.88  0.20 x 0.72
 north  test_mode            input   Metal4  261.60            0.20 x 0.72
 north  ring_clk             input   Metal4  263.52            0.20 x 0.72
-north  mbist_en             input   Metal4  275.04            0.20 x 0.72
-north  node_id[1:0]         input   Metal4  276.00 to 276.96  0.20 x 0.72
+north  mbist_en             input   Metal4  274.08            0.20 x 0.72
+north  node_id[1:0]         input   Metal4  275.04 to 276.00  0.20 x 0.72
 north  ring_in_valid        input   Metal4  279.84            0.20 x 0.72
 north  ring_rst_n           input   Metal4  280.80            0.20 x 0.72
-north  disp_bytes[1:0]      input   Metal4  281.76 to 299.04  0.20 x 0.72
-north  disp_data[31:0]      input   Metal4  282.72 to 326.88  0.20 x 0.72
+north  disp_data[31:0]      input   Metal4  281.76 to 326.88  0.20 x 0.72
+north  disp_bytes[1:0]      input   Metal4  291.36 to 303.84  0.20 x 0.72
 north  disp_valid           input   Metal4  293.28            0.20 x 0.72
-north  disp_tag[4:0]        input   Metal4  296.16 to 301.92  0.20 x 0.72
-north  disp_last            input   Metal4  303.84            0.20 x 0.72
+north  disp_tag[4:0]        input   Metal4  294.24 to 300.00  0.20 x 0.72
+north  disp_last            input   Metal4  300.96            0.20 x 0.72
 north  disp_flow            input   Metal4  304.80            0.20 x 0.72
 north  disp_first           input   Metal4  305.76            0.20 x 0.72
 north  disp_context[55:0]   input   Metal4  327.84 to 380.64  0.20 x 0.72
 north  clk                  input   Metal4  385.44            0.20 x 0.72
 north  rst_n                input   Metal4  386.40            0.20 x 0.72
-north  busy                 output  Metal4  387.36            0.20 x 0.72
-north  vrd_context[55:0]    output  Metal4  388.32 to 485.28  0.20 x 0.72
-north  vrd_data[31:0]       output  Metal4  390.24 to 489.12  0.20 x 0.72
-north  cred_flow            output  Metal4  396.96            0.20 x 0.72
-north  vrd_tag[4:0]         output  Metal4  403.68 to 417.12  0.20 x 0.72
-north  cred_valid           output  Metal4  405.60            0.20 x 0.72
-north  wake                 output  Metal4  407.52            0.20 x 0.72
-north  vrd_flow             output  Metal4  408.48            0.20 x 0.72
-north  vrd_valid            output  Metal4  490.08            0.20 x 0.72
+north  vrd_context[55:0]    output  Metal4  387.36 to 487.20  0.20 x 0.72
+north  busy                 output  Metal4  388.32            0.20 x 0.72
+north  vrd_data[31:0]       output  Metal4  391.20 to 486.24  0.20 x 0.72
+north  cred_flow            output  Metal4  392.16            0.20 x 0.72
+north  cred_valid           output  Metal4  409.44            0.20 x 0.72
+north  vrd_flow             output  Metal4  411.36            0.20 x 0.72
+north  wake                 output  Metal4  412.32            0.20 x 0.72
+north  vrd_tag[4:0]         output  Metal4  413.28 to 433.44  0.20 x 0.72
+north  vrd_valid            output  Metal4  488.16            0.20 x 0.72
 north  mbist_done           output  Metal4  790.56            0.20 x 0.72
 north  mbist_fail           output  Metal4  791.52            0.20 x 0.72
 north  ring_out_data[15:0]  output  Metal4  792.48 to 806.88  0.20 x 0.72
 north  ring_out_valid       output  Metal4  807.84            0.20 x 0.72
-north  scan_out[1:0]        output  Metal4  808.80 to 809.76  0.20 x 0.72
+north  scan_out[1:0]        output  Metal4  809.76 to 810.72  0.20 x 0.72
 =====  ===================  ======  ======  ================  ===========
 
 ``rxe_cluster`` supply pins, with the edge that each tap lies on
@@ -961,65 +961,65 @@ Positions are the pin centres in um from the block's lower left corner, along th
 
 ``rxe_top``, 3,356.64 x 2,237.76 um, signal pins
 
-=====  =======================================  ======  ======  ====================  ===========
-edge   pins                                     dir     layer   position (um)         size (um)
-=====  =======================================  ======  ======  ====================  ===========
-north  scan_in[6:3, 1]                          input   Metal2  1,528.32 to 1,827.36  0.20 x 0.72
-north  scan_in[7, 2, 0]                         input   Metal4  1,528.32 to 1,827.36  0.20 x 0.72
-north  scan_out[6:5, 2:1]                       output  Metal4  1,528.80 to 1,827.84  0.20 x 0.72
-north  scan_out[7, 4:3, 0]                      output  Metal2  1,528.80 to 1,827.84  0.20 x 0.72
-north  mbist_done                               output  Metal4  1,530.24              0.20 x 0.72
-north  mbist_fail                               output  Metal2  1,530.24              0.20 x 0.72
-north  mbist_en                                 input   Metal4  1,530.72              0.20 x 0.72
-north  scan_en                                  input   Metal2  1,530.72              0.20 x 0.72
-north  rst_n                                    input   Metal2  1,742.88              0.20 x 0.72
-north  clk                                      input   Metal2  1,818.72              0.20 x 0.72
-north  test_mode                                input   Metal2  1,826.40              0.20 x 0.72
-east   m_axis_tdata[31:0]                       output  Metal3  1,217.16 to 1,616.58  0.72 x 0.20
-east   m_axis_tuser[51:0]                       output  Metal3  1,223.46 to 1,611.54  0.72 x 0.20
-east   m_axis_tlast                             output  Metal3  1,278.48              0.72 x 0.20
-east   m_axis_tvalid                            output  Metal3  1,596.00              0.72 x 0.20
-east   m_axis_tready                            input   Metal3  1,611.96              0.72 x 0.20
-south  ring_in_data[14, 12, 9, 7, 4, 2:0]       input   Metal4  1,413.60 to 1,416.96  0.20 x 0.72
-south  ring_in_data[15, 13, 11:10, 8, 6:5, 3]   input   Metal2  1,413.60 to 1,416.96  0.20 x 0.72
-south  ring_clk                                 input   Metal4  1,417.44              0.20 x 0.72
-south  ring_in_valid                            input   Metal2  1,417.44              0.20 x 0.72
-south  ring_rst_n                               input   Metal2  1,423.68              0.20 x 0.72
-south  ring_out_data[15:13, 11, 9:7, 5:4, 1:0]  output  Metal2  1,430.88 to 1,440.48  0.20 x 0.72
-south  ring_out_valid                           output  Metal2  1,438.08              0.20 x 0.72
-south  ring_out_data[12, 10, 6, 3:2]            output  Metal4  1,438.56 to 1,440.48  0.20 x 0.72
-west   s1_axis_tkeep[3:0]                       input   Metal3  1,920.66 to 1,993.74  0.72 x 0.20
-west   s0_axis_tkeep[3:0]                       input   Metal3  1,921.08 to 2,105.46  0.72 x 0.20
-west   s1_axis_tuser[51:0]                      input   Metal3  1,994.16 to 2,026.50  0.72 x 0.20
-west   s1_axis_tdata[31:0]                      input   Metal3  1,994.58 to 2,041.62  0.72 x 0.20
-west   s1_axis_tlast                            input   Metal3  2,041.20              0.72 x 0.20
-west   s1_axis_tvalid                           input   Metal3  2,042.04              0.72 x 0.20
-west   s1_axis_tready                           output  Metal3  2,042.46              0.72 x 0.20
-west   s0_axis_tuser[51:0]                      input   Metal3  2,042.88 to 2,112.18  0.72 x 0.20
-west   s0_axis_tdata[31:0]                      input   Metal3  2,060.52 to 2,102.52  0.72 x 0.20
-west   s0_axis_tready                           output  Metal3  2,075.64              0.72 x 0.20
-west   s0_axis_tvalid                           input   Metal3  2,076.90              0.72 x 0.20
-west   s0_axis_tlast                            input   Metal3  2,078.16              0.72 x 0.20
-=====  =======================================  ======  ======  ====================  ===========
+=====  =====================================  ======  ======  ====================  ===========
+edge   pins                                   dir     layer   position (um)         size (um)
+=====  =====================================  ======  ======  ====================  ===========
+north  scan_in[6:3, 1]                        input   Metal2  1,528.32 to 1,827.36  0.20 x 0.72
+north  scan_in[7, 2, 0]                       input   Metal4  1,528.32 to 1,827.36  0.20 x 0.72
+north  scan_out[6:5, 2:1]                     output  Metal4  1,528.80 to 1,827.84  0.20 x 0.72
+north  scan_out[7, 4:3, 0]                    output  Metal2  1,528.80 to 1,827.84  0.20 x 0.72
+north  mbist_done                             output  Metal4  1,530.24              0.20 x 0.72
+north  mbist_fail                             output  Metal2  1,530.24              0.20 x 0.72
+north  mbist_en                               input   Metal4  1,530.72              0.20 x 0.72
+north  scan_en                                input   Metal2  1,530.72              0.20 x 0.72
+north  rst_n                                  input   Metal2  1,768.32              0.20 x 0.72
+north  clk                                    input   Metal2  1,781.76              0.20 x 0.72
+north  test_mode                              input   Metal2  1,826.40              0.20 x 0.72
+east   m_axis_tdata[31:0]                     output  Metal3  1,218.84 to 1,618.68  0.72 x 0.20
+east   m_axis_tuser[51:0]                     output  Metal3  1,362.90 to 1,507.80  0.72 x 0.20
+east   m_axis_tlast                           output  Metal3  1,411.20              0.72 x 0.20
+east   m_axis_tvalid                          output  Metal3  1,476.72              0.72 x 0.20
+east   m_axis_tready                          input   Metal3  1,510.32              0.72 x 0.20
+south  ring_in_data[13:12, 10:9, 7, 5, 2:1]   input   Metal2  1,416.00 to 1,419.36  0.20 x 0.72
+south  ring_in_data[15:14, 11, 8, 6, 4:3, 0]  input   Metal4  1,416.00 to 1,419.36  0.20 x 0.72
+south  ring_clk                               input   Metal4  1,419.84              0.20 x 0.72
+south  ring_in_valid                          input   Metal2  1,419.84              0.20 x 0.72
+south  ring_rst_n                             input   Metal2  1,434.72              0.20 x 0.72
+south  ring_out_data[13, 9:8, 4:2]            output  Metal4  1,435.20 to 1,443.36  0.20 x 0.72
+south  ring_out_data[15:14, 12:10, 7:5, 1:0]  output  Metal2  1,435.20 to 1,443.36  0.20 x 0.72
+south  ring_out_valid                         output  Metal4  1,438.56              0.20 x 0.72
+west   s1_axis_tkeep[3:0]                     input   Metal3  1,920.66 to 1,989.12  0.72 x 0.20
+west   s0_axis_tkeep[3:0]                     input   Metal3  1,921.08 to 2,099.58  0.72 x 0.20
+west   s1_axis_tuser[51:0]                    input   Metal3  1,989.54 to 2,022.30  0.72 x 0.20
+west   s1_axis_tdata[31:0]                    input   Metal3  1,989.96 to 2,038.68  0.72 x 0.20
+west   s1_axis_tlast                          input   Metal3  2,037.84              0.72 x 0.20
+west   s1_axis_tvalid                         input   Metal3  2,039.10              0.72 x 0.20
+west   s1_axis_tready                         output  Metal3  2,041.62              0.72 x 0.20
+west   s0_axis_tuser[51:0]                    input   Metal3  2,044.98 to 2,112.60  0.72 x 0.20
+west   s0_axis_tdata[31:0]                    input   Metal3  2,051.28 to 2,095.80  0.72 x 0.20
+west   s0_axis_tready                         output  Metal3  2,066.40              0.72 x 0.20
+west   s0_axis_tvalid                         input   Metal3  2,070.18              0.72 x 0.20
+west   s0_axis_tlast                          input   Metal3  2,071.86              0.72 x 0.20
+=====  =====================================  ======  ======  ====================  ===========
 
 ``rxe_top`` supply pins, with the edge that each tap lies on
 
 ===  =========  ======  =============  =======================================================================
 net  layer      shapes  size (um)      x of the centres (um)
 ===  =========  ======  =============  =======================================================================
-VDD  TopMetal2  5       40.00 x 28.00  345.6 north, 1,066.6 south, 1,787.5 north, 2,508.5 south, 2,981.2 north
-VSS  TopMetal2  5       40.00 x 28.00  345.6 south, 1,066.6 north, 1,787.5 south, 2,508.5 north, 3,232.5 north
+VDD  TopMetal2  5       40.00 x 28.00  346.3 north, 1,068.7 south, 1,791.1 north, 2,513.5 south, 2,985.5 north
+VSS  TopMetal2  5       40.00 x 28.00  346.3 south, 1,068.7 north, 1,791.1 south, 2,513.5 north, 3,233.9 north
 ===  =========  ======  =============  =======================================================================
 
-``rxe_cluster``, 691.20 x 1,905.12 um, signal pins
+``rxe_cluster``, 692.64 x 1,905.12 um, signal pins
 
 =====  ===================  ======  ======  ================  ===========
 edge   pins                 dir     layer   position (um)     size (um)
 =====  ===================  ======  ======  ================  ===========
 north  scan_in[1:0]         input   Metal4  254.88 to 255.84  0.20 x 0.72
-north  scan_en              input   Metal4  258.72            0.20 x 0.72
-north  ring_in_data[15:0]   input   Metal4  259.68 to 283.68  0.20 x 0.72
-north  test_mode            input   Metal4  265.44            0.20 x 0.72
+north  scan_en              input   Metal4  256.80            0.20 x 0.72
+north  ring_in_data[15:0]   input   Metal4  257.76 to 283.68  0.20 x 0.72
+north  test_mode            input   Metal4  259.68            0.20 x 0.72
 north  ring_clk             input   Metal4  267.36            0.20 x 0.72
 north  ring_rst_n           input   Metal4  268.32            0.20 x 0.72
 north  mbist_en             input   Metal4  276.96            0.20 x 0.72
@@ -1038,17 +1038,17 @@ north  clk                  input   Metal4  386.40            0.20 x 0.72
 north  busy                 output  Metal4  391.20            0.20 x 0.72
 north  cred_flow            output  Metal4  392.16            0.20 x 0.72
 north  cred_valid           output  Metal4  393.12            0.20 x 0.72
-north  vrd_context[51:0]    output  Metal4  394.08 to 481.44  0.20 x 0.72
-north  vrd_data[31:0]       output  Metal4  408.48 to 484.32  0.20 x 0.72
+north  vrd_context[51:0]    output  Metal4  394.08 to 485.28  0.20 x 0.72
+north  vrd_data[31:0]       output  Metal4  408.48 to 488.16  0.20 x 0.72
 north  vrd_flow             output  Metal4  437.28            0.20 x 0.72
-north  vrd_tag[4:0]         output  Metal4  442.08 to 454.56  0.20 x 0.72
-north  vrd_valid            output  Metal4  455.52            0.20 x 0.72
-north  wake                 output  Metal4  456.48            0.20 x 0.72
-north  mbist_done           output  Metal4  651.36            0.20 x 0.72
-north  mbist_fail           output  Metal4  652.32            0.20 x 0.72
-north  ring_out_data[15:0]  output  Metal4  653.28 to 667.68  0.20 x 0.72
-north  ring_out_valid       output  Metal4  668.64            0.20 x 0.72
-north  scan_out[1:0]        output  Metal4  669.60 to 670.56  0.20 x 0.72
+north  vrd_tag[4:0]         output  Metal4  439.20 to 458.40  0.20 x 0.72
+north  vrd_valid            output  Metal4  459.36            0.20 x 0.72
+north  wake                 output  Metal4  460.32            0.20 x 0.72
+north  mbist_done           output  Metal4  653.28            0.20 x 0.72
+north  mbist_fail           output  Metal4  654.24            0.20 x 0.72
+north  ring_out_data[15:0]  output  Metal4  655.20 to 669.60  0.20 x 0.72
+north  ring_out_valid       output  Metal4  670.56            0.20 x 0.72
+north  scan_out[1:0]        output  Metal4  671.52 to 672.48  0.20 x 0.72
 =====  ===================  ======  ======  ================  ===========
 
 ``rxe_cluster`` supply pins, with the edge that each tap lies on
