@@ -447,6 +447,27 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - 
      - 33 of 33 steps; release 4.0's cluster bench, coverage and mutants, placed checks, equivalence and early sign-off of both levels added; 52 min 53 s at a load average of 24 from other runs, so CI's time alone is not known (`r39_ci_release_4_0`)
 
+   * - r40 every product laid out again
+     - 2026-12-24
+     - ``make lp``, ``s64``, ``grade``, ``layout-1.2``; sign-off of every level with ``--record``
+     - cluster +0.294 to +0.781, top +0.301 to +0.935
+     - 0
+     - cluster +0.012 to +0.040, top +0.034 to +0.056
+     - see the record's table, some never listed before
+     - one M1.d marker in the derivative's cluster (fixed)
+     - 
+     - mbist crossing of the clusters' holding register listed as other; routing again after the routed repair; release 1.2 back on its pin tables; records of 2.0 and of 4.0 renewed (`r40_relayout`)
+   * - r41 every product's sign-off target from a clean clone
+     - 2026-12-24
+     - ``make signoff-2.0``, ``signoff-3.0`` (``--record``), ``signoff-1.2`` (``--record``), ``signoff``
+     - cluster +0.294 to +0.756, top +0.301 to +0.935
+     - 0
+     - cluster +0.012 to +0.110, top +0.034 to +0.056
+     - cluster 0 to 1,566, top 10 to 25 tracks
+     - DRC and LVS pass at every level
+     - cluster 52.8% to 54.1%
+     - release 2.0 signed off; 4.0 and 3.0 pass sign-off at both levels but miss project checks, 1.2's top fails one item on a fault of the command (`r41_signoff_every_product`)
+
 .. toctree::
    :glob:
 
