@@ -4,9 +4,227 @@ Release notes
 Rothesay-RXE comes as four products, each built from the same repository by its own make
 targets: release 1.2 (32-state rule groups at 120 MHz), release 2.0 (the 140 MHz grade),
 release 3.0 (the 64-state derivative) and release 4.0 (the low-power build). Releases 1.0
-and 1.1 are earlier states of release 1.2 and still build and sign off. Each section below
-names the runs of its release and the commit that its figures come from. The run records
+and 1.1 are earlier states of release 1.2; they and the ECO and metal change that made
+release 1.2's first layout build at commit f3e4065. Each section below names the runs of
+its release and the commit that its figures come from. The first section is an update of
+every product, whose figures replace those of each release's own section. The run records
 are in ``runs/``, and a release's open items are carried in every later release's list.
+
+Read order and mbist_en update (every release)
+-----------------------------------------------
+
+Two faults of every product are mended, and every product is laid out again and run
+through its sign-off target with the mends: a fetch could return an older read's data after
+a later register read, and no mode timed the ``mbist_en`` pin. Release 1.2 is now laid out
+from its own sources, like the later releases. The figures come from run r41, one clean make
+run of each product's sign-off target (releases 2.0 and 3.0 at commit debac76, 1.2 at
+56f605e, 4.0 at 5109fe3). Runs r38 to r40 led there.
+
+Release 2.0 is signed off again. Releases 4.0, 3.0 and 1.2 are not signed off now: both
+levels of each passed sign-off's checks, but for one item of release 1.2's top that is a
+fault of the command, and releases 4.0 and 3.0 miss project checks. Each miss stands in the
+open items below, and those that still miss stand in ``signoff/pending``.
+
+Changes
+~~~~~~~
+
+* Ring read order (Rothesay-RXE interface, Ring). A register read served in the ring domain
+  while the node's previous core access was still in its handshake was overwritten by that
+  access's read data when its acknowledge came back, so a table read, a STATUS read and a
+  fetch returned the table entry. The ring bridge now drops the core access's read data when
+  a register read was taken during its handshake (``superseded_q``), in every cluster node
+  and in node 4, in every release. The bench's ``ring_read_order`` runs the case 24 times
+  over the four clusters, running and gated, and joins the ``ring_access`` run of every
+  sign-off configuration. The derivative's bench builds the test's table read with its
+  address frame (run r38).
+* ``mbist_en`` is timed in func and mbist. Both levels held the mode by case analysis on the
+  port, so the path from the pin to the register that samples it was timed in no mode and the
+  specification's 40% budget of ``mbist_*`` applied to nothing. The mode is now held on that
+  register's output (the cluster's ``mbist_en_q``, the top's BIST request register), the
+  pin's path is timed under its budget, and the cluster's timing views carry its arc, which
+  the views check now expects. In mbist the cluster's holding register feeds no core register,
+  since the BIST holds every ring access in the node there, so its crossing is listed as of
+  scheme other in that mode, with the reason (run r40).
+* Release 1.2 is laid out by the shared flows from its applied sources (``rtl/`` with the
+  patches of ``eco/`` and ``eco/1.2``), both levels with every pin from release 1.2's pin
+  tables, and its top is signed off as ``rxe_top``. ``make layout-1.2`` builds it. The
+  release 1.0 top, the 1.1 ECO and the 1.2 metal change on it (``flow/eco.mk``,
+  ``flow/metal.mk``, ``flow/masks.mk``, their scripts and the ``rxe_top-eco`` and
+  ``rxe_top-metal`` configurations) stay in the tree outside the build and CI, and run at
+  commit f3e4065. The top's BIST check takes the release's own netlist with DISPATCH_ENABLE
+  kept through a pass as its bad input, as the later releases do, and the mask comparison
+  with release 1.1 leaves release 1.2's sign-off.
+* A route stage routes again when the router's own check finds a fault after the routed
+  repair. In the derivative's cluster the repair had left a via on Metal1, below the layer's
+  minimum area (M1.d), where a resized cell's pin had stood (run r40).
+* CI takes release 4.0's cluster as far as the derivative's (run r39): the cluster's
+  sign-off bench, coverage and mutants, the placed-design checks with their bad input, the
+  floorplan check on the placed database beside the routed one, equivalence of the placed
+  netlist, and the early sign-off of the placed cluster and of the top synthesized against
+  the routed cluster's views, 33 steps. The port-record comparison builds each copy with its
+  share of the jobs, and CI runs the capture check's 13 stuck copies side by side.
+
+Closed
+~~~~~~
+
+* Every product keeps its ring read data in the order of the reads. ``ring_read_order`` fails
+  on the old ring bridge (8 errors at 8.333 ns in releases 1.2 and 4.0, 50 in the derivative
+  with its table read built whole) and passes on the mended one, and it runs in the sign-off
+  bench of every configuration (runs r38, r41).
+* ``mbist_en`` is timed in func and mbist at both levels of every product, under its budget,
+  and the cluster's views carry its arc (runs r40, r41).
+* Release 2.0 is signed off again: ``make signoff-2.0`` of debac76 in a clean clone gave
+  SIGNOFF PASS at both levels and passed every project check with its bad input (run r41).
+* Every level of releases 4.0 and 3.0, and release 1.2's cluster, gave SIGNOFF PASS in r41.
+  Release 4.0 meets its power goals: cluster 48.37 mW (at most 51.8), top 203.41 mW (at most
+  217.8).
+* Release 1.2 is laid out from its own sources with its released pins. Its top holds its 12
+  spare islands whole, none overlapping another (the metal change had used island 2, and
+  islands 7 and 8 overlapped). Its cluster's sign-off ran the kit's extra DRC rules, which
+  it had never run, without a marker.
+* ``make signoff`` ran whole, with the survivors built from their RTL (run r41), though two
+  of its project checks missed (below).
+* CI runs release 4.0's placed-design, equivalence and early checks (run r39).
+
+Open items
+~~~~~~~~~~
+
+* Release 4.0's timing across both levels fails hold on the path from ``mbist_en`` to the
+  top's BIST request register, which this update times: -0.029 ns at the slow corner and
+  -0.006 ns at the fast one, in func and mbist (run r41). The check counts the port's budget
+  from the mean arrival of both levels' registers, 0.69 ns ahead of that register's clock,
+  while sign-off's top run counts it from the top's own registers and passes it. The flow
+  repairs hold against sign-off's reference only, as it did for the verdict outputs of the
+  140 MHz grade before it was given a margin of its own there.
+* Release 4.0's scan shift check refuses the cluster with word gate 12's test enable tied
+  low, and the hand-made survivor copy ``word_test_enable_tied_low``, but names no gate,
+  which both bad-input targets (``check-netsim-cluster-bad`` and ``capture-survivors``) ask
+  for: in r41's layout the chains are lost and the word flops not shifted, because the chain
+  order leaves the gates' enable unknown through the shift, as on the survivor copy built in
+  run r35.
+* The pins of releases 3.0 and 4.0 moved with their new layouts: the derivative's are
+  placed by the pin placer, and the low-power build's keep their release 1.2 edges and
+  order but not their places. The views check of r41 found the integration notes' pin
+  tables out of date, and they are now written from r41's abstracts. Releases 1.2 and 2.0
+  keep every pin where release 1.2 has it. Laying out releases 3.0 and 4.0 with their
+  released pin places would keep them too.
+* The derivative's scan chain bad input could not be made in r41, since its top chain 1
+  has no inversion to leave out; the bad description now adds one, as the cluster's does,
+  and on r41's netlists every bad description is refused (after the run, not in it).
+* The derivative's cluster utilization is 54.1%, against the specification's 53% +/- 1 (run
+  r41). Its cell area grew from 383,876 um2 (run r31) to 385,896 um2 with the ring bridge
+  mend and the new layout.
+* Release 1.2's top: sign-off's extraction leaves the tie net ``spare_0_tie_3`` of spare
+  island 0 with its driver apart from its nine loads (the parasitics check, at all three
+  corners), while the same run's routing and lvs checks find the net whole, and the flow's
+  extraction of the same layout joins every pin. It stands as a ``tool:`` row, and
+  ``make spef-connected`` stands in: every net of the flow's extraction joins its driver to
+  every load, and a copy with that net's driver cut off is refused. A second sign-off run of
+  the top, at commit afab280 with this row and the renewed records in place, on r41's
+  layout, gave SIGNOFF OPEN: 30 passed, open: parasitics, with the record check comparing 27
+  figures and passing.
+* Every product starts detailed routing from a global route over the adjusted capacity,
+  against the rule of starting only from none. The router clears every edge. The table in
+  run r40 gives each level's overflow before and after this update; the 140 MHz grade's
+  cluster and top, release 1.2's cluster and the derivative's top were over before too, and
+  were not listed.
+* ``ring_read_order`` sees the fault only at core periods from about 8.1 ns up, and at
+  8.333 ns in 2 of its 24 rounds. At release 2.0's 7.142 ns the faulty bridge passes it, so
+  the grade's evidence is release 1.2's run of the same RTL at 8.333 ns (run r38). The test
+  is in the locked bench.
+* Releases 1.2 and 3.0 ran sign-off with ``--record`` in r41, since their layouts changed
+  after the record runs of r40, so their record checks wrote the figures instead of
+  comparing them.
+* Thin hold slack: the low-power cluster +0.012 ns and its top +0.034 ns at the fast corner
+  (run r41).
+* CI's time alone is not known: the runs of this update shared the machine, and r41's CI
+  run of 5109fe3 passed 33 of 33 steps in 56 min at a load average near 20 (run r41).
+* The equivalence check of the placed cluster has no bad input, in either product that CI
+  runs it for (run r39).
+* The integration notes give release 1.2's scan chains and spare cells from run r41, but
+  their insertion delays and IR drop tables, and the layout figures of the sections of
+  releases 2.0, 3.0 and 4.0, are those of the earlier runs that they name. The hand-off
+  views (``make views``, ``make lp-make LP_TARGETS=views`` and so on) carry the current ones.
+* The RTL comment on SEGMENT_BYTES in the package still says such a segment never stalls,
+  which the documents no longer say; the document corrections of this update changed no RTL.
+* On release 1.2's RTL, ``ring_access`` with seed 6 fails from the simulator's random start
+  6: the core reset synchronizer's output starts low there, so the simulator never sees the
+  edge that resets the counts, which then keep their random start values. A start of zeros,
+  of ones or of other seeds passes, and in silicon the reset is a level (run r38).
+
+Results
+~~~~~~~
+
+Results of run r41, cluster / top, with timing at the slow corner for setup and the fast
+corner for hold. The IR drop is the sum of sign-off's worst drop on each rail at both
+levels, times 1.25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - figure
+     - 4.0 (5109fe3)
+     - 3.0 (debac76)
+     - 2.0 (debac76)
+     - 1.2 (56f605e)
+   * - sign-off
+     - PASS 30 / PASS 31
+     - PASS 29 / PASS 30 (record written)
+     - PASS 30 / PASS 31
+     - PASS 29 (record written) / FAIL, parasitics; OPEN in a second run
+   * - project checks that missed
+     - ``flat-timing``, ``check-netsim-cluster-bad``, ``check-views`` (pin tables),
+       ``capture-survivors``
+     - ``targets`` (utilization), ``check-views`` (pin tables), ``check-scan-chains-bad``
+     - none
+     - none
+   * - setup
+     - +0.692 / +0.935 ns
+     - +0.307 / +0.681 ns
+     - +0.294 / +0.301 ns
+     - +0.756 / +0.825 ns
+   * - hold
+     - +0.012 / +0.034 ns
+     - +0.110 / +0.056 ns
+     - +0.040 / +0.046 ns
+     - +0.044 / +0.052 ns
+   * - across both levels
+     - +0.687 / -0.029 ns
+     - +0.461 / +0.056 ns
+     - +0.297 / +0.037 ns
+     - +0.752 / +0.044 ns
+   * - port register skew, slow / fast
+     - 0.157 / 0.081 ns
+     - 0.244 / 0.127 ns
+     - 0.233 / 0.105 ns
+     - 0.127 / 0.073 ns
+   * - power, full load
+     - 48.37 / 203.41 mW
+     - 71.49 / 297.56 mW
+     - 67.63 / 282.70 mW
+     - 57.75 / 241.34 mW
+   * - idle, one busy
+     - 8.4%, 26.8%
+     - 5.0%, 26.2%
+     - 5.0%, 26.4%
+     - 5.6%, 26.5%
+   * - IR drop at 1.25 x, VDD / VSS
+     - 0.556% / 0.576%
+     - 0.664% / 0.726%
+     - 0.699% / 0.655%
+     - 0.614% / 0.550%
+   * - cluster utilization
+     - 53.1%
+     - 54.1%
+     - 53.9%
+     - 52.8%
+   * - global route over, at detailed routing
+     - 0 / 25 tracks
+     - 660 / 10 tracks
+     - 1,566 / 13 tracks
+     - 1,270 / 16 tracks
+
 
 Release 4.0
 -----------
@@ -51,15 +269,6 @@ release here. No layout changed, and no product was signed off again.
   ``capture-survivors-built`` as a step it had taken 24 min 51 s, so that target is left to
   ``make signoff``. CI stays a little over its 20-minute aim, against 20 min 11 s in r34,
   and the growth beyond the new steps' 12 s was not traced.
-* CI takes release 4.0's cluster as far as the derivative's (run r39): the cluster's
-  sign-off bench, coverage and mutants, the placed-design checks with their bad input, the
-  floorplan check on the placed database beside the routed one, equivalence of the placed
-  netlist, and the early sign-off of the placed cluster and of the top synthesized against
-  the routed cluster's views; 33 steps, all passed in a fresh clone of 032b3f6. The
-  port-record comparison builds each copy with its share of the jobs, and CI runs the
-  capture check's 13 stuck copies side by side, which took ``ports_lp`` from 427 s to 260 s
-  and ``capture_lp_bad`` from about 377 s to 92 s on the loaded machine. The equivalence
-  check still has no bad input, for either product.
 
 Changes
 ~~~~~~~
@@ -163,9 +372,6 @@ Open items
   gates' enable unknown through the shift, and the check counts an edge into an unknown
   value as a rising edge, so it reports the gates as open rather than unknown (run r35).
   The refusal stands, but the check's lines do not point at the fault there.
-* CI's time alone is not known since it gained release 4.0's cluster (run r39): 52 min 53 s
-  on a machine loaded by other runs, which from its benches' times would be about 20 to 29
-  minutes alone, against its 20-minute aim.
 * ``make signoff`` runs ``capture-survivors-built`` and its bad input from commit cf9108a on,
   and has not run as a whole since; both targets passed on their own in r35, and every DEF
   that ``make signoff`` builds is r34's (r37).
