@@ -82,8 +82,6 @@ Closed
   spare islands whole, none overlapping another (the metal change had used island 2, and
   islands 7 and 8 overlapped). Its cluster's sign-off ran the kit's extra DRC rules, which
   it had never run, without a marker.
-* ``make signoff`` ran whole, with the survivors built from their RTL (run r41), though two
-  of its project checks missed (below).
 * CI runs release 4.0's placed-design, equivalence and early checks (run r39).
 
 Open items
@@ -123,6 +121,11 @@ Open items
   the top, at commit afab280 with this row and the renewed records in place, on r41's
   layout, gave SIGNOFF OPEN: 30 passed, open: parasitics, with the record check comparing 27
   figures and passing.
+* Release 4.0's ``make signoff`` of r41 had not ended when its record was written. Sign-off
+  at both levels, every check of ``signoff-scripts``, ``lp-ports`` and ``lp-ports-bad`` ran,
+  but the enable mutants, ``power-before-1.2``, the power tables by group, the holding
+  registers and ``capture-survivors-built`` had not run on the new layout, so ``make
+  signoff`` has still not run whole since it gained the survivors built from RTL.
 * Every product starts detailed routing from a global route over the adjusted capacity,
   against the rule of starting only from none. The router clears every edge. The table in
   run r40 gives each level's overflow before and after this update; the 140 MHz grade's
