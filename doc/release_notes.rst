@@ -122,10 +122,11 @@ Open items
   layout, gave SIGNOFF OPEN: 30 passed, open: parasitics, with the record check comparing 27
   figures and passing.
 * Release 4.0's ``make signoff`` of r41 had not ended when its record was written. Sign-off
-  at both levels, every check of ``signoff-scripts``, ``lp-ports`` and ``lp-ports-bad`` ran,
-  but the enable mutants, ``power-before-1.2``, the power tables by group, the holding
-  registers and ``capture-survivors-built`` had not run on the new layout, so ``make
-  signoff`` has still not run whole since it gained the survivors built from RTL.
+  at both levels, every check of ``signoff-scripts``, the port records and the enable
+  mutants (17 of 25 caught, 8 listed) ran, but ``power-before-1.2``, the power tables by
+  group, the holding registers and ``capture-survivors-built`` had not ended on the new
+  layout, so ``make signoff`` has still not run whole since it gained the survivors built
+  from RTL.
 * Every product starts detailed routing from a global route over the adjusted capacity,
   against the rule of starting only from none. The router clears every edge. The table in
   run r40 gives each level's overflow before and after this update; the 140 MHz grade's

@@ -23,12 +23,13 @@ release  commit   target                        time        exit  sign-off, clus
 4.0      5109fe3  ``make signoff``              not ended   none  PASS 30 / PASS 31            ``flat-timing``, ``check-netsim-cluster-bad``, ``check-views``, ``capture-survivors``
 =======  =======  ============================  ==========  ====  ===========================  =====================================================================================
 
-Release 4.0's ``make signoff`` had run for 2 h 37 min when this record was written and had
-not ended. Its sign-off at both levels and every check of ``signoff-scripts`` had run, and
-of the checks against release 1.2 ``lp-ports`` and ``lp-ports-bad`` had passed, while
-``lp-mutants`` was running. ``lp-mutants-bad``, ``power-before-1.2``, the power tables by
-group, the holding registers and ``capture-survivors-built`` with its bad input did not
-run in r41, so they are not verified on the new layout.
+Release 4.0's ``make signoff`` had run for 2 h 46 min when this record was written and had
+not ended. Its sign-off at both levels and every check of ``signoff-scripts`` had run. Of
+the checks against release 1.2, ``lp-ports``, ``lp-ports-bad``, ``lp-mutants`` (17 of 25
+caught, the 8 survivors listed with their cause, as in r34) and ``lp-mutants-bad`` had
+passed, and ``power-before-1.2`` was running. The power tables by group, the holding
+registers and ``capture-survivors-built`` with its bad input did not run in r41, so they
+are not verified on the new layout.
 
 Figures
 -------
