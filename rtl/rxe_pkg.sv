@@ -3,7 +3,7 @@ package rxe_pkg;
 
   // SIZING
   localparam int PAYLOAD_BYTES = 96;                 // flow buffer of one context
-  localparam int SEGMENT_BYTES = PAYLOAD_BYTES / 2;  // longest segment that never stalls
+  localparam int SEGMENT_BYTES = PAYLOAD_BYTES / 2;  // longest segment that always finds room in its context's buffer
   localparam int BUFFER_WORDS = PAYLOAD_BYTES / 4;
   localparam int SEGMENT_WORDS = SEGMENT_BYTES / 4;
   localparam int CLUSTERS = 4;
