@@ -88,16 +88,14 @@ Clocks
 ============  =====  =============================  ================  ================
 clock         edge   frequency                      insertion, slow   insertion, fast
 ============  =====  =============================  ================  ================
-``clk``       north  120 MHz, 25 MHz in scan shift  2.82 to 3.44 ns   1.13 to 1.40 ns
-``ring_clk``  south  25 MHz, asynchronous to clk    3.04 to 3.49 ns   1.25 to 1.41 ns
+``clk``       north  120 MHz, 25 MHz in scan shift  3.32 to 3.89 ns   1.40 to 1.77 ns
+``ring_clk``  south  25 MHz, asynchronous to clk    3.10 to 3.41 ns   1.33 to 1.44 ns
 ============  =====  =============================  ================  ================
 
 The insertion delays from the pin to the registers are the top's Liberty clock tree
-paths at a sharp input edge, and they include the clusters' own trees. In release 1.1
-the latest registers on ``clk`` are the counts behind their clock gates. The views'
-latest clock tree path at a sharp edge is then 4.29 ns at the slow corner and 1.81 ns
-at the fast corner (run r20), against 3.88 ns and 1.75 ns in the release 1.0 views;
-the earliest is unchanged. The
+paths (``min_clock_tree_path`` to ``max_clock_tree_path``) for a rising edge at the pin
+with no transition time, in func, and they include the clusters' own trees. They are
+those of release 1.2's views of run r41 (``make views``), from its current layout. The
 constraints allow 0.25 ns of setup and 50 ps of hold uncertainty on both clocks, so
 jitter and skew at the pins must fit in these. Each cluster's ``clk`` comes through a clock gate in the top, which
 ``test_mode`` opens. The ring registers run on ``ring_clk`` through a clock mux that
@@ -285,22 +283,24 @@ the rails are 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the fast corne
 
 The requirement allows a static drop of 2% per rail at 1.25 times full-load power,
 from the chip's supply to the cells, and the drops of the chip's grid, the top and
-the cluster add. The block's share is taken from sign-off's drop analysis at
-full-load power (242.1 mW, typical corner) in run r20, for the top with the taps as
-sources and for the cluster with its pins as sources. Drop scales with current, so the
-block's figures are multiplied by 1.25.
+the cluster add. The block's share is taken from the ir check of the sign-off run of
+release 1.2's current layout (run r41), at full-load power (block 241.3 mW, cluster
+57.75 mW, typical corner), for the top with the taps as sources and for the cluster with
+its pins as sources. Drop scales with current, so the block's figures are the sum of the
+top's and the cluster's worst drops multiplied by 1.25.
 
 ==========  ===================  ===================  ===================  =====================
 rail        top                  cluster              block at 1.25 x      left to the chip's
                                                                            grid at 1.25 x
 ==========  ===================  ===================  ===================  =====================
-VDD         5.39 mV (0.449%)     0.34 mV (0.028%)     7.16 mV (0.597%)     16.84 mV (1.403%)
-VSS         4.88 mV (0.407%)     0.49 mV (0.041%)     6.72 mV (0.560%)     17.28 mV (1.440%)
+VDD         5.18 mV (0.432%)     0.72 mV (0.060%)     7.37 mV (0.614%)     16.63 mV (1.386%)
+VSS         4.90 mV (0.408%)     0.38 mV (0.032%)     6.60 mV (0.550%)     17.40 mV (1.450%)
 ==========  ===================  ===================  ===================  =====================
 
-The chip's grid may therefore drop 16.84 mV on VDD and 17.28 mV on VSS at 1.25 times
-full-load power, from its supply to the taps, which is 13.5 mV and 13.8 mV at
-full-load power.
+The chip's grid may therefore drop 16.63 mV on VDD and 17.40 mV on VSS at 1.25 times
+full-load power, from its supply to the taps, which is 13.3 mV and 13.9 mV at
+full-load power. The other products draw other currents and have drops of their own,
+given in their sections below.
 
 Keep-out
 --------
@@ -432,11 +432,13 @@ VSS  TopMetal1  12      4.00 x 1,898.00 to 1,898.82  15.0, 75.0, 135.0, 195.0, 2
 Views
 -----
 
-``make views`` writes the hand-off views of both levels from their final routed
-databases, release 1.1's into ``build/eco/views/rxe_top`` and
-``build/eco/views/rxe_cluster`` (release 1.0's into ``build/views`` with
-``RELEASE=1.0``). Nothing there
-is committed. On a fresh checkout the target builds both levels first.
+``make views`` writes the hand-off views of release 1.2's two levels from their final
+routed databases into ``build/views/rxe_top`` and ``build/views/rxe_cluster``. Nothing
+there is committed. On a fresh checkout the target builds both levels first. The other
+products write theirs into their own build folders with the same target
+(``make grade-make GRADE_TARGETS=views`` into ``build/g140/views``,
+``make s64-make S64_TARGETS=views`` into ``build/s64/views`` and
+``make lp-make LP_TARGETS=views`` into ``build/lp/views``).
 
 .. list-table::
    :header-rows: 1
@@ -479,8 +481,7 @@ is committed. On a fresh checkout the target builds both levels first.
   clusters through their views, and flat timing of both levels also needs each
   cluster's own clock mux settings, which are in the cluster's file.
 * The abstracts obstruct every layer that the level uses over its outline, except
-  the keep-out. The top's obstructions reach y = 2,257.29 um, 0.63 um past its north
-  edge, where supply vias of the north headers stand up to 0.15 um past the outline.
+  the keep-out, and no obstruction reaches past the outline.
 
 ``make check-views`` reads each Liberty view back with its abstract in a fresh
 session, and times the top's netlist with the clusters as their Liberty views against
@@ -497,28 +498,29 @@ with its limit and PASS or FAIL, and fails on any miss.
 * At every cluster pin the views may read at most 0.05 ns more and 0.25 ns less
   setup or hold slack than flat timing.
 * ``wake`` crosses into the top's core clock under a bound that ignores clock latency,
-  while its arc holds the cluster's ring clock latency. Its views read up to 2.31 ns
-  less slack than flat timing at the slow corner, and only optimism is judged there.
+  while its arc holds the cluster's ring clock latency. Release 1.2's views read up to
+  2.20 ns less slack there than flat timing at the slow corner (run r41), and only
+  optimism is judged there.
 * The cluster's func and mbist views carry the ``mbist_en`` arc to the register that
   samples it (``mbist_en_q``), under half the core period like the other core ports.
-  The top drives the pin from a register, and flat timing gives its paths at least
-  2.91 ns of setup and 0.69 ns of hold slack.
+  The top drives the pin from a register, and in release 1.2 flat timing gives its
+  paths at least 3.38 ns of setup and 1.04 ns of hold slack (run r41).
 
 .. list-table::
    :header-rows: 1
    :widths: 25 55 20
 
    * - comparison
-     - result over every mode and corner
+     - release 1.2's result over every mode and corner (run r41)
      - limit
    * - worst setup between registers
-     - equal within 1 ps
+     - equal within 2 ps
      - +0.05/-0.25 ns
    * - setup at cluster pins
-     - +0.002 ns most optimistic, -0.005 ns most pessimistic
+     - +0.002 ns most optimistic, -0.004 ns most pessimistic
      - +0.05/-0.25 ns
    * - hold at cluster pins
-     - +0.003 ns most optimistic, -0.002 ns most pessimistic
+     - +0.003 ns most optimistic, -0.003 ns most pessimistic
      - +0.05/-0.25 ns
    * - worst hold between registers
      - equal within 1 ps
@@ -602,25 +604,25 @@ strip and five down the east column above the keep-out. Every island holds 31 ce
 each of ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``,
 ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, and seven ``sg13g2_tielo`` that hold every
 input low, the flops' clock, reset and scan pins included. The instances of island N
-are named ``spare_N_*``. Places are the bounding boxes of each island's cells in release
-1.2's layout of run r41, in um from the block's lower left corner. No island overlaps
-another, and every cell is unused.
+are named ``spare_N_*``. Places are the bounding boxes of each island's cells in the
+final database of release 1.2's layout of run r41, in um from the block's lower left
+corner. No island overlaps another, and every cell is unused.
 
 ======  ======  ==================  ========================================  =====
 island  area    centre              bounding box                              cells
 ======  ======  ==================  ========================================  =====
-0       strip   198.5, 2,090.3      182.9, 2,075.2 to 214.1, 2,105.5          31
-1       strip   616.8, 2,088.4      601.4, 2,075.2 to 632.2, 2,101.7          31
-2       strip   1,031.0, 2,086.6    1,014.2, 2,071.4 to 1,047.8, 2,101.7      31
-3       strip   1,441.2, 2,088.4    1,424.2, 2,075.2 to 1,458.2, 2,101.7      31
-4       strip   1,854.9, 2,090.3    1,839.8, 2,075.2 to 1,870.1, 2,105.5      31
-5       strip   2,262.5, 2,090.3    2,246.9, 2,075.2 to 2,278.1, 2,105.5      31
-6       strip   2,680.8, 2,088.4    2,668.3, 2,071.4 to 2,693.3, 2,105.5      31
+0       strip   198.2, 2,090.3      182.4, 2,075.2 to 214.1, 2,105.5          31
+1       strip   617.8, 2,088.4      602.9, 2,075.2 to 632.6, 2,101.7          31
+2       strip   1,031.5, 2,086.6    1,014.7, 2,071.4 to 1,048.3, 2,101.7      31
+3       strip   1,441.4, 2,088.4    1,424.2, 2,075.2 to 1,458.7, 2,101.7      31
+4       strip   1,855.0, 2,090.3    1,839.4, 2,075.2 to 1,870.6, 2,105.5      31
+5       strip   2,262.7, 2,090.3    2,246.9, 2,075.2 to 2,278.6, 2,105.5      31
+6       strip   2,680.8, 2,088.4    2,667.8, 2,071.4 to 2,693.8, 2,105.5      31
 7       column  3,133.4, 776.8      3,118.6, 763.6 to 3,148.3, 790.0          31
-8       column  3,132.2, 1,109.5    3,102.2, 1,096.2 to 3,162.2, 1,122.7      31
+8       column  3,132.2, 1,109.4    3,102.2, 1,096.2 to 3,162.2, 1,122.7      31
 9       column  3,133.7, 1,436.4    3,108.5, 1,425.1 to 3,158.9, 1,447.7      31
-10      column  3,133.2, 1,765.2    3,117.6, 1,750.1 to 3,148.8, 1,780.4      31
-11      column  3,136.6, 2,096.0    3,111.4, 2,082.8 to 3,161.8, 2,109.2      31
+10      column  3,133.2, 1,765.3    3,117.6, 1,750.1 to 3,148.8, 1,780.4      31
+11      column  3,139.0, 2,094.1    3,113.8, 2,079.0 to 3,164.2, 2,109.2      31
 ======  ======  ==================  ========================================  =====
 
 The cluster has no spare cells in this release, so a metal change inside a cluster
@@ -640,15 +642,37 @@ integration it differs from release 1.2 only as follows.
   release 1.2 at both levels: every signal pin is placed from a table written from release
   1.2's routed DEFs (``flow/top/pins_release_1_2.tsv``, ``flow/cluster/pins_release_1_2.tsv``),
   and the pin tables above hold for both grades. No pin moved.
-* ``clk`` reaches the registers 3.80 to 4.78 ns after the pin at the slow corner and 1.57 to
-  2.02 ns at the fast corner (the top's views at a sharp edge, clusters included; the
-  latest are the clusters' capture flops), ``ring_clk`` 2.84 to 3.25 ns and 1.24 to 1.37 ns.
+* The grade's clock insertion delays, taken as in Clocks from its views of run r41:
+
+  ============  ================  ================
+  clock         insertion, slow   insertion, fast
+  ============  ================  ================
+  ``clk``       3.99 to 5.02 ns   1.67 to 2.11 ns
+  ``ring_clk``  3.12 to 3.48 ns   1.35 to 1.47 ns
+  ============  ================  ================
+
 * Timing views come from the grade's own databases: ``make grade-make GRADE_TARGETS=views`` (or the
   grade's ``make signoff``) writes them into ``build/g140/views``. The cluster's Liberty
   carries its 140 MHz arcs. Its ``max_clock_tree_path`` at ``clk`` is that of the capture
-  flops, which lag the rest of the cluster's tree by 0.67 ns on purpose (Rothesay-RXE
-  specification, Speed grade: 140 MHz), and its ``min_clock_tree_path`` stands for the
-  other registers. A level above that balances a cluster's clock must take the min path.
+  flops, which lag the rest of the cluster's tree on purpose (Rothesay-RXE specification,
+  Speed grade: 140 MHz). In the views of run r41 it is 2.95 ns at the slow corner, against
+  a ``min_clock_tree_path`` of 2.21 ns that stands for the other registers. A level above
+  that balances a cluster's clock must take the min path.
+* Full load at 140 MHz draws 282.7 mW in the block and 67.63 mW in each cluster at the
+  typical corner (sign-off's power check, run r41), against 241.3 mW and 57.75 mW for
+  release 1.2. The drops, taken as in Supply from the same run, leave the chip's grid less
+  than release 1.2 does:
+
+  ==========  ================  ================  ================  =====================
+  rail        top               cluster           block at 1.25 x   left to the chip's
+                                                                    grid at 1.25 x
+  ==========  ================  ================  ================  =====================
+  VDD         6.25 mV (0.521%)  0.46 mV (0.039%)  8.39 mV (0.699%)  15.61 mV (1.301%)
+  VSS         5.73 mV (0.478%)  0.56 mV (0.046%)  7.86 mV (0.655%)  16.14 mV (1.345%)
+  ==========  ================  ================  ================  =====================
+
+  The chip's grid may therefore drop at most 15.61 mV on VDD and 16.14 mV on VSS at 1.25
+  times full load, less than release 1.2 allows.
 * Scan chain descriptions of both levels join the views from release 1.2 on (see Scan
   chain descriptions). The grade's chains have no inversion that does not cancel.
 * Both levels carry spare cells (next section).
@@ -659,32 +683,33 @@ Spare cells of the 140 MHz grade
 Each island holds the mix of release 1.1's: four each of ``sg13g2_inv_2``,
 ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4`` and
 ``sg13g2_sdfrbpq_1``, and seven ``sg13g2_tielo`` holding every input low. Island N of a
-level is named ``spare_N_*``. The boxes are those of the final layouts, in um from each
-level's lower left corner; no two islands share a place.
+level is named ``spare_N_*``. The boxes are those of the final databases of the grade's
+layout of run r41, in um from each level's lower left corner.
 
 =======  ======  =========  ===========================================
 level    island  area       bounding box (um)
 =======  ======  =========  ===========================================
-cluster  0       spine      326.4, 223.0 to 363.8, 253.3
-cluster  1       spine      329.8, 710.6 to 362.9, 733.3
-cluster  2       spine      327.4, 1,186.9 to 360.5, 1,217.2
-cluster  3       spine      327.4, 1,564.9 to 361.9, 1,598.9
-top      0       strip      177.6, 2,071.4 to 219.4, 2,097.9
-top      1       strip      605.3, 2,071.4 to 633.1, 2,105.5
-top      2       strip      1,009.4, 2,071.4 to 1,046.4, 2,101.7
-top      3       strip      1,426.1, 2,079.0 to 1,461.6, 2,101.7
-top      4       strip      1,839.4, 2,075.2 to 1,877.8, 2,101.7
-top      5       strip      2,245.4, 2,079.0 to 2,279.5, 2,105.5
-top      6       strip      2,664.5, 2,075.2 to 2,700.0, 2,101.7
-top      7       column     3,117.1, 763.6 to 3,149.8, 786.2
-top      8       column     3,112.8, 1,092.4 to 3,153.6, 1,122.7
-top      9       column     3,110.4, 1,425.1 to 3,163.2, 1,447.7
-top      10      column     3,112.8, 1,753.9 to 3,152.2, 1,776.6
-top      11      column     3,113.8, 2,082.8 to 3,155.5, 2,113.0
+cluster  0       spine      328.8, 226.8 to 361.0, 253.3
+cluster  1       spine      327.4, 710.6 to 358.6, 737.1
+cluster  2       spine      327.4, 1,186.9 to 361.4, 1,213.4
+cluster  3       spine      326.4, 1,564.9 to 358.6, 1,595.2
+top      0       strip      179.5, 2,071.4 to 214.6, 2,097.9
+top      1       strip      584.6, 2,079.0 to 644.2, 2,109.2
+top      2       strip      1,011.4, 2,071.4 to 1,058.4, 2,105.5
+top      3       strip      1,417.0, 2,075.2 to 1,465.0, 2,105.5
+top      4       strip      1,835.5, 2,075.2 to 1,873.9, 2,101.7
+top      5       strip      2,244.5, 2,079.0 to 2,288.2, 2,101.7
+top      6       strip      2,660.6, 2,075.2 to 2,698.6, 2,101.7
+top      7       column     3,116.2, 763.6 to 3,147.8, 786.2
+top      8       column     3,114.7, 1,096.2 to 3,153.6, 1,118.9
+top      9       column     3,116.6, 1,417.5 to 3,153.1, 1,451.5
+top      10      column     3,116.2, 1,750.1 to 3,156.5, 1,772.8
+top      11      column     3,113.3, 2,082.8 to 3,148.8, 2,109.2
 =======  ======  =========  ===========================================
 
-The placement stage of each level prints these boxes and stops if two overlap. Each
-cluster copy carries its own four islands, 16 in the block with the top's 12.
+The placement stage of each level prints each island's box and stops if two overlap. The
+boxes above, after the clock tree and routing, do not overlap either. Each cluster copy
+carries its own four islands, 16 in the block with the top's 12.
 
 64-state derivative (release 3.0)
 ---------------------------------
@@ -748,31 +773,38 @@ segment and a few ring cycles for STATUS. The 10,485 cycles include up to 10 for
 table access that a cluster is still performing when the pass is handed over. The exact
 edges are in the interface note (Rothesay-RXE interface, Release 3.0: 64-state rule groups).
 
-Full load is estimated at 285 to 290 mW at the typical corner, against 242.1 mW for release
-1.2, because every 1024x64 read takes about a third more energy (Rothesay-RXE specification,
-Derivative: 64-state rule groups (release 3.0), Power and IR drop). The block's static drop at
-1.25 times full load is estimated at 0.91% on VDD and 0.85% on VSS, top and cluster
-together, which leaves the chip's grid less than for release 1.2 (Supply):
+Full load draws 297.6 mW in the block and 71.49 mW in each cluster at the typical corner
+(sign-off's power check of the derivative's layout, run r41), against 241.3 mW and 57.75 mW
+for release 1.2, because every 1024x64 read takes about a third more energy (Rothesay-RXE
+specification, Derivative: 64-state rule groups (release 3.0), Power and IR drop). The drops,
+taken as in Supply from the same run, leave the chip's grid less than release 1.2 does:
 
-==========  ======================  ===========================
-rail        block at 1.25 x         left to the chip's grid at
-            (estimate)              1.25 x
-==========  ======================  ===========================
-VDD         10.9 mV (0.91%)         13.1 mV (1.09%)
-VSS         10.2 mV (0.85%)         13.8 mV (1.15%)
-==========  ======================  ===========================
+==========  ================  ================  ================  =====================
+rail        top               cluster           block at 1.25 x   left to the chip's
+                                                                  grid at 1.25 x
+==========  ================  ================  ================  =====================
+VDD         5.91 mV (0.492%)  0.46 mV (0.038%)  7.96 mV (0.664%)  16.04 mV (1.336%)
+VSS         6.13 mV (0.511%)  0.84 mV (0.070%)  8.71 mV (0.726%)  15.29 mV (1.274%)
+==========  ================  ================  ================  =====================
 
-These figures are estimates from the Liberty and from release 1.2's drop analysis scaled to
-the new current and die, and sign-off's analysis of the derivative replaces them.
+The derivative's clock insertion delays, taken as in Clocks from its views of run r41, are:
+
+============  ================  ================
+clock         insertion, slow   insertion, fast
+============  ================  ================
+``clk``       3.88 to 4.88 ns   1.65 to 2.08 ns
+``ring_clk``  2.62 to 2.91 ns   1.15 to 1.26 ns
+============  ================  ================
 
 The cluster's view carries the capture flops in its ``max_clock_tree_path``, which lag the
-rest of the cluster's tree by about 0.5 ns on purpose, as at the 140 MHz grade. A level above
-that balances a cluster's clock must take the ``min_clock_tree_path``.
+rest of the cluster's tree on purpose, as at the 140 MHz grade. In the views of run r41 it is
+2.78 ns at the slow corner, against a ``min_clock_tree_path`` of 2.13 ns. A level above that
+balances a cluster's clock must take the ``min_clock_tree_path``.
 
-Both levels carry spare islands with the mix of release 1.1's. The cluster has four at
-x = 415 um, three in the corridor between its table columns (y = 300, 800 and 1,300 um) and
-one in the north end (y = 1,900 um). The top has twelve, seven along the strip and five down
-the column above the keep-out.
+Both levels carry spare islands with the mix of release 1.1's. In the final databases of run
+r41 the cluster has four near x = 411 um, three in the corridor between its table columns
+(y = 302, 799 and 1,302 um) and one in the north end (y = 1,901 um). The top has twelve, seven
+along the strip and five down the column above the keep-out.
 
 Pins of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -894,17 +926,25 @@ Low-power build (release 4.0)
 
 Release 4.0 is release 1.2 with clock gates on the cluster's holding registers, for less power
 at full load. It is a hard block of its own, 3,356.64 x 2,237.76 um, which holds four clusters of
-691.20 x 1,905.12 um in a row along its south edge, at x = 0, 720.96, 1,441.92 and 2,162.88 um
-and y = 15.12 um (channels of 29.76 um), with a column of 502.56 um east of them. The outline is
-7,511,355 um2 against release 1.2's 7,639,787 um2.
+692.64 x 1,905.12 um in a row along its south edge, at x = 0, 722.40, 1,444.80 and 2,167.20 um
+and y = 15.12 um (channels of 29.76 um), with a column of 496.80 um east of them. The outline is
+7,511,355 um2 against release 1.2's 7,639,787 um2. These are the figures of its current layout
+(run r41), whose cluster width the flow derives from the gated netlist's cells.
 
 The ports keep their names, widths, directions and functions, and every pin of both levels
 stands on its release 1.2 edge and in release 1.2's order along it (``make pin-order``). Their
 positions come from the new outline. The port budgets,
 clocks, modes, resets, firmware sequence, ring rules, counts, memory BIST timing and the 13-cycle
 latency are those of release 1.2, so the flow parser and the forwarding block see no change.
-Clock insertion delays, scan chain lengths and spare cell places come from the build's own
-layout and views.
+Scan chain lengths and spare cell places come from the build's own layout and views. The clock
+insertion delays, taken as in Clocks from its views of run r41, are:
+
+============  ================  ================
+clock         insertion, slow   insertion, fast
+============  ================  ================
+``clk``       3.36 to 3.99 ns   1.40 to 1.74 ns
+``ring_clk``  3.18 to 3.51 ns   1.37 to 1.46 ns
+============  ================  ================
 
 Scan test must allow for the new gates. Each cluster has 56 clock gates of its own whose test
 enable is ``scan_en``, so they are open throughout shift, where ``scan_en`` is 1 as before. In a
@@ -912,8 +952,8 @@ capture cycle a gated bank loads only when its enable is true in the shifted sta
 patterns must model the gates' enables. The cluster gates in the top still open with
 ``test_mode``.
 
-The keep-out is the south end of the east column, from x = 2,854.08 to 3,356.64 um and y = 0 to
-601.02 um, 4.0% of the outline. It holds no cells and no metal from Metal1 to TopMetal1, the
+The keep-out is the south end of the east column, from x = 2,859.84 to 3,356.64 um and y = 0 to
+604.80 um, 4.0% of the outline. It holds no cells and no metal from Metal1 to TopMetal1, the
 block's TopMetal2 straps cross it, and the abstract shows it open as in release 1.2.
 
 Supply enters on TopMetal2 at five 40 x 28 um taps a rail, three on the north edge and two on the
@@ -923,29 +963,28 @@ TopMetal1 straps at a pitch of 60 um, as in release 1.2.
 ===  =====================================================================================
 net  x of the tap centres (um), with the edge each lies on
 ===  =====================================================================================
-VDD  345.6 north, 1,066.6 south, 1,787.5 north, 2,508.5 south, 2,981.2 north
-VSS  345.6 south, 1,066.6 north, 1,787.5 south, 2,508.5 north, 3,232.5 north
+VDD  346.3 north, 1,068.7 south, 1,791.1 north, 2,513.5 south, 2,985.5 north
+VSS  346.3 south, 1,068.7 north, 1,791.1 south, 2,513.5 north, 3,233.9 north
 ===  =====================================================================================
 
-Full-load power at the typical corner is at most 217.8 mW for the block, 10% below release 1.2's
-242.1 mW, and at most 51.8 mW for each cluster. In the release run (run r34) the cluster reads
-47.12 mW and the block 198.72 mW, 17.9% below release 1.2.
+Full-load power at the typical corner is at most 217.8 mW for the block, 10% below the 242.1 mW
+that release 1.2 drew when the goal was set, and at most 51.8 mW for each cluster. Sign-off's
+power check of the current layout (run r41) reads 48.37 mW for the cluster and 203.4 mW for the
+block, 15.7% below release 1.2's 241.3 mW in the same run. The drops, taken as in Supply from the
+same run, are:
 
-=================================  ==========================  ==========================
-figure, typical corner             release 1.2                 release 4.0, r34
-=================================  ==========================  ==========================
-block, full load                   242.1 mW                    198.72 mW
-cluster, full load                 57.91 mW                    47.12 mW
-block's drop at 1.25 x, VDD        7.16 mV (0.597%)            6.25 mV (0.521%)
-block's drop at 1.25 x, VSS        6.72 mV (0.560%)            6.06 mV (0.505%)
-=================================  ==========================  ==========================
+==========  ================  ================  ================  =====================
+rail        top               cluster           block at 1.25 x   left to the chip's
+                                                                  grid at 1.25 x
+==========  ================  ================  ================  =====================
+VDD         4.46 mV (0.372%)  0.88 mV (0.073%)  6.68 mV (0.556%)  17.32 mV (1.444%)
+VSS         4.50 mV (0.375%)  1.03 mV (0.086%)  6.91 mV (0.576%)  17.09 mV (1.424%)
+==========  ================  ================  ================  =====================
 
-The block's drop at 1.25 x is 1.25 times the sum of the top's and the cluster's static drops at
-full load, each from sign-off's ir check (top 4.60 and 4.40 mV, cluster 0.40 and 0.45 mV).
-
-The block draws about 18% less current than release 1.2 on a grid of the same structure, and
-its drops stay below release 1.2's, so the chip's grid keeps at least the share given in
-Supply.
+The block draws about 16% less current than release 1.2 on a grid of the same structure, but
+its cluster's drops are larger than release 1.2's, so on VSS the block drops more than release
+1.2 (0.576% against 0.550%) and leaves the chip's grid less (17.09 mV against 17.40 mV at 1.25
+times full load). A chip grid built for release 1.2's share on VSS is too weak for this build.
 
 Pins of the low-power build
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
