@@ -29,8 +29,9 @@ First review
      - A 1,460-byte segment fills its buffer and stalls its port for thousands of
        cycles.
      - blocking
-     - Segments of at most SEGMENT_BYTES never stall; longer ones are scanned
-       correctly but stall their port. Stated in the interface and integration notes.
+     - A segment of at most SEGMENT_BYTES always finds room in its context's buffer.
+       Longer ones are scanned correctly but stall their port, and a segment behind one
+       waits. Stated in the interface and integration notes.
      - ``long``
    * - R3
      - Eight flows leave every queue place empty, so the scan rate is never reached.

@@ -1649,6 +1649,11 @@ The supply keeps five TopMetal2 taps a rail, three north and two south, over the
 and the column's halves as in release 1.2. VDD has its taps at x = 345.6, 1,066.6, 1,787.5,
 2,508.5 and 2,981.2 um, and VSS at x = 345.6, 1,066.6, 1,787.5, 2,508.5 and 3,232.5 um.
 
+The figures of this section are those of run r34. The same derivation on the netlist of run r41
+gives a cluster 692.64 um wide, so the pitch is 722.40 um, the row 2,859.84 um, the column
+496.80 um and the keep-out 496.80 x 604.80 um, and the supply taps move with the clusters. The
+integration notes give that layout's figures.
+
 The top's layout settings are release 1.2's with these fixes of releases 2.0 and 3.0:
 
 * The layout flow holds the verdict outputs 0.1 ns harder for hold than their budget.
@@ -1661,7 +1666,7 @@ The top's layout settings are release 1.2's with these fixes of releases 2.0 and
 
 Each cluster's ``clk`` pin is balanced to the view's ``max_clock_tree_path``, as in release 1.2.
 That path now ends in a gated bank (``g_word[21].last_q`` in the tree's latency report), and the
-view's spread from min to max has doubled to 0.21 ns (release 1.2: 0.11 ns). Balancing to the
+view's spread from min to max has doubled to 0.21 ns (release 1.2: 0.11 ns) in run r34. Balancing to the
 max therefore aligns the top's tree with the gated banks, which hold 2,143 of the cluster's
 3,399 flops. The cluster has none of the delayed capture flops that made the derivative balance
 to the min.
