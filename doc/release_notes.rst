@@ -83,6 +83,13 @@ Closed
   islands 7 and 8 overlapped). Its cluster's sign-off ran the kit's extra DRC rules, which
   it had never run, without a marker.
 * CI runs release 4.0's placed-design, equivalence and early checks (run r39).
+* The integration notes give each product's clock insertion delays, the block's drop per
+  rail at 1.25 times full load with the share left to the chip's grid, and its full-load
+  power from the sign-off run of its current layout (run r41), the derivative's drops
+  measured. The 140 MHz grade and the derivative leave the chip's grid less than release
+  1.2 does on both rails, and release 4.0 on VSS.
+* The package's comment on SEGMENT_BYTES uses the interface's words. The netlists are
+  unchanged.
 
 Open items
 ~~~~~~~~~~
@@ -145,12 +152,6 @@ Open items
   run of 5109fe3 passed 33 of 33 steps in 56 min at a load average near 20 (run r41).
 * The equivalence check of the placed cluster has no bad input, in either product that CI
   runs it for (run r39).
-* The integration notes give release 1.2's scan chains and spare cells from run r41, but
-  their insertion delays and IR drop tables, and the layout figures of the sections of
-  releases 2.0, 3.0 and 4.0, are those of the earlier runs that they name. The hand-off
-  views (``make views``, ``make lp-make LP_TARGETS=views`` and so on) carry the current ones.
-* The RTL comment on SEGMENT_BYTES in the package still says such a segment never stalls,
-  which the documents no longer say; the document corrections of this update changed no RTL.
 * On release 1.2's RTL, ``ring_access`` with seed 6 fails from the simulator's random start
   6: the core reset synchronizer's output starts low there, so the simulator never sees the
   edge that resets the counts, which then keep their random start values. A start of zeros,
