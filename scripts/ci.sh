@@ -74,24 +74,24 @@ step capture_lp lp capture-gates CLUSTER_NETLIST=build/lp/cluster/7_route.v
 step capture_lp_bad capture_lp_bad
 
 # RELEASE 3.0, THE 64-STATE DERIVATIVE
-# The derivative has RTL of its own, and CI takes it as far as release 4.0: its bench,
-# coverage and mutants at both levels, the split table write at its ports without the
-# whole-write checker, the crossing-net count, the cluster to its routed database with the
-# placed-design, floorplan and equivalence checks, and the early sign-off of both levels.
-# The routed cluster's views let the top synthesize against the real cluster. The full
-# sign-off is left to make signoff-3.0.
+# The derivative has RTL of its own. CI runs its bench and coverage at both levels, the split
+# table write at its ports without the whole-write checker, the crossing-net count, the
+# cluster to its routed database with the placed-design, floorplan and equivalence checks,
+# and the early sign-off of both levels. The routed cluster's views let the top synthesize
+# against the real cluster. Its mutants take a quarter of CI's time, so they are left with
+# the full sign-off to make signoff-3.0.
 s64() {
   make --no-print-directory s64-make S64_TARGETS="$*" THREADS="$threads"
 }
 
 bench_s64_top() {
   make s64-sources &&
-    signoff run signoff/rxe_top_s64.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_s64_top"
+    signoff run signoff/rxe_top_s64.toml --only lock,design,bench,coverage -j "$threads" --out "$out/so_s64_top"
 }
 
 bench_s64_cluster() {
   make s64-sources &&
-    signoff run signoff/rxe_cluster_s64.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/so_s64_cluster"
+    signoff run signoff/rxe_cluster_s64.toml --only lock,design,bench,coverage -j "$threads" --out "$out/so_s64_cluster"
 }
 
 step bench_s64_top bench_s64_top
