@@ -30,6 +30,8 @@ PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -threads
 # EQUIVALENCE
 # tools/equiv.sh REFERENCE_DIR NETLIST STAGES_DIR: reference from the RTL, job file and proof.
 EQUIV = tools/equiv.sh
+# The same on a netlist that must fail: passes only on a proof of a difference.
+EQUIV_BAD = tools/equiv_bad.sh
 
 # SIMULATION
 SIM = $(SIM_TOOL) sim
