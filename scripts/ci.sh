@@ -65,6 +65,7 @@ step placed_checks_lp_bad lp ci-placed-bad
 step floorplan_check_lp lp check-cluster
 step floorplan_check_lp_bad lp check-cluster-bad
 step equivalence_lp lp equiv-cluster
+step equivalence_lp_bad lp equiv-cluster-bad
 step early_lp_cluster signoff run signoff/rxe_cluster_lp.toml --early build/lp/cluster/4_place.def -j "$threads" --out "$out/early_lp_cluster"
 step route_lp_cluster lp route-cluster
 step floorplan_check_lp_final lp check-cluster-final
@@ -105,6 +106,7 @@ step placed_checks_s64_bad s64 ci-placed-bad
 step floorplan_check_s64 s64 check-cluster
 step floorplan_check_s64_bad s64 check-cluster-bad
 step equivalence_s64 s64 equiv-cluster
+step equivalence_s64_bad s64 equiv-cluster-bad
 step early_s64_cluster signoff run signoff/rxe_cluster_s64.toml --early build/s64/cluster/4_place.def -j "$threads" --out "$out/early_s64_cluster"
 step views_s64_cluster s64 route-cluster abstract-cluster synth-top
 step early_s64_top signoff run signoff/rxe_top_s64.toml --early build/s64/rxe_top/1_synth.v -j "$threads" --out "$out/early_s64_top"

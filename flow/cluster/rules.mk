@@ -33,7 +33,7 @@ cluster_env = FLOW_DIR=flow DESIGN_TOP=$(CLUSTER_TOP) RESULTS=$(CLUSTER) SDC=$(C
   RCX_RULES=$(PLATFORM)/rcx_patterns.rules
 
 .PHONY: synth-cluster floorplan-cluster place-cluster cts-cluster groute-cluster route-cluster \
-  gds-cluster abstract-cluster equiv-cluster check-cluster check-cluster-final check-cluster-bad \
+  gds-cluster abstract-cluster equiv-cluster equiv-cluster-bad check-cluster check-cluster-final check-cluster-bad \
   clean-cluster
 all: route-cluster abstract-cluster gds-cluster check-cluster check-cluster-final
 
@@ -176,6 +176,14 @@ $(CLUSTER)/equiv/passed: $(CLUSTER)/equiv/net/rxe_cluster.v $(CLUSTER)/1_synth.v
 	DESIGN_TOP=$(CLUSTER_TOP) RTL_FILES="$(CLUSTER_RTL)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  $(EQUIV) $(CLUSTER)/equiv $< $(CLUSTER)/stages "scan_out" "scan_en" "clk ring_clk"
 	touch $@
+
+# The check must prove the placed netlist with one NAND made a NOR different from the RTL.
+EQUIV_BAD_CELLS ?= sg13g2_nand2_1 sg13g2_nor2_1
+equiv-cluster-bad: $(CLUSTER)/equiv/net/rxe_cluster.v $(CLUSTER)/1_synth.v $(EQUIV) $(EQUIV_BAD)
+	@mkdir -p $(CLUSTER)/equiv_bad
+	$(PYTHON) tests/cases/cell_swap.py $< $(CLUSTER)/equiv_bad/rxe_cluster.v $(EQUIV_BAD_CELLS)
+	DESIGN_TOP=$(CLUSTER_TOP) RTL_FILES="$(CLUSTER_RTL)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	  $(EQUIV_BAD) $(CLUSTER)/equiv_bad/work $(CLUSTER)/equiv_bad/rxe_cluster.v $(CLUSTER)/stages "scan_out" "scan_en" "clk ring_clk"
 
 # FLOORPLAN CHECK
 check-cluster: $(CLUSTER)/4_place.odb
