@@ -467,6 +467,16 @@ and ideal clocks. Each record below the table gives cause, fix and figures.
      - DRC and LVS pass at every level
      - cluster 52.8% to 54.1%
      - release 2.0 signed off; 4.0 and 3.0 pass sign-off at both levels but miss project checks, 1.2's top fails one item on a fault of the command (`r41_signoff_every_product`)
+   * - r42 hand-off figures, equivalence bad input, CI time
+     - 2026-12-24
+     - ``make signoff`` (release 4.0) of 1db4ba9; ``make layout-1.2 grade s64`` of d844eb1; ``make ci``
+     - as r41
+     - 0
+     - as r41
+     - as r41
+     - as r41
+     - as r41
+     - every layout byte for byte as r41's; release 4.0's make signoff whole, exit 2 on its three pending checks; equivalence bad input refused; CI 35 of 35 in 2,152 s alone (`r42_handoff_figures`)
 
 .. toctree::
    :glob:
