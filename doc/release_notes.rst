@@ -64,6 +64,12 @@ Changes
   the routed cluster's views, 33 steps. The port-record comparison builds each copy with its
   share of the jobs, and CI runs the capture check's 13 stuck copies side by side.
 
+* Equivalence has a bad input. ``make equiv-cluster-bad`` makes the placed cluster's first
+  connected NAND outside the spare islands a NOR and passes only on a proof that the netlist
+  differs from the RTL. CI runs it for release 4.0 and the derivative (run r42).
+* CI runs the derivative's bench and coverage at both levels and leaves its mutants to
+  ``make signoff-3.0`` (run r42).
+
 Closed
 ~~~~~~
 
@@ -90,6 +96,14 @@ Closed
   1.2 does on both rails, and release 4.0 on VSS.
 * The package's comment on SEGMENT_BYTES uses the interface's words. The netlists are
   unchanged.
+* Release 4.0's ``make signoff`` ran whole at 1db4ba9 (run r42, 2 h 5 min). Sign-off passed at
+  both levels with every figure as r41's, and every project check passed but the three
+  pending ones (timing across both levels, and the two scan shift bad inputs that name no
+  gate). The power checks against release 1.2, the power tables by group, the holding
+  registers and the survivors built from RTL (8 of 8 refused) passed on r41's layout.
+* At the current commits every product's routed DEFs and GDS are r41's byte for byte (run
+  r42), so r41's results and the integration notes' figures stand.
+* Equivalence refuses its bad input on both placed clusters that CI checks (run r42).
 
 Open items
 ~~~~~~~~~~
@@ -128,12 +142,10 @@ Open items
   the top, at commit afab280 with this row and the renewed records in place, on r41's
   layout, gave SIGNOFF OPEN: 30 passed, open: parasitics, with the record check comparing 27
   figures and passing.
-* Release 4.0's ``make signoff`` of r41 had not ended when its record was written. Sign-off
-  at both levels, every check of ``signoff-scripts``, the port records and the enable
-  mutants (17 of 25 caught, 8 listed) ran, but ``power-before-1.2``, the power tables by
-  group, the holding registers and ``capture-survivors-built`` had not ended on the new
-  layout, so ``make signoff`` has still not run whole since it gained the survivors built
-  from RTL.
+* Release 4.0's measured saving is 9.37 mW (57.749 -> 48.375 mW a cluster), below the
+  estimate's least figure of 10.38 mW, because the cluster's clock tree draws 4.90 mW
+  against 3.62 mW in run r34. The cause was not traced. The power goals are still met
+  (run r42).
 * Every product starts detailed routing from a global route over the adjusted capacity,
   against the rule of starting only from none. The router clears every edge. The table in
   run r40 gives each level's overflow before and after this update; the 140 MHz grade's
@@ -148,10 +160,9 @@ Open items
   comparing them.
 * Thin hold slack: the low-power cluster +0.012 ns and its top +0.034 ns at the fast corner
   (run r41).
-* CI's time alone is not known: the runs of this update shared the machine, and r41's CI
-  run of 5109fe3 passed 33 of 33 steps in 56 min at a load average near 20 (run r41).
-* The equivalence check of the placed cluster has no bad input, in either product that CI
-  runs it for (run r39).
+* CI takes 2,152 s alone on the machine at d844eb1 (run r42), nearly twice the 20-minute
+  aim. Leaving the derivative's mutants to its sign-off target saved 651 s, but the
+  unchanged steps ran slower than at 3c75919, which was not traced.
 * On release 1.2's RTL, ``ring_access`` with seed 6 fails from the simulator's random start
   6: the core reset synchronizer's output starts low there, so the simulator never sees the
   edge that resets the counts, which then keep their random start values. A start of zeros,
